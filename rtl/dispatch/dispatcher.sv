@@ -260,8 +260,18 @@ module dispatcher
   logic            header_bad;
   logic            range_bad;
   logic            hard_right;
+  logic [COL_W:0]  last_col_q;
+  logic [12:0]     table_count_q;
+
+  // Local copy of the quasi-static configuration, because the loop's shared
+  // copy is placed too far away for the header checks below
+  always_ff @(posedge loop_clk) begin
+    last_col_q    <= cfg.columns - 5'd1;
+    table_count_q <= cfg.table_count;
+  end
+
   always_comb begin
-    last_col_index = cfg.columns - 5'd1;
+    last_col_index = last_col_q;
     last_column    = {1'b0, header_q.column} == last_col_index;
     column_bad     = {1'b0, header_q.column} > last_col_index;
     order_bad      = header_q.stripe != exp_stripe_q || header_q.row != exp_row_q
@@ -277,7 +287,7 @@ module dispatcher
     next_bad       = header_q.last_stripe != (header_q.next_rows == '0);
     header_bad     = phase_q == JOB_DONE || column_bad || order_bad || stripe_bad
                      || row_bad || count_bad || next_bad;
-    range_bad      = {1'b0, header_q.table_index} >= cfg.table_count;
+    range_bad      = {1'b0, header_q.table_index} >= table_count_q;
     hard_right     = {1'b0, header_q.column} < last_col_index
                      || (last_column && !header_q.last_stripe && header_q.row < header_q.next_rows);
   end

@@ -241,7 +241,8 @@ module lane
   logic   all_drained;
 
   assign seg1_ready = state == STATE_SEGMENT1 && room && !flush;
-  assign head_ready = state == STATE_OWN && room && !flush;
+  // The head is not a port, and a take during a flush is undone with it
+  assign head_ready = state == STATE_OWN && room;
   // Segment 3 opens the cycle after own_done, as the lane sequence states
   assign seg3_ready = state == STATE_SEGMENT3 && !own_done && room && !flush;
 
@@ -542,11 +543,11 @@ module lane
 
   always_ff @(posedge loop_clk) begin
     word_count  <= word_count + (OUTPUT_DEPTH_LOG2 + 1)'(result_valid)
-                 - (OUTPUT_DEPTH_LOG2 + 1)'(word_valid && word_ready);
+                 - (OUTPUT_DEPTH_LOG2 + 1)'(word_head_valid && word_ready);
     right_count <= right_count + (OUTPUT_DEPTH_LOG2 + 1)'(right_valid)
-                 - (OUTPUT_DEPTH_LOG2 + 1)'(fwd_valid[0] && fwd_ready[0]);
+                 - (OUTPUT_DEPTH_LOG2 + 1)'(fwd_head_valid[0] && fwd_ready[0]);
     top_count   <= top_count + (OUTPUT_DEPTH_LOG2 + 1)'(top_valid)
-                 - (OUTPUT_DEPTH_LOG2 + 1)'(fwd_valid[1] && fwd_ready[1]);
+                 - (OUTPUT_DEPTH_LOG2 + 1)'(fwd_head_valid[1] && fwd_ready[1]);
     in_flight   <= in_flight + 6'(issued) - 6'(out_valid);
     room        <= word_count <= ROOM_LIMIT && right_count <= ROOM_LIMIT
                 && top_count <= ROOM_LIMIT;

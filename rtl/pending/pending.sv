@@ -183,6 +183,50 @@ module pending
   assign hold = !ports_open || loop_reset || job_start;
 
   // ---------------------------------------------------------------------------
+  // Dispatcher requests wait in buffers of their own, so that neither the
+  // request's fields nor its ready reach logic on the far side of the die in
+  // the same cycle. Nothing is taken in while the manager holds its ports.
+
+  logic        req1_valid;
+  logic        req1_ready;
+  logic        req1_in_ready;
+  logic [1:0]  req1_lane;
+  logic [3:0]  req1_lane_hot;
+  logic [15:0] req1_stripe;
+  logic [15:0] req1_row;
+  logic [3:0]  req1_column;
+  logic        req3_valid;
+  logic        req3_ready;
+  logic        req3_in_ready;
+  logic [1:0]  req3_dest_lane;
+  logic [1:0]  req3_source_lane;
+
+  skid_buffer #(.WIDTH(42)) seg1_req_buffer (
+    .clk      (loop_clk),
+    .reset    (clear),
+    .in_valid (seg1_req_valid && !hold),
+    .in_ready (req1_in_ready),
+    .in_data  ({4'(1) << seg1_req_lane, seg1_req_lane, seg1_req_stripe, seg1_req_row, seg1_req_column}),
+    .out_valid(req1_valid),
+    .out_ready(req1_ready),
+    .out_data ({req1_lane_hot, req1_lane, req1_stripe, req1_row, req1_column})
+  );
+
+  skid_buffer #(.WIDTH(4)) seg3_req_buffer (
+    .clk      (loop_clk),
+    .reset    (clear),
+    .in_valid (seg3_req_valid && !hold),
+    .in_ready (req3_in_ready),
+    .in_data  ({seg3_req_dest_lane, seg3_req_source_lane}),
+    .out_valid(req3_valid),
+    .out_ready(req3_ready),
+    .out_data ({req3_dest_lane, req3_source_lane})
+  );
+
+  assign seg1_req_ready = req1_in_ready && !hold;
+  assign seg3_req_ready = req3_in_ready && !hold;
+
+  // ---------------------------------------------------------------------------
   // Column count: ring size per column and on-chip buffer per column, both
   // chosen from the next power of two at or above the column count
 
@@ -549,7 +593,7 @@ module pending
 
   always_ff @(posedge loop_clk) begin
     logic [31:0] request_tag;
-    request_tag = {seg1_req_stripe, seg1_req_row};
+    request_tag = {req1_stripe, req1_row};
     for (int s = 0; s < 3; s++) begin
       logic [31:0] tag;
       tag = ahead_slot[s][83:52];
@@ -1258,17 +1302,42 @@ module pending
   logic [LANES-1:0]  seg1_load;
   logic [LANES-1:0]  load3;
 
+  // Each output register feeds a buffer on the way to its lane, so the
+  // lane's ready ends in the buffer and the loads below see only the
+  // buffer's registered room.
+  logic [LANES-1:0]  seg1_room;
+  logic [LANES-1:0]  seg3_room;
+
   for (genvar l = 0; l < LANES; l++) begin : g_outputs
-    assign seg1_valid[l] = seg1_out_valid[l];
-    assign seg1_last[l]  = seg1_out_last[l];
-    assign seg1_empty[l] = seg1_out_empty[l];
-    assign seg3_valid[l] = seg3_out_valid[l];
-    assign seg3_last[l]  = seg3_out_last[l];
-    assign seg3_empty[l] = seg3_out_empty[l];
-    assign seg1_piece[l] = {11'd0, seg1_out[l][52], sf_stripe[l], sf_row[l], seg1_out[l][51:0]};
-    assign seg3_piece[l] = {11'd0, seg3_out[l][52], sf_stripe[l], sf_row[l], seg3_out[l][51:0]};
-    assign load1[l] = !seg1_out_valid[l] || seg1_ready[l];
-    assign load3[l] = !seg3_out_valid[l] || seg3_ready[l];
+    logic [52:0] seg1_body;
+    logic [52:0] seg3_body;
+
+    skid_buffer #(.WIDTH(55)) seg1_buffer (
+      .clk      (loop_clk),
+      .reset    (clear),
+      .in_valid (seg1_out_valid[l]),
+      .in_ready (seg1_room[l]),
+      .in_data  ({seg1_out_empty[l], seg1_out_last[l], seg1_out[l]}),
+      .out_valid(seg1_valid[l]),
+      .out_ready(seg1_ready[l]),
+      .out_data ({seg1_empty[l], seg1_last[l], seg1_body})
+    );
+
+    skid_buffer #(.WIDTH(55)) seg3_buffer (
+      .clk      (loop_clk),
+      .reset    (clear),
+      .in_valid (seg3_out_valid[l]),
+      .in_ready (seg3_room[l]),
+      .in_data  ({seg3_out_empty[l], seg3_out_last[l], seg3_out[l]}),
+      .out_valid(seg3_valid[l]),
+      .out_ready(seg3_ready[l]),
+      .out_data ({seg3_empty[l], seg3_last[l], seg3_body})
+    );
+
+    assign seg1_piece[l] = {11'd0, seg1_body[52], sf_stripe[l], sf_row[l], seg1_body[51:0]};
+    assign seg3_piece[l] = {11'd0, seg3_body[52], sf_stripe[l], sf_row[l], seg3_body[51:0]};
+    assign load1[l] = !seg1_out_valid[l] || seg1_room[l];
+    assign load3[l] = !seg3_out_valid[l] || seg3_room[l];
   end
 
   // Next-row runs: per column a FIFO of two (tag, pieces), in distributed RAM
@@ -1332,17 +1401,17 @@ module pending
   logic [31:0] run_check_tag;
   logic [31:0] run_check_reader;
 
-  assign seg1_req_ready   = seg1_open && !loop_reset && !job_start && lane_idle[seg1_req_lane];
-  assign seg1_take        = seg1_req_valid && seg1_req_ready;
-  assign seg1_run         = run_table[{seg1_req_column, run_head[seg1_req_column]}];
-  assign seg1_has_run     = run_any[seg1_req_column];
-  assign seg1_stripe_part = seg1_req_column == 0 && seg1_req_stripe != 0;
+  assign req1_ready       = seg1_open && !loop_reset && !job_start && |(lane_idle & req1_lane_hot);
+  assign seg1_take        = req1_valid && req1_ready;
+  assign seg1_run         = run_table[{req1_column, run_head[req1_column]}];
+  assign seg1_has_run     = run_any[req1_column];
+  assign seg1_stripe_part = req1_column == 0 && req1_stripe != 0;
   assign stripe_start     = seg1_take && seg1_stripe_part;
 
   always_ff @(posedge loop_clk) begin
     run_check        <= !clear && seg1_take && seg1_has_run;
     run_check_tag    <= seg1_run[45:14];
-    run_check_reader <= {seg1_req_stripe, seg1_req_row};
+    run_check_reader <= {req1_stripe, req1_row};
   end
 
   // Next-stripe part: one reader at a time, deciding on the head queue. The
@@ -1394,8 +1463,8 @@ module pending
   // cycle when the bank is free and already holds the column.
   logic [1:0] start_bank;
   logic       start_bank_free;
-  assign start_bank      = seg1_req_column[1:0];
-  assign start_bank_free = !bank_held[start_bank] && bank_column[start_bank][3:2] == seg1_req_column[3:2] &&
+  assign start_bank      = req1_column[1:0];
+  assign start_bank_free = !bank_held[start_bank] && bank_column[start_bank][3:2] == req1_column[3:2] &&
                            !bank_switch[start_bank];
 
   // Claims: in the request cycle, or later by a lane that waits in its
@@ -1406,7 +1475,7 @@ module pending
 
   always_ff @(posedge loop_clk) begin
     for (int l = 0; l < LANES; l++)
-      late_next[l] <= next_reader_column(seg1_take && seg1_req_lane == 2'(l) ? seg1_req_column : sf_column[l]);
+      late_next[l] <= next_reader_column(seg1_take && req1_lane_hot[l] ? req1_column : sf_column[l]);
   end
 
   assign start_claim = seg1_take && seg1_has_run && start_bank_free;
@@ -1418,7 +1487,7 @@ module pending
 
   always_ff @(posedge loop_clk) begin
     for (int b = 0; b < BANKS; b++) bank_started[b] <= !clear && start_claim && start_bank == 2'(b);
-    start_next <= next_reader_column(seg1_req_column);
+    start_next <= next_reader_column(req1_column);
   end
 
   // Each lane also keeps its own copy of its hold on the bank, so that its
@@ -1426,7 +1495,7 @@ module pending
   always_ff @(posedge loop_clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (clear) row_bank_mine[l] <= 1'b0;
-      else if ((start_claim && seg1_req_lane == 2'(l)) || late_claim[l]) row_bank_mine[l] <= 1'b1;
+      else if ((start_claim && req1_lane_hot[l]) || late_claim[l]) row_bank_mine[l] <= 1'b1;
       else if (row_take[l] && row_left[l] == 14'd1) row_bank_mine[l] <= 1'b0;
     end
   end
@@ -1446,10 +1515,10 @@ module pending
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      requested[b]  = seg1_req_valid && start_bank == 2'(b) && bank_column[b][3:2] == seg1_req_column[3:2];
+      requested[b]  = req1_valid && start_bank == 2'(b) && bank_column[b][3:2] == req1_column[3:2];
       late_claimed[b]    = 1'b0;
       late_claim_next[b] = '0;
-      claim_tag[b]  = requested[b] ? {seg1_req_stripe, seg1_req_row} : '0;
+      claim_tag[b]  = requested[b] ? {req1_stripe, req1_row} : '0;
     end
     late_claim = '0;
     for (int b = 0; b < BANKS; b++) begin
@@ -1543,7 +1612,7 @@ module pending
     logic seg1_start;
     logic stripe_done;
 
-    assign seg1_start  = seg1_take && seg1_req_lane == 2'(l);
+    assign seg1_start  = seg1_take && req1_lane_hot[l];
     assign stripe_done = ahead_end && stripe_lanes[l];
 
     always_ff @(posedge loop_clk) begin
@@ -1652,7 +1721,7 @@ module pending
   // ---------------------------------------------------------------------------
   // Dispatcher requests
 
-  assign seg3_req_ready = !hold && !has_req3[seg3_req_dest_lane];
+  assign req3_ready = !hold && !has_req3[req3_dest_lane];
 
   function automatic logic [14:0] spill_step(input logic [14:0] offset);
     return (offset == 15'(SPILL_WORDS - 3)) ? '0 : offset + 15'd3;
@@ -1922,22 +1991,22 @@ module pending
 
       // dispatcher requests
       if (seg1_take) begin
-        sf_stripe[seg1_req_lane]       <= seg1_req_stripe;
-        sf_row[seg1_req_lane]          <= seg1_req_row;
-        sf_column[seg1_req_lane]       <= seg1_req_column;
-        lane_bank_hot[seg1_req_lane]   <= 4'(1) << seg1_req_column[1:0];
-        sf_left[seg1_req_lane]         <= {seg1_req_stripe, seg1_req_row, seg1_req_column - 4'd1};
-        sf_last_column[seg1_req_lane]  <= 5'(seg1_req_column) == cfg.columns - 5'd1;
-        sf_first_column[seg1_req_lane] <= seg1_req_column == 0;
-        row_left[seg1_req_lane]        <= seg1_has_run ? seg1_run[13:0] : '0;
+        sf_stripe[req1_lane]       <= req1_stripe;
+        sf_row[req1_lane]          <= req1_row;
+        sf_column[req1_lane]       <= req1_column;
+        lane_bank_hot[req1_lane]   <= 4'(1) << req1_column[1:0];
+        sf_left[req1_lane]         <= {req1_stripe, req1_row, req1_column - 4'd1};
+        sf_last_column[req1_lane]  <= 5'(req1_column) == cfg.columns - 5'd1;
+        sf_first_column[req1_lane] <= req1_column == 0;
+        row_left[req1_lane]        <= seg1_has_run ? seg1_run[13:0] : '0;
         if (seg1_stripe_part) begin
-          ahead_reader_tag <= {seg1_req_stripe, seg1_req_row};
+          ahead_reader_tag <= {req1_stripe, req1_row};
         end
       end
-      if (seg3_req_valid && seg3_req_ready) begin
-        has_req3[seg3_req_dest_lane] <= 1'b1;
-        source[seg3_req_dest_lane]     <= seg3_req_source_lane;
-        source_hot[seg3_req_dest_lane] <= LANES'(1) << seg3_req_source_lane;
+      if (req3_valid && req3_ready) begin
+        has_req3[req3_dest_lane] <= 1'b1;
+        source[req3_dest_lane]     <= req3_source_lane;
+        source_hot[req3_dest_lane] <= LANES'(1) << req3_source_lane;
       end
 
       // next-stripe part
@@ -1947,7 +2016,7 @@ module pending
         logic pushed;
         logic popped;
         pushed = run_push && run_push_column == 4'(c) && run_count[c] != 2'd2;
-        popped = seg1_take && seg1_has_run && seg1_req_column == 4'(c);
+        popped = seg1_take && seg1_has_run && req1_column == 4'(c);
         run_count[c] <= run_count[c] + 2'(pushed) - 2'(popped);
         if (pushed) run_any[c] <= 1'b1;
         else if (popped) run_any[c] <= run_count[c] != 2'd1;
