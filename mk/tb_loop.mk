@@ -7,7 +7,7 @@ TB_LOOP_RTL := rtl/common/fsc_pkg.sv rtl/lane/lane_pkg.sv \
   rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/common/cfg_sync.sv \
   $(sort $(wildcard rtl/dispatch/*.sv)) \
   $(filter-out rtl/lane/lane_pkg.sv,$(sort $(wildcard rtl/lane/*.sv))) \
-  rtl/common/skid_buffer.sv rtl/dac/reorder.sv rtl/dac/dac_mult.sv rtl/dac/apply.sv rtl/dac/reorder_apply.sv
+  rtl/common/skid_buffer.sv rtl/common/head_buffer.sv rtl/dac/reorder.sv rtl/dac/dac_mult.sv rtl/dac/apply.sv rtl/dac/reorder_apply.sv
 TB_LOOP_PENDING := $(sort $(wildcard rtl/pending/*_pkg.sv)) \
   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/pending/*.sv))) \
   tests/sim_models/OFS1P3IX.v tests/sim_models/OFS1P3JX.v

@@ -1288,47 +1288,42 @@ module pending
   end
 
   // ---------------------------------------------------------------------------
-  // Segment outputs, from registers
+  // Segment outputs. Each stream is put into a two-entry head buffer,
+  // whose head register is the port, and a lane's ready ends in that buffer.
+  // The choices below see only the buffer's registered room.
 
-  logic [LANES-1:0]  seg1_out_valid;
-  logic [LANES-1:0]  seg1_out_last;
-  logic [LANES-1:0]  seg1_out_empty;
-  logic [52:0]       seg1_out      [LANES];
-  logic [LANES-1:0]  seg3_out_valid;
-  logic [LANES-1:0]  seg3_out_last;
-  logic [LANES-1:0]  seg3_out_empty;
-  logic [52:0]       seg3_out      [LANES];
+  logic [LANES-1:0]  seg3_put;
+  logic [LANES-1:0]  seg1_next_last;
+  logic [LANES-1:0]  seg1_next_empty;
+  logic [52:0]       seg1_next     [LANES];
+  logic [LANES-1:0]  seg3_next_last;
+  logic [LANES-1:0]  seg3_next_empty;
+  logic [52:0]       seg3_next     [LANES];
   logic [LANES-1:0]  load1;
   logic [LANES-1:0]  seg1_load;
   logic [LANES-1:0]  load3;
-
-  // Each output register feeds a buffer on the way to its lane, so the
-  // lane's ready ends in the buffer and the loads below see only the
-  // buffer's registered room.
-  logic [LANES-1:0]  seg1_room;
-  logic [LANES-1:0]  seg3_room;
 
   for (genvar l = 0; l < LANES; l++) begin : g_outputs
     logic [52:0] seg1_body;
     logic [52:0] seg3_body;
 
-    skid_buffer #(.WIDTH(55)) seg1_buffer (
+    head_buffer #(.WIDTH(55)) seg1_buffer (
       .clk      (loop_clk),
       .reset    (clear),
-      .in_valid (seg1_out_valid[l]),
-      .in_ready (seg1_room[l]),
-      .in_data  ({seg1_out_empty[l], seg1_out_last[l], seg1_out[l]}),
+      .in_valid (seg1_load[l]),
+      .in_ready (load1[l]),
+      .in_data  ({seg1_next_empty[l], seg1_next_last[l], seg1_next[l]}),
       .out_valid(seg1_valid[l]),
       .out_ready(seg1_ready[l]),
       .out_data ({seg1_empty[l], seg1_last[l], seg1_body})
     );
 
-    skid_buffer #(.WIDTH(55)) seg3_buffer (
+    head_buffer #(.WIDTH(55)) seg3_buffer (
       .clk      (loop_clk),
       .reset    (clear),
-      .in_valid (seg3_out_valid[l]),
-      .in_ready (seg3_room[l]),
-      .in_data  ({seg3_out_empty[l], seg3_out_last[l], seg3_out[l]}),
+      .in_valid (seg3_put[l]),
+      .in_ready (load3[l]),
+      .in_data  ({seg3_next_empty[l], seg3_next_last[l], seg3_next[l]}),
       .out_valid(seg3_valid[l]),
       .out_ready(seg3_ready[l]),
       .out_data ({seg3_empty[l], seg3_last[l], seg3_body})
@@ -1336,8 +1331,6 @@ module pending
 
     assign seg1_piece[l] = {11'd0, seg1_body[52], sf_stripe[l], sf_row[l], seg1_body[51:0]};
     assign seg3_piece[l] = {11'd0, seg3_body[52], sf_stripe[l], sf_row[l], seg3_body[51:0]};
-    assign load1[l] = !seg1_out_valid[l] || seg1_room[l];
-    assign load3[l] = !seg3_out_valid[l] || seg3_room[l];
   end
 
   // Next-row runs: per column a FIFO of two (tag, pieces), in distributed RAM
@@ -1688,32 +1681,43 @@ module pending
   // so that the take stays off its wide enable; it is stale only while
   // seg1_valid is low.
 
-  always_ff @(posedge loop_clk) begin
+  always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [1:0] bank;
       bank = sf_column[l][1:0];
-      if (seg1_load[l]) begin
-        case (state[l])
-          S_STRIPE: begin
-            seg1_out_last[l]  <= ahead_is_last && row_left[l] == 0;
-            seg1_out_empty[l] <= 1'b0;
-          end
-          S_ROW: begin
-            seg1_out_last[l]  <= row_left[l] == 14'd1;
-            seg1_out_empty[l] <= 1'b0;
-          end
-          default: begin
-            seg1_out_last[l]  <= 1'b1;
-            seg1_out_empty[l] <= 1'b1;
-          end
-        endcase
-      end
-      if (load1[l]) begin
-        case (state[l])
-          S_STRIPE: seg1_out[l] <= {ahead_head[0][84], ahead_head[0][51:0]};
-          S_ROW:    seg1_out[l] <= {bank_first[bank][84] || bank_first_bad[bank], bank_first[bank][51:0]};
-          default:  seg1_out[l] <= '0;
-        endcase
+      case (state[l])
+        S_STRIPE: begin
+          seg1_next_last[l]  = ahead_is_last && row_left[l] == 0;
+          seg1_next_empty[l] = 1'b0;
+          seg1_next[l]       = {ahead_head[0][84], ahead_head[0][51:0]};
+        end
+        S_ROW: begin
+          seg1_next_last[l]  = row_left[l] == 14'd1;
+          seg1_next_empty[l] = 1'b0;
+          seg1_next[l]       = {bank_first[bank][84] || bank_first_bad[bank], bank_first[bank][51:0]};
+        end
+        default: begin
+          seg1_next_last[l]  = 1'b1;
+          seg1_next_empty[l] = 1'b1;
+          seg1_next[l]       = '0;
+        end
+      endcase
+    end
+  end
+
+  // Segment 3: the closing marker of a first column, or a direct queue piece
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      seg3_put[l] = direct_take[l] ||
+                    (state[l] == S_WAIT3 && sf_first_column[l] && own_done[l] && load3[l]);
+      if (direct_take[l]) begin
+        seg3_next_last[l]  = direct_last[l];
+        seg3_next_empty[l] = direct_empty[l];
+        seg3_next[l]       = direct_empty[l] ? '0 : head_first[source[l]][52:0];
+      end else begin
+        seg3_next_last[l]  = 1'b1;
+        seg3_next_empty[l] = 1'b1;
+        seg3_next[l]       = '0;
       end
     end
   end
@@ -1781,8 +1785,6 @@ module pending
         chip_total[l]      <= '0;
         chip_reserved[l]   <= '0;
         run_pending[l]     <= 1'b0;
-        seg1_out_valid[l]  <= 1'b0;
-        seg3_out_valid[l]  <= 1'b0;
         queue_busy[l]      <= 1'b0;
         row_tag_bad[l]     <= 1'b0;
       end
@@ -2051,10 +2053,6 @@ module pending
         bank = sf_column[l][1:0];
         row_tag_bad[l] <= 1'b0;
 
-        if (load1[l]) seg1_out_valid[l] <= 1'b0;
-        if (load3[l]) seg3_out_valid[l] <= 1'b0;
-
-        if (seg1_load[l]) seg1_out_valid[l] <= 1'b1;
         if (row_take[l]) begin
           row_tag_bad[l] <= bank_first_bad[bank];
           row_left[l]    <= row_left[l] - 14'd1;
@@ -2062,26 +2060,13 @@ module pending
 
         case (state[l])
           S_WAIT3:
-            if (sf_first_column[l]) begin
-              if (own_done[l] && load3[l]) begin
-                seg3_out_valid[l] <= 1'b1;
-                seg3_out_last[l]  <= 1'b1;
-                seg3_out_empty[l] <= 1'b1;
-                seg3_out[l]       <= '0;
-              end
-            end else if (start3[l]) begin
+            if (!sf_first_column[l] && start3[l]) begin
               queue_busy[source[l]] <= !(direct_take[l] && direct_last[l]);
             end
           default: ;
         endcase
 
-        if (direct_take[l]) begin
-          seg3_out_valid[l] <= 1'b1;
-          seg3_out_last[l]  <= direct_last[l];
-          seg3_out_empty[l] <= direct_empty[l];
-          seg3_out[l]       <= direct_empty[l] ? '0 : head_first[source[l]][52:0];
-          if (direct_last[l] && state[l] == S_DIRECT) queue_busy[source[l]] <= 1'b0;
-        end
+        if (direct_take[l] && direct_last[l] && state[l] == S_DIRECT) queue_busy[source[l]] <= 1'b0;
 
         // own_done: close the lane's generation with a marker
         if (own_done[l]) begin
