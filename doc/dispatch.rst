@@ -268,8 +268,14 @@ subfield. If it is still open without ``own_done``, the slot waits for
 ``seg1_req`` for a slot is sent once its feeders have closed and its lane
 has taken the context. Sending it earlier could leave the manager streaming
 segment 1 into a lane that is still waiting for a table fetch that itself
-needs the manager. ``seg3_req`` is sent after the manager has accepted the
-slot's ``seg1_req`` and once the left neighbor's ``own_done`` has been seen.
+needs the manager. ``seg3_req`` is sent after the manager's request buffer
+has taken the slot's ``seg1_req`` and once the left neighbor's ``own_done``
+has been seen. The manager can therefore take a ``seg3_req`` before the
+``seg1_req`` of the same subfield. That order is safe, because a slot is
+only set up after the lane's previous subfield has closed, and the manager
+starts segment 3 only from the state that segment 1 leaves behind. The
+queue protocol model sends the two requests independently and covers
+either order.
 The source lane is the left neighbor's lane, which can be the destination
 lane itself when the neighbor closed before the subfield was dispatched.
 

@@ -246,9 +246,7 @@ cycle after the synchronizer, which is the same as a synchronizer of one more
 stage. It keeps the synchronizer's output off the request paths. The ready
 outputs take a second registered copy of their own, kept active low so that
 synthesis cannot merge it with the clear register, whose net reaches every
-queue of the manager. ``seg1_req_ready`` has a third register, which also
-carries the check that no run waits to be queued, so that the request path
-starts beside the request logic. A loop or
+queue of the manager. A loop or
 SRAM domain reset loses every piece in the manager, and the control unit
 latches ``F_LOOP_RESET`` or ``F_SRAM_RESET`` for it.
 
@@ -271,8 +269,8 @@ When requests meet
 - A ``seg3_req`` whose source queue is being read by another lane waits until
   that lane reaches its marker, and two lanes never read one queue at once.
 - ``seg1_req`` for a lane that has not closed, ``seg1_req`` while a run waits
-  to be queued, and ``seg3_req`` for a lane that already has one, are held by
-  their ready.
+  to be queued, and ``seg3_req`` for a lane that already has one, wait at the
+  head of their request buffer, and the requests behind them wait too.
 - Above four columns two lanes want one bank: the lowest lane gets it, the
   other waits until the first has streamed its run.
 - ``job_start`` with a fetch in flight: its words, and those of every fetch
@@ -288,16 +286,27 @@ with the SRAM model and every ready high.
 =============================================== =========
 From, to                                        Cycles
 =============================================== =========
-``seg1_req`` taken, empty last beat              2
-``seg1_req`` taken, first next-row piece         2
-``seg3_req`` taken, first direct piece           2
+``seg1_req`` taken, empty last beat              3
+``seg1_req`` taken, first next-row piece         3
+``seg3_req`` taken, first direct piece           3
 ``closed``, ``closed_ack_valid``                 1
 ``tbl_req`` taken, first ``tbl_rsp`` word        11
 =============================================== =========
 
-The requests are registered before the streams act on them. A first piece in
-the cycle after the request, as the stand-in of the loop testbench gives it,
-made the request paths miss loop_clk. Both segments stream one piece per cycle
+Each request waits in a two-entry buffer of its own before the streams act
+on it, and ``seg1_req_ready`` and ``seg3_req_ready`` are the buffers' room,
+low while the ports are held. The dispatcher's request registers are placed
+far from the manager, and in Release run 1 the manager's reset and slot
+state reached the dispatcher's request logic and came back in one cycle
+(12.43 ns against 10.67 ns on seed 1). The segment outputs go through head
+buffers in the same way. Each output register is the port, and a spare
+entry takes the next piece while the lane holds the port, so a lane's ready
+ends in the buffer and the manager's choices see only the registered room
+of the spare entry. Unlike a skid buffer, this adds no cycle to a segment:
+with skid buffers the loop-level rate fell to 89.2 M shots/s at 4 columns of
+22 shots, and with head buffers it is 90.9 M (run_loop.py on commit
+5732c4b). A first piece in the cycle after the request, as the stand-in of
+the loop testbench gives it, made the request paths miss loop_clk. Both segments stream one piece per cycle
 from chip (the smoke test measured 400 next-row pieces in 399 cycles after the
 first). A run longer than its buffer streams the rest at the rate at which the
 SRAM reads it ahead, about 0.5 pieces per cycle with no other client, and so
