@@ -293,7 +293,7 @@ From, to                                        Cycles
 ``tbl_req`` taken, first ``tbl_rsp`` word        11
 =============================================== =========
 
-Each request waits in a two-entry buffer of its own before the streams act
+Each request waits in a two-entry head buffer of its own before the streams act
 on it, and ``seg1_req_ready`` and ``seg3_req_ready`` are the buffers' room,
 low while the ports are held. The dispatcher's request registers are placed
 far from the manager, and in Release run 1 the manager's reset and slot

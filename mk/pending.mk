@@ -1,7 +1,7 @@
 # Pending-fragment manager and ZBT controller: lint, smoke test and out-of-context timing
 
 PENDING_BUILD := $(BUILD)/pending
-PENDING_COMMON := rtl/common/fsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/skid_buffer.sv rtl/common/head_buffer.sv \
+PENDING_COMMON := rtl/common/fsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/head_buffer.sv \
                   rtl/common/async_fifo.sv rtl/common/sync_fifo.sv
 PENDING_RTL := rtl/pending/zbt_ctrl.sv rtl/pending/pending.sv
 # Models of the I/O cell flops that zbt_ctrl instantiates; out of context they

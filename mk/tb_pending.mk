@@ -21,7 +21,7 @@ $(TB_PENDING_DIR)/zbt/Vtb_zbt: $(TB_ZBT_SOURCES)
 	  > $(TB_PENDING_DIR)/zbt/build.log 2>&1 || { tail -n 30 $(TB_PENDING_DIR)/zbt/build.log; exit 1; }
 
 TB_PENDING_SOURCES := rtl/common/fsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
-  rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/common/skid_buffer.sv rtl/common/head_buffer.sv rtl/pending/zbt_ctrl.sv rtl/pending/pending.sv \
+  rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/common/head_buffer.sv rtl/pending/zbt_ctrl.sv rtl/pending/pending.sv \
   tests/sim_models/OFS1P3IX.v tests/sim_models/OFS1P3JX.v tests/tb/models/zbt_sram.sv tests/tb/unit/zbt/sram_board.sv tests/tb/unit/pending/pending_harness.sv \
   tests/tb/unit/pending/tb_pending.sv
 

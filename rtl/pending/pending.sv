@@ -183,9 +183,9 @@ module pending
   assign hold = !ports_open || loop_reset || job_start;
 
   // ---------------------------------------------------------------------------
-  // Dispatcher requests wait in buffers of their own, so that neither the
-  // request's fields nor its ready reach logic on the far side of the die in
-  // the same cycle. Nothing is taken in while the manager holds its ports.
+  // Dispatcher requests wait in head buffers of their own, so that neither
+  // the request's fields nor its ready reach logic on the far side of the die
+  // in the same cycle. Nothing is taken in while the manager holds its ports.
 
   logic        req1_valid;
   logic        req1_ready;
@@ -201,7 +201,7 @@ module pending
   logic [1:0]  req3_dest_lane;
   logic [1:0]  req3_source_lane;
 
-  skid_buffer #(.WIDTH(42)) seg1_req_buffer (
+  head_buffer #(.WIDTH(42)) seg1_req_buffer (
     .clk      (loop_clk),
     .reset    (clear),
     .in_valid (seg1_req_valid && !hold),
@@ -212,7 +212,7 @@ module pending
     .out_data ({req1_lane_hot, req1_lane, req1_stripe, req1_row, req1_column})
   );
 
-  skid_buffer #(.WIDTH(4)) seg3_req_buffer (
+  head_buffer #(.WIDTH(4)) seg3_req_buffer (
     .clk      (loop_clk),
     .reset    (clear),
     .in_valid (seg3_req_valid && !hold),
