@@ -319,6 +319,13 @@ garbled tail arrived 2.2 us later with the pattern stopped. A cut word can
 therefore start while the beam is still on, and only rule 1 keeps it from
 the deflector.
 
+The words after the cut one can be garbled as well. The ODDRX2F simulation
+model starts the interrupted beat again when the clock returns, so in
+top_r4_lock_drop the two words after the cut one arrive two bit times out of
+line, ahead of the zeros of the reset. Rule 2 drops them because the
+alignment counts as lost from the pause itself, not only from the first
+kind-0 word.
+
 We make the reset itself cut-free and leave the clock stop to the receiver,
 rather than accept a cut word whenever the beam has stopped. A cut SHOT
 word keeps its kind bits, which leave first, so without these rules the

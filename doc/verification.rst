@@ -63,12 +63,13 @@ check added:
   reset alone never cuts one, but a stopped link clock freezes the
   serializer in mid-word (*Reorder, stage-error apply and DAC link*,
   section Cut words). Such a word is accepted only where the receiver rules
-  of that section drop it, that is when it completes less than 18 ns of
-  running clock after a pause of ``dac_clk`` longer than 4 ns, or after a
-  kind-0 word other than IDLE and before 16 IDLE words have been seen
-  again, and only if the beam-enable pattern has stopped. Every other such
-  word fails. The run reports how many there were and, for a cut word, when
-  its first bit left against the pattern's last rising edge.
+  of that section drop it, that is when it completes after a pause of
+  ``dac_clk`` longer than 4 ns or after a kind-0 word other than IDLE, and
+  before the receiver has found the training sequence again (16 IDLE words
+  at its alignment, or a new alignment), and only if the beam-enable pattern
+  has stopped. Every other such word fails. The run reports how many there
+  were and, for a cut word, when its first bit left against the pattern's
+  last rising edge.
 * At the end every marker's fault bit, and the bit of an injected fault,
   must be set in ``FAULT``. The beam-enable pair must have stopped toggling
   after a fault, and must still toggle at the end of a clean run.
@@ -426,6 +427,18 @@ garbled tail arrived after the clocks came back. In ``top_reset_dac`` the
 receiver read one word out of the training sequence with its old alignment,
 after the zeros of the reset had already marked the alignment as lost.
 
+The loop timing change of commit 538b8d9 moved the words by a few cycles,
+and in ``top_r4_lock_drop`` the lock drop now comes two cycles later in the
+link frame. The clock stops after two bits of a beat, which cuts word 31
+(first bit 8 ns before the last rising edge of beam enable). The serializer
+models start that beat again when the clock returns, so words 32 and 33
+arrive two bit times out of line, 11 and 19 ns after the clock came back and
+before the zeros of the reset. The testbench used to drop only the word in
+progress at a pause (18 ns of running clock), so it failed word 33. It now
+takes a pause as a lost alignment, as rule 1 of the cut-word rules says, and
+the case passes. On commit 49c11ab the clock stopped at the end of a beat,
+the last word handed over left whole, and no word was cut.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -449,6 +462,9 @@ build                                                                           
                                 pieces out of the ring
 word matching no handshake      the rule without the receiver exceptions, on    top_r4_lock_drop fails on words 32 and 33
                                 the design as built
+word kept after training again  ``+plant=late_garble`` on top_r4_lock_drop,     word 50 is c000000000000001 and matches no
+                                which changes one word in the gearbox after     word handed to the link (beam off, kept by
+                                the receiver has trained again                  the receiver)
 F_RANGE pulse, word below       ``dac-mutants`` rows ``range_low``,             word mismatch at 1587, F_RANGE is 0 at 1393,
 DEFL_MIN, whole words across a  ``range_pulse`` and ``reset_cut``               dac reset: word 149 cut or changed
 DAC reset (dac-smoke)

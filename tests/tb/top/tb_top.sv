@@ -766,10 +766,11 @@ module tb_top #(
   // but a stopped link clock freezes the serializer wherever it is, so after
   // ref_stop or lock_drop a word can arrive as its head and a garbled tail.
   // A word that matches no handshake is accepted only where the DAC receiver
-  // must drop it: it straddles a pause of dac_clk, or it comes after a lost
-  // alignment (a kind-0 word other than IDLE) and before 16 IDLE words have
-  // been seen again. The beam-enable pattern must also be stopped when it
-  // arrives. Any other such word fails.
+  // must drop it: the alignment was lost, by a pause of dac_clk or by a
+  // kind-0 word other than IDLE, and the receiver has not found the training
+  // sequence again (16 IDLE words at its alignment, or a new alignment). The
+  // beam-enable pattern must also be stopped when it arrives. Any other such
+  // word fails.
   localparam realtime CLOCK_PAUSE = 4ns;
 
   int fragments = 0;
@@ -777,14 +778,21 @@ module tb_top #(
   realtime rise_at_word [$];
   bit      dropped_at_word [$];
   realtime dac_clock_edge = 0;
-  realtime dac_clock_resumed = -1us;
   bit      alignment_lost = 1'b0;
   int      idles_at_loss = 0;
 
   always @(posedge beam_enable) last_rise = $realtime;
 
+  // Alignment lost and found again
+  // A pause loses the alignment for every later word, not only for the word
+  // in progress. After a stop the serializer models send the half nibble in
+  // progress again, so every later bit comes two bit times late and the
+  // words after a lock drop are cut at the wrong boundary.
   always @(dac_clk) begin
-    if ($realtime - dac_clock_edge > CLOCK_PAUSE && dac_clock_edge > 0) dac_clock_resumed = $realtime;
+    if ($realtime - dac_clock_edge > CLOCK_PAUSE && dac_clock_edge > 0) begin
+      alignment_lost = 1'b1;
+      idles_at_loss = dac_receiver.idle_words;
+    end
     dac_clock_edge = $realtime;
   end
 
@@ -796,12 +804,12 @@ module tb_top #(
   always @(dac_receiver.idle_words) if (alignment_lost && dac_receiver.idle_words >= idles_at_loss + 16)
     alignment_lost = 1'b0;
 
-  // A word takes 16 ns of running clock at the pins, plus the receiver's
-  // sampling delay
+  always @(dac_receiver.relocks) alignment_lost = 1'b0;
+
   always @(dac_receiver.last_word_time)
     while (rise_at_word.size() < dac_receiver.words.size()) begin
       rise_at_word.push_back(last_rise);
-      dropped_at_word.push_back(alignment_lost || $realtime - dac_clock_resumed < 18ns);
+      dropped_at_word.push_back(alignment_lost);
     end
 
   task automatic compare_pass(input int start, input int count_expected, input bit exact_count);
@@ -1028,6 +1036,23 @@ module tb_top #(
   string plant = "";
 
   initial void'($value$plusargs("plant=%s", plant));
+
+  // +plant=late_garble changes one word in the gearbox once the receiver has
+  // trained again after the PLL lost lock, so the word is kept and must fail
+  initial begin
+    #(1ns);
+    if (plant == "late_garble") begin
+      wait (`TB_PLL_LOCK === 1'b1);
+      wait (`TB_PLL_LOCK === 1'b0);
+      wait (alignment_lost);
+      wait (!alignment_lost);
+      repeat (20) @(posedge dut.dac_sclk);
+      $display("%t plant late_garble: one changed word in the gearbox", $realtime);
+      `TB_FORCE(dut.dac_link.gearbox.current, 64'hC000_0000_0000_0001)
+      @(posedge dut.dac_sclk);
+      `TB_RELEASE(dut.dac_link.gearbox.current)
+    end
+  end
 
   task automatic check_ring_limit();
     checks++;
