@@ -294,6 +294,9 @@ module apply
   logic        hold_staying;
   logic        blank_moving;
   logic        blank_staying;
+  // Kept apart, see below
+  (* keep *) logic other_moving;
+  (* keep *) logic other_staying;
 
   assign handshake   = valid_7 && tx_ready;
   assign word_fault  = (data_7 && (range_bad_7 || stale_7 || !stage_ok_7)) || poison_7;
@@ -308,10 +311,16 @@ module apply
     else if (fault_seen) hold_moving = 1'b0;
     else                 hold_moving = hold || hold_request || (valid_7 && word_fault);
 
-    blank_moving  = (data_6 && (range_bad_6 || soon_6 || !stage_ok_6)) || poison_6 ||
+    // The age flags enter one gate before the output multiplexers. Their
+    // registers sit with the age chain, which the placer puts beside the
+    // predictor at the far side of the die, and with every other term
+    // folded in first the long wire from there is followed by two LUTs.
+    other_moving  = (data_6 && (range_bad_6 || !stage_ok_6)) || poison_6 ||
                     !data_6 || fault_latched || hold_moving;
-    blank_staying = (data_7 && (range_bad_7 || soon_7 || !stage_ok_7)) || poison_7 ||
+    other_staying = (data_7 && (range_bad_7 || !stage_ok_7)) || poison_7 ||
                     !data_7 || fault_latched || hold_staying;
+    blank_moving  = other_moving || (data_6 && soon_6);
+    blank_staying = other_staying || (data_7 && soon_7);
   end
 
   always_ff @(posedge dac_sclk) begin
