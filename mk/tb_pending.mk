@@ -10,7 +10,7 @@ TB_PENDING_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wn
 TB_PENDING_UNOPTIMIZED := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 TB_ZBT_SOURCES := rtl/common/fsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
-  rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/pending/zbt_ctrl.sv \
+  rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/common/head_buffer.sv rtl/pending/zbt_ctrl.sv \
   tests/sim_models/OFS1P3IX.v tests/sim_models/OFS1P3JX.v tests/tb/models/zbt_sram.sv tests/tb/unit/zbt/sram_board.sv tests/tb/unit/zbt/tb_zbt.sv
 
 .PHONY: tb-zbt tb-pending tb-pending-ring tb-pending-bypass

@@ -73,15 +73,39 @@ module zbt_ctrl
   logic [4:0]  host_reads_out;
   logic        host_rsp_pop;
 
+  logic        host_in_valid;
+  logic        host_in_ready;
+  logic [52:0] host_in_data;
+  logic        host_port_reset;
+
+  // The requests wait in a head buffer in front of the crossing FIFO, so
+  // that the control unit's engine sees a registered ready rather than the
+  // FIFO's full flag, which is placed beside the controller at the far end
+  // of the die. An SRAM reset reaches the buffer through a synchronizer of
+  // its own, like the FIFO's write side, so that the port takes nothing while
+  // the controller is in reset and the buffer is emptied with the FIFO.
+  reset_sync host_reset_sync (.clk(sys_clk), .arst(sys_reset | sram_reset), .reset(host_port_reset));
+
   assign host_read_credit = host_reads_out < 5'd16;
-  assign host_wr_valid    = tblw_valid || (tblr_valid && host_read_credit);
-  assign host_wr_data     = tblw_valid ? {1'b1, tblw_addr, tblw_data} : {1'b0, tblr_addr, 32'd0};
-  assign tblw_ready       = host_wr_ready;
-  assign tblr_ready       = host_wr_ready && !tblw_valid && host_read_credit;
+  assign host_in_valid    = !host_port_reset && (tblw_valid || (tblr_valid && host_read_credit));
+  assign host_in_data     = tblw_valid ? {1'b1, tblw_addr, tblw_data} : {1'b0, tblr_addr, 32'd0};
+  assign tblw_ready       = !host_port_reset && host_in_ready;
+  assign tblr_ready       = !host_port_reset && host_in_ready && !tblw_valid && host_read_credit;
+
+  head_buffer #(.WIDTH(53)) host_buffer (
+    .clk      (sys_clk),
+    .reset    (host_port_reset),
+    .in_valid (host_in_valid),
+    .in_ready (host_in_ready),
+    .in_data  (host_in_data),
+    .out_valid(host_wr_valid),
+    .out_ready(host_wr_ready),
+    .out_data (host_wr_data)
+  );
   assign host_rsp_pop     = tblr_rsp_valid;
 
   always_ff @(posedge sys_clk) begin
-    if (sys_reset) host_reads_out <= '0;
+    if (host_port_reset) host_reads_out <= '0;
     else host_reads_out <= host_reads_out + 5'(tblr_valid && tblr_ready) - 5'(host_rsp_pop);
   end
 

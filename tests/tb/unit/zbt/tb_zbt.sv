@@ -592,8 +592,15 @@ module tb_zbt;
     cycle <= cycle + 1;
   end
 
-  // Illegal control planted at the board
-  assign adv_ld_to_board = sram_adv_ld || (inject == "illegal_control" && cycle == 4000);
+  // Illegal control planted at the board: ADV high from cycle 4000 on, at
+  // the first edge with no burst open, which is illegal whatever the
+  // controller drives. A fixed cycle can fall inside a burst, where ADV high
+  // is a legal burst continue.
+  assign adv_ld_to_board = sram_adv_ld || (inject == "illegal_control" && cycle >= 4000 &&
+                                           board.part.illegal_controls == 0 && !board.part.burst_open);
+
+  always @(posedge sram_clk)
+    if (inject == "illegal_control" && board.part.illegal_controls != 0) void'(fire("illegal_control"));
 
   // Host read-back perr count
   always @(posedge sys_clk) if (tblr_rsp_valid && tblr_rsp_perr) perr_seen_host++;
