@@ -14,6 +14,8 @@ module control
   // Clocks and resets
   input  logic                  sys_clk,
   input  logic                  sys_reset,
+  // second copy, for the flash updater beside the configuration pins
+  input  logic                  flash_reset,
   input  logic                  osc_clk,
   input  logic                  osc_reset,
   input  logic                  dac_sclk,
@@ -333,7 +335,7 @@ module control
   );
 
   flash_updater updater (
-    .sys_clk, .sys_reset,
+    .sys_clk, .sys_reset(flash_reset),
     .command_write(flash_command_write), .command(flash_command), .flash_address,
     .buffer_write(flash_buffer_write), .buffer_address(flash_buffer_address),
     .buffer_wdata(bus_wdata), .buffer_rdata(flash_buffer_rdata),

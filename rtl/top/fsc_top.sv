@@ -103,7 +103,7 @@ module fsc_top
   // Reset copies, one per unit
   logic [8:0] loop_reset_unit;
   logic [5:0] dac_reset_unit;
-  logic [2:0] sys_reset_unit;
+  logic [3:0] sys_reset_unit;
   logic [2:0] sram_reset_unit;
 
   reset_fanout #(.COPIES(9)) loop_reset_copies (
@@ -114,7 +114,7 @@ module fsc_top
     .clk(dac_sclk), .reset(dac_reset), .copies(dac_reset_unit)
   );
 
-  reset_fanout #(.COPIES(3)) sys_reset_copies (
+  reset_fanout #(.COPIES(4)) sys_reset_copies (
     .clk(sys_clk), .reset(sys_reset), .copies(sys_reset_unit)
   );
 
@@ -654,6 +654,7 @@ module fsc_top
   control #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) control_unit (
     .sys_clk(sys_clk),
     .sys_reset(sys_reset_unit[2]),
+    .flash_reset(sys_reset_unit[3]),
     .osc_clk(osc_clk),
     .osc_reset(osc_reset),
     .dac_sclk(dac_sclk),

@@ -59,7 +59,7 @@ module tb_ethernet;
   logic        flash_cs_n, flash_mosi, reconfig_n;
 
   control #(.PHY_RESET_CYCLES(200), .TXC_DELAY_TAPS(0)) dut (
-    .sys_clk, .sys_reset, .osc_clk, .osc_reset, .dac_sclk, .dac_reset(1'b0), .pll_locked(1'b1),
+    .sys_clk, .sys_reset, .flash_reset(sys_reset), .osc_clk, .osc_reset, .dac_sclk, .dac_reset(1'b0), .pll_locked(1'b1),
     .shot_sclk, .shot_fault_pulse('0), .ifm_fault_pulse('0),
     .loop_clk, .loop_reset(1'b0), .loop_fault_pulse('0),
     .sram_clk, .sram_reset(1'b0), .sram_fault_pulse('0), .dac_fault_pulse('0),

@@ -64,7 +64,7 @@ module tb_control_eth;
   logic                  phy_reset_n, flash_cs_n, flash_mosi, reconfig_n;
 
   control #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) dut (
-    .sys_clk, .sys_reset, .osc_clk, .osc_reset, .dac_sclk, .dac_reset, .pll_locked,
+    .sys_clk, .sys_reset, .flash_reset(sys_reset), .osc_clk, .osc_reset, .dac_sclk, .dac_reset, .pll_locked,
     .shot_sclk, .shot_fault_pulse('0), .ifm_fault_pulse('0),
     .loop_clk, .loop_reset, .loop_fault_pulse('0), .sram_clk, .sram_reset, .sram_fault_pulse('0),
     .dac_fault_pulse('0), .fault_latched, .beam_kill, .cfg, .job_start, .beam_request,
