@@ -154,7 +154,11 @@ from a longer reset. The glue logic in ``fsc_top`` uses the domain reset
 directly. The ``job_start`` pulse out of its handshake into loop_clk gets the
 same treatment, one copy each for the dispatcher, the four lanes, the manager
 and the reorder unit, because every one of them gates its ready outputs with
-it in the cycle of the pulse.
+it in the cycle of the pulse. The control unit takes two sys_clk copies, one
+for the flash updater, which is placed beside the configuration pins at the
+bottom edge, and one for the rest of the unit at the top. With a single copy,
+seed 4 of full-size run 12 missed sys_clk by 0.73 ns on a path from the copy
+at the top through the updater's state logic.
 
 The shot link receiver takes ``shot_reset`` itself and makes one register
 copy per block (aligner, parser, FIFO write side and hold), as described on
@@ -168,15 +172,24 @@ the port reset, which is the controller's own copy from ``reset_fanout``.
 The two host crossing FIFOs take a further register of it, because their
 sys_clk-side synchronizers sit with the control unit and would otherwise pull
 the copy away from the grant logic. ``host_take`` is gated by the port reset,
-so the later FIFO reset opens nothing early.
+so the later FIFO reset opens nothing early. The host's requests wait in a
+head buffer in front of the request FIFO, so the control unit's engine sees
+a registered ready rather than the FIFO's full flag at the bottom of the die.
+The buffer and the host port readies take the SRAM reset through a
+``reset_sync`` of their own in sys_clk, like the FIFO's write side, so the
+port takes nothing while the controller is in reset and the buffer is
+emptied together with the FIFO.
 
 In both units no reset reaches a wide enable through a long net. In the shot
 FIFO the flush request is a register of the domain reset and of the loop
 reset seen in shot_sclk, and the grant's address and data registers in the
 SRAM controller are loaded without the reset term, since ``grant_valid`` is
-cleared by it. The manager's word registers still take their enable from
-``piece_req_ready``, which carries the controller's reset, but that copy is
-no longer pulled toward the control unit. Every crossing FIFO builds its side resets from its own
+cleared by it. The manager's words reach the controller through a head
+buffer, so ``piece_req_ready``, which carries the controller's reset, ends
+in the buffer's head, and the manager's word registers take their enable
+from the buffer's registered room. Seeds 1 of full-size run 12 and 4 of
+full-size run 13 missed sram_core_clk (146.37 and 147.65 MHz) on the path
+from the word registers through the grant back into their enable. Every crossing FIFO builds its side resets from its own
 ``reset_sync`` blocks, which are kept in synthesis. Otherwise the
 synchronizers of FIFOs with the same two resets (the four crossings of the
 pending manager, for example) are merged into one flop whose output spans

@@ -350,6 +350,11 @@ word of an earlier fetch is still owed to the dispatcher, so one fetch is
 outstanding at a time and the 16-word response FIFO never needs a level
 check on the SRAM side.
 
+The three words of a piece leave the manager through a two-entry head
+buffer, whose head register drives ``piece_req_*``. It adds no cycle and
+keeps the order of the words, and the controller's grant reaches only the
+buffer, not the wide enable of the manager's word registers.
+
 Faults
 ~~~~~~
 

@@ -39,11 +39,6 @@ module head_buffer #(
     end
   end
 
-`ifndef SYNTHESIS
-  always @(posedge clk)
-    if (!reset && in_valid && !in_ready) $error("head_buffer input while the spare entry is full");
-`endif
-
   // Both entries load whenever they are free, valid or not
   always_ff @(posedge clk) begin
     if (head_free)    out_data   <= spare_valid ? spare_data : in_data;

@@ -2121,14 +2121,25 @@ module pending
   logic [63:0] assembly;
   logic        assembly_perr;
 
+  logic        word_room;
+
   assign sram_request_take = !next_valid;
-  assign word_done   = word_valid && piece_req_ready && word_index == 2'd2;
+  assign word_done   = word_valid && word_room && word_index == 2'd2;
   assign next_piece  = next_valid && (!word_valid || word_done);
 
-  assign piece_req_valid = word_valid;
-  assign piece_req_write = word_write;
-  assign piece_req_addr  = word_addr;
-  assign piece_req_data  = word_data;
+  // The words reach the controller through a head buffer, so that its grant
+  // ends in the buffer's head and the word registers' wide enable sees only
+  // the buffer's registered room
+  head_buffer #(.WIDTH(53)) word_buffer (
+    .clk      (sram_clk),
+    .reset    (sram_reset),
+    .in_valid (word_valid),
+    .in_ready (word_room),
+    .in_data  ({word_write, word_addr, word_data}),
+    .out_valid(piece_req_valid),
+    .out_ready(piece_req_ready),
+    .out_data ({piece_req_write, piece_req_addr, piece_req_data})
+  );
 
   always_ff @(posedge sram_clk) begin
     if (sram_reset) begin
@@ -2146,7 +2157,7 @@ module pending
         word_index <= '0;
       end else if (word_done) begin
         word_valid <= 1'b0;
-      end else if (word_valid && piece_req_ready) begin
+      end else if (word_valid && word_room) begin
         word_index <= word_index + 2'd1;
       end
 
@@ -2162,7 +2173,7 @@ module pending
       word_addr  <= next_request.addr;
       word_data  <= next_request.data[31:0];
       word_rest  <= {10'd0, next_request.data[85:32]};
-    end else if (word_valid && piece_req_ready) begin
+    end else if (word_valid && word_room) begin
       word_addr <= word_addr + 20'd1;
       word_data <= word_rest[31:0];
       word_rest <= {32'd0, word_rest[63:32]};
