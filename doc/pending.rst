@@ -83,6 +83,23 @@ its empty segment-3 beat is loaded in the cycle of the lane's ``own_done``
 without waiting for the ``seg3_req``. Pieces leave with the destination's row
 and stripe filled in.
 
+The take of a queue reads registers only, so that it stays short although
+the lanes and the queues are spread over the die. Each lane keeps a mask of
+the queue that it streams and a mask of the queue that its ``seg3_req``
+names while no other lane streams that queue, both registered from the next
+values of its state and request, and a flag for S_WAIT3 outside the first
+column. A queue is taken when its head flag is set and a lane that may read
+it has room in its segment-3 output, so the segment-3 start is no longer a
+term in front of the take. The request mask uses the queue's busy flag a
+cycle old. This costs no cycle, because a lane starts only on a generation
+match, which lags the generation pop by a cycle as well, and it admits no
+second reader, because no lane matches the generation that another lane has
+just started on. An assertion in the RTL checks in every simulation that
+each start and take equals the one that the state, the request and the busy
+flag give. The generation FIFO moves its read pointer and count a cycle
+after the pop, and the head tag and the level that the comparators read add
+the pending pop, so the match sees the queue as it is after the take.
+
 Example: the neighbor is stalled and the lane sends 2,300 right pieces. The
 first 2,045 go on chip, the next ones spill. When the neighbor starts
 reading, the manager refills the spilled pieces in order, and a piece that
@@ -103,7 +120,10 @@ holds nothing that has not been read ahead, no read of the ring is in
 flight and the buffer has room, one piece per cycle and never in the cycle in
 which an SRAM answer is written into the same bank. An answer waits one cycle
 in a register of its own before its bank, so that this check reads a
-register. Otherwise the piece is written
+register. The piece is written into the bank a cycle after it is chosen,
+and its data is taken in that cycle from the port register, which still
+holds it because an emptied port register loads only at the end of the
+cycle. Otherwise the piece is written
 to the ring, and the ring is read ahead into the buffer whenever the buffer
 has room, at the SRAM's rate. The two paths cannot overtake each other,
 because the direct path opens only once the ring and its reads have drained.
@@ -141,7 +161,10 @@ bank's column was still changing when it was decided. Up to four columns a
 bank never moves.
 
 The ring offsets are kept in distributed RAM, one write and one read offset
-per column, in words, stepping by three. The ring size and base come from
+per column, in words, stepping by three. Each offset is stored with a flag
+that it is the ring's last piece, set when the step leaves the last piece
+but one, so that the step after the table read selects on a stored bit
+instead of comparing the offset that it has just read. The ring size and base come from
 the column count (section Memory map), and the fullness is counted in
 stage 2, where a piece for a full ring is dropped with ``F_QUEUE_OVERFLOW``.
 
@@ -587,30 +610,30 @@ Resources and known problems
 ----------------------------
 
 The architecture budgets 4,500 LUTs and 14 EBRs for the manager and the
-controller together. Out of context, after routing, seed 1 (the controller
-from the rules of ``make pending-ooc``, the manager from run V7 of the
-out-of-context run record, made with the same commands):
+controller together. Out of context, after routing, seed 1 of ``make
+pending-ooc`` (run W4 of the out-of-context run record):
 
 ======== ======== ====== ====== ===== ==========================================
 Unit     LUTs     FFs    RAMW   EBR   Clocks against their targets plus a third
 ======== ======== ====== ====== ===== ==========================================
-zbt_ctrl 436      498    23     0     sram_clk 231.8 MHz, sys_clk 230.7 MHz,
+zbt_ctrl 424      498    23     0     sram_clk 258.9 MHz, sys_clk 206.0 MHz,
                                       met
-pending  17,420   9,003  96     49    loop_clk 119.0 MHz, missed;
-                                      sram_clk 234.9 MHz, met
+pending  18,358   9,509  98     49    loop_clk 130.5 MHz, met;
+                                      sram_clk 239.1 MHz, met
 ======== ======== ====== ====== ===== ==========================================
 
 LUTs are nextpnr's TRELLIS_COMB cells, which include the four LUTs of every
 distributed RAM cell, and RAMW counts the distributed RAM write cells. The
 EBRs hold the four direct queues (24), the four next-row banks (20) and the
-next-stripe read-ahead (5). On seed 2 the manager gave loop_clk 119.2 MHz and
-sram_clk 213.7 MHz, and the controller 247.9 and 243.9 MHz.
+next-stripe read-ahead (5). On seed 2 the manager gave loop_clk 130.2 MHz and
+sram_clk 228.8 MHz, and the controller 263.2 and 207.2 MHz.
 
-The manager misses loop_clk on both seeds, by 0.40 ns on seed 1 and 0.39 ns
-on seed 2. On both the worst path is a segment-3 take into the reset and
-enable of the segment-3 output register, and more than three quarters of it
-is routing. The manager uses about 4.3 times the LUTs that the budget leaves
-it after the controller. The largest parts are the per-column counters and flags of the
+The manager meets loop_clk plus a third on both seeds, by 0.33 ns on seed 1
+and 0.32 ns on seed 2. The worst paths are the chip FIFO's write pointer
+into the EBR's read enable (seed 1) and a bank move into the next-row
+buffer count (seed 2), and more than two thirds of each is routing. The
+manager uses about 4.5 times the LUTs that the budget leaves it after the
+controller. The largest parts are the per-column counters and flags of the
 sixteen next-row rings and buffers, the sixteen generation comparators, the
 per-slot tag comparators of the head queues, the head queues of the banks,
 the direct queues and the read-ahead, and the piece multiplexers into the

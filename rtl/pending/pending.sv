@@ -233,7 +233,7 @@ module pending
   logic [1:0]  column_class;
   logic [13:0] ring_pieces;
   logic [13:0] ring_last_piece;
-  logic [15:0] ring_last_word;
+  logic [15:0] ring_before_last;     // first word of the ring's last piece but one
   logic [10:0] buffer_room;
 
   localparam int PIECES_2  = 15629;
@@ -247,10 +247,10 @@ module pending
     else if (cfg.columns <= 5'd8) column_class <= 2'd2;
     else column_class <= 2'd3;
     case (column_class)
-      2'd0:    begin ring_pieces <= 14'(PIECES_2); ring_last_word <= 16'(3 * PIECES_2 - 3); end
-      2'd1:    begin ring_pieces <= 14'(PIECES_4); ring_last_word <= 16'(3 * PIECES_4 - 3); end
-      2'd2:    begin ring_pieces <= 14'(PIECES_8); ring_last_word <= 16'(3 * PIECES_8 - 3); end
-      default: begin ring_pieces <= 14'(PIECES_16); ring_last_word <= 16'(3 * PIECES_16 - 3); end
+      2'd0:    begin ring_pieces <= 14'(PIECES_2); ring_before_last <= 16'(3 * PIECES_2 - 6); end
+      2'd1:    begin ring_pieces <= 14'(PIECES_4); ring_before_last <= 16'(3 * PIECES_4 - 6); end
+      2'd2:    begin ring_pieces <= 14'(PIECES_8); ring_before_last <= 16'(3 * PIECES_8 - 6); end
+      default: begin ring_pieces <= 14'(PIECES_16); ring_before_last <= 16'(3 * PIECES_16 - 6); end
     endcase
     ring_last_piece <= ring_pieces - 14'd1;
     case (column_class)
@@ -441,6 +441,7 @@ module pending
   logic [GEN_LOG2-1:0] gen_write [LANES];
   logic [GEN_LOG2-1:0] gen_read  [LANES];
   logic [GEN_LOG2:0] gen_count [LANES];
+  logic [LANES-1:0] gen_held;        // a generation is left after the last pop
   logic [35:0]      gen_head  [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_fifo
@@ -523,9 +524,17 @@ module pending
       end
     end
 
-    // Tags of the subfields whose markers are in the direct queue, oldest first
-    assign gen_wr_ready[l] = gen_count[l] != (GEN_LOG2+1)'(1 << GEN_LOG2);
-    assign gen_head[l]     = gen_tag[l][gen_read[l]];
+    // Tags of the subfields whose markers are in the direct queue, oldest
+    // first. A pop reaches the read pointer and the count a cycle late, which
+    // keeps the take off their enables. The head and the level below already
+    // include the late pop, so they are those of the queue after the take.
+    logic                gen_popped;
+    logic [GEN_LOG2:0]   gen_level;
+
+    assign gen_level         = gen_count[l] - (GEN_LOG2+1)'(gen_popped);
+    assign gen_wr_ready[l]   = gen_level != (GEN_LOG2+1)'(1 << GEN_LOG2);
+    assign gen_held[l]       = gen_level != 0;
+    assign gen_head[l]       = gen_tag[l][gen_read[l] + GEN_LOG2'(gen_popped)];
 
     always_ff @(posedge loop_clk) begin
       logic push;
@@ -535,10 +544,12 @@ module pending
         gen_count[l] <= '0;
         gen_write[l] <= '0;
         gen_read[l]  <= '0;
+        gen_popped   <= 1'b0;
       end else begin
-        gen_count[l] <= gen_count[l] - (GEN_LOG2+1)'(gen_rd_ready[l]) + (GEN_LOG2+1)'(push);
+        gen_count[l] <= gen_count[l] - (GEN_LOG2+1)'(gen_popped) + (GEN_LOG2+1)'(push);
         if (push) gen_write[l] <= gen_write[l] + 1'b1;
-        if (gen_rd_ready[l]) gen_read[l] <= gen_read[l] + 1'b1;
+        if (gen_popped) gen_read[l] <= gen_read[l] + 1'b1;
+        gen_popped <= gen_rd_ready[l];
       end
     end
   end
@@ -1049,13 +1060,17 @@ module pending
   // Stage 3: next-row ring offsets in distributed RAM, one read-modify-write
   // per cycle. Fullness is counted in stage 2, so the offsets need no lap bit.
 
-  logic [15:0] row_write_table [16];
-  logic [15:0] row_read_table  [16];
-  logic [15:0] row_write_now;
-  logic [15:0] row_read_now;
+  // Each offset is stored with a flag that it is the ring's last piece. The
+  // flag is worked out beside the adder from the offset before the step, so
+  // that the step after the table read selects on a stored bit and never
+  // compares the offset it has just read.
+  logic [16:0] row_write_table [16];
+  logic [16:0] row_read_table  [16];
+  logic [16:0] row_write_now;        // last-piece flag and offset
+  logic [16:0] row_read_now;
 
-  function automatic logic [15:0] row_step(input logic [15:0] offset, input logic [15:0] last_word);
-    return (offset == last_word) ? '0 : offset + 16'd3;
+  function automatic logic [16:0] row_step(input logic [16:0] entry, input logic [15:0] before_last);
+    return entry[16] ? '0 : {entry[15:0] == before_last, entry[15:0] + 16'd3};
   endfunction
 
   assign row_write_now = stage_write_used ? row_write_table[stage_column] : '0;
@@ -1063,9 +1078,9 @@ module pending
 
   always_ff @(posedge loop_clk) begin
     if (stage_row_write)
-      row_write_table[stage_column] <= row_step(row_write_now, ring_last_word);
+      row_write_table[stage_column] <= row_step(row_write_now, ring_before_last);
     if (stage_valid && stage_row && stage_kind == REQ_READ)
-      row_read_table[stage_column] <= row_step(row_read_now, ring_last_word);
+      row_read_table[stage_column] <= row_step(row_read_now, ring_before_last);
   end
 
   always_ff @(posedge loop_clk) begin
@@ -1086,7 +1101,7 @@ module pending
   always_ff @(posedge loop_clk) begin
     logic [19:0] offset;
     offset = stage_offset;
-    if (stage_row) offset = 20'(stage_kind == REQ_WRITE ? row_write_now : row_read_now);
+    if (stage_row) offset = 20'(stage_kind == REQ_WRITE ? row_write_now[15:0] : row_read_now[15:0]);
 
     request_valid  <= !clear && stage_valid;
     request_tagged <= stage_tagged;
@@ -1207,26 +1222,33 @@ module pending
   end
 
   // The direct piece is written a cycle after its choice, together with the
-  // answer that the choice was checked against.
+  // answer that the choice was checked against. Its data is gathered in the
+  // write cycle from the lane's port register, which still holds the piece
+  // because an emptied register loads only at the end of that cycle. This
+  // keeps the choice off the 85 data flops.
+  logic [LANES-1:0] direct_lane;
+
   always_ff @(posedge loop_clk) begin
     logic [3:0]  column;
     logic [15:0] column_hot;
-    ring_entry_t data;
     column     = '0;
     column_hot = '0;
-    data       = '0;
     // top_direct is one-hot
     for (int l = 0; l < LANES; l++) begin
       if (top_direct[l]) begin
         column     = column | top_column[l];
         column_hot = column_hot | top_column_hot[l];
-        data       = data | top_data[l][84:0];
       end
     end
     direct_valid  <= !clear && |top_direct;
+    direct_lane   <= top_direct;
     direct_column <= column;
     direct_hot    <= clear ? '0 : column_hot;
-    direct_data   <= data;
+  end
+
+  always_comb begin
+    direct_data = '0;
+    for (int l = 0; l < LANES; l++) if (direct_lane[l]) direct_data = direct_data | top_data[l][84:0];
   end
 
   logic        stripe_seen;
@@ -1559,12 +1581,25 @@ module pending
   always_ff @(posedge loop_clk) begin
     for (int l = 0; l < LANES; l++)
       for (int q = 0; q < LANES; q++)
-        gen_match[l][q] <= !clear && !sf_first_column[l] && gen_count[q] != 0 && gen_head[q] == sf_left[l];
+        gen_match[l][q] <= !clear && !sf_first_column[l] && gen_held[q] && gen_head[q] == sf_left[l];
   end
+
+  // Readers of the direct queues, per lane and queue. A take ANDs only
+  // registers: the queue that the lane streams (S_DIRECT), or for a lane in
+  // S_WAIT3 outside the first column, the queue that its seg3_req names
+  // while no other lane streams it, with the generation match. The masks and
+  // the S_WAIT3 flag are registered from the next values of the state and
+  // the request. The flag stays a register of its own, because its next
+  // value waits for the segment-1 takes.
+  logic [LANES-1:0] streaming    [LANES];
+  logic [LANES-1:0] request_open [LANES];
+  logic [LANES-1:0] wait3;
+  logic [LANES-1:0] reading      [LANES];  // the lane may take from the queue in this cycle
 
   // Two lanes never match one queue, because its oldest tag names one destination
   for (genvar l = 0; l < LANES; l++) begin : g_start3
-    assign start3[l] = has_req3[l] && state[l] == S_WAIT3 && |(gen_match[l] & source_hot[l] & ~queue_busy);
+    assign start3[l]  = wait3[l] && |(request_open[l] & gen_match[l]);
+    assign reading[l] = streaming[l] | (wait3[l] ? request_open[l] & gen_match[l] : '0);
   end
 
   // Direct queue reads: each queue has at most one reader. The head is the
@@ -1582,24 +1617,27 @@ module pending
   for (genvar l = 0; l < LANES; l++) begin : g_direct
     assign direct_empty[l] = |(head_marker & source_hot[l]);
     assign direct_last[l]  = |((head_marker | head_marker2) & source_hot[l]);
-    assign direct_take[l]  = (state[l] == S_DIRECT || start3[l]) && load3[l] && |(head_ready & source_hot[l]);
+    assign direct_take[l]  = load3[l] && |(reading[l] & head_ready);
   end
 
-  // Each queue has one reader at a time, so the takes are simply gathered,
-  // and the size of a pop comes from the queue's own flags
+  // A queue is taken when its reader has room, seen from the queue's side,
+  // so the take is not gathered from the lanes' takes. The size of a pop
+  // comes from the queue's own flags.
   always_comb begin
     for (int q = 0; q < LANES; q++) begin
-      logic taken;
-      taken = 1'b0;
-      for (int l = 0; l < LANES; l++) taken = taken || (direct_take[l] && source_hot[l][q]);
-      head_taken[q]   = taken;
-      head_pop[q]     = !taken ? 2'd0 : (head_marker[q] || !head_marker2[q]) ? 2'd1 : 2'd2;
-      gen_rd_ready[q] = taken && (head_marker[q] || head_marker2[q]);
+      logic room;
+      room = 1'b0;
+      for (int l = 0; l < LANES; l++) room = room || (reading[l][q] && load3[l]);
+      head_taken[q]   = head_ready[q] && room;
+      head_pop[q]     = !head_taken[q] ? 2'd0 : (head_marker[q] || !head_marker2[q]) ? 2'd1 : 2'd2;
+      gen_rd_ready[q] = head_taken[q] && (head_marker[q] || head_marker2[q]);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Stream state of each lane
+
+  stream_state_t state_next [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_state
     logic seg1_start;
@@ -1608,44 +1646,108 @@ module pending
     assign seg1_start  = seg1_take && req1_lane_hot[l];
     assign stripe_done = ahead_end && stripe_lanes[l];
 
-    always_ff @(posedge loop_clk) begin
-      if (clear || closed[l]) lane_idle[l] <= 1'b1;
-      else if (seg1_start) lane_idle[l] <= 1'b0;
-
+    always_comb begin
+      state_next[l] = state[l];
       if (clear || closed[l]) begin
-        state[l] <= S_IDLE;
+        state_next[l] = S_IDLE;
       end else begin
         case (state[l])
           S_IDLE:
             if (seg1_start) begin
-              if (seg1_stripe_part) state[l] <= S_STRIPE;
-              else if (!seg1_has_run) state[l] <= S_LAST1;
-              else state[l] <= S_ROW;
+              if (seg1_stripe_part) state_next[l] = S_STRIPE;
+              else if (!seg1_has_run) state_next[l] = S_LAST1;
+              else state_next[l] = S_ROW;
             end
           S_STRIPE:
             if (stripe_done) begin
-              if (row_left[l] != 0) state[l] <= S_ROW;
-              else if (ahead_take) state[l] <= S_WAIT3;
-              else state[l] <= S_LAST1;
+              if (row_left[l] != 0) state_next[l] = S_ROW;
+              else if (ahead_take) state_next[l] = S_WAIT3;
+              else state_next[l] = S_LAST1;
             end
           S_ROW:
-            if (row_take[l] && row_left[l] == 14'd1) state[l] <= S_WAIT3;
+            if (row_take[l] && row_left[l] == 14'd1) state_next[l] = S_WAIT3;
           S_LAST1:
-            if (load1[l]) state[l] <= S_WAIT3;
+            if (load1[l]) state_next[l] = S_WAIT3;
           S_WAIT3:
             if (sf_first_column[l]) begin
-              if (own_done[l] && load3[l]) state[l] <= S_DONE;
+              if (own_done[l] && load3[l]) state_next[l] = S_DONE;
             end else if (start3[l]) begin
-              if (direct_take[l] && direct_last[l]) state[l] <= S_DONE;
-              else state[l] <= S_DIRECT;
+              if (direct_take[l] && direct_last[l]) state_next[l] = S_DONE;
+              else state_next[l] = S_DIRECT;
             end
           S_DIRECT:
-            if (direct_take[l] && direct_last[l]) state[l] <= S_DONE;
+            if (direct_take[l] && direct_last[l]) state_next[l] = S_DONE;
           default: ;
         endcase
       end
     end
+
+    always_ff @(posedge loop_clk) begin
+      if (clear || closed[l]) lane_idle[l] <= 1'b1;
+      else if (seg1_start) lane_idle[l] <= 1'b0;
+      state[l] <= state_next[l];
+    end
+
+    // The next-stripe part leads to S_WAIT3 only in the first column
+    always_ff @(posedge loop_clk)
+      wait3[l] <= !clear && !closed[l] && !sf_first_column[l] &&
+                  ((state[l] == S_WAIT3 && !start3[l]) || (state[l] == S_LAST1 && load1[l]) ||
+                   (row_take[l] && row_left[l] == 14'd1));
   end
+
+  // Segment-3 requests and the reader masks. A queue is busy while a lane
+  // streams it, and its reader ends with the take that pops the marker, the
+  // queue's generation pop, whether it streamed or had just started.
+  // request_open takes queue_busy of this cycle, a cycle old when it is
+  // used. A start can only follow a generation match, which lags the
+  // generation pop by a cycle as well, and no lane matches the generation
+  // that another lane has just started on, so this costs no cycle and
+  // admits no second reader. The assertion below holds the starts and takes
+  // to the registers that they stand for.
+  logic req3_take;
+
+  assign req3_ready = !hold && !has_req3[req3_dest_lane];
+  assign req3_take  = req3_valid && req3_ready;
+
+  always_ff @(posedge loop_clk) begin
+    logic [LANES-1:0] request_next;
+    logic [LANES-1:0] source_next [LANES];
+
+    for (int q = 0; q < LANES; q++) begin
+      logic started;
+      started = 1'b0;
+      for (int l = 0; l < LANES; l++) started = started || (wait3[l] && request_open[l][q] && gen_match[l][q]);
+      queue_busy[q] <= !clear && !gen_rd_ready[q] && (queue_busy[q] || started);
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      request_next[l] = has_req3[l];
+      source_next[l]  = source_hot[l];
+      if (req3_take && req3_dest_lane == 2'(l)) begin
+        request_next[l] = 1'b1;
+        source_next[l]  = LANES'(1) << req3_source_lane;
+        source[l]       <= req3_source_lane;
+      end
+      if (clear || closed[l]) request_next[l] = 1'b0;
+
+      has_req3[l]     <= request_next[l];
+      source_hot[l]   <= source_next[l];
+      request_open[l] <= request_next[l] ? source_next[l] & ~queue_busy : '0;
+      streaming[l]    <= clear || closed[l] ? '0 : reading[l] & ~gen_rd_ready;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge loop_clk)
+    if (!clear)
+      for (int l = 0; l < LANES; l++) begin
+        logic start;
+        start = has_req3[l] && state[l] == S_WAIT3 && |(gen_match[l] & source_hot[l] & ~queue_busy);
+        if (start3[l] != start ||
+            direct_take[l] != ((state[l] == S_DIRECT || start) && load3[l] && |(head_ready & source_hot[l])))
+          $error("segment-3 start or take of lane %0d out of step with its state", l);
+      end
+`endif
 
   // Bank claims: a lane in its next-row part holds its column's bank, and
   // moves the bank to its column first when the bank holds another one. Above
@@ -1705,12 +1807,14 @@ module pending
     end
   end
 
-  // Segment 3: the closing marker of a first column, or a direct queue piece
+  // Segment 3: the closing marker of a first column, or a direct queue
+  // piece. The beat is picked by the column, not by the take, because a
+  // first column never takes from a queue.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       seg3_put[l] = direct_take[l] ||
                     (state[l] == S_WAIT3 && sf_first_column[l] && own_done[l] && load3[l]);
-      if (direct_take[l]) begin
+      if (!sf_first_column[l]) begin
         seg3_next_last[l]  = direct_last[l];
         seg3_next_empty[l] = direct_empty[l];
         seg3_next[l]       = direct_empty[l] ? '0 : head_first[source[l]][52:0];
@@ -1723,9 +1827,7 @@ module pending
   end
 
   // ---------------------------------------------------------------------------
-  // Dispatcher requests
-
-  assign req3_ready = !hold && !has_req3[req3_dest_lane];
+  // Ring steps
 
   function automatic logic [14:0] spill_step(input logic [14:0] offset);
     return (offset == 15'(SPILL_WORDS - 3)) ? '0 : offset + 15'd3;
@@ -1769,7 +1871,6 @@ module pending
 
     if (clear) begin
       for (int l = 0; l < LANES; l++) begin
-        has_req3[l]        <= 1'b0;
         up_count[l]        <= '0;
         right_full[l]      <= 1'b0;
         top_full[l]        <= 1'b0;
@@ -1785,7 +1886,6 @@ module pending
         chip_total[l]      <= '0;
         chip_reserved[l]   <= '0;
         run_pending[l]     <= 1'b0;
-        queue_busy[l]      <= 1'b0;
         row_tag_bad[l]     <= 1'b0;
       end
       for (int c = 0; c < 16; c++) begin
@@ -2005,11 +2105,6 @@ module pending
           ahead_reader_tag <= {req1_stripe, req1_row};
         end
       end
-      if (req3_valid && req3_ready) begin
-        has_req3[req3_dest_lane] <= 1'b1;
-        source[req3_dest_lane]     <= req3_source_lane;
-        source_hot[req3_dest_lane] <= LANES'(1) << req3_source_lane;
-      end
 
       // next-stripe part
 
@@ -2058,16 +2153,6 @@ module pending
           row_left[l]    <= row_left[l] - 14'd1;
         end
 
-        case (state[l])
-          S_WAIT3:
-            if (!sf_first_column[l] && start3[l]) begin
-              queue_busy[source[l]] <= !(direct_take[l] && direct_last[l]);
-            end
-          default: ;
-        endcase
-
-        if (direct_take[l] && direct_last[l] && state[l] == S_DIRECT) queue_busy[source[l]] <= 1'b0;
-
         // own_done: close the lane's generation with a marker
         if (own_done[l]) begin
           if (!sf_last_column[l]) begin
@@ -2078,7 +2163,6 @@ module pending
 
         // closed: queue a next-row run if the subfield wrote one
         if (closed[l]) begin
-          has_req3[l] <= 1'b0;
           up_count[l] <= '0;
           if (up_count[l] != 0) begin
             if (run_pending[l]) event_next[E_RUN_PENDING] = 1'b1;

@@ -526,3 +526,130 @@ Open:
 Not checked: the I/O cell placement of the SRAM flops (out of context there
 are no pads, so `syn_useioff` is removed), and the sram_rd_clk to sram_clk
 transfer against the capture phase, which nextpnr reports but does not check.
+
+
+### Segment-3 take from registered reader masks
+
+The source at the start was commit 5aef8eb, with the request and segment
+head buffers. `make pending-ooc` gave it 121.30 MHz on seed 1 and
+122.73 MHz on seed 2. Both worst paths were the segment-3 take of a direct
+queue: the registered `source_hot` (seed 1) or `gen_match` (seed 2) through
+the segment-3 start, the lane's take, the OR of the lanes' takes into the
+queue's `head_taken` and the flag multiplexers to the enable of the
+generation read pointer.
+
+```
+Info:   clk-to-q  0.40  0.40 Source source_hot[1]_TRELLIS_FF_Q_3.Q
+...
+Info:    routing  1.35  7.77 Net gen_write[2]_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_D_Z[4] (54,23) -> (57,7)
+Info:                          Sink gen_read[2]_TRELLIS_FF_Q_CE_LUT4_Z.D
+...
+Info: 1.68 ns logic, 6.56 ns routing
+```
+
+Every run below is the commands of `make pending-ooc` for the manager,
+seeds 1 and 2 side by side. No step changes a cycle at the ports.
+
+| Run | Change | Seed 1 loop_clk, sram_clk | Seed 2 loop_clk, sram_clk | loop_clk critical path |
+|---|---|---|---|---|
+| start | 5aef8eb | 121.30, 210.22 MHz | 122.73, 246.18 MHz | the segment-3 take into the generation read pointer, 8.24 and 8.15 ns |
+| W1 | per lane and queue a mask of the queue it streams and of the queue it waits for, registered from the next state; generation pops a cycle late; segment-3 data picked by the column | 120.15, 198.85 MHz (sram_clk fails) | 123.85, 204.62 MHz | seed 1: the next-stripe head compare through the next state into the reset of `streaming`, 8.32 ns; seed 2: `stage_column` through the next-row offset table, its step compare and adder to the table's write data, 8.07 ns |
+| W2 | `streaming` from this cycle's readers and generation pops, the S_WAIT3 flag apart from the request mask, the request mask from `queue_busy` a cycle old; ring offsets stored with a last-piece flag | 119.62, 254.58 MHz | 125.36, 256.87 MHz | seed 1: `sel_top` through the direct-path priority to `direct_hot`, 8.36 ns (6.94 ns routing); seed 2: `gen_match` through `head_taken` to `head_marker`, 7.98 ns |
+| W3 | the S_WAIT3 flag folded into the request mask; the direct piece's data gathered in its write cycle | 126.92, 214.55 MHz | 118.05, 222.97 MHz | seed 1: `bank_reader_tag` through the segment-1 take to the segment-1 buffer, 7.88 ns; seed 2: `state` through the last next-row take into the reset of the folded mask, 8.47 ns |
+| W4 | W3 with the S_WAIT3 flag apart again | 130.45, 239.06 MHz | 130.19, 228.78 MHz | seed 1: the chip FIFO's write pointer to the EBR's read enable, 7.67 ns; seed 2: `bank_switch` through the next-row buffer count adder to `buffer_stored`, 7.68 ns |
+
+Cause and fix, in order:
+
+- The take ANDed the segment-3 start, itself an AND of the request, the
+  state, the generation match and the busy flags, and each queue then ORed
+  the takes of all four lanes. Each lane now keeps a mask of the queue that
+  it streams, a mask of the queue that its `seg3_req` names while no other
+  lane streams it, and a flag for S_WAIT3 outside the first column, all
+  registered from next values. A queue is taken when its head flag is set
+  and a lane that may read it has room in its output, which reads only
+  registers.
+- The request mask takes `queue_busy` a cycle old. A start also needs the
+  generation match, which lags the generation pop by a cycle, and no lane
+  matches the generation that another lane has just started on, so the
+  starts are those of the start source. An assertion in the RTL compares
+  every start and take with the ones that the state, the request and the
+  busy flags give; planted once (the match left out of the start), it
+  stopped the smoke test at the wrong-order readers.
+- The generation pop moved the read pointer and count in the take's cycle.
+  Both now move a cycle later, and the head tag and the level that the
+  comparators read add the pending pop.
+- W1 built the masks from the whole next state, which brought the
+  next-stripe head compare in (seed 1). W3 folded the S_WAIT3 flag into the
+  request mask, which brought the last next-row take in (seed 2). The flag
+  is now a register of its own, and neither path reaches the masks.
+- The next-row offset step compared the offset that it had just read from
+  the table (W1, seed 2). Each offset is stored with a flag that it is the
+  ring's last piece, worked out beside the adder from the offset before.
+- The direct-path choice enabled 85 data flops as well as the column
+  registers (W2, seed 1). The data is now gathered in the write cycle from
+  the port register, which still holds the piece then.
+
+Resources of W4 on seed 1: 18,358 TRELLIS_COMB, 9,509 TRELLIS_FF, 98
+TRELLIS_RAMW and 49 DP16KD (start: 18,223, 9,549, 96, 49).
+
+```
+W4 seed 1:
+Info: Max frequency for clock 'sram_clk': 239.06 MHz (PASS at 200.00 MHz)
+Info: Max frequency for clock 'loop_clk': 130.45 MHz (PASS at 125.00 MHz)
+W4 seed 2:
+Info: Max frequency for clock 'sram_clk': 228.78 MHz (PASS at 200.00 MHz)
+Info: Max frequency for clock 'loop_clk': 130.19 MHz (PASS at 125.00 MHz)
+```
+
+`make pending-ooc PENDING_SEED=1` and `PENDING_SEED=2` then passed on W4,
+with the controller at sram_clk 258.87 and 263.16 MHz and sys_clk 205.97
+and 207.21 MHz.
+
+The sram_clk miss of W1 on seed 1 (5.03 ns) is the response FIFO's write
+enable through its Gray compare inside the common `async_fifo`, which no
+step changed, as in B and V3 above.
+
+The rate command of the loop testbench on the small mixes (`run_loop.py
+--sim pending=...` on every `rate_full_small_*` case and on the committed
+`rate_small_*` and `rate_nominal` cases) gave the same figures before and
+after, and the simulation logs of all 25 cases are the same apart from
+the run times:
+
+| Case | Expected | Start | W4 |
+|---|---|---|---|
+| rate_full_small_4col_16 | report | 71.8 M/s | 71.8 M/s |
+| rate_full_small_4col_21 | report | 87.8 M/s | 87.8 M/s |
+| rate_full_small_4col_22 | hold | 90.9 M/s | 90.9 M/s |
+| rate_full_small_4col_24 | hold | 92.4 M/s | 92.4 M/s |
+| rate_full_small_4col_28 | hold | 93.3 M/s | 93.3 M/s |
+| rate_full_small_3col_22 | report | 74.1 M/s | 74.1 M/s |
+| rate_full_small_3col_28 | report | 86.7 M/s | 86.7 M/s |
+| rate_full_small_3col_29 | report | 88.6 M/s | 88.6 M/s |
+| rate_full_small_3col_30 | hold | 90.4 M/s | 90.4 M/s |
+| rate_full_small_3col_33 | hold | 94.0 M/s | 94.0 M/s |
+| rate_full_small_2col_48 | report | 78.2 M/s | 78.2 M/s |
+| rate_full_small_2col_62 | report | 88.1 M/s | 88.1 M/s |
+| rate_full_small_2col_63 | report | 88.5 M/s | 88.5 M/s |
+| rate_full_small_2col_64 | report | 89.2 M/s | 89.2 M/s |
+| rate_full_small_2col_65 | report | 89.9 M/s | 89.9 M/s |
+| rate_full_small_2col_66 | hold | 90.5 M/s | 90.5 M/s |
+| rate_full_small_2col_70 | hold | 92.7 M/s | 92.7 M/s |
+| rate_full_small_2col_80 | hold | 95.7 M/s | 95.7 M/s |
+| rate_full_small_16col_21 | report | 88.2 M/s | 88.2 M/s |
+| rate_full_small_16col_22 | hold | 91.3 M/s | 91.3 M/s |
+| rate_full_small_16col_24 | hold | 92.2 M/s | 92.2 M/s |
+| rate_small_2col | words only | 91.4 M/s | 91.4 M/s |
+| rate_small_3col | words only | 86.5 M/s | 86.5 M/s |
+| rate_small_4col | words only | 81.6 M/s | 81.6 M/s |
+| rate_nominal | words only | 96.5 M/s | 96.5 M/s |
+
+The smoke test gave the same latencies (3, 3, 3, 1 and 11 cycles) and 400
+next-row pieces in 399 cycles. On W4 `make pending-lint`, `make
+pending-smoke`, `make tb-pending` (40 runs), `make tb-pending-bypass`,
+`make tb-pending-ring`, `make tb-loop`, the 27 cases of `make tb-top`,
+`make tb-top-x` and `make model` passed, and the assertion did not fire in
+any of them.
+
+Not run: the other mixes of `make rate-runs`, seeds 3 and 4, and the full
+design with the changed manager, whose loop_clk paths run between the
+manager and its neighbours.
