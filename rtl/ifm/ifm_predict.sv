@@ -45,7 +45,9 @@ module ifm_predict (
 
   logic accept;
 
-  assign accept = sample_valid && !dac_reset;
+  // The reset takes priority wherever accept is used, so it stays out of
+  // this net, whose LUT the placer once put at the far side of the die
+  assign accept = sample_valid;
 
   // Arrival side: stamps and preparation
   // phase[0]: difference, [1] to [4]: step terms, [5]: take over
