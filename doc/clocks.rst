@@ -266,6 +266,7 @@ host table writes, read-back   sys_clk, sram_clk    sram_clk, sys_clk    async_f
                                                                                                       ``sram_controller.host_response_fifo.*``
 domain resets                  any                  loop_clk, sram_clk,  reset_sync                   ``clock_reset.*`` ``control_unit.rgmii_reset_sync.*``  period
                                                     dac_sclk, sys_clk,                                ``control_unit.phy_count*``
+                                                                                                      ``sram_controller.host_reset_sync.*``
                                                     shot_sclk, ifm_sclk,
                                                     rgmii_rx_clk
 ============================== ==================== ==================== ============================ ====================================================== ==============

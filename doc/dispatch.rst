@@ -339,7 +339,8 @@ Port                      Dir Width or type    Meaning
 ``loop_clk``              in  1
 ``loop_reset``            in  1                synchronous, active high
 ``cfg``                   in  cfg_t            ``columns`` and ``table_count``
-                                               are used
+                                               are used, through a register
+                                               of their own
 ``job_start``             in  1                one-cycle pulse
 ``tbl_switch_valid``      in  1                one-cycle pulse
 ``tbl_switch_bank``       in  1
