@@ -144,3 +144,14 @@ with HOME set to an empty folder, on this machine with no other run going:
 46 targets passed, none failed, in 439 s (7 min 20 s wall, 46 min 47 s of
 processor time). tb-top was the longest target at 394 s. The apt step of
 `.ci/run` was not part of this run.
+
+## Clean clones of commits 92daa56 and 4757016
+
+`make test` from fresh clones into empty build folders, with HOME set to an
+empty folder, on this machine while a release run was going beside it. On
+92daa56, 45 of 46 targets passed in 563 s: crossing-list failed, because
+the reset synchronizer added for the SRAM controller's host buffer was in
+no row of the clock plan's crossing table. Commit 65d295c adds it to the
+domain-resets row. On 4757016 all 46 passed in 498 s (8 min 18 s wall),
+tb-top the longest at 493 s with the load. The apt step
+of `.ci/run` was not part of either run.
