@@ -214,6 +214,16 @@ corner-heavy, 4 columns 100    69.3    69.3    116.6      27.6%      fills link
 No run lost, doubled or changed a word, and no fault pulsed. Wherever the
 rate fell short, the hold throttled the link and every shot came out.
 
+Run 12 (*Loop-level rate runs, run 12*, part of *Release run 2*) repeated
+every mix after the manager's requests and segment outputs were given
+buffers for loop_clk. The ideal build gave the figures of run 7. With the
+manager the request buffer adds a cycle before segment 1, and the smallest
+sizes lost up to 1.1 M shots per second: 90.9 at 4 columns of 22 shots, 90.4
+at 3 of 30, 90.5 at 2 of 66 and 91.3 at 16 of 22. Every mix that held 90 M
+in run 7 still holds it, and the only miss is the dense 4-column mix at
+15,000 shots (86.6 M), above the largest size. At 65 shots and two columns
+the pending build now gives 89.9 M.
+
 Subfield size limits
 --------------------
 
@@ -232,8 +242,8 @@ Columns Ideal, run 7          Pending, run 7        Specification
 
 A range gives the smallest and the largest size that held 90 M shots per
 second in the run, and the sizes that failed on either side. At 65 shots and
-two columns the pending build held 90.5 M, one shot below the derived bound of
-65.3. In run 6 the pending build held only from 50 to 2,000 shots at four
+two columns the pending build held 90.5 M in run 7, one shot below the
+derived bound of that time (65.3). In run 6 the pending build held only from 50 to 2,000 shots at four
 columns and at no size that was run at two and three columns.
 
 The smallest sizes now follow the derivation of the specification (section

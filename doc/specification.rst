@@ -303,8 +303,8 @@ subfield size ``S``. The figures below assume:
   segment 1 and ``n3 = 0.1 S`` in segment 3 (the nominal mix),
 * cache hits for every lookup, unless stated,
 * the manager as built (*Pending-fragment manager and SRAM controller*): it
-  acknowledges ``closed`` in the next cycle, registers each request and sends
-  the first piece of a segment two cycles after it, and streams one piece
+  acknowledges ``closed`` in the next cycle, holds each request in a buffer
+  and sends the first piece of a segment three cycles after it, and streams one piece
   per cycle from chip with ``last`` on the last piece. Segment 1 streams
   from chip for up to ``B`` next-row pieces (``B`` = 1,024 up to four
   columns, 512 from five to eight and 256 from nine to sixteen) and 1,024
@@ -331,43 +331,48 @@ columns and 21 shots.
 
 Smallest mean size. Three limits apply besides the links and the SRAM.
 
-* Lanes. Each lane is held for ``1.2 S + 62 + e + d`` cycles per subfield:
-  the passes, 54 in the lane, 7 in the dispatcher, 1 for ``closed_ack``, the
-  empty beats, and ``d``, the cycles for which a free lane waits because the
-  dispatcher is still moving the previous subfield's shots into another lane.
-  The manager's second cycle to the first segment-1 piece costs nothing
-  here, because the lane is ready for segment 1 four cycles after its
-  context and ``seg1_req`` comes two cycles after the context.
+* Lanes. Each lane is held for ``1.2 S + 63 + e + d`` cycles per subfield:
+  the passes, 54 in the lane, 7 in the dispatcher, 1 for ``closed_ack``, 1
+  for the manager, the empty beats, and ``d``, the cycles for which a free
+  lane waits because the dispatcher is still moving the previous subfield's
+  shots into another lane. The manager's cycle comes from its request
+  buffer. The lane is ready for segment 1 four cycles after its context,
+  ``seg1_req`` comes two cycles after the context, and the first segment-1
+  piece three cycles after that, one cycle later than the lane could take it.
   ``d`` depends on how the lanes' closes fall and is measured, not derived:
   0.2 to 1.4 cycles per subfield at 21 and 22 shots (*Loop rates*, run 7).
-  Four lanes need ``4 S / (1.2 S + 62 + e + d) >= 0.96`` shots per cycle,
-  which gives ``S`` from 21.1 to 21.5 over that range of ``d``, at four and
-  at sixteen columns alike.
+  Four lanes need ``4 S / (1.2 S + 63 + e + d) >= 0.96`` shots per cycle,
+  which gives ``S`` from 21.4 to 21.8 over that range of ``d``, at four and
+  at sixteen columns alike. ``d`` was measured before the request buffers
+  were added (run 7) and has not been measured again.
 * Columns. A subfield's segment 1 waits for the subfield below to close.
-  From that close to its own it takes ``1.2 S + 55`` cycles plus its empty
-  beats: 1 to ``closed_ack``, 2 to ``seg1_req``, 2 to the first segment-1
+  From that close to its own it takes ``1.2 S + 56`` cycles plus its empty
+  beats: 1 to ``closed_ack``, 2 to ``seg1_req``, 3 to the first segment-1
   beat, the passes, 24 from the last own shot to ``own_done``, 1 to the first
   segment-3 beat and 27 from the last segment-3 beat to ``closed``, with the
   first beat of each segment counted in its step. Column 0 has its empty
   segment-3 beat in every subfield, and every other column needs column 0's
   ``own_done`` for its segment 3, so column 0 sets the pace at
-  ``C S / (1.2 S + 56 + g)`` shots per cycle. ``g`` is the lanes' coupling of
+  ``C S / (1.2 S + 57 + g)`` shots per cycle. ``g`` is the lanes' coupling of
   the columns: the next column-0 subfield is dispatched only when a lane
   closes, and at two columns that is often the column-1 subfield of the row
   before, too late for a context 8 cycles later. Measured with the manager
   as built, column 0 spends 56.7 cycles beyond its beats per subfield at 66
   shots and two columns and 55.7 at 30 shots and three columns (run 7), so
   ``g`` is 1.7 and 0.7. At 0.96 shots per cycle this needs
-  ``S >= 0.96 (56 + g) / (C - 1.152)``, which is 65.3 at two columns, 29.5 at
-  three and 18.9 at four.
+  ``S >= 0.96 (57 + g) / (C - 1.152)``, which is 66.4 at two columns, 30.0 at
+  three and 19.2 at four. ``g`` comes from run 7, before the request buffers
+  added their cycle, and has not been measured again. Loop-level rate run 12
+  holds 90.5 M shots per second at 66 shots and two columns and 89.9 M at
+  65, so the bound is taken as 66 from the runs.
 * Dispatcher. Measured at full rate down to 8 shots per subfield.
 
 =============== ============= =============== ==========================
 Columns         Bound         Smallest size   Set by
 =============== ============= =============== ==========================
-2               65.3          66              column chain, lane coupling
-3               29.5          30              column chain
-4 to 16         21.1 to 21.5  22              lanes
+2               66.4          66              column chain, lane coupling
+3               30.0          30              column chain
+4 to 16         21.4 to 21.8  22              lanes
 =============== ============= =============== ==========================
 
 The first version of this derivation gave 20.6, 28.1 and 61.1. It left out
@@ -377,8 +382,9 @@ dispatcher's wait ``d`` and the coupling ``g``, and the rate runs at 21 shots
 stand-in manager by just that much. With the stand-in, which sends the first
 piece one cycle after the request, the same bounds are 64.0 at two columns
 and 28.9 at three, and the runs hold from 64 and 29. The manager as built
-registers the request to meet loop_clk, which costs two shots at two columns
-and one at three.
+holds the request in a buffer to meet loop_clk and sends the first piece
+three cycles after it, which costs two shots at two columns and one at
+three.
 
 If every subfield missed the cache, the SRAM would set a floor of 28.2 at
 any column count. The shot link (12.9) and the DAC link (9.8) are below all
