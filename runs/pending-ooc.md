@@ -653,3 +653,20 @@ any of them.
 Not run: the other mixes of `make rate-runs`, seeds 3 and 4, and the full
 design with the changed manager, whose loop_clk paths run between the
 manager and its neighbours.
+
+## Release run 2 and one more try
+
+On the release commit 1d771c9, which adds the head buffer on the piece words
+and the host buffer of the SRAM controller to the rework above, seed 1
+gave 122.37 MHz on loop_clk and 195.85 MHz on sram_clk (*Release run 2*,
+`make pending-ooc`). The loop_clk path runs from a generation FIFO's late
+pop through the head tag's address adder into the tag compare, with 2.37
+ns of its first hop in routing, and the sram_clk path from the response
+assembly index into the assembly register's enable.
+
+Comparing both candidate tags and selecting after the compare removed that
+path, and seeds 1 and 2 then gave 115.18 and 123.84 MHz, the worst paths
+moving to the take into the direct queues' head_ready. The change was not
+committed, since it did not raise the figure. Between netlists that
+differ only elsewhere in the manager, the same seed moves by up to 15 MHz,
+so the unit stays listed as a miss (``pending-ooc``).
