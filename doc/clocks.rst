@@ -267,6 +267,8 @@ host table writes, read-back   sys_clk, sram_clk    sram_clk, sys_clk    async_f
 domain resets                  any                  loop_clk, sram_clk,  reset_sync                   ``clock_reset.*`` ``control_unit.rgmii_reset_sync.*``  period
                                                     dac_sclk, sys_clk,                                ``control_unit.phy_count*``
                                                                                                       ``sram_controller.host_reset_sync.*``
+                                                                                                      ``sram_controller.host_buffer.*``
+                                                                                                      ``sram_controller.host_reads_out*``
                                                     shot_sclk, ifm_sclk,
                                                     rgmii_rx_clk
 ============================== ==================== ==================== ============================ ====================================================== ==============
