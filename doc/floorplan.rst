@@ -230,6 +230,19 @@ paths run between the manager and the dispatcher or a lane.
 
 .. image:: ../runs/release-1.png
 
+Since the handshakes between the loop units were registered, the same free
+placement meets loop_clk on every seed (95.76 to 105.16 MHz in *Full-size
+runs 12* and *13*, 97.09 to 97.72 MHz in *Release run 2*). The picture
+below is seed 2 of *Release run 2*, which meets every clock. The manager
+and SRAM controller still spread over the upper half and down the left
+side, the lanes sit in the middle around DSP rows 34 and 58, the reorder,
+apply and DAC link unit at the right, and the control and capture units at
+the bottom. The apply stage's age chain is the one block that the placer
+puts far from its unit, beside the predictor at the top, and it limits
+dac_sclk on seed 4 of that run.
+
+.. image:: ../runs/release-2.png
+
 Binding the manager's 49 block RAMs to EBR rows 70 and 82 at the left,
 nearest the SRAM's data pins, made the manager compact but stretched its
 handshakes with the lanes, and loop_clk fell from 80.46 to 78.52 MHz on
@@ -247,6 +260,6 @@ the floorplan is made by hand:
     make build/top/seed-1/pnr.done TOP_FLOORPLAN=flow/floorplan.py
     python3 flow/region_check.py build/top/seed-1/routed.json
 
-The script and the check stay in the tree, so the floorplan can be tried
-again once the loop_clk paths between the dispatcher, the manager and the
-lanes are registered.
+The script and the check stay in the tree. The loop_clk paths between the
+dispatcher, the manager and the lanes are now registered, which was the
+condition for trying the floorplan again, and it has not been tried since.

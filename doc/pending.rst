@@ -26,7 +26,7 @@ that (stage 3). Stage 3 then hands the request to the crossing FIFO in the
 order of choice, so a read always follows every write chosen before it.
 
 The reader side is built so that a lane sees nearly the ideal stream: the
-first piece of a segment is valid two cycles after the request, pieces
+first piece of a segment is valid three cycles after the request, pieces
 follow at one per cycle, and the last piece carries ``last``. A segment with
 no pieces is one beat with ``last`` and ``empty`` set.
 
@@ -245,9 +245,9 @@ subfield has to reach the SRAM first: a read of the ring is chosen only for
 pieces whose writes were chosen before it, a reader of a next-row run waits
 for its pieces in the buffer, and the next-stripe reader treats a piece still
 in a port register as not yet drained. The run is queued through a register
-in the two cycles after ``closed``, and ``seg1_req_ready`` stays low while a
-run waits to be queued, so a reader never looks up its column before its
-run is there. Several lanes closing together are acknowledged one per cycle,
+in the two cycles after ``closed``, and a ``seg1_req`` is not taken from its
+buffer while a run waits to be queued, so a reader never looks up its column
+before its run is there. Several lanes closing together are acknowledged one per cycle,
 lowest lane first.
 
 Job start and resets
