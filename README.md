@@ -59,13 +59,19 @@ changes.
 
 ## Status
 
-Release 1.0 is commit 8f19d14, built by `make release` from a clean
-checkout (*Release run 1*), and tagged ``release-1.0``. It does not meet
-loop_clk, which four full-size runs with a different fix each have missed,
-so the release went on with that target listed as not met below. After it,
-one RTL change has landed, a second receive buffer in the control unit (commit 28c10fb),
-which no full-size run has placed yet; the other later commits change
-documents, checks, lists and an unused floorplan row. Every figure below
+Release 1.0 is commit 8f19d14, tagged ``release-1.0`` and built by `make
+release` from a clean checkout (*Release run 1*); it missed loop_clk on
+every seed. Since then the handshakes between the loop units are
+registered, and *Full-size run 13* (commit 5aef8eb, `make seeds`) met
+every clock on the committed seed and on seed 2, hold too, which is the
+release rule. *Release run 2* (`make release` from a clean checkout of
+1d771c9, with the fixes that runs 12 and 13 pointed at) meets every clock
+on seeds 2 and 3 and misses dac_sclk and sys_clk on seed 4, and its committed seed 1 misses
+sys_clk at 122.84 MHz, 0.14 ns short. Its
+routed crossing check also found a path that the clock plan did not list,
+so it did not make a release (the row was added in 311944a, and the same
+routed seeds pass the check with it). The commits after 1d771c9 change
+documents, records and the known-misses list only. Every figure below
 names the run that made it.
 
 What is met:
@@ -74,45 +80,57 @@ What is met:
   shot link receiver, the interferometer receiver and predictor, the
   dispatcher, four lanes, the pending-fragment manager and ZBT controller,
   the reorder, apply and DAC link unit, the control unit with the MDIO
-  master and flash updater, and the capture unit. The release packs for the
-  LFE5U-85F with 45,366 logic cells (54%), 38,931 flip-flops, 145 of 208
-  EBRs, 76 of 156 multipliers, one PLL and 128 I/O (*Release run 1*).
-- Every clock but loop_clk is met on seed 2 of the release, hold too:
-  sram_core_clk 155.40, sys_clk 131.39, shot_sclk 134.73, dac_sclk 131.18
-  (edge clock on its dedicated route), ifm_sclk 98.83, rgmii_rxc 159.13 and
-  osc_clk 237.42 MHz (*Release run 1*, ``make seeds``). loop_clk reaches
-  80.46, 92.06, 92.51 and 90.71 MHz on the four seeds, and sys_clk misses
-  on seeds 3 and 4 (118.95 and 114.82 MHz). No seed has a hold violation.
+  master and flash updater, and the capture unit. Commit 1d771c9 synthesizes
+  to 41,146 LUT4 counting two per CCU2C, 39,701 flip-flops, 145 of 208 EBRs
+  and 76 of 156 multipliers, with one PLL and 128 I/O (*Release run 2*).
+- loop_clk is met on every seed of every run since the handshakes between
+  the loop units were registered: 95.76 to 105.16 MHz on the eight seeds of
+  *Full-size runs 12* and *13*, and 97.09 to 106.85 MHz on the four seeds of
+  *Release run 2*, against 93.75.
+- Every clock is met, hold too, on seeds 2 and 3 of *Release run 2*:
+  sram_core_clk 168.66 and 171.56, sys_clk 132.87 and 130.01, shot_sclk
+  164.55 and 181.95, dac_sclk 139.12 and 142.05 (edge clock on its
+  dedicated route), ifm_sclk 91.55 and 87.01, rgmii_rxc 157.01 and 156.76,
+  osc_clk 277.70 and 213.04 MHz.
+- The committed seed 1 of *Full-size run 13* (commit 5aef8eb) and its seed 2
+  meet every clock, hold too, which is the release rule: loop_clk 102.1 and
+  99.0, sram_core_clk 162.1 and 151.5, sys_clk 136.1 and 127.1, dac_sclk
+  141.0 and 128.5 MHz.
 - Every listed clock crossing is found and within its bound in the routed
-  delays on all four seeds (56 rows), and the SRAM read capture check finds
-  every data pin in its I/O cell (*Release run 1*).
-- Each unit meets a third above its clocks out of context except the
-  manager (shot link 173.04 MHz on shot_sclk against 166.7, dispatcher 134.8
-  to 139.3, lanes 154.1 to 156.6 and the DAC unit 143.3 to 158.5 on
-  loop_clk against 125; *Release run 1*).
+  delays on every seed of runs 12 and 13 (56 rows), and on every seed of
+  *Release run 2* with the row that 311944a adds. The SRAM read capture
+  check finds every data pin in its I/O cell with 0.30 ns of setup and 1.07
+  ns of hold margin (*Full-size run 13*, *Release run 2*).
+- Each unit meets a third above its clocks out of context on the release
+  commit except the manager and the DAC unit on seed 1 (listed below): shot
+  link 173.04 MHz on shot_sclk against 166.7, interferometer receiver
+  159.74 on ifm_sclk against 106.7, dispatcher 133.1 to 140.5, lanes 144.0
+  to 153.4, and the DAC unit 145.8 to 152.8 on loop_clk against 125, control
+  177.0 and 176.6 on sys_clk against 166.7 on two of three seeds
+  (*Release run 2*).
 - Every port has its pin, bank and IO type from the Trellis package
   database, checked against the device rules (``make pins-check``), and the
   DAC edge clock runs from CLKOP on its dedicated route.
 - Every external interface has a timing budget with its assumed figures
   marked (doc/io_budgets.rst). The SRAM read data is captured on sram_clk
-  in the data pins' own input registers, which gives 0.30 ns of setup and
-  1.07 ns of hold margin with the assumed part figures (*I/O check 2*); the
-  SRAM write, RGMII, interferometer, shot link, DAC link and SPI flash
-  budgets hold with theirs (*I/O check 1*).
+  in the data pins' own input registers (*I/O check 2*); the SRAM write,
+  RGMII, interferometer, shot link, DAC link and SPI flash budgets hold
+  with their assumed figures (*I/O check 1*).
 - The loop-level rate runs hold 90 M shots per second word for word at 2,
   3, 4 and 16 columns from the specification's smallest sizes (66, 30, 22
   and 22 shots with the manager, 64 and 29 with the ideal one at 2 and 3
   columns) to 4,000 shots, and at 4 columns to 10,000 shots (91.0 M); the
-  nominal mix runs at 96.0 M (*Loop-level rate runs, run 11*, the release).
+  nominal mix runs at 96.0 M (*Loop-level rate runs, run 12*, the release).
 - Full-length runs through the pins match the model word for word: two whole
-  16-column stripes of the nominal mix at 95.7 M shots per second, a stripe
+  16-column stripes of the nominal mix at 95.73 M shots per second, a stripe
   that fills the next-stripe ring to its 250,000 live pieces and the stripe
   that drains it at 0.94 SRAM accesses per cycle, and the case one piece
-  over, which latches F_RING_OVERFLOW and blanks (*Top-level long runs, run
-  2*, and again in *Release run 1*).
-- Both Murphi models pass with the manager as released (the queue protocol
-  at 11.3 M states, the pipeline at 8.2 M states and its table variant at
-  1.0 M), and every seeded fault is found (*Pending-queue protocol models*).
+  over, which latches F_RING_OVERFLOW and blanks (*Release run 2*).
+- Both Murphi models pass with the manager's protocol as released (the queue
+  protocol at 11.3 M states, the pipeline at 8.2 M states and its table
+  variant at 1.0 M), and every seeded fault is found (*Pending-queue
+  protocol models*; ``make model`` was run again after the manager's last
+  rework and passed).
 - The self-checking top-level testbench drives the real pins with drifting
   serial senders, a ZBT model, a PHY model, a SPI flash model and a serial
   DAC receiver. Its 27 CI cases pass, among them every domain's reset alone,
@@ -120,21 +138,20 @@ What is met:
   and a new mask after a fault; the ring-limit cases pass on a
   STRIPE_LIMIT 16 build; the four-state Icarus run shows no unknown control
   output after reset and fails when the beam pattern is forced unknown.
-- The CI cases cover 93.7% of the RTL's lines, every unit above 83%
-  (*Release run 1*, ``make tb-top-coverage``).
+- The CI cases cover 93.8% of the RTL's lines, every unit above 83%
+  (*Release run 2*, ``make tb-top-coverage``).
 - The netlist smoke test passes: the synthesized netlist of the whole design
   runs ``top_interior`` in the same testbench and matches the model, and the
-  same run fails on one changed expected word (*Netlist smoke run 1* and
-  *Release run 1*). It is synthesized with the testbench's shortened link
-  training and PHY reset.
+  same run fails on one changed expected word (*Release run 2*). It is
+  synthesized with the testbench's shortened link training and PHY reset.
 - Nineteen of the twenty review rows are covered by passing tests
   (doc/design_review.rst); R13 belongs to the release after 1.0.
-- ``make test`` took 415 s on the CI machine for commit 6e54a9d, inside the
-  twenty-minute aim (runs/ci-time.md).
-- The release's committed seed packs with ecppack (1,436,094 bytes) and
-  ``make release`` builds the 16 MB golden and update flash image from it
-  with ecpmulti; the seed misses loop_clk,
-  and neither file is committed (*Release run 1*).
+- ``make test`` passed 46 of 46 in 498 s from a clean clone of commit
+  4757016 with an empty HOME, inside the twenty-minute aim (runs/ci-time.md).
+- The committed seed of *Release run 1* packs with ecppack and ``make
+  release`` builds the 16 MB golden and update flash image from it with
+  ecpmulti, and so does *Release run 2* from its seed 1 (1,453,605 bytes),
+  although neither seed meets every clock. Neither file is committed.
 
 ## Known issues
 
@@ -142,16 +159,18 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | Item | State and reason |
 |---|---|
-| loop_clk | Missed on every seed of the release: 80.46, 92.06, 92.51 and 90.71 MHz against 93.75 (*Release run 1*, commit 8f19d14); the best figure of any run is 92.51 MHz (release seed 3). Four attempts (runs 7, 9, 10 and the release, each cutting the worst path of the one before) have not met it, so the release went on without it. The worst paths now cross between the manager and its neighbours on combinational handshakes: the manager's reset copy and segment-1 slot state through the dispatcher's request pick back into the manager (seeds 1 and 2), a lane's job start and flush into the manager's read-ahead fill (seed 3), and the loop copy of the configuration into the dispatcher's check cycle (seed 4), each with 8 to 10 ns of its 11 to 12 ns in routing. Binding the manager's RAMs near the SRAM makes it compact but stretches these handshakes (*Floorplan run 3*). The next fixes are registers on both sides of the manager's ports to the lanes and the dispatcher, weighed against the smallest subfield sizes, and a local copy of the configuration in the dispatcher. |
-| Release rule | The committed seed and one of three others must meet every clock, hold too; no seed of the release does, because of loop_clk, and seeds 3 and 4 also miss sys_clk (118.95 and 114.82 MHz) on the path from the UDP engine into the receive buffer, which a second buffer now cuts (commit 28c10fb, after the release and not yet placed). The bitstream and flash image were built from the committed seed anyway (*Release run 1*). |
-| Manager timing | The manager reaches 121.5 MHz on loop_clk out of context on seed 1 of the release (119.0 and 119.2 MHz on the two seeds of its last rework) against 125, so the unit does not keep a third above its clock. Its worst path is a segment-3 take into the reset and enable of the segment-3 output register, about three quarters routing (runs/pending-ooc.md). Listed as ``pending-ooc`` in tests/known_misses.tsv. |
+| Release rule | Met by *Full-size run 13* on commit 5aef8eb, not by *Release run 2* on 1d771c9: the committed seed 1 misses sys_clk at 122.84 MHz and seed 4 misses dac_sclk and sys_clk (rows below), and its crossing check failed on a path that the clock plan did not list (fixed in 311944a). No release after 1.0 has been made; the next is `make release` from a clean checkout of a commit with the fixes below. |
+| Manager timing | Out of context the manager reaches 122.37 MHz on loop_clk against 125 and 195.85 MHz on sram_clk against 200 on seed 1 of the release commit (*Release run 2*). Its last rework gave 130.45 and 130.19 MHz on its own commit, and the same seed moves by up to 15 MHz between netlists that differ elsewhere in the manager, with about three quarters of each worst path in routing (runs/pending-ooc.md). In the complete design its loop_clk paths stay within 9.65 ns of the 10.67 ns period (*Full-size run 12*). Listed as ``pending-ooc``. |
 | Manager size | Manager and SRAM controller: about 17,400 LUTs and 49 EBRs against the 4,500 and 14 of the unit table, because of the on-chip next-row buffers and read-ahead. The estimates are not targets. In the placement the manager spreads over half the die. |
-| Routing time | A seed takes 36 to 124 minutes to route with router1 on a loaded machine (*Full-size run 11*, *Release run 1*), against 20 to 36 minutes before the manager's rework (*Full-size run 10*); router2 did not converge on this design (*Full-size run 6*). |
+| DAC unit out of context | The reorder, apply and DAC link unit reaches 161.34 MHz on dac_sclk against 166 on seed 1 of the release commit, and 168.89 to 170.91 on seeds 2 to 4 (*Release run 2*). The path runs from the apply stage's output valid through its advance LUT, placed beside the gearbox, into the reorder unit's output buffer. Listed as ``dac-ooc``. |
+| dac_sclk in the complete design | The apply stage's age chain (age_1 to age_7 and the soon flags) is placed as a block beside the predictor, 60 to 80 rows from the output stage it feeds, and its enable ``advance`` comes from the gearbox at the other end. Seed 4 of the release misses dac_sclk at 107.11 MHz on the path from the gearbox's ``tx_ready`` through ``advance`` into the age registers' enable, and run 12 missed on three seeds on the path from the chain's soon flag into the output register before the flag was moved to the last gate (614e403). The fix we would make next is a registered ``advance``, computed a cycle ahead from a ready that the gearbox gives one cycle early, since its pattern is known a slot ahead. |
+| sys_clk in the complete design | Two paths cross the die. On seed 1 of *Release run 2* (122.84 MHz) the UDP engine, placed beside the SRAM controller at the bottom since it drives the host port, reaches its receive buffer at the top through the buffer's pop and count logic (3.36 ns of routing). On seed 4 (115.49 MHz) the engine's bus address runs through the capture unit's register read multiplexer, nine LUTs at the bottom of the die. The engine samples read data three cycles after the strobe and the capture path uses two of them, so a register stage in front of the multiplexer fits; it is not made yet. The first path has no fix yet, since the receive side already ends in a two-entry buffer and it is the engine's placement at the far end that stretches it. |
+| Routing time | A seed takes 40 to 107 minutes to route with router1 on this machine (2,419 to 6,406 s in *Release run 2*); router2 did not converge on this design (*Full-size run 6*). |
 | Largest size | ``rate_full_dense_4col_15000`` expects 90 M at 15,000 shots, above the specification's largest size with the manager (11,010 at four columns), and reaches 86.6 M. Listed as ``rate-runs`` in tests/known_misses.tsv. |
-| Smallest sizes | The manager holds 90 M from 66 and 30 shots at two and three columns where the ideal one holds 64 and 29, because a segment's first piece comes two cycles after its request. |
+| Smallest sizes | The manager holds 90 M from 66 and 30 shots at two and three columns where the ideal one holds 64 and 29, because a segment's first piece comes three cycles after its request; the request buffer added for loop_clk costs up to 1.1 M shots per second at the smallest sizes (*Loop-level rate runs, run 12*), and the derivation's coupling term was measured before it (doc/specification.rst). |
 | Read-to-write overlap | The SRAM's and our drivers can overlap by up to 0.27 ns when a write directly follows a read (tCHZ assumed); no data is lost. |
 | Assumed I/O figures | The budgets use assumed part, board and tap figures, marked in doc/io_budgets.rst; nextpnr gives 0 ps for clock trees and pad delays and has no arc from pad to input register. |
-| Floorplan | nextpnr never moves a placed cluster, and on the ECP5 every LUT with its flip-flops and every carry chain is a cluster, so a confined lane can find its window already filled by other logic and the placers search without end (*Floorplan run 2*, from the nextpnr source and a small case, which places once every block has a disjoint region). Binding the lanes' hard blocks to sites works but costs 16 MHz of loop_clk (*Floorplan run 1*), and binding the manager's RAMs costs 2 (*Floorplan run 3*), so the released flow places without a floorplan; doc/floorplan.rst shows the placement as routed. |
+| Floorplan | nextpnr never moves a placed cluster, and on the ECP5 every LUT with its flip-flops and every carry chain is a cluster, so a confined lane can find its window already filled by other logic and the placers search without end (*Floorplan run 2*, from the nextpnr source and a small case, which places once every block has a disjoint region). Binding the lanes' hard blocks to sites works but costs 16 MHz of loop_clk (*Floorplan run 1*), and binding the manager's RAMs costs 2 (*Floorplan run 3*), so the released flow places without a floorplan; doc/floorplan.rst shows the placement as routed. The handshakes between the loop units are now registered, which was the condition for trying the floorplan again, and it has not been tried since. |
 | Netlist smoke test | The netlist is synthesized with the testbench's link training and PHY reset settings, because the production PHY reset outlasts the host model's polling; the production-parameter netlist is not simulated. The run is two-state and without delays, and only ``top_interior`` runs on it. |
 | Long runs | No clock drift or stage term in the full-length runs; the nominal mix leaves the SRAM almost idle with this manager, so only the ring cases load it. |
 | Protocol model size | The queue model runs at two forwarded pieces per job, and the pipeline model's host-write variant at two ring pieces, to stay under five minutes (doc/protocol.rst). |
@@ -161,4 +180,8 @@ Every missed target, failing test and unbuilt part, with its reason.
 | I/O bit order | The IDDRX2F and ODDRX2F bit order is taken from the project's models and partly sourced; the first board must confirm it. |
 | Header fault pulse | A loop reset in the cycle after a bad header suppresses its F_HEADER pulse; the loop reset latches a fault of its own, so the beam still blanks. |
 | async_fifo read data | The read register reloads whenever it is free, so it holds stale or unwritten data while ``rd_valid`` is low; every user reads it only when valid. |
+| Cut word on a lock loss | A loss of PLL lock with the clocks still running stops ``dac_eclk`` 16 to 20 ns later, and can cut the word in the serializers, which the specification allows and the receiver rules drop (doc/dac_link.rst, section Cut words). Holding the stop until the DAC reset has run four cycles would make the case cut-free; not done. |
+| Serializer model replay | The ODDRX2F simulation model sends the interrupted half nibble again when its clock returns, which shifts the words after a stop by two bit times and puts one 4 ns pulse on ``beam_enable_p``; the silicon's behaviour is not known. |
+| DAC receiver check | The top-level testbench clears a lost alignment after 16 IDLE words at the receiver's alignment, not 16 in a row; it can fail a good run but not pass a bad one. |
+| Segment-3 reader state | The manager's per-lane request mask is built from ``queue_busy`` a cycle old, which matches the original formula only because no two open subfields share a left-neighbour tag; this is argued in the RTL and checked by a simulation assertion in every run, not proven. Its ring-offset flag is computed with the column count at each step, so a change of ``cfg.columns`` within a job would step differently; a job start clears the tables. |
 | Trapezoid release | Not started (review row R13); it follows release 1.0. |
