@@ -321,7 +321,7 @@ WORDS_OUT, BLANKS     words accepted by the link, and the BLANK words among them
                       in dac_sclk and synchronized into sys_clk, a few sys_clk cycles late
 OUTPUT_RATE           words accepted in the last complete window of 125,000 sys_clk cycles
 LANE_HIGH_WATER0 to 3 as built read 0, because no unit drives the lane levels yet
-FAULT_COUNT0 to 23    events per fault bit, 16 bits, saturating. A burst within four source
+FAULT_COUNT0 to 25    events per fault bit, 16 bits, saturating. A burst within four source
                       cycles counts once, and a level fault counts once per rise.
 FLASH_BUFFER          the page buffer. Writes are ignored while the updater is busy.
 ===================== ========================================================================

@@ -78,7 +78,7 @@ bits read as zero) or W1C (write one to clear).
 Address Name             Access Reset        Meaning
 ======= ================ ====== ============ ===================================================
 0x000   ID               R      0x46534301   "FSC" and register interface version 1
-0x004   VERSION          R      0x00010000   image version, major in [31:16], minor in [15:0]
+0x004   VERSION          R      0x00010001   image version, major in [31:16], minor in [15:0]
 0x008   CONTROL          E/RW   0            [0] job_start (E), [1] fault clear (E, clears every
                                              FAULT bit), [2] beam enable request (RW),
                                              [3] PHY reset (RW)
@@ -127,7 +127,7 @@ Address Name             Access Reset        Meaning
 0x128   LANE_HIGH_WATER0 R      0            lane 0 input FIFO high-water mark; lanes 1 to 3
                                              follow at 0x12C, 0x130 and 0x134
 0x140   FAULT_COUNT0     R      0            events of fault bit 0, 16 bits, saturating; bit k
-                                             is at 0x140 + 4k, up to 0x19C
+                                             is at 0x140 + 4k, up to 0x1A4
 0x200   FLASH_BUFFER     RW     --           64-word page buffer up to 0x2FC; flash byte 4k
                                              is in [31:24] of word k
 ======= ================ ====== ============ ===================================================

@@ -131,7 +131,7 @@ package fsc_pkg;
   } cfg_t;
 
   // Fault bits, in the FAULT register and on every unit's fault_pulse
-  localparam int FAULT_BITS         = 24;
+  localparam int FAULT_BITS         = 26;
   localparam int F_SHOT_CRC         = 0;   // packet CRC record mismatch
   localparam int F_SHOT_SEQUENCE    = 1;   // packet sequence gap or bad framing
   localparam int F_SHOT_FORMAT      = 2;   // unknown record type, shape or size
@@ -156,6 +156,8 @@ package fsc_pkg;
   localparam int F_CLOCK            = 21;  // clock or PLL lock lost
   localparam int F_POISON           = 22;  // poisoned word reached the apply stage
   localparam int F_REORDER          = 23;  // reorder protocol or buffer fault
+  localparam int F_TABLE_RESERVED   = 24;  // nonzero reserved bit in a table entry
+  localparam int F_BEAM_WITHDRAWN   = 25;  // job word sent with the beam request withdrawn
 
   function automatic logic [3:0] byte_parity(input logic [31:0] data);
     for (int i = 0; i < 4; i++) byte_parity[i] = ^data[8*i +: 8];
