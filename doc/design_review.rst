@@ -261,3 +261,41 @@ Second review
        difference, in the RTL and the model.
      - The model's seam unit test and the lane testbench's seam case pass.
      - covered
+
+Trapezoid change review
+-----------------------
+
+The trapezoid change was reviewed alone in the same way. Row T2 concerns the
+golden image and is fixed in release 1.1. The rows on the lanes' arithmetic
+belong to the trapezoid release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T2
+     - The update region holds a release with trapezoid terms, its rewrite
+       fails and the board boots the golden image. A golden image that
+       ignores words 10 and 11 runs the same tables, and every shot is
+       exposed without its trapezoid terms, with no fault. Release 1.0 also
+       ignores the check word's upper bits, so no flag there would stop it.
+     - high
+     - Release 1.0 never goes into the golden region. Release 1.1, the
+       first golden image, treats any nonzero bit of words 10 to 14, or of
+       the check word above index and bank, as a table fault
+       (F_TABLE_RESERVED) that blanks the subfield. The host reads VERSION
+       after every configuration and reloads its tables, since
+       ``TABLE_COUNT`` is zero then.
+     - The top-level cases top_table_reserved_word (a nonzero trapezoid
+       word) and top_table_reserved_check (a reserved check-word bit), each
+       a table fault with the subfield blanked, and the planted fault
+       table_reserved_check, which removes the check and must make both
+       fail. None of them exists yet. The dispatcher testbench and every
+       model case pass with the reserved bits zero.
+     - open

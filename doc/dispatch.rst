@@ -179,17 +179,26 @@ Entry cache
 The cache is direct mapped with 256 sets on ``table_index[7:0]``. The tag is
 the bank and ``table_index[11:8]`` with a valid bit, kept in a 256 x 6 tag
 RAM. Words 0 to 11 of an entry are kept at 24 bits each (``fx`` and ``fy``
-sign extended), as two 144-bit halves in four EBRs. Words 12 to 14 are
-reserved and word 15 is only checked, so neither is stored.
+sign extended), as two 144-bit halves in four EBRs. Words 10 and 11 are
+reserved in release 1.x, so they are zero in every cached entry, and they
+reach the lanes as ``txy`` and ``tyx``, which the lanes ignore.
+Words 12 to 14 and the check word are only checked and not stored.
 
 On a hit the two halves are read in two cycles. On a miss the set is first
 marked invalid, then ``tbl_req`` is sent and the 16 beats of ``tbl_rsp`` are
 shifted in. The first half is written into the EBR when beat 6 arrives and
 the second half when beat 12 arrives. The tag is marked valid after beat 15
 only when no beat had ``parity_error``, word 15 holds the entry's own index
-and bank, ``last`` came on beat 15, and no switch named the bank during the
-fetch. Any other outcome leaves the set invalid, so a bad entry is fetched
-again the next time it is needed.
+and bank with ``[31:13]`` zero, words 10 to 14 are zero, ``last`` came on
+beat 15, and no switch named the bank during the fetch. Any other outcome
+leaves the set invalid, so a bad entry is fetched again the next time it is
+needed.
+
+Words 10 to 14 are tested as they arrive, into a flag that each request
+clears, and the check word's upper bits on beat 15 next to the index
+compare. The last beat therefore sees one flag and 19 bits rather than 179
+bits, and the worst loop_clk paths of the unit still start at the tag RAM
+(*Dispatcher out of context*, run 9).
 
 =================================================== =========================
 Response                                            Result
@@ -198,12 +207,15 @@ parity error on any beat                            F_TABLE_PARITY, poison,
                                                     not cached
 word 15 mismatch, or ``last`` not on beat 15        F_TABLE_CHECK, poison,
                                                     not cached
+nonzero bit in words 10 to 14 or word 15 [31:13]    F_TABLE_RESERVED, poison,
+                                                    not cached
 switch names the bank of the fetch in flight        F_TABLE_CHECK, poison,
                                                     not cached
 =================================================== =========================
 
-A parity error hides any check mismatch of the same entry, so only
-F_TABLE_PARITY is pulsed for it.
+A parity error hides any check mismatch or reserved bit of the same entry,
+so only F_TABLE_PARITY is pulsed for it. An entry with both a wrong index or
+bank and a reserved bit pulses F_TABLE_CHECK and F_TABLE_RESERVED together.
 
 Invalidation
 ------------
@@ -305,6 +317,7 @@ header taken, first shot on ``entry_valid``            2
 header taken, ``tbl_req_valid`` (miss, engine free)    4
 header taken, ``ctx_valid`` (hit, engine free)         6
 last ``tbl_rsp`` beat, ``ctx_valid``                   1
+last ``tbl_rsp`` beat, pulse of a response fault       2
 context taken, ``seg1_req_valid`` (feeders closed)     2
 ``closed_ack``, ``seg1_req_valid`` of a waiting slot   2
 ``closed_ack``, the lane can be dispatched again       1
@@ -385,8 +398,9 @@ Port                      Dir Width or type    Meaning
 ``order_valid``           out 1
 ``order_ready``           in  1
 ``order_lane``            out 2
-``fault_pulse``           out 24               F_HEADER, F_TABLE_RANGE,
-                                               F_TABLE_PARITY, F_TABLE_CHECK
+``fault_pulse``           out 26               F_HEADER, F_TABLE_RANGE,
+                                               F_TABLE_PARITY, F_TABLE_CHECK,
+                                               F_TABLE_RESERVED
 ========================= === ================ ==============================
 
 Resources
@@ -453,5 +467,8 @@ registers behind the real link, with resets of either side.
 
 Not covered here are the interaction with the real lane and manager RTL, a
 reset in mid-traffic with an access in the first cycle after it (only
-``job_start`` is tested in mid-traffic), and a full-rate run with table
-misses.
+``job_start`` is tested in mid-traffic), a full-rate run with table
+misses, and an entry with a reserved bit set. The testbench's tables keep
+words 10 to 14 and the check word's upper bits zero, so the scenarios show
+that clean entries are neither poisoned nor kept out of the cache, but none
+checks the fault itself.

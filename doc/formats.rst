@@ -129,18 +129,24 @@ Word Field    Format       Meaning
 7    rgyy     s2.22 (24)   reciprocal of gyy, for the cut
 8    fx       s18 (18)     field position of the tile origin, grid units
 9    fy       s18 (18)     field position of the tile origin, grid units
-10   txy      s2.22 (24)   trapezoid term of x (zero in release 1.0)
-11   tyx      s2.22 (24)   trapezoid term of y (zero in release 1.0)
+10   .        .            reserved, zero
+11   .        .            reserved, zero
 12   .        .            reserved, zero
 13   .        .            reserved, zero
 14   .        .            reserved, zero
-15   check    u12          the entry's own index in ``[11:0]``, bank in
-                           ``[12]``; a mismatch is a table fault
+15   check    u13          the entry's own index in ``[11:0]`` and bank in
+                           ``[12]``, zero in ``[31:13]``
 ==== ======== ============ ==================================================
 
 Fields narrower than 32 bits sit in the low bits of the word, sign-extended to
 32 bits. ``sM.F`` is signed with M integer bits (sign included) and F fraction
 bits.
+
+In release 1.x every bit of words 10 to 14 and bits ``[31:13]`` of the check
+word must be zero. A nonzero bit there is a table fault (F_TABLE_RESERVED),
+and a check word that names another index or bank is one too
+(F_TABLE_CHECK). *Field stitching corrector specification*, section
+Reserved table bits, gives the handling and the reason.
 
 Transform and cut
 -----------------

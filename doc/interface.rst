@@ -174,8 +174,11 @@ watchdog's ``beam_kill`` is low, and is held low otherwise. The request
 reaches the link through the same two-flop synchronizer as ``beam_kill``.
 Its stop latencies are in the specification, section Faults and blanking.
 A withdrawn request stops the pattern within 48 ns of the sys_clk edge that
-takes the write, but the words keep leaving unblanked, so their shots are
-not exposed and no fault is latched.
+takes the write. The first SHOT or SUBFIELD word that the link takes after
+the withdrawal has reached dac_sclk latches F_BEAM_WITHDRAWN and still
+leaves unchanged, and the words after it are blanked by the latch. IDLE and
+BLANK words never raise the fault, so a withdrawal between jobs, with the
+loop empty, latches nothing (specification, section Beam request).
 
 SRAM
 ----
@@ -244,6 +247,12 @@ cycles (1.05 ms) only by a RECONFIGURE command carrying the key 0xB007, and
 only when a VERIFY has passed since the last erase, program or sys_clk
 reset.
 
+After any configuration, FAULT shows F_POWER_UP and ``TABLE_COUNT`` reads
+zero. VERSION names the release that runs, which is the golden image's after
+a failed update. Every subfield is a range fault until the host
+has reloaded the tables and the configuration registers in the order of
+*Register map and packet format*, section Start-up sequence.
+
 Board status and reset
 ----------------------
 
@@ -274,7 +283,7 @@ from. Addresses 0x058 to 0x0FF, and any address below 0x100 with bits
 ===================== ========================================================================
 Register              Seen at the register
 ===================== ========================================================================
-ID, VERSION           constants
+ID, VERSION           constants of the image that runs
 CONTROL               [0] and [1] pulse one sys_clk cycle after the write and read as 0. [2]
                       reads back the request, cleared by any latched fault and by a job start,
                       and set to 0 when written together with [0]. It gates ``beam_enable``
@@ -282,7 +291,8 @@ CONTROL               [0] and [1] pulse one sys_clk cycle after the write and re
 STATUS                sampled one cycle before the read. [1] shows whether a clear would be
                       accepted.
 FAULT                 the latch itself. A write of ones clears those bits under the rule of
-                      the meetings below. The latch has no reset.
+                      the meetings below. The latch has no reset. Bits 24 (F_TABLE_RESERVED)
+                      and 25 (F_BEAM_WITHDRAWN) are set by release 1.1 and later only.
 FAULT_FIRST           follows the latch one cycle later, the lowest bit of the faults that set
                       FAULT from zero, and zero once FAULT is zero
 PITCH to DEFL_MAX     hold the written low bits (12, 8, 5, 13, 18 and 18) with no range check.
@@ -403,6 +413,11 @@ occur and both are correct.
        packet is dropped whole with F_SHOT_SEQUENCE. No part of a packet is
        ever visible.
      - *Shot link and interferometer receivers*, Hold threshold
+   * - A beam request withdrawn while a job still has words to send
+     - The job's remaining words are lost and F_BEAM_WITHDRAWN latches, as
+       described under DAC link and beam enable above. A withdrawal with the
+       loop empty latches nothing.
+     - *Field stitching corrector specification*, Beam request
    * - A fault arriving in the cycle the host clears it
      - The new fault stays latched, also when it is a bit that the clear
        removes. The clear removes only bits latched before that cycle. The

@@ -110,7 +110,9 @@ nearest step: gains and rotation terms are plain ratios, ``ox``, ``oy``,
 Missing gains default to 1 and everything else to 0. A missing ``rgxx`` or
 ``rgyy`` is computed as ``round(2^44 / gxx)``, the same rule the generator
 uses. Every stripe uses bank 0 unless a ``BANK`` line names a later first
-stripe. Without a ``STAGE`` line the stage error is zero.
+stripe. Without a ``STAGE`` line the stage error is zero. ``txy`` and
+``tyx`` fill words 10 and 11, which are reserved in release 1.x, so a
+nonzero value makes the entry a table fault (F_TABLE_RESERVED).
 
 The job:
 
@@ -137,6 +139,9 @@ Line                                        Effect
                                             table word in the image
 ``FAULT INDEX <subfield> <table index>``    the header of the n-th subfield
                                             (from 0) carries this index
+``FAULT WORD <bank> <index> <word> <mask>`` XORs the nonzero ``mask`` into
+                                            the data bits of that table word
+                                            and keeps its parity good
 =========================================== ================================
 
 A small case, the corner of the specification with neighbors 3 grid units

@@ -79,6 +79,7 @@ Address Name             Access Reset        Meaning
 ======= ================ ====== ============ ===================================================
 0x000   ID               R      0x46534301   "FSC" and register interface version 1
 0x004   VERSION          R      0x00010001   image version, major in [31:16], minor in [15:0]
+                                             (release 1.1)
 0x008   CONTROL          E/RW   0            [0] job_start (E), [1] fault clear (E, clears every
                                              FAULT bit), [2] beam enable request (RW),
                                              [3] PHY reset (RW)
@@ -86,7 +87,8 @@ Address Name             Access Reset        Meaning
                                              the loop since the last fault, [2] beam request
                                              sent, [3] PLL locked, [4] PHY in reset, [5] flash
                                              updater busy
-0x010   FAULT            W1C    F_POWER_UP   latched fault bits, positions as in ``fsc_pkg``
+0x010   FAULT            W1C    F_POWER_UP   latched fault bits 0 to 25, positions as in
+                                             ``fsc_pkg`` and the specification's fault table
 0x014   FAULT_FIRST      R      F_POWER_UP   the bit of the fault that set FAULT from zero
 0x018   PITCH            RW     1024         tile pitch L, grid units (64 to 4095)
 0x01C   MARGIN           RW     16           soft margin m, grid units (0 to 255)
@@ -131,6 +133,29 @@ Address Name             Access Reset        Meaning
 0x200   FLASH_BUFFER     RW     --           64-word page buffer up to 0x2FC; flash byte 4k
                                              is in [31:24] of word k
 ======= ================ ====== ============ ===================================================
+
+Start-up sequence
+-----------------
+
+Every configuration, from the golden image or the update, leaves F_POWER_UP
+latched, every register at its reset value and bank 0 current.
+``TABLE_COUNT`` is zero, so every subfield would be a range fault. The SRAM
+may still hold tables from before, but they can be in another release's
+format. Before the first job the host therefore:
+
+1. reads ID and VERSION to learn which release runs, since a failed update
+   boots the golden image,
+2. writes the tables in that release's format into bank 0 with TABLE_WRITE
+   and reads them back,
+3. writes PITCH, MARGIN, COLUMNS, TABLE_COUNT, DEFL_MIN and DEFL_MAX,
+4. writes ``CONTROL[0]`` (job start) and then ``CONTROL[1]`` (clear), and
+   repeats both until FAULT reads zero, because the links can raise faults
+   while they come up,
+5. sets ``CONTROL[2]`` and starts sending shots.
+
+The host runs the sequence whenever FAULT shows F_POWER_UP, whether from a
+configuration it asked for or not, because a sys_clk reset alone also
+returns the registers to their reset values.
 
 Outcome rules
 -------------

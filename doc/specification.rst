@@ -211,6 +211,28 @@ Any parity error latches a fault at once. A bad piece is marked poisoned and
 the mark travels with it to the apply stage. A bad table word poisons every
 piece of its subfield.
 
+Reserved table bits
+~~~~~~~~~~~~~~~~~~~
+
+A table entry with a nonzero reserved bit (*Record formats and arithmetic*,
+section Table entry) is a table fault, F_TABLE_RESERVED, and is handled as
+a check-word mismatch is. The entry is never cached, every piece of the
+subfield is poisoned and blanked at the apply stage, and the fault latches.
+If the check word also names another index or bank, F_TABLE_CHECK is raised
+as well. A parity error in the entry hides both, as it hides a check-word
+mismatch alone.
+
+The rule protects the golden image. Release 1.x lanes ignore words 10 to 14,
+and the next release puts the trapezoid terms of its subfields in words 10
+and 11. When an update to that release fails, the board boots the golden
+image and the host loads the same tables. An image that ignored those words
+would expose every shot without its trapezoid terms and latch nothing.
+Release 1.0 is such an image, and because it compares only the low 13 bits
+of the check word, not even a flag there could stop it, so it never goes
+into the golden region. Release 1.1, the first golden image, refuses these
+tables. Every subfield whose entry carries a trapezoid term is blanked, and
+the host sees F_TABLE_RESERVED.
+
 Rates and budgets
 -----------------
 
@@ -651,6 +673,10 @@ F_CLOCK           21  None                                  ``beam_kill`` stops 
                                                             then 40 ns to the last rising edge
 F_POISON          22  Word blanked                          in band, that word and every later one
 F_REORDER         23  Word blanked                          in band, that word and every later one
+F_TABLE_RESERVED  24  Subfield poisoned, entry not cached   in band, then latch, 126 ns
+F_BEAM_WITHDRAWN  25  None. The word leaves as it is and    latch, 112 ns after the pulse
+                      is not exposed, because the pattern
+                      has stopped
 ================= === ===================================== =====================================
 
 The beam-enable pair carries a toggling pattern from the DAC serializer, and
@@ -687,10 +713,23 @@ Total                                               48 ns
 
 The last two rows are the 40 ns of ``beam_kill`` in *Reorder, stage-error
 apply and DAC link*, section Beam enable. The top-level case
-top_beam_request measured 32 ns. Withdrawing the request
-stops only the pattern. Words keep leaving unblanked and no fault is
-latched, so the shots of those words are not exposed. The host must
-therefore withdraw the request only between jobs, or treat the job as lost.
+top_beam_request measured 32 ns.
+
+Once the pattern has stopped, the shots of any word that still leaves are
+not exposed. The DAC link therefore latches F_BEAM_WITHDRAWN when it takes a
+SHOT or SUBFIELD word (``tx_valid`` and ``tx_ready``) while the request, as
+synchronized into dac_sclk, is withdrawn. IDLE and BLANK words never raise
+it. A withdrawal while a job still has words to send latches the fault and
+so records that its shots were lost, and a withdrawal between jobs, with the
+loop empty, latches nothing. The word that raises the fault leaves as it is,
+because the stopped pattern has already blanked the beam, and the latched
+fault blanks the words after it in the usual way. The pulse comes from a
+register, one dac_sclk cycle after the handshake.
+
+A latched fault also withdraws the request. Words that passed the apply
+stage before the latch reached it still go to the link, so a fault in
+mid-job can be followed by F_BEAM_WITHDRAWN. FAULT_FIRST shows the fault
+that came first.
 
 Job start
 ---------
@@ -711,3 +750,12 @@ with ecpmulti so that a failed update loads the golden image. The updater
 refuses any erase or program inside the golden region and verifies the update
 by reading it back. The ``reconfig_n`` pin drives the reconfiguration request,
 as in the dual-boot scheme of the HADES MDC readout paper (section IV.B).
+
+The golden image can be an older release than the update, so after every
+configuration the host reads VERSION first to learn which release runs. It
+then loads the tables in that release's format and writes ``TABLE_COUNT``
+again, because ``TABLE_COUNT`` is zero after configuration and every
+subfield would otherwise be a range fault. The order of these steps is in
+*Register map and packet format*, section Start-up sequence. A table that
+the host has left in a later release's format is refused under the rule of
+section Reserved table bits, never exposed.

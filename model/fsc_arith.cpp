@@ -15,8 +15,9 @@ const char* fault_name(int bit) {
       "F_IFM_RESET",     "F_HEADER",        "F_TABLE_RANGE",  "F_TABLE_PARITY",  "F_TABLE_CHECK",
       "F_TILE",          "F_PIECE_PARITY",  "F_RING_OVERFLOW", "F_ROW_TAG",      "F_QUEUE_OVERFLOW",
       "F_STALE",         "F_RANGE",         "F_LOOP_RESET",   "F_SRAM_RESET",    "F_DAC_RESET",
-      "F_POWER_UP",      "F_CLOCK",         "F_POISON",       "F_REORDER"};
-  if (bit < 0 || bit >= 24) return "F_UNKNOWN";
+      "F_POWER_UP",      "F_CLOCK",         "F_POISON",       "F_REORDER",       "F_TABLE_RESERVED",
+      "F_BEAM_WITHDRAWN"};
+  if (bit < 0 || bit >= 26) return "F_UNKNOWN";
   return names[bit];
 }
 

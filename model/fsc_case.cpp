@@ -214,11 +214,13 @@ Case parse_case(const std::string& text, const std::string& name) {
       if (fault.kind == "CRC") need(4, 5);
       else if (fault.kind == "PARITY") need(5, 5);
       else if (fault.kind == "INDEX") need(4, 4);
+      else if (fault.kind == "WORD") need(6, 6);
       else reader.fail("unknown fault " + fault.kind);
       fault.a = (int)reader.integer(words[2], 0, 1 << 24);
       fault.b = (int)reader.integer(words[3], 0, 1 << 24);
       fault.c = fault.kind == "CRC" ? 44 : 0;
-      if (words.size() == 5) fault.c = (int)reader.integer(words[4], 0, 1 << 24);
+      if (words.size() >= 5) fault.c = (int)reader.integer(words[4], 0, 1 << 24);
+      if (words.size() == 6) fault.mask = (uint32_t)reader.integer(words[5], 1, 0xFFFFFFFFl);
       job.faults.push_back(fault);
     } else {
       reader.fail("unknown keyword " + key);
@@ -284,12 +286,16 @@ TableImage build_table_image(const Case& job) {
     for (int k = 0; k < 16; ++k) image[base + k] = sram_word(words[k]);
   }
   for (const auto& fault : job.faults) {
-    if (fault.kind != "PARITY") continue;
+    if (fault.kind != "PARITY" && fault.kind != "WORD") continue;
     uint32_t address = (uint32_t)(fault.a * 65536 + fault.b * 16 + fault.c);
     auto word = image.find(address);
     if (fault.a > 1 || fault.b > 4095 || fault.c > 15 || word == image.end())
-      throw std::runtime_error("FAULT PARITY names a table word that the case does not load");
-    word->second ^= 1ull << 32;
+      throw std::runtime_error("FAULT " + fault.kind + " names a table word that the case does not load");
+    // WORD keeps the parity good, so that only the changed bits are seen
+    if (fault.kind == "PARITY")
+      word->second ^= 1ull << 32;
+    else
+      word->second = sram_word((uint32_t)word->second ^ fault.mask);
   }
   return image;
 }

@@ -135,7 +135,7 @@ struct Loop {
     return bank;
   }
 
-  // Table fetch with parity, check word and range
+  // Table fetch with parity, check word, reserved bits and range
   void fetch(const Header& h) {
     coef = Coef();
     poison = false;
@@ -160,6 +160,12 @@ struct Loop {
     }
     if ((data[15] & 0x1FFF) != (uint32_t)(h.table_index | (bank << 12))) {
       event(F_TABLE_CHECK);
+      poison = true;
+    }
+    bool reserved = (data[15] >> 13) != 0;
+    for (int k = 10; k < 15; ++k) reserved = reserved || data[k] != 0;
+    if (reserved) {
+      event(F_TABLE_RESERVED);
       poison = true;
     }
     coef.gxx = sign_extend(data[0], 24);

@@ -38,6 +38,8 @@ enum FaultBit : int {
   F_CLOCK = 21,
   F_POISON = 22,
   F_REORDER = 23,
+  F_TABLE_RESERVED = 24,
+  F_BEAM_WITHDRAWN = 25,
 };
 
 const char* fault_name(int bit);
@@ -191,8 +193,9 @@ struct CaseTable {
 };
 
 struct CaseFault {
-  std::string kind;  // CRC, PARITY, INDEX
+  std::string kind;  // CRC, PARITY, INDEX, WORD
   int a = 0, b = 0, c = 0;
+  uint32_t mask = 0;  // WORD
 };
 
 struct Case {

@@ -5,8 +5,8 @@
 // table fetch through the manager, and then waits for its lane to take it.
 // The cache is direct mapped on the low bits of the table index. A bank
 // switch starts a sweep of the tag RAM that clears every entry of that bank
-// before the next lookup. Entries with a parity error or a bad check word are
-// never marked valid.
+// before the next lookup. Entries with a parity error, a bad check word or a
+// nonzero reserved bit are never marked valid.
 module dispatch_fetch
   import fsc_pkg::*;
 #(
@@ -38,15 +38,13 @@ module dispatch_fetch
 
   input  logic                tbl_rsp_valid,
   output logic                tbl_rsp_ready,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Bits above 23 only repeat the sign of the field
   input  logic [31:0]         tbl_rsp_word,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                tbl_rsp_parity_error,
   input  logic                tbl_rsp_last,
 
   output logic                parity_fault,
-  output logic                check_fault
+  output logic                check_fault,
+  output logic                reserved_fault
 );
 
   localparam int SETS  = 1 << SET_W;
@@ -72,6 +70,7 @@ module dispatch_fetch
 
   logic [3:0] beat_q;
   logic       parity_q;
+  logic       reserved_q;
   logic       conflict_q;
 
   logic [1:0]       sweep_banks_q;
@@ -128,12 +127,17 @@ module dispatch_fetch
   logic rsp_beat;
   logic rsp_end;
   logic check_bad;
+  logic reserved_bad;
   logic parity_bad;
   assign rsp_beat   = state_q == RESPONSE && tbl_rsp_valid;
   assign rsp_end    = rsp_beat && (beat_q == 4'd15 || tbl_rsp_last);
   assign check_bad  = beat_q != 4'd15 || !tbl_rsp_last
                       || tbl_rsp_word[12:0] != {bank_q, head_q.table_index};
   assign parity_bad = parity_q || tbl_rsp_parity_error;
+
+  // Words 10 to 14 are tested as they arrive and only the check word's upper
+  // bits on the last beat, which keeps a 179-bit OR off the response path
+  assign reserved_bad = reserved_q || tbl_rsp_word[31:13] != '0;
 
   // No job starts while a switch still has entries to clear
   assign job_ready     = state_q == IDLE && !ctx_valid_q && sweep_banks_q == '0
@@ -165,7 +169,7 @@ module dispatch_fetch
       CHECK:
         tag_we_q <= !hit_q;
       RESPONSE:
-        if (rsp_end && !parity_bad && !check_bad && !conflict) begin
+        if (rsp_end && !parity_bad && !check_bad && !reserved_bad && !conflict) begin
           tag_we_q          <= 1'b1;
           tag_wdata_q.valid <= 1'b1;
         end
@@ -176,8 +180,9 @@ module dispatch_fetch
   end
 
   always_ff @(posedge loop_clk) begin
-    parity_fault <= 1'b0;
-    check_fault  <= 1'b0;
+    parity_fault   <= 1'b0;
+    check_fault    <= 1'b0;
+    reserved_fault <= 1'b0;
 
     if (state_q != IDLE && switch_valid && switch_bank == bank_q)
       conflict_q <= 1'b1;
@@ -243,9 +248,10 @@ module dispatch_fetch
 
       REQUEST:
         if (tbl_req_valid && tbl_req_ready) begin
-          beat_q   <= '0;
-          parity_q <= 1'b0;
-          state_q  <= RESPONSE;
+          beat_q     <= '0;
+          parity_q   <= 1'b0;
+          reserved_q <= 1'b0;
+          state_q    <= RESPONSE;
         end
 
       RESPONSE:
@@ -258,10 +264,13 @@ module dispatch_fetch
           end
           if (tbl_rsp_parity_error)
             parity_q <= 1'b1;
+          if (beat_q >= 4'd10 && beat_q <= 4'd14 && tbl_rsp_word != '0)
+            reserved_q <= 1'b1;
           if (rsp_end) begin
-            parity_fault <= parity_bad;
-            check_fault  <= !parity_bad && (check_bad || conflict);
-            if (parity_bad || check_bad || conflict)
+            parity_fault   <= parity_bad;
+            check_fault    <= !parity_bad && (check_bad || conflict);
+            reserved_fault <= !parity_bad && reserved_bad;
+            if (parity_bad || check_bad || reserved_bad || conflict)
               head_q.poison <= 1'b1;
             ctx_valid_q <= 1'b1;
             state_q     <= IDLE;

@@ -156,6 +156,7 @@ module dispatcher
   sf_ctx_t          fetch_ctx;
   logic             parity_fault;
   logic             check_fault;
+  logic             reserved_fault;
   logic [LANES-1:0] ctx_taken;
 
   // Lane choice. A beat goes into a lane's entry register, or into the skid
@@ -345,8 +346,9 @@ module dispatcher
         end_owed_q[k] <= 1'b0;
     end
 
-    fault_pulse[F_TABLE_PARITY] <= parity_fault;
-    fault_pulse[F_TABLE_CHECK]  <= check_fault;
+    fault_pulse[F_TABLE_PARITY]   <= parity_fault;
+    fault_pulse[F_TABLE_CHECK]    <= check_fault;
+    fault_pulse[F_TABLE_RESERVED] <= reserved_fault;
     if (drop_record)
       fault_pulse[F_HEADER] <= 1'b1;
 
@@ -481,7 +483,8 @@ module dispatcher
     .tbl_rsp_parity_error,
     .tbl_rsp_last,
     .parity_fault         (parity_fault),
-    .check_fault          (check_fault)
+    .check_fault          (check_fault),
+    .reserved_fault       (reserved_fault)
   );
 
   always_comb begin

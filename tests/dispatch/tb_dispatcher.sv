@@ -162,7 +162,7 @@ module tb_dispatcher;
     mix = mix ^ (mix >> 13);
     if (k == 15)
       return {19'd0, bank[0], index[11:0]};
-    if (k >= 12)
+    if (k >= 10)
       return 32'd0;
     if (k == 8 || k == 9)
       return {{14{mix[17]}}, mix[17:0]};

@@ -14,6 +14,7 @@ The dispatcher runs on loop_clk (93.75 MHz). We close it alone at 125 MHz, a thi
 | 6 | skid register per lane, registered `lane_idle` | 140.04 MHz | 134.66 MHz | 137.68 MHz | 2,421 | 5 |
 | 7 | tracker slot opened with its setup, beat contents from `end_owed_q` | 140.19 MHz | 139.31 MHz | 145.22 MHz | 2,459 | 5 |
 | 8 | header checks in the cycle after dispatch | 134.88 MHz | 134.77 MHz | 139.31 MHz | 2,649 | 5 |
+| 9 | reserved table bits checked in the fetch | 139.53 MHz | 142.39 MHz | 144.32 MHz | 2,663 | 5 |
 
 LUTs are the TRELLIS_COMB count of the placed design. Run 8 has 2,625 flip-flops (run 7 had 2,556, run 5 1,901, run 4 1,577) and is the state of the RTL now. Runs 6 and 7 were made on the working tree on top of commit 46b4d0b, and run 8 on the working tree on top of commit c8a93c9 with `make dispatch-ooc`'s seed targets run one at a time and its check script.
 
@@ -212,6 +213,41 @@ The loop-level rate cases at the smallest sizes (64, 65 and 66 shots at two
 columns, 29 and 30 at three, 22 at four and sixteen) and the nominal mix give
 the same rates as *Loop-level rate runs, run 8* on the real manager (89.8 to
 91.9 M and 96.0 M shots per second) and as run 7 on the stand-in manager.
+
+## Run 9: reserved table bits
+
+The fetch engine now refuses an entry with a nonzero bit in words 10 to 14
+or in bits [31:13] of the check word, which pulses F_TABLE_RESERVED and
+leaves the entry uncached. Words 10 to 14 set a flag as they arrive, so the
+last beat only adds that flag and the check word's upper 19 bits beside the
+index compare. The run was made on the working tree on top of commit
+40d85f7, with the synthesis and seed targets of `make dispatch-ooc` run at
+most two seeds at a time, and its check script. The dispatcher RTL of
+*Release run 2* (commit 1d771c9) is the same as before the change, so its
+out-of-context figures are the baseline.
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | LUTs | Flip-flops |
+|---|---|---|---|---|---|
+| Release run 2 | 138.97 MHz | 140.53 MHz | 133.10 MHz | 2,635 | 2,643 |
+| run 9 | 139.53 MHz | 142.39 MHz | 144.32 MHz | 2,663 | 2,646 |
+
+All three seeds pass. Seed 3 ends in the tag RAM read into the hit compare,
+as before. Seeds 1 and 2 end in the tag RAM read into the valid bit of the
+tag write register, through a LUT that yosys shares with the new fault's
+logic and names after it:
+
+```
+Info:   clk-to-q  4.26  4.26 Source fetch.tag_ram.0.0.DOB4
+Info:      logic  0.18  6.22 Source fetch.reserved_fault_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_PFUMX_Z_ALUT_LUT4_Z.F
+Info:      setup  0.00  7.17 Source fetch.tag_wdata_q_TRELLIS_FF_Q.DI
+Info: 4.93 ns logic, 2.24 ns routing
+Info: Max frequency for clock 'loop_clk': 139.53 MHz (PASS at 125.00 MHz)
+```
+
+The path is as long as the hit compare of earlier runs (7.20 ns on seed 1 of
+Release run 2). The seeds spread by more than the change moved them, so the
+figures show only that it added no longer path. The build of the dispatcher
+and four lanes together was not run again.
 
 ## Shot FIFO and dispatcher together
 
