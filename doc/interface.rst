@@ -293,7 +293,7 @@ STATUS                sampled one cycle before the read. [1] shows whether a cle
 FAULT                 the latch itself. A write of ones clears those bits under the rule of
                       the meetings below. The latch has no reset. Bits 24 (F_TABLE_RESERVED)
                       and 25 (F_BEAM_WITHDRAWN) are set by release 1.1 and later only.
-FAULT_FIRST           follows the latch one cycle later, the lowest bit of the faults that set
+FAULT_FIRST           follows the latch one cycle later, one-hot: the lowest bit of the faults that set
                       FAULT from zero, and zero once FAULT is zero
 PITCH to DEFL_MAX     hold the written low bits (12, 8, 5, 13, 18 and 18) with no range check.
                       Values outside the map's ranges are not supported.

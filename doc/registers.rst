@@ -89,7 +89,8 @@ Address Name             Access Reset        Meaning
                                              updater busy
 0x010   FAULT            W1C    F_POWER_UP   latched fault bits 0 to 25, positions as in
                                              ``fsc_pkg`` and the specification's fault table
-0x014   FAULT_FIRST      R      F_POWER_UP   the bit of the fault that set FAULT from zero
+0x014   FAULT_FIRST      R      F_POWER_UP   one-hot, in FAULT's bit positions: the fault that
+                                             set FAULT from zero
 0x018   PITCH            RW     1024         tile pitch L, grid units (64 to 4095)
 0x01C   MARGIN           RW     16           soft margin m, grid units (0 to 255)
 0x020   COLUMNS          RW     2            subfields per stripe row (2 to 16)
