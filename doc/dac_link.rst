@@ -132,9 +132,11 @@ Stage  Work
 1      word, poison and stage terms registered
 2      multiplier operands, and ``word.x + sx`` and ``word.y + sy``
 3      the four 18 x 18 yaw products (``qyaw`` split at bit 17)
-4      ``rx`` and ``ry`` rounded
-5      ``out.x`` and ``out.y`` in 22 bits
-6      range check against ``DEFL_MIN`` and ``DEFL_MAX``
+4      ``rx`` and ``ry`` rounded, and the room from ``word.x + sx`` and
+       ``word.y + sy`` to ``DEFL_MIN`` and ``DEFL_MAX``
+5      ``out.x`` and ``out.y``, and the range check as the sign of each room
+       less its rotation term, in 23 bits
+6      range flags registered
 7      blanking, into the flops that drive ``tx_word``
 ====== ===================================================================
 
@@ -143,10 +145,16 @@ unsigned. The low product's bits below 17 never carry into bit 32, so
 
 ``rx = (qyaw * word.y + 2^31) >>> 32 = (high * word.y + ((low * word.y) >>> 17) + 2^14) >>> 15``
 
-exactly, and the same holds for ``ry`` with ``word.x``. The sums use 22
-bits, so no value of the 18-bit word, the 20-bit term and the 18-bit
-rotation wraps before the range check. ``w`` and ``h`` pass unchanged, and
-for a SUBFIELD word so do the column, stripe and row bits in ``[25:0]``.
+exactly, and the same holds for ``ry`` with ``word.x``. The range check
+uses 23 bits, so no value of the 18-bit word, the 20-bit term and the
+18-bit rotation wraps before it. For example, ``out.x < DEFL_MIN`` is
+checked as the sign of ``(word.x + sx - DEFL_MIN) - rx``, whose first part
+is registered in stage 4. The compare chains then start from flops beside
+the sums. Compares on the registered sums were placed far from them and
+missed the out-of-context period on two seeds (*Reorder, apply, predictor
+and gearbox, out-of-context timing*, run 6). ``w`` and ``h`` pass
+unchanged, and for a SUBFIELD word so do the column, stripe and row bits in
+``[25:0]``.
 
 The operands of stage 2 and the products of stage 3 are the input and output
 registers of four MULT18X18D cells (``dac_mult``), clocked with the same
@@ -161,6 +169,16 @@ its word's age in every cycle, moving or not, so the age at the link
 handshake is the true age of the older sample. Stage 7 decides on the values
 that the flags will have in the next cycle, so ``tx_word`` comes from flops
 and the rules below still hold at the handshake itself.
+
+All seven stages move on one enable, ``advance``, which is high when stage 7
+is empty or its word is taken (``!tx_valid || tx_ready``). We keep it in a
+flop and load it a cycle ahead, from the value that stage 7's valid will
+take and the link's ``tx_ready_next``. The age chain is placed beside the
+predictor, far from the link, and a ready that came from the gearbox through
+a LUT into those enables did not fit in a dac_sclk cycle of the complete
+design (*Release run 2*, seed 4). A simulation assertion in ``apply``
+compares ``advance`` with ``!tx_valid || tx_ready`` in every cycle after the
+first reset.
 
 Blanking
 ~~~~~~~~
@@ -260,6 +278,12 @@ The transmitter takes word j of a frame in cycle j and none in cycle 15, so
 ``tx_ready`` is low in one cycle of every 16. Any slot without a word carries
 the IDLE word of the formats page, ``0x2B5C_C3A5_96E1_0FF0``.
 
+``tx_ready_next`` is the value that ``tx_ready`` will have in the next cycle.
+The slot pattern is known ahead, so it comes from a flop of its own, and
+only a reset in the current cycle, which clears the next ``tx_ready``, is
+taken in after that flop. A simulation assertion in the gearbox checks it
+against ``tx_ready`` one cycle later in every cycle after the first reset.
+
 Training and alignment
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -357,9 +381,13 @@ while all of the following hold, and is held low otherwise:
 
 * ``dac_reset`` is low and the training period is over,
 * ``fault_latched`` is low,
-* ``beam_kill`` (synchronized into dac_sclk with two flops) is low. In
-  ``fsc_top`` this input is the watchdog's ``beam_kill`` or a withdrawn
-  beam request (``CONTROL[2]``).
+* ``beam_kill`` from the watchdog is low,
+* ``beam_request`` is high. In ``fsc_top`` this is the host's request
+  (``CONTROL[2]``), which the control unit withdraws on a fault or a job
+  start.
+
+``beam_kill`` and ``beam_request`` come from other domains and each goes
+through its own two-flop synchronizer into dac_sclk.
 
 The board's blanker passes the beam only while the pattern toggles, so a
 stopped clock also blanks.
@@ -370,7 +398,30 @@ serializer takes the zeros at S + 16 ns, so its last rising edge is at
 S + 16 ns, the pair is low from S + 20 ns, and both are seen at the pin
 after the output buffer delay. ``beam_kill`` is asynchronous, and adds its
 two synchronizer flops and up to one cycle for metastability, so the last
-rising edge comes at most 40 ns after ``beam_kill`` rises.
+rising edge comes at most 40 ns after ``beam_kill`` rises, and the same
+holds for a withdrawn ``beam_request``.
+
+Withdrawn request
+~~~~~~~~~~~~~~~~~
+
+A SHOT or SUBFIELD word taken by the link (``tx_valid`` and ``tx_ready``)
+while the synchronized beam request is low raises F_BEAM_WITHDRAWN on the
+link's ``fault_pulse``, in the third cycle after the handshake. The word
+itself leaves unchanged, since the pattern has already stopped, and the
+latched fault then blanks the words after it at the apply stage as any
+other fault does. BLANK words never raise it, and IDLE words are never
+handed to the link, so a withdrawal between jobs, with the loop empty,
+latches nothing. A withdrawal while a job still has words to send records
+that its shots were lost.
+
+A fault withdraws the request as well. The request and ``fault_latched``
+reach dac_sclk through separate synchronizers, which can resolve up to two
+cycles apart, so the pulse is dropped if ``fault_latched`` is high in the
+second cycle after the handshake. For example, when a loop fault makes the
+request low in cycle 100 and ``fault_latched`` high in cycle 102, the job
+words taken in cycles 100 to 102 raise nothing and only the loop fault is
+latched. A dac_sclk reset in the handshake cycle or the two after it also
+drops the pulse.
 
 Resets and job start
 --------------------
@@ -432,7 +483,8 @@ fault_latched       in  dac_sclk
 stage_*             in  dac_sclk         from ``ifm_predict``
 tx_valid, tx_word   out dac_sclk         64-bit word to the link
 tx_ready            in  dac_sclk
-fault_pulse[24]     out dac_sclk         F_STALE, F_RANGE, F_POISON,
+tx_ready_next       in  dac_sclk         ``tx_ready`` of the next cycle
+fault_pulse[26]     out dac_sclk         F_STALE, F_RANGE, F_POISON,
                                          F_REORDER, F_DAC_RESET
 =================== === ================ =======================================
 
@@ -447,11 +499,14 @@ dac_reset           in  dac_sclk
 tx_valid, tx_word   in  dac_sclk
 tx_ready            out dac_sclk         low in cycle 15 of every frame and
                                          while in reset or training
+tx_ready_next       out dac_sclk         ``tx_ready`` of the next cycle
 fault_latched       in  dac_sclk         stops the beam-enable pattern
 beam_kill           in  any              watchdog, synchronized here
+beam_request        in  any              host's request, synchronized here
 dac_data_p[15]      out pad              P side of the LVDS pairs
 dac_clk_p           out pad
 beam_enable_p       out pad
+fault_pulse[26]     out dac_sclk         F_BEAM_WITHDRAWN
 =================== === ================ =======================================
 
 ``ifm_predict`` has the ports of *Units and internal interfaces*, section
@@ -474,15 +529,20 @@ stop of the samples. F_RANGE must pulse in the cycle after the handshake of
 every word outside the limits and never otherwise. Then one lane's buffer is
 filled with a subfield of 1,600 shots before its lane number is sent, and the
 1,400 words after the first 100 must pass the link handshake within
-1,400 x 16 / 15 + 16 cycles, the link's own rate. Last, a dac_sclk reset of at
+1,400 x 16 / 15 + 16 cycles, the link's own rate. Then a dac_sclk reset of at
 least 48 cycles, a loop_clk reset and a job start each land in mid-traffic and are
-followed by a job start and fresh traffic. The test checks the predictor's
-ports in every cycle against the formulas above, the dispatch order and every
+followed by a job start and fresh traffic. Last, the beam request is
+withdrawn between jobs, in mid-traffic, while only BLANK words leave after a
+poisoned one, and two cycles before ``fault_latched`` rises. The test checks
+the predictor's ports in every cycle against the formulas above, the
+dispatch order and every
 word at the handshake against the formats page and the blanking rules, that no
 lane or order transfer is accepted in a reset, that F_DAC_RESET follows the
 dac_sclk reset and a sample in the first cycle after it is used, that the
 receiver, which keeps its frame through the reset, reads only whole words that
-were handed over, and the beam-enable stop latency, and it reads the words
-back from the pins by the frame rules above.
+were handed over, the beam-enable stop latency after a fault, a reset and a
+withdrawn request, and F_BEAM_WITHDRAWN in every cycle against the rule
+above, and it reads the words back from the pins by the frame rules above.
+The assertions on ``advance`` and ``tx_ready_next`` run in it as well.
 ``make dac-mutants`` plants the faults listed beside the smoke test, one at a
 time, and fails unless the smoke test catches each one.

@@ -54,7 +54,10 @@ check added:
 * A fault that the testbench injects at the pins (a domain reset, a clock
   stop, stopped frames) counts as a marker at the time of the event plus
   1 µs, the allowance for the fault latch. For stopped interferometer
-  frames the 2 µs age limit is added. A word is placed against this time
+  frames the 2 µs age limit is added. A beam request withdrawn during a job
+  counts from the first SHOT or SUBFIELD word handed to the link 32 ns or
+  more after the sys_clk edge that takes the write, plus 120 ns (see
+  ``beam_off`` below). A word is placed against this time
   by its handshake at the DAC link (``tx_valid`` and ``tx_ready``), not by
   its arrival, because a stopped clock freezes the serializer and a word
   handed over before the stop only reaches the receiver after the clock
@@ -289,11 +292,44 @@ Directive                                      Effect
                                                written the beam request and run beside the
                                                traffic; the first pass is compared after it
                                                ends (see the cases below)
-``beam_off`` WORD                              withdraw the beam request (``CONTROL[2]``);
-                                               beam enable must stop within 48 ns of the
-                                               sys_clk edge that takes the write, then the
-                                               request is set again and the pattern must
-                                               resume, while every word still matches
+``beam_off`` WORD [US]                         withdraw the beam request (``CONTROL[2]``) US
+                                               µs after WORD (default 0) while the job still
+                                               has words to send; beam enable must stop within
+                                               48 ns of the sys_clk edge that takes the write,
+                                               F_BEAM_WITHDRAWN must latch, and every word
+                                               handed over more than 120 ns after the first
+                                               SHOT or SUBFIELD word that the link takes from
+                                               32 ns after that edge must be BLANK. With US the
+                                               link must also stay quiet for 2 µs after the
+                                               write
+``request_again``                              2 µs after ``beam_off``, FAULT must hold
+                                               F_BEAM_WITHDRAWN, and a request written then is
+                                               dropped: the pattern stays stopped and
+                                               ``CONTROL[2]`` reads 0
+``beam_idle``                                  after the first pass, withdraw the request as
+                                               ``beam_off`` does; 5 µs later FAULT and
+                                               FAULT_FIRST must read 0, and a job start, a new
+                                               request and the whole case again must match
+                                               exactly
+``recover``                                    after the first pass, recover as the host does
+                                               (configuration registers, job start, fault
+                                               clear, request) and run the whole case again,
+                                               which must match exactly
+``table_bits`` BANK INDEX WORD HEX             set the bits HEX in that word of a loaded table
+                                               entry in the SRAM model and make its byte parity
+                                               good again, so only the set bits are wrong
+``fault_at`` BIT STRIPE ROW COLUMN             a fault marker for BIT at the SUBFIELD word of
+                                               that subfield in ``expected.hex``, for a fault
+                                               that the model does not raise
+``exposed_before_fault``                       no word before the first marker may be BLANK,
+                                               and all of them must arrive
+``fault_first`` BIT                            FAULT_FIRST must read BIT at the end of the
+                                               first pass
+``other_faults`` [BIT ...]                     FAULT may hold only the markers' and the
+                                               injected bits and the bits listed here
+``fault_count`` BIT N                          FAULT_COUNT of BIT must read N
+``pause_before_packet`` P US                   the shot sender holds back packet P and every
+                                               later one for US µs, sending IDLE records
 ``high_water``                                 at the end of the first pass, read
                                                ``RING_HIGH_WATER`` over the register bus and
                                                compare it with the model's
@@ -356,8 +392,29 @@ top_flash_reset                 golden-slot and top-quarter erases and programs 
                                 page read back unchanged, then host recovery
 top_models_dense                model check below
 top_beam_request                generated, 3 columns, 2 stripes of 2 rows, 204 words:
-                                the beam request is withdrawn at word 60 and set again
-                                2 us later
+                                the beam request is withdrawn at word 60 while words
+                                flow, so F_BEAM_WITHDRAWN must latch (FAULT_FIRST 25, no
+                                other bit); a request written 2 µs later is dropped;
+                                then host recovery and a second, exact pass
+top_beam_withdrawn_job          the sender pauses before packet 5 and the request is
+                                withdrawn 3 µs after the words of the first five
+                                subfields are out, with the link quiet; the words after
+                                the pause must latch F_BEAM_WITHDRAWN (FAULT_FIRST 25,
+                                no other bit) and blank
+top_beam_withdrawn_idle         the request withdrawn after every word of the job has
+                                left: no fault, and after a job start and a new
+                                request the job runs again exactly
+top_table_reserved_word         T2, trapezoid terms in words 10 and 11 (0x1234 and
+                                -0x800) and one bit in each of words 12, 13 and 14 of
+                                five entries used by stripe 1, two of them twice; the
+                                sender pauses before the first, whose subfield and
+                                every later word must be BLANK while every earlier word
+                                matches; F_TABLE_RESERVED latched with FAULT_FIRST 24,
+                                no F_TABLE_CHECK, and FAULT_COUNT24 7, one per fetch, so
+                                no bad entry was cached
+top_table_reserved_check        T2, bank 1 check words with the right index and bank
+                                and bit 13, 31 or 22 also set; the same checks with
+                                FAULT_COUNT24 3
 top_s5_fault_new_mask           S5, CRC fault in stripe 1 with 4 pieces in the
                                 next-stripe ring and 2 in the next-row rings, data path
                                 stopped after the bad packet, then job start, fault
@@ -404,7 +461,7 @@ Target              What it does
 Results
 ~~~~~~~
 
-``make tb-top`` runs 27 CI cases and the model check; its figures from the
+``make tb-top`` runs 31 CI cases and the model check; its figures from the
 merged design are given below under *Integrated run*. ``top_mdio``,
 ``top_flash_update`` and ``top_flash_reset`` took 16, 26 and 19 s on their
 own, and ``top_flash_update_pages`` took 66 s, which is why it is in the long
@@ -439,6 +496,38 @@ takes a pause as a lost alignment, as rule 1 of the cut-word rules says, and
 the case passes. On commit 49c11ab the clock stopped at the end of a beat,
 the last word handed over left whole, and no word was cut.
 
+The four cases of release 1.1 and the changed ``top_beam_request`` were run
+twice, two at a time, each taking 11 to 16 s (*Golden-image cases, run 1*).
+The first run was on commit 40d85f7, which defines F_TABLE_RESERVED and
+F_BEAM_WITHDRAWN but raises neither. The second was on the same commit with
+the dispatcher's reserved-bit check, the DAC link's F_BEAM_WITHDRAWN and the
+model's reserved-bit check added, before they were committed. In the second
+run the other 26 cases of the CI set passed as well.
+
+=========================== ============================================== ===========================================
+Case                        40d85f7                                        With both changes
+=========================== ============================================== ===========================================
+top_table_reserved_word     FAIL, word 23 (the first bad subfield's        PASS, FAULT_COUNT24 reads 7
+                            SUBFIELD word) and all 30 after it not BLANK
+top_table_reserved_check    FAIL, word 24 not BLANK, bit 24 not latched,   PASS, FAULT_COUNT24 reads 3
+                            FAULT_FIRST and FAULT_COUNT24 read 0
+top_beam_withdrawn_job      FAIL, word 28 not BLANK, bit 25 not latched    PASS, first job word 15.7 µs after the
+                                                                           withdrawal
+top_beam_withdrawn_idle     PASS                                           PASS
+top_beam_request            FAIL, F_BEAM_WITHDRAWN not latched 2 µs after  PASS, first BLANK word handed over 72 ns
+                            the withdrawal, the second request taken       after the first job word
+=========================== ============================================== ===========================================
+
+``top_beam_withdrawn_idle`` cannot fail on 40d85f7, because it checks that
+nothing latches. In both runs the pattern stopped 32 ns after the
+withdrawing write. The table cases place their marker with ``fault_at``,
+because the model of 40d85f7 raises no F_TABLE_RESERVED. The changed model
+raises it for the trapezoid terms of words 10 and 11 and blanks the
+subfield's words in ``expected.hex``, so in the second run
+``top_table_reserved_word`` took the model's own marker at word 23. Words 12
+to 14 and the check word's upper bits are set by ``table_bits`` after the
+model has run, so the model never sees them.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -472,7 +561,43 @@ no unknown control output       ``+xplant`` on the four-state run, which forces 
 (``tb-top-x``)                  the beam pattern to X                           ``tb-top-x-check-test``
 netlist smoke test              bit 0 of expected word 5 inverted               exactly one error, on word 5
                                 (``--flip-expected 5:0``)
+reserved table bits (blanking   the two table cases on 40d85f7, which has no    word 23 is 80c0000000410000, must be BLANK;
+from ``fault_at``, FAULT,       reserved-bit check                              fault bit 24 not latched; FAULT_FIRST reads
+FAULT_FIRST, FAULT_COUNT24)                                                     0000000; FAULT_COUNT24 reads 0, expected 3
+the same in CI                  ``planted-table_reserved_check``: both table    both fail on the bad subfield's SUBFIELD word,
+                                cases on a copy of the table fetch whose        which is not BLANK; the target passes
+                                reserved-bit term is tied to zero
+a plant that cannot be placed   ``planted-table_reserved_check`` on 40d85f7,    the pattern matches 0 times and the target
+                                whose fetch has no such term                    fails
+``exposed_before_fault``        top_table_reserved_word without its sender      word 17 is BLANK, before the fault at word 23
+                                pause, on the changed RTL
+``other_faults``                top_table_reserved_check with no other bit      FAULT reads 1400000, only 1000000 and any of
+                                allowed, on the changed RTL                     0000000 may be set (F_POISON beside it)
+``table_bits``, ``fault_at``    an entry that the case does not load, bits      not in tables.hex; changes nothing; no
+                                that are already set, a column that the job     SUBFIELD word of stripe 1 row 0 column 3
+                                does not have
+F_BEAM_WITHDRAWN and its        top_beam_withdrawn_job and top_beam_request on  word 28 is 40c0100a2004a01e, must be BLANK;
+120 ns bound, the request       40d85f7                                         F_BEAM_WITHDRAWN not latched 2 us after the
+dropped while it is latched                                                     withdrawal; CONTROL reads 00000004 after a
+                                                                                request written with a fault latched
+quiet link at the withdrawal    top_beam_request withdrawn 1 µs after word 20   word 803feffff8800001 handed to the link 64 ns
+                                (``beam_off 20 1``), with words still flowing   after the withdrawal
+a job word after the            top_beam_withdrawn_job withdrawn 3 µs after     no SHOT or SUBFIELD word was handed to the
+withdrawal                      its last word, without the pause                link after the withdrawal
+no fault between jobs           a copy of the changed DAC link that latches     FAULT reads 2000000 after the request was
+                                F_BEAM_WITHDRAWN on the falling edge of the     withdrawn between jobs
+                                synchronized request, built by hand
 =============================== =============================================== ==============================================
+
+``planted-table_reserved_check`` (in ``make test``) writes the copy with
+``tests/planted/substitute.py`` from ``tests/planted/table_reserved_check.plant``,
+which names the file, a regular expression and its replacement. The
+expression must match exactly once and the copy must differ, or no copy is
+written and the target fails. It then builds the whole testbench on the
+copy and runs both table cases, and it passes only when each of them fails
+with bit 24 missing from FAULT or a word of the bad subfield not blanked. The
+build takes about 5 minutes on two processors (8.5 minutes of processor
+time), and the two cases about 15 s.
 
 Before these runs only ``top_r3_crc_first_record`` passed. The causes, in
 the order the runs showed them, were:

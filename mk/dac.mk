@@ -59,7 +59,7 @@ dac-mutants: $(DAC_BUILD)/smoke/obj/Vdac_smoke_tb
 	  if $$dir/obj/Vdac_smoke_tb > $$dir/run.log 2>&1 && grep -qx PASS $$dir/run.log; then \
 	    echo "$$name: NOT caught"; status=1; \
 	  else \
-	    echo "$$name: caught ($$(grep -m1 -E 'mismatch|bad|carried|toggling|stage_valid|accepted|no F_DAC|FAIL' $$dir/run.log))"; \
+	    echo "$$name: caught ($$(grep -m1 -E 'mismatch|bad|carried|toggling|stage_valid|accepted|no F_DAC|F_BEAM_WITHDRAWN is|FAIL' $$dir/run.log))"; \
 	  fi; \
 	done < rtl/dac/tb/mutants.txt; \
 	exit $$status

@@ -12,3 +12,24 @@ $(addprefix planted-,$(PLANTED_ROWS)): planted-%:
 	python3 tools/plant.py run --only $*
 
 TEST_TARGETS += $(if $(PLANTED_ROWS),$(addprefix planted-,$(PLANTED_ROWS)),planted-faults)
+
+# Hand-written plant: the golden image's reserved-bit check taken out of the
+# table fetch (tests/planted/table_reserved_check.plant, built in
+# mk/tb_top.mk). Both table cases must fail on it, with bit 24 missing from
+# FAULT or a word of the bad subfield not blanked. A plant that no longer
+# matches its line fails the target.
+.PHONY: planted-table_reserved_check
+planted-table_reserved_check:
+	$(MAKE) --no-print-directory $(TB_TOP_PLANT_DIR)/tb_top $(FSC_MODEL)
+	if $(TB_TOP_RUN) --out $(TB_TOP_PLANT_DIR)/cases --sim $(abspath $(TB_TOP_PLANT_DIR)/tb_top) \
+	  $(TB_TOP_PLANT_CASES) > $(TB_TOP_PLANT_DIR)/verdicts.txt 2>&1; then \
+	  cat $(TB_TOP_PLANT_DIR)/verdicts.txt; echo "the table cases pass without the reserved-bit check"; exit 1; fi
+	cat $(TB_TOP_PLANT_DIR)/verdicts.txt
+	status=0; for case in $(TB_TOP_PLANT_CASES); do \
+	  log=$(TB_TOP_PLANT_DIR)/cases/$$(basename $$case .case)/sim.log; \
+	  if grep -Eq 'ERROR (fault bit 24 not latched|word [0-9]+ is [0-9a-f]+, must be BLANK)' $$log; then \
+	    echo "$$case catches the plant"; \
+	  else echo "$$case does not fail on the missing F_TABLE_RESERVED"; status=1; fi; \
+	done; exit $$status
+
+TEST_TARGETS += planted-table_reserved_check

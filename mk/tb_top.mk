@@ -20,7 +20,8 @@ TB_TOP_CASES := $(addprefix tests/cases/,top_interior.case top_edges.case top_st
   top_r7_stripe_lengths.case top_r8_bank_switch.case top_ifm_stop.case top_network.case \
   top_reset_shot.case top_reset_ifm.case top_reset_loop.case top_reset_sram.case \
   top_reset_dac.case top_reset_sys.case top_reset_rgmii.case top_mdio.case top_flash_update.case \
-  top_flash_reset.case top_beam_request.case top_s5_fault_new_mask.case)
+  top_flash_reset.case top_beam_request.case top_s5_fault_new_mask.case top_table_reserved_word.case \
+  top_table_reserved_check.case top_beam_withdrawn_job.case top_beam_withdrawn_idle.case)
 # The ring limit cases need a build with the next-stripe ring cut to 16 pieces
 TB_TOP_RING_LIMIT := 16
 TB_TOP_RING_CASES := $(addprefix tests/cases/,top_r6_ring_limit.case top_r6_ring_over.case)
@@ -65,6 +66,25 @@ $(TB_TOP_DIR)/ring/tb_top: $(TB_TOP_PRIMITIVES) $(TB_TOP_MODELS) tests/tb/top/tb
 	  > $(TB_TOP_DIR)/ring/build.log 2>&1 || { grep -E '%Error' $(TB_TOP_DIR)/ring/build.log | head -30; \
 	  echo "tb-top: fsc_top does not build with STRIPE_LIMIT $(TB_TOP_RING_LIMIT)"; exit 1; }
 	cp $(TB_TOP_DIR)/ring/obj/tb_top $@
+
+# The whole design with one planted fault (planted-table_reserved_check in
+# mk/planted.mk). A plant that does not apply stops the build.
+TB_TOP_PLANT_DIR := $(TB_TOP_DIR)/planted/table_reserved_check
+TB_TOP_PLANT := tests/planted/table_reserved_check.plant
+TB_TOP_PLANT_FILE := rtl/dispatch/dispatch_fetch.sv
+TB_TOP_PLANT_CASES := tests/cases/top_table_reserved_word.case tests/cases/top_table_reserved_check.case
+
+$(TB_TOP_PLANT_DIR)/$(notdir $(TB_TOP_PLANT_FILE)): $(TB_TOP_PLANT_FILE) $(TB_TOP_PLANT) tests/planted/substitute.py
+	python3 tests/planted/substitute.py $(TB_TOP_PLANT) $@
+
+$(TB_TOP_PLANT_DIR)/tb_top: $(TB_TOP_PLANT_DIR)/$(notdir $(TB_TOP_PLANT_FILE)) $(TB_TOP_PRIMITIVES) $(TB_TOP_MODELS) \
+  tests/tb/top/tb_top.sv $(TB_TOP_RTL)
+	rm -rf $@ $(TB_TOP_PLANT_DIR)/obj
+	$(TB_TOP_VERILATOR) --Mdir $(TB_TOP_PLANT_DIR)/obj --top-module tb_top -o tb_top $(TB_TOP_PRIMITIVES) \
+	  $(filter-out $(TB_TOP_PLANT_FILE),$(TB_TOP_RTL)) $< $(TB_TOP_MODELS) tests/tb/top/tb_top.sv \
+	  > $(TB_TOP_PLANT_DIR)/build.log 2>&1 || { grep -E '%Error' $(TB_TOP_PLANT_DIR)/build.log | head -30; \
+	  echo "tb-top: the planted copy does not build"; exit 1; }
+	cp $(TB_TOP_PLANT_DIR)/obj/tb_top $@
 
 # The cases still run when the design does not build, so each one is listed as failing
 tb-top: $(FSC_MODEL)

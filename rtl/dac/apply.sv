@@ -36,6 +36,7 @@ module apply
 
   output logic               tx_valid,
   input  logic               tx_ready,
+  input  logic               tx_ready_next,
   output logic [63:0]        tx_word,
 
   output logic               fault_range,
@@ -50,12 +51,35 @@ module apply
     return (age == 16'hFFFF) ? age : age + 1'b1;
   endfunction
 
+  // Stage enable
+  // advance is the registered value of !tx_valid || tx_ready, loaded a cycle
+  // ahead from the link's early ready. It enables every stage, and the age
+  // chain is placed beside the predictor far from the link, so a ready from
+  // the link through a LUT into those enables did not fit in a cycle.
   logic advance;
   logic take;
+  logic valid_7;
+  logic valid_6;
+  logic valid_7_next;
 
-  assign advance  = !tx_valid || tx_ready;
+  assign valid_7_next = !dac_reset && (advance ? valid_6 : valid_7);
+
+  always_ff @(posedge dac_sclk) advance <= !valid_7_next || tx_ready_next;
+
   assign in_ready = advance && !dac_reset;
   assign take     = in_valid && in_ready;
+
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  logic advance_checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge dac_sclk) begin
+    advance_checked <= advance_checked || dac_reset;
+    if (advance_checked && advance !== (!tx_valid || tx_ready))
+      $error("advance mismatch: advance is %b, tx_valid %b, tx_ready %b", advance, tx_valid, tx_ready);
+  end
+`endif
 
   // Stage 1: capture word and terms
   // The terms come from the predictor at the far side of the device, so they
@@ -177,14 +201,23 @@ module apply
   logic               stage_ok_4;
   logic signed [18:0] rx_4;
   logic signed [18:0] ry_4;
-  logic signed [20:0] base_x_4;
-  logic signed [20:0] base_y_4;
+  logic signed [17:0] base_x_4;
+  logic signed [17:0] base_y_4;
+  logic signed [21:0] room_min_x_4;
+  logic signed [21:0] room_max_x_4;
+  logic signed [21:0] room_min_y_4;
+  logic signed [21:0] room_max_y_4;
   logic [15:0]        age_4;
   logic signed [33:0] rx_sum;
   logic signed [33:0] ry_sum;
+  logic signed [21:0] limit_low;
+  logic signed [21:0] limit_high;
 
   assign rx_sum = 34'(rx_high_3) + 34'(rx_low_3 >>> 17) + 34'sd16384;
   assign ry_sum = 34'(ry_high_3) + 34'(ry_low_3 >>> 17) + 34'sd16384;
+
+  assign limit_low  = 22'(defl_min);
+  assign limit_high = 22'(defl_max);
 
   always_ff @(posedge dac_sclk) begin
     if (dac_reset)    valid_4 <= 1'b0;
@@ -197,23 +230,44 @@ module apply
       stage_ok_4 <= stage_ok_3;
       rx_4       <= 19'(rx_sum >>> 15);
       ry_4       <= 19'(ry_sum >>> 15);
-      base_x_4   <= base_x_3;
-      base_y_4   <= base_y_3;
+      base_x_4   <= 18'(base_x_3);
+      base_y_4   <= 18'(base_y_3);
       age_4      <= older(age_3);
+      // Room to the deflector limits before the rotation term
+      room_min_x_4 <= 22'(base_x_3) - limit_low;
+      room_max_x_4 <= limit_high - 22'(base_x_3);
+      room_min_y_4 <= 22'(base_y_3) - limit_low;
+      room_max_y_4 <= limit_high - 22'(base_y_3);
     end else begin
       age_4      <= older(age_4);
     end
   end
 
-  // Stage 5: sums with guard bits
+  // Stage 5: sums with guard bits and range compares
+  // Each compare is the sign of the room left after the rotation term, so it
+  // runs from stage 4 flops beside the sums. Compared on out_x_5 in stage 6,
+  // the chains were placed far from those flops and missed the cycle.
   logic               valid_5;
   logic [1:0]         kind_5;
   logic [25:0]        size_5;
   logic               poison_5;
   logic               stage_ok_5;
-  logic signed [21:0] out_x_5;
-  logic signed [21:0] out_y_5;
+  logic signed [17:0] out_x_5;
+  logic signed [17:0] out_y_5;
+  logic [3:0]         outside_5;
   logic [15:0]        age_5;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only the signs are used
+  logic signed [22:0] over_min_x;
+  logic signed [22:0] under_max_x;
+  logic signed [22:0] over_min_y;
+  logic signed [22:0] under_max_y;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign over_min_x  = 23'(room_min_x_4) - 23'(rx_4);
+  assign under_max_x = 23'(room_max_x_4) + 23'(rx_4);
+  assign over_min_y  = 23'(room_min_y_4) + 23'(ry_4);
+  assign under_max_y = 23'(room_max_y_4) - 23'(ry_4);
 
   always_ff @(posedge dac_sclk) begin
     if (dac_reset)    valid_5 <= 1'b0;
@@ -224,17 +278,18 @@ module apply
       size_5     <= size_4;
       poison_5   <= poison_4;
       stage_ok_5 <= stage_ok_4;
-      out_x_5    <= 22'(base_x_4) - 22'(rx_4);
-      out_y_5    <= 22'(base_y_4) + 22'(ry_4);
+      out_x_5    <= base_x_4 - 18'(rx_4);
+      out_y_5    <= base_y_4 + 18'(ry_4);
+      outside_5  <= {over_min_x[22], under_max_x[22],
+                     over_min_y[22], under_max_y[22]};
       age_5      <= older(age_4);
     end else begin
       age_5      <= older(age_5);
     end
   end
 
-  // Stage 6: range check
+  // Stage 6: range flags
   // The four compares are registered apart and combined in stage 7.
-  logic               valid_6;
   logic [63:0]        word_6;
   logic               data_6;
   logic               poison_6;
@@ -242,23 +297,17 @@ module apply
   logic [3:0]         outside_6;
   logic [15:0]        age_6;
   logic               soon_6;
-  logic signed [21:0] limit_low;
-  logic signed [21:0] limit_high;
-
-  assign limit_low  = 22'(defl_min);
-  assign limit_high = 22'(defl_max);
 
   always_ff @(posedge dac_sclk) begin
     if (dac_reset)    valid_6 <= 1'b0;
     else if (advance) valid_6 <= valid_5;
 
     if (advance) begin
-      word_6     <= {kind_5, out_x_5[17:0], out_y_5[17:0], size_5};
+      word_6     <= {kind_5, out_x_5, out_y_5, size_5};
       data_6     <= kind_5 == DAC_SHOT || kind_5 == DAC_SUBFIELD;
       poison_6   <= poison_5;
       stage_ok_6 <= stage_ok_5;
-      outside_6  <= {out_x_5 < limit_low, out_x_5 > limit_high,
-                     out_y_5 < limit_low, out_y_5 > limit_high};
+      outside_6  <= outside_5;
       age_6      <= older(age_5);
       soon_6     <= age_5 >= SOON_FROM;
     end else begin
@@ -275,7 +324,6 @@ module apply
   // the final choice waits for advance. When stage 6 moves up, a valid word
   // in stage 7 is leaving in this cycle, so its fault sets the hold.
   // soon_k says that the word of stage k is stale one cycle later.
-  logic        valid_7;
   logic [63:0] word_7;
   logic [63:0] out_word_7;
   logic        data_7;

@@ -5,8 +5,9 @@
 // Seen as a stream of 4-bit nibbles, one per pair and cycle in pair order,
 // word k fills nibbles 16k to 16k+15, so the gearbox only has to pick a
 // 15-nibble window out of the previous and the current word. After reset the
-// link sends IDLE words only for a training period, and the beam-enable
-// pattern runs only while the link runs and no fault or kill is present.
+// link sends IDLE words only for a training period. The beam-enable pattern
+// runs only while the link runs with the beam requested and no fault or
+// kill, and a job word taken without the request raises F_BEAM_WITHDRAWN.
 module dac_link_gearbox
   import fsc_pkg::*;
 #(
@@ -17,6 +18,7 @@ module dac_link_gearbox
 
   input  logic        tx_valid,
   output logic        tx_ready,
+  output logic        tx_ready_next,
   input  logic [63:0] tx_word,
 
   input  logic        fault_latched,
@@ -24,7 +26,8 @@ module dac_link_gearbox
   input  logic        beam_request,
 
   output logic [59:0] beat,
-  output logic [3:0]  pattern
+  output logic [3:0]  pattern,
+  output logic        fault_withdrawn
 );
 
   localparam int          PAIRS     = 15;
@@ -35,21 +38,46 @@ module dac_link_gearbox
   logic [3:0]         slot;
   logic [TRAIN_W-1:0] train_left;
   logic               running;
+  logic               ready_early;
 
   always_ff @(posedge dac_sclk) begin
     if (dac_reset) begin
-      slot       <= '0;
-      train_left <= TRAIN_W'(TRAIN_FRAMES);
-      running    <= 1'b0;
-      tx_ready   <= 1'b0;
+      slot        <= '0;
+      train_left  <= TRAIN_W'(TRAIN_FRAMES);
+      running     <= 1'b0;
+      tx_ready    <= 1'b0;
+      ready_early <= 1'b0;
     end else begin
       slot <= slot + 1'b1;
       if (slot == 4'd15 && train_left != 0) train_left <= train_left - 1'b1;
       if (slot == 4'd15 && train_left == 1) running <= 1'b1;
-      // Ready is registered, so it is computed for the slot that follows
+      // Both readies are registered, tx_ready for the slot that follows and
+      // the early copy for the slot after it
       tx_ready <= (running || (slot == 4'd15 && train_left == 1)) && slot != 4'd14;
+      ready_early <= (running || ((slot == 4'd15 || slot == 4'd14) && train_left == 1)) && slot != 4'd13;
     end
   end
+
+  // Early ready
+  // The apply stage registers its stage enable from this. A reset in this
+  // cycle clears tx_ready in the next one, which no register can know a
+  // cycle ahead, so the reset is the one term taken here.
+  assign tx_ready_next = ready_early && !dac_reset;
+
+`ifndef SYNTHESIS
+  logic ready_predicted;
+  /* verilator lint_off PROCASSINIT */
+  logic ready_checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge dac_sclk) begin
+    ready_predicted <= tx_ready_next;
+    ready_checked   <= ready_checked || dac_reset;
+    if (ready_checked && tx_ready !== ready_predicted)
+      $error("tx_ready_next mismatch: tx_ready is %b, a cycle earlier tx_ready_next was %b",
+             tx_ready, ready_predicted);
+  end
+`endif
 
   // Gearbox
   // Pair q of window k carries nibble q - k of the current word when q >= k,
@@ -119,6 +147,30 @@ module dac_link_gearbox
   always_ff @(posedge dac_sclk) begin
     if (dac_reset || !running || fault_latched || kill || !request) pattern <= 4'b0000;
     else                                                pattern <= 4'b1100;
+  end
+
+  // Withdrawn beam request
+  // A job word taken without the request means lost shots. The word still
+  // leaves as it is, since the pattern has stopped, and the latched fault
+  // blanks the words after it. A fault withdraws the request as well, and
+  // the two synchronizers can resolve up to two cycles apart, so the pulse
+  // waits two cycles and is dropped if fault_latched has risen by then.
+  logic job_word;
+  logic withdrawn_1;
+  logic withdrawn_2;
+
+  assign job_word = tx_word[63:62] == DAC_SHOT || tx_word[63:62] == DAC_SUBFIELD;
+
+  always_ff @(posedge dac_sclk) begin
+    if (dac_reset) begin
+      withdrawn_1     <= 1'b0;
+      withdrawn_2     <= 1'b0;
+      fault_withdrawn <= 1'b0;
+    end else begin
+      withdrawn_1     <= tx_valid && tx_ready && job_word && !request;
+      withdrawn_2     <= withdrawn_1;
+      fault_withdrawn <= withdrawn_2 && !fault_latched;
+    end
   end
 
 endmodule

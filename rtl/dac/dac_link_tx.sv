@@ -1,5 +1,7 @@
 // DAC link transmitter: gearbox and I/O serializers
-module dac_link_tx #(
+module dac_link_tx
+  import fsc_pkg::*;
+#(
   parameter int TRAIN_FRAMES = 1024
 ) (
   input  logic        dac_sclk,
@@ -8,6 +10,7 @@ module dac_link_tx #(
 
   input  logic        tx_valid,
   output logic        tx_ready,
+  output logic        tx_ready_next,
   input  logic [63:0] tx_word,
 
   input  logic        fault_latched,
@@ -16,18 +19,26 @@ module dac_link_tx #(
 
   output logic [14:0] dac_data_p,
   output logic        dac_clk_p,
-  output logic        beam_enable_p
+  output logic        beam_enable_p,
+
+  output logic [FAULT_BITS-1:0] fault_pulse
 );
 
   logic [59:0] beat;
   logic [3:0]  pattern;
+  logic        fault_withdrawn;
 
   dac_link_gearbox #(.TRAIN_FRAMES(TRAIN_FRAMES)) gearbox (
     .dac_sclk, .dac_reset,
-    .tx_valid, .tx_ready, .tx_word,
+    .tx_valid, .tx_ready, .tx_ready_next, .tx_word,
     .fault_latched, .beam_kill, .beam_request,
-    .beat, .pattern
+    .beat, .pattern, .fault_withdrawn
   );
+
+  always_comb begin
+    fault_pulse                   = '0;
+    fault_pulse[F_BEAM_WITHDRAWN] = fault_withdrawn;
+  end
 
   // Serializers, D0 leaves first
   for (genvar q = 0; q < 15; q++) begin : g_pair

@@ -32,6 +32,7 @@ module reorder_apply
 
   output logic                   tx_valid,
   input  logic                   tx_ready,
+  input  logic                   tx_ready_next,
   output logic [63:0]            tx_word,
 
   output logic [FAULT_BITS-1:0]  fault_pulse
@@ -64,7 +65,7 @@ module reorder_apply
     .in_valid(apply_valid), .in_ready(apply_ready),
     .in_word(apply_word), .in_poison(apply_poison),
     .stage_valid, .stage_sx, .stage_sy, .stage_yaw, .stage_age,
-    .tx_valid, .tx_ready, .tx_word,
+    .tx_valid, .tx_ready, .tx_ready_next, .tx_word,
     .fault_range, .fault_poison, .fault_stale
   );
 

@@ -192,7 +192,7 @@ module fsc_top
 
   // Faults by domain
   logic [FAULT_BITS-1:0] shot_fault, ifm_fault, dispatch_fault, pending_fault;
-  logic [FAULT_BITS-1:0] apply_fault;
+  logic [FAULT_BITS-1:0] apply_fault, link_fault, dac_fault;
   logic [FAULT_BITS-1:0] lane_fault [LANES];
   logic [FAULT_BITS-1:0] loop_fault;
   logic                  fault_latched;
@@ -554,7 +554,7 @@ module fsc_top
   );
 
   // Reorder, stage-error apply and DAC link
-  logic        tx_valid, tx_ready;
+  logic        tx_valid, tx_ready, tx_ready_next;
   logic [63:0] tx_word;
   logic        beam_kill;
   logic        beam_request;
@@ -580,6 +580,7 @@ module fsc_top
     .fault_latched(fault_latched),
     .tx_valid(tx_valid),
     .tx_ready(tx_ready),
+    .tx_ready_next(tx_ready_next),
     .tx_word(tx_word),
     .fault_pulse(apply_fault)
   );
@@ -590,6 +591,7 @@ module fsc_top
     .dac_reset(dac_reset_unit[3]),
     .tx_valid(tx_valid),
     .tx_ready(tx_ready),
+    .tx_ready_next(tx_ready_next),
     .tx_word(tx_word),
     .fault_latched(fault_latched),
     // The host's beam request gates the pattern as the watchdog does, so
@@ -598,8 +600,11 @@ module fsc_top
     .beam_request(beam_request),
     .dac_data_p(dac_data),
     .dac_clk_p(dac_clk),
-    .beam_enable_p(beam_enable)
+    .beam_enable_p(beam_enable),
+    .fault_pulse(link_fault)
   );
+
+  assign dac_fault = apply_fault | link_fault;
 
   // Capture and counters
   // No unit drives the shot and lane-level counts yet, so they read as zero.
@@ -671,15 +676,12 @@ module fsc_top
     // The SRAM controller reports parity in band and the manager raises its
     // faults in loop_clk, so no fault starts in sram_clk.
     .sram_fault_pulse('0),
-    .dac_fault_pulse(apply_fault),
+    .dac_fault_pulse(dac_fault),
     .fault_latched(fault_latched),
     .beam_kill(beam_kill),
     .cfg(cfg),
     .job_start(job_start),
-    // The host's beam request has no consumer in the DAC link yet
-    /* verilator lint_off PINCONNECTEMPTY */
     .beam_request(beam_request),
-    /* verilator lint_on PINCONNECTEMPTY */
     .tbl_switch_valid(tbl_switch_valid),
     .tbl_switch_bank(tbl_switch_bank),
     .tbl_switch_stripe(tbl_switch_stripe),

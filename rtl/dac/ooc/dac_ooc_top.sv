@@ -43,9 +43,12 @@ module dac_ooc_top
     .stage_valid, .stage_sx, .stage_sy, .stage_yaw, .stage_age
   );
 
-  logic        tx_valid;
-  logic        tx_ready;
-  logic [63:0] tx_word;
+  logic                  tx_valid;
+  logic                  tx_ready;
+  logic                  tx_ready_next;
+  logic [63:0]           tx_word;
+  logic [FAULT_BITS-1:0] path_fault;
+  logic                  fault_withdrawn;
 
   reorder_apply path (
     .loop_clk, .loop_reset, .job_start,
@@ -53,15 +56,20 @@ module dac_ooc_top
     .order_valid, .order_ready, .order_lane,
     .dac_sclk, .dac_reset, .cfg, .fault_latched,
     .stage_valid, .stage_sx, .stage_sy, .stage_yaw, .stage_age,
-    .tx_valid, .tx_ready, .tx_word,
-    .fault_pulse
+    .tx_valid, .tx_ready, .tx_ready_next, .tx_word,
+    .fault_pulse(path_fault)
   );
 
   dac_link_gearbox gearbox (
     .dac_sclk, .dac_reset,
-    .tx_valid, .tx_ready, .tx_word,
+    .tx_valid, .tx_ready, .tx_ready_next, .tx_word,
     .fault_latched, .beam_kill, .beam_request,
-    .beat, .pattern
+    .beat, .pattern, .fault_withdrawn
   );
+
+  always_comb begin
+    fault_pulse                   = path_fault;
+    fault_pulse[F_BEAM_WITHDRAWN] = fault_withdrawn;
+  end
 
 endmodule

@@ -43,7 +43,10 @@ module dac_smoke_tb;
   logic [15:0]        stage_age;
   logic               tx_valid;
   logic               tx_ready;
+  logic               tx_ready_next;
   logic [63:0]        tx_word;
+  logic [FAULT_BITS-1:0] link_fault;
+  logic               beam_request = 1;
 
   ifm_predict predict (
     .dac_sclk, .dac_reset,
@@ -57,15 +60,16 @@ module dac_smoke_tb;
     .order_valid, .order_ready, .order_lane,
     .dac_sclk, .dac_reset, .cfg, .fault_latched,
     .stage_valid, .stage_sx, .stage_sy, .stage_yaw, .stage_age,
-    .tx_valid, .tx_ready, .tx_word,
+    .tx_valid, .tx_ready, .tx_ready_next, .tx_word,
     .fault_pulse
   );
 
   dac_link_tx #(.TRAIN_FRAMES(64)) link (
     .dac_sclk, .dac_eclk, .dac_reset,
-    .tx_valid, .tx_ready, .tx_word,
-    .fault_latched, .beam_kill(1'b0), .beam_request(1'b1),
-    .dac_data_p, .dac_clk_p, .beam_enable_p
+    .tx_valid, .tx_ready, .tx_ready_next, .tx_word,
+    .fault_latched, .beam_kill(1'b0), .beam_request,
+    .dac_data_p, .dac_clk_p, .beam_enable_p,
+    .fault_pulse(link_fault)
   );
 
   function automatic longint floor_shift(input longint value, input int bits);
@@ -347,17 +351,60 @@ module dac_smoke_tb;
     end
   end
 
+  int latch_delay = 3;
+
   initial begin
     forever begin
       @(posedge dac_sclk);
-      if (fault_pulse != 0) begin
-        repeat (3) @(posedge dac_sclk);
+      if ((fault_pulse | link_fault) != 0) begin
+        repeat (latch_delay) @(posedge dac_sclk);
         fault_latched <= 1;
         if (auto_clear) begin
           repeat (30) @(posedge dac_sclk);
           fault_latched <= 0;
         end
       end
+    end
+  end
+
+  // Beam request as the link sees it, through two flops, and
+  // F_BEAM_WITHDRAWN. A SHOT or SUBFIELD word taken while that request is low
+  // pulses the fault in the third cycle after its handshake, unless
+  // fault_latched is high in the second cycle after it. A dac_sclk reset in
+  // any of the three cycles from the handshake drops the pulse.
+  logic [1:0] request_sync = '0;
+  longint     withdrawn_taken [$];
+  int         withdrawn_words  = 0;
+  int         withdrawn_pulses = 0;
+
+  always @(posedge dac_sclk) begin
+    request_sync <= dac_reset ? 2'b00 : {request_sync[0], beam_request};
+  end
+
+  always @(posedge dac_sclk) begin
+    logic due;
+    due = 0;
+    if (withdrawn_taken.size() > 0 && withdrawn_taken[0] == cycle - 3) begin
+      due = 1;
+      void'(withdrawn_taken.pop_front());
+    end
+    if (link_fault[F_BEAM_WITHDRAWN] !== due) begin
+      errors++;
+      $display("F_BEAM_WITHDRAWN is %b at %0d, expected %b", link_fault[F_BEAM_WITHDRAWN], cycle, due);
+    end
+    if (link_fault[F_BEAM_WITHDRAWN]) withdrawn_pulses++;
+    if ((link_fault & ~(FAULT_BITS'(1) << F_BEAM_WITHDRAWN)) != 0 || fault_pulse[F_BEAM_WITHDRAWN] !== 1'b0) begin
+      errors++;
+      $display("bad fault bits from the link %h or the apply stage %h at %0d", link_fault, fault_pulse, cycle);
+    end
+
+    if (dac_reset) withdrawn_taken.delete();
+    while (withdrawn_taken.size() > 0 && fault_latched && withdrawn_taken[0] == cycle - 2)
+      void'(withdrawn_taken.pop_front());
+    if (!dac_reset && tx_valid && tx_ready && !request_sync[1] &&
+        (tx_word[63:62] == DAC_SHOT || tx_word[63:62] == DAC_SUBFIELD)) begin
+      withdrawn_taken.push_back(cycle);
+      withdrawn_words++;
     end
   end
 
@@ -462,8 +509,17 @@ module dac_smoke_tb;
     stop_last <= fault_latched || dac_reset;
   end
 
+  realtime withdrawn_at = -1.0;
+
+  always @(negedge beam_request) withdrawn_at = $realtime;
+  always @(posedge beam_request) withdrawn_at = -1.0;
+
   always @(posedge beam_enable_p) begin
     beam_edges++;
+    if (withdrawn_at >= 0.0 && $realtime > withdrawn_at + 40.0) begin
+      errors++;
+      $display("beam enable still toggling %0t after the request was withdrawn", $realtime - withdrawn_at);
+    end
     if (stop_seen >= 0.0 && $realtime > stop_seen + 8.0) begin
       errors++;
       $display("beam enable still toggling %0t after a stop", $realtime - stop_seen);
@@ -522,6 +578,9 @@ module dac_smoke_tb;
 
   initial begin
     int faults_before;
+    int pulses_before;
+    int words_before;
+    int waited;
 
     cfg = '0;
     cfg.defl_min = -18'sd131072;
@@ -601,14 +660,97 @@ module dac_smoke_tb;
     wait_drained();
     check_link("job start");
 
-    $display("words %0d, blanked %0d, in order %0d, F_REORDER %0d, errors %0d",
-             words_out, blanked, ordered, reorder_faults, errors);
+    // Beam request withdrawn between jobs, with the loop empty
+    pulses_before = withdrawn_pulses;
+    @(posedge dac_sclk) beam_request <= 0;
+    repeat (200) @(posedge dac_sclk);
+    @(posedge dac_sclk) beam_request <= 1;
+    repeat (20) @(posedge dac_sclk);
+    if (withdrawn_pulses != pulses_before) begin
+      errors++;
+      $display("F_BEAM_WITHDRAWN between jobs");
+    end
+
+    // Withdrawn in mid-traffic: the next job word raises F_BEAM_WITHDRAWN and
+    // still leaves as it is, and the latched fault blanks the rest
+    pulses_before = withdrawn_pulses;
+    words_before  = withdrawn_words;
+    make_traffic(60, -1, -1);
+    wait_words(150);
+    @(posedge dac_sclk) beam_request <= 0;
+    repeat (100) @(posedge dac_sclk);
+    if (withdrawn_pulses == pulses_before || withdrawn_words == words_before || !fault_latched) begin
+      errors++;
+      $display("no F_BEAM_WITHDRAWN latched after the request was withdrawn in mid-traffic");
+    end
+    $display("withdrawn in mid-traffic: %0d job words taken, %0d pulses",
+             withdrawn_words - words_before, withdrawn_pulses - pulses_before);
+    @(posedge dac_sclk) beam_request <= 1;
+    restart_job();
+    make_traffic(60, -1, -1);
+    wait_drained();
+    check_link("withdrawn");
+
+    // BLANK words taken without the request raise nothing. A poisoned word
+    // blanks the words after it until fault_latched, which comes late here.
+    latch_delay   = 16;
+    pulses_before = withdrawn_pulses;
+    make_traffic(30, -1, -1);
+    make_subfield(1, 30, 8, 1'b1, 1'b0);
+    make_traffic(30, -1, -1);
+    waited = 0;
+    while (!(tx_valid && tx_ready && tx_word[63:62] == DAC_BLANK) && waited < 5000) begin
+      @(posedge dac_sclk);
+      waited++;
+    end
+    if (waited == 5000) begin
+      errors++;
+      $display("no BLANK word for the withdrawal");
+    end
+    beam_request <= 0;
+    repeat (100) @(posedge dac_sclk);
+    if (withdrawn_pulses != pulses_before) begin
+      errors++;
+      $display("F_BEAM_WITHDRAWN on BLANK words");
+    end
+    @(posedge dac_sclk) beam_request <= 1;
+    latch_delay = 3;
+    restart_job();
+    make_traffic(60, -1, -1);
+    wait_drained();
+    check_link("withdrawn, blank words");
+
+    // A fault withdraws the request too. Here the request falls two cycles
+    // before fault_latched rises, as when the request's synchronizer resolves
+    // first, and nothing may pulse.
+    pulses_before = withdrawn_pulses;
+    words_before  = withdrawn_words;
+    make_traffic(60, -1, -1);
+    wait_words(150);
+    @(posedge dac_sclk) beam_request <= 0;
+    repeat (4) @(posedge dac_sclk);
+    fault_latched <= 1;
+    repeat (100) @(posedge dac_sclk);
+    if (withdrawn_pulses != pulses_before || withdrawn_words == words_before) begin
+      errors++;
+      $display("fault with the request: %0d pulses, %0d job words taken without the request",
+               withdrawn_pulses - pulses_before, withdrawn_words - words_before);
+    end
+    @(posedge dac_sclk) beam_request <= 1;
+    restart_job();
+    make_traffic(60, -1, -1);
+    wait_drained();
+    check_link("withdrawn by a fault");
+
+    $display("words %0d, blanked %0d, in order %0d, F_REORDER %0d, errors %0d, at %0t",
+             words_out, blanked, ordered, reorder_faults, errors, $time);
     $display("words past DEFL_MAX %0d, below DEFL_MIN %0d", range_high_words, range_low_words);
     if (range_high_words == 0 || range_low_words == 0) begin
       errors++;
       $display("FAIL: no word past DEFL_MAX or none below DEFL_MIN reached the link");
     end
-    $display("beam enable edges %0d", beam_edges);
+    $display("beam enable edges %0d, job words without the request %0d, F_BEAM_WITHDRAWN %0d",
+             beam_edges, withdrawn_words, withdrawn_pulses);
     if (errors == 0 && ordered > 1500 && blanked < words_out && beam_edges > 100) $display("PASS");
     else begin
       $display("FAIL");

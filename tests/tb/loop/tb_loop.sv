@@ -572,7 +572,7 @@ module tb_loop;
   logic signed [31:0] stage_yaw = '0;
   logic [15:0] stage_age = 16'd30;
   logic        fault_latched = 1'b1;
-  logic        tx_valid, tx_ready = 1'b0;
+  logic        tx_valid, tx_ready = 1'b0, tx_ready_next;
   logic [63:0] tx_word;
   logic [FAULT_BITS-1:0] apply_fault;
 
@@ -597,6 +597,7 @@ module tb_loop;
     .fault_latched(fault_latched),
     .tx_valid(tx_valid),
     .tx_ready(tx_ready),
+    .tx_ready_next(tx_ready_next),
     .tx_word(tx_word),
     .fault_pulse(apply_fault)
   );
@@ -740,6 +741,11 @@ module tb_loop;
     if (value === blank) blank_seen = 1'b1;
   endfunction
 
+  // The apply stage takes the ready a cycle early, as the link gives it
+  logic tx_ready_early = 1'b0;
+
+  assign tx_ready_next = tx_ready_early && !dac_reset;
+
   always @(posedge dac_sclk) begin
     if (!dac_reset) begin
       dac_cycles++;
@@ -750,7 +756,8 @@ module tb_loop;
       end
       frame_slot = (frame_slot + 1) % 16;
     end
-    tx_ready <= !dac_reset && faults_armed && frame_slot != 15;
+    tx_ready       <= tx_ready_next;
+    tx_ready_early <= faults_armed && (frame_slot + 1) % 16 != 15;
   end
 
   // Measurement window

@@ -77,6 +77,8 @@ module tb_top #(
   localparam logic [15:0] R_DEFL_MAX     = 16'h02C;
   localparam logic [15:0] R_TABLE_SWITCH = 16'h030;
   localparam logic [15:0] R_RING_HIGH_WATER = 16'h034;
+  localparam logic [15:0] R_FAULT_FIRST  = 16'h014;
+  localparam logic [15:0] R_FAULT_COUNT0 = 16'h140;
 
   // Bounds
   // The fault latch has no documented bound to the first blanked word yet, so
@@ -294,11 +296,13 @@ module tb_top #(
   logic [63:0] expected [$];
   int          first_marker = -1;
   int          marker_bits [$];
+  int          marker_words [$];
   int          pass_start = 0;
   realtime     pass_started_at = 0;
 
   // Events at the pins that latch a fault, and when the latch must have acted
   realtime injected_at = 0;
+  realtime injected_bound = LATCH_BOUND;
   bit      injected = 1'b0;
   int      injected_bit = -1;
   realtime latch_seen_at = 0;
@@ -317,6 +321,11 @@ module tb_top #(
     latch_seen = 1'b1;
     latch_seen_at = $realtime;
   end
+
+  // Reserved table bits and the withdrawn beam request
+  bit      exposed_before_fault = 1'b0;
+  bit      withdrawn = 1'b0;
+  realtime withdrawn_at = 0;
 
   // Case settings
   int pitch = 1024, margin = 16, columns = 4, table_count = 4096;
@@ -388,6 +397,7 @@ module tb_top #(
         if ($sscanf(line, "# fault %d at %d", bit_index, word_index) == 2) begin
           if (first_marker < 0) first_marker = word_index;
           marker_bits.push_back(bit_index);
+          marker_words.push_back(word_index);
         end else begin
           fail($sformatf("unparsed line in expected.hex: %s", line));
           $fclose(fd);
@@ -661,6 +671,10 @@ module tb_top #(
     else if (verb == "network") use_network = 1'b1;
     else if (verb == "mdio" || verb == "flash_update" || verb == "flash_reset") request_control_test(text);
     else if (verb == "high_water" || verb == "next_mask" || verb == "stop_after_packet") mask_setting(text);
+    else if (verb == "table_bits" || verb == "fault_at" || verb == "exposed_before_fault" || verb == "fault_first"
+             || verb == "other_faults" || verb == "fault_count" || verb == "pause_before_packet")
+      fault_setting(text);
+    else if (verb == "request_again" || verb == "recover" || verb == "beam_idle") beam_setting(text);
     else fail($sformatf("unknown directive: %s", text));
   endtask
 
@@ -681,7 +695,7 @@ module tb_top #(
         domain_reset(domain, word_int(text, 3) < 3 ? 3 : word_int(text, 3));
         access_after_reset(domain);
         if (domain != "rgmii") begin
-          recover_domain = domain;
+          recover_domain = {"the ", domain, " reset"};
           recover_after = 1'b1;
         end
       end
@@ -722,7 +736,7 @@ module tb_top #(
         domain = directive_word(text, 2);
         sram.flip_bit(domain.atohex(), word_int(text, 3));
       end
-      "beam_off": beam_request_off();
+      "beam_off": beam_request_off(word_int(text, 2) * 1us);
       default: fail($sformatf("unknown directive: %s", text));
     endcase
   endtask
@@ -819,6 +833,7 @@ module tb_top #(
     blank_seen = 1'b0;
     received = dac_receiver.words.size() - start;
     sent_index = 0;
+    place_withdrawal();
     while (sent_index < sent_times.size() && sent_times[sent_index] < pass_started_at) sent_index++;
     for (int i = 0; i < received; i++) begin
       logic [63:0] word;
@@ -834,7 +849,7 @@ module tb_top #(
           break;
         end
       must_blank = blank_seen || (first_marker >= 0 && i >= first_marker)
-                   || (injected && launched > injected_at + LATCH_BOUND);
+                   || (injected && launched > injected_at + injected_bound);
       checks++;
       if (launched == arrived) begin
         fragments++;
@@ -857,6 +872,8 @@ module tb_top #(
                                             i, word, arrived, launched, beam_on_at_word[start + i] ? "on" : "off"));
       end else if (is_blank(word)) begin
         if (!latch_seen || latch_seen_at > arrived) fail($sformatf("word %0d is BLANK with no fault latched", i));
+        else if (exposed_before_fault && first_marker >= 0)
+          fail($sformatf("word %0d is BLANK, before the fault at word %0d", i, first_marker));
         blank_seen = 1'b1;
       end else if (i >= count_expected) begin
         fail($sformatf("word %0d is %h, beyond the %0d expected", i, word, count_expected));
@@ -867,6 +884,10 @@ module tb_top #(
     if (exact_count) begin
       checks++;
       if (received != count_expected) fail($sformatf("%0d words received, %0d expected", received, count_expected));
+    end
+    if (exposed_before_fault && first_marker >= 0) begin
+      checks++;
+      if (received < first_marker) fail($sformatf("%0d words received, %0d before the fault", received, first_marker));
     end
   endtask
 
@@ -1089,6 +1110,7 @@ module tb_top #(
     else while (shot_sender.stream.size() > cut) void'(shot_sender.stream.pop_back());
 `endif
     while (marker_bits.size() > 1) void'(marker_bits.pop_back());
+    while (marker_words.size() > 1) void'(marker_words.pop_back());
   endtask
 
   // RING_HIGH_WATER read over the register bus against the model's figure
@@ -1120,35 +1142,249 @@ module tb_top #(
     else $display("%t RING_HIGH_WATER %0d as the model", $realtime, value);
   endtask
 
-  // Beam request withdrawn in mid-stripe
+  // Beam request
   // The pattern's last rising edge must come within REQUEST_BOUND of the
-  // sys_clk edge that takes the write strobe, while the words keep coming.
-  // The request is then set again and the pattern must resume.
-  localparam realtime REQUEST_BOUND = 48ns;
+  // sys_clk edge that takes the withdrawing write. The withdrawal has reached
+  // the DAC link WITHDRAWAL_SYNC after that edge (8 ns to the register and
+  // 24 ns through the synchronizer, as in that bound), so the first SHOT or
+  // SUBFIELD word handed over from then on must raise F_BEAM_WITHDRAWN. Its
+  // pulse comes one cycle later, and the latch blanks within 5T + 72 ns of
+  // a dac_sclk pulse, so every word handed over WITHDRAWAL_BLANK after that
+  // word must be BLANK.
+  localparam realtime REQUEST_BOUND    = 48ns;
+  localparam realtime WITHDRAWAL_SYNC  = 32ns;
+  localparam realtime WITHDRAWAL_BLANK = 120ns;
 
   realtime control_write_at = 0;
+  bit      request_again = 1'b0;
+  bit      recover_requested = 1'b0;
+  bit      idle_withdrawal = 1'b0;
+  int      beam_events_running = 0;
 
   always @(posedge `TB_SYS_CLK)
     if (`TB_BUS_WRITE === 1'b1 && `TB_BUS_ADDRESS === R_CONTROL) control_write_at = $realtime;
 
-  task automatic beam_request_off();
-    realtime written;
+  task automatic beam_setting(input string text);
+    string verb;
+    verb = directive_word(text, 0);
+    if (verb == "request_again") request_again = 1'b1;
+    else if (verb == "recover") recover_requested = 1'b1;
+    else idle_withdrawal = 1'b1;
+  endtask
+
+  function automatic bit is_job_word(input logic [63:0] word);
+    return word[63:62] == DAC_SHOT || word[63:62] == DAC_SUBFIELD;
+  endfunction
+
+  task automatic withdraw_request(output realtime written);
     checks++;
     if (!beam.toggling()) fail("beam enable not toggling before the request is withdrawn");
     $display("%t beam request withdrawn at word %0d", $realtime, dac_receiver.words.size() - pass_start);
     register_write(R_CONTROL, plant == "beam_request" ? 32'h4 : 32'h0);
     written = control_write_at;
-    #(2us);
+  endtask
+
+  task automatic check_pattern_stop(input realtime written);
     checks++;
     if (beam.toggling()) fail("beam enable still toggles 2 us after the request was withdrawn");
     else if (last_rise - written > REQUEST_BOUND)
       fail($sformatf("beam enable stopped %0t after the request write, bound %0t", last_rise - written, REQUEST_BOUND));
     else $display("%t beam enable stopped %0t after the request write", $realtime, last_rise - written);
-    register_write(R_CONTROL, 32'h4);
-    #(1us);
-    checks++;
-    if (!beam.toggling()) fail("beam enable does not toggle again after the request is set");
   endtask
+
+  // Withdrawn while the job still has words to send. With a delay the case
+  // withdraws while the sender pauses, so no job word may pass the link for
+  // the next 2 us.
+  task automatic beam_request_off(input realtime delay);
+    realtime written;
+    logic [31:0] value;
+    beam_events_running++;
+    if (delay > 0) #(delay);
+    withdraw_request(written);
+    withdrawn = 1'b1;
+    withdrawn_at = written;
+    note_injection(F_BEAM_WITHDRAWN);
+    #(2us);
+    check_pattern_stop(written);
+    if (delay > 0) begin
+      checks++;
+      for (int k = 0; k < sent_words.size(); k++)
+        if (sent_times[k] >= written && is_job_word(sent_words[k])) begin
+          fail($sformatf("word %h handed to the link %0t after the withdrawal, while the link should be quiet",
+                         sent_words[k], sent_times[k] - written));
+          break;
+        end
+    end
+
+    // A request written while the fault is latched must be dropped
+    if (request_again) begin
+      register_read(R_FAULT, value);
+      checks++;
+      if (!value[F_BEAM_WITHDRAWN]) fail($sformatf("F_BEAM_WITHDRAWN not latched 2 us after the withdrawal (FAULT %07h)", value));
+      register_write(R_CONTROL, 32'h4);
+      #(1us);
+      checks++;
+      if (beam.toggling()) fail("beam enable toggles again after a request written with a fault latched");
+      register_read(R_CONTROL, value);
+      checks++;
+      if (value[2]) fail($sformatf("CONTROL reads %h after a request written with a fault latched", value));
+    end
+    beam_events_running--;
+  endtask
+
+  // The first job word handed over once the withdrawal has reached the link
+  // anchors the blanking bound.
+  task automatic place_withdrawal();
+    if (!withdrawn) return;
+    for (int k = 0; k < sent_words.size(); k++)
+      if (sent_times[k] >= withdrawn_at + WITHDRAWAL_SYNC && is_job_word(sent_words[k])) begin
+        injected_at = sent_times[k];
+        injected_bound = WITHDRAWAL_BLANK;
+        $display("%t first job word after the withdrawal handed over %0t after the request write", $realtime,
+                 sent_times[k] - withdrawn_at);
+        for (int n = k + 1; n < sent_words.size(); n++) if (is_blank(sent_words[n])) begin
+          $display("%t first BLANK word handed over %0t after it", $realtime, sent_times[n] - injected_at);
+          break;
+        end
+        return;
+      end
+    fail("no SHOT or SUBFIELD word was handed to the link after the withdrawal");
+    injected = 1'b0;
+  endtask
+
+  // Withdrawn between jobs: no fault, and the next job runs as usual
+  task automatic withdraw_between_jobs();
+    realtime written;
+    logic [31:0] value;
+    withdraw_request(written);
+    #(2us);
+    check_pattern_stop(written);
+    #(3us);
+    register_read(R_FAULT, value);
+    checks++;
+    if (value != 0) fail($sformatf("FAULT reads %07h after the request was withdrawn between jobs", value));
+    register_read(R_FAULT_FIRST, value);
+    checks++;
+    if (value != 0) fail($sformatf("FAULT_FIRST reads %07h after the request was withdrawn between jobs", value));
+    recover_domain = "the withdrawal between jobs";
+    recover_after = 1'b1;
+  endtask
+
+  // Table entries, fault registers and a pause of the sender
+  int  fault_first = -1;
+  bit  other_faults_given = 1'b0;
+  logic [31:0] other_faults = '0;
+  int  count_bits [$];
+  int  count_values [$];
+  int  pause_packet = -1;
+  realtime pause_length = 0;
+
+  task automatic fault_setting(input string text);
+    string verb;
+    verb = directive_word(text, 0);
+    if (verb == "table_bits") set_table_bits(text);
+    else if (verb == "fault_at") add_fault_marker(word_int(text, 1), word_int(text, 2), word_int(text, 3), word_int(text, 4));
+    else if (verb == "exposed_before_fault") exposed_before_fault = 1'b1;
+    else if (verb == "fault_first") fault_first = word_int(text, 1);
+    else if (verb == "other_faults") begin
+      other_faults_given = 1'b1;
+      for (int n = 1; directive_word(text, n) != ""; n++) other_faults[word_int(text, n)] = 1'b1;
+    end else if (verb == "fault_count") begin
+      count_bits.push_back(word_int(text, 1));
+      count_values.push_back(word_int(text, 2));
+    end else begin
+      pause_packet = word_int(text, 1);
+      pause_length = word_int(text, 2) * 1us;
+    end
+  endtask
+
+  // Set data bits of one word of a loaded table entry and correct its byte
+  // parity, so the entry has no parity or check-word fault of its own
+  task automatic set_table_bits(input string text);
+    int bank, index, word, address;
+    string hex;
+    logic [31:0] bits;
+    logic [35:0] old_word, new_word, check_word;
+    bank = word_int(text, 1);
+    index = word_int(text, 2);
+    word = word_int(text, 3);
+    hex = directive_word(text, 4);
+    bits = hex.atohex();
+    address = bank * 65536 + index * 16 + word;
+    check_word = sram.peek(bank * 65536 + index * 16 + 15);
+    if (check_word[12:0] !== {bank[0], index[11:0]}) begin
+      fail($sformatf("table_bits: bank %0d entry %0d is not in tables.hex", bank, index));
+      return;
+    end
+    old_word = sram.peek(address);
+    new_word = old_word;
+    new_word[31:0] = old_word[31:0] | bits;
+    for (int j = 0; j < 4; j++) new_word[32 + j] = ^new_word[8 * j +: 8];
+    if (new_word[31:0] == old_word[31:0]) fail($sformatf("table_bits %s changes nothing", text));
+    for (int i = 0; i < 36; i++) if (new_word[i] !== old_word[i]) sram.flip_bit(address, i);
+    $display("table bank %0d entry %0d word %0d: %09h changed to %09h", bank, index, word, old_word, sram.peek(address));
+  endtask
+
+  // A fault that the model does not raise, expected from the SUBFIELD word
+  // of the named subfield on. A model that raises the fault itself blanks
+  // that word in expected.hex, so its own marker stands in.
+  task automatic add_fault_marker(input int fault_bit, input int stripe, input int row, input int column);
+    int found;
+    logic [63:0] word;
+    found = -1;
+    for (int i = 0; i < expected.size() && found < 0; i++) begin
+      word = expected[i];
+      if (word[63:62] == DAC_SUBFIELD && word[25:22] == column[3:0] && word[21:16] == stripe[5:0] && word[15:0] == row[15:0])
+        found = i;
+    end
+    if (found < 0) begin
+      foreach (marker_bits[i]) if (marker_bits[i] == fault_bit && found < 0) found = marker_words[i];
+      if (found >= 0) $display("fault %0d expected from word %0d on, as the model marks it", fault_bit, found);
+      else fail($sformatf("fault_at: no SUBFIELD word of stripe %0d row %0d column %0d", stripe, row, column));
+      return;
+    end
+    if (first_marker < 0 || found < first_marker) first_marker = found;
+    marker_bits.push_back(fault_bit);
+    marker_words.push_back(found);
+    $display("fault %0d expected from word %0d on", fault_bit, found);
+  endtask
+
+  // FAULT holds the markers' and the injected bits and only the listed others
+  task automatic check_fault_registers(input logic [31:0] faults);
+    logic [31:0] value, required;
+    if (fault_first >= 0) begin
+      register_read(R_FAULT_FIRST, value);
+      checks++;
+      if (value != 32'h1 << fault_first)
+        fail($sformatf("FAULT_FIRST reads %07h, expected bit %0d alone", value, fault_first));
+    end
+    if (other_faults_given) begin
+      required = '0;
+      foreach (marker_bits[i]) required[marker_bits[i]] = 1'b1;
+      if (injected) required[injected_bit] = 1'b1;
+      checks++;
+      if ((faults & ~(required | other_faults)) != 0)
+        fail($sformatf("FAULT reads %07h, only %07h and any of %07h may be set", faults, required, other_faults));
+    end
+    foreach (count_bits[i]) begin
+      register_read(R_FAULT_COUNT0 + 16'(4 * count_bits[i]), value);
+      checks++;
+      if (value != 32'(count_values[i]))
+        fail($sformatf("FAULT_COUNT%0d reads %0d, expected %0d", count_bits[i], value, count_values[i]));
+      else $display("%t FAULT_COUNT%0d reads %0d", $realtime, count_bits[i], value);
+    end
+  endtask
+
+  // The sender holds back packet pause_packet and every later one for a
+  // while, as a pattern data path may between packets
+  initial begin
+    wait (pause_packet >= 0 && shot_sender.sending);
+    wait (shot_sender.packets_sent >= pause_packet);
+    shot_sender.sending = 1'b0;
+    $display("%t sender paused before packet %0d", $realtime, pause_packet);
+    #(pause_length);
+    shot_sender.sending = 1'b1;
+  end
 
   // Pieces queued for later subfields, counted at the manager's ports, so a
   // case can show that the rings still held pieces when the new job started.
@@ -1212,6 +1448,7 @@ module tb_top #(
     if (directives.size() != settings) fail("the new mask must not hold #tb lines");
     expected.delete();
     marker_bits.delete();
+    marker_words.delete();
     first_marker = -1;
     if (ok) read_expected({folder, "/expected.hex"}, ok);
     if (first_marker >= 0) fail("the new mask must not hold faults");
@@ -1327,6 +1564,7 @@ module tb_top #(
     wait (control_pending == 0);
     wait (shot_sender.stream_done);
     wait_quiet(20us);
+    wait (beam_events_running == 0);
     compare_pass(0, expected.size(), first_marker < 0 && !injected);
 
     // Faults must be latched, and the beam must stop, after a marker or an injected fault
@@ -1342,9 +1580,16 @@ module tb_top #(
       end
       checks++;
       if (beam.toggling()) fail("beam enable still toggles with a fault latched");
+      check_fault_registers(value);
     end else begin
       checks++;
       if (!beam.toggling()) fail("beam enable does not toggle at the end of a clean run");
+    end
+
+    if (idle_withdrawal) withdraw_between_jobs();
+    if (recover_requested) begin
+      recover_domain = "the withdrawn beam request";
+      recover_after = 1'b1;
     end
 
     if (high_water_check) check_high_water();
@@ -1352,7 +1597,7 @@ module tb_top #(
 
     // Second pass after a domain reset: recover as the host does and run the case again
     if (recover_after) begin
-      $display("%t recovery after the %s reset", $realtime, recover_domain);
+      $display("%t recovery after %s", $realtime, recover_domain);
       wait (`TB_LOCKED === 1'b1 && dac_receiver.locked);
       // A sys_clk reset returns the registers to their reset values, so the
       // host writes the configuration again before the job start.
@@ -1362,6 +1607,8 @@ module tb_top #(
       pass_start = dac_receiver.words.size();
       pass_started_at = $realtime;
       injected = 1'b0;
+      injected_bound = LATCH_BOUND;
+      withdrawn = 1'b0;
       first_marker = -1;
       latch_seen = 1'b0;
       shot_sender.restart();
@@ -1635,7 +1882,7 @@ module tb_top #(
     $display("%t sys domain reset in the middle of a page program", $realtime);
     domain_reset("sys", 3);
     access_after_reset("sys");
-    recover_domain = "sys";
+    recover_domain = "the sys reset";
     recover_after = 1'b1;
 
     check(flash_cs_n === 1'b1 && flash.aborted == 1, $sformatf("flash_cs_n %b, %0d aborted programs", flash_cs_n, flash.aborted));

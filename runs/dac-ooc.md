@@ -219,3 +219,71 @@ registered one-hot lane select.
 Hold was not checked separately, and the serializer cells, the edge clock
 and the pad timing are left to the full-device run. No full-device run was
 made with the two chains or the DSP registers.
+
+## Run 6: registered advance and range compares in stage 5
+
+*Release run 2* missed on seed 1 of this harness (161.34 MHz, see the known
+misses) on the path from the apply stage's output valid through its
+`advance` LUT, which the placer had put beside the gearbox, into the reorder
+unit's output buffer. The same enable failed the complete design on seed 4
+of that run (107.11 MHz), from the gearbox's `tx_ready` through `advance`
+into the age registers beside the predictor.
+
+`advance` is now a flop. The gearbox gives `tx_ready_next`, the value that
+`tx_ready` will have in the next cycle, from a flop of its own and the
+reset, and the apply stage loads `advance` with `!valid_7_next ||
+tx_ready_next`. Two simulation assertions in the smoke test check both
+against the signals they replace in every cycle (mutant rows `ready_early`,
+`ready_reset` and `advance_next` show that they fire). The gearbox also
+gained the F_BEAM_WITHDRAWN pulse, a few flops behind `tx_word`.
+
+The first run (6a) passed all four seeds. The same harness with the final
+form of the withdrawal check (6b) missed on seeds 3 and 4 on the range
+compare of stage 6, whose registered sums `out_x_5` sat 20 columns from the
+compare chains:
+
+```
+seed 3: ERROR: Max frequency for clock 'dac_sclk': 163.35 MHz (FAIL at 166.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source path.apply.out_x_5_TRELLIS_FF_Q_4.Q
+Info:    routing  1.93  2.33 Net path.apply.out_x_5[3] (16,11) -> (39,11)
+Info:      setup  0.00  6.12 Source path.apply.outside_6_TRELLIS_FF_Q_2.M
+```
+
+Stage 4 now also registers the room from `word.x + sx` and `word.y + sy` to
+each limit, and stage 5 takes each range flag as the sign of that room less
+the rotation term, from stage 4 flops beside the sums. Stage 6 only
+registers the flags, so the pipeline keeps its seven stages. The record run
+(`make dac-ooc`, 6c) passed every seed:
+
+```
+seed 1: Info: Max frequency for clock 'dac_sclk': 169.35 MHz (PASS at 166.00 MHz)
+seed 1: Info: Max frequency for clock 'loop_clk': 148.21 MHz (PASS at 125.00 MHz)
+seed 2: Info: Max frequency for clock 'dac_sclk': 183.72 MHz (PASS at 166.00 MHz)
+seed 2: Info: Max frequency for clock 'loop_clk': 154.61 MHz (PASS at 125.00 MHz)
+seed 3: Info: Max frequency for clock 'dac_sclk': 181.62 MHz (PASS at 166.00 MHz)
+seed 3: Info: Max frequency for clock 'loop_clk': 148.83 MHz (PASS at 125.00 MHz)
+seed 4: Info: Max frequency for clock 'dac_sclk': 166.17 MHz (PASS at 166.00 MHz)
+seed 4: Info: Max frequency for clock 'loop_clk': 140.15 MHz (PASS at 125.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source path.reorder.turn_lane_TRELLIS_FF_Q_1.Q
+Info:    routing  1.50  1.89 Net path.reorder.current_PFUMX_Z_C0_L6MUX21_Z_SD[2] (55,17) -> (51,7)
+Info:      setup  0.00  6.02 Source path.reorder.order_queue.rd_gray_TRELLIS_FF_Q_3.CE
+```
+
+| Run | Change | dac_sclk seeds 1, 2, 3, 4, MHz | loop_clk seed 1 | Worst dac_sclk path |
+|---|---|---|---|---|
+| Release run 2 | before | 161.34, 168.89, 170.91, 169.09 | 152.79 | output valid through `advance` into the reorder output buffer, 6.20 ns |
+| 6a | registered `advance` | 181.19, 177.75, 173.61, 180.51 | 139.43 | reorder turn into the order queue fetch, 5.63 ns (seed 2) |
+| 6b | final withdrawal check | 181.19, 167.67, 163.35, 162.65 | 152.88 | range compare chain, 6.12 and 6.15 ns (seeds 3, 4) |
+| 6c | range compares in stage 5 | 169.35, 183.72, 181.62, 166.17 | 148.21 | reorder turn into the order queue fetch, 5.91 and 6.02 ns (seeds 1, 4) |
+
+The harness now uses 2,716 LUT4, 782 CCU2C, 138 TRELLIS_DPR16X4, 3,999
+flip-flops, 32 DP16KD and 4 MULT18X18D (Yosys statistics before packing).
+
+## Still open after run 6
+
+Seed 4 passes with 6 ps to spare. Its worst path is the turn logic of the
+reorder unit, from `turn_lane` through the lane head multiplexer and the end
+marker into the order queue's fetch, the path that the run 5 record already
+named. A registered one-hot lane select, or a per-lane end-marker flag set
+when the head entry loads, would shorten it; neither is made. The
+advance path itself was not traced in the routed delays of this run.
