@@ -176,7 +176,10 @@ Its stop latencies are in the specification, section Faults and blanking.
 A withdrawn request stops the pattern within 48 ns of the sys_clk edge that
 takes the write. The first SHOT or SUBFIELD word that the link takes after
 the withdrawal has reached dac_sclk latches F_BEAM_WITHDRAWN and still
-leaves unchanged, and the words after it are blanked by the latch. IDLE and
+leaves unchanged, and the words after it are blanked by the latch. A
+withdrawal caused by a fault raises nothing of its own, because the link
+drops the pulse when the latched fault reaches it within two cycles of the
+request. IDLE and
 BLANK words never raise the fault, so a withdrawal between jobs, with the
 loop empty, latches nothing (specification, section Beam request).
 

@@ -724,12 +724,15 @@ so records that its shots were lost, and a withdrawal between jobs, with the
 loop empty, latches nothing. The word that raises the fault leaves as it is,
 because the stopped pattern has already blanked the beam, and the latched
 fault blanks the words after it in the usual way. The pulse comes from a
-register, one dac_sclk cycle after the handshake.
+register, in the third dac_sclk cycle after the handshake.
 
-A latched fault also withdraws the request. Words that passed the apply
-stage before the latch reached it still go to the link, so a fault in
-mid-job can be followed by F_BEAM_WITHDRAWN. FAULT_FIRST shows the fault
-that came first.
+A latched fault also withdraws the request. The request and the latched
+fault reach dac_sclk through separate synchronizers, which can resolve up to
+two cycles apart, so the DAC link drops the pulse when the latched fault is
+seen in the second cycle after the handshake. A fault in mid-job is
+therefore not followed by F_BEAM_WITHDRAWN, and FAULT_FIRST shows the fault
+itself. A reset of the DAC domain within the same three cycles also drops
+the pulse.
 
 Job start
 ---------

@@ -222,8 +222,10 @@ subfield's words ends that subfield's turn.
 Reorder and apply to DAC link
 -----------------------------
 
-In dac_sclk: ``tx_valid``, ``tx_ready``, ``tx_word`` (64 bits). The link takes
-at most 15 words in every 16 cycles and sends IDLE words when it has none.
+In dac_sclk: ``tx_valid``, ``tx_ready``, ``tx_word`` (64 bits), and
+``tx_ready_next``, the value that ``tx_ready`` will have in the next cycle, from
+which the apply stage registers its advance. The link takes at most 15 words
+in every 16 cycles and sends IDLE words when it has none.
 
 Predictor to apply
 ------------------
