@@ -296,6 +296,6 @@ belong to the trapezoid release.
        word) and top_table_reserved_check (a reserved check-word bit), each
        a table fault with the subfield blanked, and the planted fault
        table_reserved_check, which removes the check and must make both
-       fail. None of them exists yet. The dispatcher testbench and every
-       model case pass with the reserved bits zero.
-     - open
+       fail. Both cases pass in CI and the plant is caught (``make test``
+       on 8a8ab34).
+     - covered
