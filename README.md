@@ -53,6 +53,9 @@ with its reason.
 | `make long-runs` | full-length top-level runs through the pins with measured rates |
 | `make full-top`, `make flash` | bitstream of the committed seed once it meets every clock, and the golden and update flash image from it |
 
+The full-size targets draw placement pictures with Pillow (`python3 -m pip
+install pillow`), and a missing Pillow fails them.
+
 Make `build` a link to a folder under /var/cache by hand before running;
 it is not committed, and every stage reruns when the content of its inputs
 changes.
