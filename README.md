@@ -73,9 +73,14 @@ on seeds 2 and 3 and misses dac_sclk and sys_clk on seed 4, and its committed se
 sys_clk at 122.84 MHz, 0.14 ns short. Its
 routed crossing check also found a path that the clock plan did not list,
 so it did not make a release (the row was added in 311944a, and the same
-routed seeds pass the check with it). The commits after 1d771c9 change
-documents, records and the known-misses list only. Every figure below
-names the run that made it.
+routed seeds pass the check with it). Release 1.1 is not made yet. Since
+1d771c9 the apply stage's ``advance`` is registered a cycle ahead, the
+fetch refuses tables with nonzero reserved bits (the golden-image check),
+VERSION reads 1.1, and a beam request withdrawn in a job latches
+F_BEAM_WITHDRAWN. *Full-size run 14* (commit 8a8ab34, `make seeds`) meets
+dac_sclk on all four seeds and every clock on seed 3, while sys_clk misses
+on seeds 1, 2 and 4 and ifm_sclk on seed 4 (known issues below). Every
+figure below names the run that made it.
 
 What is met:
 
@@ -134,9 +139,22 @@ What is met:
   variant at 1.0 M), and every seeded fault is found (*Pending-queue
   protocol models*; ``make model`` was run again after the manager's last
   rework and passed).
+- The golden-image table check: a nonzero bit in table words 10 to 14 or in
+  the check word above index and bank raises F_TABLE_RESERVED and blanks
+  the subfield. The top-level cases top_table_reserved_word and
+  top_table_reserved_check pass and the planted fault that removes the
+  check is caught (``make test`` on 8a8ab34, review row T2).
+- A beam request withdrawn while a job has words to send latches
+  F_BEAM_WITHDRAWN, and one withdrawn between jobs latches nothing
+  (top_beam_withdrawn_job, top_beam_withdrawn_idle, ``make test`` on
+  8a8ab34).
+- dac_sclk is met on all four seeds of *Full-size run 14* (131.0 to 142.7
+  MHz), and the DAC unit meets 166 MHz out of context on all four seeds
+  (166.17 to 183.72, *DAC unit out of context, run 6*, on the source of
+  8a8ab34).
 - The self-checking top-level testbench drives the real pins with drifting
   serial senders, a ZBT model, a PHY model, a SPI flash model and a serial
-  DAC receiver. Its 27 CI cases pass, among them every domain's reset alone,
+  DAC receiver. Its 31 CI cases pass (``make test`` on 8a8ab34), among them every domain's reset alone,
   MDIO, the flash update and its cut by a reset, the beam request withdrawn
   and a new mask after a fault; the ring-limit cases pass on a
   STRIPE_LIMIT 16 build; the four-state Icarus run shows no unknown control
@@ -162,12 +180,11 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Release rule | Met by *Full-size run 13* on commit 5aef8eb, not by *Release run 2* on 1d771c9: the committed seed 1 misses sys_clk at 122.84 MHz and seed 4 misses dac_sclk and sys_clk (rows below), and its crossing check failed on a path that the clock plan did not list (fixed in 311944a). No release after 1.0 has been made; the next is `make release` from a clean checkout of a commit with the fixes below. |
+| Release rule | Met by *Full-size run 13* on commit 5aef8eb, not since: *Release run 2* (1d771c9) and *Full-size run 14* (8a8ab34) miss sys_clk on the committed seed 1 (122.84 and 122.31 MHz). Run 14 meets every clock on seed 3 only. Release 1.1 is not made; the next is `make release` from a clean checkout once the sys_clk and ifm_sclk rows below are fixed. |
 | Manager timing | Out of context the manager reaches 122.37 MHz on loop_clk against 125 and 195.85 MHz on sram_clk against 200 on seed 1 of the release commit (*Release run 2*). Its last rework gave 130.45 and 130.19 MHz on its own commit, and the same seed moves by up to 15 MHz between netlists that differ elsewhere in the manager, with about three quarters of each worst path in routing (runs/pending-ooc.md). In the complete design its loop_clk paths stay within 9.65 ns of the 10.67 ns period (*Full-size run 12*). Listed as ``pending-ooc``. |
 | Manager size | Manager and SRAM controller: about 17,400 LUTs and 49 EBRs against the 4,500 and 14 of the unit table, because of the on-chip next-row buffers and read-ahead. The estimates are not targets. In the placement the manager spreads over half the die. |
-| DAC unit out of context | The reorder, apply and DAC link unit reaches 161.34 MHz on dac_sclk against 166 on seed 1 of the release commit, and 168.89 to 170.91 on seeds 2 to 4 (*Release run 2*). The path runs from the apply stage's output valid through its advance LUT, placed beside the gearbox, into the reorder unit's output buffer. Listed as ``dac-ooc``. |
-| dac_sclk in the complete design | The apply stage's age chain (age_1 to age_7 and the soon flags) is placed as a block beside the predictor, 60 to 80 rows from the output stage it feeds, and its enable ``advance`` comes from the gearbox at the other end. Seed 4 of the release misses dac_sclk at 107.11 MHz on the path from the gearbox's ``tx_ready`` through ``advance`` into the age registers' enable, and run 12 missed on three seeds on the path from the chain's soon flag into the output register before the flag was moved to the last gate (614e403). The fix we would make next is a registered ``advance``, computed a cycle ahead from a ready that the gearbox gives one cycle early, since its pattern is known a slot ahead. |
-| sys_clk in the complete design | Two paths cross the die. On seed 1 of *Release run 2* (122.84 MHz) the UDP engine, placed beside the SRAM controller at the bottom since it drives the host port, reaches its receive buffer at the top through the buffer's pop and count logic (3.36 ns of routing). On seed 4 (115.49 MHz) the engine's bus address runs through the capture unit's register read multiplexer, nine LUTs at the bottom of the die. The engine samples read data three cycles after the strobe and the capture path uses two of them, so a register stage in front of the multiplexer fits; it is not made yet. The first path has no fix yet, since the receive side already ends in a two-entry buffer and it is the engine's placement at the far end that stretches it. |
+| sys_clk in the complete design | The UDP engine, placed beside the SRAM controller at the bottom since it drives the host port, reaches its receive buffer at the top through the buffer's pop and count logic: 122.31, 123.75 and 122.10 MHz on seeds 1, 2 and 4 of *Full-size run 14* (2.34 ns of routing on ``rx_pop_ready``). On seed 4 of *Release run 2* the engine's bus address also ran through the capture unit's read multiplexer (115.49 MHz). The fixes are a receive buffer with a registered ready and a register stage in front of the capture multiplexer, which the engine's three-cycle read wait leaves room for. |
+| ifm_sclk in the complete design | Seed 4 of *Full-size run 14* reaches 78.81 MHz against 80: the framer's frame register enable is a LUT of the enable and the reset that the placer puts at (75,86), far from its load at (17,77) (6.54 ns of routing). |
 | Routing time | A seed takes 40 to 107 minutes to route with router1 on this machine (2,419 to 6,406 s in *Release run 2*); router2 did not converge on this design (*Full-size run 6*). |
 | Largest size | ``rate_full_dense_4col_15000`` expects 90 M at 15,000 shots, above the specification's largest size with the manager (11,010 at four columns), and reaches 86.6 M. Listed as ``rate-runs`` in tests/known_misses.tsv. |
 | Smallest sizes | The manager holds 90 M from 66 and 30 shots at two and three columns where the ideal one holds 64 and 29, because a segment's first piece comes three cycles after its request; the request buffer added for loop_clk costs up to 1.1 M shots per second at the smallest sizes (*Loop-level rate runs, run 12*), and the derivation's coupling term was measured before it (doc/specification.rst). |
@@ -177,7 +194,6 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Netlist smoke test | The netlist is synthesized with the testbench's link training and PHY reset settings, because the production PHY reset outlasts the host model's polling; the production-parameter netlist is not simulated. The run is two-state and without delays, and only ``top_interior`` runs on it. |
 | Long runs | No clock drift or stage term in the full-length runs; the nominal mix leaves the SRAM almost idle with this manager, so only the ring cases load it. |
 | Protocol model size | The queue model runs at two forwarded pieces per job, and the pipeline model's host-write variant at two ring pieces, to stay under five minutes (doc/protocol.rst). |
-| Beam request | Withdrawing the beam request stops the pattern within 48 ns but words keep leaving and no fault latches, so the host must withdraw it only between jobs (doc/specification.rst). |
 | MDIO reset | A reset during the high phase of MDC cuts that pulse below 160 ns; documented, not tested. |
 | Flash fallback | The device's own fallback to the golden image is cited from the Lattice dual-boot technical note, not from the sysCONFIG guide's section, and is not simulated. The installed ecpmulti needs an image after the golden one, so the update image is stored twice. |
 | I/O bit order | The IDDRX2F and ODDRX2F bit order is taken from the project's models and partly sourced; the first board must confirm it. |
@@ -187,4 +203,4 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Serializer model replay | The ODDRX2F simulation model sends the interrupted half nibble again when its clock returns, which shifts the words after a stop by two bit times and puts one 4 ns pulse on ``beam_enable_p``; the silicon's behaviour is not known. |
 | DAC receiver check | The top-level testbench clears a lost alignment after 16 IDLE words at the receiver's alignment, not 16 in a row; it can fail a good run but not pass a bad one. |
 | Segment-3 reader state | The manager's per-lane request mask is built from ``queue_busy`` a cycle old, which matches the original formula only because no two open subfields share a left-neighbour tag; this is argued in the RTL and checked by a simulation assertion in every run, not proven. Its ring-offset flag is computed with the column count at each step, so a change of ``cfg.columns`` within a job would step differently; a job start clears the tables. |
-| Trapezoid release | Not started (review row R13); it follows release 1.0. |
+| Trapezoid release | Release 2.0 is not made and its work is not on this line. The specification, model, lane and dispatcher of release 2.0 exist on a separate branch (lane +8.2% logic cells, 19 multipliers, 10 EBRs; lane out of context 156.47 to 161.66 MHz on three seeds), and are merged once release 1.1 is tagged. Both trapezoid products sit on multipliers, which departs from the plan's one product in the fabric (the fabric product needed 428 cells of the 293 allowed). |
