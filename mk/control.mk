@@ -5,7 +5,7 @@ CONTROL_BUILD := $(BUILD)/control
 CONTROL_COMMON := rtl/common/fsc_pkg.sv rtl/control/control_pkg.sv \
   rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv \
   rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/common/cfg_sync.sv \
-  rtl/common/skid_buffer.sv
+  rtl/common/skid_buffer.sv rtl/common/head_buffer.sv
 
 CONTROL_RTL := rtl/control/rgmii_rx.sv rtl/control/rgmii_tx.sv rtl/control/udp_engine.sv \
   rtl/control/fault_crossing.sv rtl/control/supervisor.sv rtl/control/watchdog.sv \

@@ -280,16 +280,29 @@ module capture
   end
 
   // Reads
+  // The address and strobe are registered before the read mux, because they
+  // come from the protocol engine at the far side of the die. The answer is
+  // in reg_rdata on the second cycle after the strobe. The address register
+  // loads only on a read strobe, and it is kept, so synthesis cannot merge it
+  // with the register file's copy of the bus address.
   logic [31:0] read_value;
+  logic [7:0]  read_address;
+  logic        read_strobe;
   logic [7:0]  fault_offset;
   logic [7:0]  lane_offset;
 
-  assign fault_offset = reg_address - A_FAULT_BASE;
-  assign lane_offset  = reg_address - A_LANE_HIGH;
+  (* keep *) always_ff @(posedge sys_clk) begin
+    if (reg_read) read_address <= reg_address;
+  end
+
+  always_ff @(posedge sys_clk) read_strobe <= reg_read && !sys_reset;
+
+  assign fault_offset = read_address - A_FAULT_BASE;
+  assign lane_offset  = read_address - A_LANE_HIGH;
 
   always_comb begin
     read_value = '0;
-    case (reg_address)
+    case (read_address)
       A_CONTROL:   read_value = {4'h0, {(12-DEPTH_LOG2){1'b0}}, length_minus_one,
                                  14'h0, trigger_subfield, 1'b0};
       A_STATUS:    read_value = {4'h0, {(11-DEPTH_LOG2){1'b0}}, captured,
@@ -302,17 +315,17 @@ module capture
       A_BLANKS:    read_value = blanks_count;
       A_RATE:      read_value = rate;
       default: begin
-        if (reg_address >= A_LANE_HIGH && lane_offset < 8'(LANES * 4))
+        if (read_address >= A_LANE_HIGH && lane_offset < 8'(LANES * 4))
           read_value = {20'h0, lane_high[lane_offset[3:2]]};
-        else if (reg_address >= A_FAULT_BASE && fault_offset < 8'(FAULT_BITS * 4))
+        else if (read_address >= A_FAULT_BASE && fault_offset < 8'(FAULT_BITS * 4))
           read_value = {16'h0, fault_count[fault_offset[6:2]]};
       end
     endcase
   end
 
   always_ff @(posedge sys_clk) begin
-    if (sys_reset)     reg_rdata <= '0;
-    else if (reg_read) reg_rdata <= read_value;
+    if (sys_reset)        reg_rdata <= '0;
+    else if (read_strobe) reg_rdata <= read_value;
   end
 
 endmodule

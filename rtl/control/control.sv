@@ -144,22 +144,13 @@ module control
     .rd_data(rx_fifo_data), .rd_level(rx_pop_level_unused)
   );
 
-  // The engine sits far from the FIFO's block RAM, at the register bus. Two
-  // registered buffers in a row leave a flop at each end of the long nets,
-  // because one buffer still passes the engine's ready to its own count.
-  logic        rx_near_valid;
-  logic        rx_near_ready;
-  logic [9:0]  rx_near_data;
-
+  // The FIFO's block RAM is by the RGMII pins and the engine by the SRAM host
+  // port at the other edge. This buffer stays by the RAM, and the engine takes
+  // the bytes through a head buffer of its own, so each long net runs from a
+  // flop.
   skid_buffer #(.WIDTH(10)) rx_stage (
     .clk(sys_clk), .reset(sys_reset),
     .in_valid(rx_fifo_valid), .in_ready(rx_fifo_ready), .in_data(rx_fifo_data),
-    .out_valid(rx_near_valid), .out_ready(rx_near_ready), .out_data(rx_near_data)
-  );
-
-  skid_buffer #(.WIDTH(10)) rx_engine_stage (
-    .clk(sys_clk), .reset(sys_reset),
-    .in_valid(rx_near_valid), .in_ready(rx_near_ready), .in_data(rx_near_data),
     .out_valid(rx_pop_valid), .out_ready(rx_pop_ready), .out_data(rx_pop_data)
   );
 
@@ -170,12 +161,28 @@ module control
     .dst_clk(sys_clk), .dst_reset(sys_reset), .dst_pulse(dropped_sys)
   );
 
+  // Engine reset copy
+  // The engine is placed at the bottom edge with the host port it drives, so
+  // it takes its own register of the unit reset. It leaves reset a cycle
+  // after the rest of the unit, while rx_stage still holds its valid low.
+  logic engine_reset;
+
+  (* keep *) always_ff @(posedge sys_clk) engine_reset <= sys_reset;
+
+`ifndef SYNTHESIS
+  always @(posedge sys_clk) begin
+    if (engine_reset && rx_pop_valid) $error("receive byte offered to the engine in reset");
+  end
+`endif
+
   // Protocol engine and transmit
   logic        tx_push_valid;
   logic [8:0]  tx_push_data;
   logic [11:0] tx_level;
+  logic        tx_popped;
+  logic        tx_room;
   logic [11:0] tx_fifo_level_unused;
-  logic        tx_fifo_ready_unused;
+  logic        tx_fifo_ready;
   logic        tx_open;
   logic        tx_frame_queued;
   logic        tx_pop_valid;
@@ -190,10 +197,10 @@ module control
   logic        frame_rejected;
 
   udp_engine #(.BOARD_MAC(BOARD_MAC), .BOARD_IP(BOARD_IP), .UDP_PORT(UDP_PORT)) engine (
-    .sys_clk, .sys_reset,
+    .sys_clk, .sys_reset(engine_reset),
     .rx_valid(rx_pop_valid), .rx_ready(rx_pop_ready), .rx_data(rx_pop_data),
     .tx_valid(tx_push_valid), .tx_ready(tx_open), .tx_data(tx_push_data),
-    .tx_level, .tx_frame_queued,
+    .tx_room, .tx_frame_queued,
     .bus_write, .bus_read, .bus_address, .bus_wdata, .bus_rdata,
     .tblw_valid, .tblw_ready, .tblw_addr, .tblw_data,
     .tblr_valid, .tblr_ready, .tblr_addr, .tblr_rsp_valid, .tblr_rsp_data, .tblr_rsp_perr,
@@ -202,7 +209,7 @@ module control
 
   sync_fifo #(.WIDTH(9), .DEPTH_LOG2(11)) tx_fifo (
     .clk(sys_clk), .reset(sys_reset),
-    .wr_valid(tx_push_valid), .wr_ready(tx_fifo_ready_unused), .wr_data(tx_push_data),
+    .wr_valid(tx_push_valid), .wr_ready(tx_fifo_ready), .wr_data(tx_push_data),
     .rd_valid(tx_pop_valid), .rd_ready(tx_pop_ready), .rd_data(tx_pop_data),
     .level(tx_fifo_level_unused)
   );
@@ -211,16 +218,32 @@ module control
   // We count the fill here because the FIFO's own level and ready come
   // through two carry chains in series. The engine queues a reply only when
   // the whole of it fits, so every push is accepted and the count is exact.
-  // tx_open is a guard a cycle late, with room for the pushes in flight.
+  // The pop is counted a cycle late, so the count can only read high. tx_open
+  // is a guard a cycle late, with room for the pushes in flight. tx_room
+  // tells the engine that a reply of the largest size fits, and it is at
+  // most two cycles old when the engine reads it, four cycles after its
+  // last push at the earliest.
+  localparam logic [11:0] REPLY_ROOM = 12'd2048 - 12'd1100;
+
   always_ff @(posedge sys_clk) begin
     if (sys_reset) begin
-      tx_level <= '0;
-      tx_open  <= 1'b0;
+      tx_level  <= '0;
+      tx_popped <= 1'b0;
+      tx_open   <= 1'b0;
+      tx_room   <= 1'b0;
     end else begin
-      tx_level <= tx_level + {11'h0, tx_push_valid} - {11'h0, tx_pop_valid && tx_pop_ready};
-      tx_open  <= (tx_level <= 12'd2044);
+      tx_popped <= tx_pop_valid && tx_pop_ready;
+      tx_level  <= tx_level + {11'h0, tx_push_valid} - {11'h0, tx_popped};
+      tx_open   <= (tx_level <= 12'd2044);
+      tx_room   <= (tx_level <= REPLY_ROOM);
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge sys_clk) begin
+    if (!sys_reset && tx_push_valid && !tx_fifo_ready) $error("reply byte pushed into a full FIFO");
+  end
+`endif
 
   rgmii_tx #(.TXC_DELAY_TAPS(TXC_DELAY_TAPS)) transmitter (
     .sys_clk, .sys_reset,

@@ -227,6 +227,8 @@ module control_registers
   // registers the decoded address, the second the register mux and a copy
   // of the page buffer word, the third the choice of source. The page
   // buffer's block RAM output is never used in the cycle it leaves the RAM.
+  // The capture unit registers its own address and has its answer ready on
+  // the second cycle, so it is taken on the third like the others.
   logic [31:0] read_value;
   logic [31:0] read_q;
   logic [1:0]  source_q;
@@ -302,5 +304,26 @@ module control_registers
       default: bus_rdata <= read_q;
     endcase
   end
+
+`ifndef SYNTHESIS
+  // Capture answer in time
+  // bus_rdata takes the capture answer at the end of the second cycle after
+  // the strobe and the engine samples it in the third. An answer that still
+  // changes after that point came too late for the engine's read wait.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0]  capture_read_age = '0;
+  logic        capture_answered = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic [31:0] capture_answer;
+
+  always @(posedge sys_clk) begin
+    capture_read_age <= {capture_read_age[0], capture_read};
+    if (sys_reset || capture_read) capture_answered <= 1'b0;
+    else if (capture_read_age[1]) capture_answered <= 1'b1;
+    if (capture_read_age[1]) capture_answer <= capture_rdata;
+    if (capture_answered && !capture_read_age[1] && capture_rdata !== capture_answer)
+      $error("capture answer changed after the engine's sample: %h, sampled %h", capture_rdata, capture_answer);
+  end
+`endif
 
 endmodule

@@ -25,7 +25,7 @@ module udp_engine #(
   output logic        tx_valid,
   input  logic        tx_ready,
   output logic [8:0]  tx_data,
-  input  logic [11:0] tx_level,
+  input  logic        tx_room,
   output logic        tx_frame_queued,
 
   // Register bus
@@ -53,8 +53,6 @@ module udp_engine #(
 
   import control_pkg::*;
 
-  localparam int TX_ROOM = 2048 - 1100;
-
   typedef enum logic [4:0] {
     RECEIVE, CHECK_FIELDS, CHECK_REQUEST, DECIDE, ARP_WAIT, ARP_SEND, PREPARE, CHECKSUM_LENGTH,
     CHECKSUM_SOURCE_HIGH, CHECKSUM_SOURCE_LOW, REPLY_WAIT, HEADER, NEXT_WORD, READ_ISSUE,
@@ -64,18 +62,18 @@ module udp_engine #(
   state_t state;
 
   // Receive stage
-  // The crossing FIFO's data comes straight off a block RAM output, which
-  // takes most of a cycle, so each byte is registered before the parser.
+  // The bytes come from a buffer by the RGMII pins, across the die from the
+  // host port that the engine is placed beside. A head buffer takes them, so
+  // rx_ready is a register and the parser's state never reaches the far
+  // buffer's count.
   logic       stage_valid;
   logic [9:0] stage_data;
 
-  assign rx_ready = !stage_valid || state == RECEIVE;
-
-  always_ff @(posedge sys_clk) begin
-    if (sys_reset)     stage_valid <= 1'b0;
-    else if (rx_ready) stage_valid <= rx_valid;
-    if (rx_ready) stage_data <= rx_data;
-  end
+  head_buffer #(.WIDTH(10)) rx_head (
+    .clk(sys_clk), .reset(sys_reset),
+    .in_valid(rx_valid), .in_ready(rx_ready), .in_data(rx_data),
+    .out_valid(stage_valid), .out_ready(state == RECEIVE), .out_data(stage_data)
+  );
 
   // Receive parsing
   logic [10:0] index;
@@ -440,7 +438,7 @@ module udp_engine #(
         end
 
         ARP_WAIT: begin
-          if ({1'b0, tx_level} <= TX_ROOM[12:0]) state <= ARP_SEND;
+          if (tx_room) state <= ARP_SEND;
         end
 
         ARP_SEND: begin
@@ -481,7 +479,7 @@ module udp_engine #(
         end
 
         REPLY_WAIT: begin
-          if ({1'b0, tx_level} <= TX_ROOM[12:0]) state <= HEADER;
+          if (tx_room) state <= HEADER;
         end
 
         // The first cycle computes the checksum, which first goes out in group 3

@@ -74,13 +74,19 @@ module tb_ethernet;
     .flash_cs_n, .flash_mosi, .flash_miso(1'b1), .reconfig_n
   );
 
-  // Capture window stand-in: reads return a pattern of the offset, writes are logged
+  // Capture window stand-in: reads return a pattern of the offset on the
+  // second cycle after the strobe, as the capture unit does, and writes are
+  // logged
   logic [7:0]  capture_last_address;
   logic [31:0] capture_last_wdata;
+  logic        capture_read_q = 1'b0;
+  logic [7:0]  capture_read_address;
   int          capture_writes = 0;
 
   always @(posedge sys_clk) begin
-    if (capture_read) capture_rdata <= {24'hCA_97E0, capture_address};
+    capture_read_q <= capture_read;
+    if (capture_read) capture_read_address <= capture_address;
+    if (capture_read_q) capture_rdata <= {24'hCA_97E0, capture_read_address};
     if (capture_write) begin
       capture_writes++;
       capture_last_address <= capture_address;

@@ -131,6 +131,40 @@ engine state into its next state and into the reply word register (5.56 and
 5.53 ns), and two are inside the common `sync_fifo`, pointer difference into
 the RAM read enable (5.67 and 5.61 ns), which this unit does not own.
 
+## Run 12: engine receive and capture reads for the complete design
+
+Release run 2 missed sys_clk on two paths that cross the die. On seed 1 the
+engine's state reached the far receive buffer's pop and count through
+`rx_pop_ready` (8.14 ns, 3.36 ns of it routing), and on seed 4 the engine's
+`bus_address` ran through the capture unit's nine-LUT read mux (8.66 ns).
+
+The engine now takes its bytes through a `head_buffer`, whose ready is a
+register, and `rx_engine_stage` is gone. The engine reads a registered
+`tx_room` flag instead of the 12-bit fill, the pop is counted a cycle late,
+and the engine has its own kept copy of the unit reset. The capture unit
+registers its read address and strobe before the mux and answers on the
+second cycle after the strobe, which the engine's three-cycle wait covers.
+
+| Unit, sys_clk | Release run 2 | Run 12, seeds 1 / 2 / 3 |
+|---|---|---|
+| control | 177.0 and 176.6 on two of three seeds | 181.5 / 179.8 / 179.4 |
+| capture | not recorded there | 172.3 / 173.6 / 170.8 |
+
+Every other clock of both units met its target on every seed. Control is
+3,762 LUT4 and 3,424 flip-flops, capture 1,764 LUT4 and 1,592 flip-flops.
+One full-size seed of the same tree (seed 1) gives sys_clk 126.29 MHz, and
+its worst sys_clk path is now the write side of the capture window:
+
+```
+control_unit.engine.bus_address_TRELLIS_FF_Q_7.Q   (29,88)
+capture_unit.clear_..._LUT4_Z_C[3]    routing 1.42  (33,86) -> (57,86)
+capture_unit.arm_TRELLIS_FF_Q.LSR     setup 0.29    7.92 ns
+```
+
+The capture write decode still uses the engine's address directly, seven
+LUTs in all. Registering it like the read side is the next step. Hold and the
+routed crossing check were not run on this seed.
+
 ## Area
 
 | Unit | LUT4 | CCU2C | Flip-flops | DP16KD | nextpnr TRELLIS_COMB | Estimate |
