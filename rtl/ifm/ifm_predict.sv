@@ -43,14 +43,29 @@ module ifm_predict (
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
-  logic accept;
+  // Input register
+  // The crossing's read side is placed with the receiver, often at the far
+  // side of the die, and every reset or enable LUT that took sample_valid
+  // directly was placed between the two. The sample is registered here
+  // first, and the difference that the first phase used to form is taken
+  // from this register in the accept cycle, so the ports keep their timing.
+  logic                  accept;
+  logic signed [E_W-1:0] arrived [3];
 
-  // The reset takes priority wherever accept is used, so it stays out of
-  // this net, whose LUT the placer once put at the far side of the die
-  assign accept = sample_valid;
+  always_ff @(posedge dac_sclk) begin
+    if (dac_reset) accept <= 1'b0;
+    else           accept <= sample_valid;
+  end
+
+  always_ff @(posedge dac_sclk) begin
+    arrived[0] <= sample_ex;
+    arrived[1] <= sample_ey;
+    arrived[2] <= {{(E_W-24){sample_eyaw[23]}}, sample_eyaw};
+  end
 
   // Arrival side: stamps and preparation
-  // phase[0]: difference, [1] to [4]: step terms, [5]: take over
+  // The stamp is the cycle before accept, so the newest age starts at 2.
+  // phase[1] to [4]: step terms, [5]: take over
   logic [15:0] newest_age;
   logic [15:0] older_age;
   logic [1:0]  samples_seen;
@@ -63,10 +78,10 @@ module ifm_predict (
       samples_seen <= '0;
       phase        <= '0;
     end else if (accept) begin
-      newest_age   <= 16'd1;
+      newest_age   <= 16'd2;
       older_age    <= older_by(newest_age, 16'd1);
       samples_seen <= (samples_seen == 2'd2) ? samples_seen : samples_seen + 1'b1;
-      phase        <= 6'b000001;
+      phase        <= 6'b000010;
     end else begin
       newest_age   <= older_by(newest_age, 16'd1);
       older_age    <= older_by(older_age, 16'd1);
@@ -75,10 +90,11 @@ module ifm_predict (
   end
 
   // A sample that arrives in the take-over cycle does not disturb it, because
-  // the take-over only reads registers of the pair already prepared.
+  // the take-over only reads registers of the pair already prepared. One that
+  // arrived in the cycle before cancels it, as the newer pair restarts.
   logic take_over;
 
-  assign take_over = phase[5];
+  assign take_over = phase[5] && !accept;
 
   // Use side: d, age and validity of the pair in use, AHEAD cycles early
   // advance is registered, set for the cycle in which reach is below D_MAX
@@ -108,18 +124,12 @@ module ifm_predict (
   // Per-axis step and accumulator
   // The x and y accumulators start with half a grid unit added, so the
   // rounded grid value is a plain shift of the accumulator.
-  logic signed [E_W-1:0]   axis_in  [3];
   logic signed [ACC_W-1:0] axis_acc [3];
-
-  assign axis_in[0] = sample_ex;
-  assign axis_in[1] = sample_ey;
-  assign axis_in[2] = {{(E_W-24){sample_eyaw[23]}}, sample_eyaw};
 
   for (genvar a = 0; a < 3; a++) begin : g_axis
     localparam logic signed [ACC_W-1:0] ROUND = (a < 2) ? ACC_W'(1) <<< 23 : '0;
 
     logic signed [E_W-1:0]    newest;
-    logic signed [E_W-1:0]    older;
     logic signed [STEP_W-1:0] diff;
     logic signed [ACC_W-1:0]  base;
     logic signed [STEP_W-1:0] partial;
@@ -142,17 +152,14 @@ module ifm_predict (
 
     // Cleared in reset so that the first pair after it is never unknown
     always_ff @(posedge dac_sclk) begin
-      if (dac_reset) begin
-        newest <= '0;
-        older  <= '0;
-      end else if (accept) begin
-        newest <= axis_in[a];
-        older  <= newest;
-      end
+      if (dac_reset)   newest <= '0;
+      else if (accept) newest <= arrived[a];
+    end
 
-      if (phase[0]) begin
-        diff <= STEP_W'(DIFF_W'(newest) - DIFF_W'(older));
-        base <= (ACC_W'(newest) <<< 16) + ROUND;
+    always_ff @(posedge dac_sclk) begin
+      if (accept) begin
+        diff <= STEP_W'(DIFF_W'(arrived[a]) - DIFF_W'(newest));
+        base <= (ACC_W'(arrived[a]) <<< 16) + ROUND;
       end
 
       if (phase[1]) partial <= (diff <<< 12) + (diff <<< 10);

@@ -78,22 +78,31 @@ module ifm_rx_frame
     for (int o = 3; o >= 0; o--) if (sync_at[o]) hunt_offset = 2'(o);
   end
 
+  // Alignment state
   always_ff @(posedge ifm_sclk) begin
-    if (ifm_reset) begin
-      state <= F_HUNT;
-      offset <= '0;
-      phase <= '0;
-      crc <= '0;
-      frame <= '0;
-      run <= '0;
-    end else if (state == F_HUNT) begin
+    if (ifm_reset) state <= F_HUNT;
+    else if (state == F_HUNT) begin
+      if (|sync_at) state <= F_TRIAL;
+    end else if (frame_end) begin
+      if (state == F_TRIAL) begin
+        if (!frame_good) state <= F_HUNT;
+        else if (run == 2'd1) state <= F_ALIGNED;
+      end else if (!frame_good && run == 2'd3) state <= F_HUNT;
+    end
+  end
+
+  // Frame gathering
+  // Every register here is loaded when the hunt leaves F_HUNT and none is
+  // read before that, so they take no reset and the domain reset net stays
+  // off their enables.
+  always_ff @(posedge ifm_sclk) begin
+    if (state == F_HUNT) begin
       if (|sync_at) begin
         offset <= hunt_offset;
         phase <= 3'd1;
         crc <= crc_step(16'hFFFF, window[31 - 4 * hunt_offset -: 16]);
         frame <= {96'h0, window[31 - 4 * hunt_offset -: 16]};
         run <= '0;
-        state <= F_TRIAL;
       end
     end else begin
       phase <= phase + 3'd1;
@@ -103,15 +112,10 @@ module ifm_rx_frame
 
       if (frame_end) begin
         if (state == F_TRIAL) begin
-          if (!frame_good) state <= F_HUNT;
-          else if (run == 2'd1) begin
-            state <= F_ALIGNED;
-            run <= '0;
-          end else run <= run + 2'd1;
+          if (frame_good) run <= (run == 2'd1) ? 2'd0 : run + 2'd1;
         end else begin
           if (frame_good) run <= '0;
-          else if (run == 2'd3) state <= F_HUNT;
-          else run <= run + 2'd1;
+          else if (run != 2'd3) run <= run + 2'd1;
         end
       end
     end
@@ -140,16 +144,22 @@ module ifm_rx_frame
     if (ifm_reset) begin
       expected_sequence <= '0;
       sequence_known <= 1'b0;
-      frame_valid <= 1'b0;
-      frame_error <= 1'b0;
-    end else begin
-      if (frame_end && frame_good) begin
-        expected_sequence <= frame_sequence + 8'd1;
-        sequence_known <= 1'b1;
-      end
-      frame_valid <= deliver;
-      frame_error <= reject;
+    end else if (frame_end && frame_good) begin
+      expected_sequence <= frame_sequence + 8'd1;
+      sequence_known <= 1'b1;
     end
+  end
+
+  // No reset on the two strobes
+  // With the reset in them, synthesis made the reset part of their LSR
+  // LUT, which the placer pulled toward the domain reset's source, far from
+  // the framer. Neither can act in a reset: the crossing's write side is
+  // already in reset in the first cycle, and the error synchronizer ignores
+  // a pulse while ifm_reset is high, which covers the one strobe left over
+  // from before the reset whenever the reset lasts two cycles or more.
+  always_ff @(posedge ifm_sclk) begin
+    frame_valid <= deliver;
+    frame_error <= reject;
   end
 
   always_ff @(posedge ifm_sclk) begin

@@ -151,3 +151,59 @@ IDDRX2F, the hold output) is not covered here. The extra seeds were run by
 hand with the same JSON and clock script as the make target. A run with
 dac_sclk constrained to 400 MHz was made to check that the target fails
 when a clock misses, and it did.
+
+## Interferometer strobes and the predictor's input register
+
+A full-size seed of a netlist that differed only in the control unit missed
+two clocks on paths of one shape. Synthesis folds a synchronous reset that
+has priority over an enable into the LSR of a TRELLIS_FF, together with any
+branch that loads a constant, so the LSR becomes a LUT of the reset and that
+branch's condition. When one of the LUT's inputs comes from far away, the
+placer puts the LUT between the two ends:
+
+- dac_sclk, 104.89 MHz: the crossing FIFO's ``rd_valid`` at (120,83) ran to
+  the predictor's LSR LUT (``dac_reset`` or ``accept``) at (76,9), with
+  5.23 ns of routing.
+- ifm_sclk, 78.78 MHz: the framer's ``frame_valid`` LSR LUT (``ifm_reset``
+  with the frame checks) was placed at (70,84), far from the receiver.
+
+The predictor now registers ``sample_valid`` (with reset) and the three
+samples (without) on arrival. It forms the difference and the base from that
+register in the accept cycle, in place of the old phase 0, so the pair still
+takes over at T+6 and the ports change on the same cycles as before. The
+newest age starts at 2, and a sample accepted in the take-over cycle cancels
+the take-over, as an arrival one cycle earlier used to. The ``older`` copies
+are gone. In the framer, ``frame_valid`` and ``frame_error`` lost their
+reset, because the crossing's write side and the error synchronizer already
+drop both strobes during a reset. The frame, CRC, offset, phase and run
+registers also lost theirs, because they are loaded when the hunt leaves
+F_HUNT. After the change, every LSR or CE LUT of the predictor and the framer
+takes only flops of its own unit and its own reset copy. The shot link
+receiver shows no such LUT.
+
+| Run | ifm_sclk | dac_sclk | shot_sclk | loop_clk | sram_core_clk | sys_clk | rgmii_rxc | osc_clk |
+|---|---|---|---|---|---|---|---|---|
+| full size before, other netlist | 78.78, fail | 104.89, fail | | | | | | |
+| full size after, seed 1 | 94.12 | 153.21 | 148.85 | 98.20 | 160.51 | 126.15 | 149.84 | 259.61 |
+| ifm_rx_core out of context, seed 1 | 154.15 | 265.11 | | | | | | |
+
+    Info: Max frequency for clock '$glbnet$ifm_sclk': 94.12 MHz (PASS at 80.00 MHz)
+    Info: Max frequency for clock '$glbnet$dac_sclk': 153.21 MHz (PASS at 125.00 MHz)
+
+A bounded random simulation compared the old and new predictor cycle by
+cycle over 2 million cycles on each of two seeds, with resets and sample gaps
+of 1 to 400 cycles, and found no difference. Dropping the take-over
+cancellation gave 347,063 differences. A similar comparison of the two
+framers over 1.5 million cycles, with sequence, valid-bit, CRC and slip
+errors and resets of 2 to 7 cycles, matched wherever ``ifm_reset`` was low.
+A changed ``run`` limit made it fail. Neither bench is committed.
+links-lint, links-smoke, dac-smoke, dac-mutants (every row caught), tb-top
+(31 of 31) and tb-top-x pass.
+
+Not checked: the worst full-size paths and the crossing check of seed 1,
+the other seeds, ifm_rx_core on seed 2 (the make target stopped on the
+shot link's seed 2, which misses shot_sclk at 142.23 MHz against 166.69 with
+unchanged RTL), dac-ooc and a before figure out of context on this commit.
+A single-cycle ``ifm_reset`` could now let one ``frame_error`` pulse
+through. No source of the reset produces one, since ``reset_sync`` holds it
+for at least three cycles.
