@@ -31,6 +31,23 @@ a lane number, passes that lane's words on until it reaches the lane's end
 marker, drops the marker and takes the next lane number in the same cycle, so
 a change of lane costs no cycle.
 
+The decision to take the next lane number is the queue's read enable, and it
+must be made within one dac_sclk cycle. We therefore keep two flops that
+carry its inputs ready-made. ``turn_select`` is a one-hot copy of the lane
+number of the current turn, zero between turns, and drives the handshakes,
+while the binary ``turn_lane`` steers only the wide word multiplexer. Each
+lane's head register pair has a flag ``head_last``, loaded together with the
+entries, that is high when the head holds a word and that word is the end
+marker. The end of a turn is then an AND-OR of eight flops and the output
+buffer's ready. Simulation assertions in ``reorder`` check in every cycle
+after the first reset that ``turn_select`` is the decoded ``turn_lane`` and
+that every lane's ``head_last`` equals its head valid and end marker, and in
+every cycle in which a word is taken that the selected flag equals the end
+marker of the multiplexed word. Before these flops the path from
+``turn_lane`` through the multiplexer's select tree and the end marker into
+the queue's read pointer enables was the worst dac_sclk path out of context
+(*Reorder, apply, predictor and gearbox, out-of-context timing*, run 7).
+
 A lane buffer is two chains, one for the lane's even words and one for its
 odd words. Each chain is a block RAM FIFO in loop_clk followed by a 16-entry
 distributed-RAM crossing into dac_sclk. We keep the block RAM read port in

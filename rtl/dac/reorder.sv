@@ -73,6 +73,7 @@ module reorder
   );
 
   logic       [LANES-1:0] head_valid;
+  logic       [LANES-1:0] head_last;
   logic       [LANES-1:0] head_ready;
   lane_word_t [LANES-1:0] head;
 
@@ -82,7 +83,7 @@ module reorder
     logic [1:0]        chain_ready;
     logic [1:0]        cross_valid;
     logic [1:0]        cross_ready;
-    logic [WORD_W-1:0] cross_data [2];
+    lane_word_t        cross_data [2];
     logic              merge_valid;
 
     for (genvar half = 0; half < 2; half++) begin : g_chain
@@ -134,18 +135,32 @@ module reorder
     logic              pop;
     logic              write_select;
     logic              read_select;
+    logic              read_select_next;
     logic [1:0]        count;
     logic [1:0]        count_next;
     logic              out_valid_q;
-    logic [WORD_W-1:0] entry_0;
-    logic [WORD_W-1:0] entry_1;
+    logic              last_q;
+    lane_word_t        entry_0;
+    lane_word_t        entry_1;
+    lane_word_t        incoming;
+    logic              end_0_next;
+    logic              end_1_next;
 
-    assign merge_valid    = cross_valid[merge_odd];
-    assign accept         = merge_valid && pull[merge_odd];
-    assign pop            = out_valid_q && head_ready[lane];
-    assign merge_odd_next = merge_odd ^ accept;
-    assign count_next     = count + 2'(accept) - 2'(pop);
-    assign cross_ready    = pull;
+    assign merge_valid      = cross_valid[merge_odd];
+    assign accept           = merge_valid && pull[merge_odd];
+    assign pop              = out_valid_q && head_ready[lane];
+    assign merge_odd_next   = merge_odd ^ accept;
+    assign count_next       = count + 2'(accept) - 2'(pop);
+    assign read_select_next = read_select ^ pop;
+    assign cross_ready      = pull;
+
+    // End marker of the next head
+    // last_q is the end marker of the word that the head will show in the next
+    // cycle, taken from the same loads as the entries. The turn logic then
+    // reads one flop per lane instead of the entry multiplexer.
+    assign incoming   = cross_data[merge_odd];
+    assign end_0_next = room && !write_select ? incoming.end_mark : entry_0.end_mark;
+    assign end_1_next = room && write_select  ? incoming.end_mark : entry_1.end_mark;
 
     always_ff @(posedge dac_sclk) begin
       if (dac_flush || dac_reset) begin
@@ -156,24 +171,27 @@ module reorder
         read_select  <= 1'b0;
         count        <= '0;
         out_valid_q  <= 1'b0;
+        last_q       <= 1'b0;
       end else begin
         merge_odd    <= merge_odd_next;
         pull[0]      <= count_next != 2'd2 && !merge_odd_next;
         pull[1]      <= count_next != 2'd2 && merge_odd_next;
         room         <= count_next != 2'd2;
         write_select <= write_select ^ accept;
-        read_select  <= read_select ^ pop;
+        read_select  <= read_select_next;
         count        <= count_next;
         out_valid_q  <= count_next != 2'd0;
+        last_q       <= count_next != 2'd0 && (read_select_next ? end_1_next : end_0_next);
       end
     end
 
     always_ff @(posedge dac_sclk) begin
-      if (room && !write_select) entry_0 <= cross_data[merge_odd];
-      if (room && write_select)  entry_1 <= cross_data[merge_odd];
+      if (room && !write_select) entry_0 <= incoming;
+      if (room && write_select)  entry_1 <= incoming;
     end
 
     assign head_valid[lane] = out_valid_q;
+    assign head_last[lane]  = last_q;
     assign head[lane]       = read_select ? entry_1 : entry_0;
   end
 
@@ -196,23 +214,25 @@ module reorder
   );
 
   // Turns
-  logic       turn_active;
-  logic       turn_first;
-  logic [1:0] turn_lane;
-  logic       pass_valid;
-  logic       pass_ready;
-  lane_word_t current;
-  logic       take;
-  logic       turn_end;
+  // turn_lane steers only the wide word multiplexer. The handshakes and the
+  // end of a turn use turn_select, a one-hot copy that is zero between turns,
+  // so the order queue's fetch does not wait for the multiplexer's select tree.
+  logic             turn_active;
+  logic             turn_first;
+  logic [1:0]       turn_lane;
+  logic [LANES-1:0] turn_select;
+  logic             pass_valid;
+  logic             pass_ready;
+  lane_word_t       current;
+  logic             at_end;
+  logic             take;
+  logic             turn_end;
 
-  assign current  = head[turn_lane];
-  assign take     = turn_active && head_valid[turn_lane] && pass_ready;
-  assign turn_end = take && current.end_mark;
-
-  always_comb begin
-    head_ready = '0;
-    head_ready[turn_lane] = turn_active && pass_ready;
-  end
+  assign current    = head[turn_lane];
+  assign at_end     = |(turn_select & head_last);
+  assign take       = pass_ready && |(turn_select & head_valid);
+  assign turn_end   = pass_ready && at_end;
+  assign head_ready = pass_ready ? turn_select : '0;
 
   assign next_ready = !dac_flush && (!turn_active || turn_end);
 
@@ -221,14 +241,35 @@ module reorder
       turn_active <= 1'b0;
       turn_first  <= 1'b0;
       turn_lane   <= '0;
+      turn_select <= '0;
     end else if (next_ready) begin
       turn_active <= next_valid;
       turn_first  <= next_valid;
+      turn_select <= next_valid ? LANES'(1) << next_lane : '0;
       if (next_valid) turn_lane <= next_lane;
     end else if (take) begin
       turn_first <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  logic turn_checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge dac_sclk) begin
+    turn_checked <= turn_checked || dac_reset;
+    if (turn_checked && turn_select !== (turn_active ? LANES'(1) << turn_lane : LANES'(0)))
+      $error("turn_select mismatch: turn_select is %b, turn_active %b, turn_lane %0d",
+             turn_select, turn_active, turn_lane);
+    for (int lane = 0; lane < LANES; lane++)
+      if (turn_checked && head_last[lane] !== (head_valid[lane] && head[lane].end_mark))
+        $error("head_last mismatch in lane %0d: head_last is %b, head_valid %b, end marker %b",
+               lane, head_last[lane], head_valid[lane], head[lane].end_mark);
+    if (turn_checked && take && at_end !== current.end_mark)
+      $error("at_end mismatch: at_end is %b, end marker of lane %0d is %b", at_end, turn_lane, current.end_mark);
+  end
+`endif
 
   // Pass words on, end markers dropped
   // An IDLE-kind word is replaced by a BLANK word behind the output buffer,
@@ -240,8 +281,8 @@ module reorder
   dac_word_t out_raw;
 
   assign idle_kind   = current.word.kind == DAC_IDLE;
-  assign bad_opening = turn_first && (current.end_mark || current.word.kind != DAC_SUBFIELD);
-  assign pass_valid  = take && !current.end_mark;
+  assign bad_opening = turn_first && (at_end || current.word.kind != DAC_SUBFIELD);
+  assign pass_valid  = take && !at_end;
 
   skid_buffer #(.WIDTH($bits(dac_word_t) + 2)) out_stage (
     .clk(dac_sclk), .reset(dac_reset || dac_flush),
@@ -253,7 +294,7 @@ module reorder
 
   always_ff @(posedge dac_sclk) begin
     if (dac_reset) fault_reorder <= 1'b0;
-    else           fault_reorder <= take && (bad_opening || (idle_kind && !current.end_mark));
+    else           fault_reorder <= take && (bad_opening || (idle_kind && !at_end));
   end
 
 endmodule

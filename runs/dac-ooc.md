@@ -287,3 +287,91 @@ marker into the order queue's fetch, the path that the run 5 record already
 named. A registered one-hot lane select, or a per-lane end-marker flag set
 when the head entry loads, would shorten it; neither is made. The
 advance path itself was not traced in the routed delays of this run.
+
+## Run 7: one-hot turn select and a per-lane end flag
+
+We first ran `make dac-ooc` again on the run 6 source, which gave the run 6c
+figures to the hundredth on every seed. The turn path was the worst dac_sclk
+path on seeds 1, 3 and 4, and the predictor's step adder on seed 2:
+
+```
+seed 1: path.reorder.turn_lane_TRELLIS_FF_Q_1.Q -> path.reorder.order_queue.rd_gray_TRELLIS_FF_Q_1.CE 5.91 ns (1.13 logic, 4.78 routing)
+seed 3: path.reorder.turn_lane_TRELLIS_FF_Q.Q -> path.reorder.order_queue.rd_gray_TRELLIS_FF_Q.CE 5.51 ns (1.13 logic, 4.38 routing)
+seed 4: path.reorder.turn_lane_TRELLIS_FF_Q_1.Q -> path.reorder.order_queue.rd_gray_TRELLIS_FF_Q_3.CE 6.02 ns (1.13 logic, 4.89 routing)
+```
+
+The three paths have the same shape. They start on a `turn_lane` bit, whose
+net also drives the selects of the 66-bit word multiplexer (1.27 to 1.50 ns
+of routing on seeds 1 and 4), pass a lane decode LUT, two LUTs beside lane
+2's head register that form the end marker and `take`, and the order queue's
+fetch, and end on the enables of its read pointer. Four LUT levels and about
+4.8 ns of routing, because the decode, the head and the queue sit far apart:
+
+```
+Info:   clk-to-q  0.40  0.40 Source path.reorder.turn_lane_TRELLIS_FF_Q_1.Q
+Info:    routing  1.50  1.89 Net path.reorder.current_PFUMX_Z_C0_L6MUX21_Z_SD[2] (55,17) -> (51,7)
+Info:    routing  1.10  3.17 Net path.reorder.turn_lane_LUT4_D_1_Z[3] (51,7) -> (53,17)
+Info:    routing  0.99  5.34 Net path.reorder.g_lane[2].out_valid_q_LUT4_B_Z_LUT4_D_Z[4] (56,17) -> (65,18)
+Info:      setup  0.00  6.02 Source path.reorder.order_queue.rd_gray_TRELLIS_FF_Q_3.CE
+```
+
+We made both changes that the run 6 record named. `turn_select` is a one-hot
+copy of `turn_lane`, zero between turns, loaded from the queue's output when
+a turn starts, and it alone drives `take`, `head_ready` and the end of a
+turn. `turn_lane` now steers only the word multiplexer. Each lane has a flag
+`head_last`, loaded in the same cycle as its head entries, that is high when
+the head holds a word and that word is the end marker. The end of a turn is
+then an AND-OR of four `turn_select` and four `head_last` flops with the
+output buffer's ready. The protocol checks and the end-marker drop use the
+same flag. Three simulation assertions in `reorder` compare the new flops with
+the values they replace (`turn_select` with the decoded `turn_lane` in every
+cycle, every lane's `head_last` with its head valid and end marker in every
+cycle, and the selected flag with the multiplexed word's end marker whenever
+a word is taken). The mutant rows `head_last_select`, `head_last_load`,
+`turn_select_idle` and `at_end_valid` each make one of them fire, and the
+row `merge_select` follows its realigned line.
+
+With the change every seed passes with 0.82 to 1.11 ns to spare, and the
+worst path of every seed is now the predictor's saturation of `stage_sx` or
+`stage_sy`, from an accumulator flop through the carry chain of the range
+compare:
+
+```
+seed 1: Info: Max frequency for clock 'dac_sclk': 201.90 MHz (PASS at 166.00 MHz)
+seed 1: Info: Max frequency for clock 'loop_clk': 149.41 MHz (PASS at 125.00 MHz)
+seed 2: Info: Max frequency for clock 'dac_sclk': 192.46 MHz (PASS at 166.00 MHz)
+seed 2: Info: Max frequency for clock 'loop_clk': 148.08 MHz (PASS at 125.00 MHz)
+seed 3: Info: Max frequency for clock 'dac_sclk': 203.83 MHz (PASS at 166.00 MHz)
+seed 3: Info: Max frequency for clock 'loop_clk': 149.75 MHz (PASS at 125.00 MHz)
+seed 4: Info: Max frequency for clock 'dac_sclk': 203.58 MHz (PASS at 166.00 MHz)
+seed 4: Info: Max frequency for clock 'loop_clk': 154.54 MHz (PASS at 125.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source predict.g_axis[0].acc_TRELLIS_FF_Q_43.Q
+Info:    routing  1.07  1.47 Net predict.axis_acc[155] (31,12) -> (34,11)
+Info:    routing  1.12  4.90 Net predict.stage_sx_TRELLIS_FF_Q_DI_LUT4_Z_D[1] (36,11) -> (38,8)
+Info:      setup  0.00  5.20 Source predict.stage_sx_TRELLIS_FF_Q_2.DI
+```
+
+| Seed | dac_sclk before, MHz | after, MHz | loop_clk before | after | Worst dac_sclk path after |
+|---|---|---|---|---|---|
+| 1 | 169.35 | 201.90 | 148.21 | 149.41 | predictor `stage_sy` saturation, 4.95 ns |
+| 2 | 183.72 | 192.46 | 154.61 | 148.08 | predictor `stage_sx` saturation, 5.20 ns |
+| 3 | 181.62 | 203.83 | 148.83 | 149.75 | predictor `stage_sy` saturation, 4.91 ns |
+| 4 | 166.17 | 203.58 | 140.15 | 154.54 | predictor `stage_sx` saturation, 4.91 ns |
+
+The harness grows by 17 LUT4, 8 PFUMX and 8 flip-flops (2,733 LUT4, 782
+CCU2C, 138 TRELLIS_DPR16X4, 4,007 flip-flops, 32 DP16KD and 4 MULT18X18D
+before packing), and `make dac-synth` counts the unit at 3,823 LUTs against
+3,789 before.
+
+nextpnr reports only the worst path of each clock, so the new delay of the
+turn path itself was not read. It is below the worst dac_sclk path on every
+seed, 4.91 ns on seeds 3 and 4. The gain of 9 to 37 MHz is larger than the
+path alone explains, and part of it is likely a different placement of the
+same netlist, which moves seeds by several MHz in this unit.
+
+## Still open after run 7
+
+The predictor's saturation chain is now the worst path on every seed, with
+0.82 ns to spare on seed 2. Hold, the serializers, the edge clock and the pad
+timing are still left to the full-device run, and no full-device run was made
+with this change.
