@@ -342,7 +342,59 @@ Directive                                      Effect
                                                stream must match exactly, counted from before
                                                the job start, and the rings must have held
                                                pieces of the first mask
+``capture_before`` MODE LENGTH                 before the sender starts, read the unarmed
+                                               capture window, clear the counters, arm the
+                                               window (MODE ``now`` or ``subfield``, LENGTH
+                                               1 to 2,048) and read it again 2 µs later (see
+                                               *Capture window* below)
+``capture_arm`` WORD MODE LENGTH               arm the window during traffic. The last arm
+                                               of a case decides the window that is checked
+``capture_stride`` N                           read back slots 0 to 7, the last eight and
+                                               every Nth (default 1, every slot)
 ============================================== ==============================================
+
+Capture window
+~~~~~~~~~~~~~~
+
+A case with a capture directive reads the capture unit through the pins,
+with every register access a UDP request of the host model, so it must
+also hold ``network``. The window is judged against the words that the DAC
+link took (``tx_valid`` and ``tx_ready``), which is the stream that the
+capture unit taps, and against ``expected.hex`` for every word of a clean
+pass and every word before the first fault marker that is not BLANK.
+
+The first captured word must be the earliest eligible handshake after the
+sys_clk edge that takes the arm write (any word for ``now``, a SUBFIELD
+word for ``subfield``) whose word is in slot 0, and it must come no later
+than the first eligible handshake 64 ns after that edge. The register map
+gives no bound for the arm crossing, so the 64 ns is the testbench's own
+allowance (three sys_clk and five dac_sclk cycles). A run of identical
+words, such as BLANK words, cannot place the start more exactly than the
+run.
+
+After the first pass the testbench reads, each as one request:
+
+1. CAPTURE_STATUS, which must read done with the length in [27:16] when at
+   least LENGTH words were handed over from the first word, and armed and
+   not done otherwise,
+2. for each chosen slot, a write of CAPTURE_INDEX and then one READ of
+   CAPTURE_INDEX, CAPTURE_HIGH and CAPTURE_LOW, three reads back to back,
+   where the index must read back and the word must match,
+3. the whole window from 0x100 to 0x1FC, 64 reads back to back.
+
+In the last read CAPTURE_CONTROL must show the written mode and length with
+[0] zero, CAPTURE_STATUS and the slot must read as they did alone,
+COUNTER_CLEAR, SHOTS_IN and the lane high-water marks zero (the last two as
+built), 0x138, 0x13C and 0x1A8 to 0x1FC zero, WORDS_OUT the number of
+handshakes since the last COUNTER_CLEAR write (or since the start) and
+BLANKS the BLANK words among them. A ``fault_count`` line is checked here
+too, and after ``capture_before`` every other FAULT_COUNT of a clean pass
+must read zero. OUTPUT_RATE is checked only before any word has been
+handed over, where it must read zero, because its 1 ms window is longer
+than a case. The read of the unarmed window expects CAPTURE_CONTROL
+0x07FF0000, CAPTURE_STATUS and CAPTURE_INDEX zero and the same fixed
+values. The register map does not say what a slot holds before it is
+written, so no slot of an unarmed or empty window is compared.
 
 Top-level cases
 ~~~~~~~~~~~~~~~
@@ -421,6 +473,17 @@ top_s5_fault_new_mask           S5, CRC fault in stripe 1 with 4 pieces in the
                                 clear and the new mask top_s5_next_mask, which has no
                                 pieces for the destinations the old pieces were tagged
                                 with
+top_capture_window              capture window read unarmed, counters cleared, armed for
+                                24 words from the next SUBFIELD word and read empty, then
+                                all 24 slots of the 30-word stream and the whole register
+                                window, every FAULT_COUNT zero
+top_capture_restart             a 2,048-word window armed at word 20 and restarted at word
+                                180 for 200 words from the next word; the CRC error of
+                                packet 20 blanks the stream inside the window, so it holds
+                                SHOT, SUBFIELD and BLANK words and BLANKS counts them
+top_capture_full                a full 2,048-word window from the first SUBFIELD word
+                                after word 300 of a 2,838-word stream: count 2048 in
+                                CAPTURE_STATUS, slots 0 to 7, 2,040 to 2,047 and every 256th
 top_r6_ring_limit               R6 at a ring limit of 16 (``make tb-top-ring``): 15
                                 pieces from the top row of stripe 0 and one from row 0
                                 of stripe 1, no fault, ``RING_HIGH_WATER`` 16
@@ -461,7 +524,7 @@ Target              What it does
 Results
 ~~~~~~~
 
-``make tb-top`` runs 31 CI cases and the model check; its figures from the
+``make tb-top`` runs 34 CI cases and the model check; its figures from the
 merged design are given below under *Integrated run*. ``top_mdio``,
 ``top_flash_update`` and ``top_flash_reset`` took 16, 26 and 19 s on their
 own, and ``top_flash_update_pages`` took 66 s, which is why it is in the long
@@ -528,6 +591,20 @@ subfield's words in ``expected.hex``, so in the second run
 to 14 and the check word's upper bits are set by ``table_bits`` after the
 model has run, so the model never sees them.
 
+The three capture cases were added on commit 8a8ab34 and ``make tb-top``
+then passed all 34 cases and the model check in 1 min 56 s, with the
+testbench already built. The capture cases took 8 to 10 s each.
+
+=================== ============================================================================
+Case                Result
+=================== ============================================================================
+top_capture_window  window from handshake 0, 24 of 24 slots, WORDS_OUT 30, BLANKS 0, 248 checks
+top_capture_restart window restarted by the write at 263.64 µs, first word 24 ns after it at
+                    handshake 310, 40 of 400 slots, WORDS_OUT 936, BLANKS 301, 1,135 checks
+top_capture_full    first word 160 ns after the write at handshake 460, count 2048, 23 of 2,048
+                    slots, WORDS_OUT 2,838, BLANKS 0, 2,952 checks
+=================== ============================================================================
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -557,6 +634,9 @@ word kept after training again  ``+plant=late_garble`` on top_r4_lock_drop,     
 F_RANGE pulse, word below       ``dac-mutants`` rows ``range_low``,             word mismatch at 1587, F_RANGE is 0 at 1393,
 DEFL_MIN, whole words across a  ``range_pulse`` and ``reset_cut``               dac reset: word 149 cut or changed
 DAC reset (dac-smoke)
+turn select and end flags of    ``dac-mutants`` rows ``head_last_select``,      head_last mismatch in lanes 3 and 1,
+the reorder unit against the    ``head_last_load``, ``turn_select_idle`` and    turn_select mismatch with turn_active 0,
+values they replace (dac-smoke) ``at_end_valid``                                at_end mismatch in lane 3
 no unknown control output       ``+xplant`` on the four-state run, which forces "control output unknown", in CI as
 (``tb-top-x``)                  the beam pattern to X                           ``tb-top-x-check-test``
 netlist smoke test              bit 0 of expected word 5 inverted               exactly one error, on word 5
@@ -587,6 +667,14 @@ withdrawal                      its last word, without the pause                
 no fault between jobs           a copy of the changed DAC link that latches     FAULT reads 2000000 after the request was
                                 F_BEAM_WITHDRAWN on the falling edge of the     withdrawn between jobs
                                 synchronized request, built by hand
+capture window against the      copies of ``capture.sv`` built by hand: the     slot 0 not an eligible word within 64 ns of
+handshakes, its first and last  window write address with bit 0 inverted        the arm (window, full); slot 1 is the word of
+slot                                                                            handshake 311, not 312 (restart)
+the same                        the last word of the window written to slot 0   slot 0 not an eligible word within 64 ns of
+                                                                                the arm, in all three cases
+back-to-back capture reads in   a read data register that returns the word of   CAPTURE_CONTROL reads 00000000 unarmed
+one request                     the previous strobe                             (window); CAPTURE_INDEX reads 01900002 and
+                                                                                08000002, the status, after 0 was written
 =============================== =============================================== ==============================================
 
 ``planted-table_reserved_check`` (in ``make test``) writes the copy with

@@ -642,7 +642,7 @@ module tb_top #(
     verb = directive_word(text, 0);
     return verb == "reset" || verb == "stall" || verb == "ref_stop" || verb == "lock_drop"
            || verb == "ifm_stop_clock" || verb == "ifm_stop_frames" || verb == "sram_flip"
-           || verb == "beam_off";
+           || verb == "beam_off" || verb == "capture_arm";
   endfunction
 
   // Control unit tests run beside the traffic, see the end of the file
@@ -675,6 +675,7 @@ module tb_top #(
              || verb == "other_faults" || verb == "fault_count" || verb == "pause_before_packet")
       fault_setting(text);
     else if (verb == "request_again" || verb == "recover" || verb == "beam_idle") beam_setting(text);
+    else if (verb == "capture_before" || verb == "capture_stride") capture_setting(text);
     else fail($sformatf("unknown directive: %s", text));
   endtask
 
@@ -737,6 +738,7 @@ module tb_top #(
         sram.flip_bit(domain.atohex(), word_int(text, 3));
       end
       "beam_off": beam_request_off(word_int(text, 2) * 1us);
+      "capture_arm": capture_arm(directive_word(text, 2), word_int(text, 3));
       default: fail($sformatf("unknown directive: %s", text));
     endcase
   endtask
@@ -1480,6 +1482,264 @@ module tb_top #(
     if (!beam.toggling()) fail("beam enable does not toggle in the new mask");
   endtask
 
+  // Capture window and counters, read back over the register bus
+  // The window is judged against the handshakes at the DAC link, which the
+  // capture unit taps, and against the model where the pass is clean. The
+  // register map gives no bound from the arm write to the first captured
+  // word, so we allow ARM_BOUND: the first eligible word handed over that
+  // long after the write must be captured at the latest.
+  localparam logic [15:0] R_CAPTURE_CONTROL = 16'h100;
+  localparam logic [15:0] R_CAPTURE_STATUS  = 16'h104;
+  localparam logic [15:0] R_CAPTURE_INDEX   = 16'h108;
+  localparam logic [15:0] R_COUNTER_CLEAR   = 16'h114;
+  localparam int          CAPTURE_DEPTH     = 2048;
+  localparam int          CAPTURE_SPAN      = 64;
+  localparam realtime     ARM_BOUND         = 64ns;
+
+  // Offsets in a read of the whole window from CAPTURE_CONTROL
+  localparam int SPAN_CONTROL = 0, SPAN_STATUS = 1, SPAN_INDEX = 2, SPAN_HIGH = 3, SPAN_LOW = 4, SPAN_CLEAR = 5,
+                 SPAN_SHOTS_IN = 6, SPAN_WORDS_OUT = 7, SPAN_BLANKS = 8, SPAN_RATE = 9, SPAN_LANE_HIGH = 10,
+                 SPAN_FAULT_COUNT = 16;
+
+  string   capture_before_mode = "";
+  int      capture_before_length = 0;
+  int      capture_stride = 1;
+  int      capture_arms = 0;
+  bit      capture_arming = 1'b0;
+  bit      capture_subfield = 1'b0;
+  int      capture_length = 0;
+  realtime capture_arm_at = 0;
+  realtime capture_written_at = 0;
+  int      counter_clear_index = 0;
+  int      capture_index_written = 0;
+  logic [31:0] block_words [$];
+
+  always @(posedge `TB_SYS_CLK) if (`TB_BUS_WRITE === 1'b1) begin
+    if (`TB_BUS_ADDRESS === R_CAPTURE_CONTROL) capture_written_at = $realtime;
+    if (`TB_BUS_ADDRESS === R_COUNTER_CLEAR) counter_clear_index = sent_words.size();
+  end
+
+  task automatic capture_setting(input string text);
+    string verb;
+    verb = directive_word(text, 0);
+    if (verb == "capture_before") begin
+      capture_before_mode = directive_word(text, 1);
+      capture_before_length = word_int(text, 2);
+    end else begin
+      capture_stride = word_int(text, 1);
+      if (capture_stride < 1) fail($sformatf("capture_stride must be 1 or more: %s", text));
+    end
+  endtask
+
+  // Consecutive registers in one READ request, or one backdoor read each
+  task automatic register_read_block(input logic [15:0] address, input int count);
+    block_words.delete();
+    if (use_network) begin
+`ifndef TB_FOUR_STATE
+      bit ok;
+      host.request_data.delete();
+      host.transact(8'h01, {16'h0, address}, count, ok);
+      if (!ok || host.reply_words.size() != count + 4)
+        fail($sformatf("READ of %0d registers from %03h: no good reply (%0d reply words)", count, address,
+                       host.reply_words.size()));
+      else for (int i = 0; i < count; i++) block_words.push_back(host.reply_words[3 + i]);
+`endif
+    end else begin
+      for (int i = 0; i < count; i++) begin
+        logic [31:0] value;
+        backdoor_read(address + 16'(4 * i), value);
+        block_words.push_back(value);
+      end
+    end
+    while (block_words.size() < count) block_words.push_back('x);
+  endtask
+
+  function automatic logic [31:0] capture_control_value(input bit subfield, input int length, input bit arm);
+    return {5'h0, 11'(length - 1), 14'h0, subfield, arm};
+  endfunction
+
+  task automatic capture_arm(input string mode, input int length);
+    int handed;
+    wait (!capture_arming);
+    capture_arming = 1'b1;
+    if (mode != "now" && mode != "subfield") fail($sformatf("capture mode %s, not now or subfield", mode));
+    if (length < 1 || length > CAPTURE_DEPTH) fail($sformatf("capture length %0d outside 1 to %0d", length, CAPTURE_DEPTH));
+    register_write(R_CAPTURE_CONTROL, capture_control_value(mode == "subfield", length, 1'b1));
+    capture_arm_at = capture_written_at;
+    capture_subfield = mode == "subfield";
+    capture_length = length;
+    capture_arms++;
+    handed = 0;
+    while (handed < sent_times.size() && sent_times[handed] <= capture_arm_at) handed++;
+    $display("%t capture armed (%s, %0d words) by the write at %0t, after %0d words handed over", $realtime, mode,
+             length, capture_arm_at, handed);
+    capture_arming = 1'b0;
+  endtask
+
+  function automatic int blank_handshakes(input int first);
+    int count;
+    count = 0;
+    for (int k = first; k < sent_words.size(); k++) if (is_blank(sent_words[k])) count++;
+    return count;
+  endfunction
+
+  // The fixed part of a read from CAPTURE_CONTROL: a clear reads zero,
+  // SHOTS_IN and the lane high-water marks read zero as built, the gap
+  // before FAULT_COUNT0 and every address past FAULT_COUNT25 are unmapped,
+  // and the word counts follow the handshakes since the last clear. The link
+  // must be quiet, because the counts reach sys_clk a few cycles late.
+  task automatic check_span(input string when, input int words);
+    int since;
+    since = sent_words.size() - counter_clear_index;
+    check(block_words[SPAN_CLEAR] === 32'h0, $sformatf("%s: COUNTER_CLEAR reads %h", when, block_words[SPAN_CLEAR]));
+    check(block_words[SPAN_SHOTS_IN] === 32'h0, $sformatf("%s: SHOTS_IN reads %h", when, block_words[SPAN_SHOTS_IN]));
+    check(block_words[SPAN_WORDS_OUT] === 32'(since),
+          $sformatf("%s: WORDS_OUT reads %0d, %0d words handed to the link since the clear", when,
+                    block_words[SPAN_WORDS_OUT], since));
+    check(block_words[SPAN_BLANKS] === 32'(blank_handshakes(counter_clear_index)),
+          $sformatf("%s: BLANKS reads %0d, %0d BLANK words handed to the link since the clear", when,
+                    block_words[SPAN_BLANKS], blank_handshakes(counter_clear_index)));
+    if (sent_words.size() == 0)
+      check(block_words[SPAN_RATE] === 32'h0, $sformatf("%s: OUTPUT_RATE reads %0d before any word", when,
+                                                        block_words[SPAN_RATE]));
+    for (int i = SPAN_LANE_HIGH; i < SPAN_FAULT_COUNT; i++)
+      check(block_words[i] === 32'h0, $sformatf("%s: register %03h reads %h", when, R_CAPTURE_CONTROL + 4 * i,
+                                                block_words[i]));
+    for (int i = SPAN_FAULT_COUNT + FAULT_BITS; i < words; i++)
+      check(block_words[i] === 32'h0, $sformatf("%s: unmapped register %03h reads %h", when,
+                                                R_CAPTURE_CONTROL + 4 * i, block_words[i]));
+  endtask
+
+  // Before the sender starts: the window as the reset left it, a counter
+  // clear, the arm, and the armed window before any word has come
+  task automatic capture_before_traffic();
+    logic [31:0] want, status;
+    $display("%t capture before traffic: %s, %0d words", $realtime, capture_before_mode, capture_before_length);
+    register_read_block(R_CAPTURE_CONTROL, CAPTURE_SPAN);
+    check(block_words[SPAN_CONTROL] === 32'h07FF_0000,
+          $sformatf("unarmed: CAPTURE_CONTROL reads %h, reset value 07ff0000", block_words[SPAN_CONTROL]));
+    check(block_words[SPAN_STATUS] === 32'h0,
+          $sformatf("unarmed: CAPTURE_STATUS reads %h, neither armed nor done", block_words[SPAN_STATUS]));
+    check(block_words[SPAN_INDEX] === 32'h0, $sformatf("unarmed: CAPTURE_INDEX reads %h", block_words[SPAN_INDEX]));
+    check_span("unarmed", SPAN_FAULT_COUNT);
+
+    register_write(R_COUNTER_CLEAR, 32'h1);
+    capture_arm(capture_before_mode, capture_before_length);
+    #(2us);
+    register_read_block(R_CAPTURE_CONTROL, CAPTURE_SPAN);
+    want = capture_control_value(capture_subfield, capture_length, 1'b0);
+    check(block_words[SPAN_CONTROL] === want,
+          $sformatf("armed: CAPTURE_CONTROL reads %h, written mode and length give %h", block_words[SPAN_CONTROL], want));
+    status = block_words[SPAN_STATUS];
+    check(status[1:0] === 2'b01, $sformatf("armed, no word yet: CAPTURE_STATUS reads %h, armed and not done", status));
+    check_span("armed", CAPTURE_SPAN);
+    for (int i = 0; i < FAULT_BITS; i++)
+      check(block_words[SPAN_FAULT_COUNT + i] === 32'h0,
+            $sformatf("FAULT_COUNT%0d reads %0d right after the counter clear", i, block_words[SPAN_FAULT_COUNT + i]));
+  endtask
+
+  // One window word, with INDEX, HIGH and LOW in one request
+  task automatic read_capture_slot(input int index, output logic [63:0] word);
+    register_write(R_CAPTURE_INDEX, 32'(index));
+    capture_index_written = index;
+    register_read_block(R_CAPTURE_INDEX, 3);
+    check(block_words[0] === 32'(index), $sformatf("CAPTURE_INDEX reads %h after %0d was written", block_words[0], index));
+    word = {block_words[1], block_words[2]};
+  endtask
+
+  function automatic bit capture_eligible(input int k);
+    logic [63:0] word;
+    word = sent_words[k];
+    return sent_times[k] > capture_arm_at && (!capture_subfield || word[63:62] == DAC_SUBFIELD);
+  endfunction
+
+  // After the first pass: the window against the handshakes from its first
+  // word on, the model's words where the pass is clean, and the counters
+  task automatic check_capture();
+    logic [31:0] status, want;
+    logic [63:0] word;
+    int start, stored, offset, last_candidate, checked;
+    bit done;
+
+    if (!use_network) fail("the capture checks read the window over RGMII and need #tb network");
+    register_read_block(R_CAPTURE_STATUS, 1);
+    status = block_words[0];
+
+    // First word: the earliest eligible handshake after the write whose word
+    // is in slot 0, and no later than the first one ARM_BOUND after it
+    read_capture_slot(0, word);
+    start = -1;
+    last_candidate = -1;
+    for (int k = 0; k < sent_words.size() && start < 0; k++) if (capture_eligible(k)) begin
+      last_candidate = k;
+      if (sent_words[k] === word) start = k;
+      else if (sent_times[k] >= capture_arm_at + ARM_BOUND) break;
+    end
+    checks++;
+    if (start < 0) begin
+      if (last_candidate < 0) fail($sformatf("capture slot 0 is %h, and no eligible word was handed over after the arm", word));
+      else fail($sformatf("capture slot 0 is %h, not an eligible word handed over within %0t of the arm (first %h)", word,
+                          ARM_BOUND, sent_words[last_candidate]));
+      return;
+    end
+    offset = 0;
+    while (offset < sent_times.size() && sent_times[offset] < pass_started_at) offset++;
+    done = sent_words.size() - start >= capture_length;
+    stored = done ? capture_length : sent_words.size() - start;
+    $display("%t capture window starts at handshake %0d, %0d after the arm write, %0d of %0d words", $realtime,
+             start, sent_times[start] - capture_arm_at, stored, capture_length);
+    if (done)
+      check(status === {4'h0, 12'(capture_length), 14'h0, 2'b10},
+            $sformatf("CAPTURE_STATUS reads %h, a done window of %0d words gives %h", status, capture_length,
+                      {4'h0, 12'(capture_length), 14'h0, 2'b10}));
+    else
+      check(status[1:0] === 2'b01, $sformatf("CAPTURE_STATUS reads %h with %0d of %0d words handed over", status,
+                                             stored, capture_length));
+
+    // Slots: the first and last eight and every capture_stride-th
+    checked = 0;
+    for (int i = 0; i < stored; i++) begin
+      if (!(i < 8 || i >= stored - 8 || i % capture_stride == 0)) continue;
+      if (i > 0) read_capture_slot(i, word);
+      checked++;
+      check(word === sent_words[start + i],
+            $sformatf("capture slot %0d is %h, handshake %0d handed over %h", i, word, start + i, sent_words[start + i]));
+      if (start + i - offset < expected.size() && !is_blank(word) && (first_marker < 0 || start + i - offset < first_marker)
+          && !injected)
+        check(word === expected[start + i - offset],
+              $sformatf("capture slot %0d is %h, the model's word %0d is %h", i, word, start + i - offset,
+                        expected[start + i - offset]));
+    end
+
+    // The whole window in one request
+    register_read_block(R_CAPTURE_CONTROL, CAPTURE_SPAN);
+    want = capture_control_value(capture_subfield, capture_length, 1'b0);
+    check(block_words[SPAN_CONTROL] === want,
+          $sformatf("CAPTURE_CONTROL reads %h, written mode and length give %h", block_words[SPAN_CONTROL], want));
+    check(block_words[SPAN_STATUS] === status, $sformatf("CAPTURE_STATUS reads %h in the block and %h alone",
+                                                          block_words[SPAN_STATUS], status));
+    check(block_words[SPAN_INDEX] === 32'(capture_index_written),
+          $sformatf("CAPTURE_INDEX reads %h in the block, %0d was written", block_words[SPAN_INDEX], capture_index_written));
+    check({block_words[SPAN_HIGH], block_words[SPAN_LOW]} === word,
+          $sformatf("CAPTURE_HIGH and LOW read %h%h in the block, the slot alone %h", block_words[SPAN_HIGH],
+                    block_words[SPAN_LOW], word));
+    check_span("after the pass", CAPTURE_SPAN);
+    for (int i = 0; i < FAULT_BITS; i++) begin
+      int count_index;
+      count_index = -1;
+      foreach (count_bits[n]) if (count_bits[n] == i) count_index = n;
+      if (count_index >= 0)
+        check(block_words[SPAN_FAULT_COUNT + i] === 32'(count_values[count_index]),
+              $sformatf("FAULT_COUNT%0d reads %0d in the block, expected %0d", i, block_words[SPAN_FAULT_COUNT + i],
+                        count_values[count_index]));
+      else if (capture_before_mode != "" && first_marker < 0 && !injected)
+        check(block_words[SPAN_FAULT_COUNT + i] === 32'h0,
+              $sformatf("FAULT_COUNT%0d reads %0d after a clean pass", i, block_words[SPAN_FAULT_COUNT + i]));
+    end
+    $display("%t capture window read back over RGMII: %0d of %0d slots, WORDS_OUT %0d, BLANKS %0d", $realtime,
+             checked, stored, block_words[SPAN_WORDS_OUT], block_words[SPAN_BLANKS]);
+  endtask
+
   initial begin
     bit ok;
     logic [31:0] value;
@@ -1553,6 +1813,7 @@ module tb_top #(
 `else
     $display("%t shot link locked, %0d failed trainings", $realtime, dut.shot_link.train_attempts);
 `endif
+    if (capture_before_mode != "") capture_before_traffic();
     shot_sender.sending = 1'b1;
 
     events_armed = 1'b1;
@@ -1585,6 +1846,8 @@ module tb_top #(
       checks++;
       if (!beam.toggling()) fail("beam enable does not toggle at the end of a clean run");
     end
+
+    if (capture_arms > 0) check_capture();
 
     if (idle_withdrawal) withdraw_between_jobs();
     if (recover_requested) begin
