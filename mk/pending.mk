@@ -36,28 +36,53 @@ $(PENDING_BUILD)/clocks_pending.py:
 	mkdir -p $(PENDING_BUILD)
 	printf 'ctx.addClock("loop_clk", 125)\nctx.addClock("sram_clk", 200)\n' > $@
 
-# One seed per call, seed 1 unless PENDING_SEED names another
-PENDING_SEED ?= 1
-PENDING_PNR := $(PENDING_BUILD)/seed$(PENDING_SEED)
+# Seeds 1 to 3 side by side, each in its own folder
+PENDING_SEEDS := 1 2 3
+PENDING_UNITS := zbt_ctrl pending
 
-$(PENDING_PNR)/pnr_%.log: $(PENDING_BUILD)/%.json $(PENDING_BUILD)/clocks_%.py
-	mkdir -p $(PENDING_PNR)
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $(PENDING_SEED) \
-	  --json $< --pre-pack $(PENDING_BUILD)/clocks_$*.py --log $@.tmp > /dev/null
+$(PENDING_BUILD)/seed%/pnr_zbt_ctrl.log: $(PENDING_BUILD)/zbt_ctrl.json $(PENDING_BUILD)/clocks_zbt_ctrl.py
+	mkdir -p $(dir $@)
+	-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $* \
+	  --json $< --pre-pack $(PENDING_BUILD)/clocks_zbt_ctrl.py --log $@.tmp > /dev/null
 	mv $@.tmp $@
 
-# Only the figures after routing count; a clock missing from them fails
-pending-ooc: $(PENDING_PNR)/pnr_zbt_ctrl.log $(PENDING_PNR)/pnr_pending.log
-	sed -n '/Routing complete/,$$p' $(PENDING_PNR)/pnr_zbt_ctrl.log | grep "Max frequency" \
-	  > $(PENDING_PNR)/ooc_zbt_ctrl.txt
-	sed -n '/Routing complete/,$$p' $(PENDING_PNR)/pnr_pending.log | grep "Max frequency" \
-	  > $(PENDING_PNR)/ooc_pending.txt
-	cat $(PENDING_PNR)/ooc_zbt_ctrl.txt $(PENDING_PNR)/ooc_pending.txt
-	grep -q "'sram_clk'.*PASS at 200" $(PENDING_PNR)/ooc_zbt_ctrl.txt
-	grep -q "'sys_clk'.*PASS" $(PENDING_PNR)/ooc_zbt_ctrl.txt
-	grep -q "'loop_clk'.*PASS at 125" $(PENDING_PNR)/ooc_pending.txt
-	grep -q "'sram_clk'.*PASS at 200" $(PENDING_PNR)/ooc_pending.txt
-	! grep -v PASS $(PENDING_PNR)/ooc_zbt_ctrl.txt $(PENDING_PNR)/ooc_pending.txt
+$(PENDING_BUILD)/seed%/pnr_pending.log: $(PENDING_BUILD)/pending.json $(PENDING_BUILD)/clocks_pending.py
+	mkdir -p $(dir $@)
+	-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $* \
+	  --json $< --pre-pack $(PENDING_BUILD)/clocks_pending.py --log $@.tmp > /dev/null
+	mv $@.tmp $@
+
+# A seed that fails still leaves its log, so the verdict names every miss
+pending-ooc: $(PENDING_BUILD)/zbt_ctrl.json $(PENDING_BUILD)/pending.json
+	rm -f $(foreach s,$(PENDING_SEEDS),$(foreach u,$(PENDING_UNITS),$(PENDING_BUILD)/seed$(s)/pnr_$(u).log))
+	$(MAKE) --no-print-directory -k -j4 \
+	  $(foreach s,$(PENDING_SEEDS),$(foreach u,$(PENDING_UNITS),$(PENDING_BUILD)/seed$(s)/pnr_$(u).log)) || true
+	$(MAKE) --no-print-directory pending-ooc-verdict PENDING_OOC_DIR=$(PENDING_BUILD)
+
+# Only the figures after routing count. Every seed must meet every clock, and a
+# missing log, clock line or completion line fails like a missed clock.
+PENDING_CLOCKS_zbt_ctrl := sram_clk sys_clk
+PENDING_CLOCKS_pending := loop_clk sram_clk
+
+.PHONY: pending-ooc-verdict
+pending-ooc-verdict:
+	status=0; \
+	for seed in $(PENDING_SEEDS); do \
+	  for unit in $(PENDING_UNITS); do \
+	    log=$(PENDING_OOC_DIR)/seed$$seed/pnr_$$unit.log; \
+	    [ -f $$log ] || { echo "seed $$seed $$unit: no log"; status=1; continue; }; \
+	    sed -n '/Routing complete/,$$p' $$log | grep "Max frequency" > $(PENDING_OOC_DIR)/seed$$seed/ooc_$$unit.txt || true; \
+	    clocks="$(PENDING_CLOCKS_zbt_ctrl)"; [ $$unit = pending ] && clocks="$(PENDING_CLOCKS_pending)"; \
+	    for clock in $$clocks; do \
+	      line=$$(grep "'$$clock'" $(PENDING_OOC_DIR)/seed$$seed/ooc_$$unit.txt | tail -n 1); \
+	      echo "seed $$seed $$unit: $${line:-no figure after routing for $$clock}"; \
+	      echo "$$line" | grep -q "PASS at" || status=1; \
+	    done; \
+	    ! grep -v PASS $(PENDING_OOC_DIR)/seed$$seed/ooc_$$unit.txt || status=1; \
+	    grep -q "Program finished normally" $$log || { echo "seed $$seed $$unit: unfinished"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
 
 # Smoke test of the manager with the SRAM controller and the ZBT model
 PENDING_SMOKE := $(PENDING_BUILD)/smoke/tb_pending_smoke

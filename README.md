@@ -181,10 +181,13 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Item | State and reason |
 |---|---|
 | Release rule | Met by *Full-size run 13* on commit 5aef8eb, not since: *Release run 2* (1d771c9) and *Full-size run 14* (8a8ab34) miss sys_clk on the committed seed 1 (122.84 and 122.31 MHz). Run 14 meets every clock on seed 3 only. Release 1.1 is not made; the next is `make release` from a clean checkout once the sys_clk and ifm_sclk rows below are fixed. |
-| Manager timing | Out of context the manager reaches 122.37 MHz on loop_clk against 125 and 195.85 MHz on sram_clk against 200 on seed 1 of the release commit (*Release run 2*). Its last rework gave 130.45 and 130.19 MHz on its own commit, and the same seed moves by up to 15 MHz between netlists that differ elsewhere in the manager, with about three quarters of each worst path in routing (runs/pending-ooc.md). In the complete design its loop_clk paths stay within 9.65 ns of the 10.67 ns period (*Full-size run 12*). Listed as ``pending-ooc``. |
+| Manager timing | ``make pending-ooc`` now places seeds 1, 2 and 3 and fails unless every seed meets both clocks. On the source of 8a8ab34 it gives loop_clk 122.17, 120.41 and 127.57 MHz against 125 and sram_clk 192.72, 229.52 and 208.59 against 200 (runs/pending-ooc.md). The worst loop_clk paths run from the bank reader tag through the 32-bit compare of the bank head slots into the segment-1 buffer (seeds 1, 3) and from a generation match into lane 2's head marker (seed 2), about three quarters routing. Registering the slot compare alone moved the wait onto the bank memory's output and fell to 88 to 94 MHz; the rework that would carry it (four-slot bank head queues) is not made. In the complete design the manager's loop_clk paths meet on every seed of *Full-size run 14*. Listed as ``pending-ooc``. |
 | Manager size | Manager and SRAM controller: about 17,400 LUTs and 49 EBRs against the 4,500 and 14 of the unit table, because of the on-chip next-row buffers and read-ahead. The estimates are not targets. In the placement the manager spreads over half the die. |
-| sys_clk in the complete design | The UDP engine, placed beside the SRAM controller at the bottom since it drives the host port, reaches its receive buffer at the top through the buffer's pop and count logic: 122.31, 123.75 and 122.10 MHz on seeds 1, 2 and 4 of *Full-size run 14* (2.34 ns of routing on ``rx_pop_ready``). On seed 4 of *Release run 2* the engine's bus address also ran through the capture unit's read multiplexer (115.49 MHz). The fixes are a receive buffer with a registered ready and a register stage in front of the capture multiplexer, which the engine's three-cycle read wait leaves room for. |
-| ifm_sclk in the complete design | Seed 4 of *Full-size run 14* reaches 78.81 MHz against 80: the framer's frame register enable is a LUT of the enable and the reset that the placer puts at (75,86), far from its load at (17,77) (6.54 ns of routing). |
+| sys_clk in the complete design | The UDP engine, placed beside the SRAM controller at the bottom since it drives the host port, reached its receive buffer at the top through the buffer's pop and count logic: 122.31, 123.75 and 122.10 MHz on seeds 1, 2 and 4 of *Full-size run 14*. The current commit gives the engine a receive head buffer with a registered ready, a one-bit ``tx_room`` and a reset copy of its own, and registers the capture unit's read address and strobe (runs/control-ooc.md, run 12: control 179.4 to 181.5 MHz and capture 170.8 to 173.6 out of context on three seeds against 166.7). One full-size seed of those RTL changes over 8a8ab34 met every clock, sys_clk at 126.29 MHz, with a third path of the same shape left at 0.08 ns of slack: the engine's bus address through the capture unit's write decode into the ``arm`` flop's reset. Registering the capture write side as the read side is the next fix. The combined commit has not been placed at full size. |
+| ifm_sclk in the complete design | Seed 4 of *Full-size run 14* reached 78.81 MHz against 80: the framer's frame register enable was a LUT of the reset and the framer state, placed far from its load. The framer's strobes and data registers no longer take the reset, and the predictor registers its input so the crossing's ``rd_valid`` no longer meets the reset in a LUT (runs/links-ooc.md); one full-size seed of those changes over 8a8ab34 met every clock, ifm_sclk 94.12 and dac_sclk 153.21 MHz, without the report step and crossing check. Old and new predictor and framer were compared cycle by cycle in scratch simulations only (0 differences over 2 M and 1.5 M cycles), not proven equal. |
+| Shot link out of context | ``make links-ooc LINKS_SEED=2`` gives 142.23 MHz on shot_sclk against 166.69 for the shot link receiver with unchanged RTL (runs/links-ooc.md); the target runs seed 1 only by default. Not yet read. |
+| New assertions | The simulation assertions added with the control unit's receive buffer (no byte offered to the engine in reset, no reply byte pushed into a full FIFO, the capture answer held while the engine samples it) have not been seen to fail on a bad input, and ``tx_room``'s two-cycle age is argued, not proven. The doc pages on the control unit, clocks and links do not describe the receive head buffer, the engine's reset copy, the capture read stage or the framer and predictor reset changes yet. |
+| Reorder fault | No testbench raises F_REORDER (a bad turn opening or an IDLE word), so the rewired opening check of the reorder unit (runs/dac-ooc.md, run 7) equals the old one only through a simulation assertion. |
 | Routing time | A seed takes 40 to 107 minutes to route with router1 on this machine (2,419 to 6,406 s in *Release run 2*); router2 did not converge on this design (*Full-size run 6*). |
 | Largest size | ``rate_full_dense_4col_15000`` expects 90 M at 15,000 shots, above the specification's largest size with the manager (11,010 at four columns), and reaches 86.6 M. Listed as ``rate-runs`` in tests/known_misses.tsv. |
 | Smallest sizes | The manager holds 90 M from 66 and 30 shots at two and three columns where the ideal one holds 64 and 29, because a segment's first piece comes three cycles after its request; the request buffer added for loop_clk costs up to 1.1 M shots per second at the smallest sizes (*Loop-level rate runs, run 12*), and the derivation's coupling term was measured before it (doc/specification.rst). |

@@ -670,3 +670,33 @@ moving to the take into the direct queues' head_ready. The change was not
 committed, since it did not raise the figure. Between netlists that
 differ only elsewhere in the manager, the same seed moves by up to 15 MHz,
 so the unit stays listed as a miss (``pending-ooc``).
+
+## Three seeds
+
+`make pending-ooc` now places and routes seeds 1, 2 and 3 side by side,
+each in its own folder, and fails unless every seed meets every clock after
+routing; a missing log, clock line or completion line fails as well. On the
+manager source of 8a8ab34 it failed, as below.
+
+| Seed | loop_clk (125) | sram_clk (200) | SRAM controller sram_clk / sys_clk |
+|---|---|---|---|
+| 1 | 122.17 | 192.72 | 270.71 / 240.33 |
+| 2 | 120.41 | 229.52 | 258.93 / 254.45 |
+| 3 | 127.57 | 208.59 | 287.36 / 225.12 |
+
+Seeds 1 and 3 share their worst loop_clk path, from ``bank_reader_tag``
+through the 32-bit compare of the bank head slots, ``bank_first_bad`` and
+the segment-1 piece multiplexer into the ``seg1_buffer`` data register
+(8.19 and 7.84 ns, 6.31 and 5.97 ns of it routing). Seed 2 runs from
+``gen_match[0][2]`` through the take and ``head_taken`` logic into lane 2's
+``head_marker2`` (8.31 ns, 6.64 routing). Seed 1's sram_clk path is inside
+a response FIFO, from its write Gray pointer through the full compare into
+the memory's write enable (5.19 ns).
+
+Registering each slot's tag compare from the next slot and reader values
+(with an assertion that it equals the direct compare) gave 89.66, 94.12 and
+88.05 MHz on loop_clk, because the compare then waits on the bank memory's
+output in the cycle the slot loads (4.26 ns clock to out, then 11 ns of
+logic and routing). A head queue deep enough to take the compare a cycle
+later is the next step. The change was reverted. The verdict was seen to
+fail on real failing runs only, not on a planted missing log.
