@@ -154,7 +154,7 @@ What is met:
   8a8ab34).
 - The self-checking top-level testbench drives the real pins with drifting
   serial senders, a ZBT model, a PHY model, a SPI flash model and a serial
-  DAC receiver. Its 31 CI cases pass (``make test`` on 8a8ab34), among them every domain's reset alone,
+  DAC receiver. Its 34 CI cases pass (``make test`` on cde6416), among them every domain's reset alone,
   MDIO, the flash update and its cut by a reset, the beam request withdrawn
   and a new mask after a fault; the ring-limit cases pass on a
   STRIPE_LIMIT 16 build; the four-state Icarus run shows no unknown control
