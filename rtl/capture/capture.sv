@@ -66,7 +66,24 @@ module capture
   logic                  clear;
   logic                  wdata_unused;
 
-  assign wdata_unused = ^{reg_wdata[31:16 + DEPTH_LOG2], reg_wdata[15:2]};
+  // Writes
+  // The strobe, address and data are registered before the decode, for the
+  // same reason as the read side. The engine leaves at least two cycles
+  // between a write and the next access, which control_registers asserts.
+  logic        write_strobe;
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
+
+  always_ff @(posedge sys_clk) write_strobe <= reg_write && !sys_reset;
+
+  (* keep *) always_ff @(posedge sys_clk) begin
+    if (reg_write) begin
+      write_address <= reg_address;
+      write_data    <= reg_wdata;
+    end
+  end
+
+  assign wdata_unused = ^{write_data[31:16 + DEPTH_LOG2], write_data[15:2]};
 
   always_ff @(posedge sys_clk) begin
     if (sys_reset) begin
@@ -78,13 +95,13 @@ module capture
     end else begin
       arm   <= 1'b0;
       clear <= 1'b0;
-      if (reg_write && reg_address == A_CONTROL) begin
-        arm              <= reg_wdata[0];
-        trigger_subfield <= reg_wdata[1];
-        length_minus_one <= reg_wdata[16 +: DEPTH_LOG2];
+      if (write_strobe && write_address == A_CONTROL) begin
+        arm              <= write_data[0];
+        trigger_subfield <= write_data[1];
+        length_minus_one <= write_data[16 +: DEPTH_LOG2];
       end
-      if (reg_write && reg_address == A_INDEX) read_index <= reg_wdata[DEPTH_LOG2-1:0];
-      if (reg_write && reg_address == A_CLEAR) clear <= reg_wdata[0];
+      if (write_strobe && write_address == A_INDEX) read_index <= write_data[DEPTH_LOG2-1:0];
+      if (write_strobe && write_address == A_CLEAR) clear <= write_data[0];
     end
   end
 

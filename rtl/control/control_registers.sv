@@ -324,6 +324,19 @@ module control_registers
     if (capture_answered && !capture_read_age[1] && capture_rdata !== capture_answer)
       $error("capture answer changed after the engine's sample: %h, sampled %h", capture_rdata, capture_answer);
   end
+
+  // Capture write in place
+  // The capture unit decodes a write a cycle late, so the next access to it
+  // must come at least two cycles after the write strobe.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] capture_write_age = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge sys_clk) begin
+    capture_write_age <= {capture_write_age[0], capture_write && !sys_reset};
+    if (|capture_write_age && (capture_write || capture_read))
+      $error("capture access %0d cycles after a capture write", capture_write_age[0] ? 1 : 2);
+  end
 `endif
 
 endmodule
