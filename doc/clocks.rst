@@ -156,7 +156,9 @@ same treatment, one copy each for the dispatcher, the four lanes, the manager
 and the reorder unit, because every one of them gates its ready outputs with
 it in the cycle of the pulse. The control unit takes two sys_clk copies, one
 for the flash updater, which is placed beside the configuration pins at the
-bottom edge, and one for the rest of the unit at the top. With a single copy,
+bottom edge, and one for the rest of the unit at the top. Inside the unit
+the UDP engine, which sits by the SRAM host port at the bottom, takes one
+more register of its copy (see the control page). With a single copy,
 seed 4 of full-size run 12 missed sys_clk by 0.73 ns on a path from the copy
 at the top through the updater's state logic.
 

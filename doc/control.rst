@@ -65,6 +65,18 @@ request runs, and the transmitter starts it only when all of it is queued,
 so it never underruns. One request is handled at a time. Frames that arrive
 meanwhile wait in the receive FIFO.
 
+The receive FIFO's block RAM is placed by the RGMII pins at the top, while
+the engine is pulled to the bottom edge by the SRAM host port it drives. A
+registered buffer stays by the RAM and the engine takes the bytes through a
+head buffer of its own, so its ready is a flop and every long net starts at
+one. The engine also has its own register of the unit reset, one cycle
+later than the rest, and a sim-only check fails if a byte is offered to it
+while that copy is high. It waits for room in the transmit FIFO on a single
+flop, ``tx_room``, which says that a reply of the largest size (1,100
+bytes) fits. The fill count behind it counts a pop one cycle late, so it
+can only read high, and ``tx_room`` is at most two cycles old when the
+engine reads it, four cycles after its last push at the earliest.
+
 The engine is pipelined for the out-of-context target of 166.7 MHz. An
 ECP5 block RAM takes about 4.3 ns from clock to data, so we register every
 RAM output once before any logic uses it: received bytes before the parser,
@@ -302,6 +314,15 @@ level's bitstream options set.
 Capture and counters
 --------------------
 
+The capture unit registers the strobe, address and data of every register
+access before its decode and its read multiplexer, because the engine
+drives them from the far edge of the die. A read answers on the second
+cycle after its strobe, inside the engine's three-cycle read wait, and a
+write takes effect two cycles after its strobe. The engine leaves many more
+cycles than that between two accesses, and a sim-only assertion in
+``control_registers`` fails if a capture access follows a capture write
+within two cycles.
+
 The capture window copies the words the DAC link accepts (``tx_valid`` and
 ``tx_ready`` both high) into a 2,048 x 64 block RAM, either from the cycle the
 arm request arrives or from the next SUBFIELD word, until the set length is
@@ -341,7 +362,7 @@ tbl_switch_bank,       out 1, 16      sys_clk      held until the next TABLE_SWI
 tbl_switch_stripe
 ring_high_water_gray   in  18         any          from the manager, Gray-coded
 capture_*              out            sys_clk      register window 0x100-0x1FF to ``capture``
-capture_rdata          in  32         sys_clk      one cycle after ``capture_read``
+capture_rdata          in  32         sys_clk      two cycles after ``capture_read``
 fault_event            out 24         sys_clk      one cycle per counted fault, to ``capture``
 ====================== === ========== ============ ==========================================
 
@@ -409,4 +430,7 @@ The top-level cases ``top_mdio``, ``top_flash_update`` and ``top_flash_reset``
 run the same paths from the pins of ``fsc_top`` (see the verification plan).
 
 ``make control-mutants`` plants seven bugs and fails unless the testbenches
-catch each. The capture unit has no testbench yet.
+catch each. The capture unit has no unit testbench. The top-level cases
+``top_capture_window``, ``top_capture_restart`` and ``top_capture_full``
+arm, fill and read back the window over RGMII and check it against the
+words handed to the DAC link.

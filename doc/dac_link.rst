@@ -129,6 +129,17 @@ full-width sum would blank. With ``|word.x| < 2^17`` and ``|rx| <= 2^15``
 the sum then lies outside the 18-bit range, so it is outside any
 ``DEFL_MIN`` to ``DEFL_MAX``. ``stage_yaw`` never saturates, because ``|qyaw| < 2^30``.
 
+The crossing FIFO's read side sits with the receiver at the left edge and
+the predictor with the apply stage, so the predictor registers
+``sample_valid`` (with reset) and the sample (without) on arrival and forms
+the difference and the base from that register. The ports change on the
+same cycles as they did without it. In the framer, ``frame_valid``,
+``frame_error`` and the frame registers take no reset, because the
+crossing's write side already drops both strobes during a reset and the
+registers are loaded when the hunt ends. Both changes keep a far
+``rd_valid`` or frame check out of a reset LUT (*Shot link and
+interferometer receivers, out-of-context timing*).
+
 A sample that arrives within 5 cycles of the one before it replaces that one
 before it comes into use, so the earlier sample only ever serves as the older
 of a pair. The receiver sends at most one sample per 100 ns, 12.5 cycles,
