@@ -131,7 +131,7 @@ dac-ooc-verdict:
 	  log=$(DAC_OOC_DIR)/seed$$seed.log; ok=1; \
 	  [ -f $$log ] || { echo "seed $$seed: no log"; ok=0; log=/dev/null; }; \
 	  for clock in dac_sclk loop_clk; do \
-	    line=$$(grep "Max frequency for clock '$$clock'" $$log | tail -n 1); \
+	    line=$$(grep "Max frequency for clock '$$clock'" $$log | tail -n 1 || true); \
 	    echo "seed $$seed: $${line:-no frequency line for $$clock}"; \
 	    echo "$$line" | grep -q "PASS at" || ok=0; \
 	  done; \

@@ -74,7 +74,7 @@ pending-ooc-verdict:
 	    sed -n '/Routing complete/,$$p' $$log | grep "Max frequency" > $(PENDING_OOC_DIR)/seed$$seed/ooc_$$unit.txt || true; \
 	    clocks="$(PENDING_CLOCKS_zbt_ctrl)"; [ $$unit = pending ] && clocks="$(PENDING_CLOCKS_pending)"; \
 	    for clock in $$clocks; do \
-	      line=$$(grep "'$$clock'" $(PENDING_OOC_DIR)/seed$$seed/ooc_$$unit.txt | tail -n 1); \
+	      line=$$(grep "'$$clock'" $(PENDING_OOC_DIR)/seed$$seed/ooc_$$unit.txt | tail -n 1 || true); \
 	      echo "seed $$seed $$unit: $${line:-no figure after routing for $$clock}"; \
 	      echo "$$line" | grep -q "PASS at" || status=1; \
 	    done; \
