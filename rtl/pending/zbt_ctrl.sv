@@ -9,6 +9,7 @@ module zbt_ctrl
 (
   input  logic        sram_clk,
   input  logic        sram_reset,
+  input  logic        pad_reset,
   // Not used since the read capture moved to sram_clk
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        sram_rd_clk,
@@ -220,8 +221,12 @@ module zbt_ctrl
   (* syn_useioff *) logic        pad_adv_ld;
   (* syn_useioff *) logic        pad_oe_n;
 
+  // The I/O-cell registers take a reset copy of their own, driven from the
+  // same cycle as sram_reset. With one copy for pins on two sides of the die
+  // and the grant logic, the copy sat between them, and its route into the
+  // host FIFO's take logic became the critical sram_core_clk path.
   always_ff @(posedge sram_clk) begin
-    if (sram_reset) begin
+    if (pad_reset) begin
       pad_ce_n   <= 1'b1;
       pad_we_n   <= 1'b1;
       pad_cke_n  <= 1'b0;
@@ -237,7 +242,7 @@ module zbt_ctrl
 
   // Kept, because it is a plain register of the reset like host_fifo_reset,
   // and merged with it the flop could no longer go into the I/O cell
-  (* keep *) always_ff @(posedge sram_clk) pad_oe_n <= sram_reset;
+  (* keep *) always_ff @(posedge sram_clk) pad_oe_n <= pad_reset;
 
   assign sram_a      = pad_a;
   assign sram_ce_n   = pad_ce_n;
@@ -278,11 +283,11 @@ module zbt_ctrl
 
   for (genvar i = 0; i < 36; i++) begin : g_dq_pad
     OFS1P3IX data_flop (
-      .SCLK(sram_clk), .SP(1'b1), .CD(sram_reset), .D(write_word2[i]), .Q(pad_dq_o[i])
+      .SCLK(sram_clk), .SP(1'b1), .CD(pad_reset), .D(write_word2[i]), .Q(pad_dq_o[i])
     );
 
     OFS1P3JX float_flop (
-      .SCLK(sram_clk), .SP(1'b1), .PD(sram_reset), .D(!write_stage2), .Q(pad_dq_float[i])
+      .SCLK(sram_clk), .SP(1'b1), .PD(pad_reset), .D(!write_stage2), .Q(pad_dq_float[i])
     );
   end
 
@@ -299,12 +304,12 @@ module zbt_ctrl
   // Each data pin's input register takes the word on the third rising
   // sram_clk edge after its address left the pin. It is reset only because
   // an I/O cell has one set/reset net for its three registers, and nextpnr
-  // will not pack a flop without sram_reset beside the output registers.
+  // will not pack a flop without pad_reset beside the output registers.
   (* syn_useioff *) logic [35:0] capture;
   logic [35:0] read_word;
 
   always_ff @(posedge sram_clk) begin
-    if (sram_reset) capture <= '0;
+    if (pad_reset) capture <= '0;
     else capture <= sram_dq_i;
     read_word <= capture;
   end

@@ -104,7 +104,7 @@ module fsc_top
   logic [8:0] loop_reset_unit;
   logic [5:0] dac_reset_unit;
   logic [3:0] sys_reset_unit;
-  logic [2:0] sram_reset_unit;
+  logic [3:0] sram_reset_unit;
 
   reset_fanout #(.COPIES(9)) loop_reset_copies (
     .clk(loop_clk), .reset(loop_reset), .copies(loop_reset_unit)
@@ -118,7 +118,7 @@ module fsc_top
     .clk(sys_clk), .reset(sys_reset), .copies(sys_reset_unit)
   );
 
-  reset_fanout #(.COPIES(3)) sram_reset_copies (
+  reset_fanout #(.COPIES(4)) sram_reset_copies (
     .clk(sram_core_clk), .reset(sram_reset), .copies(sram_reset_unit)
   );
 
@@ -514,6 +514,7 @@ module fsc_top
   zbt_ctrl sram_controller (
     .sram_clk(sram_core_clk),
     .sram_reset(sram_reset_unit[1]),
+    .pad_reset(sram_reset_unit[3]),
     .sram_rd_clk(1'b0),
     .sys_clk(sys_clk),
     .sys_reset(sys_reset_unit[0]),

@@ -37,6 +37,8 @@ module tb_pending_smoke;
   end
 
   logic loop_reset = 1'b1, sram_reset = 1'b1, sys_reset = 1'b1;
+  logic pad_reset;
+  assign pad_reset = sram_reset;
   logic job_start = 1'b0;
   cfg_t cfg;
   assign cfg = '{pitch: 12'd1024, margin: 8'd16, columns: 5'd2, table_count: 13'd4096,

@@ -492,6 +492,7 @@ module tb_loop;
   zbt_ctrl sram_controller (
     .sram_clk(sram_clk),
     .sram_reset(sram_reset),
+    .pad_reset(sram_reset),
     .sram_rd_clk(sram_rd_clk),
     .sys_clk(sys_clk),
     .sys_reset(sys_reset),

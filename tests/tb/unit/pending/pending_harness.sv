@@ -105,7 +105,7 @@ module pending_harness
   logic        sram_oe_n;
 
   zbt_ctrl controller (
-    .sram_clk, .sram_reset, .sram_rd_clk, .sys_clk, .sys_reset,
+    .sram_clk, .sram_reset, .pad_reset(sram_reset), .sram_rd_clk, .sys_clk, .sys_reset,
     .fetch_req_valid, .fetch_req_ready, .fetch_req_addr, .fetch_rsp_valid, .fetch_rsp_data, .fetch_rsp_perr,
     .piece_req_valid, .piece_req_ready, .piece_req_write, .piece_req_addr, .piece_req_data,
     .piece_rsp_valid, .piece_rsp_data, .piece_rsp_perr, .piece_write_busy,

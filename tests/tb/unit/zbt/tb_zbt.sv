@@ -28,6 +28,9 @@ module tb_zbt;
   logic sram_reset_request = 1'b1;
   logic sys_reset_request = 1'b1;
   always @(posedge sram_clk) sram_reset <= sram_reset_request;
+
+  logic pad_reset;
+  assign pad_reset = sram_reset;
   always @(posedge sys_clk) sys_reset <= sys_reset_request;
 
   // Device under test
