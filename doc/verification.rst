@@ -675,6 +675,27 @@ the same                        the last word of the window written to slot 0   
 back-to-back capture reads in   a read data register that returns the word of   CAPTURE_CONTROL reads 00000000 unarmed
 one request                     the previous strobe                             (window); CAPTURE_INDEX reads 01900002 and
                                                                                 08000002, the status, after 0 was written
+F_REORDER on a bad turn         a copy of ``reorder_apply.sv`` whose fault      OPENS_WITH_SHOT: no F_REORDER
+(dac-smoke)                     port never carries F_REORDER, the hold kept
+bad word and every later word   copies of ``reorder.sv`` that miss a SHOT       word mismatch at 15941, 17284 and 18700
+BLANK (dac-smoke)               opening, an end-marker opening or an IDLE       (got 4da820754112cb39, 80c0400cec000000
+                                word, one that never raises F_REORDER, and one  and 4b9b8b53ab23955f, want c000000000000000)
+                                of ``reorder_apply.sv`` without the hold
+later turns in dispatch order   a copy of ``reorder.sv`` whose turn does not    order mismatch at 17277 (OPENS_WITH_END);
+(dac-smoke)                     end at an opening end marker, and one that      order mismatch at 15941 (OPENS_WITH_SHOT)
+                                drops the bad word
+one link word per lane word,    a copy of ``apply.sv`` that drops a BLANK-kind  IDLE_IN_TURN: not drained, 1 words taken and
+stream drained (dac-smoke)      word after taking it                            not handed over; 158 words handed to the
+                                                                                link from the bad word on, 159 sent
+no F_REORDER on a good opening  a copy of ``reorder.sv`` that takes a SHOT      F_REORDER in an ordered stream at 34
+(dac-smoke)                     word as the good opening
+the phase's own guards          copies of the testbench with a fault latched    ordered words left or a fault latched before
+(dac-smoke)                     before the bad word, one expected word added,   the bad word; 1 words of the later turns not
+                                and no order check in the next job              seen in order; 0 of the next job's 255 words
+                                                                                checked in order
+IDLE-kind word passed on as     a copy of ``reorder.sv`` that passes it on      not caught: the apply stage blanks every word
+BLANK (dac-smoke)               unchanged                                       that is not SHOT or SUBFIELD, and the hold
+                                                                                blanks it too, so the two agree at the link
 =============================== =============================================== ==============================================
 
 ``planted-table_reserved_check`` (in ``make test``) writes the copy with
@@ -973,6 +994,51 @@ reference model     model/fsc_model_test.cpp             ``refmodel-test``
 The testbenches above were written by the units' designers, as smoke
 tests during design. The testbenches below were written from the documents
 alone by an engineer who did not write the RTL under test.
+
+Bad turns in the DAC smoke test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last phase of ``dac-smoke`` was added later, from *Reorder, stage-error
+apply and DAC link*, section Protocol checks, and the fault table of the
+specification, not from the reorder RTL. It drives three bad turns
+into the lane inputs:
+
+* a turn that opens with a SHOT word (lane 1),
+* a turn that opens with its end marker (lane 2),
+* an IDLE-kind word after the SUBFIELD word and three shots of an open turn
+  (lane 3).
+
+Each bad word is offered only once the stream has drained, and 21 good
+subfields on every lane follow it. The documents require that F_REORDER
+pulses, that every word before the bad one leaves corrected, and that the
+bad word and every word after it leave as BLANK words until the host clears
+the fault. No word is lost either, because an IDLE-kind word is passed on as
+a BLANK word and the fault table gives F_REORDER's action as a blanked word,
+so the link must take exactly one word for every lane word except the end
+markers. The testbench's fault latch answers 16 cycles after the pulse,
+later than the specification's 112 ns, so the first BLANK words come from
+the unit's own hold and not from ``fault_latched``. The order check at the
+apply stage's input skips the bad turn's own words and resumes with the next
+turn. After each case a job start and 40 subfields must come out exact and
+in order again, and F_REORDER anywhere else in an ordered stream is an error.
+The three cases gave one pulse each, 9 to 10 cycles after the phase offered
+its first word.
+
+The documents leave these points open, and the phase does not check them:
+
+* When F_REORDER pulses relative to the bad word. Words ahead of the bad one
+  that are still in the apply pipeline at the pulse are blanked by the rule
+  for a fault not yet seen on ``fault_latched``, while the fault table names
+  only "that word and every later one". The drain before each bad word keeps
+  the phase clear of this.
+* How many pulses one bad turn gives.
+* What the bad turn's own words look like between the reorder unit and the
+  apply stage, which is an internal interface.
+* Whether F_RANGE may pulse for an IDLE-kind word whose payload lies outside
+  DEFL_MIN to DEFL_MAX. The phase keeps the payload in range.
+
+An IDLE-kind word that opens a turn, and a bad turn while another fault is
+already latched, are not driven.
 
 =================== ============================== ================================================
 Testbench           Target                         What it checks

@@ -153,9 +153,11 @@ module dac_smoke_tb;
   int         order_queue [$];
   lane_word_t golden [$];
   logic       order_check = 0;
+  int         order_skip  = 0;
 
-  task automatic make_subfield(input int lane, input int index, input int shots,
-                               input logic poison_first, input logic range_first,
+  // A subfield's lane number, SUBFIELD word and shots, without its end marker
+  task automatic open_subfield(input int lane, input int index, input int shots,
+                               input logic poison_first = 1'b0, input logic range_first = 1'b0,
                                input logic low_first = 1'b0);
     lane_word_t lw;
     order_queue.push_back(lane);
@@ -184,9 +186,20 @@ module dac_smoke_tb;
       lane_queue[lane].push_back(lw);
       golden.push_back(lw);
     end
+  endtask
+
+  task automatic close_subfield(input int lane);
+    lane_word_t lw;
     lw = '0;
     lw.end_mark = 1'b1;
     lane_queue[lane].push_back(lw);
+  endtask
+
+  task automatic make_subfield(input int lane, input int index, input int shots,
+                               input logic poison_first, input logic range_first,
+                               input logic low_first = 1'b0);
+    open_subfield(lane, index, shots, poison_first, range_first, low_first);
+    close_subfield(lane);
   endtask
 
   task automatic make_traffic(input int subfields, input int poison_at, input int range_at,
@@ -201,6 +214,7 @@ module dac_smoke_tb;
     for (int lane = 0; lane < LANES; lane++) lane_queue[lane].delete();
     order_queue.delete();
     golden.delete();
+    order_skip = 0;
   endtask
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_driver
@@ -277,7 +291,8 @@ module dac_smoke_tb;
       e.age   = stage_age;
       expected.push_back(e);
 
-      if (order_check) begin
+      if (order_check && order_skip > 0) order_skip--;
+      else if (order_check) begin
         if (golden.size() == 0 || golden[0].word != w || golden[0].poison != path.apply.in_poison) begin
           errors++;
           if (errors < 10) $display("order mismatch at %0d: got %h", cycle, w);
@@ -289,6 +304,8 @@ module dac_smoke_tb;
   end
 
   // Link handshake check, with the blanking rules
+  logic        bad_window   = 0;
+  longint      window_start = 0;
   logic        model_hold = 1;
   logic        fault_seen = 1;
   int          words_out  = 0;
@@ -311,7 +328,7 @@ module dac_smoke_tb;
       logic [63:0] want;
       e     = expected.pop_front();
       stale = e.age + (cycle - e.taken) >= AGE_LIMIT;
-      blank = e.fault || stale || model_hold || fault_seen;
+      blank = e.fault || stale || model_hold || fault_seen || bad_window;
       want  = blank ? {DAC_BLANK, 62'd0} : e.word;
       if (tx_word !== want) begin
         errors++;
@@ -341,11 +358,15 @@ module dac_smoke_tb;
   logic auto_clear      = 0;
   int   reorder_faults  = 0;
   int   dac_reset_faults = 0;
+  longint reorder_pulse_at = -1;
 
   always @(posedge dac_sclk) begin
-    if (fault_pulse[F_REORDER]) reorder_faults++;
+    if (fault_pulse[F_REORDER]) begin
+      if (reorder_pulse_at < 0) reorder_pulse_at = cycle;
+      reorder_faults++;
+    end
     if (fault_pulse[F_DAC_RESET]) dac_reset_faults++;
-    if (fault_pulse[F_REORDER] && order_check) begin
+    if (fault_pulse[F_REORDER] && order_check && !bad_window) begin
       errors++;
       $display("F_REORDER in an ordered stream at %0d", cycle);
     end
@@ -576,6 +597,121 @@ module dac_smoke_tb;
     order_check   = 1;
   endtask
 
+  // Bad turns
+  // The fault latch answers 16 cycles after the pulse, later than the
+  // specification's 112 ns, so that the unit's own blanking carries the first
+  // words. The bad turn's words inside the unit are not specified, so the
+  // order check skips them and resumes with the next turn.
+  typedef enum { OPENS_WITH_SHOT, OPENS_WITH_END, IDLE_IN_TURN } bad_turn_t;
+
+  function automatic lane_word_t lane_word(input logic [1:0] kind);
+    lane_word_t lw;
+    lw = '0;
+    lw.word.kind = kind;
+    lw.word.x    = 18'($urandom_range(0, 200000)) - 18'd100000;
+    lw.word.y    = 18'($urandom_range(0, 200000)) - 18'd100000;
+    lw.word.w    = 13'($urandom);
+    lw.word.h    = 13'($urandom);
+    return lw;
+  endfunction
+
+  task automatic bad_turn(input bad_turn_t bad, input int lane);
+    string name;
+    int    pulses_before;
+    int    words_before;
+    int    ordered_before;
+    int    window_words;
+    int    job_words;
+    int    waited;
+
+    name        = bad.name();
+    latch_delay = 16;
+    make_traffic(20, -1, -1);
+    if (bad == IDLE_IN_TURN) open_subfield(lane, 20, 3);
+    wait_drained();
+    if (golden.size() != 0 || fault_latched) begin
+      errors++;
+      $display("%s: %0d ordered words left or a fault latched before the bad word", name, golden.size());
+    end
+
+    // Every earlier word has left corrected. From the bad word on, every
+    // word must leave BLANK.
+    pulses_before    = reorder_faults;
+    words_before     = words_out;
+    bad_window       = 1;
+    window_start     = cycle;
+    reorder_pulse_at = -1;
+    case (bad)
+      OPENS_WITH_SHOT: begin
+        order_queue.push_back(lane);
+        repeat (3) lane_queue[lane].push_back(lane_word(DAC_SHOT));
+        window_words = 3;
+      end
+      OPENS_WITH_END: begin
+        order_queue.push_back(lane);
+        window_words = 0;
+      end
+      IDLE_IN_TURN: begin
+        lane_queue[lane].push_back(lane_word(DAC_IDLE));
+        repeat (2) lane_queue[lane].push_back(lane_word(DAC_SHOT));
+        window_words = 3;
+      end
+    endcase
+    close_subfield(lane);
+    order_skip = window_words;
+
+    // Later turns on every lane, this one included
+    make_traffic(20, -1, -1);
+    make_subfield(lane, 21, 4, 1'b0, 1'b0);
+    window_words += golden.size();
+
+    waited = 0;
+    while (!(expected.size() == 0 && order_queue.size() == 0 &&
+             lane_queue[0].size() == 0 && lane_queue[1].size() == 0 &&
+             lane_queue[2].size() == 0 && lane_queue[3].size() == 0) && waited < 20000) begin
+      @(posedge dac_sclk);
+      waited++;
+    end
+    repeat (50) @(posedge dac_sclk);
+    if (waited == 20000) begin
+      errors++;
+      $display("%s: not drained, %0d words taken and not handed over, %0d order entries and %0d %0d %0d %0d lane words left",
+               name, expected.size(), order_queue.size(), lane_queue[0].size(), lane_queue[1].size(),
+               lane_queue[2].size(), lane_queue[3].size());
+    end
+    if (reorder_faults == pulses_before) begin
+      errors++;
+      $display("%s: no F_REORDER", name);
+    end
+    if (golden.size() != 0 || order_skip != 0) begin
+      errors++;
+      $display("%s: %0d words of the later turns not seen in order", name, golden.size());
+    end
+    if (words_out - words_before != window_words) begin
+      errors++;
+      $display("%s: %0d words handed to the link from the bad word on, %0d sent by the lanes",
+               name, words_out - words_before, window_words);
+    end
+    $display("%s: %0d F_REORDER pulses, the first at cycle %0d, %0d words handed over from cycle %0d", name,
+             reorder_faults - pulses_before, reorder_pulse_at, words_out - words_before, window_start);
+    check_link(name);
+    bad_window = 0;
+
+    // The host restarts, and the next job is ordered and exact again
+    latch_delay = 3;
+    restart_job();
+    ordered_before = ordered;
+    make_traffic(40, -1, -1);
+    job_words = golden.size();
+    wait_drained();
+    check_link({name, ", next job"});
+    if (ordered - ordered_before != job_words) begin
+      errors++;
+      $display("%s: %0d of the next job's %0d words checked in order", name,
+               ordered - ordered_before, job_words);
+    end
+  endtask
+
   initial begin
     int faults_before;
     int pulses_before;
@@ -741,6 +877,11 @@ module dac_smoke_tb;
     make_traffic(60, -1, -1);
     wait_drained();
     check_link("withdrawn by a fault");
+
+    // Bad turns, each on a lane of its own
+    bad_turn(OPENS_WITH_SHOT, 1);
+    bad_turn(OPENS_WITH_END, 2);
+    bad_turn(IDLE_IN_TURN, 3);
 
     $display("words %0d, blanked %0d, in order %0d, F_REORDER %0d, errors %0d, at %0t",
              words_out, blanked, ordered, reorder_faults, errors, $time);
