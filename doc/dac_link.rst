@@ -561,7 +561,10 @@ filled with a subfield of 1,600 shots before its lane number is sent, and the
 least 48 cycles, a loop_clk reset and a job start each land in mid-traffic and are
 followed by a job start and fresh traffic. Last, the beam request is
 withdrawn between jobs, in mid-traffic, while only BLANK words leave after a
-poisoned one, and two cycles before ``fault_latched`` rises. The test checks
+poisoned one, and two cycles before ``fault_latched`` rises. Three bad turns
+follow (one opening with a SHOT word, one with its end marker, and an
+IDLE-kind word inside a turn), each of which must raise F_REORDER and blank
+the bad word and every later one. The test checks
 the predictor's ports in every cycle against the formulas above, the
 dispatch order and every
 word at the handshake against the formats page and the blanking rules, that no
