@@ -4,7 +4,7 @@ DAC_BUILD := $(BUILD)/dac
 
 DAC_COMMON := rtl/common/fsc_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
   rtl/common/pulse_sync.sv rtl/common/async_fifo.sv rtl/common/sync_fifo.sv
-DAC_RTL := rtl/ifm/ifm_predict.sv rtl/common/skid_buffer.sv rtl/dac/reorder.sv rtl/dac/dac_mult.sv rtl/dac/apply.sv \
+DAC_RTL := rtl/ifm/ifm_predict.sv rtl/common/skid_buffer.sv rtl/common/head_buffer.sv rtl/dac/reorder.sv rtl/dac/dac_mult.sv rtl/dac/apply.sv \
   rtl/dac/reorder_apply.sv rtl/dac/dac_link_gearbox.sv rtl/dac/dac_link_tx.sv
 DAC_OOC_RTL := $(DAC_RTL) rtl/dac/ooc/dac_ooc_top.sv
 DAC_MODELS := tests/sim_models/ODDRX2F.v

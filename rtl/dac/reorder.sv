@@ -204,13 +204,26 @@ module reorder
   logic [ORDER_LOG2:0] order_read_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic       queue_valid;
+  logic       queue_ready;
+  logic [1:0] queue_lane;
+
   async_fifo #(.WIDTH(2), .DEPTH_LOG2(ORDER_LOG2)) order_queue (
     .wr_clk(loop_clk), .wr_reset(loop_flush_all),
     .wr_valid(order_valid), .wr_ready(order_ready),
     .wr_data(order_lane), .wr_level(order_write_level),
     .rd_clk(dac_sclk), .rd_reset(dac_reset || dac_flush),
-    .rd_valid(next_valid), .rd_ready(next_ready),
-    .rd_data(next_lane), .rd_level(order_read_level)
+    .rd_valid(queue_valid), .rd_ready(queue_ready),
+    .rd_data(queue_lane), .rd_level(order_read_level)
+  );
+
+  // The queue's read side is placed with its block RAM, away from the turn
+  // logic, so the next lane waits in a head buffer and the turn's end
+  // reaches only the buffer's flags, never the queue's fetch.
+  head_buffer #(.WIDTH(2)) order_head (
+    .clk(dac_sclk), .reset(dac_reset || dac_flush),
+    .in_valid(queue_valid), .in_ready(queue_ready), .in_data(queue_lane),
+    .out_valid(next_valid), .out_ready(next_ready), .out_data(next_lane)
   );
 
   // Turns
