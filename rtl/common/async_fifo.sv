@@ -9,7 +9,10 @@ module async_fifo #(
   parameter int DEPTH_LOG2 = 4,
   // Levels from a registered binary copy of the other side's pointer, one
   // cycle older, for a side whose level path would not meet its clock
-  parameter bit LEVEL_STAGE = 1'b0
+  parameter bit LEVEL_STAGE = 1'b0,
+  // Write side's full compare from registers, for a write port whose enable
+  // would not meet its clock; wr_ready is the same in every cycle
+  parameter bit READY_STAGE = 1'b0
 ) (
   input  logic                wr_clk,
   input  logic                wr_reset,
@@ -67,9 +70,32 @@ module async_fifo #(
   (* async_reg = "true" *) logic [AW:0] rd_gray_stable;
 
   assign rd_gray_sync = rd_gray_stable;
-  assign wr_ready = !wr_side_reset &&
-                    (wr_gray != {~rd_gray_sync[AW:AW-1], rd_gray_sync[AW-2:0]});
   assign write = wr_valid && wr_ready;
+
+  if (READY_STAGE) begin : g_ready_stage
+    // Worked out from the pointers of the next cycle, for a write and for
+    // none, so the write only picks between the two
+    logic        not_full;
+    logic [AW:0] gray_written;
+
+    assign gray_written = to_gray(wr_binary + 1'b1);
+    assign wr_ready     = !wr_side_reset && not_full;
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_side_reset) not_full <= 1'b1;
+      else if (write) not_full <= gray_written != {~rd_gray_meta[AW:AW-1], rd_gray_meta[AW-2:0]};
+      else not_full <= wr_gray != {~rd_gray_meta[AW:AW-1], rd_gray_meta[AW-2:0]};
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge wr_clk)
+      if (!wr_side_reset && not_full != (wr_gray != {~rd_gray_sync[AW:AW-1], rd_gray_sync[AW-2:0]}))
+        $error("registered full flag out of step with the pointers");
+`endif
+  end else begin : g_ready
+    assign wr_ready = !wr_side_reset &&
+                      (wr_gray != {~rd_gray_sync[AW:AW-1], rd_gray_sync[AW-2:0]});
+  end
 
   always_ff @(posedge wr_clk) begin
     if (write) memory[wr_binary[AW-1:0]] <= wr_data;

@@ -241,11 +241,16 @@ module pending
   localparam int PIECES_8  = 3907;
   localparam int PIECES_16 = 1953;
 
+  logic [1:0] class_next;
+  always_comb begin
+    if (cfg.columns <= 5'd2) class_next = 2'd0;
+    else if (cfg.columns <= 5'd4) class_next = 2'd1;
+    else if (cfg.columns <= 5'd8) class_next = 2'd2;
+    else class_next = 2'd3;
+  end
+
   always_ff @(posedge loop_clk) begin
-    if (cfg.columns <= 5'd2) column_class <= 2'd0;
-    else if (cfg.columns <= 5'd4) column_class <= 2'd1;
-    else if (cfg.columns <= 5'd8) column_class <= 2'd2;
-    else column_class <= 2'd3;
+    column_class <= class_next;
     case (column_class)
       2'd0:    begin ring_pieces <= 14'(PIECES_2); ring_before_last <= 16'(3 * PIECES_2 - 6); end
       2'd1:    begin ring_pieces <= 14'(PIECES_4); ring_before_last <= 16'(3 * PIECES_4 - 6); end
@@ -385,6 +390,7 @@ module pending
   logic [15:0]      buffer_has_room;
   logic [15:0]      buffer_settled;          // no read of the ring in flight
   logic [BANK_LOG2-1:0] buffer_write [16];
+  logic [BANK_LOG2-1:0] write_place  [16];      // bank address of buffer_write
   logic [BANK_LOG2-1:0] buffer_read  [16];
 
   // Runs
@@ -534,11 +540,37 @@ module pending
     assign gen_level         = gen_count[l] - (GEN_LOG2+1)'(gen_popped);
     assign gen_wr_ready[l]   = gen_level != (GEN_LOG2+1)'(1 << GEN_LOG2);
     assign gen_held[l]       = gen_level != 0;
-    assign gen_head[l]       = gen_tag[l][gen_read[l] + GEN_LOG2'(gen_popped)];
+
+    // The head tag is a register of its own, loaded with the tag that the
+    // head will hold in the next cycle, so the comparators start from a flop.
+    // Both candidates are picked before the pop, which only selects between
+    // them.
+    logic                push;
+    logic [GEN_LOG2-1:0] head_index;
+    logic [35:0]         head_stays;
+    logic [35:0]         head_moves;
+
+    assign push       = gen_wr_valid[l] && gen_wr_ready[l];
+    assign head_index = gen_read[l] + GEN_LOG2'(gen_popped);
+    assign head_stays = push && gen_write[l] == head_index ? {sf_stripe[l], sf_row[l], sf_column[l]} :
+                        gen_tag[l][head_index];
+    assign head_moves = push && gen_write[l] == head_index + 1'b1 ? {sf_stripe[l], sf_row[l], sf_column[l]} :
+                        gen_tag[l][head_index + 1'b1];
 
     always_ff @(posedge loop_clk) begin
-      logic push;
-      push = gen_wr_valid[l] && gen_wr_ready[l];
+      if (clear) gen_head[l] <= gen_tag[l][0];
+      else gen_head[l] <= gen_rd_ready[l] ? head_moves : head_stays;
+    end
+
+`ifndef SYNTHESIS
+    logic head_checked;
+    always_ff @(posedge loop_clk) head_checked <= 1'b1;
+    always @(posedge loop_clk)
+      if (head_checked && gen_head[l] != gen_tag[l][gen_read[l] + GEN_LOG2'(gen_popped)])
+        $error("generation head of lane %0d out of step with its tags", l);
+`endif
+
+    always_ff @(posedge loop_clk) begin
       if (push) gen_tag[l][gen_write[l]] <= {sf_stripe[l], sf_row[l], sf_column[l]};
       if (clear) begin
         gen_count[l] <= '0;
@@ -651,6 +683,7 @@ module pending
   logic [BANKS-1:0]     streamed_late;
   logic [3:0]           streamed_column [BANKS];
 
+  logic [15:0]          slot_tag_equal [BANKS][3];   // per pair of tag bits, slot against reader
   logic [84:0]          bank_first  [BANKS];
   logic [31:0]          bank_reader_tag [BANKS];
   logic [BANKS-1:0]     bank_first_bad;      // the head's tag is not the reader's
@@ -675,6 +708,11 @@ module pending
   ring_entry_t          direct_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    // A read and a write never meet on one address, because a read only
+    // fetches pieces already written and the room flag never lets the writes
+    // wrap onto them. Synthesis is told so, which keeps its read-first bypass
+    // off the bank's output, and the assertion below checks it.
+    (* no_rw_check *)
     ring_entry_t          memory [1 << BANK_LOG2];
     ring_entry_t          read_data;
     logic                 write_enable;
@@ -682,24 +720,52 @@ module pending
     ring_entry_t          write_data;
     logic [1:0]           kept;
 
-    // One write port: an answer and a direct piece never meet in one bank
+    // One write port: an answer and a direct piece never meet in one bank.
+    // The address is gathered from the bank's own columns with the one-hot
+    // column of either writer, which is zero when it does not write.
     always_comb begin
+      logic [BANK_LOG2-1:0] answer_place;
+      logic [BANK_LOG2-1:0] direct_place;
+      answer_place = '0;
+      direct_place = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (row_answer_hot[4*k + b]) answer_place = answer_place | write_place[4*k + b];
+        if (direct_hot[4*k + b]) direct_place = direct_place | write_place[4*k + b];
+      end
       write_enable  = 1'b0;
-      write_address = bank_address(column_class, direct_column[3:2], buffer_write[direct_column]);
+      write_address = direct_place;
       write_data    = direct_data;
       if (row_answer && row_answer_column[1:0] == 2'(b)) begin
         write_enable  = 1'b1;
-        write_address = bank_address(column_class, row_answer_column[3:2], buffer_write[row_answer_column]);
+        write_address = answer_place;
         write_data    = row_answer_data;
       end else if (direct_valid && direct_column[1:0] == 2'(b)) begin
         write_enable  = 1'b1;
       end
     end
 
+`ifndef SYNTHESIS
+    always @(posedge loop_clk)
+      if (write_enable &&
+          write_address != (row_answer && row_answer_column[1:0] == 2'(b) ?
+                            bank_address(column_class, row_answer_column[3:2], buffer_write[row_answer_column]) :
+                            bank_address(column_class, direct_column[3:2], buffer_write[direct_column])))
+        $error("next-row bank %0d written at a stale address", b);
+`endif
+
+    logic [BANK_LOG2-1:0] read_address;
+    assign read_address = bank_address(column_class, bank_column[b][3:2], bank_fetch[b]);
+
     always_ff @(posedge loop_clk) begin
       if (write_enable) memory[write_address] <= write_data;
-      if (bank_issue[b]) read_data <= memory[bank_address(column_class, bank_column[b][3:2], bank_fetch[b])];
+      if (bank_issue[b]) read_data <= memory[read_address];
     end
+
+`ifndef SYNTHESIS
+    always @(posedge loop_clk)
+      if (write_enable && bank_issue[b] && write_address == read_address)
+        $error("next-row bank %0d read and written at address %0d in one cycle", b, read_address);
+`endif
 
     assign bank_data[b] = read_data;
 
@@ -713,7 +779,7 @@ module pending
 
     logic [2:0] slot_bad;
     for (genvar s = 0; s < 3; s++) begin : g_slot_compare
-      assign slot_bad[s] = bank_head[b][s][83:52] != bank_reader_tag[b];
+      assign slot_bad[s] = !(&slot_tag_equal[b][s]);
     end
 
     always_comb begin
@@ -1163,7 +1229,7 @@ module pending
   logic        response_take;
   logic [86:0] response_data;
 
-  async_fifo #(.WIDTH(87), .DEPTH_LOG2(4)) response_fifo (
+  async_fifo #(.WIDTH(87), .DEPTH_LOG2(4), .READY_STAGE(1'b1)) response_fifo (
     .wr_clk(sram_clk), .wr_reset(sram_reset),
     .wr_valid(sram_response_valid), .wr_ready(response_wr_ready), .wr_data(sram_response),
     .wr_level(response_wr_level),
@@ -1551,6 +1617,35 @@ module pending
     for (int b = 0; b < BANKS; b++) bank_claim[b] = late_claimed[b] || (start_claim && start_bank == 2'(b));
   end
 
+  // The slot tags are compared with the reader's tag a pair of bits at a
+  // time into registers, from the values that both will hold in the next
+  // cycle, so that a take reduces registered equalities instead of comparing
+  // 32 bits. A slot loads from the bank's output, and a free bank takes its
+  // reader's tag from the claim, as in the updates below.
+  for (genvar b = 0; b < BANKS; b++) begin : g_slot_tag
+    logic [31:0] reader_next;
+    assign reader_next = !clear && !bank_held[b] ? claim_tag[b] : bank_reader_tag[b];
+
+    for (genvar s = 0; s < 3; s++) begin : g_slot
+      logic [31:0] slot_next;
+      assign slot_next = bank_inflight[b] && bank_write_slot[b] == 2'(s) ? bank_data[b][83:52] : bank_head[b][s][83:52];
+
+      always_ff @(posedge loop_clk)
+        for (int k = 0; k < 16; k++) slot_tag_equal[b][s][k] <= slot_next[2*k +: 2] == reader_next[2*k +: 2];
+    end
+  end
+
+`ifndef SYNTHESIS
+  logic slot_tag_checked;
+  always_ff @(posedge loop_clk) slot_tag_checked <= 1'b1;
+  always @(posedge loop_clk)
+    if (slot_tag_checked)
+      for (int b = 0; b < BANKS; b++)
+        for (int s = 0; s < 3; s++)
+          if ((&slot_tag_equal[b][s]) != (bank_head[b][s][83:52] == bank_reader_tag[b]))
+            $error("bank %0d slot %0d tag equality out of step with its slot and reader", b, s);
+`endif
+
   always_comb begin
     bank_pop = '0;
     for (int l = 0; l < LANES; l++) if (row_take[l]) bank_pop = bank_pop | lane_bank_hot[l];
@@ -1837,6 +1932,49 @@ module pending
     return (offset == 20'(STRIPE_WORDS - 3)) ? '0 : offset + 20'd3;
   endfunction
 
+  // Each column's write address in its bank, registered from the pointer and
+  // column count of the next cycle
+  always_ff @(posedge loop_clk) begin
+    for (int c = 0; c < 16; c++) begin
+      logic [BANK_LOG2-1:0] offset;
+      offset = buffer_write[c];
+      if (clear) offset = '0;
+      else if (row_answer_hot[c] || direct_hot[c]) offset = buffer_step(column_class, buffer_write[c]);
+      write_place[c] <= bank_address(class_next, 2'(c / BANKS), offset);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Counter steps. Each step is looked up from its one-bit causes first, so
+  // that a count passes one adder only instead of a chain.
+
+  function automatic logic [2:0] count_step(input logic up, input logic up_too, input logic down);
+    case ({up, up_too, down})
+      3'b000, 3'b101, 3'b011: return 3'd0;
+      3'b100, 3'b010:         return 3'd1;
+      3'b110:                 return 3'd2;
+      3'b111:                 return 3'd1;
+      default:                return 3'b111;
+    endcase
+  endfunction
+
+  // A bank that moves away returns its head queue and the read in flight to
+  // the column's count; it never fetches in that cycle.
+  function automatic logic [3:0] stored_step(input logic added, input logic fetched, input logic returned,
+                                             input logic [1:0] queued, input logic inflight);
+    if (!returned) return {{3{fetched && !added}}, added ^ fetched};
+    case ({queued, inflight, added})
+      4'b0000:                   return 4'd0;
+      4'b0001, 4'b0010, 4'b0100: return 4'd1;
+      4'b0011, 4'b0101, 4'b0110,
+      4'b1000:                   return 4'd2;
+      4'b0111, 4'b1001, 4'b1010,
+      4'b1100:                   return 4'd3;
+      4'b1011, 4'b1101, 4'b1110: return 4'd4;
+      default:                   return 4'd5;
+    endcase
+  endfunction
+
   // ---------------------------------------------------------------------------
   // State updates
 
@@ -2022,7 +2160,6 @@ module pending
         logic [13:0] ring_next;
         logic [10:0] reserved_next;
         logic [4:0]  inflight_next;
-        logic [10:0] stored_kept;
         written   = 1'b0;
         for (int l = 0; l < LANES; l++) written = written || (sel_top[l] && top_column_hot[l][c]);
         written   = written && !ring_full[c];
@@ -2032,9 +2169,9 @@ module pending
         fetched   = bank_issue[c % BANKS] && bank_column[c % BANKS][3:2] == 2'(c / BANKS);
         returned  = bank_switch[c % BANKS] && bank_column[c % BANKS][3:2] == 2'(c / BANKS);
         streamed  = streamed_late[c % BANKS] && streamed_column[c % BANKS][3:2] == 2'(c / BANKS);
-        ring_next     = ring_count[c] + 14'(written) - 14'(read);
-        reserved_next = buffer_reserved[c] + 11'(read) + 11'(direct) - 11'(streamed);
-        inflight_next = row_inflight[c] + 5'(read) - 5'(from_ring);
+        ring_next     = ring_count[c] + 14'($signed(count_step(written, 1'b0, read)));
+        reserved_next = buffer_reserved[c] + 11'($signed(count_step(read, direct, streamed)));
+        inflight_next = row_inflight[c] + 5'($signed(count_step(read, 1'b0, from_ring)));
         ring_count[c]      <= ring_next;
         if (written && !read) begin
           ring_ready[c] <= 1'b1;
@@ -2047,10 +2184,9 @@ module pending
         buffer_settled[c]  <= inflight_next == 0;
         buffer_reserved[c] <= reserved_next;
         buffer_has_room[c] <= reserved_next <= buffer_room;
-        // the fetch only picks between two sums at the end
-        stored_kept = buffer_stored[c] + 11'(from_ring || direct) +
-                      (returned ? 11'(bank_count[c % BANKS]) + 11'(bank_inflight[c % BANKS]) : 11'd0);
-        buffer_stored[c]   <= fetched ? stored_kept - 11'd1 : stored_kept;
+        buffer_stored[c] <= buffer_stored[c] +
+                            11'($signed(stored_step(from_ring || direct, fetched, returned,
+                                                    bank_count[c % BANKS], bank_inflight[c % BANKS])));
         // a fetch and a return never meet, because a bank does not fetch while it moves
         if (returned)
           buffer_any[c] <= buffer_any[c] || from_ring || direct || bank_count[c % BANKS] != 0 ||
@@ -2199,6 +2335,7 @@ module pending
   logic [31:0] word_data;
   logic [63:0] word_rest;
   logic [1:0]  word_index;
+  logic        word_third;         // word_index is 2
   logic        word_done;
   logic        next_piece;
   logic [1:0]  assembly_index;
@@ -2208,7 +2345,7 @@ module pending
   logic        word_room;
 
   assign sram_request_take = !next_valid;
-  assign word_done   = word_valid && word_room && word_index == 2'd2;
+  assign word_done   = word_valid && word_room && word_third;
   assign next_piece  = next_valid && (!word_valid || word_done);
 
   // The words reach the controller through a head buffer, so that its grant
@@ -2230,6 +2367,7 @@ module pending
       next_valid      <= 1'b0;
       word_valid      <= 1'b0;
       word_index      <= '0;
+      word_third      <= 1'b0;
       assembly_index  <= '0;
       assembly_perr   <= 1'b0;
     end else begin
@@ -2239,10 +2377,12 @@ module pending
       if (next_piece) begin
         word_valid <= 1'b1;
         word_index <= '0;
+        word_third <= 1'b0;
       end else if (word_done) begin
         word_valid <= 1'b0;
       end else if (word_valid && word_room) begin
         word_index <= word_index + 2'd1;
+        word_third <= word_index == 2'd1;
       end
 
       if (piece_rsp_valid) begin
@@ -2264,6 +2404,12 @@ module pending
     end
     if (piece_rsp_valid && assembly_index != 2'd2) assembly[32*assembly_index +: 32] <= piece_rsp_data;
   end
+
+`ifndef SYNTHESIS
+  always @(posedge sram_clk)
+    if (!sram_reset && word_third != (word_index == 2'd2))
+      $error("third-word flag out of step with the word index");
+`endif
 
   // Answers are registered before the crossing FIFO's write port
   always_ff @(posedge sram_clk) begin
