@@ -10,8 +10,9 @@ module async_fifo #(
   // Levels from a registered binary copy of the other side's pointer, one
   // cycle older, for a side whose level path would not meet its clock
   parameter bit LEVEL_STAGE = 1'b0,
-  // Write side's full compare from registers, for a write port whose enable
-  // would not meet its clock; wr_ready is the same in every cycle
+  // Write side's full flag from a register, for a write port whose enable
+  // would not meet its clock. The read pointer then passes a third stage, so
+  // the flag and wr_level see it a cycle later.
   parameter bit READY_STAGE = 1'b0
 ) (
   input  logic                wr_clk,
@@ -69,22 +70,30 @@ module async_fifo #(
   (* async_reg = "true" *) logic [AW:0] rd_gray_meta;
   (* async_reg = "true" *) logic [AW:0] rd_gray_stable;
 
-  assign rd_gray_sync = rd_gray_stable;
   assign write = wr_valid && wr_ready;
 
   if (READY_STAGE) begin : g_ready_stage
     // Worked out from the pointers of the next cycle, for a write and for
-    // none, so the write only picks between the two
+    // none, so the write only picks between the two. The synchronizer's
+    // second stage is the next value of the third, so no logic sits between
+    // its two async_reg stages.
     logic        not_full;
     logic [AW:0] gray_written;
+    logic [AW:0] rd_gray_late;
 
+    assign rd_gray_sync = rd_gray_late;
     assign gray_written = to_gray(wr_binary + 1'b1);
     assign wr_ready     = !wr_side_reset && not_full;
 
     always_ff @(posedge wr_clk) begin
-      if (wr_side_reset) not_full <= 1'b1;
-      else if (write) not_full <= gray_written != {~rd_gray_meta[AW:AW-1], rd_gray_meta[AW-2:0]};
-      else not_full <= wr_gray != {~rd_gray_meta[AW:AW-1], rd_gray_meta[AW-2:0]};
+      if (wr_side_reset) begin
+        rd_gray_late <= '0;
+        not_full     <= 1'b1;
+      end else begin
+        rd_gray_late <= rd_gray_stable;
+        if (write) not_full <= gray_written != {~rd_gray_stable[AW:AW-1], rd_gray_stable[AW-2:0]};
+        else not_full <= wr_gray != {~rd_gray_stable[AW:AW-1], rd_gray_stable[AW-2:0]};
+      end
     end
 
 `ifndef SYNTHESIS
@@ -93,6 +102,7 @@ module async_fifo #(
         $error("registered full flag out of step with the pointers");
 `endif
   end else begin : g_ready
+    assign rd_gray_sync = rd_gray_stable;
     assign wr_ready = !wr_side_reset &&
                       (wr_gray != {~rd_gray_sync[AW:AW-1], rd_gray_sync[AW-2:0]});
   end

@@ -199,6 +199,7 @@ module pending
   logic        req3_ready;
   logic        req3_in_ready;
   logic [1:0]  req3_dest_lane;
+  logic [3:0]  req3_dest_hot;
   logic [1:0]  req3_source_lane;
 
   head_buffer #(.WIDTH(42)) seg1_req_buffer (
@@ -212,15 +213,15 @@ module pending
     .out_data ({req1_lane_hot, req1_lane, req1_stripe, req1_row, req1_column})
   );
 
-  head_buffer #(.WIDTH(4)) seg3_req_buffer (
+  head_buffer #(.WIDTH(8)) seg3_req_buffer (
     .clk      (loop_clk),
     .reset    (clear),
     .in_valid (seg3_req_valid && !hold),
     .in_ready (req3_in_ready),
-    .in_data  ({seg3_req_dest_lane, seg3_req_source_lane}),
+    .in_data  ({4'(1) << seg3_req_dest_lane, seg3_req_dest_lane, seg3_req_source_lane}),
     .out_valid(req3_valid),
     .out_ready(req3_ready),
-    .out_data ({req3_dest_lane, req3_source_lane})
+    .out_data ({req3_dest_hot, req3_dest_lane, req3_source_lane})
   );
 
   assign seg1_req_ready = req1_in_ready && !hold;
@@ -683,7 +684,9 @@ module pending
   logic [BANKS-1:0]     streamed_late;
   logic [3:0]           streamed_column [BANKS];
 
-  logic [15:0]          slot_tag_equal [BANKS][3];   // per pair of tag bits, slot against reader
+  logic [15:0]          slot_tag_equal [BANKS][3];   // per pair of tag bits, kept slot against reader
+  logic [15:0]          data_tag_equal [BANKS];      // the same for the bank's output
+  logic [2:0]           slot_fresh [BANKS];          // loaded from the bank's output in the cycle before
   logic [84:0]          bank_first  [BANKS];
   logic [31:0]          bank_reader_tag [BANKS];
   logic [BANKS-1:0]     bank_first_bad;      // the head's tag is not the reader's
@@ -779,7 +782,7 @@ module pending
 
     logic [2:0] slot_bad;
     for (genvar s = 0; s < 3; s++) begin : g_slot_compare
-      assign slot_bad[s] = !(&slot_tag_equal[b][s]);
+      assign slot_bad[s] = slot_fresh[b][s] ? !(&data_tag_equal[b]) : !(&slot_tag_equal[b][s]);
     end
 
     always_comb begin
@@ -1618,20 +1621,25 @@ module pending
   end
 
   // The slot tags are compared with the reader's tag a pair of bits at a
-  // time into registers, from the values that both will hold in the next
-  // cycle, so that a take reduces registered equalities instead of comparing
-  // 32 bits. A slot loads from the bank's output, and a free bank takes its
-  // reader's tag from the claim, as in the updates below.
+  // time into registers, against the tag that the reader will hold in the
+  // next cycle, so that a take reduces registered equalities instead of
+  // comparing 32 bits. The bank's output is compared in the cycle before it
+  // loads a slot, and a slot loaded in the cycle before uses that result,
+  // which keeps the slow output of the EBR one LUT from its flip-flops. A free
+  // bank takes its reader's tag from the claim, as in the updates below.
   for (genvar b = 0; b < BANKS; b++) begin : g_slot_tag
     logic [31:0] reader_next;
     assign reader_next = !clear && !bank_held[b] ? claim_tag[b] : bank_reader_tag[b];
 
-    for (genvar s = 0; s < 3; s++) begin : g_slot
-      logic [31:0] slot_next;
-      assign slot_next = bank_inflight[b] && bank_write_slot[b] == 2'(s) ? bank_data[b][83:52] : bank_head[b][s][83:52];
+    always_ff @(posedge loop_clk)
+      for (int k = 0; k < 16; k++) data_tag_equal[b][k] <= bank_data[b][52 + 2*k +: 2] == reader_next[2*k +: 2];
 
-      always_ff @(posedge loop_clk)
-        for (int k = 0; k < 16; k++) slot_tag_equal[b][s][k] <= slot_next[2*k +: 2] == reader_next[2*k +: 2];
+    for (genvar s = 0; s < 3; s++) begin : g_slot
+      always_ff @(posedge loop_clk) begin
+        slot_fresh[b][s] <= bank_inflight[b] && bank_write_slot[b] == 2'(s);
+        for (int k = 0; k < 16; k++)
+          slot_tag_equal[b][s][k] <= bank_head[b][s][52 + 2*k +: 2] == reader_next[2*k +: 2];
+      end
     end
   end
 
@@ -1642,7 +1650,8 @@ module pending
     if (slot_tag_checked)
       for (int b = 0; b < BANKS; b++)
         for (int s = 0; s < 3; s++)
-          if ((&slot_tag_equal[b][s]) != (bank_head[b][s][83:52] == bank_reader_tag[b]))
+          if ((slot_fresh[b][s] ? &data_tag_equal[b] : &slot_tag_equal[b][s]) !=
+              (bank_head[b][s][83:52] == bank_reader_tag[b]))
             $error("bank %0d slot %0d tag equality out of step with its slot and reader", b, s);
 `endif
 
@@ -1799,10 +1808,13 @@ module pending
   // that another lane has just started on, so this costs no cycle and
   // admits no second reader. The assertion below holds the starts and takes
   // to the registers that they stand for.
-  logic req3_take;
-
   assign req3_ready = !hold && !has_req3[req3_dest_lane];
-  assign req3_take  = req3_valid && req3_ready;
+
+`ifndef SYNTHESIS
+  always @(posedge loop_clk)
+    if (req3_valid && req3_dest_hot != 4'(1) << req3_dest_lane)
+      $error("segment-3 request's one-hot lane out of step with its lane");
+`endif
 
   always_ff @(posedge loop_clk) begin
     logic [LANES-1:0] request_next;
@@ -1815,15 +1827,14 @@ module pending
       queue_busy[q] <= !clear && !gen_rd_ready[q] && (queue_busy[q] || started);
     end
 
+    // A lane that already has a request refuses the next one, so the take
+    // for lane l is the request naming l while l has none, with hold.
     for (int l = 0; l < LANES; l++) begin
-      request_next[l] = has_req3[l];
-      source_next[l]  = source_hot[l];
-      if (req3_take && req3_dest_lane == 2'(l)) begin
-        request_next[l] = 1'b1;
-        source_next[l]  = LANES'(1) << req3_source_lane;
-        source[l]       <= req3_source_lane;
-      end
-      if (clear || closed[l]) request_next[l] = 1'b0;
+      logic taken;
+      taken           = req3_valid && req3_dest_hot[l] && !hold && !has_req3[l];
+      request_next[l] = !(clear || closed[l]) && (has_req3[l] || taken);
+      source_next[l]  = taken ? LANES'(1) << req3_source_lane : source_hot[l];
+      if (taken) source[l] <= req3_source_lane;
 
       has_req3[l]     <= request_next[l];
       source_hot[l]   <= source_next[l];
