@@ -1969,6 +1969,18 @@ module pending
     endcase
   endfunction
 
+  // The same for a head queue that pops one or two entries
+  function automatic logic [2:0] pop_step(input logic up, input logic up_too, input logic [1:0] down);
+    case ({up, up_too, down})
+      4'b0000, 4'b1001, 4'b0101, 4'b1110: return 3'd0;
+      4'b1000, 4'b0100, 4'b1101:          return 3'd1;
+      4'b1100:                            return 3'd2;
+      4'b0001, 4'b1010, 4'b0110:          return 3'b111;
+      4'b0010:                            return 3'b110;
+      default:                            return 3'b000;
+    endcase
+  endfunction
+
   // A bank that moves away returns its head queue and the read in flight to
   // the column's count; it never fetches in that cycle.
   function automatic logic [3:0] stored_step(input logic added, input logic fetched, input logic returned,
@@ -2076,7 +2088,7 @@ module pending
         drop_count <= reads_out - 5'(response_take);
       end
     end else begin
-      reads_out <= reads_out + 5'(tag_wr_valid) - 5'(response_take);
+      reads_out <= reads_out + 5'($signed(count_step(tag_wr_valid, 1'b0, response_take)));
       if (response_take && dropping) drop_count <= drop_count - 5'd1;
 
       // port registers; an empty register loads its input and flags in every
@@ -2133,7 +2145,7 @@ module pending
         logic [CHIP_LOG2:0] inflight;
         spilled  = sel_right[l] && !right_stripe[l] && !spill_full[l];
         refilled = sel_refill[l];
-        count = spill_count[l] + 13'(spilled) - 13'(refilled);
+        count = spill_count[l] + 13'($signed(count_step(spilled, 1'b0, refilled)));
         spill_count[l] <= count;
         // the flags follow from the count before the step, to keep the adder out of their path
         empty_next = spill_empty[l];
@@ -2145,17 +2157,17 @@ module pending
           spill_full[l]  <= 1'b0;
         end
         spill_empty[l] <= empty_next;
-        inflight = refill_inflight[l] + (CHIP_LOG2+1)'(refilled) - (CHIP_LOG2+1)'(refill_answer[l]);
+        inflight = refill_inflight[l] + (CHIP_LOG2+1)'($signed(count_step(refilled, 1'b0, refill_answer[l])));
         refill_inflight[l] <= inflight;
         idle_next = refill_idle[l];
         if (refilled && !refill_answer[l]) idle_next = 1'b0;
         else if (refill_answer[l] && !refilled) idle_next = refill_inflight[l] == (CHIP_LOG2+1)'(1);
         refill_idle[l] <= idle_next;
         chip_ok[l]     <= empty_next && idle_next && chip_total[l] <= (CHIP_LOG2+1)'(CHIP_ROOM);
-        chip_total[l]      <= chip_total[l] + (CHIP_LOG2+1)'(chip_fifo_write[l]) -
-                              (CHIP_LOG2+1)'(head_pop_late[l]);
-        chip_reserved[l]   <= chip_reserved[l] + (CHIP_LOG2+1)'(chip_wr_valid[l]) +
-                              (CHIP_LOG2+1)'(refilled) - (CHIP_LOG2+1)'(head_pop_late[l]);
+        chip_total[l]      <= chip_total[l] +
+                              (CHIP_LOG2+1)'($signed(pop_step(chip_fifo_write[l], 1'b0, head_pop_late[l])));
+        chip_reserved[l]   <= chip_reserved[l] +
+                              (CHIP_LOG2+1)'($signed(pop_step(chip_wr_valid[l], refilled, head_pop_late[l])));
       end
 
       // next-row rings and buffers, per column. A piece streamed out is
@@ -2218,8 +2230,8 @@ module pending
         logic [17:0] live;
         written = |(sel_right & right_stripe) && !stripe_full;
         issued  = sel_stripe;
-        count   = stripe_count + 18'(written) - 18'(issued);
-        live    = stripe_live + 18'(written) - 18'(ahead_pop_late);
+        count   = stripe_count + 18'($signed(count_step(written, 1'b0, issued)));
+        live    = stripe_live + 18'($signed(count_step(written, 1'b0, ahead_pop_late)));
         stripe_count <= count;
         stripe_live  <= live;
         // the flags follow from the counts before the step
@@ -2227,8 +2239,8 @@ module pending
         else if (issued && !written) stripe_empty <= stripe_count == 18'd1;
         if (written && !ahead_pop_late) stripe_full <= stripe_live == 18'(STRIPE_LIMIT - 1);
         else if (ahead_pop_late && !written) stripe_full <= 1'b0;
-        stripe_inflight <= stripe_inflight + 6'(issued) - 6'(ahead_wr_valid);
-        ahead_fill      <= ahead_fill + (AHEAD_LOG2+1)'(issued) - (AHEAD_LOG2+1)'(ahead_pop);
+        stripe_inflight <= stripe_inflight + 6'($signed(count_step(issued, 1'b0, ahead_wr_valid)));
+        ahead_fill      <= ahead_fill + (AHEAD_LOG2+1)'($signed(count_step(issued, 1'b0, ahead_pop)));
         if (stripe_live > stripe_high_water) stripe_high_water <= stripe_live;
       end
 
