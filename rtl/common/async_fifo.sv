@@ -97,8 +97,11 @@ module async_fifo #(
     end
 
 `ifndef SYNTHESIS
+    // The flag holds its power-up value until the first edge
+    logic checked;
+    always_ff @(posedge wr_clk) checked <= 1'b1;
     always @(posedge wr_clk)
-      if (!wr_side_reset && not_full != (wr_gray != {~rd_gray_sync[AW:AW-1], rd_gray_sync[AW-2:0]}))
+      if (checked && !wr_side_reset && not_full != (wr_gray != {~rd_gray_sync[AW:AW-1], rd_gray_sync[AW-2:0]}))
         $error("registered full flag out of step with the pointers");
 `endif
   end else begin : g_ready

@@ -1424,8 +1424,11 @@ module pending
     assign seg3_piece[l] = {11'd0, seg3_body[52], sf_stripe[l], sf_row[l], seg3_body[51:0]};
   end
 
-  // Next-row runs: per column a FIFO of two (tag, pieces), in distributed RAM
-  logic [45:0] run_table [32];
+  // Next-row runs: per column a FIFO of two (tag, pieces) in distributed RAM,
+  // one table per place of the FIFO, so that the request's column addresses
+  // both at once and the column's head bit only picks between them
+  logic [45:0] run_first  [16];
+  logic [45:0] run_second [16];
   logic [15:0] run_head;
   logic [15:0] run_tail;
   logic [1:0]  run_count [16];
@@ -1468,8 +1471,10 @@ module pending
   end
 
   always_ff @(posedge loop_clk) begin
-    if (run_push && run_count[run_push_column] != 2'd2)
-      run_table[{run_push_column, run_tail[run_push_column]}] <= run_push_entry;
+    if (run_push && run_count[run_push_column] != 2'd2) begin
+      if (run_tail[run_push_column]) run_second[run_push_column] <= run_push_entry;
+      else run_first[run_push_column] <= run_push_entry;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1487,7 +1492,7 @@ module pending
 
   assign req1_ready       = seg1_open && !loop_reset && !job_start && |(lane_idle & req1_lane_hot);
   assign seg1_take        = req1_valid && req1_ready;
-  assign seg1_run         = run_table[{req1_column, run_head[req1_column]}];
+  assign seg1_run         = run_head[req1_column] ? run_second[req1_column] : run_first[req1_column];
   assign seg1_has_run     = run_any[req1_column];
   assign seg1_stripe_part = req1_column == 0 && req1_stripe != 0;
   assign stripe_start     = seg1_take && seg1_stripe_part;
