@@ -214,6 +214,10 @@ supervisor, or a Gray-coded count with a two-flop synchronizer per bit. The
 table lists each one with the netlist names of its first flops in the
 destination domain (or, for a flop that synthesis names after another net,
 of its launch flop) and the bound that its routed delay must meet.
+The manager's response FIFO registers its full flag (``READY_STAGE``), so
+its read pointer passes a third plain flop on the sram_clk side after the
+two synchronizer stages. The flag is worked out from the second stage, and
+the crossing and its first flops are those of every other ``async_fifo``.
 
 ============================== ==================== ==================== ============================ ====================================================== ==============
 Signal                         From                 To                   Synchronizer                 First flops                                            Bound

@@ -83,7 +83,8 @@ its empty segment-3 beat is loaded in the cycle of the lane's ``own_done``
 without waiting for the ``seg3_req``. Pieces leave with the destination's row
 and stripe filled in.
 
-The take of a queue reads registers only, so that it stays short although
+The segment-3 request buffer carries the destination lane one-hot as well,
+so each lane finds its own request without a decoder. The take of a queue reads registers only, so that it stays short although
 the lanes and the queues are spread over the die. Each lane keeps a mask of
 the queue that it streams and a mask of the queue that its ``seg3_req``
 names while no other lane streams that queue, both registered from the next
@@ -97,8 +98,12 @@ second reader, because no lane matches the generation that another lane has
 just started on. An assertion in the RTL checks in every simulation that
 each start and take equals the one that the state, the request and the busy
 flag give. The generation FIFO moves its read pointer and count a cycle
-after the pop, and the head tag and the level that the comparators read add
-the pending pop, so the match sees the queue as it is after the take.
+after the pop, and the level that the comparators read adds the pending
+pop, so the match sees the queue as it is after the take. The head tag is a
+register of its own, loaded with the tag that the head will hold in the next
+cycle. Both candidates (the head staying, or the entry behind it, each
+bypassed by a push to its place) are picked before the pop, which only
+selects between them, so the comparators start from a flip-flop.
 
 Example: the neighbor is stalled and the lane sends 2,300 right pieces. The
 first 2,045 go on chip, the next ones spill. When the neighbor starts
@@ -132,7 +137,9 @@ through the SRAM at all.
 
 At ``closed`` of a subfield that wrote top pieces, the manager queues a run
 (the tag stripe and row + 1, and the number of pieces) for its column, two
-runs per column at most. When the subfield above takes its ``seg1_req``, the
+runs per column at most. The runs are kept in two distributed-RAM tables, one per place of the
+column's FIFO, so that the request's column addresses both and the column's
+head bit only picks between them. When the subfield above takes its ``seg1_req``, the
 column's oldest run gives the number of pieces in the same cycle, and the lane
 claims the column's bank when the bank is free and holds the column. The first
 piece follows in the next cycle. A claim made in the request cycle marks the
@@ -148,6 +155,28 @@ every piece's own tag is compared as it is loaded. The bank keeps its
 reader's tag from the claim, and each slot of its head queue is compared with
 it before the head is picked. A piece with another tag is sent poisoned and
 pulses ``F_ROW_TAG``, and so does a run with another tag.
+
+The slot compare is split so that no 32-bit compare lies in the take. Each
+slot's tag is compared with the reader's tag of the next cycle two bits at a
+time into 16 registers, and the take only ANDs them. A slot loaded from the
+bank in the cycle before cannot use these, because the EBR's output arrives
+about 4.3 ns into the cycle. The bank's output is therefore compared in its
+own 16 registers in the cycle in which it loads a slot, one LUT behind the
+EBR, and a flag marks the slot as fresh for one cycle so that the take uses
+those instead. The reader's tag of the next cycle is the claim's tag while
+the bank is free and the held tag otherwise. An assertion checks in every
+simulation that each slot's registered result equals the direct compare.
+
+A bank's write address is kept per column in a register, worked out from
+the column's write pointer and the column count of the next cycle. The
+writer's one-hot column (``row_answer_hot`` or ``direct_hot``) gathers it,
+so no 16-way multiplexer and no column-count decode lie between the column
+register and the EBR's address. A read and a write never meet on one bank
+address, because a read only fetches pieces already written and the room
+flag never lets the writes wrap onto them. The bank memories carry
+``no_rw_check``, which keeps synthesis from adding its read-first bypass
+after the EBR's output, and assertions check both the address and that no
+read and write meet.
 
 Each bank streams one column at a time through a head queue of three entries,
 kept as a ring of three slots so that a take moves a pointer and not the
@@ -197,6 +226,15 @@ against the 250,000-piece limit (``STRIPE_LIMIT``). A piece that reaches
 stage 2 at the limit is dropped and pulses ``F_RING_OVERFLOW``, and
 ``stripe_high_water`` reports the largest live occupancy since the last job
 start.
+
+Counters
+~~~~~~~~
+
+Every count that can move up and down in one cycle (the direct queue, spill,
+refill, next-row ring, buffer, next-stripe and read counts) steps through one
+adder. Its step is looked up first from the one-bit causes (and from the
+bank's head queue size for a buffer count whose bank moves away), so that no
+count passes two adders in series.
 
 Choice of the slot
 ~~~~~~~~~~~~~~~~~~
@@ -376,7 +414,13 @@ check on the SRAM side.
 The three words of a piece leave the manager through a two-entry head
 buffer, whose head register drives ``piece_req_*``. It adds no cycle and
 keeps the order of the words, and the controller's grant reaches only the
-buffer, not the wide enable of the manager's word registers.
+buffer, not the wide enable of the manager's word registers. A register
+flags the third word, so the step to the next piece does not decode the word
+index. The response FIFO's full flag is a register (``READY_STAGE`` of
+``async_fifo``), because its Gray compare in front of the write enable of 22
+distributed-RAM cells missed sram_clk. Its read pointer is seen a cycle later
+for that, which never refuses a write, since the read credits keep the FIFO
+at most 11 deep.
 
 Faults
 ~~~~~~
@@ -582,6 +626,14 @@ pipeline model's counterexample); ``job_start`` in mid-traffic with a table
 fetch waiting, after which every queue must be empty and no old table word
 may appear; and the latencies above. It also checks the manager's own count
 of each direct queue against the FIFO in every cycle.
+
+Assertions in the RTL run in every simulation of the manager and stop it
+when a registered stand-in differs from the value it replaces: the slot tag
+equalities against the direct compare, the generation head tag against the
+tag ring, each bank write address against the column's pointer, the
+one-hot segment-3 lane, the third-word flag and the response FIFO's full
+flag. Another stops it when a bank is read and written at one address in
+one cycle. Each was seen to fail once on a fault planted in a scratch copy.
 
 The loop-level testbench (``tests/tb/loop``) runs the manager with the
 dispatcher, the lanes and the reorder unit, and compares every word with the

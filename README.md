@@ -116,6 +116,12 @@ What is met:
   to 153.4, and the DAC unit 145.8 to 152.8 on loop_clk against 125, control
   177.0 and 176.6 on sys_clk against 166.7 on two of three seeds
   (*Release run 2*).
+- The manager meets both clocks out of context on seeds 1 to 3 (``make
+  pending-ooc``, run 1 of runs/pending-ooc.md): loop_clk 130.67, 138.12 and
+  128.97 MHz against 125, and sram_clk 235.79, 229.83 and 235.74 against
+  200. Seed 3 has less than 4 MHz of margin, while netlist changes elsewhere
+  in the unit have moved a seed by up to 10 MHz, and the reworked manager
+  has not been placed in the complete design yet.
 - Every port has its pin, bank and IO type from the Trellis package
   database, checked against the device rules (``make pins-check``), and the
   DAC edge clock runs from CLKOP on its dedicated route.
@@ -181,7 +187,6 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Item | State and reason |
 |---|---|
 | Release rule | Met by *Full-size run 13* on commit 5aef8eb, not since: *Release run 2* (1d771c9) and *Full-size run 14* (8a8ab34) miss sys_clk on the committed seed 1 (122.84 and 122.31 MHz). Run 14 meets every clock on seed 3 only. Release 1.1 is not made; the next is `make release` from a clean checkout once the sys_clk and ifm_sclk rows below are fixed. |
-| Manager timing | ``make pending-ooc`` now places seeds 1, 2 and 3 and fails unless every seed meets both clocks. On the source of 8a8ab34 it gives loop_clk 122.17, 120.41 and 127.57 MHz against 125 and sram_clk 192.72, 229.52 and 208.59 against 200 (runs/pending-ooc.md). The worst loop_clk paths run from the bank reader tag through the 32-bit compare of the bank head slots into the segment-1 buffer (seeds 1, 3) and from a generation match into lane 2's head marker (seed 2), about three quarters routing. Registering the slot compare alone moved the wait onto the bank memory's output and fell to 88 to 94 MHz; the rework that would carry it (four-slot bank head queues) is not made. In the complete design the manager's loop_clk paths meet on every seed of *Full-size run 14*. Listed as ``pending-ooc``. |
 | Manager size | Manager and SRAM controller: about 17,400 LUTs and 49 EBRs against the 4,500 and 14 of the unit table, because of the on-chip next-row buffers and read-ahead. The estimates are not targets. In the placement the manager spreads over half the die. |
 | sys_clk in the complete design | The UDP engine, placed beside the SRAM controller at the bottom since it drives the host port, reached its receive buffer at the top through the buffer's pop and count logic: 122.31, 123.75 and 122.10 MHz on seeds 1, 2 and 4 of *Full-size run 14*. The current commit gives the engine a receive head buffer with a registered ready, a one-bit ``tx_room`` and a reset copy of its own, and registers the capture unit's read address and strobe (runs/control-ooc.md, run 12: control 179.4 to 181.5 MHz and capture 170.8 to 173.6 out of context on three seeds against 166.7). One full-size seed of those RTL changes over 8a8ab34 met every clock, sys_clk at 126.29 MHz, with a third path of the same shape left at 0.08 ns of slack: the engine's bus address through the capture unit's write decode into the ``arm`` flop's reset. Registering the capture write side as the read side is the next fix. The combined commit has not been placed at full size. |
 | ifm_sclk in the complete design | Seed 4 of *Full-size run 14* reached 78.81 MHz against 80: the framer's frame register enable was a LUT of the reset and the framer state, placed far from its load. The framer's strobes and data registers no longer take the reset, and the predictor registers its input so the crossing's ``rd_valid`` no longer meets the reset in a LUT (runs/links-ooc.md); one full-size seed of those changes over 8a8ab34 met every clock, ifm_sclk 94.12 and dac_sclk 153.21 MHz, without the report step and crossing check. Old and new predictor and framer were compared cycle by cycle in scratch simulations only (0 differences over 2 M and 1.5 M cycles), not proven equal. |

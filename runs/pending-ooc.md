@@ -700,3 +700,104 @@ output in the cycle the slot loads (4.26 ns clock to out, then 11 ns of
 logic and routing). A head queue deep enough to take the compare a cycle
 later is the next step. The change was reverted. The verdict was seen to
 fail on real failing runs only, not on a planted missing log.
+
+## Run 1: registered tag compares and single-adder counts
+
+`make pending-ooc` on the manager source of 8a8ab34 gave the figures of
+*Three seeds* again, 120.41 MHz on loop_clk at worst and 192.72 MHz on
+sram_clk. nextpnr reports one path per clock, so the routed SDF of each
+seed was also written (`--sdf`, same placement and routing) and every
+loop_clk endpoint timed from it with the arrival code of `flow/sdf_paths.py`
+in a scratch script. About 160 endpoints of seed 1 were above 7.0 ns, in
+groups that the three seeds shared: the bank slot tag compare into the
+segment-1 register, the direct queues' take into their head flags, the
+generation head tag into the comparators, the next-row counts and the bank
+write address.
+
+Each step below kept every port cycle for cycle. Every step was checked in a
+scratch build in which the released manager and the new one ran side by
+side on the same inputs and every output was compared on every edge: the
+runs of `make tb-pending`, `tb-pending-ring`, `tb-pending-bypass`,
+`pending-smoke` and `tb-loop`, and 90 more runs of the unit testbench
+(`random`, `job_flush`, `loop_reset` and `sram_reset` on seeds 5 to 24,
+`random` with the strict bypass on seeds 5 to 14), with 0 differences.
+The figures were made with the commands of `make pending-ooc` for the
+manager, with `--sdf` added.
+
+| Step | Change | loop_clk, seeds 1, 2, 3 | sram_clk, seeds 1, 2, 3 |
+|---|---|---|---|
+| start | 8a8ab34 | 122.17, 120.41, 127.57 | 192.72, 229.52, 208.59 |
+| A | slot tags compared two bits at a time into registers; registered generation head tag; `no_rw_check` on the banks; registered third-word flag; registered full flag on the response FIFO | 118.53, 125.71, 112.33 | 200.80, 205.51, 221.39 |
+| B | A, the bank write address kept per column, next-row counts through one adder | 126.47, 123.93, 122.34 | 224.22, 227.53, 230.20 |
+| C | B, the bank's output compared in its own registers for a slot loaded from it, one-hot segment-3 lane | 130.41, 128.49, 131.48 | 220.41, 224.82, 224.97 |
+| D | C, the full flag read from the synchronizer's second stage through a third flop | 126.28, 118.32, 125.34 | 213.36, 215.10, 228.57 |
+| E | D, the direct-queue, spill, stripe and read counts through one adder | 119.88, 133.30, 128.09 | 199.08, 205.93, 245.46 |
+| F | E, the run table split by FIFO place | 130.67, 138.12, 128.97 | 235.79, 229.83, 235.74 |
+
+Cause and fix, in order:
+
+- Yosys emulated read-first behaviour on the four next-row banks, which put
+  an address compare and a bypass multiplexer behind each EBR's output. A
+  read and a write never meet on one bank address, so the memories carry
+  `no_rw_check`, with an assertion that no read and write meet.
+- The head slot's 32-bit tag compare sat in the take (seeds 1 and 3 of the
+  start). The slots are now compared two bits at a time into 16 registers
+  against the reader's tag of the next cycle, and the take ANDs them. In A
+  the compare of a slot being loaded ran from the EBR's output, and B moved
+  the worst path there (`g_bank[1].memory` to `slot_tag_equal`, 8.07 ns on
+  seed 2). From C the bank's output has its own 16 registers, one LUT behind
+  the EBR, and a slot loaded in the cycle before uses them.
+- The generation head tag was a multiplexer of the tag ring with the late
+  pop added to its index, in front of the 36-bit compare (7.5 to 8.1 ns on
+  all seeds). It is now a register loaded with the next head, the pop only
+  picking between the two candidates.
+- The bank write address picked the column's pointer through a 16-way
+  multiplexer and the column-count decode (8.44 ns on seed 1 of A). Each
+  column now keeps its bank address in a register.
+- Counts with two adders in series (`buffer_stored`, 8.69 ns on seed 3 of
+  A; `chip_total`, 8.45 ns on seed 2 of D) step through one adder, the step
+  looked up from the one-bit causes.
+- The segment-3 request reached `request_open` through the lane compare
+  and the request flag of the named lane (8.17 ns on seed 3 of B). The
+  request buffer carries the lane one-hot.
+- On sram_clk the response FIFO's Gray full compare drove the write enable
+  of 22 distributed-RAM cells (5.19 ns on seed 1 of the start), and the word
+  index decode drove the word registers' reset (4.79 ns on seed 3). The
+  full flag is a register and a flag marks the third word.
+- In A to C the registered full flag was worked out from the synchronizer's
+  first stage, which leaves logic between the two `async_reg` stages. D
+  reads the second stage instead, through a third flop. C's figures are
+  therefore not of a source that was kept.
+- In E all three seeds ended in `row_left` on the request's column through
+  the run table's head bit into the distributed RAM's address (8.34, 7.50
+  and 7.81 ns). F keeps one table per place of the two-entry FIFO, both
+  addressed by the column.
+
+```
+F seed 1: Max frequency for clock 'loop_clk': 130.67 MHz (PASS at 125.00 MHz)
+F seed 2: Max frequency for clock 'loop_clk': 138.12 MHz (PASS at 125.00 MHz)
+F seed 3: Max frequency for clock 'loop_clk': 128.97 MHz (PASS at 125.00 MHz)
+```
+
+`make pending-ooc` then passed on the committed source of F, with the
+controller unchanged at sram_clk 264.83, 270.56 and 256.08 MHz and sys_clk
+274.80, 263.57 and 249.69 MHz. Resources of F on seed 1: 18,140
+TRELLIS_COMB, 9,469 TRELLIS_FF, 98 TRELLIS_RAMW and 49 DP16KD (start:
+18,008, 9,617, 98, 49). The flip-flops fell because the read-first
+emulation of the banks is gone.
+
+The steps show the noise of the placement as well: D differs from C only by
+five flops and a few LUTs on sram_clk, and seed 2 moved from 128.49 to
+118.32 MHz. F meets both clocks on all three seeds, but seed 3 is 3.97 MHz
+above 125 and a netlist change elsewhere in the unit can move it by more.
+
+Every new signal that stands for another has a simulation assertion against
+the value it replaces: the slot equalities, the generation head tag, the
+bank write address, the one-hot segment-3 lane, the third-word flag and the
+registered full flag, and an assertion that no bank read and write meet.
+Each was seen to fail once on a fault planted in a scratch copy (the compare
+of a loaded slot against a flipped bit, the head tag not moving on a pop,
+the column address with its lowest bit flipped, the one-hot built from the
+source lane, the
+third-word flag set a word early, the full flag cleared in reset, the read
+address forced onto the write address), in `make tb-pending`.
