@@ -122,6 +122,13 @@ What is met:
   200. Seed 3 has less than 4 MHz of margin, while netlist changes elsewhere
   in the unit have moved a seed by up to 10 MHz, and the reworked manager
   has not been placed in the complete design yet.
+- sys_clk and ifm_sclk are met on all four seeds of *Full-size run 15*
+  (commit 3da0082, ``make seeds``): sys_clk 134.6 to 140.0 and ifm_sclk 88.5
+  to 100.9 MHz, after the UDP engine's receive head buffer, the capture
+  unit's registered access and the interferometer's reset changes. Its
+  committed seed 1 and seeds 2 and 4 meet every clock, hold too; seed 3
+  missed sram_core_clk at 145.73 MHz on the SRAM controller's reset copy,
+  which 1ab4252 splits.
 - Every port has its pin, bank and IO type from the Trellis package
   database, checked against the device rules (``make pins-check``), and the
   DAC edge clock runs from CLKOP on its dedicated route.
@@ -188,11 +195,10 @@ Every missed target, failing test and unbuilt part, with its reason.
 |---|---|
 | Release rule | Met by *Full-size run 13* on commit 5aef8eb, not since: *Release run 2* (1d771c9) and *Full-size run 14* (8a8ab34) miss sys_clk on the committed seed 1 (122.84 and 122.31 MHz). Run 14 meets every clock on seed 3 only. Release 1.1 is not made; the next is `make release` from a clean checkout once the sys_clk and ifm_sclk rows below are fixed. |
 | Manager size | Manager and SRAM controller: about 17,400 LUTs and 49 EBRs against the 4,500 and 14 of the unit table, because of the on-chip next-row buffers and read-ahead. The estimates are not targets. In the placement the manager spreads over half the die. |
-| sys_clk in the complete design | The UDP engine, placed beside the SRAM controller at the bottom since it drives the host port, reached its receive buffer at the top through the buffer's pop and count logic: 122.31, 123.75 and 122.10 MHz on seeds 1, 2 and 4 of *Full-size run 14*. The current commit gives the engine a receive head buffer with a registered ready, a one-bit ``tx_room`` and a reset copy of its own, and registers the capture unit's read address and strobe (runs/control-ooc.md, run 12: control 179.4 to 181.5 MHz and capture 170.8 to 173.6 out of context on three seeds against 166.7). One full-size seed of those RTL changes over 8a8ab34 met every clock, sys_clk at 126.29 MHz, with a third path of the same shape left at 0.08 ns of slack: the engine's bus address through the capture unit's write decode into the ``arm`` flop's reset. Registering the capture write side as the read side is the next fix. The combined commit has not been placed at full size. |
-| ifm_sclk in the complete design | Seed 4 of *Full-size run 14* reached 78.81 MHz against 80: the framer's frame register enable was a LUT of the reset and the framer state, placed far from its load. The framer's strobes and data registers no longer take the reset, and the predictor registers its input so the crossing's ``rd_valid`` no longer meets the reset in a LUT (runs/links-ooc.md); one full-size seed of those changes over 8a8ab34 met every clock, ifm_sclk 94.12 and dac_sclk 153.21 MHz, without the report step and crossing check. Old and new predictor and framer were compared cycle by cycle in scratch simulations only (0 differences over 2 M and 1.5 M cycles), not proven equal. |
 | Shot link out of context | ``make links-ooc LINKS_SEED=2`` gives 142.23 MHz on shot_sclk against 166.69 for the shot link receiver with unchanged RTL (runs/links-ooc.md); the target runs seed 1 only by default. Not yet read. |
-| New assertions | The simulation assertions added with the control unit's receive buffer (no byte offered to the engine in reset, no reply byte pushed into a full FIFO, the capture answer held while the engine samples it) have not been seen to fail on a bad input, and ``tx_room``'s two-cycle age is argued, not proven. The doc pages on the control unit, clocks and links do not describe the receive head buffer, the engine's reset copy, the capture read stage or the framer and predictor reset changes yet. |
-| Reorder fault | No testbench raises F_REORDER (a bad turn opening or an IDLE word), so the rewired opening check of the reorder unit (runs/dac-ooc.md, run 7) equals the old one only through a simulation assertion. |
+| New assertions | Of the simulation assertions added with the control unit's receive buffer and the capture unit's register stages, two were seen to fail on faults planted in scratch copies: the capture answer held while the engine samples it (an answer one cycle late fails top_capture_window and top_capture_full) and the spacing of capture accesses after a write (a trigger on every write fails top_capture_window). The other two were planted too and did not fire, because no test reaches their condition: an engine reset stretched to 64 cycles offered it no byte in tb_ethernet, top_reset_sys or the capture cases, and a ``tx_room`` held high never filled the transmit FIFO. ``tx_room``'s two-cycle age is argued, not proven. |
+| Reorder fault | ``make dac-smoke`` now drives three bad turns (a SHOT opening, an end-marker opening, an IDLE-kind word in a turn), and each raises F_REORDER and blanks the bad word and every later one. A reorder unit that passed an IDLE-kind word on unchanged would not be seen, because the apply stage blanks every word that is not SHOT or SUBFIELD. The new checks are not rows of the DAC mutant table. |
+| Retimed logic | Retimed or rebuilt logic was compared with what it replaced in scratch simulations only, not proven equal: the interferometer predictor and framer (0 differences over 2 M and 1.5 M cycles, runs/links-ooc.md) and the reworked manager (110 runs with resets and job flushes, 0 differences, runs/pending-ooc.md). Each retimed manager signal has a simulation assertion, but the bank write-address assertion only sees its fault when one column is written in two consecutive cycles, and the response FIFO's full-flag assertion cannot fire in normal use, because the read credits keep that FIFO short of full. |
 | Routing time | A seed takes 40 to 107 minutes to route with router1 on this machine (2,419 to 6,406 s in *Release run 2*); router2 did not converge on this design (*Full-size run 6*). |
 | Largest size | ``rate_full_dense_4col_15000`` expects 90 M at 15,000 shots, above the specification's largest size with the manager (11,010 at four columns), and reaches 86.6 M. Listed as ``rate-runs`` in tests/known_misses.tsv. |
 | Smallest sizes | The manager holds 90 M from 66 and 30 shots at two and three columns where the ideal one holds 64 and 29, because a segment's first piece comes three cycles after its request; the request buffer added for loop_clk costs up to 1.1 M shots per second at the smallest sizes (*Loop-level rate runs, run 12*), and the derivation's coupling term was measured before it (doc/specification.rst). |
