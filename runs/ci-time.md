@@ -155,3 +155,11 @@ no row of the clock plan's crossing table. Commit 65d295c adds it to the
 domain-resets row. On 4757016 all 46 passed in 498 s (8 min 18 s wall),
 tb-top the longest at 493 s with the load. The apt step
 of `.ci/run` was not part of either run.
+
+## Clean clone of commit 108897d (release 1.1)
+
+`make test` from a fresh clone of commit 108897d into an empty build
+folder, with HOME set to an empty folder, on this machine while seed 2 of
+*Release run 3* was still routing beside it: 47 targets passed, none
+failed, in 264 s (4 min 24 s wall). The apt step of `.ci/run` was not part
+of this run.
