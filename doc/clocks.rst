@@ -237,6 +237,7 @@ lane words                     loop_clk, dac_sclk   dac_sclk, loop_clk   async_f
 dispatch order                 loop_clk, dac_sclk   dac_sclk, loop_clk   async_fifo                   ``apply.reorder.order_queue.*``                        skew
 reorder resets                 loop_clk, dac_sclk   dac_sclk, loop_clk   reset_sync                   ``apply.reorder.loop_reset_to_dac.*``                  period
                                                                                                       ``apply.reorder.dac_reset_to_loop.*``
+                                                                                                      ``apply.reorder.order_head.*``
 beam kill and request          osc_clk, sys_clk     dac_sclk             sync_bit                     ``dac_link.gearbox.kill_sync.*``                       period
                                                                                                       ``dac_link.gearbox.request_sync.*``
 configuration to the loop      sys_clk, loop_clk    loop_clk, sys_clk    cfg_sync                     ``cfg_to_loop.*``                                      period
@@ -278,6 +279,12 @@ domain resets                  any                  loop_clk, sram_clk,  reset_s
                                                     shot_sclk, ifm_sclk,
                                                     rgmii_rx_clk
 ============================== ==================== ==================== ============================ ====================================================== ==============
+
+Synthesis can name a synchronizer's last flop after the logic it drives,
+so a row can list a pattern outside the synchronizer. The last stage of
+``loop_reset_to_dac`` is named ``apply.reorder.order_head.reset_*`` after
+the head buffer of the dispatch order, and *Release run 3* found its
+asynchronous set under that name.
 
 The bounds are these, and ``make seeds`` and ``make full-top`` check each
 routed path against its bound on every seed they route
