@@ -163,3 +163,11 @@ folder, with HOME set to an empty folder, on this machine while seed 2 of
 *Release run 3* was still routing beside it: 47 targets passed, none
 failed, in 264 s (4 min 24 s wall). The apt step of `.ci/run` was not part
 of this run.
+
+## Clean clone of commit 8d98e73 (release 1.1)
+
+The same on the release commit itself, whose source differs from 108897d
+only in documents and run records: 47 targets passed, none failed, in 548 s
+(9 min 8 s wall), while the four seeds of *Release run 4* were placing
+beside it. tb-top was the longest target. The apt step of `.ci/run` was not
+part of this run.
