@@ -129,8 +129,8 @@ Word Field    Format       Meaning
 7    rgyy     s2.22 (24)   reciprocal of gyy, for the cut
 8    fx       s18 (18)     field position of the tile origin, grid units
 9    fy       s18 (18)     field position of the tile origin, grid units
-10   .        .            reserved, zero
-11   .        .            reserved, zero
+10   txy      s13 (13)     x trapezoid term, 2^-28 per square grid unit
+11   tyx      s13 (13)     y trapezoid term, 2^-28 per square grid unit
 12   .        .            reserved, zero
 13   .        .            reserved, zero
 14   .        .            reserved, zero
@@ -142,11 +142,26 @@ Fields narrower than 32 bits sit in the low bits of the word, sign-extended to
 32 bits. ``sM.F`` is signed with M integer bits (sign included) and F fraction
 bits.
 
-In release 1.x every bit of words 10 to 14 and bits ``[31:13]`` of the check
-word must be zero. A nonzero bit there is a table fault (F_TABLE_RESERVED),
-and a check word that names another index or bank is one too
-(F_TABLE_CHECK). *Field stitching corrector specification*, section
-Reserved table bits, gives the handling and the reason.
+The trapezoid terms are integers ``T`` with a weight of 2^-28 per square
+grid unit, so the term ``txy*x*y`` moves a point by ``T*x*y / 2^28`` grid
+units. At the corner of a 4,095-unit tile the range of -4,096 to 4,095
+reaches -255.88 to 255.81 grid units, in steps of 0.06247, just under a
+sixteenth.
+The limits that the host must keep are derived in *Field stitching corrector
+specification*, section Trapezoid terms.
+
+In release 2.0 the following are table faults (F_TABLE_RESERVED):
+
+* a word 10 or 11 whose bits ``[31:13]`` are not all equal to bit 12, that
+  is, not a sign-extended 13-bit value,
+* a nonzero bit in words 12 to 14,
+* a nonzero bit in ``[31:13]`` of the check word.
+
+A check word that names another index or bank is a table fault too
+(F_TABLE_CHECK). Release 1.1, the golden image, also raises F_TABLE_RESERVED
+for any nonzero bit of words 10 and 11, because it has no trapezoid terms.
+*Field stitching corrector specification*, section Reserved table bits,
+gives the handling and the reason.
 
 Transform and cut
 -----------------
@@ -155,10 +170,23 @@ A lane takes a piece ``(x, y, w, h)`` of subfield ``S`` with S's coefficients.
 All intermediate values are exact integers (no overflow at the widths used by
 the RTL, which are at least 44 bits for the sums).
 
+0. Local gains at the piece's origin, with the trapezoid terms rounded to the
+   gains' 22 fraction bits, nearest with halves up::
+
+       AX = (txy*y + (1 << 5)) >>> 6
+       AY = (tyx*x + (1 << 5)) >>> 6
+       GX = gxx + AX
+       GY = gyy + AY
+
+   For ``|x|`` and ``|y|`` below 8,192, ``|AX|`` and ``|AY|`` stay below
+   2^19, so GX and GY fit s3.22 (25 bits). For example ``txy = -37`` at
+   ``y = 100`` gives ``AX = (-3,700 + 32) >>> 6 = -58``, the nearest
+   integer to -57.81.
+
 1. Corrected origin at 22 fraction bits::
 
-       PX = gxx*x + gxy*y + (ox << 14)
-       PY = gyx*x + gyy*y + (oy << 14)
+       PX = GX*x + gxy*y + (ox << 14)
+       PY = gyx*x + GY*y + (oy << 14)
 
 2. Right cut, only if the right edge is hard::
 
@@ -186,8 +214,8 @@ the RTL, which are at least 44 bits for the sums).
    DAC grid whenever their subfields' maps agree there::
 
        R(v) = (v + (1 << 21)) >>> 22
-       X0 = R(PX)       X1 = R(PX + gxx*ws)
-       Y0 = R(PY)       Y1 = R(PY + gyy*hs)
+       X0 = R(PX)       X1 = R(PX + GX*ws)
+       Y0 = R(PY)       Y1 = R(PY + GY*hs)
        word.x = fx + X0     word.w = X1 - X0
        word.y = fy + Y0     word.h = Y1 - Y0
 
@@ -195,6 +223,13 @@ the RTL, which are at least 44 bits for the sums).
    ``X0 >= -m``, ``Y0 >= -m``, ``X1 <= L + m``, ``Y1 <= L + m``,
    ``0 <= word.w < 8192`` and ``0 <= word.h < 8192``, and ``word.x`` and
    ``word.y`` fit in 18 signed bits.
+
+The cuts of steps 2 and 3 use the base reciprocals and no trapezoid term,
+and their product ``NX * rgxx`` (or ``NY * rgyy``) is kept exact. The part
+that stays keeps the piece's origin, so steps 1 and 4 use the GX and GY of
+step 0. A piece sent to a neighbor is evaluated again at its own origin in
+the neighbor's frame, with the neighbor's terms. With ``txy = tyx = 0``,
+AX and AY are zero and every result is that of release 1.x.
 
 A piece that goes right from the last column becomes a piece of column 0 of
 the next stripe in the same row. A piece whose size after a cut is zero cannot

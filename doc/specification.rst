@@ -60,6 +60,11 @@ first cut and the other left of it.
 A corrected piece outside its owner's extended tile is a table fault. Its
 word is poisoned and blanked at the apply stage.
 
+The coefficients are a gain, rotation and offset per axis and, from release
+2.0, a trapezoid term per axis (section Trapezoid terms). The cuts use the
+base map alone, so the tiling, the forward-only rule and the five-piece
+bound above hold whatever the terms are.
+
 Output order
 ------------
 
@@ -214,24 +219,243 @@ piece of its subfield.
 Reserved table bits
 ~~~~~~~~~~~~~~~~~~~
 
-A table entry with a nonzero reserved bit (*Record formats and arithmetic*,
+A table entry with a reserved bit set (*Record formats and arithmetic*,
 section Table entry) is a table fault, F_TABLE_RESERVED, and is handled as
 a check-word mismatch is. The entry is never cached, every piece of the
 subfield is poisoned and blanked at the apply stage, and the fault latches.
 If the check word also names another index or bank, F_TABLE_CHECK is raised
 as well. A parity error in the entry hides both, as it hides a check-word
-mismatch alone.
+mismatch alone. In release 2.0 the reserved bits are words 12 to 14, the
+check word above index and bank, and the bits of words 10 and 11 above a
+sign-extended 13-bit term.
 
-The rule protects the golden image. Release 1.x lanes ignore words 10 to 14,
-and the next release puts the trapezoid terms of its subfields in words 10
-and 11. When an update to that release fails, the board boots the golden
-image and the host loads the same tables. An image that ignored those words
-would expose every shot without its trapezoid terms and latch nothing.
-Release 1.0 is such an image, and because it compares only the low 13 bits
-of the check word, not even a flag there could stop it, so it never goes
-into the golden region. Release 1.1, the first golden image, refuses these
+The rule protects the golden image. Release 2.0 carries the trapezoid terms
+of its subfields in words 10 and 11. When an update to it fails, the board
+boots the golden image and the host may load the same tables. An image that
+ignored those words would expose every shot without its trapezoid terms and
+latch nothing. Release 1.0 is such an image, and because it compares only
+the low 13 bits of the check word, not even a flag there could stop it, so
+it never goes into the golden region. Release 1.1, the first golden image,
+treats any nonzero bit of words 10 to 14 as reserved and refuses these
 tables. Every subfield whose entry carries a trapezoid term is blanked, and
-the host sees F_TABLE_RESERVED.
+the host sees F_TABLE_RESERVED. A later format can use words 12 to 14 and
+the check word's upper bits in the same way, since release 2.0 refuses them.
+
+Trapezoid terms
+---------------
+
+Release 2.0 adds a trapezoid term to each axis of the transform, in the
+subfield's own frame::
+
+    x' = gxx x + gxy y + txy x y + ox
+    y' = gyx x + gyy y + tyx x y + oy
+
+The lane folds each term into a local gain at the piece's origin,
+``GX = gxx + txy y`` and ``GY = gyy + tyx x``, and then runs the transform of
+release 1.x with GX and GY in place of gxx and gyy, for the origin and both
+edges (*Record formats and arithmetic*, section Transform and cut, step 0).
+Every piece of a shot is evaluated at its own origin, so a trapezoid is
+followed from piece to piece, but each piece is still sent as a rectangle.
+The cuts keep the base reciprocals ``rgxx`` and ``rgyy``.
+
+Two limits decide which terms a job may use: the stitching tolerance, which
+depends on the shot size, and the margin budget, which depends on ``L`` and
+``m``. The host must keep both in its tables and its pattern data. The
+hardware checks only the second, through the tile check.
+
+Coefficient format
+~~~~~~~~~~~~~~~~~~
+
+The term at the corner of the largest tile sets the format. At
+``x = y = 4,095`` the product ``x y`` is 16,769,025. With a weight of 2^-28
+per square grid unit, one step of the coefficient moves that corner by
+16,769,025 / 2^28 = 0.06247 grid unit, just under a sixteenth, and the 13
+bits from -4,096 to 4,095 reach -255.88 to 255.81 grid units. The s2.22
+format that release 1.0 reserved for these words has a step of 2^-22, which
+is 3.998 grid units at the same corner, far coarser than the DAC grid.
+
+The lane rounds ``txy y`` to the gains' 22 fraction bits. This moves a point
+by at most ``2^-23 |x|``, 0.0005 grid unit at ``x = 4,111``, and the model
+does the same rounding bit for bit.
+
+On a large tile only a small part of the range is usable, as the limits below
+show. The full range is there for small tiles, where the same corner term
+needs a larger coefficient.
+
+Stitching error
+~~~~~~~~~~~~~~~
+
+A rectangle cannot follow the skew of the map. The right edge of a staying
+piece ``(x, y, w, h)`` is placed where the map puts it at the piece's bottom,
+and at its top the map would put it further out by ``txy (x + w) h``. In
+the same way the top edge is exact at its left end and off by
+``tyx (y + h) w`` at its right end. The stitching error of a piece, measured
+against the image of its design edges under its owner's map and beyond the
+rounding to the DAC grid, is therefore at most:
+
+* ``|txy| (|x| + w) h`` on x,
+* ``|tyx| (|y| + h) w`` on y.
+
+The left and bottom edges are off by less. Where two edges meet in design
+coordinates, their errors add. At a hard right edge the neighbor's piece
+starts near its own ``x = 0``, where its term is almost zero, so the staying
+piece's error opens a wedge between the two pieces when ``txy`` is positive
+and makes them overlap when it is negative.
+
+Example (review row T1). Take ``L = 4,095``, two neighbors with the same
+table, unit gains and ``txy = 8 / 4,095^2`` (``T = 128``). The shot (4,000, 1,000, 200, 2,000)
+is cut at 4,095, and the staying piece (4,000, 1,000, 95, 2,000) gets
+``GX = 1 + 2,000 x 2^-22`` and is sent with ``X0 = 4,002`` and ``X1 = 4,097``.
+The map takes the design edge ``x = 4,095`` to 4,096.95 at ``y = 1,000`` but
+to 4,100.86 at ``y = 3,000``, so at its top the word reaches only design
+``x = 4,091.15``. The neighbor's piece starts at 4,095 over its whole
+height. A wedge 3.86 grid units wide at the top and 2,000 tall is not
+exposed (for a negative ``txy`` it would be exposed twice). The bound gives
+128 x 4,095 x 2,000 / 2^28 = 3.91, and the rounding of ``X1`` takes the
+rest. A bound built from the piece's own width, ``|txy| w h``, would give
+0.09.
+
+Evaluating the gains at the middle of the piece instead of its origin would
+halve the error. Release 2.0 evaluates them at the origin.
+
+Stitching tolerance
+~~~~~~~~~~~~~~~~~~~
+
+We set the stitching tolerance at a quarter of a grid unit per edge, so a
+seam opens or overlaps by at most half a grid unit, which is what the
+rounding of one edge to the DAC grid already allows. A staying piece that
+keeps to the margin budget below has ``|x| + w`` and ``|y| + h`` of at most
+``L + m``. With ``H`` the largest shot size of the job (height for the x
+term, width for the y term), every edge keeps the tolerance when::
+
+    |T| (L + m) H / 2^28 <= 1/4,   that is   |T| H <= 2^26 / (L + m)
+
+At ``L = 4,095`` and ``m = 16`` this is ``|T| H <= 16,324``. The largest
+coefficient for a given shot size follows, and the same pairs read backwards
+give the largest shot size for a given coefficient (``m = 16``):
+
+=================== ============ ============ ============
+Largest shot size   L = 1,024    L = 2,048    L = 4,095
+=================== ============ ============ ============
+64                  1,008        508          255
+128                 504          254          127
+256                 252          127          63
+512                 126          63           31
+1,024               .            31           15
+2,048               .            .            7
+largest allowed     65 (991)     16 (2,015)   4 (4,062)
+=================== ============ ============ ============
+
+The table of the example in section Stitching error is about 16 times
+over the tolerance, which allows ``|T|`` up to 8 for its 2,000-unit shot.
+
+The host keeps the tolerance, through its tables and the shot sizes of its
+pattern data. The hardware does not check it: a piece past the tolerance
+still lies inside its extended tile and is exposed as computed.
+
+Margin budget
+~~~~~~~~~~~~~
+
+The soft margin ``m`` is shared by everything that can move a piece's edge
+outward, and the tile check allows exactly ``m`` (``-m <= X0`` and
+``X1 <= L + m``, the same on y). We keep one budget for every edge:
+
+========= ======================================================================
+Share     What it is
+========= ======================================================================
+``u``     how far the pattern data runs past ``L`` at an edge with no later
+          neighbor, where shots are not cut (release 1.x allows up to ``m``)
+``D``     how far the base map (gains, rotation and offset) moves such an edge
+          outward, and at a seam how far the two neighbors' base maps disagree
+``tau``   the trapezoid term inside the extended tile,
+          ``|T| L (L + m) / 2^28``. It moves a soft edge outward, and at a hard
+          edge it is the cut's offset (section Cut tolerance)
+``r``     0.25 grid unit for rounding: the cut's half unit beyond the DAC
+          grid's for gains above 1, its 4-bit numerator, the reciprocal's last
+          bit and the neighbor's term over the few units between the cut and
+          the seam, for any gain below 1.2
+========= ======================================================================
+
+The budget holds when ``u + D + tau + r <= m``. For a given ``L`` and ``m`` it
+permits::
+
+    |T| <= (m - u - D - 0.25) 2^28 / (L (L + m))
+
+=========== ============== ============ ============ ============
+L, m        Steps per unit u + D = 0    u + D = 4    u + D = 8
+=========== ============== ============ ============ ============
+4,095, 16   15.95          251          187          123
+4,095, 32   15.88          504          440          377
+2,048, 16   63.50          1,000        746          492
+1,024, 16   252.06         3,969        2,961        1,953
+=========== ============== ============ ============ ============
+
+A job uses the smaller of this limit and that of the stitching tolerance. At
+``L = 4,095`` and ``m = 16`` with shots up to 256 grid units, the tolerance
+allows 63 and the budget 251 with ``u + D = 0``, so the job may use up
+to 63.
+
+Example (review row T4). Take ``L = 4,095``, ``m = 16``, the identity as base
+map, and the last column of the job's last stripe, whose right edge has no
+later neighbor and stays soft. The shot (4,094, 4,000, 17, 10) ends at
+``x + w = 4,111 = L + m``, which release 1.x accepts, so ``u = 16`` and
+nothing is left for a term. With ``txy = 15 / L^2`` (``T = 240``, well inside
+the format's range), ``GX = 1 + 15,000 x 2^-22`` and ``X1 = 4,126``, beyond
+4,111. The piece is a table fault, and a job that release 1.x would write is
+blanked. The same table with ``u + D = 0`` keeps the budget, since 240 is
+below 251.
+
+A table beyond the budget gives table faults, never a wrong exposure. A
+piece whose corrected edges leave the extended tile fails the tile check, so
+it raises F_TILE and its word is poisoned and blanked. Ownership is decided
+in design coordinates by the base map, so no piece moves to another subfield
+or is exposed twice because of a term.
+
+Cut tolerance
+~~~~~~~~~~~~~
+
+The cuts use the base reciprocals, so a cut lands where the base map meets
+the hard edge, while the full map meets it elsewhere. The distance is at
+most the term at the tile corner divided by the gain, ``|t| L^2 / g`` design
+units, plus the rounding of release 1.x (half a design unit and the 4-bit
+numerator). At ``L = 4,095`` and ``T = 251`` that is 15.68 design units. In
+corrected coordinates the staying piece then ends up to ``tau`` past the hard
+edge, or, where the host has set the neighbor's offset to follow the term,
+the forwarded piece starts up to ``tau`` inside the neighbor's soft margin.
+The margin budget keeps both within the ``m`` that the tile check allows.
+A scratch script of this arithmetic, not kept in the repository, tried
+272,000 random tables within the budget (``L`` from 333 to 4,095, ``m`` from
+4 to 32) with pieces at soft edges, at hard edges and forwarded, and found
+no ``X1`` above ``L + m`` and no ``X0`` below ``-m``. At the budget's limit
+with the identity map and ``L = 4,095``, ``X1`` reaches ``L + m`` exactly.
+
+Because the cuts do not see the terms, the split decisions, the five-piece
+bound, the segment-3 argument and the split fraction are those of release
+1.x.
+
+Release 1.x compatibility
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With both terms zero, ``AX`` and ``AY`` are zero and release 2.0 gives word
+for word the output of release 1.x on every case. This needs the cut product
+``NX * rgxx`` to stay exact. Narrowing the reciprocal to s2.16 to save a
+multiplier would move cuts on tables without terms (review row T3). With
+``L = 4,095``, zero offset and rotation and ``rgxx = 0x3FEDFF``, ``NX`` is
+65,520 and release 1.x computes 4,090.5001, which rounds to a cut at 4,091.
+The narrowed reciprocal 0xFFB7 gives 4,090.4386 and a cut at 4,090, so the
+shot (4,000, y, 200, h) would split into pieces 90 and 110 wide instead of
+91 and 109.
+
+After a reconfiguration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A failed update boots the golden image, release 1.1, which refuses every
+entry with a nonzero word 10 or 11. ``TABLE_COUNT`` is zero after any
+configuration, so the host always reloads its tables, and it reads VERSION
+first to choose their format. With release 1.1 it loads tables without
+terms, if the job can be written without them, or stops. With release 2.0 the
+terms are allowed. The steps are in *Interface specification*, section
+Tables.
 
 Rates and budgets
 -----------------
@@ -759,6 +983,7 @@ configuration the host reads VERSION first to learn which release runs. It
 then loads the tables in that release's format and writes ``TABLE_COUNT``
 again, because ``TABLE_COUNT`` is zero after configuration and every
 subfield would otherwise be a range fault. The order of these steps is in
-*Register map and packet format*, section Start-up sequence. A table that
+*Register map and packet format*, section Start-up sequence, and the choice
+of table format in *Interface specification*, section Tables. A table that
 the host has left in a later release's format is refused under the rule of
 section Reserved table bits, never exposed.
