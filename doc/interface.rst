@@ -200,6 +200,47 @@ its arbitration between the clients and the order in which it serves them
 are not documented. What the architecture requires of it is stated under
 each meeting below.
 
+Tables
+------
+
+The host writes table entries into the SRAM with TABLE_WRITE, one entry of
+16 words at ``bank * 65536 + index * 16``. The fields are those of *Record
+formats and arithmetic*, section Table entry. Release 2.0 takes the trapezoid terms in
+words 10 and 11 as signed 13-bit integers, sign-extended to 32 bits, with a
+weight of 2^-28 per square grid unit. A fetch raises F_TABLE_RESERVED, and
+poisons and blanks every piece of the subfield, when the entry has:
+
+* a word 10 or 11 whose bits ``[31:13]`` differ from bit 12,
+* a nonzero bit in words 12 to 14,
+* a nonzero bit in ``[31:13]`` of the check word.
+
+The golden image, release 1.1, raises the same fault for any nonzero bit of
+words 10 and 11.
+
+The limits on the terms that keep seams and margins (*Field stitching
+corrector specification*, section Trapezoid terms) are the host's to keep.
+The device checks only the margin, through the tile check, and a table that
+breaks it gives F_TILE for the pieces concerned.
+
+After any configuration the SRAM may still hold tables, but ``TABLE_COUNT``
+reads zero, so the host always reloads them. It first reads VERSION:
+
+=============== ===============================================================
+VERSION         Host action
+=============== ===============================================================
+0x00020000      Release 2.0. Load the tables with their trapezoid terms.
+0x00010001      Release 1.1, the golden image, after a failed update. Load
+                tables whose words 10 and 11 are zero, if the job may be
+                written without its terms, or stop and report the failed
+                update. Tables with terms would have every subfield that uses
+                them blanked with F_TABLE_RESERVED.
+any other       Stop. Release 1.0 is never in the golden region, and no other
+                release is known to this host.
+=============== ===============================================================
+
+These are the first two steps of the start-up sequence in *Register map and
+packet format*.
+
 Ethernet and register protocol
 ------------------------------
 
@@ -252,9 +293,10 @@ reset.
 
 After any configuration, FAULT shows F_POWER_UP and ``TABLE_COUNT`` reads
 zero. VERSION names the release that runs, which is the golden image's after
-a failed update. Every subfield is a range fault until the host
-has reloaded the tables and the configuration registers in the order of
-*Register map and packet format*, section Start-up sequence.
+a failed update. Every subfield is a range fault until the host has reloaded
+the tables in the format of that release (section Tables above) and the
+configuration registers in the order of *Register map and packet format*,
+section Start-up sequence.
 
 Board status and reset
 ----------------------

@@ -78,8 +78,8 @@ bits read as zero) or W1C (write one to clear).
 Address Name             Access Reset        Meaning
 ======= ================ ====== ============ ===================================================
 0x000   ID               R      0x46534301   "FSC" and register interface version 1
-0x004   VERSION          R      0x00010001   image version, major in [31:16], minor in [15:0]
-                                             (release 1.1)
+0x004   VERSION          R      0x00020000   image version, major in [31:16], minor in [15:0]
+                                             (release 2.0)
 0x008   CONTROL          E/RW   0            [0] job_start (E), [1] fault clear (E, clears every
                                              FAULT bit), [2] beam enable request (RW),
                                              [3] PHY reset (RW)
@@ -147,7 +147,8 @@ format. Before the first job the host therefore:
 1. reads ID and VERSION to learn which release runs, since a failed update
    boots the golden image,
 2. writes the tables in that release's format into bank 0 with TABLE_WRITE
-   and reads them back,
+   and reads them back (*Interface specification*, section Tables, says
+   which format each release takes),
 3. writes PITCH, MARGIN, COLUMNS, TABLE_COUNT, DEFL_MIN and DEFL_MAX,
 4. writes ``CONTROL[0]`` (job start) and then ``CONTROL[1]`` (clear), and
    repeats both until FAULT reads zero, because the links can raise faults
