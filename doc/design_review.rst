@@ -172,11 +172,11 @@ Plan review
      - medium
      - 16-word entries with the next-row region cut to 167,504 words. The
        trapezoid products are short and built in LUTs, so the lane keeps its
-       multiplier count.
-     - Nothing yet. The trapezoid terms belong to the release after 1.0,
-       which has not been started, so its per-lane utilization cannot be
-       compared.
-     - open
+       multiplier count. Row T3 changes the second part: one product goes on
+       an added multiplier and the other in the fabric.
+     - The lane resource table of release 2.0, against the release 1.1 lane
+       with the same synthesis settings.
+     - open: test not yet run
    * - R14
      - A corner shot whose neighbors' corrections differ by 3 grid units
        gives five pieces, and column 0 closes early, so lanes do not close
@@ -266,8 +266,9 @@ Trapezoid change review
 -----------------------
 
 The trapezoid change was reviewed alone in the same way. Row T2 concerns the
-golden image and is fixed in release 1.1. The rows on the lanes' arithmetic
-belong to the trapezoid release.
+golden image and is fixed in release 1.1. Rows T1, T3 and T4 belong to
+release 2.0, whose limits are derived in *Field stitching corrector
+specification*, section Trapezoid terms.
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +280,26 @@ belong to the trapezoid release.
      - Fix
      - Covered by
      - Status
+   * - T1
+     - ``L = 4,095``, two neighbors with the same table, unit gains and
+       ``txy = 8 / 4,095^2`` (``T = 128``). The shot (4,000, 1,000, 200,
+       2,000) is cut at 4,095. The staying piece's right edge is exact at its
+       bottom and reaches only design x 4,091.15 at its top, while the
+       neighbor's left edge has no skew. A wedge up to 3.86 units wide and
+       2,000 tall is not exposed (exposed twice for a negative ``txy``). The
+       plan's bound ``|t| w h`` gives 0.09.
+     - high
+     - The bound is ``|txy| (|x| + w) h`` on x and ``|tyx| (|y| + h) w`` on
+       y. The specification states it as the stitching error, sets a
+       tolerance of a quarter grid unit per edge and derives from it the
+       largest coefficient for each shot size (``|T| H <= 2^26 / (L + m)``,
+       4 for the largest shot at ``L = 4,095``), which the host's tables
+       must keep. Evaluating the gains at the piece's middle would halve the
+       error, and release 2.0 keeps the origin.
+     - The model's unit test seam_bound, which checks the seam error against
+       the bound at the largest ``L``, coefficient and shot, and the
+       top-level case top_trap_t1_worst at that limit.
+     - open: test not yet run
    * - T2
      - The update region holds a release with trapezoid terms, its rewrite
        fails and the board boots the golden image. A golden image that
@@ -299,3 +320,37 @@ belong to the trapezoid release.
        fail. Both cases pass in CI and the plant is caught (``make test``
        on 8a8ab34).
      - covered
+   * - T3
+     - Narrowing the cut's reciprocal to s2.16 to free a multiplier. With
+       ``L = 4,095`` and ``rgxx = 0x3FEDFF`` release 1.x cuts at 4,091
+       (4,090.5001 rounds up) and the narrowed product at 4,090 (4,090.4386).
+       The shot (4,000, y, 200, h) with zero terms then splits into pieces 90
+       and 110 wide instead of 91 and 109, so the release with zero terms no
+       longer matches the one before.
+     - medium
+     - The cut product stays exact. One trapezoid product goes on one added
+       multiplier (19 of the 19.8 that a tenth allows) and the other in the
+       fabric. With both terms zero, release 2.0 must give the output of
+       release 1.1 word for word.
+     - Every top-level and model case of release 1.1, unchanged, on the
+       release 2.0 image, and the lane resource table of release 2.0 against
+       the release 1.1 lane.
+     - open: test not yet run
+   * - T4
+     - ``L = 4,095``, ``m = 16``, identity base map, the last stripe's last
+       column, where the right edge has no later neighbor and stays soft. The
+       shot (4,094, 4,000, 17, 10) ends at ``L + m``, which release 1.x
+       accepts. With ``t = 15 / L^2`` (``T = 240``), inside the plan's range,
+       ``X1 = 4,126 > 4,111``, a table fault that blanks a job release 1.x
+       would write.
+     - medium
+     - One margin budget in the specification: the data's use of the margin
+       at edges with no later neighbor, the correction's displacement there,
+       the cut's offset and the rounding, together at most ``m``. The
+       coefficient range follows from what remains (``|T|`` up to 251 at
+       ``L = 4,095`` and ``m = 16`` with nothing else in the margin). A table
+       beyond it gives table faults (F_TILE), never a wrong exposure.
+     - The top-level cases top_trap_margin_inside (at the budget's limit,
+       exposed), top_trap_margin_over_right and top_trap_margin_over_top
+       (over it on each soft edge with no later neighbor, a table fault).
+     - open: test not yet run

@@ -110,9 +110,12 @@ nearest step: gains and rotation terms are plain ratios, ``ox``, ``oy``,
 Missing gains default to 1 and everything else to 0. A missing ``rgxx`` or
 ``rgyy`` is computed as ``round(2^44 / gxx)``, the same rule the generator
 uses. Every stripe uses bank 0 unless a ``BANK`` line names a later first
-stripe. Without a ``STAGE`` line the stage error is zero. ``txy`` and
-``tyx`` fill words 10 and 11, which are reserved in release 1.x, so a
-nonzero value makes the entry a table fault (F_TABLE_RESERVED).
+stripe. Without a ``STAGE`` line the stage error is zero.
+
+``txy`` and ``tyx`` are the exception to these units. They take the raw
+signed 13-bit coefficient ``T`` of words 10 and 11 as an integer from -4,096
+to 4,095, never a ratio, so ``txy=-37`` means -37 x 2^-28 per square grid
+unit. The value is written to its word sign-extended to 32 bits.
 
 The job:
 
