@@ -146,9 +146,8 @@ The trapezoid terms are integers ``T`` with a weight of 2^-28 per square
 grid unit, so the term ``txy*x*y`` moves a point by ``T*x*y / 2^28`` grid
 units. At the corner of a 4,095-unit tile the range of -4,096 to 4,095
 reaches -255.88 to 255.81 grid units, in steps of 0.06247, just under a
-sixteenth.
-The limits that the host must keep are derived in *Field stitching corrector
-specification*, section Trapezoid terms.
+sixteenth. The limits that the host must keep are derived in *Field
+stitching corrector specification*, section Trapezoid terms.
 
 In release 2.0 the following are table faults (F_TABLE_RESERVED):
 
@@ -180,7 +179,7 @@ the RTL, which are at least 44 bits for the sums).
 
    For ``|x|`` and ``|y|`` below 8,192, ``|AX|`` and ``|AY|`` stay below
    2^19, so GX and GY fit s3.22 (25 bits). For example ``txy = -37`` at
-   ``y = 100`` gives ``AX = (-3,700 + 32) >>> 6 = -58``, the nearest
+   ``y = 100`` gives ``AX = (-3700 + 32) >>> 6 = -58``, the nearest
    integer to -57.81.
 
 1. Corrected origin at 22 fraction bits::

@@ -303,9 +303,10 @@ piece's error opens a wedge between the two pieces when ``txy`` is positive
 and makes them overlap when it is negative.
 
 Example (review row T1). Take ``L = 4,095``, two neighbors with the same
-table, unit gains and ``txy = 8 / 4,095^2`` (``T = 128``). The shot (4,000, 1,000, 200, 2,000)
-is cut at 4,095, and the staying piece (4,000, 1,000, 95, 2,000) gets
-``GX = 1 + 2,000 x 2^-22`` and is sent with ``X0 = 4,002`` and ``X1 = 4,097``.
+table, unit gains and ``txy = 8 / 4,095^2`` (``T = 128``). The shot
+(4,000, 1,000, 200, 2,000) is cut at 4,095, and the staying piece
+(4,000, 1,000, 95, 2,000) gets ``GX = 1 + 2,000 x 2^-22`` and is sent with
+``X0 = 4,002`` and ``X1 = 4,097``.
 The map takes the design edge ``x = 4,095`` to 4,096.95 at ``y = 1,000`` but
 to 4,100.86 at ``y = 3,000``, so at its top the word reaches only design
 ``x = 4,091.15``. The neighbor's piece starts at 4,095 over its whole
