@@ -207,8 +207,9 @@ The host writes table entries into the SRAM with TABLE_WRITE, one entry of
 16 words at ``bank * 65536 + index * 16``. The fields are those of *Record
 formats and arithmetic*, section Table entry. Release 2.0 takes the
 trapezoid terms in words 10 and 11 as signed 13-bit integers, sign-extended
-to 32 bits, with a weight of 2^-28 per square grid unit. A fetch raises F_TABLE_RESERVED, and
-poisons and blanks every piece of the subfield, when the entry has:
+to 32 bits, with a weight of 2^-28 per square grid unit. A fetch raises
+F_TABLE_RESERVED, and poisons and blanks every piece of the subfield, when
+the entry has:
 
 * a word 10 or 11 whose bits ``[31:13]`` differ from bit 12,
 * a nonzero bit in words 12 to 14,
