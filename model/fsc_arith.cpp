@@ -241,14 +241,23 @@ DacWord decode_dac(uint64_t value) {
 
 static int64_t round_grid(int64_t value) { return asr(value + (1ll << 21), 22); }
 
+// Trapezoid term at the origin, rounded to the gain's 22 fraction bits with halves up
+Gains local_gains(const Coef& coef, int64_t x, int64_t y) {
+  Gains gains;
+  gains.gx = coef.gxx + asr(coef.txy * y + (1ll << 5), 6);
+  gains.gy = coef.gyy + asr(coef.tyx * x + (1ll << 5), 6);
+  return gains;
+}
+
 Placement place_piece(const Coef& coef, const Piece& stay, int pitch, int margin) {
   Placement result;
-  int64_t px = coef.gxx * stay.x + coef.gxy * stay.y + (coef.ox << 14);
-  int64_t py = coef.gyx * stay.x + coef.gyy * stay.y + (coef.oy << 14);
+  Gains gains = local_gains(coef, stay.x, stay.y);
+  int64_t px = gains.gx * stay.x + coef.gxy * stay.y + (coef.ox << 14);
+  int64_t py = coef.gyx * stay.x + gains.gy * stay.y + (coef.oy << 14);
   result.X0 = round_grid(px);
-  result.X1 = round_grid(px + coef.gxx * stay.w);
+  result.X1 = round_grid(px + gains.gx * stay.w);
   result.Y0 = round_grid(py);
-  result.Y1 = round_grid(py + coef.gyy * stay.h);
+  result.Y1 = round_grid(py + gains.gy * stay.h);
 
   result.word.kind = DAC_SHOT;
   result.word.x = coef.fx + result.X0;

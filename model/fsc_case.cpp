@@ -159,8 +159,8 @@ Case parse_case(const std::string& text, const std::string& name) {
         else if (field == "rgyy") c.rgyy = reader.fixed(value, 22, 24), have_rgyy = true;
         else if (field == "fx") c.fx = reader.fixed(value, 0, 18);
         else if (field == "fy") c.fy = reader.fixed(value, 0, 18);
-        else if (field == "txy") c.txy = reader.fixed(value, 22, 24);
-        else if (field == "tyx") c.tyx = reader.fixed(value, 22, 24);
+        else if (field == "txy") c.txy = reader.integer(value, TERM_MIN, TERM_MAX);
+        else if (field == "tyx") c.tyx = reader.integer(value, TERM_MIN, TERM_MAX);
         else reader.fail("unknown table field " + field);
       }
       if (!have_rgxx) entry.coef.rgxx = reciprocal_gain(entry.coef.gxx);

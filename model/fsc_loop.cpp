@@ -162,8 +162,10 @@ struct Loop {
       event(F_TABLE_CHECK);
       poison = true;
     }
+    // Words 10 and 11 must be sign-extended 13-bit terms, words 12 to 14 zero
     bool reserved = (data[15] >> 13) != 0;
-    for (int k = 10; k < 15; ++k) reserved = reserved || data[k] != 0;
+    for (int k = 10; k < 12; ++k) reserved = reserved || (uint32_t)sign_extend(data[k], 13) != data[k];
+    for (int k = 12; k < 15; ++k) reserved = reserved || data[k] != 0;
     if (reserved) {
       event(F_TABLE_RESERVED);
       poison = true;
@@ -178,8 +180,8 @@ struct Loop {
     coef.rgyy = sign_extend(data[7], 24);
     coef.fx = sign_extend(data[8], 18);
     coef.fy = sign_extend(data[9], 18);
-    coef.txy = sign_extend(data[10], 24);
-    coef.tyx = sign_extend(data[11], 24);
+    coef.txy = sign_extend(data[10], 13);
+    coef.tyx = sign_extend(data[11], 13);
   }
 
   bool header_in_order(const Header& h) const {

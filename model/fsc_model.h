@@ -82,7 +82,7 @@ struct Config {
   long ring_limit = 250000;
 };
 
-// Table entry in raw fixed point
+// Table entry in raw fixed point; txy and tyx are the signed 13-bit T at 2^-28
 struct Coef {
   int64_t gxx = 1 << 22, gxy = 0, gyx = 0, gyy = 1 << 22;
   int64_t ox = 0, oy = 0;
@@ -91,7 +91,16 @@ struct Coef {
   int64_t txy = 0, tyx = 0;
 };
 
+constexpr int64_t TERM_MIN = -4096, TERM_MAX = 4095;
+
 int64_t reciprocal_gain(int64_t gain);
+
+// Local gains GX and GY at a piece's origin, s3.22
+struct Gains {
+  int64_t gx = 0, gy = 0;
+};
+
+Gains local_gains(const Coef& coef, int64_t x, int64_t y);
 std::vector<uint32_t> table_words(const Coef& coef, int bank, int index);
 
 struct Piece {
