@@ -5,7 +5,7 @@ TB_UNIT_VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-f
   -Wno-TIMESCALEMOD
 TB_UNIT_TALLY := '^[0-9]+ passed, [0-9]+ failed$$'
 
-.PHONY: tb-common tb-lane tb-control-eth tb-unit-coverage tb-unit-mutants
+.PHONY: tb-common tb-lane tb-lane-trapezoid tb-control-eth tb-unit-coverage tb-unit-mutants
 
 # Sources
 TB_COMMON_SOURCES := rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv \
@@ -52,10 +52,12 @@ endef
 tb-common: $(TB_UNIT_DIR)/common/obj/Vtb_common
 	@$(call tb_unit_run,$<,,$(TB_UNIT_DIR)/common/run.log,tb_common)
 
-# Lane: vectors from the model library, then the bench on each seed
+# Lane: vectors from the model library, then the bench on each seed. Cases
+# with trapezoid terms have benches of their own.
 TB_LANE_VECTORS := $(TB_UNIT_DIR)/lane/lane_vectors
-TB_LANE_CASES := $(sort $(wildcard tests/cases/unit_*.case tests/cases/gen_*.case))
-TB_LANE_TABLES := $(sort $(wildcard tests/cases/gen_*.case))
+TB_LANE_TRAP_CASES := $(sort $(wildcard tests/cases/unit_trap_*.case tests/cases/gen_trap_*.case))
+TB_LANE_CASES := $(filter-out $(TB_LANE_TRAP_CASES),$(sort $(wildcard tests/cases/unit_*.case tests/cases/gen_*.case)))
+TB_LANE_TABLES := $(filter-out $(TB_LANE_TRAP_CASES),$(sort $(wildcard tests/cases/gen_*.case)))
 TB_LANE_SEEDS ?= 1 2
 TB_LANE_RANDOM ?= 200
 
@@ -73,6 +75,20 @@ tb-lane: $(TB_UNIT_DIR)/lane/obj/Vtb_lane $(foreach s,$(TB_LANE_SEEDS),$(TB_UNIT
 	  $(call tb_unit_run,$<,+vectors=$(TB_UNIT_DIR)/lane/vectors_$$seed.txt +verilator+seed+$$seed,$(TB_UNIT_DIR)/lane/run_$$seed.log,tb_lane seed $$seed) || status=1; \
 	done; \
 	exit $$status
+
+# Trapezoid terms: the trapezoid cases replayed, random subfields on their
+# tables with terms over the whole 13-bit range on three in ten, wild tables,
+# and the coordinate corners. 9,000 subfields per table case give about 1.3 M
+# pieces and shots in one run of about 40 s.
+TB_LANE_TRAP_SEED ?= 3
+TB_LANE_TRAP_RANDOM ?= 9000
+
+$(TB_UNIT_DIR)/lane/vectors_trap_%.txt: $(TB_LANE_VECTORS) $(TB_LANE_TRAP_CASES)
+	$(TB_LANE_VECTORS) --seed $* --trapezoid --random $(TB_LANE_TRAP_RANDOM) \
+	  $(addprefix --case ,$(TB_LANE_TRAP_CASES)) $(addprefix --tables ,$(TB_LANE_TRAP_CASES)) $@
+
+tb-lane-trapezoid: $(TB_UNIT_DIR)/lane/obj/Vtb_lane $(TB_UNIT_DIR)/lane/vectors_trap_$(TB_LANE_TRAP_SEED).txt
+	@$(call tb_unit_run,$<,+vectors=$(TB_UNIT_DIR)/lane/vectors_trap_$(TB_LANE_TRAP_SEED).txt +verilator+seed+$(TB_LANE_TRAP_SEED),$(TB_UNIT_DIR)/lane/run_trap_$(TB_LANE_TRAP_SEED).log,tb_lane trapezoid seed $(TB_LANE_TRAP_SEED))
 
 # Ethernet register path of the control unit
 tb-control-eth: $(TB_UNIT_DIR)/control_eth/obj/Vtb_control_eth
@@ -146,4 +162,4 @@ tb-unit-mutants: $(REFMODEL_LIB_OBJ)
 	done; \
 	exit $$status
 
-TEST_TARGETS += tb-common tb-lane tb-control-eth
+TEST_TARGETS += tb-common tb-lane tb-lane-trapezoid tb-control-eth

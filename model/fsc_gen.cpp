@@ -55,6 +55,9 @@ struct Options {
   long edge_shots = 0;
   std::vector<int> edge_rows;
   std::vector<std::string> faults;
+  bool trapezoid = false;
+  int term_limit = -1;
+  int data_margin = -1;
 };
 
 [[noreturn]] void usage(const std::string& message) {
@@ -65,6 +68,7 @@ struct Options {
                "               [--split F] [--corner F]\n"
                "               [--packet N] [--positions P] [--max-shot W] [--stage]\n"
                "               [--edge-shots T] [--edge-rows A,B]\n"
+               "               [--trapezoid [--term-limit T] [--data-margin D]]\n"
                "               [--fault-crc P,R] [--fault-parity B,I,W] [--fault-index S,I]\n");
   std::exit(2);
 }
@@ -130,6 +134,9 @@ int main(int argc, char** argv) {
     else if (arg == "--stage") opt.stage = true;
     else if (arg == "--edge-shots") opt.edge_shots = std::atol(value().c_str());
     else if (arg == "--edge-rows") opt.edge_rows = int_list(value());
+    else if (arg == "--trapezoid") opt.trapezoid = true;
+    else if (arg == "--term-limit") opt.term_limit = std::atoi(value().c_str());
+    else if (arg == "--data-margin") opt.data_margin = std::atoi(value().c_str());
     else if (arg == "--fault-crc" || arg == "--fault-parity" || arg == "--fault-index") {
       auto numbers = int_list(value());
       std::string kind = arg == "--fault-crc" ? "CRC" : arg == "--fault-parity" ? "PARITY" : "INDEX";
@@ -145,7 +152,12 @@ int main(int argc, char** argv) {
   const int guard = 6;
   if (!have_seed) usage("--seed is required");
   if (opt.pitch < 64 || opt.pitch > 4095) usage("--pitch must be 64 to 4095");
-  if (opt.margin < 2 * guard || opt.margin > 255) usage("--margin must be 12 to 255");
+  if (opt.margin < (opt.trapezoid ? 0 : 2 * guard) || opt.margin > 255)
+    usage(opt.trapezoid ? "--margin must be 0 to 255" : "--margin must be 12 to 255");
+  if (!opt.trapezoid && (opt.term_limit >= 0 || opt.data_margin >= 0))
+    usage("--term-limit and --data-margin need --trapezoid");
+  if (opt.term_limit > 4096) usage("--term-limit must be 0 to 4096");
+  if (opt.data_margin > opt.margin) usage("--data-margin must be 0 to --margin");
   if (opt.columns < 2 || opt.columns > 16) usage("--columns must be 2 to 16");
   if (opt.stripes < 1 || opt.stripes > 64) usage("--stripes must be 1 to 64");
   for (int rows : opt.rows)
@@ -166,22 +178,46 @@ int main(int argc, char** argv) {
   if (max_shot < 2 * guard + 2) usage("shots too small to split; raise --pitch or --max-shot");
   Random rng(opt.seed);
 
+  // Margin budget of the trapezoid terms. The data may run d units into the
+  // margin at edges with no later neighbor, the base map moves an edge by at
+  // most base units, and the cut and the edge rounding take one unit, so the
+  // term at the far corner, |T| 2^-28 (L + m)^2, gets what is left of m.
+  // The base map shrinks with small margins, down to the identity at m = 0.
+  double base_scale = std::min(1.0, m / 16.0);
+  int data_margin = opt.data_margin >= 0 ? opt.data_margin : m / 4;
+  double base = base_scale * ((2e-4 + 1e-4) * (L + m) + 1.5);
+  double room = m - data_margin - 1.0 - base;
+  int budget = room <= 0 ? 0 : (int)std::floor(std::ldexp(room, 28) / ((double)(L + m) * (L + m)));
+  int term_limit = opt.term_limit >= 0 ? opt.term_limit : std::min(budget, 4095);
+  auto draw_term = [&]() -> int64_t {
+    int pick = rng.range(0, 9);
+    if (pick < 2) return std::min(term_limit, 4095);
+    if (pick < 4) return -std::min(term_limit, 4096);
+    if (pick == 4) return 0;
+    return rng.range(-std::min(term_limit, 4096), std::min(term_limit, 4095));
+  };
+
   // Tables: one entry per column and row position in the deflection field
   int table_count = C * opt.positions;
   std::vector<fsc::Coef> tables(table_count);
   for (int index = 0; index < table_count; ++index) {
     int column = index % C, position = index / C;
     fsc::Coef& c = tables[index];
-    c.gxx = (int64_t)std::llround(std::ldexp(1.0 + rng.real(-2e-4, 2e-4), 22));
-    c.gyy = (int64_t)std::llround(std::ldexp(1.0 + rng.real(-2e-4, 2e-4), 22));
-    c.gxy = (int64_t)std::llround(std::ldexp(rng.real(-1e-4, 1e-4), 22));
-    c.gyx = (int64_t)std::llround(std::ldexp(rng.real(-1e-4, 1e-4), 22));
-    c.ox = (int64_t)std::llround(std::ldexp(rng.real(-1.5, 1.5), 8));
-    c.oy = (int64_t)std::llround(std::ldexp(rng.real(-1.5, 1.5), 8));
+    double scale = opt.trapezoid ? base_scale : 1.0;
+    c.gxx = (int64_t)std::llround(std::ldexp(1.0 + scale * rng.real(-2e-4, 2e-4), 22));
+    c.gyy = (int64_t)std::llround(std::ldexp(1.0 + scale * rng.real(-2e-4, 2e-4), 22));
+    c.gxy = (int64_t)std::llround(std::ldexp(scale * rng.real(-1e-4, 1e-4), 22));
+    c.gyx = (int64_t)std::llround(std::ldexp(scale * rng.real(-1e-4, 1e-4), 22));
+    c.ox = (int64_t)std::llround(std::ldexp(scale * rng.real(-1.5, 1.5), 8));
+    c.oy = (int64_t)std::llround(std::ldexp(scale * rng.real(-1.5, 1.5), 8));
     c.rgxx = fsc::reciprocal_gain(c.gxx);
     c.rgyy = fsc::reciprocal_gain(c.gyy);
     c.fx = (int64_t)(column - C / 2) * L;
     c.fy = (int64_t)(position - opt.positions / 2) * L;
+    if (opt.trapezoid) {
+      c.txy = draw_term();
+      c.tyx = draw_term();
+    }
   }
 
   // Job structure and shot counts
@@ -248,13 +284,18 @@ int main(int argc, char** argv) {
   // Header
   std::cout << "# " << command << "\n";
   std::cout << "# split target " << opt.split << ", " << split_count << " of " << plan.size() << " shots planned\n";
+  if (opt.trapezoid)
+    std::cout << "# terms up to " << term_limit << " of the margin budget's " << budget << ", data margin "
+              << data_margin << "\n";
   std::cout << "PITCH " << L << "\nMARGIN " << m << "\nCOLUMNS " << C << "\nTABLE_COUNT " << table_count
             << "\nPACKET_SIZE " << opt.packet << "\n";
   for (int index = 0; index < table_count; ++index) {
     const fsc::Coef& c = tables[index];
     std::cout << "TABLE 0 " << index << " gxx=" << hex(c.gxx) << " gxy=" << hex(c.gxy) << " gyx=" << hex(c.gyx)
               << " gyy=" << hex(c.gyy) << " ox=" << hex(c.ox) << " oy=" << hex(c.oy) << " rgxx=" << hex(c.rgxx)
-              << " rgyy=" << hex(c.rgyy) << " fx=" << c.fx << " fy=" << c.fy << "\n";
+              << " rgyy=" << hex(c.rgyy) << " fx=" << c.fx << " fy=" << c.fy;
+    if (opt.trapezoid) std::cout << " txy=" << c.txy << " tyx=" << c.tyx;
+    std::cout << "\n";
   }
   if (opt.stage) {
     std::cout << "STAGE ex=" << hex(rng.range(-512, 512)) << " ey=" << hex(rng.range(-512, 512))
@@ -269,8 +310,9 @@ int main(int argc, char** argv) {
     const Sub& sub = subs[n];
     int index = sub.column + C * (sub.row % opt.positions);
     std::cout << "SUBFIELD " << sub.stripe << " " << sub.row << " " << sub.column << " " << index << "\n";
-    int x_limit = sub.hard_right ? L - guard : L + m - guard;
-    int y_limit = sub.hard_top ? L - guard : L + m - guard;
+    int soft_limit = opt.trapezoid ? L + data_margin : L + m - guard;
+    int x_limit = sub.hard_right ? L - guard : soft_limit;
+    int y_limit = sub.hard_top ? L - guard : soft_limit;
     for (int k = 0; k < sub.count + sub.edge; ++k, ++next) {
       Kind kind = plan[next].kind;
       bool cross_x = kind == RIGHT || kind == CORNER, cross_y = kind == TOP || kind == CORNER;

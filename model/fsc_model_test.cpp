@@ -1,5 +1,6 @@
 // Unit and property tests of the reference model
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <dirent.h>
@@ -184,6 +185,119 @@ std::vector<std::string> split_problems(double target, long shots, long split_sh
     found.push_back(text);
   }
   return found;
+}
+
+// Seam error of the trapezoid terms. A piece is a rectangle, so its edges
+// follow the exact map only along its bottom and left side. Where two pieces
+// of a shot meet, each edge is compared with the exact image of the seam at
+// the far end of the shared part, in real arithmetic. The rotation term is
+// held at the piece's origin, as in release 1.x, so that only the terms are
+// measured. An edge must stay within |t| (|x| + w) h of the seam (|t| (|y| +
+// h) w on y) plus the rounding allowance: half a grid unit for the rounded
+// edge and 2^-23 per grid unit from the origin for the rounded local gain.
+// The wedge between the two pieces, in design units, is held to the sum of
+// both edges' limits divided by their local gains.
+
+struct SeamReport {
+  long seams = 0, skewed = 0;
+  double worst_wedge = 0, worst_ratio = 0;
+  std::string worst;
+  std::vector<std::string> problems;
+};
+
+std::map<std::tuple<int, int, int>, Coef> subfield_coefs(const Case& job) {
+  std::map<std::pair<int, int>, Coef> loaded;
+  for (const auto& entry : job.tables) loaded[{entry.bank, entry.index}] = entry.coef;
+  std::map<std::tuple<int, int, int>, Coef> coefs;
+  for (const auto& subfield : job.subfields) {
+    const Header& h = subfield.header;
+    int bank = 0, from = -1;
+    for (const auto& change : job.bank_switches)
+      if (change.second <= h.stripe && change.second >= from) bank = change.first, from = change.second;
+    coefs[{h.stripe, h.row, h.column}] = loaded[{bank, h.table_index}];
+  }
+  return coefs;
+}
+
+struct Edge {
+  double error;  // corrected grid units, positive past the seam toward +x or +y
+  double gain;   // local gain across the seam at the far end
+  double limit;  // skew bound plus rounding allowance, corrected grid units
+};
+
+// Edge of a piece at its frame position u (across the seam) and v (along it),
+// from the word's rounded edge
+Edge seam_edge(const Coef& c, const PieceRecord& record, bool vertical, bool far_side, double u, double v,
+               bool plan_bound) {
+  const Piece& p = record.piece;
+  const DacWord& word = record.place.word;
+  double gain_across = std::ldexp((double)(vertical ? c.gxx : c.gyy), -22);
+  double cross = std::ldexp((double)(vertical ? c.gxy : c.gyx), -22);
+  double term = std::ldexp((double)(vertical ? c.txy : c.tyx), -28);
+  double offset = std::ldexp((double)(vertical ? c.ox : c.oy), -8);
+  double origin_along = vertical ? p.y : p.x;
+  double edge = vertical ? (double)(word.x - c.fx + (far_side ? word.w : 0))
+                         : (double)(word.y - c.fy + (far_side ? word.h : 0));
+  double exact = gain_across * u + cross * origin_along + term * u * v + offset;
+  double start = vertical ? p.x : p.y, size = vertical ? p.w : p.h;
+  double length = vertical ? p.h : p.w;
+  Edge result;
+  result.error = edge - exact;
+  result.gain = gain_across + term * v;
+  double reach = plan_bound ? size : std::fabs(start) + size;
+  result.limit = std::fabs(term) * reach * length + 0.5 + std::ldexp(std::fabs(start) + size, -23);
+  return result;
+}
+
+// plan_bound takes the bound of the plan before review, |t| w h, which must fail
+SeamReport seam_report(const Case& job, const Result& result, bool plan_bound = false) {
+  SeamReport report;
+  auto coefs = subfield_coefs(job);
+  std::map<int, std::vector<const PieceRecord*>> shots;
+  for (const auto& record : result.pieces) shots[record.shot].push_back(&record);
+  for (const auto& entry : shots) {
+    for (const PieceRecord* a : entry.second) {
+      for (const PieceRecord* b : entry.second) {
+        Rect ra = piece_rect(job, *a), rb = piece_rect(job, *b);
+        for (bool vertical : {true, false}) {
+          // a below or left of the seam, b beyond it
+          long seam = vertical ? ra.x1 : ra.y1;
+          if (seam != (vertical ? rb.x0 : rb.y0)) continue;
+          long low = vertical ? std::max(ra.y0, rb.y0) : std::max(ra.x0, rb.x0);
+          long high = vertical ? std::min(ra.y1, rb.y1) : std::min(ra.x1, rb.x1);
+          if (high <= low) continue;
+          ++report.seams;
+
+          const Coef& ca = coefs[{a->stripe, a->row, a->column}];
+          const Coef& cb = coefs[{b->stripe, b->row, b->column}];
+          if ((vertical ? ca.txy : ca.tyx) != 0 || (vertical ? cb.txy : cb.tyx) != 0) ++report.skewed;
+          double a_origin = vertical ? ra.x0 - a->piece.x : ra.y0 - a->piece.y;
+          double b_origin = vertical ? rb.x0 - b->piece.x : rb.y0 - b->piece.y;
+          double a_along = vertical ? ra.y0 - a->piece.y : ra.x0 - a->piece.x;
+          double b_along = vertical ? rb.y0 - b->piece.y : rb.x0 - b->piece.x;
+
+          // The wedge is linear along the seam, so its ends bound it
+          for (long at : {low, high}) {
+            Edge ea = seam_edge(ca, *a, vertical, true, seam - a_origin, at - a_along, plan_bound);
+            Edge eb = seam_edge(cb, *b, vertical, false, seam - b_origin, at - b_along, plan_bound);
+            double wedge = eb.error / eb.gain - ea.error / ea.gain;
+            double wedge_limit = ea.limit / ea.gain + eb.limit / eb.gain;
+            char text[300];
+            std::snprintf(text, sizeof text,
+                          "shot %d, %s seam at %ld, %ld: edges %.4f and %.4f (limits %.4f, %.4f), wedge %.4f of %.4f",
+                          entry.first, vertical ? "x" : "y", seam, at, ea.error, eb.error, ea.limit, eb.limit, wedge,
+                          wedge_limit);
+            if (std::fabs(ea.error) > ea.limit || std::fabs(eb.error) > eb.limit || std::fabs(wedge) > wedge_limit)
+              report.problems.push_back(text);
+            double ratio = std::fabs(wedge) / wedge_limit;
+            if (std::fabs(wedge) > report.worst_wedge) report.worst_wedge = std::fabs(wedge), report.worst = text;
+            report.worst_ratio = std::max(report.worst_ratio, ratio);
+          }
+        }
+      }
+    }
+  }
+  return report;
 }
 
 std::vector<std::string> read_lines(const std::string& path) {
@@ -630,6 +744,115 @@ int main(int argc, char** argv) {
     check_equal(per_row[3], 8l, "row 3");
   });
 
+  // Trapezoid terms
+
+  run_test("trapezoid local gains", [] {
+    // AX = (txy*y + 32) >>> 6: -3700 -> floor(-57.31) = -58, halves go up
+    Coef c;
+    c.txy = -37;
+    check_equal(local_gains(c, 0, 100).gx, (1ll << 22) - 58, "txy -37 at y 100");
+    c.txy = 1;
+    check_equal(local_gains(c, 0, 32).gx, (1ll << 22) + 1, "+0.5 rounds up");
+    c.txy = -1;
+    check_equal(local_gains(c, 0, 32).gx, 1ll << 22, "-0.5 rounds up to 0");
+    check_equal(local_gains(c, 0, 33).gx, (1ll << 22) - 1, "-0.52 rounds to -1");
+    // Corners of the coordinate range: 4095 * 8191 and -4096 * -8192, which
+    // reaches 2^19 exactly, one above the largest 20-bit signed value
+    c.tyx = 4095;
+    check_equal(local_gains(c, 8191, 0).gy - (1ll << 22), 524096ll, "tyx 4095 at x 8191");
+    c.tyx = -4096;
+    check_equal(local_gains(c, -8192, 0).gy - (1ll << 22), 524288ll, "tyx -4096 at x -8192");
+
+    // Piece (100, 200, 30, 40), unit gains, txy = 2048, tyx = -1024:
+    // GX = 2^22 + 6400, GY = 2^22 - 1600. X0 = R(100 GX) = R(100.153) = 100,
+    // X1 = R(130 GX) = R(130.198) = 130, Y0 = R(200 GY) = R(199.924) = 200,
+    // Y1 = R(240 GY) = R(239.908) = 240. At x = 3000, y = 3000: GX = 2^22 +
+    // 96000, X0 = R(3068.66) = 3069, X1 = R(3099.34) = 3099 (width 30 -> 30),
+    // and GY = 2^22 - 48000, Y0 = R(2965.67) = 2966, Y1 = R(3005.21) = 3005.
+    c = Coef();
+    c.txy = 2048;
+    c.tyx = -1024;
+    Piece piece;
+    piece.x = 100, piece.y = 200, piece.w = 30, piece.h = 40;
+    Placement near = place_piece(c, piece, 4095, 16);
+    check(near.X0 == 100 && near.X1 == 130 && near.Y0 == 200 && near.Y1 == 240, "near the origin");
+    piece.x = 3000, piece.y = 3000;
+    Placement far = place_piece(c, piece, 4095, 16);
+    check_equal(far.X0, 3069ll, "X0 far");
+    check_equal(far.X1, 3099ll, "X1 far");
+    check_equal(far.Y0, 2966ll, "Y0 far");
+    check_equal(far.Y1, 3005ll, "Y1 far");
+  });
+
+  run_test("trapezoid terms in cases and table words", [] {
+    Case job = text_case(identity_2x1 + "TABLE 1 0 txy=-4096 tyx=4095\nTABLE 1 1 txy=-0x25 tyx=0\n");
+    check_equal(job.tables[2].coef.txy, -4096ll, "txy");
+    check_equal(job.tables[3].coef.txy, -37ll, "hex txy");
+    auto words = table_words(job.tables[2].coef, 1, 0);
+    check_equal(words[10], 0xFFFFF000u, "word 10 sign-extended");
+    check_equal(words[11], 0x00000FFFu, "word 11");
+    bool refused = false;
+    try {
+      text_case(identity_2x1 + "TABLE 1 0 txy=4096\n");
+    } catch (const std::exception&) {
+      refused = true;
+    }
+    check(refused, "4096 is beyond the 13-bit range");
+    refused = false;
+    try {
+      text_case(identity_2x1 + "TABLE 1 0 tyx=0.5\n");
+    } catch (const std::exception&) {
+      refused = true;
+    }
+    check(refused, "a real number is refused");
+  });
+
+  run_test("reserved bits of release 2.0", [] {
+    // Words 10 and 11 must be sign-extended 13-bit values; FAULT WORD keeps parity good
+    auto run = [](const std::string& table, const std::string& fault) {
+      return run_case(text_case("PITCH 1024\nMARGIN 16\nCOLUMNS 2\nTABLE_COUNT 2\nTABLE 0 0 fx=-1024\n" + table +
+                                "\n" + fault + "SUBFIELD 0 0 0 0\nSHOT 10 10 5 5\nSUBFIELD 0 0 1 1\nSHOT 10 10 5 5\n"));
+    };
+    Result good = run("TABLE 0 1 txy=-4096 tyx=4095", "");
+    check(good.events.empty(), "extreme terms are no fault");
+    struct Bad {
+      std::string fault, what;
+    } bad[] = {{"FAULT WORD 0 1 10 0x1000\n", "word 10 = 0x1000 is not sign-extended"},
+               {"FAULT WORD 0 1 11 0xFFFFE000\n", "word 11 = 0xFFFFE000 is not sign-extended"},
+               {"FAULT WORD 0 1 10 0x80000000\n", "bit 31 of word 10"},
+               {"FAULT WORD 0 1 12 0x1\n", "word 12"},
+               {"FAULT WORD 0 1 14 0x80000000\n", "word 14"},
+               {"FAULT WORD 0 1 15 0x2000\n", "check word bit 13"}};
+    for (const auto& b : bad) {
+      Result r = run("TABLE 0 1", b.fault);
+      check(has_event(r, F_TABLE_RESERVED, 2), b.what + ": F_TABLE_RESERVED at the SUBFIELD word");
+      check(r.poison[2] && r.poison[3], b.what + ": subfield poisoned");
+      check(!has_event(r, F_TABLE_CHECK, 2), b.what + ": no check-word fault");
+    }
+    // 0x1FFF in word 11 is -1 in [12:0] with the upper bits clear: reserved,
+    // and the lane still sees -1
+    Result r = run("TABLE 0 1 tyx=0", "FAULT WORD 0 1 11 0x1FFF\n");
+    check(has_event(r, F_TABLE_RESERVED, 2), "word 11 = 0x1FFF");
+  });
+
+  run_test("review row T1 on the model", [&] {
+    // Staying piece (4000, 1000, 95, 2000): GX = 2^22 + 2000, X1 = R(4096.95)
+    // = 4097 against the exact 4100.86 at y = 3000, 3.86 units short
+    Case job = read_case(case_dir + "/unit_trap_t1.case");
+    Result r = run_case(job);
+    check(r.events.empty(), "no fault");
+    auto own = pieces_of(r, 0, 0, 0);
+    if (own.size() != 2) {
+      check(false, "two staying pieces");
+      return;
+    }
+    check_word(own[0], 4002, 1002, 95, 2004, "x seam piece");
+    SeamReport report = seam_report(job, r);
+    check(report.problems.empty(), "within the bound");
+    check(report.worst_wedge > 3.84 && report.worst_wedge < 3.87, "widest wedge " + std::to_string(report.worst_wedge));
+    check_equal(report.seams, 2l, "seams");
+  });
+
   // Negative checks: each property must reject a bad input
 
   run_test("property checks reject bad input", [] {
@@ -778,6 +1001,31 @@ int main(int argc, char** argv) {
       check_equal(markers, r.events.size(), "fault markers");
     });
   }
+
+  // Seam error of every trapezoid case against its bound (review row T1)
+  std::vector<std::string> seam_cases{"unit_trap_t1.case"};
+  for (const auto& name : names)
+    if (name.rfind("gen_trap_", 0) == 0) seam_cases.push_back(name);
+  run_test("seam_bound", [&] {
+    check(seam_cases.size() >= 4, "at least three gen_trap_*.case");
+    for (const auto& name : seam_cases) {
+      Case job = read_case(case_dir + "/" + name);
+      SeamReport report = seam_report(job, run_case(job));
+      for (const auto& problem : report.problems) check(false, name + ": " + problem);
+      check(report.skewed > 0, name + ": no seam with a nonzero term");
+      std::printf("     %s: %ld seams, %ld with terms, widest wedge %.3f, at most %.0f%% of its limit\n",
+                  name.c_str(), report.seams, report.skewed, report.worst_wedge, 100 * report.worst_ratio);
+    }
+  });
+
+  // The plan's bound before review, |t| w h, gives 0.59 units on the T1
+  // case, whose wedge is 3.85, so the same measurement must fail with it
+  run_test("seam_bound rejects the plan's bound", [&] {
+    Case job = read_case(case_dir + "/unit_trap_t1.case");
+    SeamReport report = seam_report(job, run_case(job), true);
+    check(!report.problems.empty(), "no seam over the plan's bound");
+    for (const auto& problem : report.problems) std::printf("     caught: %s\n", problem.c_str());
+  });
 
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;

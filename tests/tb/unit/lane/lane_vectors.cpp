@@ -4,7 +4,8 @@
 // every lane input is what the manager would stream. The words of the replay
 // must equal the model's own output stream before any vector is written.
 // Random sections take their tables from case files and add stalls' worth of
-// pieces, bad shots, poison and tile failures.
+// pieces, bad shots, poison and tile failures. With --trapezoid the random
+// sections also draw trapezoid terms over the whole 13-bit range.
 #include <algorithm>
 #include <cstdio>
 #include <cstring>
@@ -80,14 +81,16 @@ struct Section {
   std::vector<Subfield> subfields;
 };
 
-std::string ctx_hex(const Context& c) {
+// Context up to fy as one packed value, then the two terms in decimal, so the
+// bench fills coef_t field by field whatever width the terms have there
+std::string ctx_text(const Context& c) {
   Packed p;
   p.field(c.stripe, 16).field(c.row, 16).field(c.column, 4).field(c.table_index, 12);
   p.field(c.hard_right, 1).field(c.hard_top, 1).field(c.last_column, 1).field(c.poison, 1);
   p.field(c.coef.gxx, 24).field(c.coef.gxy, 24).field(c.coef.gyx, 24).field(c.coef.gyy, 24);
   p.field(c.coef.ox, 24).field(c.coef.oy, 24).field(c.coef.rgxx, 24).field(c.coef.rgyy, 24);
-  p.field(c.coef.fx, 18).field(c.coef.fy, 18).field(c.coef.txy, 24).field(c.coef.tyx, 24);
-  return p.hex();
+  p.field(c.coef.fx, 18).field(c.coef.fy, 18);
+  return p.hex() + " " + std::to_string(c.coef.txy) + " " + std::to_string(c.coef.tyx);
 }
 
 std::string piece_hex(const Piece& piece) {
@@ -287,7 +290,10 @@ Section replay_case(const std::string& path) {
         parity_ok = parity_ok && sram_parity_ok(value);
         data[k] = (uint32_t)value;
       }
-      c.poison = h.table_index >= job.cfg.table_count || !parity_ok ||
+      bool reserved = (data[15] >> 13) != 0;
+      for (int k = 10; k < 12; ++k) reserved = reserved || (uint32_t)sign_extend(data[k], 13) != data[k];
+      for (int k = 12; k < 15; ++k) reserved = reserved || data[k] != 0;
+      c.poison = h.table_index >= job.cfg.table_count || !parity_ok || reserved ||
                  (data[15] & 0x1FFF) != (uint32_t)(h.table_index | (bank << 12));
       if (h.table_index >= job.cfg.table_count) std::fill(data, data + 16, 0u), data[0] = data[3] = 1u << 22,
                                                 data[6] = data[7] = 1u << 22;
@@ -301,8 +307,8 @@ Section replay_case(const std::string& path) {
       c.coef.rgyy = sign_extend(data[7], 24);
       c.coef.fx = sign_extend(data[8], 18);
       c.coef.fy = sign_extend(data[9], 18);
-      c.coef.txy = sign_extend(data[10], 24);
-      c.coef.tyx = sign_extend(data[11], 24);
+      c.coef.txy = sign_extend(data[10], 13);
+      c.coef.tyx = sign_extend(data[11], 13);
 
       if (h.column == 0) sf.seg1 = pop_tagged(queues.next_stripe, h.stripe, h.row);
       auto rows = pop_tagged(queues.next_row[h.column], h.stripe, h.row);
@@ -418,7 +424,16 @@ u128 random_shot(Random& rng, int pitch, int margin, bool& bad) {
   return record;
 }
 
-Coef wild_coef(Random& rng) {
+int64_t random_term(Random& rng) {
+  switch (rng.range(0, 5)) {
+    case 0: return TERM_MIN;
+    case 1: return TERM_MAX;
+    case 2: return 0;
+    default: return rng.range(TERM_MIN, TERM_MAX);
+  }
+}
+
+Coef wild_coef(Random& rng, bool terms) {
   Coef c;
   auto s = [&](int width) { return rng.range(-(1ll << (width - 1)), (1ll << (width - 1)) - 1); };
   c.gxx = s(24);
@@ -431,13 +446,14 @@ Coef wild_coef(Random& rng) {
   c.rgyy = s(24);
   c.fx = s(18);
   c.fy = s(18);
-  c.txy = s(24);
-  c.tyx = s(24);
+  int64_t txy = s(24), tyx = s(24);
+  c.txy = terms ? sign_extend((uint64_t)txy, 13) : 0;
+  c.tyx = terms ? sign_extend((uint64_t)tyx, 13) : 0;
   return c;
 }
 
 Section random_section(Random& rng, const std::string& name, int pitch, int margin, const std::vector<Coef>& tables,
-                       int subfields, bool dense, bool wild) {
+                       int subfields, bool dense, bool wild, bool terms = false) {
   Section section;
   section.name = name;
   section.pitch = pitch;
@@ -455,7 +471,11 @@ Section random_section(Random& rng, const std::string& name, int pitch, int marg
     c.hard_top = rng.chance(0.7);
     c.last_column = rng.chance(0.25);
     c.poison = rng.chance(0.06);
-    c.coef = (wild && rng.chance(0.5)) ? wild_coef(rng) : tables[(size_t)rng.range(0, (int64_t)tables.size() - 1)];
+    c.coef = (wild && rng.chance(0.5)) ? wild_coef(rng, terms) : tables[(size_t)rng.range(0, (int64_t)tables.size() - 1)];
+    if (terms && rng.chance(0.3)) {
+      c.coef.txy = random_term(rng);
+      c.coef.tyx = random_term(rng);
+    }
 
     int seg1 = (int)(rng.chance(0.3) ? 0 : rng.range(1, dense ? 12 : 5));
     int seg3 = (int)(rng.chance(0.3) ? 0 : rng.range(1, dense ? 10 : 4));
@@ -480,7 +500,7 @@ void write_section(std::ostream& out, const Section& s) {
   out << "SECTION " << s.pitch << " " << s.margin << " " << (s.calm ? 1 : 0) << " " << s.abort_at << " "
       << s.subfields.size() << " " << label << "\n";
   for (const auto& sf : s.subfields) {
-    out << "SUBFIELD " << ctx_hex(sf.ctx) << " " << sf.seg1.size() << " " << sf.entries.size() << " "
+    out << "SUBFIELD " << ctx_text(sf.ctx) << " " << sf.seg1.size() << " " << sf.entries.size() << " "
         << sf.seg3.size() << " " << sf.words.size() << " " << sf.right12.size() << " " << sf.top12.size() << " "
         << sf.right3.size() << " " << sf.top3.size() << " " << sf.format_faults << " " << sf.tile_faults << "\n";
     for (const auto& p : sf.seg1) out << "P " << piece_hex(p) << "\n";
@@ -499,8 +519,50 @@ std::vector<Coef> case_tables(const Case& job) {
   return tables;
 }
 
+// Pieces at the corners of the 14-bit coordinate range with the extreme
+// terms, where txy*y and tyx*x reach 2^25 and the rounded term 2^19
+Section corner_section(Random& rng, int pitch, int margin) {
+  Section section;
+  section.name = "term corners";
+  section.pitch = pitch;
+  section.margin = margin;
+  LaneRun lane(pitch, margin);
+  const int corners[] = {-8192, -8191, -1, 0, 8191};
+  for (int64_t txy : {TERM_MIN, TERM_MAX, (int64_t)-1})
+    for (int64_t tyx : {TERM_MIN, TERM_MAX, (int64_t)1}) {
+      Subfield sf;
+      Context& c = sf.ctx;
+      c.stripe = (int)rng.range(0, 40);
+      c.row = (int)rng.range(0, 300);
+      c.column = (int)rng.range(0, 15);
+      c.table_index = (int)rng.range(0, 4095);
+      c.hard_right = rng.chance(0.5);
+      c.hard_top = rng.chance(0.5);
+      c.coef.gxx = rng.chance(0.5) ? (1 << 22) : (1 << 23) - 1;
+      c.coef.gyy = rng.chance(0.5) ? (1 << 22) : -(1 << 23);
+      c.coef.rgxx = reciprocal_gain(c.coef.gxx);
+      c.coef.rgyy = reciprocal_gain(c.coef.gyy);
+      c.coef.txy = txy;
+      c.coef.tyx = tyx;
+      for (int x : corners)
+        for (int y : corners) {
+          Piece piece;
+          piece.x = x;
+          piece.y = y;
+          piece.w = (int)rng.range(1, 4095);
+          piece.h = (int)rng.range(1, 4095);
+          (rng.chance(0.5) ? sf.seg1 : sf.seg3).push_back(piece);
+        }
+      lane.open(sf);
+      lane.close(sf);
+      section.subfields.push_back(sf);
+    }
+  return section;
+}
+
 int usage() {
-  std::cerr << "usage: lane_vectors --seed N [--random COUNT] [--case FILE]... [--tables FILE]... OUTPUT\n";
+  std::cerr << "usage: lane_vectors --seed N [--random COUNT] [--trapezoid] [--case FILE]... [--tables FILE]... "
+               "OUTPUT\n";
   return 2;
 }
 
@@ -509,12 +571,14 @@ int usage() {
 int main(int argc, char** argv) {
   uint64_t seed = 1;
   int random_count = 200;
+  bool terms = false;
   std::vector<std::string> cases, table_cases;
   std::string output;
   for (int i = 1; i < argc; ++i) {
     std::string arg = argv[i];
     if (arg == "--seed" && i + 1 < argc) seed = std::stoull(argv[++i]);
     else if (arg == "--random" && i + 1 < argc) random_count = std::stoi(argv[++i]);
+    else if (arg == "--trapezoid") terms = true;
     else if (arg == "--case" && i + 1 < argc) cases.push_back(argv[++i]);
     else if (arg == "--tables" && i + 1 < argc) table_cases.push_back(argv[++i]);
     else if (arg[0] != '-' && output.empty()) output = arg;
@@ -558,15 +622,19 @@ int main(int argc, char** argv) {
 
     for (const auto& path : cases) sections.push_back(replay_case(path));
 
+    // Long runs are cut into sections of at most 250 subfields, which the bench searches linearly
     int index = 0;
     for (const auto& path : table_cases) {
       Case job = read_case(path);
-      Section s = random_section(rng, "random tables of " + path, job.cfg.pitch, job.cfg.margin, case_tables(job),
-                                 random_count, index % 2 == 1, false);
-      sections.push_back(s);
+      for (int done = 0; done < random_count; done += 250) {
+        Section s = random_section(rng, "random tables of " + path, job.cfg.pitch, job.cfg.margin, case_tables(job),
+                                   std::min(250, random_count - done), index % 2 == 1, false, terms);
+        sections.push_back(s);
+      }
 
       // The same tables again, cut short by a reset or job start in mid-subfield
-      Section aborted = random_section(rng, "aborted", job.cfg.pitch, job.cfg.margin, case_tables(job), 12, true, false);
+      Section aborted =
+          random_section(rng, "aborted", job.cfg.pitch, job.cfg.margin, case_tables(job), 12, true, false, terms);
       aborted.abort_at = (int)rng.range(2, 9);
       sections.push_back(aborted);
       ++index;
@@ -577,8 +645,13 @@ int main(int argc, char** argv) {
       int pitch = k == 0 ? 4095 : k == 1 ? 64 : (int)rng.range(64, 4095);
       int margin = k == 1 ? 0 : (int)rng.range(0, std::min(255, (pitch - 2) / 2));
       std::vector<Coef> tables{Coef()};
-      sections.push_back(random_section(rng, "wild " + std::to_string(k), pitch, margin, tables, random_count / 2,
-                                        false, true));
+      for (int done = 0; done < random_count / 2; done += 250)
+        sections.push_back(random_section(rng, "wild " + std::to_string(k), pitch, margin, tables,
+                                          std::min(250, random_count / 2 - done), false, true, terms));
+    }
+    if (terms) {
+      sections.push_back(corner_section(rng, 4095, 255));
+      sections.push_back(corner_section(rng, 64, 0));
     }
 
     std::ofstream out(output);

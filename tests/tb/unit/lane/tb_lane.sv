@@ -113,7 +113,8 @@ module tb_lane;
     string     keyword;
     section_t  section;
     subfield_t sf;
-    logic [327:0] ctx_bits;
+    logic [279:0] ctx_bits;
+    int           txy_value, tyx_value;
     logic [95:0]  piece_bits;
     logic [80:0]  entry_bits;
     logic [65:0]  word_bits;
@@ -131,11 +132,20 @@ module tb_lane;
       sections.push_back(section);
       for (int k = 0; k < section.count; k++) begin
         void'($fscanf(file, "%s", keyword));
-        count = $fscanf(file, "%h %d %d %d %d %d %d %d %d %d %d", ctx_bits, sf.seg1_count,
-                        sf.entry_count, sf.seg3_count, sf.word_count, sf.right12, sf.top12,
+        count = $fscanf(file, "%h %d %d %d %d %d %d %d %d %d %d %d %d", ctx_bits, txy_value, tyx_value,
+                        sf.seg1_count, sf.entry_count, sf.seg3_count, sf.word_count, sf.right12, sf.top12,
                         sf.right3, sf.top3, sf.format_faults, sf.tile_faults);
-        if (count != 11 || keyword != "SUBFIELD") $fatal(1, "bad SUBFIELD line in %s", path);
-        sf.ctx = ctx_bits;
+        if (count != 13 || keyword != "SUBFIELD") $fatal(1, "bad SUBFIELD line in %s", path);
+
+        // The terms go in by name and must read back, so a narrower field is never silently cut
+        sf.ctx = '0;
+        {sf.ctx.stripe, sf.ctx.row, sf.ctx.column, sf.ctx.table_index, sf.ctx.hard_right, sf.ctx.hard_top,
+         sf.ctx.last_column, sf.ctx.poison, sf.ctx.coef.gxx, sf.ctx.coef.gxy, sf.ctx.coef.gyx, sf.ctx.coef.gyy,
+         sf.ctx.coef.ox, sf.ctx.coef.oy, sf.ctx.coef.rgxx, sf.ctx.coef.rgyy, sf.ctx.coef.fx, sf.ctx.coef.fy} = ctx_bits;
+        sf.ctx.coef.txy = txy_value;
+        sf.ctx.coef.tyx = tyx_value;
+        if (int'(sf.ctx.coef.txy) != txy_value || int'(sf.ctx.coef.tyx) != tyx_value)
+          $fatal(1, "terms %0d and %0d do not fit coef_t in %s", txy_value, tyx_value, path);
         sf.seg1_first = pieces.size();
         for (int i = 0; i < sf.seg1_count; i++) begin
           void'($fscanf(file, "%s %h", keyword, piece_bits));
