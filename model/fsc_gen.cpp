@@ -178,17 +178,20 @@ int main(int argc, char** argv) {
   if (max_shot < 2 * guard + 2) usage("shots too small to split; raise --pitch or --max-shot");
   Random rng(opt.seed);
 
-  // Margin budget of the trapezoid terms. The data may run d units into the
-  // margin at edges with no later neighbor, the base map moves an edge by at
-  // most base units, and the cut and the edge rounding take one unit, so the
-  // term at the far corner, |T| 2^-28 (L + m)^2, gets what is left of m.
-  // The base map shrinks with small margins, down to the identity at m = 0.
+  // Range of the trapezoid terms: the smaller of the margin budget and the
+  // stitching tolerance. The data runs d units into the margin at edges with
+  // no later neighbor, the base map moves an edge by at most base units, and
+  // rounding takes a quarter unit, so the term |T| L (L + m) 2^-28 gets the
+  // rest of m. The tolerance holds every edge to a quarter unit,
+  // |T| (L + m) H 2^-28 <= 1/4 for shots up to H. The base map shrinks with
+  // small margins, down to the identity at m = 0.
   double base_scale = std::min(1.0, m / 16.0);
   int data_margin = opt.data_margin >= 0 ? opt.data_margin : m / 4;
   double base = base_scale * ((2e-4 + 1e-4) * (L + m) + 1.5);
-  double room = m - data_margin - 1.0 - base;
-  int budget = room <= 0 ? 0 : (int)std::floor(std::ldexp(room, 28) / ((double)(L + m) * (L + m)));
-  int term_limit = opt.term_limit >= 0 ? opt.term_limit : std::min(budget, 4095);
+  double room = m - data_margin - base - 0.25;
+  int budget = room <= 0 ? 0 : (int)std::floor(std::ldexp(room, 28) / ((double)L * (L + m)));
+  int tolerance = (int)std::floor(std::ldexp(1.0, 26) / ((double)(L + m) * max_shot));
+  int term_limit = opt.term_limit >= 0 ? opt.term_limit : std::min({budget, tolerance, 4095});
   auto draw_term = [&]() -> int64_t {
     int pick = rng.range(0, 9);
     if (pick < 2) return std::min(term_limit, 4095);
@@ -285,8 +288,8 @@ int main(int argc, char** argv) {
   std::cout << "# " << command << "\n";
   std::cout << "# split target " << opt.split << ", " << split_count << " of " << plan.size() << " shots planned\n";
   if (opt.trapezoid)
-    std::cout << "# terms up to " << term_limit << " of the margin budget's " << budget << ", data margin "
-              << data_margin << "\n";
+    std::cout << "# terms up to " << term_limit << ", margin budget " << budget << ", stitching tolerance "
+              << tolerance << ", data margin " << data_margin << "\n";
   std::cout << "PITCH " << L << "\nMARGIN " << m << "\nCOLUMNS " << C << "\nTABLE_COUNT " << table_count
             << "\nPACKET_SIZE " << opt.packet << "\n";
   for (int index = 0; index < table_count; ++index) {

@@ -196,7 +196,9 @@ std::vector<std::string> split_problems(double target, long shots, long split_sh
 // h) w on y) plus the rounding allowance: half a grid unit for the rounded
 // edge and 2^-23 per grid unit from the origin for the rounded local gain.
 // The wedge between the two pieces, in design units, is held to the sum of
-// both edges' limits divided by their local gains.
+// both edges' limits divided by their local gains. A case whose terms keep
+// the specification's range must also hold every edge to the stitching
+// tolerance, a quarter unit, plus the same rounding allowance.
 
 struct SeamReport {
   long seams = 0, skewed = 0;
@@ -222,7 +224,8 @@ std::map<std::tuple<int, int, int>, Coef> subfield_coefs(const Case& job) {
 struct Edge {
   double error;  // corrected grid units, positive past the seam toward +x or +y
   double gain;   // local gain across the seam at the far end
-  double limit;  // skew bound plus rounding allowance, corrected grid units
+  double limit;     // skew bound plus rounding allowance, corrected grid units
+  double rounding;  // rounding allowance alone
 };
 
 // Edge of a piece at its frame position u (across the seam) and v (along it),
@@ -245,12 +248,14 @@ Edge seam_edge(const Coef& c, const PieceRecord& record, bool vertical, bool far
   result.error = edge - exact;
   result.gain = gain_across + term * v;
   double reach = plan_bound ? size : std::fabs(start) + size;
-  result.limit = std::fabs(term) * reach * length + 0.5 + std::ldexp(std::fabs(start) + size, -23);
+  result.rounding = 0.5 + std::ldexp(std::fabs(start) + size, -23);
+  result.limit = std::fabs(term) * reach * length + result.rounding;
   return result;
 }
 
-// plan_bound takes the bound of the plan before review, |t| w h, which must fail
-SeamReport seam_report(const Case& job, const Result& result, bool plan_bound = false) {
+// plan_bound takes the bound of the plan before review, |t| w h, which must
+// fail. A tolerance of zero or less leaves the tolerance unchecked.
+SeamReport seam_report(const Case& job, const Result& result, bool plan_bound = false, double tolerance = 0) {
   SeamReport report;
   auto coefs = subfield_coefs(job);
   std::map<int, std::vector<const PieceRecord*>> shots;
@@ -289,6 +294,9 @@ SeamReport seam_report(const Case& job, const Result& result, bool plan_bound = 
                           wedge_limit);
             if (std::fabs(ea.error) > ea.limit || std::fabs(eb.error) > eb.limit || std::fabs(wedge) > wedge_limit)
               report.problems.push_back(text);
+            if (tolerance > 0 && (std::fabs(ea.error) > tolerance + ea.rounding ||
+                                  std::fabs(eb.error) > tolerance + eb.rounding))
+              report.problems.push_back(std::string("over the tolerance: ") + text);
             double ratio = std::fabs(wedge) / wedge_limit;
             if (std::fabs(wedge) > report.worst_wedge) report.worst_wedge = std::fabs(wedge), report.worst = text;
             report.worst_ratio = std::max(report.worst_ratio, ratio);
@@ -298,6 +306,20 @@ SeamReport seam_report(const Case& job, const Result& result, bool plan_bound = 
     }
   }
   return report;
+}
+
+// Stitching tolerance of a generated case whose terms keep the range, from
+// its third line, or zero
+double stated_tolerance(const std::string& path) {
+  std::ifstream file(path);
+  std::string line;
+  for (int k = 0; k < 3 && std::getline(file, line); ++k) {
+  }
+  long limit = 0, budget = 0, tolerance = 0;
+  if (std::sscanf(line.c_str(), "# terms up to %ld, margin budget %ld, stitching tolerance %ld", &limit, &budget,
+                  &tolerance) != 3)
+    return 0;
+  return limit <= std::min(budget, tolerance) ? 0.25 : 0;
 }
 
 std::vector<std::string> read_lines(const std::string& path) {
@@ -1008,14 +1030,19 @@ int main(int argc, char** argv) {
     if (name.rfind("gen_trap_", 0) == 0) seam_cases.push_back(name);
   run_test("seam_bound", [&] {
     check(seam_cases.size() >= 4, "at least three gen_trap_*.case");
+    int in_range = 0;
     for (const auto& name : seam_cases) {
       Case job = read_case(case_dir + "/" + name);
-      SeamReport report = seam_report(job, run_case(job));
+      double tolerance = stated_tolerance(case_dir + "/" + name);
+      in_range += tolerance > 0;
+      SeamReport report = seam_report(job, run_case(job), false, tolerance);
       for (const auto& problem : report.problems) check(false, name + ": " + problem);
       check(report.skewed > 0, name + ": no seam with a nonzero term");
-      std::printf("     %s: %ld seams, %ld with terms, widest wedge %.3f, at most %.0f%% of its limit\n",
-                  name.c_str(), report.seams, report.skewed, report.worst_wedge, 100 * report.worst_ratio);
+      std::printf("     %s: %ld seams, %ld with terms, widest wedge %.3f, at most %.0f%% of its limit%s\n",
+                  name.c_str(), report.seams, report.skewed, report.worst_wedge, 100 * report.worst_ratio,
+                  tolerance > 0 ? ", terms in range" : "");
     }
+    check(in_range >= 2, "fewer than two cases with terms in range");
   });
 
   // The plan's bound before review, |t| w h, gives 0.59 units on the T1
@@ -1024,6 +1051,15 @@ int main(int argc, char** argv) {
     Case job = read_case(case_dir + "/unit_trap_t1.case");
     SeamReport report = seam_report(job, run_case(job), true);
     check(!report.problems.empty(), "no seam over the plan's bound");
+    for (const auto& problem : report.problems) std::printf("     caught: %s\n", problem.c_str());
+  });
+
+  // T = 128 with a 2,000-unit shot is sixteen times the range at L = 4095,
+  // so the T1 case must fail the stitching tolerance
+  run_test("seam_bound rejects terms beyond the tolerance", [&] {
+    Case job = read_case(case_dir + "/unit_trap_t1.case");
+    SeamReport report = seam_report(job, run_case(job), false, 0.25);
+    check(!report.problems.empty(), "no edge over the tolerance");
     for (const auto& problem : report.problems) std::printf("     caught: %s\n", problem.c_str());
   });
 

@@ -16,8 +16,11 @@ def transform(piece, sf, pitch, margin):
     """
     x, y, w, h = piece
     c = sf["coef"]
-    px = c["gxx"] * x + c["gxy"] * y + (c["ox"] << 14)
-    py = c["gyx"] * x + c["gyy"] * y + (c["oy"] << 14)
+    # Local gains at the origin: the terms rounded to 22 fraction bits, halves up
+    gx = c["gxx"] + ((c.get("txy", 0) * y + (1 << 5)) >> 6)
+    gy = c["gyy"] + ((c.get("tyx", 0) * x + (1 << 5)) >> 6)
+    px = gx * x + c["gxy"] * y + (c["ox"] << 14)
+    py = c["gyx"] * x + gy * y + (c["oy"] << 14)
 
     right = None
     top = None
@@ -49,9 +52,9 @@ def transform(piece, sf, pitch, margin):
         return (v + (1 << 21)) >> 22
 
     x0 = rnd(px)
-    x1 = rnd(px + c["gxx"] * stay_w)
+    x1 = rnd(px + gx * stay_w)
     y0 = rnd(py)
-    y1 = rnd(py + c["gyy"] * stay_h)
+    y1 = rnd(py + gy * stay_h)
     word_x = c["fx"] + x0
     word_y = c["fy"] + y0
     word_w = x1 - x0

@@ -18,6 +18,10 @@ def signed(rng, bits):
     return rng.randrange(-(1 << (bits - 1)), 1 << (bits - 1))
 
 
+def make_term(rng):
+    return rng.choice([-4096, 4095, 0, rng.randrange(-4096, 4096), rng.randrange(-200, 200)])
+
+
 def make_coef(rng, wild):
     if wild:
         return {k: signed(rng, 24) for k in ("gxx", "gxy", "gyx", "gyy", "ox", "oy", "rgxx", "rgyy")} | {
@@ -68,6 +72,7 @@ def main():
     parser.add_argument("--subfields", type=int, default=24)
     parser.add_argument("--ready", type=int, default=70)
     parser.add_argument("--dense", action="store_true", help="subfields larger than the output FIFOs")
+    parser.add_argument("--trapezoid", action="store_true", help="trapezoid terms on every table")
     parser.add_argument("--out", default=str(ROOT / "build/lane/smoke"))
     parser.add_argument("--root", default=str(ROOT), help="tree whose sources are simulated")
     args = parser.parse_args()
@@ -87,6 +92,9 @@ def main():
             "poison": int(rng.random() < 0.08), "table_index": rng.randrange(4096),
             "coef": make_coef(rng, wild),
         }
+        if args.trapezoid:
+            sf["coef"]["txy"] = make_term(rng)
+            sf["coef"]["tyx"] = make_term(rng)
         sf["seg1"] = [make_piece(rng, pitch, margin) for _ in range(rng.choice([0, 0, 1, 3, 7]))]
         counts = [300, 700, 1200] if args.dense else [0, 1, 5, 20, 60]
         sf["shots"] = [make_shot(rng, pitch, margin) for _ in range(rng.choice(counts))]
@@ -95,8 +103,9 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    stimulus = out / f"stimulus_{args.seed}.txt"
-    log = out / f"log_{args.seed}.txt"
+    name = f"trapezoid_{args.seed}" if args.trapezoid else f"{args.seed}"
+    stimulus = out / f"stimulus_{name}.txt"
+    log = out / f"log_{name}.txt"
     with open(stimulus, "w") as f:
         f.write(f"{pitch} {margin} {len(subfields)} {args.ready}\n")
         for sf in subfields:
@@ -104,7 +113,8 @@ def main():
             f.write(" ".join(str(v) for v in (
                 sf["stripe"], sf["row"], sf["column"], sf["hard_right"], sf["hard_top"],
                 sf["last_column"], sf["poison"], c["gxx"], c["gxy"], c["gyx"], c["gyy"],
-                c["ox"], c["oy"], c["rgxx"], c["rgyy"], c["fx"], c["fy"], sf["table_index"])) + "\n")
+                c["ox"], c["oy"], c["rgxx"], c["rgyy"], c["fx"], c["fy"], sf["table_index"],
+                c.get("txy", 0), c.get("tyx", 0))) + "\n")
             for name in ("seg1", "shots", "seg3"):
                 f.write(f"{len(sf[name])}\n")
                 for item in sf[name]:
@@ -175,7 +185,7 @@ def main():
     if end_line is not None and end_line[3] > 1024:
         errors.append(f"input FIFO peak {end_line[3]}, over its 1,024 entries")
 
-    summary = (f"seed {args.seed}: pitch {pitch} margin {margin}, {len(subfields)} subfields, "
+    summary = (f"{'trapezoid ' if args.trapezoid else ''}seed {args.seed}: pitch {pitch} margin {margin}, {len(subfields)} subfields, "
                f"{len(words)} words, {len(rights)} right, {len(tops)} top, faults {faults}, "
                f"{end_line[1] if end_line else '?'} cycles, "
                f"word FIFO peak {end_line[2] if end_line else '?'}, "

@@ -49,7 +49,7 @@ module tb_lane_smoke;
     seg3_total  = 0;
     entry_total = 0;
     for (int k = 0; k < subfield_count; k++) begin
-      for (int i = 0; i < 18; i++) void'($fscanf(file, "%d", values[i]));
+      for (int i = 0; i < 20; i++) void'($fscanf(file, "%d", values[i]));
       subfield                 = '0;
       subfield.stripe          = 16'(values[0]);
       subfield.row             = 16'(values[1]);
@@ -69,6 +69,10 @@ module tb_lane_smoke;
       subfield.coef.fx         = 18'(values[15]);
       subfield.coef.fy         = 18'(values[16]);
       subfield.table_index     = 12'(values[17]);
+      subfield.coef.txy        = values[18];
+      subfield.coef.tyx        = values[19];
+      if (int'(subfield.coef.txy) != values[18] || int'(subfield.coef.tyx) != values[19])
+        $fatal(1, "terms %0d and %0d do not fit coef_t", values[18], values[19]);
       contexts[k]             = subfield;
 
       seg1_first[k] = seg1_total;
