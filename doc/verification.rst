@@ -467,6 +467,32 @@ top_table_reserved_word         T2, trapezoid terms in words 10 and 11 (0x1234 a
 top_table_reserved_check        T2, bank 1 check words with the right index and bank
                                 and bit 13, 31 or 22 also set; the same checks with
                                 FAULT_COUNT24 3
+top_trap_corner                 five-piece corners with a different trapezoid term in each
+                                subfield, at the column seam of both stripes and at the
+                                stripe corner; four shots give five pieces each
+top_trap_stripe_16col           16 columns, two stripes of two rows: shots across the last
+                                column's right edge and its corner reach column 0 of
+                                stripe 1 through the ring (5 pieces), with terms on both
+                                sides
+top_trap_bank_switch            stripe 0 on bank 0 without terms, stripes 1 and 2 on bank 1
+                                with the same base maps and added terms; the fetch for
+                                stripe 1 is made during stripe 0, and the stripe-edge
+                                pieces are placed with the new terms
+top_trap_margin_inside          T4 at the margin budget's limit: ``L = 4,095``, ``m = 16``,
+                                identity base map, data 8 units past the tile and
+                                ``T = 123``; pieces on the last column's right edge, the
+                                last row's top edge and their corner end at ``L + m``
+                                after correction and are exposed
+top_trap_margin_over_right      the same with ``txy = 136`` in the entry of row 0, column 1,
+                                the smallest term that takes its edge piece to 4,112:
+                                one F_TILE (FAULT_FIRST 10, FAULT_COUNT10 1, no other bit
+                                but F_POISON), every word before the sender's pause
+                                exposed, that piece and every later word BLANK
+top_trap_margin_over_top        the same with ``tyx = 136`` in the entry of row 1, column 0,
+                                on the top edge
+top_trap_t1_worst               T1 at the stitching tolerance: ``L = 4,095``, shots of
+                                4,062 and ``|T| = 4`` on both axes, of both signs, with
+                                seam, corner (five pieces) and stripe-edge shots
 top_s5_fault_new_mask           S5, CRC fault in stripe 1 with 4 pieces in the
                                 next-stripe ring and 2 in the next-row rings, data path
                                 stopped after the bad packet, then job start, fault

@@ -22,7 +22,9 @@ TB_TOP_CASES := $(addprefix tests/cases/,top_interior.case top_edges.case top_st
   top_reset_dac.case top_reset_sys.case top_reset_rgmii.case top_mdio.case top_flash_update.case \
   top_flash_reset.case top_beam_request.case top_s5_fault_new_mask.case top_table_reserved_word.case \
   top_table_reserved_check.case top_beam_withdrawn_job.case top_beam_withdrawn_idle.case \
-  top_capture_window.case top_capture_restart.case top_capture_full.case)
+  top_capture_window.case top_capture_restart.case top_capture_full.case \
+  top_trap_corner.case top_trap_stripe_16col.case top_trap_bank_switch.case top_trap_margin_inside.case \
+  top_trap_margin_over_right.case top_trap_margin_over_top.case top_trap_t1_worst.case)
 # The ring limit cases need a build with the next-stripe ring cut to 16 pieces
 TB_TOP_RING_LIMIT := 16
 TB_TOP_RING_CASES := $(addprefix tests/cases/,top_r6_ring_limit.case top_r6_ring_over.case)
