@@ -4,7 +4,8 @@ Reference model
 The reference model is a C++17 program that turns a small text description of
 a job into the bit streams a testbench drives into the corrector and the DAC
 words it must see coming out. It implements *Record formats and arithmetic*
-bit for bit: the transform, the cuts with their rounding, the edge rules, the
+bit for bit: the transform with its trapezoid terms, the cuts with their
+rounding, the edge rules, the
 three queues, the output order, the DAC word, the pending piece, both CRCs,
 the table entry with its parity, and the stage-error prediction and apply.
 The testbench never links the model. It reads the files that the command line
@@ -40,6 +41,15 @@ the order it was written and each subfield's output is read out in dispatch
 order, so handling subfields one by one gives the same stream. The model does
 not model timing. Where a result would depend on timing, it takes the
 stationary case described under *Stage error*.
+
+The table fetch checks the entry's parity, its check word and the reserved
+bits of release 2.0: words 10 and 11 must be sign-extended 13-bit values,
+words 12 to 14 zero and bits ``[31:13]`` of the check word zero. It takes
+``txy`` and ``tyx`` from bits ``[12:0]`` of words 10 and 11, as the
+dispatcher does, so even a refused entry gives the same words (poisoned) as
+the lanes. Each staying piece is placed with the local gains ``GX`` and
+``GY`` at its own origin (``local_gains``), while the cuts use the base
+reciprocals only. With both terms zero every word is that of release 1.x.
 
 Faults are recorded as events, each with its fault bit from ``fsc_pkg`` and
 the index in the output stream of the first word it affects. The apply pass
@@ -110,9 +120,14 @@ nearest step: gains and rotation terms are plain ratios, ``ox``, ``oy``,
 Missing gains default to 1 and everything else to 0. A missing ``rgxx`` or
 ``rgyy`` is computed as ``round(2^44 / gxx)``, the same rule the generator
 uses. Every stripe uses bank 0 unless a ``BANK`` line names a later first
-stripe. Without a ``STAGE`` line the stage error is zero. ``txy`` and
-``tyx`` fill words 10 and 11, which are reserved in release 1.x, so a
-nonzero value makes the entry a table fault (F_TABLE_RESERVED).
+stripe. Without a ``STAGE`` line the stage error is zero.
+
+``txy`` and ``tyx`` are the exception to these rules. They take the raw
+signed 13-bit coefficient ``T`` from -4096 to 4095 (weight 2^-28 per square
+grid unit), decimal or hex, never a real number, for example ``txy=-37``,
+and fill words 10 and 11 sign-extended to 32 bits. A word that breaks the
+reserved-bit rule can only come from a ``FAULT WORD`` line (for example a
+mask of ``0x1234`` on a word 10 of zero).
 
 The job:
 
@@ -225,7 +240,8 @@ Option                   Default   Meaning
 ======================== ========= =========================================
 ``--seed N``             required  random seed
 ``--pitch L``            1024      ``PITCH``
-``--margin M``           16        ``MARGIN``, at least 12
+``--margin M``           16        ``MARGIN``, at least 12, or at least 0
+                                   with ``--trapezoid``
 ``--columns C``          4         ``COLUMNS``
 ``--stripes S``          2         number of stripes
 ``--rows R[,R...]``      3         rows per stripe, repeated as needed, so
@@ -255,6 +271,12 @@ Option                   Default   Meaning
 ``--fault-crc P,R``                adds ``FAULT CRC P R``
 ``--fault-parity B,I,W``           adds ``FAULT PARITY B I W``
 ``--fault-index S,I``              adds ``FAULT INDEX S I``
+``--trapezoid``          off       trapezoid terms on every table, within
+                                   the range below
+``--term-limit T``       range     largest ``|T|`` drawn, which may go past
+                                   the range
+``--data-margin D``      ``m / 4`` how far shots run past ``L`` at edges
+                                   with no later neighbor
 ======================== ========= =========================================
 
 Tables get gains within 2e-4 of one, rotation terms within 1e-4, offsets
@@ -270,6 +292,26 @@ be at least their share, and the rest are drawn as before. At soft edges a
 shot may reach up to ``m - 6`` units past the tile, which exercises the
 overlap.
 
+With ``--trapezoid`` each table draws ``txy`` and ``tyx`` on its own, so
+neighbors, and the two tables beside a corner, differ. Two draws in ten take
+``+T``, two ``-T``, one zero and the rest a uniform value in ``[-T, T]``.
+``T`` is the smaller of the two limits of the specification (section
+Trapezoid terms) unless ``--term-limit`` sets it:
+
+* the margin budget, ``(m - D - b - 0.25) 2^28 / (L (L + m))``, where ``D``
+  is the data margin and ``b`` the base map's largest displacement of an
+  edge, ``(3e-4 (L + m) + 1.5)`` scaled as below;
+* the stitching tolerance, ``2^26 / ((L + m) H)`` with ``H`` the largest
+  shot side.
+
+Both are written on the third line of the case, for example ``# terms up
+to 4, margin budget 143, stitching tolerance 4, data margin 4`` for ``L =
+4095``, ``m = 16`` and shots up to 4,062. The base map's gains, rotation and
+offsets shrink by ``m / 16`` below ``m = 16``, down to the identity at ``m =
+0``, so that small margins are left to the terms. Shots at edges with no
+later neighbor end at most ``D`` past the tile. The cuts do not see the
+terms, so the guard band and the exact split count hold as before.
+
 Tests
 -----
 
@@ -278,8 +320,9 @@ Target                      What it does
 =========================== ==================================================
 ``refmodel``                builds ``fsc_model`` and ``fsc_gen`` in
                             ``$(BUILD)/refmodel``
-``refmodel-test``           unit tests with hand-worked values and property
+``refmodel-test``           unit tests with hand-worked values, property
                             tests over every ``tests/cases/gen_*.case``
+                            and ``seam_bound``
 ``refmodel-cases-check``    reruns the command on the first line of every
                             generated case and fails on any difference
 ``refmodel-cases``          rewrites the generated cases from their first
@@ -313,3 +356,45 @@ table word parity and every frame CRC-16. A separate test feeds each
 property check a broken piece list (a missing, a doubled or a shifted piece,
 swapped shots, a piece outside its tile, an off-target split count) and
 expects it to fail.
+
+Trapezoid terms have tests of their own. The local gains are worked by hand
+at both rounding halves and at the corners of the coordinate range, where
+``-4096 * -8192`` rounds to exactly 2^19. A piece at (3000, 3000) with
+``txy = 2048`` and ``tyx = -1024`` is placed by hand, and the case reader,
+the table words and every branch of the reserved-bit rule are checked. The
+case ``unit_trap_t1.case`` is review row T1: its staying piece ends at
+``X1 = 4097`` and leaves a wedge of 3.85 design units at its top.
+
+``seam_bound`` measures the stitching error of ``unit_trap_t1.case`` and of
+every ``gen_trap_*.case``. Wherever two pieces of a shot meet in design
+coordinates, each one's edge (from its DAC word) is compared, in real
+arithmetic, with the exact image of the seam under its own subfield's map at
+both ends of the shared part. The rotation term is taken at the piece's
+origin, because a rectangle does not follow it in release 1.x either, so
+only the terms are measured. Each edge must stay within ``|t| (|x| + w) h``
+on x (``|t| (|y| + h) w`` on y) of the piece, plus a rounding allowance of
+half a grid unit for the rounded edge and ``2^-23 (|x| + w)`` for the
+rounded gain. The wedge, the difference of the two edges in design units,
+must stay within the sum of both limits divided by the local gains. Cases
+whose third line shows terms inside both limits must also hold every edge to
+the quarter-unit tolerance plus the same allowance.
+
+====================== ============ ============ =========================
+Case                   Terms        Widest wedge Share of its limit
+====================== ============ ============ =========================
+unit_trap_t1           128          3.852        77%
+gen_trap_4095          4 (range)    0.934        93%
+gen_trap_4095_budget   143          8.529        93%
+gen_trap_margin_255    2700         123.648      99%
+gen_trap_margin_4      255 (range)  0.842        75%
+gen_trap_margin_0      1000         0.149        15%
+gen_trap_stripe_edge   126 (range)  0.989        91%
+====================== ============ ============ =========================
+
+The widest wedges come within 1% of the limit, so the bound is tight. Two
+tests must fail. With the plan's bound before review, ``|t| w h``, the T1
+wedge of 3.85 is over its limit of 1.19, and the T1 case, sixteen times the
+range for its shot size, is over the tolerance. ``gen_trap_margin_0`` goes
+past the margin budget (which allows no term at ``m = 0``) on purpose: at
+``L = 200`` its terms move a corner by 0.15 grid unit, which the rounding
+absorbs, so it has no tile fault.

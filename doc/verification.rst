@@ -963,7 +963,8 @@ Unit                Testbench                            Target
 shot link receiver  tests/links_smoke/shot_link_smoke.sv ``links-smoke``
 interferometer      tests/links_smoke/ifm_rx_smoke.sv    ``links-smoke``
 receiver
-lane                tests/lane_smoke                     ``lane-smoke``
+lane                tests/lane_smoke                     ``lane-smoke``,
+                                                         ``lane-smoke-trapezoid``
 dispatcher          tests/dispatch/tb_dispatcher.sv      ``dispatch-tb``
 control, capture    tests/control                        ``control-test``
 DAC link            rtl/dac/tb/dac_smoke_tb.sv           ``dac-smoke``
@@ -990,6 +991,13 @@ tb_lane             ``tb-lane``                    ``rtl/lane``: words and right
                                                    bad shots, poison, tile failures, the timing of
                                                    ``own_done`` and ``closed``, reset and job
                                                    start in mid-subfield
+tb_lane             ``tb-lane-trapezoid``          the same bench with trapezoid terms: the
+                                                   ``unit_trap_`` and ``gen_trap_`` cases, random
+                                                   subfields on their tables with terms over the
+                                                   whole 13-bit range on three in ten, wild
+                                                   tables with terms, and pieces at the corners of
+                                                   the coordinate range with the extreme terms
+                                                   (1.33 M pieces and shots, 1.39 M words)
 tb_control_eth      ``tb-control-eth``             ``rtl/control`` Ethernet path: ARP, READ, WRITE,
                                                    TABLE_WRITE and TABLE_READ (with a parity
                                                    error), a repeated sequence number, bad
