@@ -997,7 +997,7 @@ tb_lane             ``tb-lane-trapezoid``          the same bench with trapezoid
                                                    whole 13-bit range on three in ten, wild
                                                    tables with terms, and pieces at the corners of
                                                    the coordinate range with the extreme terms
-                                                   (1.33 M pieces and shots, 1.39 M words)
+                                                   (1.41 M pieces and shots, 1.47 M words)
 tb_control_eth      ``tb-control-eth``             ``rtl/control`` Ethernet path: ARP, READ, WRITE,
                                                    TABLE_WRITE and TABLE_READ (with a parity
                                                    error), a repeated sequence number, bad

@@ -78,8 +78,8 @@ tb-lane: $(TB_UNIT_DIR)/lane/obj/Vtb_lane $(foreach s,$(TB_LANE_SEEDS),$(TB_UNIT
 
 # Trapezoid terms: the trapezoid cases replayed, random subfields on their
 # tables with terms over the whole 13-bit range on three in ten, wild tables,
-# and the coordinate corners. 9,000 subfields per table case give about 1.3 M
-# pieces and shots in one run of about 40 s.
+# and the coordinate corners. 9,000 subfields per table case give about 1.4 M
+# pieces and shots in one run of about a minute.
 TB_LANE_TRAP_SEED ?= 3
 TB_LANE_TRAP_RANDOM ?= 9000
 
