@@ -71,8 +71,8 @@ package fsc_pkg;
     logic signed [23:0] rgyy;
     logic signed [17:0] fx;
     logic signed [17:0] fy;
-    logic signed [23:0] txy;
-    logic signed [23:0] tyx;
+    logic signed [12:0] txy;
+    logic signed [12:0] tyx;
   } coef_t;
 
   typedef struct packed {

@@ -1,9 +1,10 @@
 // Transform and cut of one piece per cycle, with no stall anywhere inside.
-// The corrected origin and both cut positions are computed from the piece as
-// it arrives, the cuts then fix the width and height that stay, and a second
-// pair of products gives the far edges of the DAC word. Right and top pieces
-// leave at stage 12 and the word at stage 19, so the caller must reserve room
-// for every entry before it issues one.
+// Both cut positions are computed from the piece as it arrives, while the
+// local gains GX and GY of the trapezoid terms are formed alongside and reach
+// the gain products at stage 11. The cuts fix the width and height that stay,
+// and a second pair of products gives the far edges of the DAC word. Right and
+// top pieces leave at stage 12 and the word at stage 19, so the caller must
+// reserve room for every entry before it issues one.
 module lane_datapath
   import fsc_pkg::*;
   import lane_pkg::*;
@@ -95,42 +96,98 @@ module lane_datapath
     if (reset) front_valid <= '0;
   end
 
-  // Stage 0 to 4: first products
+  // Stage 0 to 4: products that do not depend on the trapezoid terms
   logic signed [17:0] x_operand;
   logic signed [17:0] y_operand;
-  logic signed [41:0] gxx_x;
   logic signed [41:0] gxy_y;
   logic signed [41:0] gyx_x;
-  logic signed [41:0] gyy_y;
 
   assign x_operand = 18'(front[0].x);
   assign y_operand = 18'(front[0].y);
 
-  lane_coef_mult mult_gxx_x (.clk(clk), .coef(coef.gxx), .operand(x_operand), .product(gxx_x));
   lane_coef_mult mult_gxy_y (.clk(clk), .coef(coef.gxy), .operand(y_operand), .product(gxy_y));
   lane_coef_mult mult_gyx_x (.clk(clk), .coef(coef.gyx), .operand(x_operand), .product(gyx_x));
-  lane_coef_mult mult_gyy_y (.clk(clk), .coef(coef.gyy), .operand(y_operand), .product(gyy_y));
 
-  // Stage 5: linear sums and cut numerators
-  logic signed [39:0] px_partial;
-  logic signed [39:0] py_partial;
+  // Stage 4 to 11: local gains. txy*y is taken on a DSP, tyx*x in the fabric.
+  logic signed [35:0] txy_y;
+  logic signed [24:0] gain_x;
+  logic signed [24:0] gain_y;
+  logic signed [13:0] trap_operand [6];
+
+  for (genvar s = 0; s < 6; s++) begin : g_trap_operand
+    assign trap_operand[s] = front[4 + s].x;
+  end
+
+  lane_mult mult_txy_y (.clk(clk), .a(18'(coef.txy)), .b(18'(front[7].y)), .p(txy_y));
+
+  always_ff @(posedge clk) begin
+    gain_x <= add_term(coef.gxx, txy_y[26:5]);
+  end
+
+  lane_trap_gain trap_y (
+    .clk       (clk),
+    .term      (coef.tyx),
+    .gain      (coef.gyy),
+    .operand   (trap_operand),
+    .local_gain(gain_y)
+  );
+
+  // Stage 11 to 15: gain products
+  logic signed [42:0] gxx_x;
+  logic signed [42:0] gyy_y;
+
+  lane_coef_mult #(.COEF_W(25)) mult_gxx_x (
+    .clk(clk), .coef(gain_x), .operand(18'(front[11].x)), .product(gxx_x)
+  );
+
+  lane_coef_mult #(.COEF_W(25)) mult_gyy_y (
+    .clk(clk), .coef(gain_y), .operand(18'(front[11].y)), .product(gyy_y)
+  );
+
+  // Stage 5: linear parts with the offsets and rounding term, cut numerators
+  logic signed [39:0] px_linear;
+  logic signed [39:0] py_linear;
   logic signed [39:0] nx_full;
   logic signed [39:0] ny_full;
 
+  // The bases have 14 zero low bits, so below bit 14 the numerators only
+  // borrow, whenever the product has a low bit set. The borrow goes in as the
+  // low bit of one narrower subtraction.
+  logic [24:0] nx_upper;
+  logic [24:0] ny_upper;
+
+  assign nx_upper = 25'(({right_base[38:14], 1'b0} - {gxy_y[38:14], |gxy_y[13:0]}) >> 1);
+  assign ny_upper = 25'(({top_base[38:14], 1'b0} - {gyx_x[38:14], |gyx_x[13:0]}) >> 1);
+
   always_ff @(posedge clk) begin
-    px_partial <= 40'(gxx_x) + 40'(gxy_y);
-    py_partial <= 40'(gyx_x) + 40'(gyy_y);
-    nx_full    <= right_base - 40'(gxy_y);
-    ny_full    <= top_base - 40'(gyx_x);
+    px_linear <= 40'(gxy_y) + x_offset;
+    py_linear <= 40'(gyx_x) + y_offset;
+    nx_full   <= 40'({nx_upper, 14'd0});
+    ny_full   <= 40'({ny_upper, 14'd0});
   end
 
-  // Stage 6: corrected origin, rounding term included
+  // Linear parts held until the gain products arrive
+  localparam int LINEAR_DELAY = 10;
+
+  logic signed [39:0] px_delay [LINEAR_DELAY];
+  logic signed [39:0] py_delay [LINEAR_DELAY];
+
+  always_ff @(posedge clk) begin
+    px_delay[0] <= px_linear;
+    py_delay[0] <= py_linear;
+    for (int i = 1; i < LINEAR_DELAY; i++) begin
+      px_delay[i] <= px_delay[i-1];
+      py_delay[i] <= py_delay[i-1];
+    end
+  end
+
+  // Stage 16: corrected origin, rounding term included
   logic signed [39:0] px_round;
   logic signed [39:0] py_round;
 
   always_ff @(posedge clk) begin
-    px_round <= px_partial + x_offset;
-    py_round <= py_partial + y_offset;
+    px_round <= px_delay[LINEAR_DELAY-1] + 40'(gxx_x);
+    py_round <= py_delay[LINEAR_DELAY-1] + 40'(gyy_y);
   end
 
   // Stage 5 to 10: cut positions
@@ -165,13 +222,20 @@ module lane_datapath
   logic signed [13:0] top_cut_y;
   logic [11:0]        top_cut_height;
 
+  // One subtraction gives both the compare and the width that stays
+  logic signed [20:0] x_cut_offset;
+  logic signed [20:0] y_cut_offset;
+
+  assign x_cut_offset = 21'(x_cut) - 21'(front[10].x);
+  assign y_cut_offset = 21'(y_cut) - 21'(front[10].y);
+
   always_ff @(posedge clk) begin
-    right_whole     <= x_cut <= 20'(front[10].x);
+    right_whole     <= x_cut_offset[20] || x_cut_offset == '0;
     right_inside    <= x_cut < 20'(front[10].x_end);
-    top_whole       <= y_cut <= 20'(front[10].y);
+    top_whole       <= y_cut_offset[20] || y_cut_offset == '0;
     top_inside      <= y_cut < 20'(front[10].y_end);
-    cut_width       <= 12'(x_cut - 20'(front[10].x));
-    cut_height      <= 12'(y_cut - 20'(front[10].y));
+    cut_width       <= 12'(x_cut_offset);
+    cut_height      <= 12'(y_cut_offset);
     right_x         <= front[10].x - pitch_signed;
     right_cut_x     <= 14'(x_cut) - pitch_signed;
     right_cut_width <= 12'(20'(front[10].x_end) - x_cut);
@@ -246,38 +310,30 @@ module lane_datapath
     end
   end
 
-  // Stage 12 to 16: size products
-  logic signed [41:0] gxx_w;
-  logic signed [41:0] gyy_h;
+  // Stage 12 to 16: size products with the local gains of the piece
+  logic signed [24:0] gain_x_12;
+  logic signed [24:0] gain_y_12;
+  logic signed [42:0] gxx_w;
+  logic signed [42:0] gyy_h;
 
-  lane_coef_mult mult_gxx_w (
+  always_ff @(posedge clk) begin
+    gain_x_12 <= gain_x;
+    gain_y_12 <= gain_y;
+  end
+
+  lane_coef_mult #(.COEF_W(25)) mult_gxx_w (
     .clk    (clk),
-    .coef   (coef.gxx),
+    .coef   (gain_x_12),
     .operand({6'd0, width_12}),
     .product(gxx_w)
   );
 
-  lane_coef_mult mult_gyy_h (
+  lane_coef_mult #(.COEF_W(25)) mult_gyy_h (
     .clk    (clk),
-    .coef   (coef.gyy),
+    .coef   (gain_y_12),
     .operand({6'd0, height_12}),
     .product(gyy_h)
   );
-
-  // Origin held until the size products arrive
-  localparam int ORIGIN_DELAY = 10;
-
-  logic signed [39:0] px_delay [ORIGIN_DELAY];
-  logic signed [39:0] py_delay [ORIGIN_DELAY];
-
-  always_ff @(posedge clk) begin
-    px_delay[0] <= px_round;
-    py_delay[0] <= py_round;
-    for (int i = 1; i < ORIGIN_DELAY; i++) begin
-      px_delay[i] <= px_delay[i-1];
-      py_delay[i] <= py_delay[i-1];
-    end
-  end
 
   // Stage 17: far edges
   logic signed [39:0] px_far;
@@ -286,10 +342,10 @@ module lane_datapath
   logic signed [17:0] y_near;
 
   always_ff @(posedge clk) begin
-    px_far <= px_delay[ORIGIN_DELAY-1] + 40'(gxx_w);
-    py_far <= py_delay[ORIGIN_DELAY-1] + 40'(gyy_h);
-    x_near <= px_delay[ORIGIN_DELAY-1][39:22];
-    y_near <= py_delay[ORIGIN_DELAY-1][39:22];
+    px_far <= px_round + 40'(gxx_w);
+    py_far <= py_round + 40'(gyy_h);
+    x_near <= px_round[39:22];
+    y_near <= py_round[39:22];
   end
 
   // Stage 18: word fields and tile bounds
@@ -334,12 +390,12 @@ module lane_datapath
     if (reset) out_tile_fault <= 1'b0;
   end
 
-  // Sign copies, the trapezoid terms and bits below the rounding point
+  // Sign copies and bits below the rounding point
   logic unused_bits;
 
-  assign unused_bits = ^{coef.txy, coef.tyx, gxx_x[41:40], gxy_y[41:40], gyx_x[41:40],
-                         gyy_y[41:40], gxx_w[41:40], gyy_h[41:40], nx_full[39], nx_full[17:0],
-                         ny_full[39], ny_full[17:0], px_far[21:0], py_far[21:0]};
+  assign unused_bits = ^{gxx_x[42:40], gxy_y[41:40], gyx_x[41:40], gyy_y[42:40], gxx_w[42:40],
+                         gyy_h[42:40], txy_y[35:27], txy_y[4:0], nx_full[39], nx_full[17:0], ny_full[39],
+                         ny_full[17:0], px_far[21:0], py_far[21:0]};
 
   assign out_valid = back_valid[LAST_STAGE];
   assign out_token = back[LAST_STAGE].token;

@@ -52,3 +52,98 @@ module lane_mult (
 `endif
 
 endmodule
+
+`ifdef SYNTHESIS
+// The ECP5 carry cell. The Yosys cell library that synthesis reads ahead of
+// the RTL declares the DSP but not this cell, so it is declared here as a
+// black box for synth_ecp5 and nextpnr to take as it is.
+(* blackbox *)
+module CCU2C #(
+  parameter [15:0] INIT0     = 16'h0000,
+  parameter [15:0] INIT1     = 16'h0000,
+  parameter        INJECT1_0 = "YES",
+  parameter        INJECT1_1 = "YES"
+)(
+  input  CIN,
+  input  A0, B0, C0, D0, A1, B1, C1, D1,
+  output S0, S1,
+  output COUT
+);
+endmodule
+`endif
+
+// Carry chain of CCU2C halves. Bit i adds g(a, b) and h(c, d), where INIT is
+// the LUT4 over {d, c, b, a} holding g ^ h. The carry generate of a half is
+// INIT[3:0], the LUT with c = d = 0, so h(0, 0) must be 0 for the sum to be
+// right. We instantiate the chain because synth_ecp5 puts every gate in front
+// of an adder into a LUT of its own, which would double the cost of a product
+// array. The chain starts with no carry in.
+module lane_carry_chain #(
+  parameter int          WIDTH = 2,
+  parameter logic [15:0] INIT  = 16'h0000
+)(
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] sum
+);
+
+  localparam int CELLS = (WIDTH + 1) / 2;
+
+  // Odd widths get a spare half with every input low
+  logic [2*CELLS-1:0] a_pad;
+  logic [2*CELLS-1:0] b_pad;
+  logic [2*CELLS-1:0] c_pad;
+  logic [2*CELLS-1:0] d_pad;
+  logic [2*CELLS-1:0] sum_pad;
+
+  assign a_pad = (2*CELLS)'(a);
+  assign b_pad = (2*CELLS)'(b);
+  assign c_pad = (2*CELLS)'(c);
+  assign d_pad = (2*CELLS)'(d);
+  assign sum   = sum_pad[WIDTH-1:0];
+
+  logic unused_pad;
+
+  assign unused_pad = ^{1'b0, sum_pad[2*CELLS-1:WIDTH-1]};
+
+`ifdef SYNTHESIS
+  logic [CELLS:0] carry;
+
+  assign carry[0] = 1'b0;
+
+  for (genvar i = 0; i < CELLS; i++) begin : g_cell
+    CCU2C #(
+      .INIT0    (INIT),
+      .INIT1    (INIT),
+      .INJECT1_0("NO"),
+      .INJECT1_1("NO")
+    ) carry_cell (
+      .CIN (carry[i]),
+      .A0  (a_pad[2*i]),   .B0(b_pad[2*i]),   .C0(c_pad[2*i]),   .D0(d_pad[2*i]),
+      .A1  (a_pad[2*i+1]), .B1(b_pad[2*i+1]), .C1(c_pad[2*i+1]), .D1(d_pad[2*i+1]),
+      .S0  (sum_pad[2*i]),
+      .S1  (sum_pad[2*i+1]),
+      .COUT(carry[i+1])
+    );
+  end
+
+  logic unused_carry;
+
+  assign unused_carry = carry[CELLS];
+`else
+  // Same propagate, generate and sum as the CCU2C
+  always_comb begin
+    logic carry;
+    logic propagate;
+    carry = 1'b0;
+    for (int i = 0; i < 2*CELLS; i++) begin
+      propagate  = INIT[{d_pad[i], c_pad[i], b_pad[i], a_pad[i]}];
+      sum_pad[i] = propagate ^ carry;
+      carry      = propagate ? carry : INIT[{2'b00, b_pad[i], a_pad[i]}];
+    end
+  end
+`endif
+
+endmodule

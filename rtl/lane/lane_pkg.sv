@@ -28,4 +28,11 @@ package lane_pkg;
     logic [11:0]        h;
   } fifo_entry_t;
 
+  // Local gain at 22 fraction bits, gain + ((product + 32) >>> 6), from
+  // product[26:5]. The rounding bit enters as the carry in of the one adder.
+  function automatic logic signed [24:0] add_term(input logic signed [23:0] gain,
+                                                  input logic signed [21:0] product);
+    return 25'(({gain[23], gain, 1'b1} + {{4{product[21]}}, product}) >> 1);
+  endfunction
+
 endpackage
