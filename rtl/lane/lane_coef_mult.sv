@@ -21,7 +21,7 @@ module lane_coef_mult #(
 
   lane_mult high (
     .clk(clk),
-    .a  (18'(coef[COEF_W-1:17])),
+    .a  (18'(signed'(coef[COEF_W-1:17]))),
     .b  (operand),
     .p  (high_product)
   );

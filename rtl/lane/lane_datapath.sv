@@ -41,8 +41,8 @@ module lane_datapath
 );
 
   // Subfield constants
-  logic signed [39:0] right_base;
-  logic signed [39:0] top_base;
+  logic signed [24:0] right_base;
+  logic signed [24:0] top_base;
   logic signed [39:0] x_offset;
   logic signed [39:0] y_offset;
   logic signed [13:0] pitch_signed;
@@ -50,10 +50,11 @@ module lane_datapath
   logic signed [19:0] high_limit;
 
   // The offsets carry the 2^21 rounding term of R(), so X0 and X1 are plain
-  // shifts further down.
+  // shifts further down. The bases are (L << 22) - (ox << 14) without their
+  // 14 zero low bits.
   always_ff @(posedge clk) begin
-    right_base   <= 40'(signed'({1'b0, pitch, 22'd0})) - 40'(signed'({coef.ox, 14'd0}));
-    top_base     <= 40'(signed'({1'b0, pitch, 22'd0})) - 40'(signed'({coef.oy, 14'd0}));
+    right_base   <= 25'(signed'({1'b0, pitch, 8'd0})) - 25'(coef.ox);
+    top_base     <= 25'(signed'({1'b0, pitch, 8'd0})) - 25'(coef.oy);
     x_offset     <= 40'(signed'({coef.ox, 14'd0})) + 40'sd2097152;
     y_offset     <= 40'(signed'({coef.oy, 14'd0})) + 40'sd2097152;
     pitch_signed <= {2'b00, pitch};
@@ -147,23 +148,18 @@ module lane_datapath
   // Stage 5: linear parts with the offsets and rounding term, cut numerators
   logic signed [39:0] px_linear;
   logic signed [39:0] py_linear;
-  logic signed [39:0] nx_full;
-  logic signed [39:0] ny_full;
+  logic [24:0]        nx_full;
+  logic [24:0]        ny_full;
 
-  // The bases have 14 zero low bits, so below bit 14 the numerators only
-  // borrow, whenever the product has a low bit set. The borrow goes in as the
-  // low bit of one narrower subtraction.
-  logic [24:0] nx_upper;
-  logic [24:0] ny_upper;
-
-  assign nx_upper = 25'(({right_base[38:14], 1'b0} - {gxy_y[38:14], |gxy_y[13:0]}) >> 1);
-  assign ny_upper = 25'(({top_base[38:14], 1'b0} - {gyx_x[38:14], |gyx_x[13:0]}) >> 1);
+  // Below bit 14 the numerators only borrow, whenever the product has a low
+  // bit set, so the borrow goes in as the low bit of a 25-bit subtraction.
+  // nx_full and ny_full hold bits [38:14] of NX and NY before the shift.
 
   always_ff @(posedge clk) begin
     px_linear <= 40'(gxy_y) + x_offset;
     py_linear <= 40'(gyx_x) + y_offset;
-    nx_full   <= 40'({nx_upper, 14'd0});
-    ny_full   <= 40'({ny_upper, 14'd0});
+    nx_full   <= 25'(({right_base, 1'b0} - {gxy_y[38:14], |gxy_y[13:0]}) >> 1);
+    ny_full   <= 25'(({top_base, 1'b0} - {gyx_x[38:14], |gyx_x[13:0]}) >> 1);
   end
 
   // Linear parts held until the gain products arrive
@@ -196,14 +192,14 @@ module lane_datapath
 
   lane_cut_mult cut_x (
     .clk       (clk),
-    .numerator (nx_full[38:18]),
+    .numerator (nx_full[24:4]),
     .reciprocal(coef.rgxx),
     .cut       (x_cut)
   );
 
   lane_cut_mult cut_y (
     .clk       (clk),
-    .numerator (ny_full[38:18]),
+    .numerator (ny_full[24:4]),
     .reciprocal(coef.rgyy),
     .cut       (y_cut)
   );
@@ -394,8 +390,8 @@ module lane_datapath
   logic unused_bits;
 
   assign unused_bits = ^{gxx_x[42:40], gxy_y[41:40], gyx_x[41:40], gyy_y[42:40], gxx_w[42:40],
-                         gyy_h[42:40], txy_y[35:27], txy_y[4:0], nx_full[39], nx_full[17:0], ny_full[39],
-                         ny_full[17:0], px_far[21:0], py_far[21:0]};
+                         gyy_h[42:40], txy_y[35:27], txy_y[4:0], nx_full[3:0], ny_full[3:0],
+                         px_far[21:0], py_far[21:0]};
 
   assign out_valid = back_valid[LAST_STAGE];
   assign out_token = back[LAST_STAGE].token;
