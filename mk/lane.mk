@@ -23,6 +23,7 @@ lane-ooc-check-test:
 	python3 flow/ooc/lane_ooc_check.py tests/cases/lane_ooc_pass.json
 	! python3 flow/ooc/lane_ooc_check.py tests/cases/lane_ooc_slow.json
 	! python3 flow/ooc/lane_ooc_check.py tests/cases/lane_ooc_over_budget.json
+	! python3 flow/ooc/lane_ooc_check.py tests/cases/lane_ooc_over_growth.json
 	! python3 flow/ooc/lane_ooc_check.py tests/cases/lane_ooc_no_clock.json
 	! python3 flow/ooc/lane_ooc_check.py tests/cases/lane_ooc_missing.json
 

@@ -5,7 +5,11 @@ import sys
 from pathlib import Path
 
 TARGET_MHZ = 125.0
-BUDGET = {"TRELLIS_COMB": 5000, "DP16KD": 10, "MULT18X18D": 18}
+
+# The release 1.1 lane (2,932 logic cells and 4,353 flip-flops after packing,
+# 10 EBRs, 18 multipliers) plus a tenth, rounded down, which is below the
+# unit table's 5,000 LUTs
+BUDGET = {"TRELLIS_COMB": 3225, "TRELLIS_FF": 4788, "DP16KD": 11, "MULT18X18D": 19}
 
 
 def main(paths):

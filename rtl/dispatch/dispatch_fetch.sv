@@ -6,7 +6,7 @@
 // The cache is direct mapped on the low bits of the table index. A bank
 // switch starts a sweep of the tag RAM that clears every entry of that bank
 // before the next lookup. Entries with a parity error, a bad check word or a
-// nonzero reserved bit are never marked valid.
+// reserved bit set are never marked valid.
 module dispatch_fetch
   import fsc_pkg::*;
 #(
@@ -136,7 +136,14 @@ module dispatch_fetch
   assign parity_bad = parity_q || tbl_rsp_parity_error;
 
   // Words 10 to 14 are tested as they arrive and only the check word's upper
-  // bits on the last beat, which keeps a 179-bit OR off the response path
+  // bits on the last beat, which keeps a wide OR off the response path. Words
+  // 10 and 11 hold txy and tyx, each a 13-bit value sign-extended to 32 bits.
+  logic term_bad;
+  logic word_bad;
+  assign term_bad = tbl_rsp_word[31:13] != {19{tbl_rsp_word[12]}};
+  assign word_bad = (beat_q == 4'd10 || beat_q == 4'd11) ? term_bad
+                    : beat_q >= 4'd12 && beat_q <= 4'd14 && tbl_rsp_word != '0;
+
   assign reserved_bad = reserved_q || tbl_rsp_word[31:13] != '0;
 
   // No job starts while a switch still has entries to clear
@@ -264,7 +271,7 @@ module dispatch_fetch
           end
           if (tbl_rsp_parity_error)
             parity_q <= 1'b1;
-          if (beat_q >= 4'd10 && beat_q <= 4'd14 && tbl_rsp_word != '0)
+          if (word_bad)
             reserved_q <= 1'b1;
           if (rsp_end) begin
             parity_fault   <= parity_bad;
@@ -315,8 +322,8 @@ module dispatch_fetch
     ctx.coef.rgyy  = word_q[7];
     ctx.coef.fx    = word_q[8][FIELD_W-1:0];
     ctx.coef.fy    = word_q[9][FIELD_W-1:0];
-    ctx.coef.txy   = word_q[10];
-    ctx.coef.tyx   = word_q[11];
+    ctx.coef.txy   = word_q[10][12:0];
+    ctx.coef.tyx   = word_q[11][12:0];
   end
 
 endmodule
