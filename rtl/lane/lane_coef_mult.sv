@@ -48,10 +48,11 @@ endmodule
 
 // Local gain of a trapezoid term, gain + ((term * x + 32) >>> 6), with the
 // product built in the fabric (latency 7). Rows term[k] * x are summed into a
-// growing partial sum, two rows per stage, each row in one carry chain whose
-// halves take the AND of the row in their LUT. Row 12 carries the sign of the
-// term, so it adds ~x and a carry in, which is -x when term[12] is set. The
-// coordinate of the entry comes from the caller's pipeline, one per stage.
+// growing partial sum, each row in a run of carry chain halves whose LUTs
+// also take the AND of the row. The two rows of a stage share one chain,
+// with a half that stops the carry between them. Row 12 carries the sign of
+// the term, so it adds ~x and a carry in, which is -x when term[12] is set.
+// The coordinate of the entry comes from the caller's pipeline, one per stage.
 module lane_trap_gain
   import lane_pkg::*;
 (
@@ -67,93 +68,98 @@ module lane_trap_gain
   localparam logic [15:0] INIT_ROW      = 16'h5AAA;
   localparam logic [15:0] INIT_NEGATIVE = 16'hA5AA;
 
-  // partial[k] holds rows 0 to k in bits [k+14:0], row 12 in [26:0]
-  logic [26:0] partial [13];
+  // Rows 0 to k, k = 2s + 2, sit in bits [k+14:0] of partial_q[s], and all
+  // 13 rows in [26:0] of partial_q[5]
   logic [26:0] partial_q [6];
 
-  // Rows 0 and 1
-  logic [15:0] pair_a;
-  logic [15:0] pair_b;
-  logic [15:0] pair_c;
-  logic [15:0] pair_d;
-  logic [15:0] pair_sum;
+  for (genvar s = 0; s < 6; s++) begin : g_stage
+    localparam int FIRST  = 2*s + 1;
+    localparam int SECOND = 2*s + 2;
+    localparam int FIRST_W = s == 0 ? 16 : 15;
+    localparam int BASE    = FIRST_W + 1;
 
-  for (genvar j = 0; j < 16; j++) begin : g_pair
-    assign pair_a[j] = operand[0][j < 13 ? j : 13];
-    assign pair_b[j] = term[0];
-    assign pair_c[j] = j == 0 ? 1'b0 : operand[0][j - 1 < 13 ? j - 1 : 13];
-    assign pair_d[j] = term[1];
-  end
+    logic [26:0] earlier;
+    logic [26:0] middle;
+    logic [31:0] chain_a;
+    logic [31:0] chain_b;
+    logic [31:0] chain_c;
+    logic [31:0] chain_d;
+    logic [31:0] chain_sum;
 
-  lane_carry_chain #(.WIDTH(16), .INIT(INIT_PAIR)) row_pair (
-    .a(pair_a), .b(pair_b), .c(pair_c), .d(pair_d), .sum(pair_sum)
-  );
-
-  assign partial[0] = '0;
-  assign partial[1] = 27'(pair_sum);
-
-  // Rows 2 to 11, each added at bits [k+14:k]
-  for (genvar k = 2; k < 12; k++) begin : g_row
-    logic [k+13:0] earlier;
-    logic [14:0] row_a;
-    logic [14:0] row_c;
-    logic [14:0] row_d;
-    logic [14:0] row_sum;
-
-    if (k % 2 == 1) begin : g_registered
-      assign earlier = partial_q[(k - 3) / 2][k+13:0];
-    end else begin : g_direct
-      assign earlier = partial[k - 1][k+13:0];
+    if (s == 0) begin : g_first
+      assign earlier = '0;
+    end else begin : g_next
+      assign earlier = partial_q[s - 1];
     end
 
-    for (genvar i = 0; i < 15; i++) begin : g_bit
-      assign row_a[i] = earlier[i < 13 ? k + i : k + 13];
-      assign row_c[i] = operand[(k - 1) / 2][i < 13 ? i : 13];
-      assign row_d[i] = term[k];
+    // Row FIRST, with row 0 in the same halves in stage 0
+    for (genvar i = 0; i < FIRST_W; i++) begin : g_first_row
+      if (s == 0) begin : g_pair
+        assign chain_a[i] = operand[0][i < 13 ? i : 13];
+        assign chain_b[i] = term[0];
+        assign chain_c[i] = i == 0 ? 1'b0 : operand[0][i - 1 < 13 ? i - 1 : 13];
+      end else begin : g_row
+        assign chain_a[i] = earlier[i < 13 ? FIRST + i : FIRST + 13];
+        assign chain_b[i] = 1'b0;
+        assign chain_c[i] = operand[s][i < 13 ? i : 13];
+      end
+      assign chain_d[i] = term[FIRST];
     end
 
-    lane_carry_chain #(.WIDTH(15), .INIT(INIT_ROW)) row_add (
-      .a(row_a), .b('0), .c(row_c), .d(row_d), .sum(row_sum)
+    // The half between the rows stops the carry, or in the last stage makes
+    // the carry in of row 12
+    assign chain_a[FIRST_W] = s == 5 ? term[12] : 1'b0;
+    assign chain_b[FIRST_W] = 1'b0;
+    assign chain_c[FIRST_W] = 1'b0;
+    assign chain_d[FIRST_W] = s == 5 ? term[12] : 1'b0;
+
+    if (s == 0) begin : g_middle_pair
+      assign middle = 27'(chain_sum[15:0]);
+    end else begin : g_middle_row
+      assign middle = 27'({chain_sum[14:0], earlier[FIRST-1:0]});
+    end
+
+    // Row SECOND
+    for (genvar i = 0; i < 15; i++) begin : g_second_row
+      assign chain_a[BASE + i] = middle[i < 13 ? SECOND + i : SECOND + 13];
+      assign chain_b[BASE + i] = 1'b0;
+      assign chain_c[BASE + i] = operand[s][i < 13 ? i : 13];
+      assign chain_d[BASE + i] = term[SECOND];
+    end
+
+    if (BASE + 15 < 32) begin : g_spare
+      assign chain_a[31] = 1'b0;
+      assign chain_b[31] = 1'b0;
+      assign chain_c[31] = 1'b0;
+      assign chain_d[31] = 1'b0;
+    end
+
+    lane_carry_chain #(
+      .WIDTH     (32),
+      .INIT      (s == 0 ? INIT_PAIR : INIT_ROW),
+      .SPLIT     (s == 0 ? 16 : s == 5 ? 15 : 32),
+      .INIT_UPPER(s == 5 ? INIT_NEGATIVE : INIT_ROW)
+    ) rows (
+      .a(chain_a), .b(chain_b), .c(chain_c), .d(chain_d), .sum(chain_sum)
     );
 
-    assign partial[k] = 27'({row_sum, earlier[k-1:0]});
-  end
-
-  // Row 12 subtracts x: ~x in the chain and a first half that only makes
-  // the carry in
-  logic [15:0] sign_a;
-  logic [15:0] sign_c;
-  logic [15:0] sign_d;
-  logic [15:0] sign_sum;
-
-  for (genvar i = 0; i < 16; i++) begin : g_sign
-    if (i == 0) begin : g_carry
-      assign sign_a[i] = term[12];
-      assign sign_c[i] = 1'b0;
-    end else begin : g_bit
-      assign sign_a[i] = partial[11][11 + i < 25 ? 11 + i : 25];
-      assign sign_c[i] = operand[5][i - 1 < 13 ? i - 1 : 13];
+    always_ff @(posedge clk) begin
+      partial_q[s] <= 27'({chain_sum[BASE+14:BASE], middle[SECOND-1:0]});
     end
-    assign sign_d[i] = term[12];
+
+    // Spare and stopping halves, and bits above the partial sum
+    logic unused_bits;
+
+    assign unused_bits = ^{chain_sum[FIRST_W], chain_sum[31], earlier, middle};
   end
 
-  lane_carry_chain #(.WIDTH(16), .INIT(INIT_NEGATIVE)) row_sign (
-    .a(sign_a), .b('0), .c(sign_c), .d(sign_d), .sum(sign_sum)
-  );
-
-  assign partial[12] = {sign_sum[15:1], partial[11][11:0]};
-
-  // A register after every second row
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 6; s++)
-      partial_q[s] <= partial[2*s + 2];
     local_gain <= add_term(gain, partial_q[5][26:5]);
   end
 
-  // The chain sum of row 12 at bit 11 is always zero, and the bits below the
-  // rounding bit never reach the gain
+  // Bits below the rounding bit never reach the gain
   logic unused_bits;
 
-  assign unused_bits = ^{partial[0], sign_sum[0], partial_q[5][4:0]};
+  assign unused_bits = ^partial_q[5][4:0];
 
 endmodule

@@ -72,15 +72,19 @@ module CCU2C #(
 endmodule
 `endif
 
-// Carry chain of CCU2C halves. Bit i adds g(a, b) and h(c, d), where INIT is
-// the LUT4 over {d, c, b, a} holding g ^ h. The carry generate of a half is
-// INIT[3:0], the LUT with c = d = 0, so h(0, 0) must be 0 for the sum to be
-// right. We instantiate the chain because synth_ecp5 puts every gate in front
-// of an adder into a LUT of its own, which would double the cost of a product
-// array. The chain starts with no carry in.
+// Carry chain of CCU2C halves. Half i adds g(a, b) and h(c, d), where the
+// half's LUT over {d, c, b, a} holds g ^ h: INIT below half SPLIT, INIT_UPPER
+// from there on. The carry generate of a half is its LUT with c = d = 0, so
+// h(0, 0) must be 0 for the sum to be right. A half with every input low
+// stops the carry, so several sums can share one chain. We instantiate the
+// chain because synth_ecp5 puts every gate in front of an adder into a LUT of
+// its own, which would double the cost of a product array. The chain starts
+// with no carry in.
 module lane_carry_chain #(
-  parameter int          WIDTH = 2,
-  parameter logic [15:0] INIT  = 16'h0000
+  parameter int          WIDTH      = 2,
+  parameter logic [15:0] INIT       = 16'h0000,
+  parameter int          SPLIT      = WIDTH,
+  parameter logic [15:0] INIT_UPPER = INIT
 )(
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
@@ -115,8 +119,8 @@ module lane_carry_chain #(
 
   for (genvar i = 0; i < CELLS; i++) begin : g_cell
     CCU2C #(
-      .INIT0    (INIT),
-      .INIT1    (INIT),
+      .INIT0    (2*i < SPLIT ? INIT : INIT_UPPER),
+      .INIT1    (2*i + 1 < SPLIT ? INIT : INIT_UPPER),
       .INJECT1_0("NO"),
       .INJECT1_1("NO")
     ) carry_cell (
@@ -133,17 +137,24 @@ module lane_carry_chain #(
 
   assign unused_carry = carry[CELLS];
 `else
-  // Same propagate, generate and sum as the CCU2C
-  always_comb begin
-    logic carry;
+  // Same propagate, generate and sum as the CCU2C, one half at a time
+  logic [2*CELLS:0] carry;
+
+  assign carry[0] = 1'b0;
+
+  for (genvar i = 0; i < 2*CELLS; i++) begin : g_half
+    localparam logic [15:0] HALF_INIT = i < SPLIT ? INIT : INIT_UPPER;
+
     logic propagate;
-    carry = 1'b0;
-    for (int i = 0; i < 2*CELLS; i++) begin
-      propagate  = INIT[{d_pad[i], c_pad[i], b_pad[i], a_pad[i]}];
-      sum_pad[i] = propagate ^ carry;
-      carry      = propagate ? carry : INIT[{2'b00, b_pad[i], a_pad[i]}];
-    end
+
+    assign propagate    = HALF_INIT[{d_pad[i], c_pad[i], b_pad[i], a_pad[i]}];
+    assign sum_pad[i]   = propagate ^ carry[i];
+    assign carry[i + 1] = propagate ? carry[i] : HALF_INIT[{2'b00, b_pad[i], a_pad[i]}];
   end
+
+  logic unused_carry;
+
+  assign unused_carry = carry[2*CELLS];
 `endif
 
 endmodule
