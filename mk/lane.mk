@@ -17,12 +17,14 @@ lane-smoke:
 	cd tests/lane_smoke && python3 run_smoke.py --seed 7 --ready 10 --subfields 4 --dense \
 	  --out $(abspath $(BUILD))/lane/smoke
 
-# The same with trapezoid terms on every table, judged by the Python arithmetic
+# The same with trapezoid terms on every table, judged by the Python
+# arithmetic. It compiles its own copy of the bench, because CI runs it
+# beside lane-smoke.
 lane-smoke-trapezoid:
 	cd tests/lane_smoke && for seed in 1 2 3; do \
-	  python3 run_smoke.py --seed $$seed --trapezoid --out $(abspath $(BUILD))/lane/smoke; done
+	  python3 run_smoke.py --seed $$seed --trapezoid --out $(abspath $(BUILD))/lane/smoke_trapezoid; done
 	cd tests/lane_smoke && python3 run_smoke.py --seed 7 --ready 10 --subfields 4 --dense --trapezoid \
-	  --out $(abspath $(BUILD))/lane/smoke
+	  --out $(abspath $(BUILD))/lane/smoke_trapezoid
 
 # The checker must reject a slow report and an unreadable one before its
 # verdict on a real run means anything.

@@ -163,3 +163,7 @@ tb-unit-mutants: $(REFMODEL_LIB_OBJ)
 	exit $$status
 
 TEST_TARGETS += tb-common tb-lane tb-lane-trapezoid tb-control-eth
+
+# tb-lane and tb-lane-trapezoid share the bench and the vector program, which
+# are built before the targets start so that no two builds meet
+TEST_PREPARE += $(TB_LANE_VECTORS) $(TB_UNIT_DIR)/lane/obj/Vtb_lane
