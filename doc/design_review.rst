@@ -298,8 +298,11 @@ specification*, section Trapezoid terms.
        error, and release 2.0 keeps the origin.
      - The model's unit test seam_bound, which checks the seam error against
        the bound at the largest ``L``, coefficient and shot, and the
-       top-level case top_trap_t1_worst at that limit.
-     - open: test not yet run
+       top-level case top_trap_t1_worst at that limit (``|T| = 4`` of both
+       signs, shots of 4,062, seam, corner and stripe-edge shots). Both pass
+       (``make refmodel-test`` and ``make tb-top`` on c858bf2, with the
+       release 2.0 lane and fetch).
+     - covered
    * - T2
      - The update region holds a release with trapezoid terms, its rewrite
        fails and the board boots the golden image. A golden image that
@@ -353,4 +356,7 @@ specification*, section Trapezoid terms.
      - The top-level cases top_trap_margin_inside (at the budget's limit,
        exposed), top_trap_margin_over_right and top_trap_margin_over_top
        (over it on each soft edge with no later neighbor, a table fault).
-     - open: test not yet run
+       All three pass (``make tb-top`` on c858bf2, with the release 2.0 lane
+       and fetch), and each over case fails on a copy of the lane whose
+       tile check accepts one unit more.
+     - covered

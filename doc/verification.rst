@@ -492,7 +492,9 @@ top_trap_margin_over_top        the same with ``tyx = 136`` in the entry of row 
                                 on the top edge
 top_trap_t1_worst               T1 at the stitching tolerance: ``L = 4,095``, shots of
                                 4,062 and ``|T| = 4`` on both axes, of both signs, with
-                                seam, corner (five pieces) and stripe-edge shots
+                                seam, corner (five pieces) and stripe-edge shots, and one
+                                shot whose far edges lie within 0.001 unit of a rounding
+                                step, so the rounding of AX and AY shows
 top_s5_fault_new_mask           S5, CRC fault in stripe 1 with 4 pieces in the
                                 next-stripe ring and 2 in the next-row rings, data path
                                 stopped after the bad packet, then job start, fault
@@ -550,7 +552,7 @@ Target              What it does
 Results
 ~~~~~~~
 
-``make tb-top`` runs 34 CI cases and the model check; its figures from the
+``make tb-top`` runs 41 CI cases and the model check; its figures from the
 merged design are given below under *Integrated run*. ``top_mdio``,
 ``top_flash_update`` and ``top_flash_reset`` took 16, 26 and 19 s on their
 own, and ``top_flash_update_pages`` took 66 s, which is why it is in the long
@@ -631,6 +633,44 @@ top_capture_full    first word 160 ns after the write at handshake 460, count 20
                     slots, WORDS_OUT 2,838, BLANKS 0, 2,952 checks
 =================== ============================================================================
 
+The seven trapezoid cases were first checked with the model. Each was also
+run through the model with its terms removed, and the words that change show
+that the case depends on the terms. In the two cases over the margin budget
+the model gives no fault with a term of 124 or 135 in place of 136, although
+both are over the budget's limit of 123, because the rounding share of the
+budget is still free on these pieces.
+
+========================== ======================================================== ===============
+Case                       Model                                                    Words changed
+                                                                                    without terms
+========================== ======================================================== ===============
+top_trap_corner            26 pieces of 10 shots, four shots in five pieces, no     13 of 34
+                           fault
+top_trap_stripe_16col      27 pieces, 5 through the next-stripe ring, the corner    17 of 91
+                           shot of the last column in four pieces, no fault
+top_trap_bank_switch       22 pieces, 4 through the ring, no fault                  10 of 34
+top_trap_margin_inside     13 pieces, the three edge pieces end at 4,111, no fault  8 of 17
+top_trap_margin_over_right F_TILE and F_POISON at word 6, the edge piece, and no    .
+                           other piece out of its tile
+top_trap_margin_over_top   the same at word 11                                      .
+top_trap_t1_worst          24 pieces, one shot in five, 3 through the ring, no      7 of 32
+                           fault; the largest bound ``|T| (|x| + w) h`` of a piece
+                           is 0.248 grid unit on each axis
+========================== ======================================================== ===============
+
+On the release 1.1 lane and fetch every case with terms failed, as the
+golden-image check requires. The fetch raised F_TABLE_RESERVED on the first
+subfield, so the clean cases ended with the beam stopped and the over cases
+had word 0 BLANK before their marker. Their copies without terms passed. The
+first lane with terms (commit e8bf764) failed 17 of the 34 earlier cases,
+among them top_ifm_stop, every reset case and the capture cases. In the two
+that we traced, top_ifm_stop and top_r4_ref_stop, the lanes raised F_TILE on
+pieces of tables without terms. With the later lane
+commits and the release 2.0 fetch merged, ``make tb-top`` on c858bf2 passed
+all 41 cases and the model check in 1 min 50 s with the testbench built. The
+trapezoid cases took 5.5 to 6.3 s each, and the over cases read
+FAULT_COUNT10 1 with FAULT_FIRST 10.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -701,6 +741,19 @@ the same                        the last word of the window written to slot 0   
 back-to-back capture reads in   a read data register that returns the word of   CAPTURE_CONTROL reads 00000000 unarmed
 one request                     the previous strobe                             (window); CAPTURE_INDEX reads 01900002 and
                                                                                 08000002, the status, after 0 was written
+trapezoid terms placed by the   a copy of ``dispatch_fetch.sv`` that hands      all seven trapezoid cases fail, for example
+lane (top_trap cases)           ``txy`` and ``tyx`` to the lanes as zero        top_trap_corner word 1 is 400c7004ac050028,
+                                                                                expected 400c7004a8050028
+tile check at ``L + m``         a copy of ``lane_datapath.sv`` that accepts a   over_right word 6 is 420010401801c001 and
+(margin cases)                  far edge at ``L + m + 1``                       over_top word 11 is 410060800400200e, both must
+                                                                                be BLANK; the other five pass
+the same                        a copy that accepts far edges up to             margin_inside blanked, beam enable stopped at
+                                ``L + m - 1`` only                              the end of a clean run; over_right reads
+                                                                                FAULT_COUNT10 3; over_top has word 3 BLANK
+                                                                                before its fault
+rounding of the local gains     a copy of ``lane_pkg.sv`` whose ``add_term``    all seven passed at first, so entry 4 of
+(top_trap_t1_worst)             rounds AX and AY down                           top_trap_t1_worst was added; then word 30 is
+                                                                                41bb706edc050028, expected 41bb706edc052029
 =============================== =============================================== ==============================================
 
 ``planted-table_reserved_check`` (in ``make test``) writes the copy with
