@@ -179,18 +179,21 @@ Entry cache
 The cache is direct mapped with 256 sets on ``table_index[7:0]``. The tag is
 the bank and ``table_index[11:8]`` with a valid bit, kept in a 256 x 6 tag
 RAM. Words 0 to 11 of an entry are kept at 24 bits each (``fx`` and ``fy``
-sign extended), as two 144-bit halves in four EBRs. Words 10 and 11 are
-reserved in release 1.x, so they are zero in every cached entry, and they
-reach the lanes as ``txy`` and ``tyx``, which the lanes ignore.
-Words 12 to 14 and the check word are only checked and not stored.
+sign extended), as two 144-bit halves in four EBRs (512 x 144). Words 10 and
+11 hold the trapezoid terms ``txy`` and ``tyx``. A cached entry only ever
+holds sign-extended 13-bit values there, so their 24-bit slots carry the 26
+bits of the terms with no change to the RAM, and the context takes bits
+``[12:0]`` of each. Words 12 to 14 and the check word are only checked and
+not stored.
 
 On a hit the two halves are read in two cycles. On a miss the set is first
 marked invalid, then ``tbl_req`` is sent and the 16 beats of ``tbl_rsp`` are
 shifted in. The first half is written into the EBR when beat 6 arrives and
 the second half when beat 12 arrives. The tag is marked valid after beat 15
 only when no beat had ``parity_error``, word 15 holds the entry's own index
-and bank with ``[31:13]`` zero, words 10 to 14 are zero, ``last`` came on
-beat 15, and no switch named the bank during the fetch. Any other outcome
+and bank with ``[31:13]`` zero, words 10 and 11 are sign-extended 13-bit
+values, words 12 to 14 are zero, ``last`` came on beat 15, and no switch
+named the bank during the fetch. Any other outcome
 leaves the set invalid, so a bad entry is fetched again the next time it is
 needed.
 
@@ -207,8 +210,8 @@ parity error on any beat                            F_TABLE_PARITY, poison,
                                                     not cached
 word 15 mismatch, or ``last`` not on beat 15        F_TABLE_CHECK, poison,
                                                     not cached
-nonzero bit in words 10 to 14 or word 15 [31:13]    F_TABLE_RESERVED, poison,
-                                                    not cached
+word 10 or 11 with [31:13] unlike its bit 12, or a  F_TABLE_RESERVED, poison,
+nonzero bit in words 12 to 14 or word 15 [31:13]    not cached
 switch names the bank of the fetch in flight        F_TABLE_CHECK, poison,
                                                     not cached
 =================================================== =========================

@@ -267,28 +267,39 @@ rearrangements that keep the result exact:
   contains ``(ox << 14) + 2^21``.
 * The cut numerators ``NX`` and ``NY`` are 21 bits wide. With ``ox`` at its
   limit and ``L = 4095`` they reach 851,968, which does not fit 20 bits.
+  ``(L << 22) - (ox << 14)`` has 14 zero low bits, so below bit 14 the
+  subtraction of ``gxy*y`` only borrows, exactly when a low bit of the product
+  is set. The borrow enters a 25-bit subtraction as its low bit.
 * In the cut product only bits 17 and up can change the result, because the
   rounding term ``2^25`` has no bits below bit 17. The low 17 bits of the
   product are dropped and the rounding term becomes 256 at that position.
 * The two cuts are computed at the same time from the incoming piece, because
   ``NY`` depends on ``x`` and not on the right cut. Only the width that stays
   and the far-edge products wait for the cut decision.
+* ``gxy*y`` and ``gyx*x`` are taken first, for the cuts. The local gains of
+  the trapezoid terms, ``GX`` and ``GY``, are formed beside the cut stages and
+  reach the products ``GX*x`` and ``GY*y`` at stage 11, so the linear parts
+  ``gxy*y + (ox << 14) + 2^21`` wait in a delay line until those products
+  arrive.
 
-Each 24-bit coefficient is split into a 17-bit unsigned low part and a 7-bit
-signed high part, and each product of it with an operand of up to 18 bits takes
-two MULT18X18D. The cut products split the 21-bit numerator the same way and
-use three MULT18X18D, with the 7 x 4 bit product of the two high parts built in
-the fabric.
+Each coefficient is split into a 17-bit unsigned low part and a signed high
+part (7 bits for the 24-bit table coefficients, 8 bits for the 25-bit local
+gains), and each product of it with an operand of up to 18 bits takes two
+MULT18X18D. The cut products split the 21-bit numerator the same way and
+use three MULT18X18D, with the 7 x 4 bit product of the two high parts built
+in the fabric.
 
 =============== ========== ===================================================
 Products        MULT18X18D Operands
 =============== ========== ===================================================
-gxx*x, gxy*y,   8          24-bit coefficient, 14-bit coordinate
-gyx*x, gyy*y
+gxy*y, gyx*x    4          24-bit coefficient, 14-bit coordinate
+txy*y           1          13-bit term, 14-bit coordinate
+tyx*x           0          13-bit term, 14-bit coordinate, in CCU2C chains
+GX*x, GY*y      4          25-bit local gain, 14-bit coordinate
 NX*rgxx,        6          21-bit numerator, 24-bit reciprocal
 NY*rgyy
-gxx*ws, gyy*hs  4          24-bit coefficient, 12-bit size
-Total           18
+GX*ws, GY*hs    4          25-bit local gain, 12-bit size
+Total           19
 =============== ========== ===================================================
 
 Every MULT18X18D is instantiated with its input, pipeline and output registers
@@ -296,8 +307,10 @@ in use (latency 3), because ``synth_ecp5`` does not pack registers into the DSP.
 The instance sits under ```ifdef SYNTHESIS``, which ``read_slang`` defines, so
 synthesis must read the Yosys ECP5 cell library as a library ahead of the RTL
 (``read_slang -v <datdir>/ecp5/cells_bb.v --empty-blackboxes``), as both the
-out-of-context and the top-level flows do. Simulation and lint see a
-behavioural model of the same latency.
+out-of-context and the top-level flows do. That library has no CCU2C, so
+``lane_mult.sv`` declares it as a black box under the same ``ifdef``.
+Simulation and lint see behavioural models of the same latency and, for the
+carry chains, of the same propagate, generate and sum.
 
 The stages are numbered from the datapath's input register (stage 0):
 
@@ -305,39 +318,90 @@ The stages are numbered from the datapath's input register (stage 0):
 Stage    Work
 ======== =====================================================================
 0        input register, ``x + w`` and ``y + h``
-1 to 3   first products in the DSPs
-4        combine the two halves of each first product
-5        ``gxx*x + gxy*y``, ``gyx*x + gyy*y``, the numerators ``NX`` and ``NY``
-6        add the offsets (``PX``, ``PY`` with the rounding term)
+1 to 3   ``gxy*y`` and ``gyx*x`` in the DSPs
+4        combine the two halves of each of these products
+5        linear parts with the offsets, the numerators ``NX`` and ``NY``
+5 to 10  ``tyx*x`` in the fabric, two rows per stage, from ``x`` of stages
+         4 to 9
 6 to 8   cut products in the DSPs
+8 to 10  ``txy*y`` in the DSP, from ``y`` of stage 7
 9, 10    sum the cut partial products, ``xc`` and ``yc``
-11       compare the cuts with the piece and form every candidate edge
+11       ``GX`` and ``GY`` registered, cuts compared with the piece and every
+         candidate edge formed
 12       choose what stays and what goes, right and top pieces registered
-13 to 15 far-edge products in the DSPs
-16       combine the halves of the far-edge products
-17       far-edge sums ``PX + gxx*ws``, ``PY + gyy*hs``
+12 to 14 ``GX*x`` and ``GY*y`` in the DSPs
+13 to 15 far-edge products ``GX*ws`` and ``GY*hs`` in the DSPs
+15       combine the halves of ``GX*x`` and ``GY*y``
+16       corrected origin ``PX``, ``PY`` and the halves of the far-edge
+         products
+17       far-edge sums ``PX + GX*ws``, ``PY + GY*hs``
 18       word fields and tile bounds
 19       tile check and word registered
 ======== =====================================================================
 
-Every adder sits alone in its stage, and no sum is wider than 40 bits. The
-products are at most 42 bits, and their top bits are sign copies.
+Every adder sits alone in its stage, except in the ``tyx*x`` array, where two
+carry chains follow each other, and no sum is wider than 40 bits. The
+products are at most 43 bits, and their top bits are sign copies.
 
 Trapezoid terms
 ---------------
 
-Table words 10 and 11 are ignored in this release. The later ``x*y`` terms fit
-in at stage 5: the products are short, so they can be built in the fabric from
-the stage 0 coordinates over stages 1 to 4 and added to ``PX`` and ``PY`` in a
-new stage after stage 5. The cut numerators use the reciprocal gain without the
-trapezoid term, so the cut stages do not change.
+Release 2.0 adds the terms ``txy`` and ``tyx`` of words 10 and 11 (signed 13
+bits each, see the record formats page). For each piece the lane forms the
+local gains at the piece's origin,
+
+::
+
+    GX = gxx + ((txy*y + 32) >>> 6)
+    GY = gyy + ((tyx*x + 32) >>> 6)
+
+and then runs the datapath above with ``GX`` and ``GY`` in place of ``gxx``
+and ``gyy`` for the origin and both far edges. The cuts keep the base
+reciprocals, so the cut stages and the time at which right and top pieces
+leave do not change. ``GX`` and ``GY`` are s3.22 values of 25 bits: the term
+reaches at most 2^19 in magnitude (``-4096 * -8192`` rounds to exactly 2^19),
+and the table gains at most 2^23. With both terms zero the lane gives the
+results of release 1.1 bit for bit.
+
+The gains are registered at stage 11, one stage ahead of the products
+``GX*x`` and ``GY*y``, and are held one more stage for the far-edge products.
+The lane's latency does not grow, because the corrected origin used to wait
+ten stages for the far-edge products and now waits for its own gain products
+instead. Right and top pieces still leave at stage 12 and words at stage 19.
+
+``txy*y`` runs on one added MULT18X18D. ``tyx*x`` is built in the fabric
+(``lane_trap_gain``) as 13 rows ``tyx[k] * x`` added into a growing partial
+sum. Each row is one run of CCU2C halves, and each half adds a bit of the
+partial sum and the AND of ``x[j]`` and ``tyx[k]``, which its LUT computes in
+front of the carry logic. Stage 5 adds rows 0 to 2, with rows 0 and 1 taken
+as two ANDs in the same halves, and every later stage adds two rows. The two
+rows of a stage share one chain, because nextpnr adds a carry-in and a
+carry-out cell to every chain. A half with every input low stops the carry
+between them. Row 12 carries the sign of ``tyx``. It adds ``~x`` masked by
+``tyx[12]`` and a carry in of ``tyx[12]``, which together are ``-x``. The
+partial sum grows by one bit per row, from 16 bits after rows 0 and 1 to the
+27-bit product, so every row takes 15 halves.
+
+The rounding and the gain take one adder per axis. ``(p + 32) >>> 6`` equals
+``p[26:6] + p[5]``, and ``p[5]`` enters as the carry in of the add of the
+gain. For example, with ``tyx = -37`` and ``x = 1000`` the product is
+-37,000. Bits ``[26:6]`` give -579 (that is, -37,056 / 64) and bit 5 is 1,
+so the term is -578, the nearest integer to -37,000 / 64 = -578.125.
+
+The carry chains are instantiated rather than inferred, because
+``synth_ecp5`` maps the ANDs of a product array to LUTs of their own and a
+plain ``*`` for ``tyx*x`` took 428 logic cells. The LUT of a half holds
+``g(a, b) ^ h(c, d)`` and its carry generate is the LUT with ``c = d = 0``,
+so ``h(0, 0)`` must be 0. Every chain in the lane has that form.
 
 Resources and timing
 --------------------
 
 The out-of-context run of one lane (``make lane-ooc``) reports the figures in
-the lane's run record. The lane's budget is 5,000 LUTs, 10 EBRs and 18
-multipliers. It uses exactly 10 EBRs: 4 for the 1,024-entry input FIFO and 2
-for each 512-entry output FIFO. An input entry has 61 bits, because the 20
-reserved bits of the shot record are not stored, so each 512-entry bank of the
-input FIFO fits two EBRs in their 512 x 36 mode.
+the lane's run record and checks them against the release 1.1 lane plus a
+tenth: 3,225 logic cells and 4,788 flip-flops after packing, 11 EBRs and 19
+multipliers (*Lane trapezoid terms*). The lane uses exactly 10 EBRs: 4 for
+the 1,024-entry input FIFO and 2 for each 512-entry output FIFO. An input
+entry has 61 bits, because the 20 reserved bits of the shot record are not
+stored, so each 512-entry bank of the input FIFO fits two EBRs in their
+512 x 36 mode.
