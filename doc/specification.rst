@@ -424,11 +424,11 @@ corrected coordinates the staying piece then ends up to ``tau`` past the hard
 edge, or, where the host has set the neighbor's offset to follow the term,
 the forwarded piece starts up to ``tau`` inside the neighbor's soft margin.
 The margin budget keeps both within the ``m`` that the tile check allows.
-A scratch script of this arithmetic, not kept in the repository, tried
-272,000 random tables within the budget (``L`` from 333 to 4,095, ``m`` from
-4 to 32) with pieces at soft edges, at hard edges and forwarded, and found
-no ``X1`` above ``L + m`` and no ``X0`` below ``-m``. At the budget's limit
-with the identity map and ``L = 4,095``, ``X1`` reaches ``L + m`` exactly.
+The budget's rounding share was derived by hand, not proven. The top-level
+cases top_trap_margin_inside, top_trap_margin_over_right and
+top_trap_margin_over_top test it at the limit on both neighborless soft
+edges, and the model's generated trapezoid cases (``fsc_gen --trapezoid``)
+keep every piece of a table within the budget inside the tile check.
 
 Because the cuts do not see the terms, the split decisions, the five-piece
 bound, the segment-3 argument and the split fraction are those of release
