@@ -105,10 +105,29 @@ full-top: $(TOP_PNR_DIR)/fsc_top.bit
 	$(call TOP_REPORT,$(TOP_PNR_DIR)/seed-$(TOP_SEED)) > /dev/null
 	@echo "full-top: seed $(TOP_SEED) meets every clock and crossing bound; bitstream $<"
 
-# Flash image of the released seed's bitstream, as golden and update image.
-# Both come from the same bitstream until an update is built on its own.
-flash: $(TOP_PNR_DIR)/fsc_top.bit
-	flow/flash/assemble.sh $< $< $(TOP_DIR)/flash/flash_image.bin
+# Field flash image. The golden region holds release 1.1, rebuilt from its
+# commit (tag release-1.1) with its own committed seed in a clone of this
+# repository, and the update region holds this checkout's committed seed.
+# Each bitstream is packed only when its seed meets every clock.
+GOLDEN_COMMIT := 108897ddc86e30d6ab23764566b268ece573b4bc
+GOLDEN_DIR := $(abspath $(BUILD))/golden
+
+$(GOLDEN_DIR)/golden.key: FORCE
+	mkdir -p $(GOLDEN_DIR)
+	python3 flow/stage_key.py $@ --setting "$(GOLDEN_COMMIT)" --setting "$$(yosys -V)" \
+	  --setting "$$(nextpnr-ecp5 --version 2>&1)"
+
+$(GOLDEN_DIR)/fsc_top.bit: $(GOLDEN_DIR)/golden.key
+	rm -rf $(GOLDEN_DIR)/src $(GOLDEN_DIR)/build $@
+	git clone -q --no-checkout $(CURDIR) $(GOLDEN_DIR)/src
+	git -C $(GOLDEN_DIR)/src checkout -q $(GOLDEN_COMMIT)
+	$(MAKE) --no-print-directory -C $(GOLDEN_DIR)/src BUILD=$(GOLDEN_DIR)/build $(GOLDEN_DIR)/build/top/fsc_top.bit
+	cp $(GOLDEN_DIR)/build/top/fsc_top.bit $@
+
+flash: $(TOP_PNR_DIR)/fsc_top.bit $(GOLDEN_DIR)/fsc_top.bit
+	flow/flash/assemble.sh $(GOLDEN_DIR)/fsc_top.bit $(TOP_PNR_DIR)/fsc_top.bit $(TOP_DIR)/flash/flash_image.bin
+	python3 flow/flash/check_image.py $(TOP_DIR)/flash/flash_image.bin \
+	  --golden $(GOLDEN_DIR)/fsc_top.bit --update $(TOP_PNR_DIR)/fsc_top.bit
 
 # The committed seed and three others side by side; the release needs the
 # committed seed and at least one other to meet every clock
