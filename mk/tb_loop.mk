@@ -20,7 +20,8 @@ TB_LOOP_VERILATOR := verilator --binary --timing -j 2 -O3 --timescale 1ps/1ps -W
 
 TB_LOOP_IDEAL := $(TB_LOOP_DIR)/ideal/tb_loop
 TB_LOOP_REAL := $(TB_LOOP_DIR)/pending/tb_loop
-TB_LOOP_RUN := python3 tests/tb/loop/run_loop.py --model $(FSC_MODEL) --jobs 2 \
+RATE_JOBS ?= 2
+TB_LOOP_RUN := python3 tests/tb/loop/run_loop.py --model $(FSC_MODEL) --jobs $(RATE_JOBS) \
   --sim ideal=$(TB_LOOP_IDEAL) --sim pending=$(TB_LOOP_REAL)
 
 .PHONY: tb-loop tb-loop-check-test rate-runs
@@ -130,6 +131,18 @@ $(eval $(call rate_mix,dense_2col_10000,83,2,2,4,10000,$(RATE_SPLIT),report))
 $(eval $(call rate_mix,dense_16col_1000,84,16,2,4,1000,$(RATE_SPLIT),hold))
 $(eval $(call rate_mix,dense_16col_4000,85,16,2,2,4000,$(RATE_SPLIT),hold))
 $(eval $(call rate_mix,corner_4col_100,41,4,4,100,100,--split 0.2 --corner 1 --packet 64,dac))
+
+# Trapezoid mixes: the command of every mix above with --trapezoid added, so
+# each table gets terms drawn up to the generator's limit for the pitch,
+# margin and largest shot. Seed, size and expectation stay those of the mix.
+define rate_trap_mix
+RATE_MIXES += $(1)_trap
+RATE_GEN_$(1)_trap := $(RATE_GEN_$(1)) --trapezoid
+RATE_MIX_$(1)_trap := $(RATE_MIX_$(1)), trapezoid tables
+RATE_EXPECT_$(1)_trap := $(RATE_EXPECT_$(1))
+endef
+
+$(foreach mix,$(RATE_MIXES),$(eval $(call rate_trap_mix,$(mix))))
 
 RATE_CASES := $(foreach mix,$(RATE_MIXES),$(TB_LOOP_DIR)/rate/cases/rate_full_$(mix).case)
 

@@ -191,9 +191,21 @@ $(eval $(call top_long_case,nominal_16col,--seed 61 --columns 16 --stripes 2 --r
 $(eval $(call top_long_case,ring_fill,--seed 62 --columns 2 --stripes 2 --rows 254 --shots 0 --edge-shots 250000 --edge-rows 0$(TB_TOP_LONG_COMMA)249 --split 1 --packet 64,timeout_us 60000;high_water))
 $(eval $(call top_long_case,ring_over,--seed 63 --columns 2 --stripes 2 --rows 254 --shots 0 --edge-shots 250001 --edge-rows 0$(TB_TOP_LONG_COMMA)249 --split 1 --packet 64,timeout_us 60000;high_water))
 
+# Trapezoid tables from the generator's range, with the link and reference
+# clocks drifting as in the CI cases. nominal_16col_trap has a stationary
+# stage term and is compared with the model as it stands. In
+# nominal_16col_trap_motion the stage moves (stage_motion), so every word is
+# compared with the model's word moved by the term it took, and every term
+# with the samples sent.
+TB_TOP_LONG_DRIFT_A := shot_ppm -80;shot_wander 20;ifm_ppm 90;ifm_wander 15;ref_ppm -40;ref_wander 10
+TB_TOP_LONG_DRIFT_B := shot_ppm 100;shot_wander 20;ifm_ppm -100;ifm_wander 15;ref_ppm 30;ref_wander 10
+$(eval $(call top_long_case,nominal_16col_trap,--seed 64 --columns 16 --stripes 2 --rows 64 --shots 100 $(TB_TOP_LONG_NOMINAL) --trapezoid --stage,timeout_us 20000;$(TB_TOP_LONG_DRIFT_A)))
+$(eval $(call top_long_case,nominal_16col_trap_motion,--seed 65 --columns 16 --stripes 2 --rows 64 --shots 100 $(TB_TOP_LONG_NOMINAL) --trapezoid,timeout_us 20000;$(TB_TOP_LONG_DRIFT_B);stage_motion 24 24 1048576))
+$(eval $(call top_long_case,ring_fill_trap,--seed 66 --columns 2 --stripes 2 --rows 254 --shots 0 --edge-shots 250000 --edge-rows 0$(TB_TOP_LONG_COMMA)249 --split 1 --packet 64 --trapezoid,timeout_us 60000;high_water;$(TB_TOP_LONG_DRIFT_A)))
+
 TB_TOP_LONG_CASES := $(foreach name,$(TB_TOP_LONG_NAMES),$(TB_TOP_LONG_DIR)/cases/top_long_$(name).case)
 
-.PHONY: long-runs
+.PHONY: long-runs long-runs-check-test
 FULL_TARGETS += long-runs
 
 $(TB_TOP_LONG_DIR)/cases/top_long_%.case: $(FSC_GEN) mk/tb_top.mk
@@ -215,6 +227,37 @@ long-runs: $(TB_TOP_DIR)/sim/tb_top $(FSC_MODEL) $(TB_TOP_LONG_CASES)
 	    if [ -s $$rates ]; then cat $$rates; else echo "no rates.txt, the run gave no figures"; status=1; fi; \
 	  done; } > $(TB_TOP_LONG_DIR)/summary.txt; \
 	cat $(TB_TOP_LONG_DIR)/summary.txt; \
+	$(MAKE) --no-print-directory long-runs-check-test || status=1; \
+	exit $$status
+
+# The moving-stage checks on a short case: it must pass as it is, and fail
+# with the right message on a changed expected word, on samples sent 25
+# frames late, on samples one grid unit off in x, on a path that does not
+# move and on a case with a STAGE line.
+TB_TOP_MOTION_CASE := tests/cases/top_stage_motion.case
+TB_TOP_MOTION_DIR := $(TB_TOP_LONG_DIR)/check
+
+long-runs-check-test: $(TB_TOP_DIR)/sim/tb_top $(FSC_MODEL)
+	rm -rf $(TB_TOP_MOTION_DIR)
+	mkdir -p $(TB_TOP_MOTION_DIR)/still $(TB_TOP_MOTION_DIR)/stage_line
+	sed 's/^#tb stage_motion .*/#tb stage_motion 0 0 0/' $(TB_TOP_MOTION_CASE) \
+	  > $(TB_TOP_MOTION_DIR)/still/top_stage_motion.case
+	{ cat $(TB_TOP_MOTION_CASE); echo "STAGE ex=1.5"; } > $(TB_TOP_MOTION_DIR)/stage_line/top_stage_motion.case
+	status=0; \
+	$(TB_TOP_RUN) --out $(TB_TOP_MOTION_DIR)/clean --sim $(abspath $<) $(TB_TOP_MOTION_CASE) || status=1; \
+	planted() { \
+	  name=$$1; message=$$2; shift 2; \
+	  if $(TB_TOP_RUN) --out $(TB_TOP_MOTION_DIR)/$$name "$$@" > $(TB_TOP_MOTION_DIR)/$$name.txt 2>&1; then \
+	    echo "long-runs-check-test: $$name passed"; status=1; \
+	  elif grep -q "$$message" $(TB_TOP_MOTION_DIR)/$$name/top_stage_motion/sim.log; then \
+	    echo "long-runs-check-test: $$name fails with \"$$message\", as it must"; \
+	  else echo "long-runs-check-test: $$name failed without \"$$message\""; status=1; fi; \
+	}; \
+	planted flip "before the stage term" --flip-expected 40:30 --sim $(abspath $<) $(TB_TOP_MOTION_CASE); \
+	planted late "which no pair of samples" --sim "$(abspath $<) +plant=motion_late" $(TB_TOP_MOTION_CASE); \
+	planted offset "which no pair of samples" --sim "$(abspath $<) +plant=motion_offset" $(TB_TOP_MOTION_CASE); \
+	planted still "the stage did not move" --sim $(abspath $<) $(TB_TOP_MOTION_DIR)/still/top_stage_motion.case; \
+	planted stage_line "without a STAGE line" --sim $(abspath $<) $(TB_TOP_MOTION_DIR)/stage_line/top_stage_motion.case; \
 	exit $$status
 
 # Netlist smoke test

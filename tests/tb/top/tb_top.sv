@@ -676,6 +676,7 @@ module tb_top #(
       fault_setting(text);
     else if (verb == "request_again" || verb == "recover" || verb == "beam_idle") beam_setting(text);
     else if (verb == "capture_before" || verb == "capture_stride") capture_setting(text);
+    else if (verb == "stage_motion") motion_setting(text);
     else fail($sformatf("unknown directive: %s", text));
   endtask
 
@@ -1740,6 +1741,176 @@ module tb_top #(
              checked, stored, block_words[SPAN_WORDS_OUT], block_words[SPAN_BLANKS]);
   endtask
 
+  // Moving stage (#tb stage_motion X Y YAW)
+  // The interferometer sends a stage error that moves along a fixed path, so
+  // the term changes from word to word and the model's stationary words do
+  // not hold at the pins. The case must have no STAGE line, which makes the
+  // model's words those before the term. Every word that the apply stage
+  // takes must then equal the model's word, the word at the pins must be that
+  // word moved by the term taken with it, and the term must be the prediction
+  // of Record formats and arithmetic from two consecutive samples sent, the
+  // older one ending at the pins less than 2 us before the word arrives.
+  // The path is a slow swing and a sixteen times faster ripple, both periodic
+  // over the 4,096 frames that the sender replays, so the loop has no step.
+  // X and Y are amplitudes in grid units and YAW in 2^-32 rad.
+  localparam int MOTION_FRAMES = 4096;
+
+  bit          motion_on = 1'b0;
+  longint      motion_ex [MOTION_FRAMES];
+  longint      motion_ey [MOTION_FRAMES];
+  longint      motion_yaw [MOTION_FRAMES];
+  realtime     frame_ends [$];
+  logic [63:0] take_words [$];
+  longint      take_sx [$];
+  longint      take_sy [$];
+  longint      take_yaw [$];
+  realtime     take_times [$];
+
+  function automatic logic [127:0] ifm_frame(input int number, input longint ex, input longint ey,
+                                             input longint yaw);
+    logic [127:0] frame;
+    logic [15:0]  crc;
+    frame = {IFM_SYNC, 8'(number), 32'(ex), 32'(ey), 24'(yaw), 8'h01, 16'h0};
+    crc = 16'hFFFF;
+    for (int i = 127; i >= 16; i--) begin
+      logic feedback;
+      feedback = frame[i] ^ crc[15];
+      crc = {crc[14:0], 1'b0};
+      if (feedback) crc = crc ^ 16'h1021;
+    end
+    return {frame[127:16], crc};
+  endfunction
+
+  // +plant=motion_late sends every sample 25 frames late and +plant=motion_offset
+  // one grid unit off in x, while the checks expect the path itself
+  task automatic motion_setting(input string text);
+    real x, y, yaw;
+    int lag;
+    longint offset;
+    logic [127:0] first;
+`ifdef TB_NETLIST
+    fail("stage_motion needs the apply stage's ports, which the netlist build does not keep");
+`endif
+    x = word_real(text, 1);
+    y = word_real(text, 2);
+    yaw = word_real(text, 3);
+    first = interferometer.frames.size() > 0 ? interferometer.frames[0] : '1;
+    checks++;
+    if (first[111:24] != '0) fail("stage_motion needs a case without a STAGE line");
+    for (int j = 0; j < MOTION_FRAMES; j++) begin
+      real phase;
+      phase = 2.0 * 3.14159265358979 * j / MOTION_FRAMES;
+      motion_ex[j]  = longint'(256.0 * x * (0.8 * $sin(phase) + 0.2 * $sin(16.0 * phase + 1.0)));
+      motion_ey[j]  = longint'(256.0 * y * (0.8 * $sin(phase + 2.0) + 0.2 * $sin(16.0 * phase + 3.0)));
+      motion_yaw[j] = longint'(yaw * (0.8 * $sin(2.0 * phase + 0.5) + 0.2 * $sin(32.0 * phase)));
+    end
+    lag = plant == "motion_late" ? 25 : 0;
+    offset = plant == "motion_offset" ? 256 : 0;
+    if (lag != 0 || offset != 0) $display("plant %s: the interferometer sends another path", plant);
+    interferometer.frames.delete();
+    for (int j = 0; j < MOTION_FRAMES; j++) begin
+      int k;
+      k = (j + MOTION_FRAMES - lag) % MOTION_FRAMES;
+      interferometer.frames.push_back(ifm_frame(j, motion_ex[k] + offset, motion_ey[k], motion_yaw[k]));
+    end
+    motion_on = 1'b1;
+  endtask
+
+  always @(interferometer.frames_sent) if (motion_on) frame_ends.push_back($realtime);
+
+`ifndef TB_NETLIST
+  always @(posedge dut.dac_sclk)
+    if (motion_on && dut.apply.apply.take === 1'b1 && dut.apply.apply.in_word.kind != DAC_IDLE) begin
+      take_words.push_back(dut.apply.apply.in_word);
+      take_sx.push_back(longint'(dut.apply.apply.stage_sx));
+      take_sy.push_back(longint'(dut.apply.apply.stage_sy));
+      take_yaw.push_back(longint'(dut.apply.apply.stage_yaw));
+      take_times.push_back($realtime);
+    end
+`endif
+
+  // Whether take k's term is sample j's prediction for some d
+  function automatic bit predicted(input int j, input int k);
+    longint ex, ey, yaw, step_x, step_y, step_yaw;
+    ex = motion_ex[j % MOTION_FRAMES];
+    ey = motion_ey[j % MOTION_FRAMES];
+    yaw = motion_yaw[j % MOTION_FRAMES];
+    step_x = ex - motion_ex[(j - 1) % MOTION_FRAMES];
+    step_y = ey - motion_ey[(j - 1) % MOTION_FRAMES];
+    step_yaw = yaw - motion_yaw[(j - 1) % MOTION_FRAMES];
+    for (longint d = 0; d <= 255; d++) begin
+      longint scale;
+      scale = d * 5243;
+      if (((ex + ((step_x * scale) >>> 16) + 128) >>> 8) == take_sx[k]
+          && ((ey + ((step_y * scale) >>> 16) + 128) >>> 8) == take_sy[k]
+          && yaw + ((step_yaw * scale) >>> 16) == take_yaw[k]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [63:0] moved(input logic [63:0] word, input int k);
+    dac_word_t value;
+    longint x, y, rx, ry;
+    value = word;
+    if (value.kind != DAC_SHOT && value.kind != DAC_SUBFIELD) return word;
+    x = longint'(value.x);
+    y = longint'(value.y);
+    rx = (take_yaw[k] * y + (64'sd1 <<< 31)) >>> 32;
+    ry = (take_yaw[k] * x + (64'sd1 <<< 31)) >>> 32;
+    value.x = 18'(x + take_sx[k] - rx);
+    value.y = 18'(y + take_sy[k] + ry);
+    return value;
+  endfunction
+
+  // Before the first pass is compared, expected.hex is moved word by word
+  task automatic motion_check();
+    int      newest;
+    int      count;
+    longint  low_sx, high_sx, low_sy, high_sy, low_yaw, high_yaw;
+    realtime youngest, oldest;
+    newest = 0;
+    count = 0;
+    youngest = AGE_LIMIT;
+    oldest = 0;
+    for (int k = 0; k < take_words.size() && k < expected.size(); k++) begin
+      realtime arrived;
+      bit found;
+      checks++;
+      if (take_words[k] !== expected[k]) begin
+        fail($sformatf("word %0d is %h before the stage term, expected %h", k, take_words[k], expected[k]));
+        continue;
+      end
+      if (k >= dac_receiver.words.size()) break;
+      arrived = dac_receiver.word_times[k];
+      while (newest + 1 < frame_ends.size() && frame_ends[newest + 1] <= take_times[k]) newest++;
+      found = 1'b0;
+      checks++;
+      for (int j = newest; j >= 1 && frame_ends[j - 1] > arrived - AGE_LIMIT && !found; j--)
+        if (predicted(j, k)) begin
+          found = 1'b1;
+          if (arrived - frame_ends[j - 1] < youngest) youngest = arrived - frame_ends[j - 1];
+          if (arrived - frame_ends[j - 1] > oldest) oldest = arrived - frame_ends[j - 1];
+        end
+      if (!found) fail($sformatf("word %0d took the term sx %0d, sy %0d, yaw %0d, which no pair of samples less than %0.0f ns old predicts",
+                                 k, take_sx[k], take_sy[k], take_yaw[k], AGE_LIMIT / 1ns));
+      if (count == 0 || take_sx[k] < low_sx) low_sx = take_sx[k];
+      if (count == 0 || take_sx[k] > high_sx) high_sx = take_sx[k];
+      if (count == 0 || take_sy[k] < low_sy) low_sy = take_sy[k];
+      if (count == 0 || take_sy[k] > high_sy) high_sy = take_sy[k];
+      if (count == 0 || take_yaw[k] < low_yaw) low_yaw = take_yaw[k];
+      if (count == 0 || take_yaw[k] > high_yaw) high_yaw = take_yaw[k];
+      count++;
+      expected[k] = moved(expected[k], k);
+    end
+    // A path that does not move would leave the terms of the stationary check
+    checks++;
+    if (count == 0 || high_sx - low_sx < 2 || high_sy - low_sy < 2 || high_yaw == low_yaw)
+      fail($sformatf("the stage did not move: %0d terms, sx %0d to %0d, sy %0d to %0d, yaw %0d to %0d",
+                     count, low_sx, high_sx, low_sy, high_sy, low_yaw, high_yaw));
+    $display("tb_top %s: stage motion, %0d words moved, sx %0d to %0d, sy %0d to %0d, yaw %0d to %0d, older sample %0.0f to %0.0f ns old at the receiver",
+             case_name, count, low_sx, high_sx, low_sy, high_sy, low_yaw, high_yaw, youngest / 1ns, oldest / 1ns);
+  endtask
+
   initial begin
     bit ok;
     logic [31:0] value;
@@ -1826,6 +1997,7 @@ module tb_top #(
     wait (shot_sender.stream_done);
     wait_quiet(20us);
     wait (beam_events_running == 0);
+    if (motion_on) motion_check();
     compare_pass(0, expected.size(), first_marker < 0 && !injected);
 
     // Faults must be latched, and the beam must stop, after a marker or an injected fault
@@ -1859,6 +2031,7 @@ module tb_top #(
     if (next_mask != "") run_next_mask();
 
     // Second pass after a domain reset: recover as the host does and run the case again
+    if (motion_on && (recover_after || next_mask != "")) fail("stage_motion checks one pass only");
     if (recover_after) begin
       $display("%t recovery after %s", $realtime, recover_domain);
       wait (`TB_LOCKED === 1'b1 && dac_receiver.locked);
