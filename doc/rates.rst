@@ -125,6 +125,17 @@ columns. The short
 forms in ``tests/cases/rate_*.case`` (nominal, small at 2, 3 and 4 columns,
 corner-heavy) are checked word for word only.
 
+Every mix also has a trapezoid variant, named with ``_trap``, whose command
+is the mix's own with ``--trapezoid`` added. Seed, size and expectation stay
+the same. The generator then draws ``txy`` and ``tyx`` for every table entry
+up to its limit for the pitch, margin and largest shot, which is 252 at
+``L = 1,024``, ``m = 16`` and shots up to 256 (the stitching tolerance sets
+it). A fifth of the terms sit at each end of that range, one in ten is zero
+and the rest are spread evenly. The terms take random numbers, so the shots
+of a variant are placed afresh, with the same counts per subfield and the
+same number of split shots. The short forms have variants too
+(``rate_*_trap.case``), again checked word for word only.
+
 =============================== ============ =================================
 Mixes                           Expectation  Rule
 =============================== ============ =================================
@@ -224,6 +235,67 @@ in run 7 still holds it, and the only miss is the dense 4-column mix at
 15,000 shots (86.6 M), above the largest size. At 65 shots and two columns
 the pending build now gives 89.9 M.
 
+Release 2.0
+~~~~~~~~~~~
+
+Run 13 (*Loop-level rate runs, run 13*) ran every mix and its trapezoid
+variant on the release 2.0 lane and dispatcher, 208 runs in all. Every word
+matched the model in every run, and no fault pulsed. The only misses are the
+dense 4-column mix at 15,000 shots and its variant, above the largest size
+(finding L5).
+
+On the mixes without terms the release 2.0 line gives exactly the figures of
+release 1.1. We built the same testbench from the release 1.1 source and ran
+the same cases, and all 104 runs printed the same rate lines and ended at the
+same simulated time. The model of release 1.1 writes byte for byte the same
+files for all of these cases and for the three long cases. Seven rows differ
+from run 12 in the last digit (for example 91.9 against 92.0 M at four
+columns of 22 shots, ideal build), and the release 1.1 source gives the same
+seven, so they come from changes since *Release run 2* and not from the
+trapezoid terms.
+
+The lane's latency has not changed. Right and top pieces still leave at stage
+12 and words at stage 19 (*Transform-and-clip lane*, section Trapezoid
+terms), and the lane smoke test's cycle trace of every handshake (seeds 1, 2,
+3 and the dense seed 7) is the same on both lanes, cycle for cycle. The
+smallest and largest sizes of the specification therefore stand as derived.
+
+The trapezoid variants hold the rates of their mixes. The table gives the
+mixes around the smallest sizes and the largest ones, in M shots per second.
+
+======================= ====== ============== ============== ===============
+Mix                     ``S``  Ideal, without Pending,       Result with
+                               / with terms   without / with terms
+======================= ====== ============== ============== ===============
+small, 4 columns        21     89.2 / 89.2    87.8 / 87.8    below limit
+small, 4 columns        22     92.0 / 92.0    90.9 / 91.0    holds
+small, 3 columns        29     90.6 / 90.7    88.6 / 88.6    below limit
+small, 3 columns        30     92.5 / 92.6    90.4 / 90.5    holds
+small, 2 columns        63     89.9 / 90.1    88.5 / 88.7    below limit
+small, 2 columns        65     91.3 / 91.1    89.9 / 89.7    below limit
+small, 2 columns        66     91.9 / 91.8    90.5 / 90.5    holds
+small, 16 columns       21     89.8 / 89.8    88.2 / 88.2    below limit
+small, 16 columns       22     91.9 / 91.9    91.3 / 91.2    holds
+nominal, 4 columns      100    96.0 / 96.0    96.0 / 96.0    holds
+nominal, 16 columns     100    96.0 / 96.0    96.0 / 96.0    holds
+dense, 4 columns        4,000  97.0 / 97.0    97.0 / 97.0    holds
+dense, 4 columns        10,000 91.4 / 91.3    91.0 / 90.9    holds
+dense, 4 columns        15,000 87.7 / 87.7    86.6 / 86.6    fails (L5)
+dense, 3 columns        10,000 90.9 / 90.8    90.3 / 90.3    holds
+dense, 2 columns        10,000 89.3 / 89.2    88.2 / 88.3    above limit
+dense, 16 columns       4,000  96.0 / 96.0    96.0 / 96.0    holds
+corner-heavy, 4 columns 100    69.3 / 71.7    69.3 / 71.7    fills link
+======================= ====== ============== ============== ===============
+
+Every full-length variant but the corner-heavy one is within 0.2 M shots per
+second of its mix. The variants place their shots afresh, so this is not a
+difference of the terms alone. The terms do not touch the lane's timing, and
+the cuts use the base reciprocals, so the terms do not change which shots
+split. The corner-heavy variant's placement gives fewer five-piece corners
+(6,908 of its 32,000 split shots against 15,010, counted with ``fsc_model
+--pieces``), so it needs 1.62 words per shot instead of 1.68 and fills the
+DAC link (116.6 M words per second) at 71.7 M shots per second.
+
 Subfield size limits
 --------------------
 
@@ -241,7 +313,11 @@ Columns Ideal, run 7          Pending, run 7        Specification
 ======= ===================== ===================== ============================
 
 A range gives the smallest and the largest size that held 90 M shots per
-second in the run, and the sizes that failed on either side. At 65 shots and
+second in the run, and the sizes that failed on either side. The trapezoid
+variants of run 13 give the same ranges in the pending build. The ideal
+build holds 90.1 M at 63 shots and two columns with terms, one shot below
+the stand-in's derived size, from the placement alone (89.9 M without
+terms). At 65 shots and
 two columns the pending build held 90.5 M in run 7, one shot below the
 derived bound of that time (65.3). In run 6 the pending build held only from 50 to 2,000 shots at four
 columns and at no size that was run at two and three columns.
@@ -271,7 +347,8 @@ Findings
 L3  small_4col_21,          Explained in run 7: 21 and 62 shots are below the
     small_2col_62           corrected smallest sizes (22 at four columns, 64
                             and 66 at two with the stand-in and the manager).
-L5  dense_4col_15000        87.7 M (ideal) and 86.7 M (pending). The mix
+L5  dense_4col_15000,       87.7 M (ideal) and 86.7 M (pending), 87.7 M and
+    dense_4col_15000_trap   86.6 M with terms (run 13). The mix
                             expects 90 M, but 15,000 is above the largest size
                             of the specification (12,170 with the stand-in,
                             11,010 with the manager as built).
@@ -301,7 +378,10 @@ Table misses happen only on the first use of each entry, and no bank switch,
 reset, job start or fault occurs in a rate run. The stage term is
 stationary. The input runs at the full link rate only. The pending build of
 run 7 has the manager before its direct and next-stripe head queues became
-rings of slots, a change that keeps every cycle.
+rings of slots, a change that keeps every cycle. The trapezoid variants run
+at ``L = 1,024`` and ``m = 16`` only, so their terms stay within 252, and
+no rate run uses the larger terms that the specification allows on smaller
+shots or other pitches.
 
 Top-level long runs
 -------------------

@@ -351,7 +351,22 @@ Directive                                      Effect
                                                of a case decides the window that is checked
 ``capture_stride`` N                           read back slots 0 to 7, the last eight and
                                                every Nth (default 1, every slot)
+``stage_motion`` X Y YAW                       send a moving stage in place of ``ifm.hex``
+                                               and judge the words against it (see *Moving
+                                               stage* below); X and Y in grid units, YAW
+                                               in 2^-32 rad
 ============================================== ==============================================
+
+The board models round every delay to 1 ps. An offset or wander that changes
+a delay by less than half a picosecond therefore never reaches the pins:
+below 250 ppm on the shot link (2 ns UI, clock at its middle), below 125 ppm
+on the reference clock, and on the interferometer, whose half UI of
+1,562.5 ps rounds up, the UI is 3,126 ps (+320 ppm) for any offset up to
+about 150 ppm. The ``ppm`` and ``wander`` settings of the CI cases (up to
+100 and 20 ppm) thus leave the shot link and the reference at their exact
+frequencies. With ``+rates`` the testbench reports the mean, shortest and
+longest period that each clock had at the pins, and the long cases set
+offsets on the rounding steps.
 
 Capture window
 ~~~~~~~~~~~~~~
@@ -820,28 +835,50 @@ show the rates at full length. Its cases hold a quarter of a million shots
 each, so they are generated into ``$(BUILD)/tb_top/long/cases`` from the
 ``fsc_gen`` commands in ``mk/tb_top.mk``, with their ``#tb`` lines appended,
 and are not committed. Two run at a time. A run fails after 20 ms (the
-nominal case) or 60 ms (the ring cases) of simulated time, set by
-``timeout_us``, or after four hours of wall time. The three cases take
-about 2, 11 and 11 minutes at about 21 µs of simulated time per second, 18
-minutes in all with the testbench build (*Top-level long runs, run 2*).
+nominal cases) or 60 ms (the ring cases) of simulated time, set by
+``timeout_us``, or after four hours of wall time. At about 45 µs of
+simulated time per second a nominal case takes about a minute and a ring
+case five (*Top-level long runs, run 3*). The target then runs
+``long-runs-check-test`` (below).
 
-====================== =====================================================
-Case                   Job
-====================== =====================================================
-top_long_nominal_16col nominal mix at 16 columns: two stripes of 64 rows,
-                       100 shots per subfield, a fifth split across the
-                       right or top edge, packets of 64 (204,800 shots)
-top_long_ring_fill     2 columns, two stripes of 254 rows. The last column
-                       of stripe 0 holds 250,000 shots across its right
-                       edge, 1,000 in each of rows 0 to 249, and every other
-                       subfield is empty, so stripe 1 drains exactly the
-                       ring's limit, and ``RING_HIGH_WATER`` must read
-                       the model's mark (``high_water``)
-top_long_ring_over     the same with 250,001 shots (row 0 takes 1,001), one
-                       piece over the limit, so F_RING_OVERFLOW must latch,
-                       every word from the model's marker on must be BLANK
-                       and ``RING_HIGH_WATER`` must read 250,000
-====================== =====================================================
+=============================== ===============================================
+Case                            Job
+=============================== ===============================================
+top_long_nominal_16col          nominal mix at 16 columns: two stripes of 64
+                                rows, 100 shots per subfield, a fifth split
+                                across the right or top edge, packets of 64
+                                (204,800 shots)
+top_long_nominal_16col_trap     the same mix with trapezoid tables (terms up
+                                to 252), a stationary stage term and drifting
+                                clocks (set A below)
+top_long_nominal_16col_trap_    the same with another seed, drifting clocks
+motion                          (set B) and a moving stage (``stage_motion 24
+                                24 1048576``)
+top_long_ring_fill              2 columns, two stripes of 254 rows. The last
+                                column of stripe 0 holds 250,000 shots across
+                                its right edge, 1,000 in each of rows 0 to
+                                249, and every other subfield is empty, so
+                                stripe 1 drains exactly the ring's limit, and
+                                ``RING_HIGH_WATER`` must read the model's mark
+                                (``high_water``)
+top_long_ring_fill_trap         the same with trapezoid tables and drifting
+                                clocks (set A)
+top_long_ring_over              the same as the ring fill with 250,001 shots
+                                (row 0 takes 1,001), one piece over the limit,
+                                so F_RING_OVERFLOW must latch, every word from
+                                the model's marker on must be BLANK and
+                                ``RING_HIGH_WATER`` must read 250,000
+=============================== ===============================================
+
+The drift sets sit on the rounding steps of the board models (see
+Directives), so the clocks do move at the pins.
+
+===== ========================== ========================== ========================
+Set   ``shot_ppm``, ``wander``   ``ifm_ppm``, ``wander``    ``ref_ppm``, ``wander``
+===== ========================== ========================== ========================
+A     -250, 20                   500, 15                    -125, 10
+B     250, 20                    -500, 15                   125, 10
+===== ========================== ========================== ========================
 
 The last four rows of stripe 0 in the ring cases are empty on purpose. Each
 of their last-column subfields waits for the one below, so they fill the
@@ -882,8 +919,51 @@ A ZBT device needs no dead cycle between a read and a write, so every access
 takes exactly one data cycle and the bus busy figure equals accesses per
 cycle. It is counted from the bus itself as a cross-check. Host accesses
 are not counted as requests, because the long cases load the tables
-through the SRAM model and make none. The results are in *Loop rates*,
-section Top-level long runs.
+through the SRAM model and make none. ``rates.txt`` also gives the mean,
+shortest and longest period of ``shot_clk``, ``ifm_clk`` and ``ref_clk`` at
+the pins from power-up to the end. The results are in *Loop rates*, section
+Top-level long runs.
+
+Moving stage
+~~~~~~~~~~~~
+
+The reference model knows only a stationary stage, because which sample
+pair and which ``d`` a word gets depends on timing. With ``stage_motion``
+the testbench replaces the frames of ``ifm.hex`` with 4,096 frames of its
+own, sequence numbers and CRC-16 as in *Record formats and arithmetic*. The
+path of each axis is a slow sine over the 4,096 frames (409.6 µs) with four
+fifths of the amplitude and a ripple of sixteen times the frequency with one
+fifth, so the replayed loop has no step. With X = 24 the x term moves by up
+to 1.5 grid units per microsecond. The case must have no ``STAGE`` line,
+which makes the model's words those before the stage term. For every word
+the apply stage takes (``take`` of ``apply``), the testbench keeps the word
+and the terms on its ports (``stage_sx``, ``stage_sy``, ``stage_yaw``), and
+before the pass is compared it checks:
+
+1. the word taken equals the model's word of the same index,
+2. the terms are the prediction of *Record formats and arithmetic*, section
+   Stage-error prediction and apply, from two consecutive frames sent and
+   some ``d`` from 0 to 255, where the newer frame had ended at the pins
+   before the take and the older one ended less than 2 µs before the word
+   reached the DAC receiver,
+3. over the pass, ``stage_sx`` and ``stage_sy`` each span at least 2 grid
+   units and ``stage_yaw`` changes, so that a stage that stood still cannot
+   pass.
+
+The model's word is then moved by those terms as the apply stage does (shift
+and rounded yaw rotation of SHOT and SUBFIELD words), and the pass is
+compared word for word with the moved words as usual. The run prints the
+range of every term and the youngest and oldest age of the older sample at
+the receiver. The check reads ports below the top level, so it does not run
+on the netlist.
+
+``make long-runs-check-test`` runs the short case ``top_stage_motion`` (4
+columns, 2 stripes of 6 rows, 50 shots per subfield, trapezoid tables, drift
+set B, 3,101 words), which must pass, and then five runs that must each fail
+with their own message: expected word 40 changed (``--flip-expected 40:30``),
+every frame sent 25 frames late (``+plant=motion_late``), every frame one
+grid unit off in x (``+plant=motion_offset``), ``stage_motion 0 0 0`` and
+the case with a ``STAGE`` line added.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~

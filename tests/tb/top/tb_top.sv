@@ -996,6 +996,49 @@ module tb_top #(
             $sformatf(", hold %.3f", held / c)};
   endfunction
 
+  // Clock periods at the pins, with +rates
+  // The board models round every delay to 1 ps, so an offset or wander
+  // smaller than half a picosecond per delay never reaches the pins. The run
+  // reports the periods that the pins saw (shot_clk, ifm_clk, ref_clk).
+
+  longint  clock_edges [3] = '{0, 0, 0};
+  realtime clock_first [3];
+  realtime clock_last [3];
+  realtime clock_shortest [3];
+  realtime clock_longest [3];
+
+  task automatic clock_edge(input int k);
+    realtime period;
+    period = $realtime - clock_last[k];
+    if (clock_edges[k] == 0) clock_first[k] = $realtime;
+    else if (clock_edges[k] == 1) begin
+      clock_shortest[k] = period;
+      clock_longest[k] = period;
+    end else begin
+      if (period < clock_shortest[k]) clock_shortest[k] = period;
+      if (period > clock_longest[k]) clock_longest[k] = period;
+    end
+    clock_last[k] = $realtime;
+    clock_edges[k]++;
+  endtask
+
+  always @(posedge shot_clk) if (rates_on) clock_edge(0);
+  always @(posedge ifm_clk) if (rates_on) clock_edge(1);
+  always @(posedge ref_clk) if (rates_on) clock_edge(2);
+
+  function automatic string clock_line(input int k);
+    real   mean, nominal, offset;
+    string name;
+    name = k == 0 ? "shot_clk" : k == 1 ? "ifm_clk" : "ref_clk";
+    nominal = k == 0 ? 4000.0 : k == 1 ? 6250.0 : 8000.0;
+    if (clock_edges[k] < 2) return $sformatf("clock %s: no edges", name);
+    mean = (clock_last[k] - clock_first[k]) / real'(clock_edges[k] - 1);
+    offset = (mean / nominal - 1.0) * 1.0e6;
+    return $sformatf("clock %s: %0d periods, mean %.4f ps, %s%.1f ppm, shortest %0.0f ps, longest %0.0f ps",
+                     name, clock_edges[k] - 1, mean, offset < 0.0 ? "-" : "+", offset < 0.0 ? -offset : offset,
+                     clock_shortest[k], clock_longest[k]);
+  endfunction
+
   task automatic write_rates();
     int fd, model_high, shots, words, first, last;
     logic [31:0] high;
@@ -1033,6 +1076,7 @@ module tb_top #(
                                 {sram_cycles, sram_accesses, sram_bus_busy, sram_wanted, hold_cycles}));
     end
     lines.push_back($sformatf("ring high water: RING_HIGH_WATER %0d, model %0d", high, model_high));
+    for (int k = 0; k < 3; k++) lines.push_back(clock_line(k));
 
     fd = $fopen({case_dir, "/rates.txt"}, "w");
     foreach (lines[i]) begin

@@ -1,4 +1,122 @@
-# Loop-level rate runs (rate-13)
+# Loop-level rate runs, run 13
+
+The first rate run on the release 2.0 line: the lane with trapezoid terms
+and the dispatcher that fetches them. Two questions: do the release 1.1
+mixes still pass unchanged, with word-for-word identical output, and do
+mixes with trapezoid tables hold the same rates?
+
+`make rate-runs RATE_JOBS=3` ran on f529ab0 with the trapezoid mixes of
+`mk/tb_loop.mk` and the short `rate_*_trap.case` forms added (committed
+as 9e06052), 208 simulations three at a time in 7 min 31 s on the shared
+machine (load average 9 to 30). Each of the 47 full-length mixes and 5
+short forms ran as before and again as its `_trap` variant, the same
+`fsc_gen` command with `--trapezoid` added, on the ideal and the pending
+build.
+
+```
+204 passed, 4 failed
+FAIL  rate_full_dense_4col_15000   ideal      87.73 M shots/s is below 90 M
+FAIL  rate_full_dense_4col_15000   pending    86.64 M shots/s is below 90 M
+FAIL  rate_full_dense_4col_15000_trap ideal   87.72 M shots/s is below 90 M
+FAIL  rate_full_dense_4col_15000_trap pending 86.59 M shots/s is below 90 M
+```
+
+The four misses are finding L5, already listed as `rate-runs` in
+`tests/known_misses.tsv`: 15,000 shots lies above the largest size of the
+specification (11,010 at four columns with the manager). Every run matched
+the model word for word, and no fault pulsed.
+
+## Release 1.1 mixes
+
+The output without terms is that of release 1.1. The release 1.1 model
+(main, 517ad84) built in a scratch folder writes byte for byte the same
+`shots.hex`, `tables.hex`, `expected.hex`, `ifm.hex` and `summary.txt` as
+this line's model for all 52 rate cases and the three long cases, and the
+release 1.1 generator writes the same case files. The loop testbench built
+from the release 1.1 source and run on the same 52 cases gave the same
+`tb_loop RATE` lines and the same end of simulation in all 104 runs, so the
+release 2.0 lane and dispatcher do not move a single handshake on these
+mixes.
+
+Against run 12 (*Release run 2*, 1d771c9), 97 of 104 rows are identical.
+The other seven differ by one in the last digit or in the lane passes, and
+the release 1.1 source of today gives the same seven:
+
+| Case | Build | Run 12 | Run 13 |
+|---|---|---|---|
+| small_4col_22 | ideal | 91.9 M, held 0.5% | 92.0 M, held 0.4% |
+| small_4col_28 | both | lane 3 passes 0.303 | 0.304 |
+| small_16col_22 | ideal | 91.8 M | 91.9 M |
+| small_16col_24 | pending | lane 2 passes 0.294 | 0.295 |
+| corner_4col_100 | ideal | passes 0.446,0.439,0.300,0.052, held 27.6% | 0.426,0.419,0.318,0.076, held 27.4% |
+| corner_4col_100 | pending | passes 0.447,0.441,0.304,0.047, held 27.6% | 0.425,0.419,0.338,0.057, held 27.4% |
+
+## Lane latency
+
+Unchanged. The lane page gives right and top pieces at stage 12 and words
+at stage 19 for both lanes. To see it rather than read it, the lane smoke
+bench (`tests/lane_smoke`, Icarus, `+trace`) ran the stimuli of seeds 1, 2,
+3 and the dense seed 7 on the release 1.1 lane and on this one, with the
+two trapezoid values dropped from each table line for the old bench. The
+traces of every ctx, entry, seg1, seg3, word, right, top, own_done and
+closed handshake (1,795, 1,267, 1,447 and 7,343 lines) are identical, cycle
+for cycle, and so are the logs. The smallest and largest sizes of the
+specification need no new derivation.
+
+## Trapezoid mixes
+
+The generator's limit at `L = 1,024`, `m = 16` and shots up to 256 is 252
+(stitching tolerance 252, margin budget 2,504). Every trapezoid variant gets
+the verdict of its mix; the rates in M shots per second, without and with
+terms:
+
+| Mix | S | Ideal | Pending | Verdict with terms |
+|---|---|---|---|---|
+| small, 4 columns | 21 | 89.2 / 89.2 | 87.8 / 87.8 | report (below limit) |
+| small, 4 columns | 22 | 92.0 / 92.0 | 90.9 / 91.0 | holds |
+| small, 3 columns | 29 | 90.6 / 90.7 | 88.6 / 88.6 | report |
+| small, 3 columns | 30 | 92.5 / 92.6 | 90.4 / 90.5 | holds |
+| small, 2 columns | 63 | 89.9 / 90.1 | 88.5 / 88.7 | report |
+| small, 2 columns | 65 | 91.3 / 91.1 | 89.9 / 89.7 | report |
+| small, 2 columns | 66 | 91.9 / 91.8 | 90.5 / 90.5 | holds |
+| small, 16 columns | 21 | 89.8 / 89.8 | 88.2 / 88.2 | report |
+| small, 16 columns | 22 | 91.9 / 91.9 | 91.3 / 91.2 | holds |
+| nominal, 4 columns | 100 | 96.0 / 96.0 | 96.0 / 96.0 | holds |
+| nominal, 16 columns | 100 | 96.0 / 96.0 | 96.0 / 96.0 | holds |
+| dense, 4 columns | 4,000 | 97.0 / 97.0 | 97.0 / 97.0 | holds |
+| dense, 4 columns | 10,000 | 91.4 / 91.3 | 91.0 / 90.9 | holds |
+| dense, 4 columns | 15,000 | 87.7 / 87.7 | 86.6 / 86.6 | fails (L5) |
+| dense, 2 columns | 10,000 | 89.3 / 89.2 | 88.2 / 88.3 | report (above limit) |
+| corner, 4 columns | 100 | 69.3 / 71.7 | 69.3 / 71.7 | dac, 116.6 M words/s |
+
+Every full-length variant except the corner mix lies within 0.2 M shots per
+second of its mix. A variant's shots are placed afresh (the terms take
+random numbers), with the same counts and the same number of split shots,
+so part of that spread is placement. The pending build's smallest full-rate
+sizes are those of the mixes: 66, 30, 22 and 22 shots at 2, 3, 4 and 16
+columns. The ideal build holds 90.1 M at 63 shots and two columns with
+terms, one below the stand-in's derived 64, and 89.9 M without. The corner
+variant has 6,908 five-piece shots against 15,010 (`fsc_model --pieces`),
+1.62 words per shot against 1.68, so the full DAC link carries 71.7 M shots
+per second instead of 69.3.
+
+The new mixes use the existing checks, and each was seen to fail on a
+trapezoid case. `python3 tests/tb/loop/check_bench.py --model
+build/refmodel/fsc_model --sim build/tb_loop/ideal/tb_loop --out <scratch>
+tests/cases/rate_nominal_trap.case` caught the changed, lost, doubled and
+missing word (the first at word 1936) and passed the unchanged stream. A
+copy of `rate_full_small_4col_16_trap` with `#rate expect hold`, run with
+`run_loop.py` on both builds, failed with "72.92 M shots/s is below 90 M"
+(ideal) and "71.71 M shots/s is below 90 M" (pending).
+
+## Not run
+
+The trapezoid variants use `L = 1,024` and `m = 16` only, so no rate run has
+terms above 252 or another pitch. The loop testbench has a stationary stage
+and no drifting clocks; the long runs (*Top-level long runs, run 3*) cover
+those at the pins.
+
+## Table
 
 Made by `make rate-runs`.
 
