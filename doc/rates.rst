@@ -315,9 +315,9 @@ Columns Ideal, run 7          Pending, run 7        Specification
 A range gives the smallest and the largest size that held 90 M shots per
 second in the run, and the sizes that failed on either side. The trapezoid
 variants of run 13 give the same ranges in the pending build. The ideal
-build holds 90.1 M at 63 shots and two columns with terms, one shot below
-the stand-in's derived size, from the placement alone (89.9 M without
-terms). At 65 shots and
+build holds 90.1 M at 63 shots and two columns with terms (89.9 M without),
+one shot below the stand-in's derived size, on a variant whose shots are
+placed differently. At 65 shots and
 two columns the pending build held 90.5 M in run 7, one shot below the
 derived bound of that time (65.3). In run 6 the pending build held only from 50 to 2,000 shots at four
 columns and at no size that was run at two and three columns.
@@ -392,33 +392,61 @@ serial links, the ZBT model behind its board delays and the real manager
 (*Verification plan*, section Long runs). The rate is taken at the DAC
 receiver, from a stripe's first SUBFIELD word to its last word, and the SRAM
 figures are counted at the ZBT model's pins and at the controller's request
-ports. Every word is compared with the model. The figures below are from
-*Top-level long runs, run 2*, on the manager that streams segment 1 at one
-piece per cycle (commit c8a93c9).
+ports. Every word is compared with the model, or with the model's words
+moved by the stage term where the stage moves. The figures below are from
+*Top-level long runs, run 3*, on the release 2.0 line (9e06052 and the
+changes after it, see the record).
 
-========================= ======= ======== ======== ============ ======= ========
-Case                      Stripe  M shots  M words  SRAM access  Input   Result
-                                  per s    per s    per cycle    held
-========================= ======= ======== ======== ============ ======= ========
-nominal, 16 columns, 100  0       95.89    115.50   0.028        0.0%    PASS
-                          1       95.72    116.34   0.000        0.0%
-ring fill, 2 columns      0       30.67    30.73    0.616        68.1%   PASS
-                          1       (none)   47.15    0.937        0.0%
-ring over, 2 columns      whole   18.56    37.20    0.742        41.2%   PASS
-========================= ======= ======== ======== ============ ======= ========
+=============================== ======= ======== ======== ============ ======= ========
+Case                            Stripe  M shots  M words  SRAM access  Input   Result
+                                        per s    per s    per cycle    held
+=============================== ======= ======== ======== ============ ======= ========
+nominal, 16 columns, 100        0       95.89    115.50   0.028        0.0%    PASS
+                                1       95.72    116.35   0.000        0.0%
+nominal with trapezoid tables,  0       95.87    115.36   0.027        0.0%    PASS
+drift set B, moving stage       1       95.60    116.32   0.000        0.0%
+nominal with trapezoid tables,  0       (none)   0.92     0.001        98.8%   FAIL
+drift set A
+ring fill, 2 columns            0       30.64    30.71    0.615        68.2%   PASS
+                                1       (none)   47.15    0.937        0.0%
+ring fill with trapezoid        0       (none)   1.63     0.033        97.5%   FAIL
+tables, drift set A
+ring over, 2 columns            whole   18.56    37.19    0.742        41.3%   PASS
+=============================== ======= ======== ======== ============ ======= ========
 
 The nominal mix holds 90 M shots per second at 16 columns through the pins,
 at the shot link's limit for 100 shots per subfield, as the 4-column loop
-run does (96.0 M). The SRAM is almost idle in it, because every next-row
-piece stays in its column's on-chip buffer and the 656 next-stripe pieces
-fit in the 1,024-entry read-ahead buffer. The previous manager, which kept
-the next-row pieces in the SRAM, made 0.40 accesses per cycle on the same
-case (*Top-level long runs, run 1*).
+run does (96.0 M). It does so with trapezoid tables, a shot link 252 ppm
+slow on average (the period switching between 4,000 and 4,002 ps with the
+wander), the reference 126 ppm slow and the interferometer 320 ppm fast, and
+a stage whose terms sweep from -24 to 24 grid units on both axes. Every one
+of its 247,808 words took a term predicted from a sample pair whose older
+sample was 201 to 524 ns old at the receiver, and every word matched the
+model's word moved by its term. The SRAM is almost idle in the nominal
+cases, because every next-row piece stays in its column's on-chip buffer and
+the next-stripe pieces (656, and 637 with terms) fit in the 1,024-entry
+read-ahead buffer.
+
+The two cases with drift set A fail, the nominal one after 474 of its
+247,808 words and the ring fill after 96,960 of 501,016, and their figures
+are over the whole run up to the time-out. There the shot link's UI switches
+between 1,999 and 2,000 ps, and the link locks, takes a few packets and
+drops lock with F_SHOT_SEQUENCE. In the nominal case it never locks again,
+and the ring fill crawls on with the link locking again now and then, so
+both runs time out. With
+a UI held at 1,999 ps the link stops after its first packet, and at 2,001
+ps it runs. Both cases are listed as ``long-runs`` in
+``tests/known_misses.tsv``. The same two cases passed in a first pass of
+run 3 whose offsets (-80, 90 and -40 ppm) the board models' rounding had
+removed, except the interferometer's +320 ppm. The nominal mix with terms
+gave 95.89 and 95.64 M shots per second on its stripes (95.89 and 95.72
+without), and the ring fill with terms gave the ring fill's figures to the
+last digit.
 
 The ring cases send every shot of stripe 0 to the next-stripe ring, ten
 times the share that the SRAM budget assumes, so they show the ring path's
 own limits rather than a rate that must reach 90 M. Stripe 0 runs at
-30.67 M shots per second, just under the 31.25 M at which one lane's right
+30.64 M shots per second, just under the 31.25 M at which one lane's right
 port passes a piece to the SRAM (one every three loop_clk cycles), and hold
 throttles the link for 68% of the stripe. Stripe 1 drains the ring at
 0.937 SRAM accesses per cycle (47.2 M words per second), and the controller
@@ -426,16 +454,6 @@ takes 99.9% of its requests in their cycle. Both ring cases reach a
 high-water mark of exactly 250,000 and check it against the model, the fill
 compares word for word over 501,016 words, and the case one piece over
 latches F_RING_OVERFLOW and blanks every word from the model's marker on.
-
-``RING_HIGH_WATER`` reads 249,987 at the end of the ring fill, where the
-live occupancy reached 250,000 (the model's mark). The manager counts a
-piece out of the ring when its read-ahead read is issued, and the
-read-ahead holds 13 pieces, the same shortfall as in ``tb-pending-ring``.
-In the ring over case the mark reads 249,988, no fault latches and the
-250,001st piece is exposed in stripe 1. The first word that differs
-is word 250,501, the SUBFIELD word of row 250, column 0, which the model
-blanks (``# fault 12 at 250501``) and the design sends as
-``bfc00ff0000000fa``. The run ends with 501,018 words against 501,017.
 
 Make targets
 ------------
@@ -449,6 +467,7 @@ Target                 What it does
                        requires a failure for each, and checks the rate rules
                        on bad reports (CI)
 ``rate-runs``          generates the full-length mixes, runs every mix and
-                       every short case on both builds, two at a time, and
-                       writes the table to the next free ``runs/rate-<n>.md``
+                       every short case on both builds, two at a time
+                       (``RATE_JOBS``), and writes the table to the next free
+                       ``runs/rate-<n>.md``
 ====================== ========================================================

@@ -357,16 +357,18 @@ Directive                                      Effect
                                                in 2^-32 rad
 ============================================== ==============================================
 
-The board models round every delay to 1 ps. An offset or wander that changes
-a delay by less than half a picosecond therefore never reaches the pins:
-below 250 ppm on the shot link (2 ns UI, clock at its middle), below 125 ppm
-on the reference clock, and on the interferometer, whose half UI of
-1,562.5 ps rounds up, the UI is 3,126 ps (+320 ppm) for any offset up to
-about 150 ppm. The ``ppm`` and ``wander`` settings of the CI cases (up to
-100 and 20 ppm) thus leave the shot link and the reference at their exact
-frequencies. With ``+rates`` the testbench reports the mean, shortest and
-longest period that each clock had at the pins, and the long cases set
-offsets on the rounding steps.
+The board models round every delay to 1 ps, so an offset or wander that
+moves a delay by less than half a picosecond never reaches the pins. On the
+shot link (2 ns UI, clock edge in its middle) that is anything below 250
+ppm, and on the reference clock anything below 125 ppm. The
+interferometer's half UI of 1,562.5 ps rounds up, so its UI is 3,126 ps
+(+320 ppm) for offsets from 0 to 320 ppm and exactly 3,125 ps from -320 ppm
+to just below 0. In ``top_interior`` (100, -100 and 30 ppm with wander) and
+``top_edges`` (-80, 90 and -40 ppm) every clock therefore runs at its exact
+frequency at the pins, except the interferometer of ``top_edges`` at +320
+ppm. With ``+rates`` the testbench reports the mean, shortest and longest
+period of each clock at the pins, which is how these figures were measured,
+and the long cases set offsets on the rounding steps.
 
 Capture window
 ~~~~~~~~~~~~~~
@@ -841,34 +843,35 @@ simulated time per second a nominal case takes about a minute and a ring
 case five (*Top-level long runs, run 3*). The target then runs
 ``long-runs-check-test`` (below).
 
-=============================== ===============================================
-Case                            Job
-=============================== ===============================================
-top_long_nominal_16col          nominal mix at 16 columns: two stripes of 64
-                                rows, 100 shots per subfield, a fifth split
-                                across the right or top edge, packets of 64
-                                (204,800 shots)
-top_long_nominal_16col_trap     the same mix with trapezoid tables (terms up
-                                to 252), a stationary stage term and drifting
-                                clocks (set A below)
-top_long_nominal_16col_trap_    the same with another seed, drifting clocks
-motion                          (set B) and a moving stage (``stage_motion 24
-                                24 1048576``)
-top_long_ring_fill              2 columns, two stripes of 254 rows. The last
-                                column of stripe 0 holds 250,000 shots across
-                                its right edge, 1,000 in each of rows 0 to
-                                249, and every other subfield is empty, so
-                                stripe 1 drains exactly the ring's limit, and
-                                ``RING_HIGH_WATER`` must read the model's mark
-                                (``high_water``)
-top_long_ring_fill_trap         the same with trapezoid tables and drifting
-                                clocks (set A)
-top_long_ring_over              the same as the ring fill with 250,001 shots
-                                (row 0 takes 1,001), one piece over the limit,
-                                so F_RING_OVERFLOW must latch, every word from
-                                the model's marker on must be BLANK and
-                                ``RING_HIGH_WATER`` must read 250,000
-=============================== ===============================================
+================================== ============================================
+Case                               Job
+================================== ============================================
+top_long_nominal_16col             nominal mix at 16 columns: two stripes of 64
+                                   rows, 100 shots per subfield, a fifth split
+                                   across the right or top edge, packets of 64
+                                   (204,800 shots)
+top_long_nominal_16col_trap        the same mix with trapezoid tables (terms up
+                                   to 252), a stationary stage term and
+                                   drifting clocks (set A below)
+top_long_nominal_16col_trap_motion the same with another seed, drifting clocks
+                                   (set B) and a moving stage (``stage_motion
+                                   24 24 1048576``)
+top_long_ring_fill                 2 columns, two stripes of 254 rows. The last
+                                   column of stripe 0 holds 250,000 shots
+                                   across its right edge, 1,000 in each of rows
+                                   0 to 249, and every other subfield is empty,
+                                   so stripe 1 drains exactly the ring's limit,
+                                   and ``RING_HIGH_WATER`` must read the
+                                   model's mark (``high_water``)
+top_long_ring_fill_trap            the same with trapezoid tables and drifting
+                                   clocks (set A)
+top_long_ring_over                 the same as the ring fill with 250,001 shots
+                                   (row 0 takes 1,001), one piece over the
+                                   limit, so F_RING_OVERFLOW must latch, every
+                                   word from the model's marker on must be
+                                   BLANK and ``RING_HIGH_WATER`` must read
+                                   250,000
+================================== ============================================
 
 The drift sets sit on the rounding steps of the board models (see
 Directives), so the clocks do move at the pins.
