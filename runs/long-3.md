@@ -123,12 +123,21 @@ A probe in a scratch copy of the testbench shows the link at -300 ppm
 locking at 250.3 µs, taking the 66 records of the first packet, then
 dropping `link_locked` and latching F_SHOT_SEQUENCE, with hold high and
 `train_attempts` at 0 for the remaining 60 µs. With the wander it takes 5
-packets before the same happens, and F_SHOT_CRC latches as well. The receiver has no eye tracking after
-lock (*Shot link, interferometer and DAC link lines*, section Lock monitor),
-but the shot domain runs from the forwarded clock, so a short UI alone
-should not move the eye. Whether the receiver or the ECP5 simulation models
-(IDDRX2F, DELAYF) lose the alignment is not known. Both cases stay in as
-failing and `long-runs` is listed in `tests/known_misses.tsv`.
+packets before the same happens, and F_SHOT_CRC latches as well. The link unit alone does the same. A scratch copy of `tb_models`
+(the shot sender straight into `shot_link_rx`) with `sender.ppm = -300.0`
+and no wander locks at 249.24 µs and reports `shot link fault 000002` 120 ns
+later, as the first packet arrives, then trains again and fails again about
+every 250 µs. With `sender.ppm = 300.0` it passes. So the fault lies in the
+shot link receiver or its I/O simulation models, not in the loop. The IDLE
+records that lock is judged on pass, and the first packet fails, which
+looks like a pair trained to the wrong record phase. The receiver has no eye
+tracking after lock (*Shot link, interferometer and DAC link lines*, section
+Lock monitor), but its domain runs from the forwarded clock, so a UI 1 ps
+short should not move the eye by itself. One place to look: at 2,000 ps the
+sender changes its data exactly 1,000 ps after each clock edge, so a sample
+that lands on a transition in the models is a tie, which a UI of 1,999 ps
+no longer is. The cause was not found. Both cases stay in as failing and `long-runs`
+is listed in `tests/known_misses.tsv`.
 
 ## Moving-stage checks
 
