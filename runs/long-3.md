@@ -165,6 +165,14 @@ ERROR stage_motion needs a case without a STAGE line
 
 The clock report itself has no check: it prints what it measures.
 
+## The CI targets on the changed testbench
+
+`make tb-top tb-top-ring tb-top-x tb-top-x-check-test tb-loop
+tb-loop-check-test` on 0d7d2c4 passed in 4 min 56 s: the model check and 41
+of 41 CI cases, both ring cases, the four-state run and its planted run, and
+the loop testbench with its check test. The netlist build (`TB_NETLIST`) of
+the testbench was not built.
+
 ## Against run 2
 
 | Case | Figure | Run 2 | Run 3 |
