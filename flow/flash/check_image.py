@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
 """Check the slots and the jump page of an assembled flash image."""
+import os
+import shutil
+import subprocess
 import sys
+import tempfile
 
 SLOT = 0x400000
 JUMP_PAGE = 0xFFFF00
@@ -28,15 +32,34 @@ for base in (0x000000, SLOT, 2 * SLOT):
     if len(body) >= SLOT - 0x10000:
         sys.exit(f"error: image at {base:#08x} runs into the next slot")
 
-# ecpmulti places each bitstream as written, so a slot must begin with it
-for name, bases in (("golden", (SLOT,)), ("update", (0x000000, 2 * SLOT))):
-    if name in sources:
-        bitstream = sources[name]
-        for base in bases:
-            if image[base:base + len(bitstream)] != bitstream:
-                sys.exit(f"error: slot at {base:#08x} does not hold the {name} bitstream")
-if "golden" in sources and "update" in sources and sources["golden"] == sources["update"]:
-    sys.exit("error: the golden and update bitstreams are the same file content")
+# ecpmulti writes each bitstream again with a boot address of its own, so a
+# slot is compared with its source as configurations, unpacked by ecpunpack,
+# apart from the comment and the boot address
+def configuration(bitstream, folder, name):
+    path = os.path.join(folder, name + ".bit")
+    body = bitstream.lstrip(b"\xff")
+    open(path, "wb").write((b"\xff" if body.startswith(b"\x00") else b"\xff\x00\x00\xff\xff\xff\xff") + body)
+    result = subprocess.run(["ecpunpack", path, path + ".config"], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"error: ecpunpack failed on {name}: {result.stderr.strip()[-200:]}")
+    lines = open(path + ".config").read().splitlines()
+    return [line for line in lines if not line.startswith((".comment", "word: BOOTADDR"))]
+
+if sources:
+    if shutil.which("ecpunpack") is None:
+        sys.exit("error: ecpunpack not found, the slots cannot be compared")
+    if sources.get("golden") is not None and sources.get("golden") == sources.get("update"):
+        sys.exit("error: the golden and update bitstreams are the same file content")
+    with tempfile.TemporaryDirectory() as folder:
+        for name, bases in (("golden", (SLOT,)), ("update", (0x000000, 2 * SLOT))):
+            if name not in sources:
+                continue
+            wanted = configuration(sources[name], folder, name)
+            for base in bases:
+                found = configuration(image[base:base + SLOT].rstrip(b"\xff"), folder, f"slot_{base:06x}")
+                if found != wanted:
+                    differing = sum(1 for a, b in zip(found, wanted) if a != b) + abs(len(found) - len(wanted))
+                    sys.exit(f"error: slot at {base:#08x} does not hold the {name} configuration ({differing} lines differ)")
 
 if image[JUMP_PAGE:].find(JUMP_TO_GOLDEN) < 0:
     sys.exit("error: jump page does not name the golden slot at 0x400000")
