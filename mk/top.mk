@@ -109,7 +109,7 @@ full-top: $(TOP_PNR_DIR)/fsc_top.bit
 # commit (tag release-1.1) with its own committed seed in a clone of this
 # repository, and the update region holds this checkout's committed seed.
 # Each bitstream is packed only when its seed meets every clock.
-GOLDEN_COMMIT := 108897ddc86e30d6ab23764566b268ece573b4bc
+GOLDEN_COMMIT := 8d98e7351487df59ca1bbb8ba8159ce3d4e25fd4
 GOLDEN_DIR := $(abspath $(BUILD))/golden
 
 $(GOLDEN_DIR)/golden.key: FORCE
