@@ -27,6 +27,30 @@ module DELAYF #(
 
   assign CFLAG = DIRECTION ? (tap == 0) : (tap == TAP_MAX);
 
+  // Every edge is queued with its due time, because an intra-assignment
+  // delay in Verilator takes A when the assignment fires and loses the bit
+  // whenever the delay is longer than the UI. Z changes in the NBA region,
+  // so an edge due on a clock edge is seen after it.
+  reg     values [$];
+  integer due [$];
+  event   queued;
+
   initial Z = 1'b0;
-  always @(A) Z <= #(tap * TAP_PS) A;
+
+  always @(A) begin
+    values.push_back(A);
+    due.push_back($time + tap * TAP_PS);
+    -> queued;
+  end
+
+  initial begin
+    forever begin
+      if (due.size() == 0) @(queued);
+      else begin
+        if (due[0] > $time) #(due[0] - $time);
+        Z <= values.pop_front();
+        void'(due.pop_front());
+      end
+    end
+  end
 endmodule

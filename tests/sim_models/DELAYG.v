@@ -9,6 +9,27 @@ module DELAYG #(
 );
   localparam integer TAP_PS = 25;
 
+  // Edges are queued as in the DELAYF model, so none is lost in Verilator
+  reg     values [$];
+  integer due [$];
+  event   queued;
+
   initial Z = 1'b0;
-  always @(A) Z <= #(DEL_VALUE * TAP_PS) A;
+
+  always @(A) begin
+    values.push_back(A);
+    due.push_back($time + DEL_VALUE * TAP_PS);
+    -> queued;
+  end
+
+  initial begin
+    forever begin
+      if (due.size() == 0) @(queued);
+      else begin
+        if (due[0] > $time) #(due[0] - $time);
+        Z <= values.pop_front();
+        void'(due.pop_front());
+      end
+    end
+  end
 endmodule
