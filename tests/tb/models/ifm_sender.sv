@@ -44,6 +44,11 @@ module ifm_sender #(
     if (!ok) $display("ifm_sender: %s holds no frames", path);
   endtask
 
+  // Edges go out at their exact times rounded to the picosecond, and the
+  // exact time runs on in fractions, so small offsets keep their mean. After
+  // a stopped clock it starts again from the present.
+  realtime ui_start = -1.0;
+
   function automatic real ui_length(input realtime now);
     real offset;
     offset = ppm + wander_ppm * $sin(2.0 * 3.14159265358979 * now / wander_period_ps);
@@ -69,11 +74,13 @@ module ifm_sender #(
       frame = live ? frames[index] : '0;
       for (int k = 0; k < 32; k++) begin
         real length;
-        length = ui_length($realtime);
         wait (clock_running);
+        if (ui_start < 0.0 || $realtime > ui_start + 1.0) ui_start = $realtime;
+        length = ui_length(ui_start);
         ifm_data = frame[127 - 4 * k -: 4];
-        #(clock_offset_ps * 1ps) ifm_clk = ~ifm_clk;
-        #((length - clock_offset_ps) * 1ps);
+        #((ui_start + clock_offset_ps - $realtime) * 1ps) ifm_clk = ~ifm_clk;
+        ui_start += length;
+        #((ui_start - $realtime) * 1ps);
       end
       if (live) begin
         frames_sent++;

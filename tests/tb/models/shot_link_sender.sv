@@ -15,6 +15,8 @@ module shot_link_sender #(
   real ppm              = 0.0;
   real wander_ppm       = 0.0;
   real wander_period_ps = 40.0e6;
+  // Reals start at 0.0, so no initial block has to clear these and race the
+  // testbench's settings
   real skew_ps [16];
   real clock_offset_ps  = UI_PS / 2.0;
   int  hold_latency_ui  = 20;
@@ -102,8 +104,10 @@ module shot_link_sender #(
 
   always @(posedge shot_hold) hold_edges++;
 
-  // Own drifting clock
-  realtime next_ui = 0;
+  // Own drifting clock. Every edge goes out at its exact time rounded to the
+  // picosecond, and the exact time runs on in fractions, so an offset of a
+  // few ppm still moves the mean UI instead of rounding away.
+  realtime ui_start = -1.0;
 
   function automatic real ui_length(input realtime now);
     real offset;
@@ -115,10 +119,36 @@ module shot_link_sender #(
   bit hold_history [$];
   bit hold_seen = 1'b1;
 
-  initial begin
-    for (int p = 0; p < 16; p++) skew_ps[p] = 0.0;
-    shot_clk = 1'b0;
-    shot_data = '0;
+  initial shot_clk = 1'b0;
+
+  // Board skew per pair. Every edge is queued with its due time, because
+  // in our Verilator version an intra-assignment delay on one bit of a
+  // vector has no effect.
+  logic [15:0] line_data = '0;
+
+  for (genvar p = 0; p < 16; p++) begin : g_skew
+    logic    values [$];
+    realtime due [$];
+    event    queued;
+
+    initial shot_data[p] = 1'b0;
+
+    always @(line_data[p]) begin
+      values.push_back(line_data[p]);
+      due.push_back($realtime + skew_ps[p]);
+      -> queued;
+    end
+
+    initial begin
+      forever begin
+        if (due.size() == 0) @(queued);
+        else begin
+          if (due[0] > $realtime) #((due[0] - $realtime) * 1ps);
+          shot_data[p] = values.pop_front();
+          void'(due.pop_front());
+        end
+      end
+    end
   end
 
   int packet_left = 0;
@@ -127,18 +157,14 @@ module shot_link_sender #(
   task automatic send_record(input logic [79:0] record);
     for (int ui = 0; ui < 5; ui++) begin
       real length;
-      length = ui_length($realtime);
-      for (int p = 0; p < 16; p++) begin
-        automatic int pair = p;
-        automatic logic value = line_bit(record, ui, p);
-        automatic real delay = skew_ps[p];
-        if (delay <= 0.0) shot_data[pair] = value;
-        else shot_data[pair] <= #(delay * 1ps) value;
-      end
+      if (ui_start < 0.0) ui_start = $realtime;
+      length = ui_length(ui_start);
+      for (int p = 0; p < 16; p++) line_data[p] = line_bit(record, ui, p);
       hold_history.push_back(shot_hold);
       while (hold_history.size() > hold_latency_ui) hold_seen = hold_history.pop_front();
-      #(clock_offset_ps * 1ps) shot_clk = ~shot_clk;
-      #((length - clock_offset_ps) * 1ps);
+      #((ui_start + clock_offset_ps - $realtime) * 1ps) shot_clk = ~shot_clk;
+      ui_start += length;
+      #((ui_start - $realtime) * 1ps);
     end
   endtask
 
