@@ -997,9 +997,6 @@ module tb_top #(
   endfunction
 
   // Clock periods at the pins, with +rates
-  // The board models round every delay to 1 ps, so an offset or wander
-  // smaller than half a picosecond per delay never reaches the pins. The run
-  // reports the periods that the pins saw (shot_clk, ifm_clk, ref_clk).
 
   longint  clock_edges [3] = '{0, 0, 0};
   realtime clock_first [3];
