@@ -417,7 +417,9 @@ IDDRX1F, ODDRX1F, DELAYF, DELAYG, ECLKSYNCB and CLKDIVF (DIV "2.0" only), with t
 port names and parameters of the yosys ECP5 cell library, so the same RTL
 simulates and synthesizes. The DELAYF model has 128 taps of 25 ps and counts
 up on a rising MOVE edge while DIRECTION is low. LOADN low returns it to
-DEL_VALUE. The receiver only ever counts up from tap 0 with DIRECTION tied
+DEL_VALUE. Both delay models queue every input edge with its due time, so a
+delay longer than the UI (tap 80 and above on the shot link) still passes
+every bit. The receiver only ever counts up from tap 0 with DIRECTION tied
 low, so it depends on that polarity, which we take from the Lattice library
 description and have not checked on hardware. The models carry a 1 ps timescale and must be compiled before the
 RTL.

@@ -114,7 +114,12 @@ after their launch (3.75 ns clock to output and 0.6 ns of trace), and read
 data takes 0.6 ns back. The delays are queued transport delays
 (``transport_delay``), because our Verilator version takes the right-hand
 side of an intra-assignment delay when it fires, which loses a clock whose
-half period is shorter than the delay. At the FPGA pads the read data is
+half period is shorter than the delay. The DELAYF and DELAYG models and
+the shot sender's per-pair skew queue their edges in the same way. A DELAYF
+written with an intra-assignment delay gave the bit of the next UI whenever
+its delay was longer than the UI, and the skew, an intra-assignment delay on
+one bit of ``shot_data``, had no effect at all (*Top-level long runs, run
+4*). At the FPGA pads the read data is
 driven at supply strength. The FPGA drives its own pads without a
 clock-to-output delay in simulation, so a write granted right behind a read
 would otherwise overwrite the read word before its capture edge. Real
@@ -357,18 +362,18 @@ Directive                                      Effect
                                                in 2^-32 rad
 ============================================== ==============================================
 
-The board models round every delay to 1 ps, so an offset or wander that
-moves a delay by less than half a picosecond never reaches the pins. On the
-shot link (2 ns UI, clock edge in its middle) that is anything below 250
-ppm, and on the reference clock anything below 125 ppm. The
-interferometer's half UI of 1,562.5 ps rounds up, so its UI is 3,126 ps
-(+320 ppm) for offsets from 0 to 320 ppm and exactly 3,125 ps from -320 ppm
-to just below 0. In ``top_interior`` (100, -100 and 30 ppm with wander) and
-``top_edges`` (-80, 90 and -40 ppm) every clock therefore runs at its exact
-frequency at the pins, except the interferometer of ``top_edges`` at +320
-ppm. With ``+rates`` the testbench reports the mean, shortest and longest
-period of each clock at the pins, which is how these figures were measured,
-and the long cases set offsets on the rounding steps.
+The clock models keep the exact time of every edge as a real number and
+wait until that time rounded to the picosecond. Single periods are
+therefore whole picoseconds, but the rounding does not add up, and the mean
+period carries the offset and wander of the settings. With ``+rates`` the
+testbench reports the mean, shortest and longest period of each clock at the
+pins. ``top_interior`` gives, for example:
+
+::
+
+  clock shot_clk: 70379 periods, mean 4000.4000 ps, +100.0 ppm, shortest 4000 ps, longest 4001 ps
+  clock ifm_clk: 45051 periods, mean 6249.3778 ps, -99.6 ppm, shortest 6249 ps, longest 6250 ps
+  clock ref_clk: 35192 periods, mean 8000.2400 ps, +30.0 ppm, shortest 8000 ps, longest 8001 ps
 
 Capture window
 ~~~~~~~~~~~~~~
@@ -873,8 +878,9 @@ top_long_ring_over                 the same as the ring fill with 250,001 shots
                                    250,000
 ================================== ============================================
 
-The drift sets sit on the rounding steps of the board models (see
-Directives), so the clocks do move at the pins.
+The drift sets move the shot link by 250 ppm, the interferometer by 500
+ppm and the reference by 125 ppm, with wander, in opposite directions in
+sets A and B.
 
 ===== ========================== ========================== ========================
 Set   ``shot_ppm``, ``wander``   ``ifm_ppm``, ``wander``    ``ref_ppm``, ``wander``

@@ -1019,9 +1019,9 @@ module tb_top #(
     clock_edges[k]++;
   endtask
 
-  always @(posedge shot_clk) if (rates_on) clock_edge(0);
-  always @(posedge ifm_clk) if (rates_on) clock_edge(1);
-  always @(posedge ref_clk) if (rates_on) clock_edge(2);
+  always @(posedge shot_clk) clock_edge(0);
+  always @(posedge ifm_clk) clock_edge(1);
+  always @(posedge ref_clk) clock_edge(2);
 
   function automatic string clock_line(input int k);
     real   mean, nominal, offset;
@@ -1035,6 +1035,30 @@ module tb_top #(
                      name, clock_edges[k] - 1, mean, offset < 0.0 ? "-" : "+", offset < 0.0 ? -offset : offset,
                      clock_shortest[k], clock_longest[k]);
   endfunction
+
+  // A clock given an offset must show it at the pins. The wander need not
+  // average out over a short case, so its amplitude is allowed on top of 2 ppm.
+  task automatic check_clock_offsets();
+    real setting, wander, mean, nominal, measured;
+    string name;
+    for (int k = 0; k < 3; k++) begin
+      setting = k == 0 ? shot_sender.ppm : k == 1 ? interferometer.ppm : reference.ppm;
+      wander = k == 0 ? shot_sender.wander_ppm : k == 1 ? interferometer.wander_ppm : reference.wander_ppm;
+      if (setting == 0.0) continue;
+      name = k == 0 ? "shot_clk" : k == 1 ? "ifm_clk" : "ref_clk";
+      nominal = k == 0 ? 4000.0 : k == 1 ? 6250.0 : 8000.0;
+      checks++;
+      if (clock_edges[k] < 1000) begin
+        fail($sformatf("%s ran only %0d periods, too few to measure its offset", name, clock_edges[k]));
+        continue;
+      end
+      mean = (clock_last[k] - clock_first[k]) / real'(clock_edges[k] - 1);
+      measured = (mean / nominal - 1.0) * 1.0e6;
+      if ((measured - setting) > 2.0 + wander || (setting - measured) > 2.0 + wander)
+        fail($sformatf("%s ran at %.1f ppm at the pins, set to %.1f with %.1f of wander", name, measured, setting,
+                       wander));
+    end
+  endtask
 
   task automatic write_rates();
     int fd, model_high, shots, words, first, last;
@@ -1084,6 +1108,7 @@ module tb_top #(
   endtask
 
   task automatic finish();
+    check_clock_offsets();
     if (rates_on) write_rates();
     if (errors == 0) begin
       $display("tb_top %s: PASS, %0d checks, %0d words", case_name, checks, dac_receiver.words.size());
