@@ -43,14 +43,12 @@ module DELAYF #(
     -> queued;
   end
 
-  initial begin
-    forever begin
-      if (due.size() == 0) @(queued);
-      else begin
-        if (due[0] > $time) #(due[0] - $time);
-        Z <= values.pop_front();
-        void'(due.pop_front());
-      end
+  always begin
+    if (due.size() == 0) @(queued);
+    else begin
+      if (due[0] > $time) #(due[0] - $time);
+      Z <= values.pop_front();
+      void'(due.pop_front());
     end
   end
 endmodule

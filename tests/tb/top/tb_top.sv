@@ -903,7 +903,9 @@ module tb_top #(
     for (int i = 0; i < 20000; i++) begin
       #(1ns);
       checks++;
-      if ($isunknown({beam_enable, shot_hold, sram_ce_n, sram_cke_n, sram_we_n, sram_adv_ld, sram_oe_n, sram_clk, dac_clk})) begin
+      // Icarus gave $isunknown 1 here on outputs that were all known, so the
+      // reduction is compared instead
+      if ((^{beam_enable, shot_hold, sram_ce_n, sram_cke_n, sram_we_n, sram_adv_ld, sram_oe_n, sram_clk, dac_clk}) === 1'bx) begin
         fail($sformatf("control output unknown: beam_enable %b shot_hold %b sram ce %b cke %b we %b adv %b oe %b clk %b dac_clk %b",
                        beam_enable, shot_hold, sram_ce_n, sram_cke_n, sram_we_n, sram_adv_ld, sram_oe_n, sram_clk, dac_clk));
         if (errors > 5) break;
