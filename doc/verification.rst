@@ -367,7 +367,9 @@ wait until that time rounded to the picosecond. Single periods are
 therefore whole picoseconds, but the rounding does not add up, and the mean
 period carries the offset and wander of the settings. With ``+rates`` the
 testbench reports the mean, shortest and longest period of each clock at the
-pins. ``top_interior`` gives, for example:
+pins. Every case that sets an offset also checks it: the mean period of
+that clock over the run must lie within 2 ppm plus the wander amplitude of
+the setting, or the case fails. ``top_interior`` gives, for example:
 
 ::
 
@@ -727,6 +729,10 @@ the reorder unit against the    ``head_last_load``, ``turn_select_idle`` and    
 values they replace (dac-smoke) ``at_end_valid``                                at_end mismatch in lane 3
 no unknown control output       ``+xplant`` on the four-state run, which forces "control output unknown", in CI as
 (``tb-top-x``)                  the beam pattern to X                           ``tb-top-x-check-test``
+clock offsets at the pins       copies of the three clock models that round     top_interior, top_edges and top_stripe_edge
+                                each delay to 1 ps, as before run 4 of the      fail on every clock, for example "shot_clk ran
+                                long runs                                       at 0.0 ppm at the pins, set to -80.0 with 0.0
+                                                                                of wander" and "ifm_clk ran at 320.0 ppm"
 netlist smoke test              bit 0 of expected word 5 inverted               exactly one error, on word 5
                                 (``--flip-expected 5:0``)
 reserved table bits (blanking   the two table cases on 40d85f7, which has no    word 23 is 80c0000000410000, must be BLANK;

@@ -32,7 +32,7 @@ module DELAYF #(
   // whenever the delay is longer than the UI. Z changes in the NBA region,
   // so an edge due on a clock edge is seen after it.
   reg     values [$];
-  integer due [$];
+  time    due [$];
   event   queued;
 
   initial Z = 1'b0;

@@ -11,7 +11,7 @@ module DELAYG #(
 
   // Edges are queued as in the DELAYF model, so none is lost in Verilator
   reg     values [$];
-  integer due [$];
+  time    due [$];
   event   queued;
 
   initial Z = 1'b0;
