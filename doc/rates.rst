@@ -394,54 +394,43 @@ receiver, from a stripe's first SUBFIELD word to its last word, and the SRAM
 figures are counted at the ZBT model's pins and at the controller's request
 ports. Every word is compared with the model, or with the model's words
 moved by the stage term where the stage moves. The figures below are from
-*Top-level long runs, run 3*, on the release 2.0 line (9e06052 and the
-changes after it, see the record).
+*Top-level long runs, run 4* (051e869).
 
 =============================== ======= ======== ======== ============ ======= ========
 Case                            Stripe  M shots  M words  SRAM access  Input   Result
                                         per s    per s    per cycle    held
 =============================== ======= ======== ======== ============ ======= ========
 nominal, 16 columns, 100        0       95.89    115.50   0.028        0.0%    PASS
-                                1       95.72    116.35   0.000        0.0%
+                                1       95.73    116.35   0.000        0.0%
+nominal with trapezoid tables,  0       95.92    115.42   0.027        0.0%    PASS
+drift set A                     1       95.65    116.37   0.000        0.0%
 nominal with trapezoid tables,  0       95.87    115.36   0.027        0.0%    PASS
-drift set B, moving stage       1       95.60    116.32   0.000        0.0%
-nominal with trapezoid tables,  0       (none)   0.92     0.001        98.8%   FAIL
-drift set A
+drift set B, moving stage       1       95.65    116.37   0.000        0.0%
 ring fill, 2 columns            0       30.64    30.71    0.615        68.2%   PASS
                                 1       (none)   47.15    0.937        0.0%
-ring fill with trapezoid        0       (none)   1.63     0.033        97.5%   FAIL
-tables, drift set A
+ring fill with trapezoid        0       30.64    30.71    0.615        68.2%   PASS
+tables, drift set A             1       (none)   47.15    0.937        0.0%
 ring over, 2 columns            whole   18.56    37.19    0.742        41.3%   PASS
 =============================== ======= ======== ======== ============ ======= ========
 
 The nominal mix holds 90 M shots per second at 16 columns through the pins,
 at the shot link's limit for 100 shots per subfield, as the 4-column loop
-run does (96.0 M). It does so with trapezoid tables, a shot link 252 ppm
-slow on average (the period switching between 4,000 and 4,002 ps with the
-wander), the reference 126 ppm slow and the interferometer 320 ppm fast, and
-a stage whose terms sweep from -24 to 24 grid units on both axes. Every one
-of its 247,808 words took a term predicted from a sample pair whose older
-sample was 201 to 524 ns old at the receiver, and every word matched the
-model's word moved by its term. The SRAM is almost idle in the nominal
-cases, because every next-row piece stays in its column's on-chip buffer and
-the next-stripe pieces (656, and 637 with terms) fit in the 1,024-entry
-read-ahead buffer.
+run does (96.0 M). It does so with trapezoid tables, with the shot link 250
+ppm fast or slow (drift sets A and B, the period moving between 3,998 and
+4,000 ps or 4,000 and 4,002 ps), the interferometer 500 ppm the other way,
+and in set B a stage whose terms sweep from -24 to 24 grid units on both
+axes. Every one of the 247,808 words of the moving-stage case took a term
+predicted from a sample pair whose older sample was 197 to 524 ns old at the
+receiver, and every word matched the model's word moved by its term. The
+SRAM is almost idle in the nominal cases, because every next-row piece stays
+in its column's on-chip buffer and the next-stripe pieces (656, and 637 with
+terms) fit in the 1,024-entry read-ahead buffer.
 
-The two cases with drift set A fail, the nominal one after 474 of its
-247,808 words and the ring fill after 96,960 of 501,016, and their figures
-are over the whole run up to the time-out. There the shot link's UI switches
-between 1,999 and 2,000 ps, and the link locks, takes a few packets and
-drops lock with F_SHOT_SEQUENCE. In the nominal case it never locks again,
-and the ring fill crawls on with the link locking again now and then, so
-both runs time out. With
-a UI held at 1,999 ps the link stops after its first packet, and at 2,001
-ps it runs. Both cases are listed as ``long-runs`` in
-``tests/known_misses.tsv``. The same two cases passed in a first pass of
-run 3 whose offsets (-80, 90 and -40 ppm) the board models' rounding had
-removed, except the interferometer's +320 ppm. The nominal mix with terms
-gave 95.89 and 95.64 M shots per second on its stripes (95.89 and 95.72
-without), and the ring fill with terms gave the ring fill's figures to the
-last digit.
+The reference clock also drifts at the pins (125 ppm in both sets), but the
+PLL model measures one reference period when it locks and then runs free, so
+the device clocks do not follow it. That is why the ring fill with drift set
+A gives the ring fill's figures to the last digit: its stripes are paced by
+loop_clk and sram_clk.
 
 The ring cases send every shot of stripe 0 to the next-stripe ring, ten
 times the share that the SRAM budget assumes, so they show the ring path's

@@ -367,7 +367,10 @@ wait until that time rounded to the picosecond. Single periods are
 therefore whole picoseconds, but the rounding does not add up, and the mean
 period carries the offset and wander of the settings. With ``+rates`` the
 testbench reports the mean, shortest and longest period of each clock at the
-pins. Every case that sets an offset also checks it: the mean period of
+pins. The PLL model measures one reference period when it locks and then
+runs free, so the device clocks keep the frequency that it measured, and
+``ref_ppm`` and ``ref_wander`` move only the reference pin and the PLL's
+starting point. Every case that sets an offset also checks it: the mean period of
 that clock over the run must lie within 2 ppm plus the wander amplitude of
 the setting, or the case fails. ``top_interior`` gives, for example:
 

@@ -195,7 +195,8 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Assumed I/O figures | The budgets use assumed part, board and tap figures, marked in doc/io_budgets.rst; nextpnr gives 0 ps for clock trees and pad delays and has no arc from pad to input register. |
 | Floorplan | nextpnr never moves a placed cluster, and on the ECP5 every LUT with its flip-flops and every carry chain is a cluster, so a confined lane can find its window already filled by other logic and the placers search without end (*Floorplan run 2*, from the nextpnr source and a small case, which places once every block has a disjoint region). Binding the lanes' hard blocks to sites works but costs 16 MHz of loop_clk (*Floorplan run 1*), and binding the manager's RAMs costs 2 (*Floorplan run 3*), so the released flow places without a floorplan; doc/floorplan.rst shows the placement as routed. The handshakes between the loop units are now registered, which was the condition for trying the floorplan again, and it has not been tried since. |
 | Netlist smoke test | The netlist is synthesized with the testbench's link training and PHY reset settings, because the production PHY reset outlasts the host model's polling; the production-parameter netlist is not simulated. The run is two-state and without delays, and only ``top_interior`` runs on it. |
-| Long runs | No clock drift or stage term in the full-length runs; the nominal mix leaves the SRAM almost idle with this manager, so only the ring cases load it. |
+| Long runs | The nominal mix leaves the SRAM almost idle with this manager, so only the ring cases load it. |
+| Reference drift | The PLL model measures one reference period at lock and then runs free, so the device clocks do not follow `ref_ppm` or its wander; only the link clocks drift against them (*Top-level long runs, run 4*). |
 | Protocol model size | The queue model runs at two forwarded pieces per job, and the pipeline model's host-write variant at two ring pieces, to stay under five minutes (doc/protocol.rst). |
 | MDIO reset | A reset during the high phase of MDC cuts that pulse below 160 ns; documented, not tested. |
 | Flash fallback | The device's own fallback to the golden image is cited from the Lattice dual-boot technical note, not from the sysCONFIG guide's section, and is not simulated. The installed ecpmulti needs an image after the golden one, so the update image is stored twice. |
