@@ -394,7 +394,7 @@ receiver, from a stripe's first SUBFIELD word to its last word, and the SRAM
 figures are counted at the ZBT model's pins and at the controller's request
 ports. Every word is compared with the model, or with the model's words
 moved by the stage term where the stage moves. The figures below are from
-*Top-level long runs, run 4* (051e869).
+*Top-level long runs, run 4* (9373530).
 
 =============================== ======= ======== ======== ============ ======= ========
 Case                            Stripe  M shots  M words  SRAM access  Input   Result

@@ -86,7 +86,7 @@ still fails on the forced beam pattern ("beam_enable x").
 `tb_models` on `top_models_dense` in a scratch copy, with the sender's
 offset and wander set by plusargs and the 0 to 600 ps skew of the testbench:
 
-| Sender offset, wander | Old models | New models (051e869) |
+| Sender offset, wander | Old models | New models (9373530) |
 |---|---|---|
 | -300 ppm, 0 | FAIL, fault 000002 at the first packet, again after every relock | PASS |
 | -600, -250 with 20, -2, 0, +2, +300 ppm | not run | PASS |
@@ -100,7 +100,7 @@ at tap 20.
 
 ## Clocks of the CI cases
 
-With `+rates`, on 051e869:
+With `+rates`, on b44f40a (the same models as 9373530 for runs shorter than 4.29 ms):
 
 | Case | Settings (shot, ifm, ref) | shot_clk | ifm_clk | ref_clk | Run 3 |
 |---|---|---|---|---|---|
@@ -116,7 +116,7 @@ without settings now runs the interferometer at exactly 6,250 ps instead of
 
 ## Results
 
-`make long-runs BUILD=/tmp/drift-long` on 051e869, 20 min 23 s with the
+`make long-runs BUILD=/tmp/drift-long` on 9373530, 20 min 23 s with the
 build, two cases at a time while `make test` ran beside it in its own build
 folder (load average about 25):
 
@@ -151,7 +151,7 @@ so the reference's offset and wander stop at the PLL. The link clocks do
 drift against the device clocks, which is what the receivers and the
 crossings see.
 
-`make test` on 051e869: 49 passed, 0 failed, 6 min 32 s (391 s in the
+`make test` on 9373530: 49 passed, 0 failed, 6 min 32 s (391 s in the
 runner, `tb-top` the longest, 41 of 41 cases), beside the long runs. The
 run on b44f40a before the `time` fix also gave 49 of 49, in 5 min 52 s. On
 0dd35cb, `links-lint` failed on the first DELAYF (a nonblocking assignment
