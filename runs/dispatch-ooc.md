@@ -15,8 +15,9 @@ The dispatcher runs on loop_clk (93.75 MHz). We close it alone at 125 MHz, a thi
 | 7 | tracker slot opened with its setup, beat contents from `end_owed_q` | 140.19 MHz | 139.31 MHz | 145.22 MHz | 2,459 | 5 |
 | 8 | header checks in the cycle after dispatch | 134.88 MHz | 134.77 MHz | 139.31 MHz | 2,649 | 5 |
 | 9 | reserved table bits checked in the fetch | 139.53 MHz | 142.39 MHz | 144.32 MHz | 2,663 | 5 |
+| 10 | release 2.0: 13-bit trapezoid terms and the 2.0 reserved-bit rule | 142.94 MHz | 144.03 MHz | 145.26 MHz | 2,686 | 5 |
 
-LUTs are the TRELLIS_COMB count of the placed design. Run 8 has 2,625 flip-flops (run 7 had 2,556, run 5 1,901, run 4 1,577) and is the state of the RTL now. Runs 6 and 7 were made on the working tree on top of commit 46b4d0b, and run 8 on the working tree on top of commit c8a93c9 with `make dispatch-ooc`'s seed targets run one at a time and its check script.
+LUTs are the TRELLIS_COMB count of the placed design. Run 10 is `make dispatch-ooc` on the release 2.0 line (commit 9f3fec5). Run 8 has 2,625 flip-flops (run 7 had 2,556, run 5 1,901, run 4 1,577) and is the state of the RTL now. Runs 6 and 7 were made on the working tree on top of commit 46b4d0b, and run 8 on the working tree on top of commit c8a93c9 with `make dispatch-ooc`'s seed targets run one at a time and its check script.
 
 ## Cause and fix
 
