@@ -114,7 +114,12 @@ after their launch (3.75 ns clock to output and 0.6 ns of trace), and read
 data takes 0.6 ns back. The delays are queued transport delays
 (``transport_delay``), because our Verilator version takes the right-hand
 side of an intra-assignment delay when it fires, which loses a clock whose
-half period is shorter than the delay. At the FPGA pads the read data is
+half period is shorter than the delay. The DELAYF and DELAYG models and
+the shot sender's per-pair skew queue their edges in the same way. A DELAYF
+written with an intra-assignment delay gave the bit of the next UI whenever
+its delay was longer than the UI, and the skew, an intra-assignment delay on
+one bit of ``shot_data``, had no effect at all (*Top-level long runs, run
+4*). At the FPGA pads the read data is
 driven at supply strength. The FPGA drives its own pads without a
 clock-to-output delay in simulation, so a write granted right behind a read
 would otherwise overwrite the read word before its capture edge. Real
@@ -351,7 +356,29 @@ Directive                                      Effect
                                                of a case decides the window that is checked
 ``capture_stride`` N                           read back slots 0 to 7, the last eight and
                                                every Nth (default 1, every slot)
+``stage_motion`` X Y YAW                       send a moving stage in place of ``ifm.hex``
+                                               and judge the words against it (see *Moving
+                                               stage* below); X and Y in grid units, YAW
+                                               in 2^-32 rad
 ============================================== ==============================================
+
+The clock models keep the exact time of every edge as a real number and
+wait until that time rounded to the picosecond. Single periods are
+therefore whole picoseconds, but the rounding does not add up, and the mean
+period carries the offset and wander of the settings. With ``+rates`` the
+testbench reports the mean, shortest and longest period of each clock at the
+pins. The PLL model measures one reference period when it locks and then
+runs free, so the device clocks keep the frequency that it measured, and
+``ref_ppm`` and ``ref_wander`` move only the reference pin and the PLL's
+starting point. Every case that sets an offset also checks it: the mean period of
+that clock over the run must lie within 2 ppm plus the wander amplitude of
+the setting, or the case fails. ``top_interior`` gives, for example:
+
+::
+
+  clock shot_clk: 70379 periods, mean 4000.4000 ps, +100.0 ppm, shortest 4000 ps, longest 4001 ps
+  clock ifm_clk: 45051 periods, mean 6249.3778 ps, -99.6 ppm, shortest 6249 ps, longest 6250 ps
+  clock ref_clk: 35192 periods, mean 8000.2400 ps, +30.0 ppm, shortest 8000 ps, longest 8001 ps
 
 Capture window
 ~~~~~~~~~~~~~~
@@ -467,6 +494,34 @@ top_table_reserved_word         T2, trapezoid terms in words 10 and 11 (0x1234 a
 top_table_reserved_check        T2, bank 1 check words with the right index and bank
                                 and bit 13, 31 or 22 also set; the same checks with
                                 FAULT_COUNT24 3
+top_trap_corner                 five-piece corners with a different trapezoid term in each
+                                subfield, at the column seam of both stripes and at the
+                                stripe corner; four shots give five pieces each
+top_trap_stripe_16col           16 columns, two stripes of two rows: shots across the last
+                                column's right edge and its corner reach column 0 of
+                                stripe 1 through the ring (5 pieces), with terms on both
+                                sides
+top_trap_bank_switch            stripe 0 on bank 0 without terms, stripes 1 and 2 on bank 1
+                                with the same base maps and added terms; the fetch for
+                                stripe 1 is made during stripe 0, and the stripe-edge
+                                pieces are placed with the new terms
+top_trap_margin_inside          T4 at the margin budget's limit: ``L = 4,095``, ``m = 16``,
+                                identity base map, data 8 units past the tile and
+                                ``T = 123``; pieces on the last column's right edge, the
+                                last row's top edge and their corner end at ``L + m``
+                                after correction and are exposed
+top_trap_margin_over_right      the same with ``txy = 136`` in the entry of row 0, column 1,
+                                the smallest term that takes its edge piece to 4,112:
+                                one F_TILE (FAULT_FIRST 10, FAULT_COUNT10 1, no other bit
+                                but F_POISON), every word before the sender's pause
+                                exposed, that piece and every later word BLANK
+top_trap_margin_over_top        the same with ``tyx = 136`` in the entry of row 1, column 0,
+                                on the top edge
+top_trap_t1_worst               T1 at the stitching tolerance: ``L = 4,095``, shots of
+                                4,062 and ``|T| = 4`` on both axes, of both signs, with
+                                seam, corner (five pieces) and stripe-edge shots, and one
+                                shot whose far edges lie within 0.001 unit of a rounding
+                                step, so the rounding of AX and AY shows
 top_s5_fault_new_mask           S5, CRC fault in stripe 1 with 4 pieces in the
                                 next-stripe ring and 2 in the next-row rings, data path
                                 stopped after the bad packet, then job start, fault
@@ -524,7 +579,7 @@ Target              What it does
 Results
 ~~~~~~~
 
-``make tb-top`` runs 34 CI cases and the model check; its figures from the
+``make tb-top`` runs 41 CI cases and the model check; its figures from the
 merged design are given below under *Integrated run*. ``top_mdio``,
 ``top_flash_update`` and ``top_flash_reset`` took 16, 26 and 19 s on their
 own, and ``top_flash_update_pages`` took 66 s, which is why it is in the long
@@ -605,6 +660,44 @@ top_capture_full    first word 160 ns after the write at handshake 460, count 20
                     slots, WORDS_OUT 2,838, BLANKS 0, 2,952 checks
 =================== ============================================================================
 
+The seven trapezoid cases were first checked with the model. Each was also
+run through the model with its terms removed, and the words that change show
+that the case depends on the terms. In the two cases over the margin budget
+the model gives no fault with a term of 124 or 135 in place of 136, although
+both are over the budget's limit of 123, because the rounding share of the
+budget is still free on these pieces.
+
+========================== ======================================================== ===============
+Case                       Model                                                    Words changed
+                                                                                    without terms
+========================== ======================================================== ===============
+top_trap_corner            26 pieces of 10 shots, four shots in five pieces, no     13 of 34
+                           fault
+top_trap_stripe_16col      27 pieces, 5 through the next-stripe ring, the corner    17 of 91
+                           shot of the last column in four pieces, no fault
+top_trap_bank_switch       22 pieces, 4 through the ring, no fault                  10 of 34
+top_trap_margin_inside     13 pieces, the three edge pieces end at 4,111, no fault  8 of 17
+top_trap_margin_over_right F_TILE and F_POISON at word 6, the edge piece, and no    .
+                           other piece out of its tile
+top_trap_margin_over_top   the same at word 11                                      .
+top_trap_t1_worst          24 pieces, one shot in five, 3 through the ring, no      7 of 32
+                           fault; the largest bound ``|T| (|x| + w) h`` of a piece
+                           is 0.248 grid unit on each axis
+========================== ======================================================== ===============
+
+On the release 1.1 lane and fetch every case with terms failed, as the
+golden-image check requires. The fetch raised F_TABLE_RESERVED on the first
+subfield, so the clean cases ended with the beam stopped and the over cases
+had word 0 BLANK before their marker. Their copies without terms passed. The
+first lane with terms (commit e8bf764) failed 17 of the 34 earlier cases,
+among them top_ifm_stop, every reset case and the capture cases. In the two
+that we traced, top_ifm_stop and top_r4_ref_stop, the lanes raised F_TILE on
+pieces of tables without terms. With the later lane
+commits and the release 2.0 fetch merged, ``make tb-top`` on c858bf2 passed
+all 41 cases and the model check in 1 min 50 s with the testbench built. The
+trapezoid cases took 5.5 to 6.3 s each, and the over cases read
+FAULT_COUNT10 1 with FAULT_FIRST 10.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -639,6 +732,10 @@ the reorder unit against the    ``head_last_load``, ``turn_select_idle`` and    
 values they replace (dac-smoke) ``at_end_valid``                                at_end mismatch in lane 3
 no unknown control output       ``+xplant`` on the four-state run, which forces "control output unknown", in CI as
 (``tb-top-x``)                  the beam pattern to X                           ``tb-top-x-check-test``
+clock offsets at the pins       copies of the three clock models that round     top_interior, top_edges and top_stripe_edge
+                                each delay to 1 ps, as before run 4 of the      fail on every clock, for example "shot_clk ran
+                                long runs                                       at 0.0 ppm at the pins, set to -80.0 with 0.0
+                                                                                of wander" and "ifm_clk ran at 320.0 ppm"
 netlist smoke test              bit 0 of expected word 5 inverted               exactly one error, on word 5
                                 (``--flip-expected 5:0``)
 reserved table bits (blanking   the two table cases on 40d85f7, which has no    word 23 is 80c0000000410000, must be BLANK;
@@ -675,6 +772,19 @@ the same                        the last word of the window written to slot 0   
 back-to-back capture reads in   a read data register that returns the word of   CAPTURE_CONTROL reads 00000000 unarmed
 one request                     the previous strobe                             (window); CAPTURE_INDEX reads 01900002 and
                                                                                 08000002, the status, after 0 was written
+trapezoid terms placed by the   a copy of ``dispatch_fetch.sv`` that hands      all seven trapezoid cases fail, for example
+lane (top_trap cases)           ``txy`` and ``tyx`` to the lanes as zero        top_trap_corner word 1 is 400c7004ac050028,
+                                                                                expected 400c7004a8050028
+tile check at ``L + m``         a copy of ``lane_datapath.sv`` that accepts a   over_right word 6 is 420010401801c001 and
+(margin cases)                  far edge at ``L + m + 1``                       over_top word 11 is 410060800400200e, both must
+                                                                                be BLANK; the other five pass
+the same                        a copy that accepts far edges up to             margin_inside blanked, beam enable stopped at
+                                ``L + m - 1`` only                              the end of a clean run; over_right reads
+                                                                                FAULT_COUNT10 3; over_top has word 3 BLANK
+                                                                                before its fault
+rounding of the local gains     a copy of ``lane_pkg.sv`` whose ``add_term``    all seven passed at first, so entry 4 of
+(top_trap_t1_worst)             rounds AX and AY down                           top_trap_t1_worst was added; then word 30 is
+                                                                                41bb706edc050028, expected 41bb706edc052029
 F_REORDER on a bad turn         a copy of ``reorder_apply.sv`` whose fault      OPENS_WITH_SHOT: no F_REORDER
 (dac-smoke)                     port never carries F_REORDER, the hold kept
 bad word and every later word   copies of ``reorder.sv`` that miss a SHOT       word mismatch at 15941, 17284 and 18700
@@ -741,28 +851,52 @@ show the rates at full length. Its cases hold a quarter of a million shots
 each, so they are generated into ``$(BUILD)/tb_top/long/cases`` from the
 ``fsc_gen`` commands in ``mk/tb_top.mk``, with their ``#tb`` lines appended,
 and are not committed. Two run at a time. A run fails after 20 ms (the
-nominal case) or 60 ms (the ring cases) of simulated time, set by
-``timeout_us``, or after four hours of wall time. The three cases take
-about 2, 11 and 11 minutes at about 21 µs of simulated time per second, 18
-minutes in all with the testbench build (*Top-level long runs, run 2*).
+nominal cases) or 60 ms (the ring cases) of simulated time, set by
+``timeout_us``, or after four hours of wall time. At about 45 µs of
+simulated time per second a nominal case takes about a minute and a ring
+case five (*Top-level long runs, run 3*). The target then runs
+``long-runs-check-test`` (below).
 
-====================== =====================================================
-Case                   Job
-====================== =====================================================
-top_long_nominal_16col nominal mix at 16 columns: two stripes of 64 rows,
-                       100 shots per subfield, a fifth split across the
-                       right or top edge, packets of 64 (204,800 shots)
-top_long_ring_fill     2 columns, two stripes of 254 rows. The last column
-                       of stripe 0 holds 250,000 shots across its right
-                       edge, 1,000 in each of rows 0 to 249, and every other
-                       subfield is empty, so stripe 1 drains exactly the
-                       ring's limit, and ``RING_HIGH_WATER`` must read
-                       the model's mark (``high_water``)
-top_long_ring_over     the same with 250,001 shots (row 0 takes 1,001), one
-                       piece over the limit, so F_RING_OVERFLOW must latch,
-                       every word from the model's marker on must be BLANK
-                       and ``RING_HIGH_WATER`` must read 250,000
-====================== =====================================================
+================================== ============================================
+Case                               Job
+================================== ============================================
+top_long_nominal_16col             nominal mix at 16 columns: two stripes of 64
+                                   rows, 100 shots per subfield, a fifth split
+                                   across the right or top edge, packets of 64
+                                   (204,800 shots)
+top_long_nominal_16col_trap        the same mix with trapezoid tables (terms up
+                                   to 252), a stationary stage term and
+                                   drifting clocks (set A below)
+top_long_nominal_16col_trap_motion the same with another seed, drifting clocks
+                                   (set B) and a moving stage (``stage_motion
+                                   24 24 1048576``)
+top_long_ring_fill                 2 columns, two stripes of 254 rows. The last
+                                   column of stripe 0 holds 250,000 shots
+                                   across its right edge, 1,000 in each of rows
+                                   0 to 249, and every other subfield is empty,
+                                   so stripe 1 drains exactly the ring's limit,
+                                   and ``RING_HIGH_WATER`` must read the
+                                   model's mark (``high_water``)
+top_long_ring_fill_trap            the same with trapezoid tables and drifting
+                                   clocks (set A)
+top_long_ring_over                 the same as the ring fill with 250,001 shots
+                                   (row 0 takes 1,001), one piece over the
+                                   limit, so F_RING_OVERFLOW must latch, every
+                                   word from the model's marker on must be
+                                   BLANK and ``RING_HIGH_WATER`` must read
+                                   250,000
+================================== ============================================
+
+The drift sets move the shot link by 250 ppm, the interferometer by 500
+ppm and the reference by 125 ppm, with wander, in opposite directions in
+sets A and B.
+
+===== ========================== ========================== ========================
+Set   ``shot_ppm``, ``wander``   ``ifm_ppm``, ``wander``    ``ref_ppm``, ``wander``
+===== ========================== ========================== ========================
+A     -250, 20                   500, 15                    -125, 10
+B     250, 20                    -500, 15                   125, 10
+===== ========================== ========================== ========================
 
 The last four rows of stripe 0 in the ring cases are empty on purpose. Each
 of their last-column subfields waits for the one below, so they fill the
@@ -803,8 +937,51 @@ A ZBT device needs no dead cycle between a read and a write, so every access
 takes exactly one data cycle and the bus busy figure equals accesses per
 cycle. It is counted from the bus itself as a cross-check. Host accesses
 are not counted as requests, because the long cases load the tables
-through the SRAM model and make none. The results are in *Loop rates*,
-section Top-level long runs.
+through the SRAM model and make none. ``rates.txt`` also gives the mean,
+shortest and longest period of ``shot_clk``, ``ifm_clk`` and ``ref_clk`` at
+the pins from power-up to the end. The results are in *Loop rates*, section
+Top-level long runs.
+
+Moving stage
+~~~~~~~~~~~~
+
+The reference model knows only a stationary stage, because which sample
+pair and which ``d`` a word gets depends on timing. With ``stage_motion``
+the testbench replaces the frames of ``ifm.hex`` with 4,096 frames of its
+own, sequence numbers and CRC-16 as in *Record formats and arithmetic*. The
+path of each axis is a slow sine over the 4,096 frames (409.6 µs) with four
+fifths of the amplitude and a ripple of sixteen times the frequency with one
+fifth, so the replayed loop has no step. With X = 24 the x term moves by up
+to 1.5 grid units per microsecond. The case must have no ``STAGE`` line,
+which makes the model's words those before the stage term. For every word
+the apply stage takes (``take`` of ``apply``), the testbench keeps the word
+and the terms on its ports (``stage_sx``, ``stage_sy``, ``stage_yaw``), and
+before the pass is compared it checks:
+
+1. the word taken equals the model's word of the same index,
+2. the terms are the prediction of *Record formats and arithmetic*, section
+   Stage-error prediction and apply, from two consecutive frames sent and
+   some ``d`` from 0 to 255, where the newer frame had ended at the pins
+   before the take and the older one ended less than 2 µs before the word
+   reached the DAC receiver,
+3. over the pass, ``stage_sx`` and ``stage_sy`` each span at least 2 grid
+   units and ``stage_yaw`` changes, so that a stage that stood still cannot
+   pass.
+
+The model's word is then moved by those terms as the apply stage does (shift
+and rounded yaw rotation of SHOT and SUBFIELD words), and the pass is
+compared word for word with the moved words as usual. The run prints the
+range of every term and the youngest and oldest age of the older sample at
+the receiver. The check reads ports below the top level, so it does not run
+on the netlist.
+
+``make long-runs-check-test`` runs the short case ``top_stage_motion`` (4
+columns, 2 stripes of 6 rows, 50 shots per subfield, trapezoid tables, drift
+set B, 3,101 words), which must pass, and then five runs that must each fail
+with their own message: expected word 40 changed (``--flip-expected 40:30``),
+every frame sent 25 frames late (``+plant=motion_late``), every frame one
+grid unit off in x (``+plant=motion_offset``), ``stage_motion 0 0 0`` and
+the case with a ``STAGE`` line added.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
@@ -984,7 +1161,8 @@ Unit                Testbench                            Target
 shot link receiver  tests/links_smoke/shot_link_smoke.sv ``links-smoke``
 interferometer      tests/links_smoke/ifm_rx_smoke.sv    ``links-smoke``
 receiver
-lane                tests/lane_smoke                     ``lane-smoke``
+lane                tests/lane_smoke                     ``lane-smoke``,
+                                                         ``lane-smoke-trapezoid``
 dispatcher          tests/dispatch/tb_dispatcher.sv      ``dispatch-tb``
 control, capture    tests/control                        ``control-test``
 DAC link            rtl/dac/tb/dac_smoke_tb.sv           ``dac-smoke``
@@ -1056,6 +1234,13 @@ tb_lane             ``tb-lane``                    ``rtl/lane``: words and right
                                                    bad shots, poison, tile failures, the timing of
                                                    ``own_done`` and ``closed``, reset and job
                                                    start in mid-subfield
+tb_lane             ``tb-lane-trapezoid``          the same bench with trapezoid terms: the
+                                                   ``unit_trap_`` and ``gen_trap_`` cases, random
+                                                   subfields on their tables with terms over the
+                                                   whole 13-bit range on three in ten, wild
+                                                   tables with terms, and pieces at the corners of
+                                                   the coordinate range with the extreme terms
+                                                   (1.41 M pieces and shots, 1.47 M words)
 tb_control_eth      ``tb-control-eth``             ``rtl/control`` Ethernet path: ARP, READ, WRITE,
                                                    TABLE_WRITE and TABLE_READ (with a parity
                                                    error), a repeated sequence number, bad
