@@ -243,6 +243,17 @@ dac_sclk on seed 4 of that run.
 
 .. image:: ../runs/release-2.png
 
+Release 1.1 is placed the same way (*Release run 4*, the committed seed 1
+below). The shot link sits at the top left, the manager and SRAM
+controller spread over the upper half and the middle, the lanes fill the
+bands around DSP rows 34 and 58, the reorder, apply and DAC link unit sits
+at the right beside bank 3 with a second group at the top right, the
+control unit at the bottom left and the capture unit at the bottom middle.
+The apply stage's age chain again lands far from its unit and limits
+dac_sclk on seed 4 of that run.
+
+.. image:: ../runs/release-4.png
+
 Binding the manager's 49 block RAMs to EBR rows 70 and 82 at the left,
 nearest the SRAM's data pins, made the manager compact but stretched its
 handshakes with the lanes, and loop_clk fell from 80.46 to 78.52 MHz on

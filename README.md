@@ -51,7 +51,8 @@ with its reason.
 | `make seeds` | full-size place and route on the committed seed and three others side by side, with the release rule |
 | `make model` | the two Murphi models with rumur (Debian package `rumur`), outside CI |
 | `make long-runs` | full-length top-level runs through the pins with measured rates |
-| `make full-top`, `make flash` | bitstream of the committed seed once it meets every clock, and the golden and update flash image from it |
+| `make full-top` | bitstream of the committed seed once it meets every clock |
+| `make flash` | the field flash image: the golden region from release 1.1, rebuilt from its commit with its committed seed, and the update region from this checkout, each slot compared with its source |
 
 The full-size targets draw placement pictures with Pillow (`python3 -m pip
 install pillow`), and a missing Pillow fails them.
@@ -62,130 +63,151 @@ changes.
 
 ## Status
 
-Release 1.0 is commit 8f19d14, tagged ``release-1.0`` and built by `make
-release` from a clean checkout (*Release run 1*); it missed loop_clk on
-every seed. Since then the handshakes between the loop units are
-registered, and *Full-size run 13* (commit 5aef8eb, `make seeds`) met
-every clock on the committed seed and on seed 2, hold too, which is the
-release rule. *Release run 2* (`make release` from a clean checkout of
-1d771c9, with the fixes that runs 12 and 13 pointed at) meets every clock
-on seeds 2 and 3 and misses dac_sclk and sys_clk on seed 4, and its committed seed 1 misses
-sys_clk at 122.84 MHz, 0.14 ns short. Its
-routed crossing check also found a path that the clock plan did not list,
-so it did not make a release (the row was added in 311944a, and the same
-routed seeds pass the check with it). Release 1.1 is not made yet. Since
-1d771c9 the apply stage's ``advance`` is registered a cycle ahead, the
-fetch refuses tables with nonzero reserved bits (the golden-image check),
-VERSION reads 1.1, and a beam request withdrawn in a job latches
-F_BEAM_WITHDRAWN. *Full-size run 14* (commit 8a8ab34, `make seeds`) meets
-dac_sclk on all four seeds and every clock on seed 3, while sys_clk misses
-on seeds 1, 2 and 4 and ifm_sclk on seed 4 (known issues below). Every
-figure below names the run that made it.
+Release 1.1 is commit 8d98e73, tagged ``release-1.1`` and built by `make
+release` from a clean checkout into an empty build folder with an empty
+HOME (*Release run 4*). Its committed seed 1 and seeds 2 and 3 meet every
+clock, hold too, which is the release rule, every listed crossing is within
+its bound on every seed, and every other release result passes except the
+listed rate case above the specification's largest size. It is the first
+image fit for a board's golden region: it refuses any table entry with a
+nonzero reserved bit. Release 1.0 (8f19d14, *Release run 1*) missed
+loop_clk on every seed. Every figure below names the run that made it.
 
-What is met:
+What release 1.1 meets (*Release run 4* unless named otherwise):
 
 - Every unit of the architecture exists in RTL at full width: the 16-pair
   shot link receiver, the interferometer receiver and predictor, the
   dispatcher, four lanes, the pending-fragment manager and ZBT controller,
   the reorder, apply and DAC link unit, the control unit with the MDIO
-  master and flash updater, and the capture unit. Commit 1d771c9 synthesizes
-  to 41,146 LUT4 counting two per CCU2C, 39,701 flip-flops, 145 of 208 EBRs
-  and 76 of 156 multipliers, with one PLL and 128 I/O (*Release run 2*).
-- loop_clk is met on every seed of every run since the handshakes between
-  the loop units were registered: 95.76 to 105.16 MHz on the eight seeds of
-  *Full-size runs 12* and *13*, and 97.09 to 106.85 MHz on the four seeds of
-  *Release run 2*, against 93.75.
-- Every clock is met, hold too, on seeds 2 and 3 of *Release run 2*:
-  sram_core_clk 168.66 and 171.56, sys_clk 132.87 and 130.01, shot_sclk
-  164.55 and 181.95, dac_sclk 139.12 and 142.05 (edge clock on its
-  dedicated route), ifm_sclk 91.55 and 87.01, rgmii_rxc 157.01 and 156.76,
-  osc_clk 277.70 and 213.04 MHz.
-- The committed seed 1 of *Full-size run 13* (commit 5aef8eb) and its seed 2
-  meet every clock, hold too, which is the release rule: loop_clk 102.1 and
-  99.0, sram_core_clk 162.1 and 151.5, sys_clk 136.1 and 127.1, dac_sclk
-  141.0 and 128.5 MHz.
-- Every listed clock crossing is found and within its bound in the routed
-  delays on every seed of runs 12 and 13 (56 rows), and on every seed of
-  *Release run 2* with the row that 311944a adds. The SRAM read capture
-  check finds every data pin in its I/O cell with 0.30 ns of setup and 1.07
-  ns of hold margin (*Full-size run 13*, *Release run 2*).
-- Each unit meets a third above its clocks out of context on the release
-  commit except the manager and the DAC unit on seed 1 (listed below): shot
-  link 173.04 MHz on shot_sclk against 166.7, interferometer receiver
-  159.74 on ifm_sclk against 106.7, dispatcher 133.1 to 140.5, lanes 144.0
-  to 153.4, and the DAC unit 145.8 to 152.8 on loop_clk against 125, control
-  177.0 and 176.6 on sys_clk against 166.7 on two of three seeds
-  (*Release run 2*).
-- The manager meets both clocks out of context on seeds 1 to 3 (``make
-  pending-ooc``, run 1 of runs/pending-ooc.md): loop_clk 130.67, 138.12 and
-  128.97 MHz against 125, and sram_clk 235.79, 229.83 and 235.74 against
-  200. Seed 3 has less than 4 MHz of margin, while netlist changes elsewhere
-  in the unit have moved a seed by up to 10 MHz, and the reworked manager
-  has not been placed in the complete design yet.
-- sys_clk and ifm_sclk are met on all four seeds of *Full-size run 15*
-  (commit 3da0082, ``make seeds``): sys_clk 134.6 to 140.0 and ifm_sclk 88.5
-  to 100.9 MHz, after the UDP engine's receive head buffer, the capture
-  unit's registered access and the interferometer's reset changes. Its
-  committed seed 1 and seeds 2 and 4 meet every clock, hold too; seed 3
-  missed sram_core_clk at 145.73 MHz on the SRAM controller's reset copy,
-  which 1ab4252 splits.
-- Every port has its pin, bank and IO type from the Trellis package
-  database, checked against the device rules (``make pins-check``), and the
-  DAC edge clock runs from CLKOP on its dedicated route.
-- Every external interface has a timing budget with its assumed figures
-  marked (doc/io_budgets.rst). The SRAM read data is captured on sram_clk
-  in the data pins' own input registers (*I/O check 2*); the SRAM write,
-  RGMII, interferometer, shot link, DAC link and SPI flash budgets hold
-  with their assumed figures (*I/O check 1*).
+  master and flash updater, and the capture unit. The release synthesizes
+  to 41,054 LUT4 counting two per CCU2C, 39,763 flip-flops, 145 of 208 EBRs
+  and 76 of 156 multipliers, with one PLL and 128 I/O.
+- Seeds 1 (committed), 2 and 3 meet every clock, hold too:
+
+  | Seed | loop_clk | sram_core_clk | sys_clk | shot_sclk | dac_sclk | ifm_sclk | rgmii_rxc | osc_clk |
+  |---|---|---|---|---|---|---|---|---|
+  | target | 93.75 | 150 | 125 | 125 | 125 | 80 | 125 | 155 |
+  | 1 | 104.85 | 177.97 | 140.59 | 152.21 | 149.99 | 96.84 | 164.61 | 282.73 |
+  | 2 | 96.45 | 163.03 | 144.30 | 158.23 | 149.34 | 103.42 | 163.80 | 234.63 |
+  | 3 | 94.83 | 180.38 | 143.62 | 154.80 | 146.07 | 82.62 | 157.41 | 259.40 |
+  | 4 | 105.98 | 176.58 | 139.12 | 149.93 | 109.83 | 80.50 | 159.21 | 256.48 |
+
+  Seed 4 misses dac_sclk (known issues). The DAC edge clock runs from
+  CLKOP on its dedicated route.
+- Every listed clock crossing (57 rows) is found and within its bound in
+  the routed delays on all four seeds, and the SRAM read capture check finds
+  every data pin in its I/O cell with 0.30 ns of setup and 1.07 ns of hold
+  margin (assumed part figures).
+- Each unit meets a third above its clocks out of context on its committed
+  seed: the manager at loop_clk 130.67, 138.12 and 128.97 MHz against 125
+  and sram_clk 235.79, 229.83 and 235.74 against 200 on seeds 1 to 3, the
+  DAC unit at dac_sclk 188.96 to 196.73 against 166 on all four seeds, the
+  lanes at 156.59 to 161.34 against 125, the dispatcher at 139.53 to
+  144.32, the shot link at 176.18 on shot_sclk against 166.7, the
+  interferometer receiver at 161.68 on ifm_sclk against 106.7, and the
+  control unit at 170.8 to 176.0 on sys_clk against 166.7 on three seeds
+  (the capture unit misses on seed 3, listed).
 - The loop-level rate runs hold 90 M shots per second word for word at 2,
   3, 4 and 16 columns from the specification's smallest sizes (66, 30, 22
-  and 22 shots with the manager, 64 and 29 with the ideal one at 2 and 3
-  columns) to 4,000 shots, and at 4 columns to 10,000 shots (91.0 M); the
-  nominal mix runs at 96.0 M (*Loop-level rate runs, run 12*, the release).
-- Full-length runs through the pins match the model word for word: two whole
-  16-column stripes of the nominal mix at 95.73 M shots per second, a stripe
-  that fills the next-stripe ring to its 250,000 live pieces and the stripe
-  that drains it at 0.94 SRAM accesses per cycle, and the case one piece
-  over, which latches F_RING_OVERFLOW and blanks (*Release run 2*).
-- Both Murphi models pass with the manager's protocol as released (the queue
-  protocol at 11.3 M states, the pipeline at 8.2 M states and its table
-  variant at 1.0 M), and every seeded fault is found (*Pending-queue
-  protocol models*; ``make model`` was run again after the manager's last
-  rework and passed).
+  and 22 shots with the manager) to 4,000 shots, and at 4 columns to 10,000
+  shots (91.0 M); the nominal mix runs at 96.5 M. 102 of 104 cases pass.
+- Full-length runs through the pins match the model word for word: two
+  whole 16-column stripes of the nominal mix at 95.73 M shots per second,
+  a stripe that fills the next-stripe ring to its 250,000 live pieces and
+  the stripe that drains it, and the case one piece over, which latches
+  F_RING_OVERFLOW and blanks.
+- The CI cases cover 94.0% of the RTL's lines (3,629 of 3,861). The netlist
+  smoke test passes top_interior on the synthesized netlist and fails on one
+  changed expected word; the four-state Icarus run shows no unknown control
+  output after reset. Every planted fault of the control, dispatcher and DAC
+  mutant tables is caught.
+- The bitstream of the committed seed packs (1,441,340 bytes) and ``make
+  release`` builds the 16 MB golden and update flash image from it with
+  ecpmulti. Neither file is committed.
+- ``make test`` passes 47 of 47 in 548 s from a clean clone of the release
+  commit with an empty HOME, beside the release's seeds (*CI time*).
 - The golden-image table check: a nonzero bit in table words 10 to 14 or in
   the check word above index and bank raises F_TABLE_RESERVED and blanks
-  the subfield. The top-level cases top_table_reserved_word and
-  top_table_reserved_check pass and the planted fault that removes the
-  check is caught (``make test`` on 8a8ab34, review row T2).
+  the subfield (top_table_reserved_word, top_table_reserved_check, the
+  planted fault table_reserved_check; review row T2). VERSION reads
+  0x00010001.
 - A beam request withdrawn while a job has words to send latches
   F_BEAM_WITHDRAWN, and one withdrawn between jobs latches nothing
-  (top_beam_withdrawn_job, top_beam_withdrawn_idle, ``make test`` on
-  8a8ab34).
-- dac_sclk is met on all four seeds of *Full-size run 14* (131.0 to 142.7
-  MHz), and the DAC unit meets 166 MHz out of context on all four seeds
-  (166.17 to 183.72, *DAC unit out of context, run 6*, on the source of
-  8a8ab34).
-- The self-checking top-level testbench drives the real pins with drifting
-  serial senders, a ZBT model, a PHY model, a SPI flash model and a serial
-  DAC receiver. Its 34 CI cases pass (``make test`` on cde6416), among them every domain's reset alone,
-  MDIO, the flash update and its cut by a reset, the beam request withdrawn
-  and a new mask after a fault; the ring-limit cases pass on a
-  STRIPE_LIMIT 16 build; the four-state Icarus run shows no unknown control
-  output after reset and fails when the beam pattern is forced unknown.
-- The CI cases cover 93.8% of the RTL's lines, every unit above 83%
-  (*Release run 2*, ``make tb-top-coverage``).
-- The netlist smoke test passes: the synthesized netlist of the whole design
-  runs ``top_interior`` in the same testbench and matches the model, and the
-  same run fails on one changed expected word (*Release run 2*). It is
-  synthesized with the testbench's shortened link training and PHY reset.
-- Nineteen of the twenty review rows are covered by passing tests
-  (doc/design_review.rst); R13 belongs to the release after 1.0.
-- ``make test`` passed 46 of 46 in 498 s from a clean clone of commit
-  4757016 with an empty HOME, inside the twenty-minute aim (runs/ci-time.md).
-- The committed seed of *Release run 1* packs with ecppack and ``make
-  release`` builds the 16 MB golden and update flash image from it with
-  ecpmulti, and so does *Release run 2* from its seed 1 (1,453,605 bytes),
-  although neither seed meets every clock. Neither file is committed.
+  (top_beam_withdrawn_job, top_beam_withdrawn_idle).
+- Every port has its pin, bank and IO type from the Trellis package
+  database, checked against the device rules (``make pins-check``), and
+  every external interface has a timing budget with its assumed figures
+  marked (doc/io_budgets.rst, *I/O checks 1* and *2*).
+- Both Murphi models pass with the manager's protocol (the queue protocol
+  at 11.3 M states, the pipeline at 8.2 M states and its table variant at
+  1.0 M), and every seeded fault is found (*Pending-queue protocol
+  models*). They were not run again after the manager's latest rework,
+  which keeps its ports cycle for cycle.
+
+### Release 2.0 on this line
+
+Release 2.0 is under way on this line (since the release 1.1 commit) and
+is not made. VERSION reads 0x00020000. What it has, each with its run:
+
+- The specification's section Trapezoid terms gives the transform with
+  per-subfield terms ``txy`` and ``tyx`` (signed 13 bits at 2^-28 per square
+  grid unit, a sixteenth of a grid unit at the corner of a 4,095-unit tile),
+  the local gains formed at each piece's origin with their exact rounding,
+  the stitching error |txy|·(|x| + w)·h and |tyx|·(|y| + h)·w with a
+  quarter-unit tolerance and the coefficient and shot-size limits it gives,
+  one margin budget at edges with no later neighbor, the cut's tolerance
+  with the base reciprocals, and the host's steps after a reconfiguration.
+  Review rows T1, T3 and T4 are in doc/design_review.rst.
+- The bit-exact model, the case generator (``fsc_gen --trapezoid``) and
+  the model test ``seam_bound``, which measures the seam error of every
+  trapezoid case against the bound and fails on the review's T1 case
+  against the plan's old bound. The model gives identical output to the
+  release 1.1 model on every case without terms.
+- The lane forms the local gains one stage ahead of the gain multipliers,
+  ``txy·y`` on one added multiplier and ``tyx·x`` in carry chains in the
+  fabric, with the cut product unchanged and no added latency. Against the
+  release 1.1 lane with the same synthesis settings it has 8.9% more logic
+  cells (2,826 against 2,594), 5.9% more flip-flops, 10 EBRs and 19
+  multipliers, and meets 125 MHz out of context at 155.47 to 160.38 MHz on
+  three seeds (*Lane trapezoid terms*). The lane testbench checks 1.41 M
+  random pieces and shots with trapezoid tables in CI against the model.
+- Seven top-level trapezoid cases in CI (corner shots with five pieces and
+  differing neighbor terms, next-stripe pieces at 16 columns, a bank switch
+  to a table with terms, the margin budget inside and over on both
+  neighborless soft edges, and the largest coefficients at the largest
+  ``L``). The self-checking top-level testbench drives the real pins
+  with drifting serial senders, ZBT, PHY and SPI flash models and a serial
+  DAC receiver, and its 41 CI cases pass; ``make test`` passes 49 of 49
+  on commit 9f3fec5, every release 1.1 case unchanged.
+- Rate runs with trapezoid tables at 2, 3, 4 and 16 columns hold as the
+  release 1.1 mixes do, from the same smallest sizes (66, 30, 22 and 22
+  shots), and the release 1.1 rate and long runs give identical output on
+  this line (*Loop-level rate runs, run 13*). The six long runs pass word
+  for word (*Top-level long runs, run 4*), among them two 16-column stripes
+  with trapezoid tables at 95.92 and 95.65 M shots per second, a ring fill
+  with trapezoid tables, and a run with the link clocks drifting and a
+  moving stage.
+- The board models now keep each clock edge's exact time, so the offsets
+  of the CI cases reach the pins (top_interior measures +100.0, -99.6 and
+  +30.0 ppm on its shot, interferometer and reference clocks), and a case
+  fails when its clocks do not show the offset it sets. Before this, every
+  CI case ran its clocks at their exact frequency except one, so the CI runs
+  of release 1.1 had no effective drift; release 1.1's RTL outside the lane
+  and the fetch is unchanged on this line, and every release 1.1 case passes
+  here with the drift. The delay-line models also passed bits late under
+  Verilator once a tap exceeded the bit period, which made the shot link
+  lose lock at a 1,999 ps bit period in run 3 (*Top-level long runs, run
+  4*).
+- ``make flash`` builds the golden region from the release 1.1 commit with
+  its committed seed in a clone of this repository, and the update region
+  from this line's committed seed, and unpacks each slot to compare it with
+  its source. It has not been run end to end.
+
+Not yet done for release 2.0: full-size closure of this line on the same
+pinout (no full-size run of it yet), the pin-plan diff against release
+1.1, coverage, the netlist smoke test on a trapezoid case and the
+four-state run on the 2.0 image, a complete ``make flash``, and ``make
+release``.
 
 ## Known issues
 
@@ -193,13 +215,15 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Release rule | Met by *Full-size run 13* on commit 5aef8eb, not since: *Release run 2* (1d771c9) and *Full-size run 14* (8a8ab34) miss sys_clk on the committed seed 1 (122.84 and 122.31 MHz). Run 14 meets every clock on seed 3 only. Release 1.1 is not made; the next is `make release` from a clean checkout once the sys_clk and ifm_sclk rows below are fixed. |
+| Release rule | Met by release 1.1 (*Release run 4*): the committed seed 1 and seeds 2 and 3 meet every clock. Seed 4 misses dac_sclk at 109.83 MHz on the apply stage's age flag ``soon_7``, whose register sits with the age chain beside the predictor at (62,9) and drives the output word at (119,85) over 5.86 ns of routing; registering the flag again by the output needs the flag a cycle earlier, not done. Seed 3 meets loop_clk by 1.1 MHz (the dispatcher fetch's reset and ``job_start`` LUT placed at (35,32), far from the tag RAM) and ifm_sclk by 2.6 MHz (the framer's sync compare spread over the die); both paths are read in *Release run 3* and not cut. Release 2.0 has not been placed at full size. |
 | Manager size | Manager and SRAM controller: about 17,400 LUTs and 49 EBRs against the 4,500 and 14 of the unit table, because of the on-chip next-row buffers and read-ahead. The estimates are not targets. In the placement the manager spreads over half the die. |
 | Shot link out of context | ``make links-ooc LINKS_SEED=2`` gives 142.23 MHz on shot_sclk against 166.69 for the shot link receiver with unchanged RTL (runs/links-ooc.md); the target runs seed 1 only by default. Not yet read. |
 | New assertions | Of the simulation assertions added with the control unit's receive buffer and the capture unit's register stages, two were seen to fail on faults planted in scratch copies: the capture answer held while the engine samples it (an answer one cycle late fails top_capture_window and top_capture_full) and the spacing of capture accesses after a write (a trigger on every write fails top_capture_window). The other two were planted too and did not fire, because no test reaches their condition: an engine reset stretched to 64 cycles offered it no byte in tb_ethernet, top_reset_sys or the capture cases, and a ``tx_room`` held high never filled the transmit FIFO. ``tx_room``'s two-cycle age is argued, not proven. |
 | Reorder fault | ``make dac-smoke`` now drives three bad turns (a SHOT opening, an end-marker opening, an IDLE-kind word in a turn), and each raises F_REORDER and blanks the bad word and every later one. A reorder unit that passed an IDLE-kind word on unchanged would not be seen, because the apply stage blanks every word that is not SHOT or SUBFIELD. The new checks are not rows of the DAC mutant table. |
 | Retimed logic | Retimed or rebuilt logic was compared with what it replaced in scratch simulations only, not proven equal: the interferometer predictor and framer (0 differences over 2 M and 1.5 M cycles, runs/links-ooc.md) and the reworked manager (110 runs with resets and job flushes, 0 differences, runs/pending-ooc.md). Each retimed manager signal has a simulation assertion, but the bank write-address assertion only sees its fault when one column is written in two consecutive cycles, and the response FIFO's full-flag assertion cannot fire in normal use, because the read credits keep that FIFO short of full. |
-| Routing time | A seed takes 40 to 107 minutes to route with router1 on this machine (2,419 to 6,406 s in *Release run 2*); router2 did not converge on this design (*Full-size run 6*). |
+| Capture unit out of context | ``make control-ooc`` passes on its committed seed, but the capture unit reaches 165.6 MHz on sys_clk against 166.7 on seed 3 (*Release run 4*); the complete design meets sys_clk on every seed (139.1 to 144.3 MHz). Not read. |
+| Drift in release 1.1's CI | The board models of release 1.1 rounded every clock period to a whole picosecond, so the offsets that its CI cases set never reached the pins, and the delay-line model passed bits late once a tap exceeded the bit period. Both were fixed after the release on this line (*Top-level long runs, run 4*), where every release 1.1 case passes with its clocks measured at the set offsets; the release 1.1 commit itself was not run with the fixed models. |
+| Routing time | A seed takes 32 to 107 minutes to route with router1 on this machine (2,419 to 6,406 s in *Release run 2*); router2 did not converge on this design (*Full-size run 6*). |
 | Largest size | ``rate_full_dense_4col_15000`` expects 90 M at 15,000 shots, above the specification's largest size with the manager (11,010 at four columns), and reaches 86.6 M. Listed as ``rate-runs`` in tests/known_misses.tsv. |
 | Smallest sizes | The manager holds 90 M from 66 and 30 shots at two and three columns where the ideal one holds 64 and 29, because a segment's first piece comes three cycles after its request; the request buffer added for loop_clk costs up to 1.1 M shots per second at the smallest sizes (*Loop-level rate runs, run 12*), and the derivation's coupling term was measured before it (doc/specification.rst). |
 | Read-to-write overlap | The SRAM's and our drivers can overlap by up to 0.27 ns when a write directly follows a read (tCHZ assumed); no data is lost. |
@@ -218,4 +242,4 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Serializer model replay | The ODDRX2F simulation model sends the interrupted half nibble again when its clock returns, which shifts the words after a stop by two bit times and puts one 4 ns pulse on ``beam_enable_p``; the silicon's behaviour is not known. |
 | DAC receiver check | The top-level testbench clears a lost alignment after 16 IDLE words at the receiver's alignment, not 16 in a row; it can fail a good run but not pass a bad one. |
 | Segment-3 reader state | The manager's per-lane request mask is built from ``queue_busy`` a cycle old, which matches the original formula only because no two open subfields share a left-neighbour tag; this is argued in the RTL and checked by a simulation assertion in every run, not proven. Its ring-offset flag is computed with the column count at each step, so a change of ``cfg.columns`` within a job would step differently; a job start clears the tables. |
-| Trapezoid release | Release 2.0 is not made and its work is not on this line. The specification, model, lane and dispatcher of release 2.0 exist on a separate branch (lane +8.2% logic cells, 19 multipliers, 10 EBRs; lane out of context 156.47 to 161.66 MHz on three seeds), and are merged once release 1.1 is tagged. Both trapezoid products sit on multipliers, which departs from the plan's one product in the fabric (the fabric product needed 428 cells of the 293 allowed). |
+| Trapezoid release | Release 2.0 is not made. Its specification, model, lane, fetch, top-level cases, rate runs and long runs are on this line (Status). Not done: full-size closure on the same pinout with the pin-plan diff, coverage, the netlist smoke test on a trapezoid case and the four-state run on the 2.0 image, a complete ``make flash`` run, and ``make release``. The stitching tolerance (a quarter of a grid unit per edge) is this project's choice, and with it the terms are useful only for small shots on large tiles (|T| at most 4 for 4,062-unit shots at L = 4,095). The budget's rounding share was derived by hand, not proven. |
