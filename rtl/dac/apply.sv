@@ -45,6 +45,7 @@ module apply
 );
 
   localparam logic [15:0] SOON_FROM  = 16'(AGE_LIMIT - 2);
+  localparam logic [15:0] EARLY_FROM = 16'(AGE_LIMIT - 3);
   localparam logic [63:0] BLANK_WORD = {DAC_BLANK, 62'd0};
 
   function automatic logic [15:0] older(input logic [15:0] age);
@@ -256,6 +257,7 @@ module apply
   logic signed [17:0] out_y_5;
   logic [3:0]         outside_5;
   logic [15:0]        age_5;
+  logic               early_5;
   /* verilator lint_off UNUSEDSIGNAL */
   // Only the signs are used
   logic signed [22:0] over_min_x;
@@ -283,8 +285,10 @@ module apply
       outside_5  <= {over_min_x[22], under_max_x[22],
                      over_min_y[22], under_max_y[22]};
       age_5      <= older(age_4);
+      early_5    <= age_4 >= EARLY_FROM;
     end else begin
       age_5      <= older(age_5);
+      early_5    <= age_5 >= EARLY_FROM;
     end
   end
 
@@ -296,6 +300,7 @@ module apply
   logic               stage_ok_6;
   logic [3:0]         outside_6;
   logic [15:0]        age_6;
+  logic               early_6;
   logic               soon_6;
 
   always_ff @(posedge dac_sclk) begin
@@ -309,10 +314,12 @@ module apply
       stage_ok_6 <= stage_ok_5;
       outside_6  <= outside_5;
       age_6      <= older(age_5);
-      soon_6     <= age_5 >= SOON_FROM;
+      early_6    <= age_5 >= EARLY_FROM;
+      soon_6     <= early_5;
     end else begin
       age_6      <= older(age_6);
-      soon_6     <= age_6 >= SOON_FROM;
+      early_6    <= age_6 >= EARLY_FROM;
+      soon_6     <= early_6;
     end
   end
 
@@ -323,7 +330,10 @@ module apply
   // moving up and the word of stage 7 staying, are prepared apart, and only
   // the final choice waits for advance. When stage 6 moves up, a valid word
   // in stage 7 is leaving in this cycle, so its fault sets the hold.
-  // soon_k says that the word of stage k is stale one cycle later.
+  // soon_k says that the word of stage k is stale one cycle later, and
+  // early_k that soon_k will be set one cycle later. The soon flags are
+  // loaded from the early flags with no compare in front, so the placer
+  // can pull them away from the age chain and toward the output register.
   logic [63:0] word_7;
   logic [63:0] out_word_7;
   logic        data_7;
@@ -332,6 +342,7 @@ module apply
   logic        range_bad_7;
   logic        stale_7;
   logic [15:0] age_7;
+  logic        early_7;
   logic        soon_7;
   logic        fault_seen;
   logic        hold;
@@ -383,13 +394,15 @@ module apply
       range_bad_7 <= range_bad_6;
       stale_7     <= soon_6;
       age_7       <= older(age_6);
-      soon_7      <= age_6 >= SOON_FROM;
+      early_7     <= age_6 >= EARLY_FROM;
+      soon_7      <= early_6;
       hold        <= hold_moving;
       out_word_7  <= blank_moving ? BLANK_WORD : word_6;
     end else begin
       stale_7     <= soon_7;
       age_7       <= older(age_7);
-      soon_7      <= age_7 >= SOON_FROM;
+      early_7     <= age_7 >= EARLY_FROM;
+      soon_7      <= early_7;
       hold        <= hold_staying;
       out_word_7  <= blank_staying ? BLANK_WORD : word_7;
     end
@@ -399,6 +412,22 @@ module apply
 
   assign tx_valid = valid_7;
   assign tx_word  = out_word_7;
+
+`ifndef SYNTHESIS
+  // Soon flags against the ages they stand for, from the second cycle
+  /* verilator lint_off PROCASSINIT */
+  logic soon_checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge dac_sclk) begin
+    soon_checked <= 1'b1;
+    if (soon_checked && !$isunknown({age_6, age_7, early_6, early_7, soon_6, soon_7}) &&
+        (soon_6 !== (age_6 > SOON_FROM) || soon_7 !== (age_7 > SOON_FROM) ||
+         early_6 !== (age_6 >= SOON_FROM) || early_7 !== (age_7 >= SOON_FROM)))
+      $error("soon flags disagree with the ages: age_6 %0d soon_6 %b early_6 %b, age_7 %0d soon_7 %b early_7 %b",
+             age_6, soon_6, early_6, age_7, soon_7, early_7);
+  end
+`endif
 
   always_ff @(posedge dac_sclk) begin
     if (dac_reset) begin
