@@ -283,6 +283,8 @@ TB_NETLIST_CELLS := /usr/local/share/yosys/ecp5/cells_sim.v
 TB_NETLIST_GENERIC := /usr/local/share/yosys/simcells.v
 TB_NETLIST_OWN_MODELS := $(addprefix tests/tb/top/netlist/,DP16KD.v MULT18X18D.v TRELLIS_IO_SIM.v)
 TB_NETLIST_CASE := tests/cases/top_interior.case
+# A table with trapezoid terms on both axes, corner shots included
+TB_NETLIST_TRAP_CASE := tests/cases/top_trap_corner.case
 # Verilator 5.036 and later join the C++ files into one per build job, and
 # the netlist's larger group was still compiling at -Os after 20 minutes.
 # Each file alone still took about two minutes at -Os, so the model is
@@ -323,6 +325,7 @@ tb-top-netlist: $(TB_NETLIST_DIR)/tb_top $(FSC_MODEL)
 	rm -rf $(TB_NETLIST_DIR)/cases $(TB_NETLIST_DIR)/planted
 	status=0; \
 	$(TB_NETLIST_RUN) --out $(TB_NETLIST_DIR)/cases --sim $(abspath $<) $(TB_NETLIST_CASE) \
+	  $(TB_NETLIST_TRAP_CASE) \
 	  > $(TB_NETLIST_DIR)/verdict.txt & clean=$$!; \
 	$(TB_NETLIST_RUN) --flip-expected 5:0 --out $(TB_NETLIST_DIR)/planted --sim $(abspath $<) \
 	  $(TB_NETLIST_CASE) > $(TB_NETLIST_DIR)/planted_verdict.txt & planted=$$!; \

@@ -15,7 +15,7 @@ TOP_FLOORPLAN ?=
 TOP_PNR_DIR ?= $(TOP_DIR)
 TOP_PRIMITIVES := /usr/local/share/yosys/ecp5/cells_bb.v
 
-.PHONY: pins-check top-lint top-reset-sim synth-check full-top seeds flash FORCE
+.PHONY: pins-check top-lint top-reset-sim synth-check full-top seeds golden-image flash FORCE
 FORCE:
 .PRECIOUS: $(TOP_PNR_DIR)/seed-%/pnr.key
 
@@ -123,6 +123,9 @@ $(GOLDEN_DIR)/fsc_top.bit: $(GOLDEN_DIR)/golden.key
 	git -C $(GOLDEN_DIR)/src checkout -q $(GOLDEN_COMMIT)
 	$(MAKE) --no-print-directory -C $(GOLDEN_DIR)/src BUILD=$(GOLDEN_DIR)/build $(GOLDEN_DIR)/build/top/fsc_top.bit
 	cp $(GOLDEN_DIR)/build/top/fsc_top.bit $@
+
+golden-image: $(GOLDEN_DIR)/fsc_top.bit
+	ls -l $<
 
 flash: $(TOP_PNR_DIR)/fsc_top.bit $(GOLDEN_DIR)/fsc_top.bit
 	flow/flash/assemble.sh $(GOLDEN_DIR)/fsc_top.bit $(TOP_PNR_DIR)/fsc_top.bit $(TOP_DIR)/flash/flash_image.bin

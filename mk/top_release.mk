@@ -17,12 +17,13 @@ release-image: $(RELEASE_DIR)/fsc_top.bit
 	flow/flash/assemble.sh $< $< $(RELEASE_DIR)/flash_image.bin
 	ls -l $< $(RELEASE_DIR)/flash_image.bin
 
-FULL_TARGETS += seeds release-image tb-top-x
+FULL_TARGETS += seeds release-image tb-top-x golden-image flash
 
-# Targets that read the committed seed's run wait for the seed runs
-RELEASE_ORDER := release-image:seeds full-top:seeds
+# Targets that read the committed seed's run wait for the seed runs, and the
+# flash image waits for the golden one, which runs beside the seeds
+RELEASE_ORDER := release-image:seeds full-top:seeds flash:seeds flash:golden-image
 
 release:
 	python3 tools/run_tests.py --jobs $(or $(RELEASE_JOBS),6) --logs $(RELEASE_DIR)/logs \
 	  --prepare "$(TOP_NETLIST) $(FSC_MODEL) $(FSC_GEN)" --order "$(RELEASE_ORDER)" \
-	  --first "seeds tb-top-netlist rate-runs long-runs tb-top-coverage" $(FULL_TARGETS)
+	  --first "seeds golden-image tb-top-netlist rate-runs long-runs tb-top-coverage" $(FULL_TARGETS)
