@@ -15,7 +15,7 @@ TOP_FLOORPLAN ?=
 TOP_PNR_DIR ?= $(TOP_DIR)
 TOP_PRIMITIVES := /usr/local/share/yosys/ecp5/cells_bb.v
 
-.PHONY: pins-check top-lint top-reset-sim synth-check full-top seeds golden-image flash FORCE
+.PHONY: pins-check top-lint top-reset-sim synth-check full-top seeds golden-image flash pins-same FORCE
 FORCE:
 .PRECIOUS: $(TOP_PNR_DIR)/seed-%/pnr.key
 
@@ -149,3 +149,11 @@ TEST_PREPARE += $(FSC_MODEL) $(FSC_GEN) $(FSC_MODEL_TEST)
 TEST_ORDER += tb-loop-check-test:tb-loop tb-top-x-check-test:tb-top-x
 TEST_FIRST += planted-P002 tb-top synth-check links-smoke tb-pending tb-zbt tb-loop control-test \
   tb-control-eth
+
+# Same pinout as the golden release: the pin plan and every pin line of the
+# constraints must match its commit
+pins-same:
+	git cat-file -e $(GOLDEN_COMMIT)^{commit}
+	git diff --exit-code $(GOLDEN_COMMIT) -- pins/pinplan.csv
+	diff <(git show $(GOLDEN_COMMIT):$(TOP_LPF) | grep -E '^(LOCATE|IOBUF)') <(grep -E '^(LOCATE|IOBUF)' $(TOP_LPF))
+	@echo "pins-same: the pin plan and the $$(grep -cE '^(LOCATE|IOBUF)' $(TOP_LPF)) pin lines of $(TOP_LPF) match $(GOLDEN_COMMIT)"

@@ -17,7 +17,7 @@ release-image: $(RELEASE_DIR)/fsc_top.bit
 	flow/flash/assemble.sh $< $< $(RELEASE_DIR)/flash_image.bin
 	ls -l $< $(RELEASE_DIR)/flash_image.bin
 
-FULL_TARGETS += seeds release-image tb-top-x golden-image flash
+FULL_TARGETS += seeds release-image tb-top-x golden-image flash pins-same
 
 # Targets that read the committed seed's run wait for the seed runs, and the
 # flash image waits for the golden one, which runs beside the seeds
