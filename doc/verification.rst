@@ -573,7 +573,8 @@ Target              What it does
 ``tb-top-coverage`` the CI set with ``--coverage-line``; the lines of ``rtl/`` must reach
                     90%, and the least covered files, the figure per unit and every
                     uncovered region are listed (see *Line coverage*)
-``tb-top-netlist``  ``top_interior`` on the synthesized netlist (see *Netlist smoke test*)
+``tb-top-netlist``  ``top_interior`` and ``top_trap_corner`` on the synthesized netlist (see
+                    *Netlist smoke test*)
 =================== =========================================================================
 
 Results
@@ -986,8 +987,10 @@ the case with a ``STAGE`` line added.
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
-``make tb-top-netlist`` runs ``top_interior`` in the same testbench on a
-synthesized netlist of the whole design. ``flow/synth.tcl`` makes it as it
+``make tb-top-netlist`` runs ``top_interior`` and ``top_trap_corner`` in the
+same testbench on a synthesized netlist of the whole design. The second has
+trapezoid terms that differ in every subfield and corner shots that split
+into five pieces. ``flow/synth.tcl`` makes it as it
 makes the netlist that ``synth-check`` packs, with the three top-level
 parameters that the RTL runs of the testbench set too: 4 observed beats, 64
 DAC training frames and a PHY reset of 256 cycles.
@@ -1031,8 +1034,8 @@ internal nets only as aliases under their flattened names (for example
 The registers are therefore written over RGMII with the host model, any
 force fails the run, and only a case without events can run.
 
-The target runs the case twice, side by side. The first run must pass. The
-second inverts bit 0 of expected word 5, a shot word that has been through
+The target runs both cases, and beside them ``top_interior`` a second time.
+The cases must pass. The second run of ``top_interior`` inverts bit 0 of expected word 5, a shot word that has been through
 a lane and the stage-error add, with ``run_cases.py --flip-expected 5:0``.
 It must fail with exactly one error, on that word, so a run that compares
 nothing and a run that fails everywhere are both caught.
@@ -1055,8 +1058,9 @@ their registered T, every EBR read zero, and with the production PHY reset
 no register write can reach the design before the host gives up.
 
 Not checked by this test: the netlist with the production values of the four
-parameters, unknown values (Verilator has two states), delays, and any case
-with splits, SRAM pieces or events.
+parameters, unknown values (Verilator has two states), delays, any case
+with events, and SRAM traffic beyond that of the two cases
+(``top_trap_corner`` reads the SRAM 134 times and writes it 6 times).
 
 Line coverage
 ~~~~~~~~~~~~~

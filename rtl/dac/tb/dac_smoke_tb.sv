@@ -188,10 +188,12 @@ module dac_smoke_tb;
     end
   endtask
 
-  task automatic close_subfield(input int lane);
+  // The word of an end marker is never used, and its kind can be anything
+  task automatic close_subfield(input int lane, input logic [1:0] kind = DAC_IDLE);
     lane_word_t lw;
     lw = '0;
-    lw.end_mark = 1'b1;
+    lw.end_mark  = 1'b1;
+    lw.word.kind = kind;
     lane_queue[lane].push_back(lw);
   endtask
 
@@ -657,7 +659,9 @@ module dac_smoke_tb;
         window_words = 3;
       end
     endcase
-    close_subfield(lane);
+    // A SUBFIELD kind on the opening end marker, so that only its end flag
+    // can mark the turn as bad
+    close_subfield(lane, bad == OPENS_WITH_END ? DAC_SUBFIELD : DAC_IDLE);
     order_skip = window_words;
 
     // Later turns on every lane, this one included
