@@ -20,7 +20,8 @@ links-lint:
 	iverilog -g2012 -o $(LINKS_DIR)/parse_shot.vvp -s shot_link_rx $(LINKS_MODELS) $(LINKS_COMMON) $(SHOT_LINK_SRC)
 	iverilog -g2012 -o $(LINKS_DIR)/parse_ifm.vvp -s ifm_rx $(LINKS_MODELS) $(LINKS_COMMON) $(IFM_RX_SRC)
 
-# Icarus smoke tests; a run passes only if it prints its PASS line
+# Icarus smoke tests; a run passes only if it prints its PASS line and no
+# assertion of the RTL has printed an ERROR line
 links-smoke: $(LINKS_DIR)/io_models_smoke.log $(LINKS_DIR)/ifm_rx_smoke.log $(LINKS_DIR)/shot_link_smoke.log
 
 $(LINKS_DIR)/%_smoke.log: tests/links_smoke/%_smoke.sv $(LINKS_MODELS) $(LINKS_COMMON) $(SHOT_LINK_SRC) $(IFM_RX_SRC)
@@ -29,6 +30,7 @@ $(LINKS_DIR)/%_smoke.log: tests/links_smoke/%_smoke.sv $(LINKS_MODELS) $(LINKS_C
 		$(SHOT_LINK_SRC) $(IFM_RX_SRC) $<
 	vvp -n $(LINKS_DIR)/$*_smoke.vvp | tee $@.tmp
 	grep -q "^PASS $*_smoke" $@.tmp
+	! grep -q "^ERROR" $@.tmp
 	mv $@.tmp $@
 
 TEST_TARGETS += links-lint links-smoke

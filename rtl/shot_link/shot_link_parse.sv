@@ -82,18 +82,47 @@ module shot_link_parse
   end
 
   // Stage 1: decode and the data half of the CRC
+  // The record class and the count check are decoded here from the incoming
+  // record, so that stage 2 starts from flops. Its decode drives the FIFO's
+  // write enable at the block RAMs and the relock reset.
   logic        valid_1;
   logic [79:0] rec_1;
   logic [31:0] data_term_1;
 
   logic idle_good;
+  logic is_idle_1;
+  logic is_packet_1;
+  logic is_data_1;
+  logic is_crc_1;
+  logic is_other_1;
+  logic count_ok_1;
+
+  logic [3:0] rec_type;
+  logic       accept;
+  assign rec_type = rec[79:76];
+  assign accept = rec_valid && locked;
 
   always_ff @(posedge shot_sclk) begin
-    if (shot_reset) valid_1 <= 1'b0;
-    else valid_1 <= rec_valid && locked;
+    if (shot_reset) begin
+      valid_1 <= 1'b0;
+      is_idle_1 <= 1'b0;
+      is_packet_1 <= 1'b0;
+      is_data_1 <= 1'b0;
+      is_crc_1 <= 1'b0;
+      is_other_1 <= 1'b0;
+    end else begin
+      valid_1 <= accept;
+      is_idle_1 <= accept && rec_type == REC_IDLE;
+      is_packet_1 <= accept && rec_type == REC_PACKET;
+      is_data_1 <= accept && (rec_type == REC_SHOT || rec_type == REC_SUBFIELD || rec_type == REC_END);
+      is_crc_1 <= accept && rec_type == REC_CRC;
+      is_other_1 <= accept && rec_type != REC_IDLE && rec_type != REC_PACKET && rec_type != REC_SHOT
+                    && rec_type != REC_SUBFIELD && rec_type != REC_CRC && rec_type != REC_END;
+    end
     rec_1 <= rec;
     data_term_1 <= record_term;
     idle_good <= rec == IDLE_RECORD;
+    count_ok_1 <= (rec[59:52] != 8'd0) && (rec[59:52] <= 8'd64);
   end
 
   logic [3:0]  rtype;
@@ -106,6 +135,37 @@ module shot_link_parse
   assign rec_count = rec_1[59:52];
   assign rec_crc = rec_1[75:44];
 
+`ifndef SYNTHESIS
+  // Class flags and count check against a decode of the stage-1 record,
+  // from the first reset on
+  /* verilator lint_off PROCASSINIT */
+  logic class_checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic [4:0] class_expected;
+
+  always_comb begin
+    class_expected = '0;
+    if (valid_1) begin
+      case (rtype)
+        REC_IDLE: class_expected[0] = 1'b1;
+        REC_PACKET: class_expected[1] = 1'b1;
+        REC_SHOT, REC_SUBFIELD, REC_END: class_expected[2] = 1'b1;
+        REC_CRC: class_expected[3] = 1'b1;
+        default: class_expected[4] = 1'b1;
+      endcase
+    end
+  end
+
+  always @(posedge shot_sclk) begin
+    class_checked <= class_checked || shot_reset;
+    if (class_checked && {is_other_1, is_crc_1, is_data_1, is_packet_1, is_idle_1} !== class_expected)
+      $error("record class flags %b, expected %b for type %h", {is_other_1, is_crc_1, is_data_1,
+             is_packet_1, is_idle_1}, class_expected, rtype);
+    if (class_checked && is_packet_1 && count_ok_1 !== (rec_count != 8'd0 && rec_count <= 8'd64))
+      $error("count check %b for count %0d", count_ok_1, rec_count);
+  end
+`endif
+
   // Stage 2: packet state
   typedef enum logic [1:0] {P_BETWEEN, P_DATA, P_CRC, P_DISCARD} parse_t;
 
@@ -115,10 +175,8 @@ module shot_link_parse
   logic        sequence_known;
   logic [2:0]  bad_run;
 
-  logic        count_ok;
   logic        crc_good;
 
-  assign count_ok = (rec_count != 8'd0) && (rec_count <= 8'd64);
   assign crc_good = (rec_crc == ~crc);
 
   logic drop_packet;
@@ -141,63 +199,59 @@ module shot_link_parse
     crc_check = 1'b0;
     fifo_valid = 1'b0;
 
-    if (valid_1) begin
-      case (rtype)
-        REC_IDLE: begin
-          record_good = idle_good;
-          record_bad = !idle_good;
-          if (state == P_DATA || state == P_CRC) begin
-            framing_error = 1'b1;
-            drop_packet = 1'b1;
-          end
-        end
+    if (is_idle_1) begin
+      record_good = idle_good;
+      record_bad = !idle_good;
+      if (state == P_DATA || state == P_CRC) begin
+        framing_error = 1'b1;
+        drop_packet = 1'b1;
+      end
+    end
 
-        REC_PACKET: begin
-          if (state == P_DATA || state == P_CRC) begin
-            framing_error = 1'b1;
-            drop_packet = 1'b1;
-          end
-          if (count_ok) begin
-            start_packet = 1'b1;
-            sequence_error = sequence_known && rec_sequence != expected_sequence;
-          end else begin
-            framing_error = 1'b1;
-            record_bad = 1'b1;
-          end
-        end
+    if (is_packet_1) begin
+      if (state == P_DATA || state == P_CRC) begin
+        framing_error = 1'b1;
+        drop_packet = 1'b1;
+      end
+      if (count_ok_1) begin
+        start_packet = 1'b1;
+        sequence_error = sequence_known && rec_sequence != expected_sequence;
+      end else begin
+        framing_error = 1'b1;
+        record_bad = 1'b1;
+      end
+    end
 
-        REC_SHOT, REC_SUBFIELD, REC_END: begin
-          if (state == P_DATA) begin
-            if (fifo_ready) fifo_valid = 1'b1;
-            else begin
-              // The sender ignored hold, or the FIFO is flushing
-              framing_error = !fifo_flush;
-              drop_packet = 1'b1;
-            end
-          end else if (state != P_DISCARD) begin
-            framing_error = 1'b1;
-            drop_packet = (state == P_CRC);
-            record_bad = 1'b1;
-          end
+    if (is_data_1) begin
+      if (state == P_DATA) begin
+        if (fifo_ready) fifo_valid = 1'b1;
+        else begin
+          // The sender ignored hold, or the FIFO is flushing
+          framing_error = !fifo_flush;
+          drop_packet = 1'b1;
         end
+      end else if (state != P_DISCARD) begin
+        framing_error = 1'b1;
+        drop_packet = (state == P_CRC);
+        record_bad = 1'b1;
+      end
+    end
 
-        // The verdict is taken in the next cycle, see crc_pending
-        REC_CRC: begin
-          if (state == P_CRC) begin
-            crc_check = 1'b1;
-          end else if (state != P_DISCARD) begin
-            framing_error = 1'b1;
-            drop_packet = (state == P_DATA);
-            record_bad = 1'b1;
-          end
-        end
+    // The verdict is taken in the next cycle, see crc_pending
+    if (is_crc_1) begin
+      if (state == P_CRC) begin
+        crc_check = 1'b1;
+      end else if (state != P_DISCARD) begin
+        framing_error = 1'b1;
+        drop_packet = (state == P_DATA);
+        record_bad = 1'b1;
+      end
+    end
 
-        default: begin
-          format_error = 1'b1;
-          record_bad = 1'b1;
-          drop_packet = (state == P_DATA || state == P_CRC);
-        end
-      endcase
+    if (is_other_1) begin
+      format_error = 1'b1;
+      record_bad = 1'b1;
+      drop_packet = (state == P_DATA || state == P_CRC);
     end
   end
 
@@ -248,27 +302,20 @@ module shot_link_parse
       end
 
       if (lost_lock || flushed) state <= P_DISCARD;
-      else if (valid_1) begin
-        case (rtype)
-          REC_IDLE: state <= P_BETWEEN;
-          REC_PACKET: begin
-            remaining <= rec_count[6:0];
-            if (count_ok) state <= P_DATA;
-            else state <= P_DISCARD;
-          end
-          REC_SHOT, REC_SUBFIELD, REC_END: begin
-            if (state == P_DATA && !drop_packet) begin
-              remaining <= remaining - 7'd1;
-              if (remaining == 7'd1) state <= P_CRC;
-            end else state <= P_DISCARD;
-          end
-          REC_CRC: begin
-            if (state == P_CRC) state <= P_BETWEEN;
-            else state <= P_DISCARD;
-          end
-          default: if (state != P_BETWEEN) state <= P_DISCARD;
-        endcase
-      end
+      else if (is_idle_1) state <= P_BETWEEN;
+      else if (is_packet_1) begin
+        remaining <= rec_count[6:0];
+        if (count_ok_1) state <= P_DATA;
+        else state <= P_DISCARD;
+      end else if (is_data_1) begin
+        if (state == P_DATA && !drop_packet) begin
+          remaining <= remaining - 7'd1;
+          if (remaining == 7'd1) state <= P_CRC;
+        end else state <= P_DISCARD;
+      end else if (is_crc_1) begin
+        if (state == P_CRC) state <= P_BETWEEN;
+        else state <= P_DISCARD;
+      end else if (is_other_1 && state != P_BETWEEN) state <= P_DISCARD;
 
       if (fifo_commit) packet_count <= packet_count + 16'd1;
 

@@ -207,3 +207,57 @@ unchanged RTL), dac-ooc and a before figure out of context on this commit.
 A single-cycle ``ifm_reset`` could now let one ``frame_error`` pulse
 through. No source of the reset produces one, since ``reset_sync`` holds it
 for at least three cycles.
+
+## Parser record decode
+
+``make links-ooc LINKS_SEED=2`` on d4b44d7 missed shot_sclk at 142.23 MHz
+against 166.69. The limiting path ran from the parser's stage-1 record
+through the record type decode of stage 2 into the FIFO's write enable, which
+synthesis puts on the byte enables of the block RAMs:
+
+```
+Info:   clk-to-q  0.40  0.40 Source parse.rec_1_TRELLIS_FF_Q_76.Q
+Info:    routing  0.65  1.05 Net fifo_data[76] (62,51) -> (62,51)
+...
+Info:    routing  1.34  4.91 Net parse.crc_fail_LUT4_B_D_LUT4_D_Z_LUT4_C_Z[1] (62,52) -> (64,69)
+Info:    routing  1.74  6.83 Net parse.crc_fail_LUT4_B_D_LUT4_D_Z_LUT4_C_Z_LUT4_D_Z (64,69) -> (64,46)
+Info:                          Sink fifo.bank0.0.2.ADA0
+Info: 1.68 ns logic, 5.35 ns routing
+```
+
+Six LUTs sat between ``rec_1[79:76]`` and the RAM pin, because the type
+case, the packet state, the FIFO's ready and the write bank were mapped
+together. The last two hops went to a LUT placed beside one RAM and back up
+the column to another. Seeds 1 and 3 passed, but their worst paths started
+from the same decode (``rec_1`` type and count bits into the LSR of
+``relock``, 5.68 and 5.65 ns).
+
+The parser now decodes the record class (IDLE, PACKET, data, CRC, other)
+and the count check from the incoming record in stage 1, next to
+``rec_1``, ``idle_good`` and ``data_term_1``. ``rec_1`` loads every cycle
+without a condition, so each flag always equals the old decode of
+``rec_1``. A simulation assertion compares the flags and the count check
+with that decode in every cycle after the first reset. In scratch copies,
+a data flag without SUBFIELD gave 705 assertion errors in
+``shot_link_smoke`` before the bench timed out, and a count limit of 32
+gave 112 and a failed bench. A yosys equivalence
+check (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``) proved
+the new parser equal to the old one at its ports, and failed with 4
+unproven cells on the count-limit plant. That script is not committed.
+``links-smoke`` now also fails on any ``ERROR`` line that an RTL assertion
+prints.
+
+| Seed | shot_sclk before | shot_sclk after | loop_clk before | loop_clk after |
+|---|---|---|---|---|
+| 1 | 176.18 MHz | 181.95 MHz | 148.94 MHz | 153.07 MHz |
+| 2 | 142.23 MHz, fail | 185.53 MHz | 150.90 MHz | 155.16 MHz |
+| 3 | 177.12 MHz | 187.58 MHz | 144.61 MHz | 149.68 MHz |
+
+Both columns come from the command of the make target run by hand on the
+target's JSON, one seed per process. ``make links-ooc LINKS_SEED=2`` on the
+change gives the same 185.53 MHz. LUT4s went from 2,809 to 2,789 and DFFs
+from 1,537 to 1,543. The worst shot_sclk paths after the change are the CRC
+terms of the incoming record into ``data_term_1`` (seeds 1 and 3, 5.50 and
+5.34 ns) and the gearbox phase into ``rec`` (seed 2, 5.38 ns).
+``links-lint`` and ``links-smoke`` pass. The full-size design was not run
+with this change, and ``ifm_rx_core`` was only run on seed 2.
