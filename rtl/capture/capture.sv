@@ -301,48 +301,53 @@ module capture
   // come from the protocol engine at the far side of the die. The answer is
   // in reg_rdata on the second cycle after the strobe. The address register
   // loads only on a read strobe, and it is kept, so synthesis cannot merge it
-  // with the register file's copy of the bus address.
-  logic [31:0] read_value;
-  logic [7:0]  read_address;
-  logic        read_strobe;
-  logic [7:0]  fault_offset;
-  logic [7:0]  lane_offset;
+  // with the register file's copy of the bus address. Each byte of the answer
+  // has its own copy of the address register, because one copy fanned out
+  // over the whole mux and its routing set the sys_clk limit.
+  logic [3:0][31:0] read_value;
+  logic [3:0][7:0]  read_address;
+  logic             read_strobe;
+  logic [3:0][7:0]  fault_offset;
+  logic [3:0][7:0]  lane_offset;
 
-  (* keep *) always_ff @(posedge sys_clk) begin
-    if (reg_read) read_address <= reg_address;
+  for (genvar part = 0; part < 4; part++) begin : g_read
+    (* keep *) always_ff @(posedge sys_clk) begin
+      if (reg_read) read_address[part] <= reg_address;
+    end
+
+    assign fault_offset[part] = read_address[part] - A_FAULT_BASE;
+    assign lane_offset[part]  = read_address[part] - A_LANE_HIGH;
+
+    always_comb begin
+      read_value[part] = '0;
+      case (read_address[part])
+        A_CONTROL:   read_value[part] = {4'h0, {(12-DEPTH_LOG2){1'b0}}, length_minus_one,
+                                         14'h0, trigger_subfield, 1'b0};
+        A_STATUS:    read_value[part] = {4'h0, {(11-DEPTH_LOG2){1'b0}}, captured,
+                                         14'h0, window_done_sys, window_busy_sys};
+        A_INDEX:     read_value[part] = {{(32-DEPTH_LOG2){1'b0}}, read_index};
+        A_DATA_HIGH: read_value[part] = window_q[63:32];
+        A_DATA_LOW:  read_value[part] = window_q[31:0];
+        A_SHOTS_IN:  read_value[part] = shots_count;
+        A_WORDS_OUT: read_value[part] = words_count;
+        A_BLANKS:    read_value[part] = blanks_count;
+        A_RATE:      read_value[part] = rate;
+        default: begin
+          if (read_address[part] >= A_LANE_HIGH && lane_offset[part] < 8'(LANES * 4))
+            read_value[part] = {20'h0, lane_high[lane_offset[part][3:2]]};
+          else if (read_address[part] >= A_FAULT_BASE && fault_offset[part] < 8'(FAULT_BITS * 4))
+            read_value[part] = {16'h0, fault_count[fault_offset[part][6:2]]};
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge sys_clk) read_strobe <= reg_read && !sys_reset;
 
-  assign fault_offset = read_address - A_FAULT_BASE;
-  assign lane_offset  = read_address - A_LANE_HIGH;
-
-  always_comb begin
-    read_value = '0;
-    case (read_address)
-      A_CONTROL:   read_value = {4'h0, {(12-DEPTH_LOG2){1'b0}}, length_minus_one,
-                                 14'h0, trigger_subfield, 1'b0};
-      A_STATUS:    read_value = {4'h0, {(11-DEPTH_LOG2){1'b0}}, captured,
-                                 14'h0, window_done_sys, window_busy_sys};
-      A_INDEX:     read_value = {{(32-DEPTH_LOG2){1'b0}}, read_index};
-      A_DATA_HIGH: read_value = window_q[63:32];
-      A_DATA_LOW:  read_value = window_q[31:0];
-      A_SHOTS_IN:  read_value = shots_count;
-      A_WORDS_OUT: read_value = words_count;
-      A_BLANKS:    read_value = blanks_count;
-      A_RATE:      read_value = rate;
-      default: begin
-        if (read_address >= A_LANE_HIGH && lane_offset < 8'(LANES * 4))
-          read_value = {20'h0, lane_high[lane_offset[3:2]]};
-        else if (read_address >= A_FAULT_BASE && fault_offset < 8'(FAULT_BITS * 4))
-          read_value = {16'h0, fault_count[fault_offset[6:2]]};
-      end
-    endcase
-  end
-
   always_ff @(posedge sys_clk) begin
-    if (sys_reset)        reg_rdata <= '0;
-    else if (read_strobe) reg_rdata <= read_value;
+    if (sys_reset) reg_rdata <= '0;
+    else if (read_strobe)
+      reg_rdata <= {read_value[3][31:24], read_value[2][23:16], read_value[1][15:8], read_value[0][7:0]};
   end
 
 endmodule

@@ -217,3 +217,60 @@ we have not tried it.
 - The full image has not been placed and routed with these changes, so the
   paths that cross from this unit into others (SRAM host port, capture
   counters) are only covered by the registers added at this unit's outputs.
+
+## Capture read address copies
+
+On d4b44d7 the capture unit reached sys_clk 165.62 MHz on seed 3 against
+166.67. The path runs from the read address register through the
+subtract-and-compare of the fault block into the read mux and ends on
+``reg_rdata``:
+
+```
+Info:   clk-to-q  0.40  0.40 Source read_address_TRELLIS_FF_Q_3.Q
+Info:    routing  1.12  1.52 Net fault_offset[3] (63,35) -> (63,41)
+...
+Info:    routing  1.18  5.49 Net read_value_PFUMX_Z_2_C0[4] (62,35) -> (66,40)
+Info:    routing  0.35  6.04 Net read_value[14] (66,40) -> (66,40)
+Info:                          Sink reg_rdata_TRELLIS_FF_Q_14.M
+Info: 1.96 ns logic, 4.08 ns routing
+```
+
+Seeds 1 and 2 limit on the same mux from the same register (5.68 and
+5.84 ns). One 8-bit address register selects the whole mux of about 1,000
+LUTs (26 fault counts, four lane marks, nine words), so two thirds of the
+path is routing out of that register and across the mux. The logic depth
+is the same seven or eight cells on every seed.
+
+Each byte of the answer now has its own kept copy of the address register
+and its own copy of the decode, and synthesis prunes each copy's mux to its
+byte. The copies load from ``reg_address`` on ``reg_read`` like the old
+register, so the answer comes on the same cycle. A yosys equivalence check
+(``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``, with
+``DEPTH_LOG2`` set to 4 so that the window RAM maps to flops) proved the new
+unit equal to the old one, and failed with 12 unproven cells on a scratch
+copy whose lane range was one word short. That script is not committed.
+
+We also tried the table decode suggested above (the lane and fault ranges
+as 64-entry tables on the word address, the index by flipping one bit), on
+its own and with the copies. Neither was kept.
+
+| Seed | before | table decode | copies and table | copies (kept) |
+|---|---|---|---|---|
+| 1 | 175.99 | 161.60 | 173.25 | 183.99 |
+| 2 | 171.12 | 161.84 | 174.46 | 179.15 |
+| 3 | 165.62, fail | 167.50 | 164.12, fail | 172.62 |
+
+The figures are sys_clk in MHz from ``make control-ooc`` or from its seed
+rules (``make build/control/ooc/capture_seedN.log``). dac_sclk passes on
+every run (231.37, 233.15 and 267.24 MHz with the copies). LUT4s went from
+2,429 to 2,456 and DFFs from 1,628 to 1,652. The worst path after the change
+is still the fault decode into the mux, now from one copy (5.79 ns on
+seed 3).
+
+``make control-ooc`` on this change fails, but on the control unit, which
+the change does not touch: control seed 1 reaches sys_clk 162.0 MHz against
+166.7, from ``registers.read_slot`` into ``registers.read_q`` with 4.86 ns
+of routing. Release run 4 had 170.8 to 176.0 MHz on that clock. Since then
+the unit's sources changed only in the VERSION constant and in a lane
+type of the common package, so this looks like a different mapping of the
+same register mux. It was not looked into further. Seeds 2 and 3 of the control unit pass at 173.0 and 172.2 MHz.
