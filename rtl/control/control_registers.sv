@@ -229,12 +229,12 @@ module control_registers
   // buffer's block RAM output is never used in the cycle it leaves the RAM.
   // The capture unit registers its own address and has its answer ready on
   // the second cycle, so it is taken on the third like the others.
-  logic [31:0] read_value;
+  logic [3:0][31:0] read_value;
   logic [31:0] read_q;
   logic [1:0]  source_q;
   logic [31:0] buffer_q;
   logic [5:0]  status_q;
-  logic [4:0]  read_slot;
+  logic [3:0][4:0] read_slot;
   logic        read_mapped;
   logic        read_pending;
 
@@ -246,54 +246,62 @@ module control_registers
   always_ff @(posedge sys_clk) begin
     if (sys_reset) begin
       read_pending <= 1'b0;
-      read_slot    <= '0;
       read_mapped  <= 1'b0;
       source_q     <= '0;
     end else begin
       read_pending <= bus_read;
       if (bus_read) begin
-        read_slot   <= bus_address[6:2];
         read_mapped <= bus_address[15:7] == '0 && bus_address[1:0] == 2'b00;
         source_q    <= capture_range ? 2'd1 : buffer_range ? 2'd2 : 2'd0;
       end
     end
   end
 
-  always_comb begin
-    read_value = '0;
-    case (read_slot)
-      A_ID[6:2]:              read_value = ID_VALUE;
-      A_VERSION[6:2]:         read_value = VERSION_VALUE;
-      A_CONTROL[6:2]:         read_value = {28'h0, phy_reset_request, beam_enable, 2'b00};
-      A_STATUS[6:2]:          read_value = {26'h0, status_q};
-      A_FAULT[6:2]:           read_value = {{(32-FAULT_BITS){1'b0}}, fault};
-      A_FAULT_FIRST[6:2]:     read_value = {{(32-FAULT_BITS){1'b0}}, fault_first};
-      A_PITCH[6:2]:           read_value = {20'h0, cfg.pitch};
-      A_MARGIN[6:2]:          read_value = {24'h0, cfg.margin};
-      A_COLUMNS[6:2]:         read_value = {27'h0, cfg.columns};
-      A_TABLE_COUNT[6:2]:     read_value = {19'h0, cfg.table_count};
-      A_DEFL_MIN[6:2]:        read_value = {{14{cfg.defl_min[17]}}, cfg.defl_min};
-      A_DEFL_MAX[6:2]:        read_value = {{14{cfg.defl_max[17]}}, cfg.defl_max};
-      A_TABLE_SWITCH[6:2]:    read_value = {15'h0, tbl_switch_bank_q, tbl_switch_stripe_q};
-      A_RING_HIGH_WATER[6:2]: read_value = {14'h0, ring_high_water};
-      A_NET_REQUESTS[6:2]:    read_value = requests;
-      A_NET_REJECTS[6:2]:     read_value = rejects;
-      A_FLASH_ADDRESS[6:2]:   read_value = {8'h0, flash_address};
-      A_FLASH_COMMAND[6:2]:   read_value = flash_command;
-      A_FLASH_STATUS[6:2]:    read_value = {26'h0, flash_verified, flash_done, flash_timed_out,
-                                            flash_verify_error, flash_refused, flash_busy};
-      A_FLASH_ID[6:2]:        read_value = {8'h0, flash_jedec_id};
-      A_MDIO_COMMAND[6:2]:    read_value = {5'h0, mdio_write, mdio_phy_address, mdio_register_address,
-                                            mdio_write_data};
-      A_MDIO_STATUS[6:2]:     read_value = {13'h0, phy_interrupt, mdio_no_response, mdio_busy,
-                                            mdio_read_data};
-      default:                read_value = '0;
-    endcase
+  // Each byte of the mux has its own copy of the slot register, because one
+  // copy fanned out over the whole mux and its routing set the sys_clk limit
+  for (genvar part = 0; part < 4; part++) begin : g_read
+    (* keep *) always_ff @(posedge sys_clk) begin
+      if (sys_reset)     read_slot[part] <= '0;
+      else if (bus_read) read_slot[part] <= bus_address[6:2];
+    end
+
+    always_comb begin
+      read_value[part] = '0;
+      case (read_slot[part])
+        A_ID[6:2]:              read_value[part] = ID_VALUE;
+        A_VERSION[6:2]:         read_value[part] = VERSION_VALUE;
+        A_CONTROL[6:2]:         read_value[part] = {28'h0, phy_reset_request, beam_enable, 2'b00};
+        A_STATUS[6:2]:          read_value[part] = {26'h0, status_q};
+        A_FAULT[6:2]:           read_value[part] = {{(32-FAULT_BITS){1'b0}}, fault};
+        A_FAULT_FIRST[6:2]:     read_value[part] = {{(32-FAULT_BITS){1'b0}}, fault_first};
+        A_PITCH[6:2]:           read_value[part] = {20'h0, cfg.pitch};
+        A_MARGIN[6:2]:          read_value[part] = {24'h0, cfg.margin};
+        A_COLUMNS[6:2]:         read_value[part] = {27'h0, cfg.columns};
+        A_TABLE_COUNT[6:2]:     read_value[part] = {19'h0, cfg.table_count};
+        A_DEFL_MIN[6:2]:        read_value[part] = {{14{cfg.defl_min[17]}}, cfg.defl_min};
+        A_DEFL_MAX[6:2]:        read_value[part] = {{14{cfg.defl_max[17]}}, cfg.defl_max};
+        A_TABLE_SWITCH[6:2]:    read_value[part] = {15'h0, tbl_switch_bank_q, tbl_switch_stripe_q};
+        A_RING_HIGH_WATER[6:2]: read_value[part] = {14'h0, ring_high_water};
+        A_NET_REQUESTS[6:2]:    read_value[part] = requests;
+        A_NET_REJECTS[6:2]:     read_value[part] = rejects;
+        A_FLASH_ADDRESS[6:2]:   read_value[part] = {8'h0, flash_address};
+        A_FLASH_COMMAND[6:2]:   read_value[part] = flash_command;
+        A_FLASH_STATUS[6:2]:    read_value[part] = {26'h0, flash_verified, flash_done, flash_timed_out,
+                                              flash_verify_error, flash_refused, flash_busy};
+        A_FLASH_ID[6:2]:        read_value[part] = {8'h0, flash_jedec_id};
+        A_MDIO_COMMAND[6:2]:    read_value[part] = {5'h0, mdio_write, mdio_phy_address, mdio_register_address,
+                                              mdio_write_data};
+        A_MDIO_STATUS[6:2]:     read_value[part] = {13'h0, phy_interrupt, mdio_no_response, mdio_busy,
+                                              mdio_read_data};
+        default:                read_value[part] = '0;
+      endcase
+    end
   end
 
   always_ff @(posedge sys_clk) begin
     if (sys_reset)         read_q <= '0;
-    else if (read_pending) read_q <= read_mapped ? read_value : '0;
+    else if (read_pending)
+      read_q <= read_mapped ? {read_value[3][31:24], read_value[2][23:16], read_value[1][15:8], read_value[0][7:0]} : '0;
   end
 
   always_ff @(posedge sys_clk) begin

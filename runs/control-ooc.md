@@ -273,4 +273,26 @@ the change does not touch: control seed 1 reaches sys_clk 162.0 MHz against
 of routing. Release run 4 had 170.8 to 176.0 MHz on that clock. Since then
 the unit's sources changed only in the VERSION constant and in a lane
 type of the common package, so this looks like a different mapping of the
-same register mux. It was not looked into further. Seeds 2 and 3 of the control unit pass at 173.0 and 172.2 MHz.
+same register mux. Seeds 2 and 3 of the control unit pass at 173.0 and
+172.2 MHz.
+
+## Register read slot copies
+
+The control unit's miss is the same kind of path as the capture unit's: one
+5-bit ``read_slot`` register selects the 23-entry register mux for all 32
+bits of ``read_q``. The slot register now has four kept copies, one per
+byte of the answer, each loading from ``bus_address`` on ``bus_read`` as
+before, so the answer comes on the same cycle. ``make control-test``
+(tb_ethernet 519 checks, tb_mdio 13) and ``make control-lint`` pass.
+``make -j6 control-ooc`` after the change:
+
+| Unit, sys_clk, MHz | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| control, before | 162.0, fail | 173.0 | 172.2 |
+| control, slot copies | 181.2 | 176.9 | 177.8 |
+| capture, address copies | 184.0 | 179.1 | 172.6 |
+
+Every other clock of both units meets its target on every seed, and the
+target passes. Control is 3,779 LUT4 and 3,439 flip-flops. The copies were
+not proven equal to the single register, since each is the same register
+with the same load.
