@@ -44,14 +44,25 @@ module ifm_rx_frame
     end
   end
 
-  always_ff @(posedge ifm_sclk) beat_previous <= beat;
-
   assign window = {beat_previous, beat};
 
+  // Sync search
+  // Three of the four offsets find the sync byte in the previous beat alone,
+  // and the fourth needs its top nibble, so those compares are registered
+  // with the beat. Only a 4-bit compare then sits behind the input cells.
   logic [3:0] sync_at;
-  for (genvar o = 0; o < 4; o++) begin : g_sync
-    assign sync_at[o] = window[31 - 4 * o -: 8] == IFM_SYNC;
+  logic [2:0] sync_previous;
+  logic       sync_high_previous;
+
+  always_ff @(posedge ifm_sclk) begin
+    beat_previous      <= beat;
+    sync_previous[0]   <= beat[15:8] == IFM_SYNC;
+    sync_previous[1]   <= beat[11:4] == IFM_SYNC;
+    sync_previous[2]   <= beat[7:0] == IFM_SYNC;
+    sync_high_previous <= beat[3:0] == IFM_SYNC[7:4];
   end
+
+  assign sync_at = {sync_high_previous && beat[15:12] == IFM_SYNC[3:0], sync_previous};
 
   typedef enum logic [1:0] {F_HUNT, F_TRIAL, F_ALIGNED} align_t;
 
@@ -94,14 +105,16 @@ module ifm_rx_frame
   // Frame gathering
   // Every register here is loaded when the hunt leaves F_HUNT and none is
   // read before that, so they take no reset and the domain reset net stays
-  // off their enables.
+  // off their enables. The frame shifts in seven beats before it is read, so
+  // the first beat needs no zero fill, which would have become a
+  // synchronous reset shared with the strobes at the crossing.
   always_ff @(posedge ifm_sclk) begin
     if (state == F_HUNT) begin
       if (|sync_at) begin
         offset <= hunt_offset;
         phase <= 3'd1;
         crc <= crc_step(16'hFFFF, window[31 - 4 * hunt_offset -: 16]);
-        frame <= {96'h0, window[31 - 4 * hunt_offset -: 16]};
+        frame <= {frame[95:0], window[31 - 4 * hunt_offset -: 16]};
         run <= '0;
       end
     end else begin
@@ -169,5 +182,23 @@ module ifm_rx_frame
   end
 
   assign aligned = (state == F_ALIGNED);
+
+`ifndef SYNTHESIS
+  // Registered sync compares against the window, from the second cycle
+  /* verilator lint_off PROCASSINIT */
+  logic sync_checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic [3:0] sync_window;
+
+  for (genvar o = 0; o < 4; o++) begin : g_sync_check
+    assign sync_window[o] = window[31 - 4 * o -: 8] == IFM_SYNC;
+  end
+
+  always @(posedge ifm_sclk) begin
+    sync_checked <= 1'b1;
+    if (sync_checked && !$isunknown(window) && sync_at !== sync_window)
+      $error("sync flags %b, window %h gives %b", sync_at, window, sync_window);
+  end
+`endif
 
 endmodule
