@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# Sequential equivalence of one unit against its source at an older commit
+# usage: equiv.sh OUT NAME TOP COMMIT SEQ "PARAMS" "MODELS" "FILES" [PLANT_FILE PLANT_EXPRESSION]
+set -euo pipefail
+
+out=$1 name=$2 top=$3 commit=$4 seq=$5 params=$6 models=$7 files=$8
+plant_file=${9:-}
+plant_expression=${10:-}
+
+if ! git cat-file -e "$commit^{commit}" 2>/dev/null; then
+  echo "equiv $name: commit $commit is not in this clone (a shallow clone needs a full fetch)" >&2
+  exit 1
+fi
+
+# Old and new sources
+dir=$out/$name
+rm -rf "$dir"
+mkdir -p "$dir"
+for file in $models $files; do
+  mkdir -p "$dir/old/$(dirname "$file")" "$dir/new/$(dirname "$file")"
+  git show "$commit:$file" > "$dir/old/$file"
+  cp "$file" "$dir/new/$file"
+done
+
+if [ -n "$plant_file" ]; then
+  sed -e "$plant_expression" "$plant_file" > "$dir/new/$plant_file"
+  if cmp -s "$plant_file" "$dir/new/$plant_file"; then
+    echo "equiv $name: fault not planted ($plant_expression)" >&2
+    exit 1
+  fi
+fi
+
+overrides=""
+for param in $params; do overrides="$overrides -G $param"; done
+
+# Models are read without SYNTHESIS so that a primitive instance is replaced by
+# its behaviour, which the induction needs.
+read_side() {
+  local side=$1
+  for model in $models; do
+    echo "read_slang --no-synthesis-define $dir/$side/$model"
+  done
+  echo "read_slang --top $top$overrides $(for file in $files; do printf '%s ' "$dir/$side/$file"; done)"
+  echo "prep -flatten -top $top"
+  echo "memory_map"
+  echo "async2sync"
+  echo "opt_clean"
+}
+
+{
+  read_side old
+  echo "rename $top gold"
+  echo "design -stash gold"
+  read_side new
+  echo "rename $top gate"
+  echo "design -copy-from gold -as gold gold"
+  echo "equiv_make gold gate equiv"
+  echo "hierarchy -top equiv"
+  echo "opt_clean"
+  echo "equiv_simple -seq $seq"
+  echo "equiv_induct -seq $seq"
+  echo "equiv_status -assert"
+} > "$dir/equiv.ys"
+
+start=$(date +%s)
+status=0
+yosys -q -l "$dir/equiv.log" "$dir/equiv.ys" > /dev/null 2>&1 || status=$?
+seconds=$(( $(date +%s) - start ))
+
+summary=$(grep -m1 -E 'Of those cells [0-9]+ are proven and [0-9]+ are unproven' "$dir/equiv.log" || true)
+if [ "$status" -eq 0 ] && grep -q 'Equivalence successfully proven!' "$dir/equiv.log" \
+   && [ -n "$summary" ] && ! grep -q 'Of those cells 0 are proven' "$dir/equiv.log"; then
+  echo "equiv $name: proven against $commit in $seconds s,$summary"
+  exit 0
+fi
+echo "equiv $name: NOT proven against $commit in $seconds s ($dir/equiv.log)"
+grep -m1 '^ERROR' "$dir/equiv.log" || echo "no ERROR line"
+grep 'Unproven \$equiv' "$dir/equiv.log" | head -n 4 || true
+exit 1
