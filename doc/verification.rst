@@ -1503,3 +1503,78 @@ fetch is owed. The manager drops the words, the dispatcher is not reset and
 its page does not say what follows, so the testbench drops its expectation.
 The sys_clk reset is not applied in tb_pending, because the harness keeps the
 controller's host ports idle; tb_zbt applies it.
+
+Equivalence of retimed units
+----------------------------
+
+Several units were retimed for timing while every port kept its cycle
+behaviour. ``make equiv-retimed`` proves each of them equal to its source
+at the commit before the retiming. It is not part of ``make test``, because
+it needs the repository's history, and it runs with ``make full`` and ``make
+release``.
+
+For each unit the target takes the old source and every package it reads
+from that commit with ``git show`` into ``build/equiv``, so a changed
+package is compared at its own commit. Yosys reads both sides with
+``read_slang``, flattens them and maps memories to flops. ``equiv_make``
+pairs the ports and every internal signal of the same name, and
+``equiv_simple -seq 5``, ``equiv_induct -seq 5`` and ``equiv_status
+-assert`` must prove every pair. An unproven pair, a crash, a missing file
+or a commit that the clone does not hold fails the target (a shallow clone
+must fetch the history first).
+
+================= ========================== ======================================== ==========
+Unit              Commit before the change   Change                                   Parameters
+================= ========================== ======================================== ==========
+apply             2cadf74                    soon flags loaded from early flags       as built
+shot_link_parse   d4b44d7                    record class decoded in stage 1          as built
+capture           30da48d                    one read address copy per answer byte    DEPTH_LOG2=4
+control_registers 7320619                    one read slot copy per answer byte       as built
+================= ========================== ======================================== ==========
+
+The capture window is cut to 16 words so that it maps to flops, and the
+counters keep their full width. The apply stage's multipliers are read as
+the behavioural model of ``dac_mult`` instead of the MULT18X18D, which the
+induction cannot look into. That model is the same on both sides, so the
+DSP mapping itself is not part of the proof.
+
+The proof is the usual one of these commands. Once the two units have agreed
+on every paired signal for five cycles, they never diverge, at a port or at
+a paired signal. It says nothing about the cycles after configuration
+before that point, when flops without a reset hold their initial values.
+Every clock of a unit steps together in the proof, which fits these
+changes, since none of them touched a crossing. Signals that exist on one
+side only, or change width (the new address and slot copies), are left
+unpaired and are proven only through what they drive.
+
+Each proof was seen to fail on a fault planted in a copy of the new source.
+``make equiv-retimed-check-test`` plants the faults of
+``tests/cases/equiv_plants.txt`` and passes only if every proof then fails
+with unproven pairs. ``make equiv-retimed`` runs it after the proofs.
+
+================= =============================================== ======================
+Unit              Planted fault                                   Result
+================= =============================================== ======================
+apply             early flags from ``AGE_LIMIT - 4``              2 unproven (``soon_6``,
+                                                                  ``soon_7``)
+shot_link_parse   END records left out of the data class          4 unproven
+capture           lane range one word short                       12 unproven
+                                                                  (``reg_rdata``)
+control_registers byte 2's slot copy never loaded                 8 unproven (``read_q``)
+================= =============================================== ======================
+
+Not proven, and left out of the target:
+
+- The interferometer predictor (2fa7815, before it 92daa56). Its accept,
+  phase and age registers now change one cycle later than the old ones, so
+  pairing them by name fails, and without them the saturating ages are not
+  tied together and the induction cannot close. A miter of the two
+  predictors from a reset of three cycles, given to ``abc pdr`` in SymbiYosys,
+  was still open after 15 minutes.
+- The interferometer framer (2fa7815). Its strobes and data registers lost
+  their reset on purpose, so it differs from the old framer while
+  ``ifm_reset`` is asserted, and the yosys proof fails on 137 pairs. An
+  equality that holds only outside reset needs a miter with that
+  assumption, which was not written.
+- The pending-fragment manager's rework (a9453a6, 4751b9a, b59b6f1,
+  085f649). Not tried.

@@ -67,10 +67,10 @@ status=0
 yosys -q -l "$dir/equiv.log" "$dir/equiv.ys" > /dev/null 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
 
-summary=$(grep -m1 -E 'Of those cells [0-9]+ are proven and [0-9]+ are unproven' "$dir/equiv.log" || true)
+summary=$(grep -m1 -E 'Of those cells [0-9]+ are proven and [0-9]+ are unproven' "$dir/equiv.log" | sed 's/^ *//' || true)
 if [ "$status" -eq 0 ] && grep -q 'Equivalence successfully proven!' "$dir/equiv.log" \
    && [ -n "$summary" ] && ! grep -q 'Of those cells 0 are proven' "$dir/equiv.log"; then
-  echo "equiv $name: proven against $commit in $seconds s,$summary"
+  echo "equiv $name: proven against $commit in $seconds s, $summary"
   exit 0
 fi
 echo "equiv $name: NOT proven against $commit in $seconds s ($dir/equiv.log)"
