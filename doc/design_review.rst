@@ -343,9 +343,12 @@ specification*, section Trapezoid terms.
        now sets its words with ``FAULT WORD``, since 2.0 accepts a
        sign-extended term), the model gives identical output for every
        release 1.1 case without terms, and the lane keeps 19 multipliers, 10
-       EBRs and 8.9% more logic cells (*Lane trapezoid terms*). The rate and
-       long runs of release 1.1 have not yet been run on the 2.0 line.
-     - open: rate and long runs not yet run
+       EBRs and 8.9% more logic cells (*Lane trapezoid terms*). In *Release
+       run 5* (1e1ba43) every rate mix and long run of release 1.1 passes
+       word for word against the model beside its trapezoid variant, except
+       the listed 15,000-shot rate case, which misses its rate as in release
+       1.1.
+     - covered
    * - T4
      - ``L = 4,095``, ``m = 16``, identity base map, the last stripe's last
        column, where the right edge has no later neighbor and stays soft. The
