@@ -171,3 +171,12 @@ only in documents and run records: 47 targets passed, none failed, in 548 s
 (9 min 8 s wall), while the four seeds of *Release run 4* were placing
 beside it. tb-top was the longest target. The apt step of `.ci/run` was not
 part of this run.
+
+## Clean clone of commit 1e1ba43 (release 2.0)
+
+`make test` from a fresh clone of the release 2.0 commit into an empty
+build folder, with HOME set to an empty folder, while the four seeds of
+*Release run 5* and four seeds of another commit were routing beside it: 49
+targets passed, none failed, in 438 s (7 min 18 s wall). tb-top was the
+longest target at 423 s, then synth-check at 278 s. The apt step of
+`.ci/run` was not part of this run.
