@@ -254,6 +254,19 @@ dac_sclk on seed 4 of that run.
 
 .. image:: ../runs/release-4.png
 
+Release 2.0 keeps the pattern (*Release run 5*, the committed seed 1
+below), with the lanes' four added multipliers in the same DSP rows. The
+shot link and part of the manager sit at the top left, the manager fills
+the top and runs down through the middle, the lanes share the middle bands
+with it, the interferometer receiver and predictor sit at the right above
+the reorder, apply and DAC link unit, and the control and capture units are
+at the bottom left and bottom middle. The age chain no longer limits
+dac_sclk on any seed. loop_clk is limited on three of the four seeds by the
+manager's segment-1 request logic, whose reset term is placed beside the
+reset register far from the rest of the cone.
+
+.. image:: ../runs/release-5.png
+
 Binding the manager's 49 block RAMs to EBR rows 70 and 82 at the left,
 nearest the SRAM's data pins, made the manager compact but stretched its
 handshakes with the lanes, and loop_clk fell from 80.46 to 78.52 MHz on

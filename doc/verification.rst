@@ -1052,6 +1052,9 @@ Run                                          Result  Wall time
 the same with bit 0 of word 5 inverted       FAIL    136.9 s, only word 5 wrong
 ============================================ ======= ==========================
 
+In *Release run 5* (1e1ba43) ``top_interior`` passed in 149.5 s,
+``top_trap_corner`` in 125.3 s, and the inverted run failed on word 5 alone.
+
 Earlier runs gave no verdict. The netlist testbench had stopped building
 once the testbench reached below the top level and the SRAM pads gained
 their registered T, every EBR read zero, and with the production PHY reset
