@@ -66,15 +66,15 @@ changes.
 ## Status
 
 Release 2.0 is commit 1e1ba43, tagged ``release-2.0`` and built by `make
-release` from a clean checkout into an empty build folder with an empty
-HOME (*Release run 5*). It adds per-subfield trapezoid terms to the lane
-transform and is closed again on the pinout of release 1.1. Its committed seed 1 and seed 3 meet every clock, hold too, which is
-the release rule, every listed crossing is within its bound on every seed,
-and every other release result passes except the listed rate cases above
-the specification's largest size.
-Release 1.1 (8d98e73, *Release run 4*) is the golden image, and release
-1.0 (8f19d14, *Release run 1*) missed loop_clk on every seed. Every figure
-below names the run that made it.
+release` from a clean checkout into an empty build folder with an empty HOME
+(*Release run 5*). It adds per-subfield trapezoid terms to the lane
+transform and is closed again on the pinout of release 1.1. Its committed
+seed 1 and seed 3 meet every clock, hold too, which is the release rule,
+every listed crossing is within its bound on every seed, and every other
+release result passes except the listed rate cases above the specification's
+largest size. Release 1.1 (8d98e73, *Release run 4*) is the golden image,
+and release 1.0 (8f19d14, *Release run 1*) missed loop_clk on every seed.
+Every figure below names the run that made it.
 
 What release 2.0 meets (*Release run 5* unless named otherwise):
 
