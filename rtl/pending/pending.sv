@@ -22,6 +22,9 @@ module pending
   input  logic                   sram_reset,
 
   input  logic                   job_start,
+  // Copies of loop_reset and job_start for the segment-1 request ready alone
+  input  logic                   seg1_loop_reset,
+  input  logic                   seg1_job_start,
   // only cfg.columns is used here
   /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t                   cfg,
@@ -562,6 +565,16 @@ module pending
       if (clear) gen_head[l] <= gen_tag[l][0];
       else gen_head[l] <= gen_rd_ready[l] ? head_moves : head_stays;
     end
+
+`ifndef SYNTHESIS
+  // Segment-1 copies against the manager's own reset and job start
+  always @(posedge loop_clk) begin
+    if (!$isunknown({loop_reset, job_start}) &&
+        (seg1_loop_reset !== loop_reset || seg1_job_start !== job_start))
+      $error("segment-1 copies differ: loop_reset %b/%b, job_start %b/%b",
+             loop_reset, seg1_loop_reset, job_start, seg1_job_start);
+  end
+`endif
 
 `ifndef SYNTHESIS
     logic head_checked;
@@ -1490,7 +1503,10 @@ module pending
   logic [31:0] run_check_tag;
   logic [31:0] run_check_reader;
 
-  assign req1_ready       = seg1_open && !loop_reset && !job_start && |(lane_idle & req1_lane_hot);
+  // The current-cycle terms come from copies of their own, so their
+  // registers can sit beside this logic rather than with the manager's
+  // wide reset and job-start nets.
+  assign req1_ready       = seg1_open && !seg1_loop_reset && !seg1_job_start && |(lane_idle & req1_lane_hot);
   assign seg1_take        = req1_valid && req1_ready;
   assign seg1_run         = run_head[req1_column] ? run_second[req1_column] : run_first[req1_column];
   assign seg1_has_run     = run_any[req1_column];

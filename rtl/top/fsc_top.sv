@@ -101,12 +101,12 @@ module fsc_top
   );
 
   // Reset copies, one per unit
-  logic [8:0] loop_reset_unit;
+  logic [9:0] loop_reset_unit;
   logic [5:0] dac_reset_unit;
   logic [3:0] sys_reset_unit;
   logic [3:0] sram_reset_unit;
 
-  reset_fanout #(.COPIES(9)) loop_reset_copies (
+  reset_fanout #(.COPIES(10)) loop_reset_copies (
     .clk(loop_clk), .reset(loop_reset), .copies(loop_reset_unit)
   );
 
@@ -147,14 +147,14 @@ module fsc_top
   // reorder unit, because the pulse gates every unit's ready outputs, and
   // the loop reset that gates the pulse stays out of their flush paths.
   logic       job_start_loop;
-  logic [6:0] job_start_unit;
+  logic [7:0] job_start_unit;
 
   pulse_sync job_start_to_loop (
     .src_clk(sys_clk), .src_reset(sys_reset), .src_pulse(job_start),
     .dst_clk(loop_clk), .dst_reset(loop_reset), .dst_pulse(job_start_loop)
   );
 
-  reset_fanout #(.COPIES(7)) job_start_copies (
+  reset_fanout #(.COPIES(8)) job_start_copies (
     .clk(loop_clk), .reset(job_start_loop), .copies(job_start_unit)
   );
 
@@ -425,6 +425,8 @@ module fsc_top
     .sram_clk(sram_core_clk),
     .sram_reset(sram_reset_unit[0]),
     .job_start(job_start_unit[5]),
+    .seg1_loop_reset(loop_reset_unit[9]),
+    .seg1_job_start(job_start_unit[7]),
     .cfg(cfg_loop),
     .seg1_valid(seg1_valid),
     .seg1_ready(seg1_ready),

@@ -40,6 +40,11 @@ module tb_pending_smoke;
   logic pad_reset;
   assign pad_reset = sram_reset;
   logic job_start = 1'b0;
+  logic seg1_loop_reset;
+  logic seg1_job_start;
+
+  assign seg1_loop_reset = loop_reset;
+  assign seg1_job_start  = job_start;
   cfg_t cfg;
   assign cfg = '{pitch: 12'd1024, margin: 8'd16, columns: 5'd2, table_count: 13'd4096,
                  defl_min: -18'sd131072, defl_max: 18'sd131071};

@@ -430,6 +430,8 @@ module tb_loop;
     .sram_clk(sram_clk),
     .sram_reset(sram_reset),
     .job_start(1'b0),
+    .seg1_loop_reset(loop_reset),
+    .seg1_job_start(1'b0),
     .cfg(cfg),
     .seg1_valid(seg1_valid),
     .seg1_ready(seg1_ready),

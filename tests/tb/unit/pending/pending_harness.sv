@@ -87,6 +87,12 @@ module pending_harness
   logic [31:0] fetch_rsp_data;
   logic        fetch_rsp_perr;
 
+  logic seg1_loop_reset;
+  logic seg1_job_start;
+
+  assign seg1_loop_reset = loop_reset;
+  assign seg1_job_start  = job_start;
+
   pending #(.STRIPE_LIMIT(STRIPE_LIMIT)) manager (.*);
 
   logic        tblr_rsp_valid;
