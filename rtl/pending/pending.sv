@@ -567,16 +567,6 @@ module pending
     end
 
 `ifndef SYNTHESIS
-  // Segment-1 copies against the manager's own reset and job start
-  always @(posedge loop_clk) begin
-    if (!$isunknown({loop_reset, job_start}) &&
-        (seg1_loop_reset !== loop_reset || seg1_job_start !== job_start))
-      $error("segment-1 copies differ: loop_reset %b/%b, job_start %b/%b",
-             loop_reset, seg1_loop_reset, job_start, seg1_job_start);
-  end
-`endif
-
-`ifndef SYNTHESIS
     logic head_checked;
     always_ff @(posedge loop_clk) head_checked <= 1'b1;
     always @(posedge loop_clk)
@@ -2565,5 +2555,15 @@ module pending
       else if (table_rsp_take && table_dropping) table_drop <= table_drop - 9'd1;
     end
   end
+
+`ifndef SYNTHESIS
+  // Segment-1 copies against the manager's own reset and job start
+  always @(posedge loop_clk) begin
+    if (!$isunknown({loop_reset, job_start}) &&
+        (seg1_loop_reset !== loop_reset || seg1_job_start !== job_start))
+      $error("segment-1 copies differ: loop_reset %b/%b, job_start %b/%b",
+             loop_reset, seg1_loop_reset, job_start, seg1_job_start);
+  end
+`endif
 
 endmodule
