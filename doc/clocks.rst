@@ -154,7 +154,11 @@ from a longer reset. The glue logic in ``fsc_top`` uses the domain reset
 directly. The ``job_start`` pulse out of its handshake into loop_clk gets the
 same treatment, one copy each for the dispatcher, the four lanes, the manager
 and the reorder unit, because every one of them gates its ready outputs with
-it in the cycle of the pulse. The control unit takes two sys_clk copies, one
+it in the cycle of the pulse. The manager takes a second copy of both, used
+only in its segment-1 request ready, because with one copy the LUT that
+gates that ready was placed beside the manager's reset register and its
+output crossed the die into the request logic (*Release run 5*). The
+control unit takes two sys_clk copies, one
 for the flash updater, which is placed beside the configuration pins at the
 bottom edge, and one for the rest of the unit at the top. Inside the unit
 the UDP engine, which sits by the SRAM host port at the bottom, takes one

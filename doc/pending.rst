@@ -386,6 +386,10 @@ the reader's own row and stripe. The additions and the SRAM side are:
 Port                  Dir Width    Meaning
 ===================== === ======== ==============================================
 job_start             in  1        loop_clk pulse, empties every queue
+seg1_loop_reset       in  1        copy of ``loop_reset`` for the segment-1 request
+                                   ready alone; must equal ``loop_reset`` every cycle
+seg1_job_start        in  1        copy of ``job_start`` for the same ready; must
+                                   equal ``job_start`` every cycle
 cfg                   in  cfg_t    configuration, of which only ``columns`` is used
 seg1_empty            out per lane this beat carries no piece; it is the last beat
                                    of a segment without pieces
