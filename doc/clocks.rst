@@ -280,6 +280,7 @@ domain resets                  any                  loop_clk, sram_clk,  reset_s
                                                                                                       ``sram_controller.host_reset_sync.*``
                                                                                                       ``sram_controller.host_buffer.*``
                                                                                                       ``sram_controller.host_reads_out*``
+                                                                                                      ``control_unit.drop_sync.src_reset*``
                                                     shot_sclk, ifm_sclk,
                                                     rgmii_rx_clk
 ============================== ==================== ==================== ============================ ====================================================== ==============
@@ -288,7 +289,10 @@ Synthesis can name a synchronizer's last flop after the logic it drives,
 so a row can list a pattern outside the synchronizer. The last stage of
 ``loop_reset_to_dac`` is named ``apply.reorder.order_head.reset_*`` after
 the head buffer of the dispatch order, and *Release run 3* found its
-asynchronous set under that name.
+asynchronous set under that name. In the same way the last stage of
+``control_unit.rgmii_reset_sync`` can be named
+``control_unit.drop_sync.src_reset*`` after the pulse synchronizer that it
+resets (seed 2 of *Full-size run 18*).
 
 The bounds are these, and ``make seeds`` and ``make full-top`` check each
 routed path against its bound on every seed they route
