@@ -184,14 +184,17 @@ includes yet, each with a simulation check seen to fail on a planted fault:
   frame's first beat without a zero fill (5203d6f). The receiver meets
   ifm_sclk out of context at 172.71, 163.16 and 173.07 MHz on seeds 1 to 3
   (161.68, 155.01 and 154.37 before), and the full design at 94.22 to
-  104.13 MHz on seeds 2 to 4 of *Full-size run 17* (83.42 to 95.63 in
-  *Release run 5*).
+  104.13 MHz on all four seeds of *Full-size run 17* (83.42 to 95.63 in
+  *Release run 5*). In that run the committed seed 1 and seeds 2 and 4 meet
+  every clock, hold too, and seed 3 misses loop_clk by 0.30 MHz on the
+  manager's segment-1 cone, which the second change addresses.
 - The manager's segment-1 request ready takes loop_reset and job_start
   from copies of its own (461ac6d). Seed 2 of *Full-size run 18* meets
   every clock with loop_clk at 106.46 MHz (93.28 on the same seed of the
   release), and the segment-1 cone is no longer its worst path.
   Seeds 1, 3 and 4 of that run, the committed seed among them, were still
-  routing at this landing, so neither change has a release verdict.
+  routing at this landing, so the two changes together have no release
+  verdict.
 
 ``make test`` passes 49 of 49 on the merged tree. The crossing table's
 domain resets row gained one flop name that synthesis gave the RGMII reset
@@ -204,7 +207,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Item | State and reason |
 |---|---|
 | Release rule | Met by release 2.0 (*Release run 5*): the committed seed 1 and seed 3 meet every clock. Seeds 2 and 4 miss loop_clk at 93.28 and 89.40 MHz. Seed 4's path, and the worst loop_clk path of seeds 1 and 3, runs from the manager's loop reset copy and ``seg1_open`` into the segment-1 request ready, the request buffer's ``head_free``, each lane's ``seg1_start`` and the ``late_next`` carry logic, because the LUT that combines the reset with ``seg1_open`` is placed beside the far reset register. Seed 2 misses by 0.48 MHz on the dispatcher fetch's table-switch term into the tag RAM address. A manager that folds the next cycle's reset and job start into the registered ``seg1_open`` was written and passed every manager testbench with an assertion tying its ready to the old one, but its out-of-context loop_clk fell to 123.98 MHz on seed 2 (against 125) and it samples the asynchronously asserted domain reset in a second register, so it was not kept and was not placed at full size. A second form, which only gives that ready its own copies of the reset and job start, is on this line after the release (*Full-size run 18*, section above). Seed 1 meets sys_clk by 2.7% (the MDIO start register at (24,78) into the MDIO master at the top). |
-| Interferometer framer | ifm_sclk is met on every seed of *Release run 5* (83.42 to 95.63 MHz), but seed 2 of *Full-size run 16* (de0935c) missed it at 73.67 MHz on the framer's path from the input cells through the sync compare into the frame register's synchronous reset, which synthesis had shared with the strobes placed beside the crossing at the far side of the die (11.89 ns of routing). A framer that registers the sync compares with the beat and shifts in the first beat without a zero fill reaches 172.71, 163.16 and 173.07 MHz out of context on seeds 1 to 3 (against 161.68, 155.01 and 154.37); it is not in release 2.0 and is on this line after it, where the full design meets ifm_sclk at 94.22 to 104.13 MHz on seeds 2 to 4 of *Full-size run 17*. |
+| Interferometer framer | ifm_sclk is met on every seed of *Release run 5* (83.42 to 95.63 MHz), but seed 2 of *Full-size run 16* (de0935c) missed it at 73.67 MHz on the framer's path from the input cells through the sync compare into the frame register's synchronous reset, which synthesis had shared with the strobes placed beside the crossing at the far side of the die (11.89 ns of routing). A framer that registers the sync compares with the beat and shifts in the first beat without a zero fill reaches 172.71, 163.16 and 173.07 MHz out of context on seeds 1 to 3 (against 161.68, 155.01 and 154.37); it is not in release 2.0 and is on this line after it, where the full design meets ifm_sclk at 94.22 to 104.13 MHz on all four seeds of *Full-size run 17*. |
 | Manager size | Manager and SRAM controller: about 16,900 LUT sites and 49 EBRs against the 4,500 and 14 of the unit table (*Full-size run 16*), because of the on-chip next-row buffers and read-ahead. The estimates are not targets. In the placement the manager spreads over half the die. |
 | Unit OOC seeds | ``make links-ooc`` places the shot link and interferometer receivers on seed 1 only, and ``make lane-ooc``, ``make dispatch-ooc`` and ``make pending-ooc`` on seeds 1 to 3. The shot link's miss on seed 2 (142.23 MHz) was read and fixed (runs/links-ooc.md: 181.95, 185.53 and 187.58 MHz on seeds 1 to 3), as were the capture unit's on seed 3 and the control unit's on seed 1 (runs/control-ooc.md). |
 | New assertions | Of the simulation assertions added with the control unit's receive buffer and the capture unit's register stages, two were seen to fail on faults planted in scratch copies: the capture answer held while the engine samples it (an answer one cycle late fails top_capture_window and top_capture_full) and the spacing of capture accesses after a write (a trigger on every write fails top_capture_window). The other two were planted too and did not fire, because no test reaches their condition: an engine reset stretched to 64 cycles offered it no byte in tb_ethernet, top_reset_sys or the capture cases, and a ``tx_room`` held high never filled the transmit FIFO. ``tx_room``'s two-cycle age is argued, not proven. |
