@@ -69,7 +69,7 @@ MUTANTS = [
      "skid_valid_q[k] <= 1'b0;",
      "beat lost while its lane is not taking"),
     ("dispatcher.sv",
-     "assign can_dispatch = free_any && !job_valid_q && !order_valid_q;",
+     "assign can_dispatch = free_any && !handoff_busy_q;",
      "assign can_dispatch = free_any && (!job_valid_q || job_ready) && (!order_valid_q || order_ready);",
      "dispatch while the last header is still being checked"),
 ]
