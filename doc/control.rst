@@ -253,7 +253,8 @@ with an error when either is missing.
 The golden slot is set by ``flow/flash/golden.txt``, which we write by hand
 after the golden release. While it names no commit, as at the release 2.1
 commit, the golden slot takes the checkout's own bitstream, so both slots
-hold one image. Once it names the golden commit, the golden bitstream is
+hold one image. It names the release 2.1 commit (f9b4e0f) since that
+release was made. Once it names the golden commit, the golden bitstream is
 rebuilt from that commit with its committed seed in a clone, and
 ``flow/flash/golden_record.py`` compares its SHA-256 with the record. A
 mismatch stops the target before any image is written, and the error lists

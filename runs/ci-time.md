@@ -189,3 +189,12 @@ seeds of two other commits were routing beside it (load 7.2 on 15
 processors at the start): 58 targets passed, none failed, in 591 s
 (9 min 51 s wall).
 tb-top was the longest target at 554 s, then the three serializer plants at 353 to 363 s each, each a full testbench build.
+
+## Clean clone of commit f9b4e0f (release 2.1)
+
+`.ci/run` from a fresh clone of the release 2.1 commit, with an empty HOME
+and the apt step included, while the four seeds of *Release run 8* and four
+seeds of *Full-size run 23* were routing beside it (load 11.3 on 15
+processors at the start): 58 targets passed, none failed, in 606 s
+(10 min 6 s wall). tb-top was the longest target at 569 s, then
+planted-serializer_rst_low at 355 s and synth-check at 348 s.
