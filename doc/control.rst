@@ -97,6 +97,15 @@ the FIFO's own level passes through two carry chains. A reply is queued
 only when all of it fits (at most 1,082 bytes against 1,100 bytes of room),
 so every push is accepted.
 
+The engine's state register is one-hot, set by a synthesis attribute. In
+the full design, yosys kept its binary encoding, and the state decode ran
+ten LUTs deep into the register's own enable, which was the worst sys_clk
+path on all four seeds of *Full-size run 21* (124.35 to 135.57 MHz). An ARP
+reply byte is taken from a register that follows the 64:1 byte mux a cycle
+behind, so ARP bytes go out every second cycle at most. A simulation check
+stops the run if a byte leaves that register before it has caught up, and
+``planted-arp_byte_unloaded`` shows it firing.
+
 ``phy_reset_n`` is held low for 2^21 sys_clk cycles (16.8 ms) after every
 sys_clk reset and while ``CONTROL[3]`` is set. The PHY must come up in its
 strapped mode (1000BASE-T, RGMII, RX delay off, TX delay off), because the
@@ -331,6 +340,13 @@ VERIFY      5     read 256 bytes and compare with the buffer
 RECONFIGURE 6     with key 0xB007 in [31:16] and FLASH_STATUS[5] set,
                   drive ``reconfig_n`` low for 2^17 cycles (1.05 ms)
 =========== ===== ==============================================
+
+The shifter's ``byte_done`` is registered from the phase before the last,
+which has the same bit count. The end of the data bytes and the buffer byte
+that a VERIFY compares are registered from the byte index of the cycle
+before, since neither the index, the byte count nor the buffer word moves
+while a byte shifts. Three simulation checks compare each register with the
+expression it replaces, and control mutants 8 to 10 show them firing.
 
 The SPI clock is sys_clk / 4 (31.25 MHz) and leaves through USRMCLK, which
 drives the configuration clock pin (it has no user pin, so ``fsc_top`` has no

@@ -1881,7 +1881,10 @@ them would pass every test. The runs below reach each of them, and each
 assertion was seen to fail once on a fault planted in a copy of its file.
 Three of the plants are kept in ``tests/planted`` and run in ``make test`` as
 targets of their own (``mk/planted.mk``), ``planted-engine_reset_stretch``,
-``planted-reply_fill_ignored`` and ``planted-bank_write_place``. Each builds
+``planted-reply_fill_ignored`` and ``planted-bank_write_place``. A fourth,
+``planted-arp_byte_unloaded``, takes the engine's ARP byte register as
+loaded in every cycle, and ``tb-control-eth`` must stop on "sent from a
+stale register" at the first ARP reply. Each builds
 its testbench on the copy and passes only when the run stops on the named
 assertion. The other three plants were run by hand.
 

@@ -128,7 +128,10 @@ CONTROL_MUTANTS := \
   "flash_updater.sv|(address >= 24'hC0_0000)|(address >= 24'hFF_FFFF)|tb_flash" \
   "flash_updater.sv|command[31:16] == RECONFIGURE_KEY && verified|command[31:16] == RECONFIGURE_KEY|tb_flash" \
   "mdio_master.sv|flush       <= 1'b1;|flush       <= 1'b0;|tb_mdio" \
-  "udp_engine.sv|repeat_flag <= op_write && sequence_match;|repeat_flag <= sequence_match;|tb_ethernet"
+  "udp_engine.sv|repeat_flag <= op_write && sequence_match;|repeat_flag <= sequence_match;|tb_ethernet" \
+  "flash_updater.sv|phase == 2'd2 && bit_count == 3'd7;|phase == 2'd1 && bit_count == 3'd7;|tb_flash" \
+  "flash_updater.sv|last_data_byte <= byte_index + 1'b1 == data_bytes;|last_data_byte <= byte_index == data_bytes;|tb_flash" \
+  "flash_updater.sv|sent_byte      <= next_byte;|sent_byte      <= buffer_word[7:0];|tb_flash"
 
 control-mutants:
 	@status=0; index=0; \

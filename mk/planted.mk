@@ -117,3 +117,4 @@ endef
 
 $(eval $(call planted_control,engine_reset_stretch,receive byte offered to the engine in reset))
 $(eval $(call planted_control,reply_fill_ignored,reply byte pushed into a full FIFO))
+$(eval $(call planted_control,arp_byte_unloaded,sent from a stale register))

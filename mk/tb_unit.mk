@@ -39,23 +39,24 @@ $(eval $(call tb_unit_build,common,tb_common,$(TB_COMMON_SOURCES)))
 $(eval $(call tb_unit_build,lane,tb_lane,$(TB_LANE_SOURCES)))
 $(eval $(call tb_unit_build,control_eth,tb_control_eth,$(TB_CONTROL_SOURCES)))
 
-# The Ethernet bench on copies of control.sv with the hand-written plants of
-# tests/planted, checked in mk/planted.mk
-TB_CONTROL_PLANTS := engine_reset_stretch reply_fill_ignored
+# The Ethernet bench on copies of one control file with the hand-written
+# plants of tests/planted, checked in mk/planted.mk
+TB_CONTROL_PLANTS := engine_reset_stretch reply_fill_ignored arp_byte_unloaded
+TB_CONTROL_PLANT_FILE_arp_byte_unloaded := rtl/control/udp_engine.sv
 
 define tb_control_plant
-$(TB_UNIT_DIR)/planted/$(1)/control.sv: rtl/control/control.sv tests/planted/$(1).plant tests/planted/substitute.py
+$(TB_UNIT_DIR)/planted/$(1)/$(notdir $(2)): $(2) tests/planted/$(1).plant tests/planted/substitute.py
 	python3 tests/planted/substitute.py tests/planted/$(1).plant $$@
 
-$(TB_UNIT_DIR)/planted/$(1)/Vtb_control_eth: $(TB_UNIT_DIR)/planted/$(1)/control.sv $(TB_CONTROL_SOURCES)
+$(TB_UNIT_DIR)/planted/$(1)/Vtb_control_eth: $(TB_UNIT_DIR)/planted/$(1)/$(notdir $(2)) $(TB_CONTROL_SOURCES)
 	rm -rf $(TB_UNIT_DIR)/planted/$(1)/obj
 	$(TB_UNIT_VERILATOR) --top-module tb_control_eth -Mdir $(TB_UNIT_DIR)/planted/$(1)/obj \
-	  $$(patsubst rtl/control/control.sv,$$<,$(TB_CONTROL_SOURCES)) \
+	  $$(patsubst $(2),$$<,$(TB_CONTROL_SOURCES)) \
 	  > $(TB_UNIT_DIR)/planted/$(1)/build.log 2>&1 || { tail -n 20 $(TB_UNIT_DIR)/planted/$(1)/build.log; exit 1; }
 	cp $(TB_UNIT_DIR)/planted/$(1)/obj/Vtb_control_eth $$@
 endef
 
-$(foreach plant,$(TB_CONTROL_PLANTS),$(eval $(call tb_control_plant,$(plant))))
+$(foreach plant,$(TB_CONTROL_PLANTS),$(eval $(call tb_control_plant,$(plant),$(or $(TB_CONTROL_PLANT_FILE_$(plant)),rtl/control/control.sv))))
 
 # Run a testbench binary and pass only on its closing tally with no failure
 define tb_unit_run

@@ -98,7 +98,10 @@ module flash_updater (
   logic       sclk;
   logic       start_byte;
 
-  assign byte_done = shifting && phase == 2'd3 && bit_count == 3'd7;
+  // byte_done is registered from the phase before, which holds the same
+  // bit count, so the sequencer's enables start at a flip-flop
+  always_ff @(posedge sys_clk)
+    byte_done <= !sys_reset && shifting && phase == 2'd2 && bit_count == 3'd7;
 
   always_ff @(posedge sys_clk) begin
     if (sys_reset) begin
@@ -150,6 +153,8 @@ module flash_updater (
   logic [17:0] hold_count;
   logic [20:0] poll_count;
   logic [7:0]  opcode_byte;
+  logic        last_data_byte;
+  logic [7:0]  sent_byte;
 
   logic unused_bits;
   assign unused_bits = ^{command[15:4], shift_in[7], read_word[31:24]};
@@ -337,13 +342,13 @@ module flash_updater (
                   spi_buffer_write <= 1'b1;
                   spi_buffer_wdata <= {read_word[23:0], shift_in[6:0], flash_miso};
                 end
-              end else if ({shift_in[6:0], flash_miso} != next_byte) begin
+              end else if ({shift_in[6:0], flash_miso} != sent_byte) begin
                 verify_error <= 1'b1;
               end
             end
             byte_index <= byte_index + 1'b1;
-            if (byte_index + 1'b1 == data_bytes) state <= END_SELECT;
-            else                                 state <= FETCH;
+            if (last_data_byte) state <= END_SELECT;
+            else                state <= FETCH;
           end
         end
 
@@ -438,5 +443,24 @@ module flash_updater (
       endcase
     end
   end
+
+  // The data bytes' end and the byte to verify, from the byte index of the
+  // cycle before. Neither byte_index, data_bytes nor the buffer word moves
+  // while a byte shifts, and byte_done comes 32 cycles after the byte starts.
+  always_ff @(posedge sys_clk) begin
+    last_data_byte <= byte_index + 1'b1 == data_bytes;
+    sent_byte      <= next_byte;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge sys_clk) begin
+    if (byte_done != (shifting && phase == 2'd3 && bit_count == 3'd7))
+      $error("byte_done differs from the shifter's last phase");
+    if (byte_done && state == DATA && last_data_byte != (byte_index + 1'b1 == data_bytes))
+      $error("last data byte flag stale at byte %0d of %0d", byte_index, data_bytes);
+    if (byte_done && state == DATA && sent_byte != next_byte)
+      $error("verify byte %0d compared with a stale buffer byte", byte_index);
+  end
+`endif
 
 endmodule

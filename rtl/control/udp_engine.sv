@@ -59,7 +59,9 @@ module udp_engine #(
     READ_WAIT, BUFFER_FETCH, BUFFER_WAIT, TABLE_WAIT, WORD_BYTES, WORD_DECIDE, TRAILER
   } state_t;
 
-  state_t state;
+  // One-hot, because the binary state's decode was ten LUTs deep into its
+  // own enable in the full design, the worst sys_clk path on every seed
+  (* fsm_encoding = "one-hot" *) state_t state;
 
   // Receive stage
   // The bytes come from a buffer by the RGMII pins, across the die from the
@@ -316,6 +318,9 @@ module udp_engine #(
   logic [5:0]      header_position;
   logic [7:0]      group_byte [8];
   logic [7:0]      arp_byte [64];
+  logic [7:0]      arp_data;
+  logic            arp_loaded;
+  logic            arp_send;
   logic [1:0]      read_delay;
 
   assign reply_header = {
@@ -343,6 +348,23 @@ module udp_engine #(
     for (int j = 0; j < 8; j++) group_byte[j] = header_group[(7 - j) * 8 +: 8];
     for (int k = 0; k < 64; k++) arp_byte[k] = (k <= 41) ? arp_reply[(41 - k) * 8 +: 8] : 8'h00;
   end
+
+  // ARP byte register
+  // The 64:1 byte mux gets a register of its own, so a byte goes out every
+  // second cycle at most. arp_data is a cycle behind header_index, and
+  // arp_loaded says whether it has caught up since the last byte went out.
+  assign arp_send = state == ARP_SEND && tx_ready && arp_loaded;
+
+  always_ff @(posedge sys_clk) begin
+    arp_data   <= arp_byte[header_index[5:0]];
+    arp_loaded <= !sys_reset && !arp_send;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge sys_clk)
+    if (arp_send && arp_data != arp_byte[header_index[5:0]])
+      $error("ARP byte %0d sent from a stale register", header_index);
+`endif
 
   // Bus and table requests
   logic [31:0] step_address;
@@ -442,9 +464,9 @@ module udp_engine #(
         end
 
         ARP_SEND: begin
-          if (tx_ready) begin
+          if (arp_send) begin
             tx_valid     <= 1'b1;
-            tx_data      <= {header_index == 11'd41, arp_byte[header_index[5:0]]};
+            tx_data      <= {header_index == 11'd41, arp_data};
             header_index <= header_index + 1'b1;
             if (header_index == 11'd41) begin
               tx_frame_queued <= 1'b1;
