@@ -480,10 +480,12 @@ that of this line, on which release 2.1 is still being prepared.
        bitstream-sized stand-in with one byte changed is refused, the
        matching one passes, and ``make flash`` writes no image on a
        mismatch. It passes on this line and failed on a copy of the check
-       that never compares. The release record of release 2.1 and the
-       first rebuild against it come with the release and the one after
-       it.
-     - open
+       that never compares. *Release run 8* wrote the record of release
+       2.1 (f9b4e0f), which ``flow/flash/golden.txt`` now holds, and
+       *Golden rebuild 1* (``make flash`` from a clean clone of 2e40467)
+       rebuilt the golden bitstream from f9b4e0f with seed 1, and its
+       SHA-256 matched the record.
+     - covered
    * - U5
      - A later release keeps the 13-bit trapezoid width but changes its
        scale (a 2^-30 step). Its tables pass every reserved-bit check of

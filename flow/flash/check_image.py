@@ -16,7 +16,7 @@ parser.add_argument("image")
 parser.add_argument("--golden", help="bitstream that the golden slot must hold")
 parser.add_argument("--update", help="bitstream that both update slots must hold")
 parser.add_argument("--same", action="store_true",
-                    help="golden and update are one bitstream, as before any golden release")
+                    help="golden and update are one bitstream, as before any golden release or in the golden design")
 args = parser.parse_args()
 sources = {name: open(path, "rb").read() for name, path in (("golden", args.golden), ("update", args.update)) if path}
 
@@ -48,8 +48,9 @@ def configuration(bitstream, folder, name):
 if sources:
     if shutil.which("ecpunpack") is None:
         sys.exit("error: ecpunpack not found, the slots cannot be compared")
-    # A golden image that equals the update is expected only before the
-    # golden release, and anywhere else means the wrong file was given
+    # A golden image that equals the update is expected before the golden
+    # release and in a checkout of the golden design, which the caller says
+    # with --same, and anywhere else means the wrong file was given
     identical = sources.get("golden") is not None and sources.get("golden") == sources.get("update")
     if identical and not args.same:
         sys.exit("error: the golden and update bitstreams are the same file content")
