@@ -376,8 +376,9 @@ Release 2.1 review
 
 Release 2.1 was reviewed in the same way: closure on every seed without
 changing seeds or clocks, the reset of the DDR cells and the registers that
-feed them, and release 2.1 as the golden image. The status of each row is
-that of this line, on which release 2.1 is still being prepared.
+feed them, and release 2.1 as the golden image. Release 2.1 was made from
+f9b4e0f (*Release run 8*), and the status of each row is that of the
+current line.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +462,8 @@ that of this line, on which release 2.1 is still being prepared.
        start against the closed acknowledge below. The dispatcher frees a
        lane only after that acknowledge, so the one-cycle form of the case
        never occurs (8 cycles at the least). The manager rework of release
-       1.1 is not proven.
+       1.1 is not proven. Its proof on the release 2.1 manager is planned
+       under row V1.
      - partly covered
    * - U4
      - At a later release the golden region is rebuilt from the release
@@ -503,3 +505,118 @@ that of this line, on which release 2.1 is still being prepared.
        give F_TABLE_RESERVED with the subfield blanked. The case passes on
        this line (``make test``).
      - covered
+
+Release 2.2 review
+------------------
+
+Release 2.2 was reviewed in the same way: the link state readable over the
+register bus, the boot confirm of the first image that goes only into the
+update region, and the proof of the manager's release 1.1 retiming on the
+golden image. The RTL, proofs and tests of these rows are being written, so
+every row is open, and its covered-by column names the planned test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - The manager retiming of release 1.1 is part of release 2.1, whose
+       checksum is the golden record, and its proof was planned only for
+       release 2.2. Suppose one register copy does not keep its relation,
+       for example a closed acknowledge copy that comes a cycle early, so
+       that segment 1 reads a ring slot before it is written. The fix would
+       then reach only the update region, and every failed update would
+       boot an image that can lose or double pieces. The plan had no way to
+       a corrected golden image.
+     - high
+     - The proof runs on the release 2.1 manager. No board has been made,
+       so if the proof fails, the corrected release becomes the golden
+       image and the golden record moves, with the reason given in the
+       specification and the README.
+     - Planned: ``make equiv-retimed`` on the release 2.1 manager with the
+       rework of release 1.1 (a9453a6, 4751b9a and 085f649), each register
+       copy's relation stated as an assertion and proven with the
+       equivalence, or the pipeline model rerun with those stages. Each
+       proof must fail on its fault in ``tests/cases/equiv_plants.txt``.
+     - open
+   * - V2
+     - Release 2.2 loads with a good CRC, but its register bus does not
+       answer on the board, because of RGMII timing in the new placement
+       or a decoder that locks up. The device falls back to the golden
+       image only when a load fails, so the update stays loaded through
+       every power cycle, and the host can neither rewrite it nor request
+       a reconfiguration. Without cable access the board is lost.
+     - high
+     - The update image holds a boot confirm. It takes no job start until
+       the host writes the confirm key, which the host does after reading
+       VERSION and reading back a flash page. If no confirm arrives within
+       a time on osc_clk that the specification derives, the image asserts
+       the reconfiguration request, and the boot address in the update
+       image names the golden slot. The golden image has no confirm.
+     - Planned top-level cases top_v2_silent_host (``reconfig_n`` asserted
+       at the time-out and not before, and no job start taken) and
+       top_v2_confirmed_host (``reconfig_n`` not asserted through and past
+       the time-out, and the job runs), each seen to fail on a planted
+       fault.
+     - open
+   * - V3
+     - The interferometer clock stops while the sample in use is 550 ns
+       old, and the start-up resets the link 100 ns later. An age kept as
+       link state would read 0, and its maximum, which would have shown the
+       excursion, would be cleared by the restart that the excursion
+       caused. Field service would read a healthy 0 ns for a dead
+       interferometer.
+     - medium
+     - STAGE_AGE and STAGE_AGE_MAX come from the predictor's own age on
+       dac_sclk, the value that blanks stale terms. An interferometer reset
+       does not clear them, the age saturates at full scale, and the
+       maximum is cleared only as a counter is.
+     - Planned top-level case top_v3_ifm_reset_age: an interferometer reset
+       alone in mid-stripe, after which the host reads a STAGE_AGE above
+       2,000 ns and a STAGE_AGE_MAX that holds it, and the first word past
+       the limit is blank.
+     - open
+   * - V4
+     - A CRC error count crosses by toggle. After an odd count the source
+       toggle is 1. The shot clock stops, the link reset clears the toggle,
+       and sys_clk counts an error that did not happen. A COUNTER_CLEAR sent
+       into a stopped ifm_sclk takes effect when the clock returns and
+       erases events counted before it, and a Gray count that jumps from 5
+       to 0 can be read as 6. A slipped alignment gives an error in every
+       shot_sclk cycle, faster than a toggle synchronizer passes them.
+     - medium
+     - Link-side counts run free from configuration, and every link-side
+       register of a crossing is set only at configuration. The sys_clk
+       side keeps a base, loaded by COUNTER_CLEAR and by a sys_clk reset,
+       and reads the count less the base, saturating. Counts that can burst
+       cross as Gray codes.
+     - Planned top-level cases top_v4_shot_retrain, top_v4_ifm_retrain and
+       top_v4_dac_retrain (the counts after two restarts of each link equal
+       the testbench's own) and top_v4_clear_stopped_clock (a clear with a
+       link clock stopped reads zero at once), seen to fail on a plant that
+       resets a link-side crossing register with its link.
+     - open
+   * - V5
+     - An update fails and release 2.1 boots. A host written for release
+       2.2 polls the new age and error registers. What release 2.1 answers
+       at an address it lacks was not stated, and the checksum now freezes
+       it. A zero reads as a healthy link, and an aliased decode would
+       return another register or let a write of release 2.2 land on a
+       register of release 2.1.
+     - medium
+     - The host reads VERSION first after every configuration and uses no
+       register newer than the running image. The specification states,
+       from the release 2.1 RTL, what the golden image answers to a read or
+       write at every address that release 2.2 adds, and the register table
+       gives each register's first release.
+     - Planned testbench tb_control_v21 on the release 2.1 control unit,
+       built from f9b4e0f: a read and a write of every address from 0x080 to 0x0E4, with the
+       answer that the specification states and no release 2.1 register
+       changed.
+     - open
