@@ -27,6 +27,7 @@ model judges every testbench.
 | doc/verification.rst | every testbench and what it checks |
 | doc/rates.rst | measured loop rates per pattern mix |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
+| doc/release_notes.rst | earlier releases, the runs between them and the work after the latest release |
 
 Run records are in runs/, one file per run that decided something.
 
@@ -54,7 +55,7 @@ with its reason.
 | `make full-top` | bitstream of the committed seed once it meets every clock |
 | `make flash` | the field flash image, each slot compared with its source. While flow/flash/golden.txt names no golden commit, both regions hold this checkout's bitstream. Once it names one, the golden bitstream is rebuilt from that commit with its committed seed, and no image is written unless its SHA-256 matches the record |
 | `make pins-same` | the pin plan and every pin line of the constraints against release 1.1 (needs the full history) |
-| `make equiv-retimed` | yosys sequential equivalence of five retimed units against their predecessors, and the dispatch tracker and fetch side by side with their predecessors under SymbiYosys (needs the full history) |
+| `make equiv-retimed` | yosys sequential equivalence of six retimed units against their predecessors, and the dispatch tracker and fetch side by side with their predecessors under SymbiYosys (needs the full history) |
 
 The full-size targets draw placement pictures with Pillow (`python3 -m pip
 install pillow`), and a missing Pillow fails them.
@@ -63,25 +64,36 @@ Make `build` a link to a folder under /var/cache by hand before running;
 it is not committed, and every stage reruns when the content of its inputs
 changes.
 
-## Status
+## Releases
 
-Release 2.1 (f9b4e0f, tag `release-2.1`, *Release run 8*) is the latest
-release and the golden image. `make release` ran from a clean checkout into
-an empty build folder with an empty HOME, and the committed seed 1 and
-seeds 3 and 4 meet every clock, hold too, which is the release rule. Seed 2
-misses loop_clk and osc_clk (known issues). Release 2.1 adds the
-serializer and deserializer reset per edge clock, the closure work of this
-line and the golden image record to release 2.0 (1e1ba43, *Release run 5*),
-whose trapezoid terms and pinout it keeps. Two earlier attempts did not
-make the release: *Release run 6* (6ed8ebc), whose committed seed missed
-loop_clk at 93.73 and dac_sclk at 121.1 MHz, and *Release run 7*
-(480973a), stopped when the build machine's disk filled, which also showed
-a dispatcher mutant whose text had gone stale. Release 1.1 (8d98e73,
-*Release run 4*) is no longer the golden image, and release 1.0 (8f19d14,
-*Release run 1*) missed loop_clk on every seed. Every figure below names the
-run that made it, and every one without a name is from *Release run 8*.
+| Release | Commit | Run record | Tag command |
+|---|---|---|---|
+| 1.0 | 8f19d14 | *Release run 1* | `git tag release-1.0 8f19d14` |
+| 1.1 | 8d98e73 | *Release run 4* | `git tag release-1.1 8d98e73` |
+| 2.0 | 1e1ba43 | *Release run 5* | `git tag release-2.0 1e1ba43` |
+| 2.1 | f9b4e0f | *Release run 8* | `git tag release-2.1 f9b4e0f` |
 
-What release 2.1 meets:
+Each commit is the one that its run record names, and each run was `make
+release` from a clean clone of that commit. The tags are not part of the
+tracked files, so a clone whose origin carries no tags makes them with
+these commands, run in the clone. `git rev-parse release-2.1` then gives
+f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6, the commit that
+flow/flash/golden.txt records. Release 1.0 missed loop_clk on every seed
+and is never put in a golden region. How each release was reached, and the
+work since release 2.1, are in doc/release_notes.rst. Release 2.2 is being
+prepared on this line and has no release run yet.
+
+## Release 2.1
+
+Release 2.1 is f9b4e0f, the latest release and the golden image, which a
+new board carries in both flash regions. `make release` ran from a clean
+clone into an empty build folder with an empty HOME (*Release run 8*). The
+committed seed 1 and seeds 3 and 4 meet every clock, hold too, which is the
+release rule, and seed 2 misses loop_clk and osc_clk (known issues).
+Release 2.1 keeps the trapezoid terms and the pinout of release 2.0 and
+adds the reset of the serializers and deserializers per edge clock, the
+closure work of its line and the golden image record. Every figure in this
+section is from *Release run 8* on f9b4e0f unless it names another run.
 
 - Every unit of the architecture exists in RTL at full width: the 16-pair
   shot link receiver, the interferometer receiver and predictor, the
@@ -104,11 +116,11 @@ What release 2.1 meets:
   osc_clk on the DAC start-up's hold synchronizer (known issues). The DAC
   edge clock runs from CLKOP on its dedicated route.
 - Every listed clock crossing (62 rows, the DDR cell resets among them) is
-  found and within its bound in the routed delays on all four seeds, and
-  the SRAM read capture check finds every data pin in its I/O cell with
-  0.30 ns of setup and 1.07 ns of hold margin (assumed part figures).
+  found and within its bound in the routed delays on all four seeds. The
+  SRAM read capture check finds every data pin in its I/O cell with 0.30 ns
+  of setup and 1.07 ns of hold margin (assumed part figures).
 - Every ODDRX2F and IDDRX2F takes RST from the gearing start-up that owns
-  its edge clock (review rows U1 and U2): ``flow/ddr_resets.py --routed``
+  its edge clock (review rows U1 and U2). ``flow/ddr_resets.py --routed``
   finds all 37 cells on their own start-ups in the routed design of every
   seed (17 on dac_eclk, 16 on shot_eclk, 4 on ifm_eclk), and the bitstream
   packs. The DAC start-up clears the beat, window and pattern registers
@@ -120,27 +132,28 @@ What release 2.1 meets:
   of release 1.1 (``make pins-same``: the plan and all 256 pin lines match
   8d98e73).
 - Each unit meets a third above its clocks out of context on every seed
-  run: the lanes at loop_clk 160.38, 157.48 and 155.47 MHz against 125 with
-  19 multipliers and 10 EBRs each, the dispatcher at 138.89 to 144.65, the
-  manager at loop_clk 125.13, 125.13 and 125.23 and sram_clk 206.65 to
-  234.96 against 125 and 200, the DAC unit at dac_sclk 184.23 to 198.26
-  against 166 on four seeds, the shot link at shot_sclk 181.95 to 187.58
-  against 166.7 and the interferometer receiver at ifm_sclk 163.16 to
-  173.07 against 106.7, and the control and capture units at sys_clk 175.7
-  to 181.5 and 172.6 to 184.0 against 166.7, all on seeds 1 to 3.
+  run. The lanes reach loop_clk 160.38, 157.48 and 155.47 MHz against 125
+  with 19 multipliers and 10 EBRs each, and the dispatcher 138.89 to
+  144.65. The manager reaches loop_clk 125.13, 125.13 and 125.23 and
+  sram_clk 206.65 to 234.96 against 125 and 200. The DAC unit reaches
+  dac_sclk 184.23 to 198.26 against 166 on four seeds, the shot link
+  shot_sclk 181.95 to 187.58 against 166.7, and the interferometer receiver
+  ifm_sclk 163.16 to 173.07 against 106.7. The control and capture units
+  reach sys_clk 175.7 to 181.5 and 172.6 to 184.0 against 166.7. All but
+  the DAC unit ran on seeds 1 to 3.
 - The loop-level rate runs hold 90 M shots per second word for word at 2,
   3, 4 and 16 columns from the specification's smallest sizes (66, 30, 22
   and 22 shots with the manager) to 4,000 shots, and at 4 columns to 10,000
-  shots, with and without trapezoid tables; the nominal mix runs at 96.0 M
+  shots, with and without trapezoid tables. The nominal mix runs at 96.0 M
   (runs/rate-15.md). 204 of 208 cases pass, and the four misses are the
   listed 15,000-shot case and its trapezoid variant.
-- Full-length runs through the pins match the model word for word: two
-  whole 16-column stripes of the nominal mix at 95.73 M shots per second,
-  the same with trapezoid tables and with trapezoid tables, drifting link
-  and reference clocks and a moving stage at 95.67 to 95.70 M, a stripe
-  that fills the next-stripe ring to its 250,000 live pieces (also with
-  trapezoid tables) and the stripe that drains it, and the case one piece
-  over, which latches F_RING_OVERFLOW and blanks.
+- Full-length runs through the pins match the model word for word. Two
+  whole 16-column stripes of the nominal mix run at 95.73 M shots per
+  second, and the same stripes with trapezoid tables, and with trapezoid
+  tables, drifting link and reference clocks and a moving stage, at 95.67
+  to 95.70 M. A stripe fills the next-stripe ring to its 250,000 live
+  pieces (also with trapezoid tables) and the next stripe drains it, and
+  the case one piece over latches F_RING_OVERFLOW and blanks.
 - The CI cases cover 94.8% of the RTL's lines (3,815 of 4,026). The netlist
   smoke test passes top_interior and top_trap_corner on the synthesized
   netlist with the testbench's settings and fails on one changed expected
@@ -149,22 +162,6 @@ What release 2.1 meets:
   (16,824 µs simulated in 2,822 s). The four-state Icarus run shows no
   unknown control output after reset. Every planted fault of the control,
   dispatcher and DAC mutant tables is caught.
-- Closure work since release 2.0: the interferometer framer registers its
-  sync compares (5203d6f), the manager's segment-1 ready has its own reset
-  and job start copies (461ac6d), the dispatch tracker registers its feeder
-  compares in the setup cycle (4531664), the dispatcher fetch keeps its tag
-  RAM in distributed RAM (6e338de), the MDIO master registers its start
-  pulse (585fbf9), the predictor registers its take-over (5cfa235), the
-  dispatch decision reads a hand-off register of its own and each gearing
-  start-up takes a local copy of the oscillator reset (f10cd01). The runs
-  between the releases are *Full-size runs 17 to 22*.
-- Verification added for this release: the PLL model follows the
-  reference's offset and wander and every case checks each PLL output
-  against the reference, while the long runs drift the reference and the
-  link clocks in opposite directions (*Top-level long runs, run 5*); the
-  engine reset, full reply FIFO and bank write-address assertions are
-  reached and fail on their plants; and a close-and-reassign case
-  (top_close_reassign) runs in CI.
 - ``make equiv-retimed`` proves the retimed units equal to the logic they
   replaced: the apply stage, the shot link parser, the capture and control
   registers, the manager's segment-1 copies (queues cut to 8 and 16
@@ -173,13 +170,11 @@ What release 2.1 meets:
 - The committed seed's bitstream packs (1,475,426 bytes, SHA-256
   07b9c6b9...e54ac80b). ``make flash`` put it in both regions of the 16 MB
   flash image, as a new board carries it, and compared each slot with it.
-  flow/flash/golden.txt now records this commit, the checksum and the tool
+  flow/flash/golden.txt records this commit, the checksum and the tool
   versions, so every later ``make flash`` rebuilds the golden bitstream from
   f9b4e0f with seed 1 and refuses it unless the checksum matches (row U4).
   The check word's bits above index and bank are the table format number, 0
-  for releases 2.0 and 2.1 (row U5). Release 1.1 is no longer the golden
-  image: it lacks the serializer reset, and after a failed update it would
-  fault on every trapezoid table. VERSION reads 0x00020001.
+  for releases 2.0 and 2.1 (row U5). VERSION reads 0x00020001.
 - ``make test`` passes 58 of 58 in 606 s from a clean clone of the release
   commit with `.ci/run` and an empty HOME (*CI time*).
 - Every port has its pin, bank and IO type from the Trellis package
@@ -193,36 +188,9 @@ What release 2.1 meets:
   registers, and were not rerun for this release.
 - The trapezoid terms of release 2.0 are unchanged (review rows T1, T3 and
   T4 covered, doc/specification.rst section Trapezoid terms), and so is the
-  golden-image table check: a table word 10 or 11 that is not a
+  golden-image table check. A table word 10 or 11 that is not a
   sign-extended 13-bit term, a nonzero word 12 to 14, or a nonzero table
   format number raises F_TABLE_RESERVED and blanks the subfield.
-
-### On this line after the release
-
-This line follows release 2.1. flow/flash/golden.txt records release 2.1
-as the golden image (2e40467), and ``make flash`` from a clean clone of
-that commit rebuilds the golden bitstream from f9b4e0f and compares it with
-the record (*Golden rebuild 1*): the rebuild is bit-identical to the release bitstream.
-The image check then refused the pair, because that commit's own bitstream
-is the golden one, and ``make flash`` now passes ``--same`` when the two are
-byte-identical after the record check; the image was then written and
-checked. No CI case covers that identical pair.
-
-The UDP engine's state is one-hot, its ARP bytes come from a register of
-their own, and the flash updater registers ``byte_done``, the last data
-byte and the byte to verify (b7590d4). Each new register has a simulation
-check against the expression it replaces, seen to fail on
-``planted-arp_byte_unloaded`` (in ``make test``) and on control mutants 8
-to 10. *Full-size run 23* (b7590d4) raises sys_clk on every seed, to 137.06
-to 145.26 MHz (124.35 to 135.57 in *Full-size run 21*). Its committed seed
-1 and seeds 2 and 4 meet every clock, hold and all 62 crossing rows, and
-seed 3 misses dac_sclk at 116.13 MHz on the reorder unit's fault register,
-placed across the die from the apply stage, which the change does not
-touch. ``make control-ooc`` was not rerun on this change, and no release
-carries it yet.
-
-``make test`` passes 59 of 59 on 19f4de6, the merge of that change (8 min
-45 s beside the golden rebuild).
 
 ## Known issues
 
@@ -231,12 +199,12 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Item | State and reason |
 |---|---|
 | Release rule | Met by release 2.1 (*Release run 8*, f9b4e0f: committed seed 1 and seeds 3 and 4). The aim of every clock on all four seeds is not reached: seed 2 misses loop_clk at 91.47 MHz on the dispatcher fetch's table-switch logic into the clear of its head register (8.81 ns of routing across the die) and osc_clk at 152.65 MHz on the DAC start-up's hold synchronizer, placed 65 columns from the start-up it feeds. Attempts at all four seeds, each from the reports of the run before: the framer and manager changes (*Full-size run 19*, four of four), the dispatcher cuts and serializer reset (*Full-size run 20*, two of four), the predictor's take-over and the dispatcher's hand-off register (*Full-size run 21* and *Release run 8*, three of four each), and the UDP engine and flash updater cuts (*Full-size run 23*, three of four, seed 3 missing dac_sclk at 116.13 MHz on the reorder unit's fault register into the apply stage). The misses move between the dispatcher fetch, the apply stage's fault inputs and the start-ups from seed to seed, and the committed seed stays unchanged. |
-| Interferometer framer | ifm_sclk is met on every seed of *Release run 5* (83.42 to 95.63 MHz), but seed 2 of *Full-size run 16* (de0935c) missed it at 73.67 MHz on the framer's path from the input cells through the sync compare into the frame register's synchronous reset, which synthesis had shared with the strobes placed beside the crossing at the far side of the die (11.89 ns of routing). A framer that registers the sync compares with the beat and shifts in the first beat without a zero fill reaches 172.71, 163.16 and 173.07 MHz out of context on seeds 1 to 3 (against 161.68, 155.01 and 154.37); it is not in release 2.0 and is on this line after it, where the full design meets ifm_sclk at 94.22 to 104.13 MHz on all four seeds of *Full-size run 17*. |
+| Interferometer framer | ifm_sclk is met on every seed of *Release run 5* (83.42 to 95.63 MHz), but seed 2 of *Full-size run 16* (de0935c) missed it at 73.67 MHz on the framer's path from the input cells through the sync compare into the frame register's synchronous reset, which synthesis had shared with the strobes placed beside the crossing at the far side of the die (11.89 ns of routing). A framer that registers the sync compares with the beat and shifts in the first beat without a zero fill reaches 172.71, 163.16 and 173.07 MHz out of context on seeds 1 to 3 (against 161.68, 155.01 and 154.37); it is not in release 2.0 and is in release 2.1. With it the full design meets ifm_sclk at 94.22 to 104.13 MHz on all four seeds of *Full-size run 17*. |
 | Manager size | Manager and SRAM controller: about 16,900 LUT sites and 49 EBRs against the 4,500 and 14 of the unit table (*Full-size run 16*), because of the on-chip next-row buffers and read-ahead. The estimates are not targets. In the placement the manager spreads over half the die. |
 | Unit OOC seeds | ``make links-ooc``, ``make lane-ooc``, ``make dispatch-ooc``, ``make control-ooc`` and ``make pending-ooc`` place on seeds 1 to 3, and ``make dac-ooc`` on seeds 1 to 4, and every unit meets its targets on every seed in *Release run 8*. The manager's loop_clk has the least to spare, 125.13 to 125.23 MHz against 125. Seed 3 of the control unit missed sram_clk at 193.8 MHz out of context on 585fbf9 (runs/control-ooc.md) and reaches 256.1 in *Release run 8*, from a different placement of the same SRAM fault crossing. The control unit was not rerun out of context on b7590d4. |
 | New assertions | All four are reached and each fails on a plant. ``tb-control-eth`` (PHY reset of 16 cycles) offers a request's first byte to the engine 30 cycles after a sys_clk reset, and an engine reset stretched to 64 cycles fails it (``planted-engine_reset_stretch``). With the production PHY reset the condition cannot occur. The same bench fills the reply FIFO to 2,029 of 2,048 bytes behind a transmitter stopped by force. ``tx_open`` alone holds the engine short of full, so the full-FIFO assertion fires only with both flags held high (``planted-reply_fill_ignored``). ``tx_room``'s age is still not proven; two simulation checks (fill count against the FIFO's level, room for the largest reply at each reply's first byte) check its effect. |
 | Reorder fault | ``make dac-smoke`` drives three bad turns (a SHOT opening, an end-marker opening, an IDLE-kind word in a turn), each of which raises F_REORDER and blanks the bad word and every later one, and checks the apply stage's input: no IDLE-kind word, and one BLANK word for the IDLE bad turn. A reorder unit that passes the IDLE word on unchanged fails it (DAC mutant row ``idle_passed``, in ``make full``). |
-| Retimed logic | ``make equiv-retimed`` proves five retimed units equal to what they replaced, from five cycles of agreement on (one for the manager), so the cycles right after configuration are not part of the proof, and the apply stage's multipliers enter as behavioural models. The manager is proven with its on-chip queues cut to 8 and 16 entries and its segment-1 copies tied to the signals they copy, and the dispatch tracker and fetch side by side from the all-zero state, the tracker under one assumption on its inputs. The interferometer predictor did not prove (its accept and phase now load a cycle later; a miter under ``abc pdr`` was still open after 15 minutes), and the framer differs in reset by design. Of the manager's rework of release 1.1, only b59b6f1 proved in a scratch run; a9453a6, 4751b9a and 085f649 leave 17, 239 and 46 pairs unproven, because each keeps a register copy whose relation to the value it copies the induction cannot find (doc/verification.rst, section Equivalence of retimed units). The segment-1 copies of this line are proven on a reduced manager. These were compared in scratch simulations only (0 differences over 2 M and 1.5 M cycles for the predictor and framer, runs/links-ooc.md; 110 runs with resets and job flushes for the manager, runs/pending-ooc.md). The bank write-address assertion is reached by the tb-pending run ``row_refill`` and fails there with ``planted-bank_write_place``. The response FIFO's full-flag assertion cannot fire in the manager (at most 16 reads out, at most 3 entries seen, doc/verification.rst), and ``tb-common`` reaches it. The close-and-reassign case never shows a lane given the next row's subfield in the cycle after it closes, because the dispatcher frees a lane only after the manager's closed acknowledge (8 loop_clk cycles at the least in ten generated cases), so it runs the nearest sequence the design allows. |
+| Retimed logic | ``make equiv-retimed`` proves six retimed units equal to what they replaced by name pairing, from five cycles of agreement on (one for the manager and the predictor's take-over), so the cycles right after configuration are not part of the proof, and the apply stage's multipliers enter as behavioural models. The manager is proven with its on-chip queues cut to 8 and 16 entries and its segment-1 copies tied to the signals they copy, and the dispatch tracker and fetch side by side from the all-zero state, the tracker under one assumption on its inputs. The predictor's take-over (5cfa235) proves against 8af5a83, but its earlier change (2fa7815 against 92daa56), in which accept and phase load a cycle later, did not prove, and a miter under ``abc pdr`` was still open after 15 minutes. The framer (2fa7815) differs in reset by design. Of the manager's rework of release 1.1, only b59b6f1 proved in a scratch run. a9453a6, 4751b9a and 085f649 leave 17, 239 and 46 pairs unproven, because each keeps a register copy whose relation to the value it copies the induction cannot find (doc/verification.rst, section Equivalence of retimed units). The segment-1 copies of release 2.1 are proven on a reduced manager. The predictor's and framer's changes of 2fa7815 and the manager's rework were compared in scratch simulations only, with 0 differences over 2 M and 1.5 M cycles for the predictor and framer (runs/links-ooc.md) and in 110 runs with resets and job flushes for the manager (runs/pending-ooc.md). The bank write-address assertion is reached by the tb-pending run ``row_refill`` and fails there with ``planted-bank_write_place``. The response FIFO's full-flag assertion cannot fire in the manager (at most 16 reads out, at most 3 entries seen, doc/verification.rst), and ``tb-common`` reaches it. The close-and-reassign case never shows a lane given the next row's subfield in the cycle after it closes, because the dispatcher frees a lane only after the manager's closed acknowledge (8 loop_clk cycles at the least in ten generated cases), so it runs the nearest sequence the design allows. |
 | Drift in release 1.1's CI | The board models of release 1.1 rounded every clock period to a whole picosecond, so the offsets that its CI cases set never reached the pins, and the delay-line model passed bits late once a tap exceeded the bit period. Both were fixed for release 2.0 (*Top-level long runs, run 4*), where every release 1.1 case passes with its clocks measured at the set offsets; the release 1.1 commit itself was not run with the fixed models. |
 | Routing time | A seed takes 32 to 107 minutes to route with router1 on this machine (2,419 to 6,406 s in *Release run 2*); router2 did not converge on this design (*Full-size run 6*). |
 | Largest size | ``rate_full_dense_4col_15000`` and its trapezoid variant expect 90 M at 15,000 shots, above the specification's largest size with the manager (11,010 at four columns), and reach 86.6 M. Listed as ``rate-runs`` in tests/known_misses.tsv. |
