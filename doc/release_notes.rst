@@ -81,21 +81,21 @@ one crossing path that the clock plan did not list.
 =================== ======= =====================================================
 Run                 Commit  Outcome
 =================== ======= =====================================================
-Full-size run 12    5732c4b loop_clk met on every seed (95.76 to 104.73 MHz), the
+*Full-size run 12*  5732c4b loop_clk met on every seed (95.76 to 104.73 MHz), the
                             committed seed missing three other clocks
-Full-size run 13    5aef8eb the release rule met for the first time (seeds 1 and
+*Full-size run 13*  5aef8eb the release rule met for the first time (seeds 1 and
                             2), with the manager's request buffers turned into
                             head buffers
-Release run 2       1d771c9 committed seed 1 missed sys_clk at 122.84 MHz
+*Release run 2*     1d771c9 committed seed 1 missed sys_clk at 122.84 MHz
                             (0.14 ns short), and an unlisted sram_clk to sys_clk
                             path into the SRAM controller's host buffer reset
                             failed the crossing check. The row came in 311944a
-Full-size run 14    8a8ab34 dac_sclk met on all four seeds (131.0 to 142.7 MHz)
+*Full-size run 14*  8a8ab34 dac_sclk met on all four seeds (131.0 to 142.7 MHz)
                             with the apply stage's registered ``advance``
-Full-size run 15    3da0082 sys_clk and ifm_sclk met on all four seeds (134.6
+*Full-size run 15*  3da0082 sys_clk and ifm_sclk met on all four seeds (134.6
                             to 140.0 and 88.5 to 100.9 MHz), seed 3 missing
                             sram_core_clk at 145.73 MHz
-Release run 3       108897d every clock met on seeds 1 to 3, and the
+*Release run 3*     108897d every clock met on seeds 1 to 3, and the
                             reorder's loop_clk to dac_sclk reset synchronizer,
                             named after the head buffer it resets, failed the
                             crossing check. 8d98e73 added the name to its row
@@ -209,7 +209,7 @@ registered feeder compares (4531664), the dispatcher fetch's tag RAM in
 distributed RAM (6e338de), the MDIO start register (585fbf9), the
 predictor's registered take-over (5cfa235), and the dispatcher's hand-off
 register with a local copy of the oscillator reset in each gearing start-up
-(f10cd01).
+(f10cd01). The full-size runs of the line are *Full-size runs 17 to 22*.
 
 Release 2.1 also resets every ODDRX2F and IDDRX2F from the gearing start-up
 that owns its edge clock, and clears the registers that feed the DAC
@@ -235,25 +235,25 @@ Verification added on the line:
 =================== ======= =====================================================
 Run                 Commit  Outcome
 =================== ======= =====================================================
-Full-size run 19    741bc8f every clock, hold too, on all four seeds, loop_clk
+*Full-size run 19*  741bc8f every clock, hold too, on all four seeds, loop_clk
                             102.3 to 106.5 MHz, every worst loop_clk path from
                             the dispatcher's job context
-Full-size run 20    afa5168 seeds 1 and 3 met every clock. Seed 2 missed
+*Full-size run 20*  afa5168 seeds 1 and 3 met every clock. Seed 2 missed
                             loop_clk at 93.3 MHz on the dispatcher's order
                             register and seed 4 dac_sclk at 119.8 on the
                             predictor's take-over
-Release run 6       6ed8ebc committed seed 1 missed loop_clk at 93.73 and
+*Release run 6*     6ed8ebc committed seed 1 missed loop_clk at 93.73 and
                             dac_sclk at 121.1 MHz. Every seed failed the
                             crossing check on 148 routed DDR cell paths, which
                             the table lists since. The production netlist run
                             passed in 2,510 s
-Full-size run 21    5cfa235 seeds 1 to 3 met every clock, seed 4 missed
+*Full-size run 21*  5cfa235 seeds 1 to 3 met every clock, seed 4 missed
                             sys_clk at 124.35 MHz on the UDP engine
-Release run 7       480973a stopped after 40 minutes when the build
+*Release run 7*     480973a stopped after 40 minutes when the build
                             machine's disk filled. Dispatcher mutant 14 still
                             searched for the text that f10cd01 had changed,
                             which f9b4e0f fixes
-Release run 8       f9b4e0f release rule met by seeds 1, 3 and 4
+*Release run 8*     f9b4e0f release rule met by seeds 1, 3 and 4
 =================== ======= =====================================================
 
 Release 2.1 is f9b4e0f (*Release run 8*, 2 h 19 min), and its figures are
