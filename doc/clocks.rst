@@ -364,6 +364,10 @@ DDR cell resets                osc_clk              dac_sclk, dac_eclk,  none (c
 fault latched                  sys_clk              dac_sclk             sync_bit                     ``control_unit.fault_to_dac.*``                        period
 watchdog beats                 sys_clk, dac_sclk    osc_clk              sync_bit                     ``control_unit.clock_watchdog.sync_sys_beat.*``        period
                                                                                                       ``control_unit.clock_watchdog.sync_dac_beat.*``
+boot confirm request           sys_clk              osc_clk              sync_bit                     ``control_unit.boot.sync_confirm.*``                   period
+updater reconfiguration        sys_clk              osc_clk              sync_bit                     ``control_unit.boot.sync_reconfigure.*``               period
+boot confirmed and time-out    osc_clk              sys_clk              sync_bit                     ``control_unit.boot.sync_confirmed.*``                 period
+                                                                                                      ``control_unit.boot.sync_timed_out.*``
 ring high-water mark           loop_clk             sys_clk              sync_bit per Gray bit        ``control_unit.g_ring_sync*``                          skew
 capture arm                    sys_clk              dac_sclk             pulse_sync                   ``capture_unit.arm_sync.*``                            period
 capture mode and length        sys_clk              dac_sclk             static while the arm crosses ``capture_unit.window_state*``                         period

@@ -9,8 +9,8 @@ CONTROL_COMMON := rtl/common/fsc_pkg.sv rtl/control/control_pkg.sv \
 
 CONTROL_RTL := rtl/control/rgmii_rx.sv rtl/control/rgmii_tx.sv rtl/control/udp_engine.sv \
   rtl/control/fault_crossing.sv rtl/control/supervisor.sv rtl/control/watchdog.sv \
-  rtl/control/flash_updater.sv rtl/control/mdio_master.sv rtl/control/control_registers.sv \
-  rtl/control/control.sv
+  rtl/control/flash_updater.sv rtl/control/boot_confirm.sv rtl/control/mdio_master.sv \
+  rtl/control/control_registers.sv rtl/control/control.sv
 
 CAPTURE_RTL := rtl/capture/capture.sv
 
@@ -31,7 +31,7 @@ control-lint:
 	  $(CONTROL_COMMON) $(CAPTURE_RTL)
 
 # Testbenches
-CONTROL_TESTS := tb_supervisor tb_flash tb_mdio
+CONTROL_TESTS := tb_supervisor tb_flash tb_mdio tb_boot_confirm
 CONTROL_TB_MODELS := tests/control/flash_model.sv tests/tb/top/mdio_phy.sv
 
 $(CONTROL_BUILD)/sim/%.vvp: tests/control/%.sv $(CONTROL_TB_MODELS) $(CONTROL_COMMON) $(CONTROL_RTL) $(CAPTURE_RTL) $(CONTROL_PRIMITIVES)

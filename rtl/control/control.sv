@@ -7,6 +7,7 @@ module control
   parameter logic [31:0] BOARD_IP         = 32'hC0_A8_01_32,
   parameter logic [15:0] UDP_PORT         = 16'd7301,
   parameter int          PHY_RESET_CYCLES = 1 << 21,
+  parameter longint      BOOT_TIMEOUT_CYCLES = 64'd106_800_000_000,
   parameter int          TXC_DELAY_TAPS   = 80,
   parameter int          RX_DELAY_TAPS    = 28,
   parameter int          MDC_DIVIDER      = 52
@@ -68,6 +69,9 @@ module control
   output logic [31:0]           capture_wdata,
   input  logic [31:0]           capture_rdata,
   output logic [FAULT_BITS-1:0] fault_event,
+
+  // BOOT_CONFIRM read bits, sys_clk
+  output logic [4:0]            boot_status,
 
   // RGMII and PHY pads
   input  logic                  rgmii_rxc,
@@ -333,6 +337,9 @@ module control
   logic        flash_done;
   logic        flash_verified;
   logic [23:0] flash_jedec_id;
+  logic        flash_page_read;
+  logic        flash_reconfigure;
+  logic        boot_confirmed;
   logic        mdio_start;
   logic        mdio_write;
   logic [4:0]  mdio_phy_address;
@@ -362,6 +369,7 @@ module control
     .flash_command_write, .flash_command, .flash_address, .flash_buffer_write,
     .flash_buffer_address, .flash_buffer_rdata, .flash_busy, .flash_refused,
     .flash_verify_error, .flash_timed_out, .flash_done, .flash_verified, .flash_jedec_id,
+    .job_start_allowed(boot_confirmed),
     .mdio_start, .mdio_write, .mdio_phy_address, .mdio_register_address, .mdio_write_data,
     .mdio_busy, .mdio_read_data, .mdio_no_response, .phy_interrupt(!phy_int_sync_n),
     .capture_write, .capture_read, .capture_address, .capture_wdata, .capture_rdata
@@ -374,7 +382,16 @@ module control
     .buffer_wdata(bus_wdata), .buffer_rdata(flash_buffer_rdata),
     .busy(flash_busy), .refused(flash_refused), .verify_error(flash_verify_error),
     .timed_out(flash_timed_out), .done(flash_done), .verified(flash_verified),
-    .jedec_id(flash_jedec_id), .flash_cs_n, .flash_mosi, .flash_miso, .reconfig_n
+    .jedec_id(flash_jedec_id), .page_read(flash_page_read), .reconfigure(flash_reconfigure),
+    .flash_cs_n, .flash_mosi, .flash_miso
+  );
+
+  // Boot confirm and the reconfiguration pin
+  boot_confirm #(.TIMEOUT_CYCLES(BOOT_TIMEOUT_CYCLES)) boot (
+    .sys_clk, .sys_reset, .osc_clk,
+    .bus_write, .bus_read, .bus_address, .bus_key(bus_wdata[31:16]),
+    .flash_page_read, .flash_reconfigure,
+    .confirmed(boot_confirmed), .status(boot_status), .reconfig_n
   );
 
   // PHY management

@@ -52,6 +52,9 @@ module control_registers
   input  logic                  flash_verified,
   input  logic [23:0]           flash_jedec_id,
 
+  // Boot confirm
+  input  logic                  job_start_allowed,
+
   // MDIO master and PHY interrupt
   output logic                  mdio_start,
   output logic                  mdio_write,
@@ -166,8 +169,9 @@ module control_registers
       if (write_pending) begin
         case (write_slot)
           A_CONTROL[6:2]: begin
-            // A job start empties the loop, so it is refused while the beam may be on
-            job_start         <= write_data[0] && !beam_request;
+            // A job start empties the loop, so it is refused while the beam
+            // may be on, and before the host has confirmed the image
+            job_start         <= write_data[0] && !beam_request && job_start_allowed;
             clear_all         <= write_data[1];
             beam_enable       <= write_data[2] && !write_data[0];
             phy_reset_request <= write_data[3];

@@ -34,12 +34,13 @@ module flash_updater (
   output logic        done,
   output logic        verified,
   output logic [23:0] jedec_id,
+  output logic        page_read,
+  output logic        reconfigure,
 
   // Flash pins
   output logic        flash_cs_n,
   output logic        flash_mosi,
-  input  logic        flash_miso,
-  output logic        reconfig_n
+  input  logic        flash_miso
 );
 
   localparam logic [3:0] CMD_READ_ID     = 4'd1;
@@ -187,8 +188,9 @@ module flash_updater (
       done               <= 1'b0;
       verified           <= 1'b0;
       jedec_id           <= '0;
+      page_read          <= 1'b0;
       flash_cs_n         <= 1'b1;
-      reconfig_n         <= 1'b1;
+      reconfigure        <= 1'b0;
       start_byte         <= 1'b0;
       shift_out          <= '0;
       operation          <= '0;
@@ -208,6 +210,7 @@ module flash_updater (
     end else begin
       start_byte       <= 1'b0;
       spi_buffer_write <= 1'b0;
+      page_read        <= 1'b0;
 
       case (state)
         IDLE: begin
@@ -259,9 +262,9 @@ module flash_updater (
               end
               CMD_RECONFIGURE: begin
                 if (command[31:16] == RECONFIGURE_KEY && verified) begin
-                  busy       <= 1'b1;
-                  reconfig_n <= 1'b0;
-                  hold_count <= RECONFIG_HOLD[17:0];
+                  busy        <= 1'b1;
+                  reconfigure <= 1'b1;
+                  hold_count  <= RECONFIG_HOLD[17:0];
                   state      <= RECONFIGURE;
                 end else begin
                   refused <= 1'b1;
@@ -361,9 +364,10 @@ module flash_updater (
               poll_count <= '0;
               state      <= POLL_GAP_WAIT;
             end else begin
-              busy  <= 1'b0;
-              done  <= 1'b1;
-              state <= IDLE;
+              busy      <= 1'b0;
+              done      <= 1'b1;
+              page_read <= operation == CMD_READ_PAGE;
+              state     <= IDLE;
               if (operation == CMD_VERIFY_PAGE) verified <= !verify_error;
             end
           end
@@ -434,10 +438,10 @@ module flash_updater (
         default: begin
           hold_count <= hold_count - 1'b1;
           if (hold_count == 18'd0) begin
-            reconfig_n <= 1'b1;
-            busy       <= 1'b0;
-            done       <= 1'b1;
-            state      <= IDLE;
+            reconfigure <= 1'b0;
+            busy        <= 1'b0;
+            done        <= 1'b1;
+            state       <= IDLE;
           end
         end
       endcase

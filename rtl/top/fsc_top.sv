@@ -12,6 +12,8 @@ module fsc_top
   parameter int SHOT_OBSERVE_BEATS = 64,
   parameter int DAC_TRAIN_FRAMES   = 1024,
   parameter int PHY_RESET_CYCLES   = 1 << 21,
+  // Boot confirm time-out in osc_clk cycles, shortened only in simulation
+  parameter longint BOOT_TIMEOUT_CYCLES = 64'd106_800_000_000,
   // Next-stripe ring limit in pieces, reduced only in simulation
   parameter int STRIPE_LIMIT       = 250000
 ) (
@@ -666,7 +668,7 @@ module fsc_top
   // Control: Ethernet, register bus, PHY management, flash updater and supervisor
   logic mdio_out, mdio_oe, mdio_in;
 
-  control #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) control_unit (
+  control #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES), .BOOT_TIMEOUT_CYCLES(BOOT_TIMEOUT_CYCLES)) control_unit (
     .sys_clk(sys_clk),
     .sys_reset(sys_reset_unit[2]),
     .flash_reset(sys_reset_unit[3]),
@@ -712,6 +714,7 @@ module fsc_top
     .capture_wdata(capture_wdata),
     .capture_rdata(capture_rdata),
     .fault_event(fault_event),
+    .boot_status(),
     .rgmii_rxc(rgmii_rxc),
     .rgmii_rxd(rgmii_rxd),
     .rgmii_rx_ctl(rgmii_rx_ctl),

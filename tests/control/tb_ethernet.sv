@@ -57,6 +57,7 @@ module tb_ethernet;
   logic [31:0] capture_rdata = '0;
   logic [FAULT_BITS-1:0] fault_event;
   logic        flash_cs_n, flash_mosi, reconfig_n;
+  logic [4:0]  boot_status;
 
   control #(.PHY_RESET_CYCLES(200), .TXC_DELAY_TAPS(0)) dut (
     .sys_clk, .sys_reset, .flash_reset(sys_reset), .osc_clk, .osc_reset, .dac_sclk, .dac_reset(1'b0), .pll_locked(1'b1),
@@ -69,9 +70,9 @@ module tb_ethernet;
     .tblr_valid, .tblr_ready, .tblr_addr, .tblr_rsp_valid, .tblr_rsp_data, .tblr_rsp_perr,
     .ring_high_water_gray(18'h0),
     .capture_write, .capture_read, .capture_address, .capture_wdata, .capture_rdata, .fault_event,
-    .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .phy_reset_n,
+    .boot_status, .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .phy_reset_n,
     .mdc(), .mdio_out(), .mdio_oe(), .mdio_in(1'b1), .phy_int_n(1'b1),
-    .flash_cs_n, .flash_mosi, .flash_miso(1'b1), .reconfig_n
+    .flash_cs_n, .flash_mosi, .flash_miso(1'b0), .reconfig_n
   );
 
   // Capture window stand-in: reads return a pattern of the offset on the
@@ -444,6 +445,30 @@ module tb_ethernet;
     check(reply_status == 32'h0 && cfg.pitch == 12'd1500, "write with a new sequence number executes");
     transact(32'h301, READ, 1, 32'h018, none, "read with the last sequence number");
     check(reply_status == 32'h0 && reply_data.size() == 1 && reply_data[0] == 1500, "reads always execute");
+
+    // Boot confirm
+    // The ID and VERSION read above counts. MISO is held low here, so the
+    // flash reads as idle and its page as zeros.
+    starts_before = job_starts;
+    words = {32'h1};
+    transact(32'h3F0, WRITE, 1, 32'h008, words, "job start before the confirm");
+    repeat (4) @(posedge sys_clk);
+    check(job_starts == starts_before, "job start ignored before the confirm");
+    words = {32'hC0DE_0000};
+    transact(32'h3F1, WRITE, 1, 32'h080, words, "key before a flash READ");
+    repeat (4) @(posedge sys_clk);
+    check(boot_status == 5'b00110, $sformatf("key before a flash READ refused, BOOT_CONFIRM %05b", boot_status));
+    words = {32'h0, 32'h4};
+    transact(32'h3F2, WRITE, 2, 32'h040, words, "flash READ at 0");
+    for (int poll = 0; poll < 200 && !boot_status[3]; poll++) begin
+      repeat (200) @(posedge sys_clk);
+      transact(32'h3F3 + poll, READ, 1, 32'h048, none, "FLASH_STATUS");
+    end
+    check(boot_status == 5'b01110, $sformatf("flash READ completed, BOOT_CONFIRM %05b", boot_status));
+    words = {32'hC0DE_0000};
+    transact(32'h3C0, WRITE, 1, 32'h080, words, "confirm key");
+    repeat (8) @(posedge sys_clk);
+    check(boot_status == 5'b01101 && reconfig_n, $sformatf("key taken, BOOT_CONFIRM %05b", boot_status));
 
     // Events
     starts_before = job_starts;

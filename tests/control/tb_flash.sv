@@ -27,13 +27,20 @@ module tb_flash;
   logic        busy, refused, verify_error, timed_out, done, verified;
   logic [23:0] jedec_id;
   logic        flash_cs_n, flash_mosi, flash_miso, reconfig_n;
+  logic        page_read, reconfigure;
+  int          page_reads = 0;
 
   flash_updater dut (
     .sys_clk, .sys_reset, .command_write, .command, .flash_address,
     .buffer_write, .buffer_address, .buffer_wdata, .buffer_rdata,
     .busy, .refused, .verify_error, .timed_out, .done, .verified, .jedec_id,
-    .flash_cs_n, .flash_mosi, .flash_miso, .reconfig_n
+    .page_read, .reconfigure, .flash_cs_n, .flash_mosi, .flash_miso
   );
+
+  // The pin as the control unit drives it, apart from the boot time-out
+  assign reconfig_n = !reconfigure;
+
+  always @(posedge sys_clk) if (page_read) page_reads++;
 
   flash_model flash (.cs_n(flash_cs_n), .sclk(dut.sclk), .mosi(flash_mosi), .miso(flash_miso));
 
@@ -131,8 +138,10 @@ module tb_flash;
     issue({28'h0, VERIFY}, 24'h3F_FF00);
     check(done && verify_error && !verified, "verify fails on a different page and disarms");
     fill_buffer(0);
+    check(page_reads == 0, "no page read reported before the first READ_PAGE");
     issue({28'h0, READ_PAGE}, 24'h3F_FF00);
     check(done, "read page done");
+    check(page_reads == 1, $sformatf("one page read reported, %0d seen", page_reads));
     for (int i = 0; i < 64; i++) begin
       @(posedge sys_clk) buffer_address <= i[5:0];
       @(posedge sys_clk);
