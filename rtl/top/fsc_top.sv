@@ -714,7 +714,10 @@ module fsc_top
     .capture_wdata(capture_wdata),
     .capture_rdata(capture_rdata),
     .fault_event(fault_event),
+    // Boot confirm bits that no register reads yet
+    /* verilator lint_off PINCONNECTEMPTY */
     .boot_status(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .rgmii_rxc(rgmii_rxc),
     .rgmii_rxd(rgmii_rxd),
     .rgmii_rx_ctl(rgmii_rx_ctl),
