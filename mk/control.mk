@@ -112,10 +112,12 @@ control-flash-image:
 	flow/flash/assemble.sh $(GOLDEN_BIT) $(UPDATE_BIT) $(CONTROL_BUILD)/flash/flash_image.bin
 
 # Flash layout of the control page against the updater and the image scripts,
-# then the checker against planted faults
+# then the checker against planted faults, and the image check's boot
+# addresses on stand-in bitstreams
 control-flash-layout:
 	python3 flow/flash/check_layout.py
 	python3 flow/flash/check_layout.py --self-test
+	python3 flow/flash/test_check_image.py $(CONTROL_BUILD)/flash-check
 
 TEST_TARGETS += control-lint control-test control-flash-layout
 FULL_TARGETS += control-ooc

@@ -35,7 +35,7 @@ for base in (0x000000, SLOT, 2 * SLOT):
 # ecpmulti writes each bitstream again with a boot address of its own, so a
 # slot is compared with its source as configurations, unpacked by ecpunpack,
 # apart from the comment and the boot address
-def configuration(bitstream, folder, name):
+def configuration(bitstream, folder, name, keep_boot=False):
     path = os.path.join(folder, name + ".bit")
     body = bitstream.lstrip(b"\xff")
     open(path, "wb").write((b"\xff" if body.startswith(b"\x00") else b"\xff\x00\x00\xff\xff\xff\xff") + body)
@@ -43,6 +43,8 @@ def configuration(bitstream, folder, name):
     if result.returncode != 0:
         sys.exit(f"error: ecpunpack failed on {name}: {result.stderr.strip()[-200:]}")
     lines = open(path + ".config").read().splitlines()
+    if keep_boot:
+        return lines
     return [line for line in lines if not line.startswith((".comment", "word: BOOTADDR"))]
 
 if sources:
@@ -70,4 +72,32 @@ if sources:
 if image[JUMP_PAGE:].find(JUMP_TO_GOLDEN) < 0:
     sys.exit("error: jump page does not name the golden slot at 0x400000")
 
-print(f"{args.image}: update at 0x000000 and 0x800000, golden at 0x400000, jump at 0xFFFF00")
+# Boot address of the next reconfiguration request, in 64 KB units. The
+# update must name the golden slot, because the boot confirm's time-out
+# relies on that request to leave an update that nobody can reach.
+NEXT_BOOT = {0x000000: SLOT, SLOT: 2 * SLOT, 2 * SLOT: 0x000000}
+
+
+def boot_address(slot_image, folder, name):
+    lines = [line for line in configuration(slot_image, folder, name, keep_boot=True)
+             if line.startswith("word: BOOTADDR")]
+    if len(lines) > 1:
+        sys.exit(f"error: {name} has {len(lines)} boot address words")
+    if not lines:
+        return 0
+    bits = lines[0].split()[-1]
+    if len(bits) != 8 or set(bits) - {"0", "1"}:
+        sys.exit(f"error: {name}: boot address word not understood: {lines[0]}")
+    return int(bits, 2) << 16
+
+
+if shutil.which("ecpunpack") is None:
+    sys.exit("error: ecpunpack not found, the boot addresses cannot be read")
+with tempfile.TemporaryDirectory() as folder:
+    for base, wanted in NEXT_BOOT.items():
+        found = boot_address(image[base:base + SLOT].rstrip(b"\xff"), folder, f"boot_{base:06x}")
+        if found != wanted:
+            sys.exit(f"error: the image at {base:#08x} names {found:#08x} for the next reconfiguration, not {wanted:#08x}")
+
+print(f"{args.image}: update at 0x000000 and 0x800000, golden at 0x400000, jump at 0xFFFF00, "
+      "reconfiguration from the update to the golden slot")

@@ -222,6 +222,26 @@ module rgmii_host #(
     value = ok ? reply_words[3] : 32'h0;
   endtask
 
+  // Boot confirm after every configuration: VERSION, a flash READ of the
+  // page at 0 and then the key, before any job start
+  task automatic confirm_boot(output bit ok);
+    logic [31:0] value;
+    bit step;
+    read_register(16'h004, value, ok);
+    write_register(16'h040, 32'h0, step);
+    ok &= step;
+    write_register(16'h044, 32'h4, step);
+    ok &= step;
+    value = 32'h1;
+    for (int i = 0; i < 100 && step && value[0]; i++) begin
+      #(2us);
+      read_register(16'h048, value, step);
+    end
+    ok &= step && value[4] && !value[0];
+    write_register(16'h080, 32'hC0DE_0000, step);
+    ok &= step;
+  endtask
+
   // The board answers once its PHY reset is over; poll the ID register
   task automatic wait_link();
     logic [31:0] value;

@@ -61,12 +61,17 @@
 
 module tb_top #(
   // Next-stripe ring limit of the build, reduced for the ring limit cases
-  parameter int STRIPE_LIMIT = 250000
+  parameter int STRIPE_LIMIT = 250000,
+  // Boot confirm time-out of the build in osc_clk cycles (846 us at 155
+  // MHz), four times the latest confirm of the CI cases over the network
+  parameter longint BOOT_TIMEOUT_CYCLES = 64'd131_072
 );
   import fsc_pkg::*;
 
   // Register addresses
   localparam logic [15:0] R_ID           = 16'h000;
+  localparam logic [15:0] R_VERSION      = 16'h004;
+  localparam logic [15:0] R_BOOT_CONFIRM = 16'h080;
   localparam logic [15:0] R_CONTROL      = 16'h008;
   localparam logic [15:0] R_FAULT        = 16'h010;
   localparam logic [15:0] R_PITCH        = 16'h018;
@@ -195,7 +200,7 @@ module tb_top #(
 `else
   fsc_top #(
     .SHOT_OBSERVE_BEATS(4), .DAC_TRAIN_FRAMES(64), .PHY_RESET_CYCLES(256),
-    .STRIPE_LIMIT(STRIPE_LIMIT)
+    .BOOT_TIMEOUT_CYCLES(BOOT_TIMEOUT_CYCLES), .STRIPE_LIMIT(STRIPE_LIMIT)
   ) dut (.*);
 `endif
 
@@ -2510,6 +2515,7 @@ module tb_top #(
     checks++;
     if (value != 32'h4653_4301) fail($sformatf("ID reads %h", value));
 
+    confirm_boot();
     configure();
     start_job();
 
@@ -2737,6 +2743,33 @@ module tb_top #(
       #(1us);
       register_read(R_FLASH_STATUS, status);
     end
+  endtask
+
+  // Boot confirm
+  // The host reads VERSION and one flash page and then writes the key,
+  // after every configuration and before its first job start.
+  task automatic confirm_boot();
+    logic [31:0] status;
+    realtime started;
+    started = $realtime;
+    if (use_network) begin
+`ifndef TB_FOUR_STATE
+      bit ok;
+      host.confirm_boot(ok);
+      if (!ok) fail("the host's boot confirm got no reply or a failed flash READ");
+`endif
+    end else begin
+      register_read(R_VERSION, status);
+      flash_command(FLASH_READ_PAGE, 24'h0, status);
+      check(status[4] && !status[0], $sformatf("flash READ for the boot confirm: FLASH_STATUS %02h", status[5:0]));
+      register_write(R_BOOT_CONFIRM, 32'hC0DE_0000);
+    end
+`ifndef TB_NETLIST
+    repeat (8) @(posedge `TB_SYS_CLK);
+    check(`TB_CONTROL.boot_status == 5'b01101,
+          $sformatf("BOOT_CONFIRM bits %05b after the confirm", `TB_CONTROL.boot_status));
+`endif
+    $display("%t boot confirmed in %0t", $realtime, $realtime - started);
   endtask
 
   // Status bits: [0] busy, [1] refused, [2] verify error, [3] time-out, [4] done, [5] verified
