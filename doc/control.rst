@@ -19,7 +19,8 @@ rgmii_rx_clk          125 MHz        RGMII capture, framing, FCS check (``rgmii_
 sys_clk               125 MHz        protocol engine, registers, supervisor, transmit,
                                      MDIO master, flash updater, capture readout and
                                      counters
-osc_clk               about 155 MHz  watchdog (OSCG, instantiated by the top level)
+osc_clk               about 155 MHz  watchdog, boot confirm timer and the ``reconfig_n``
+                                     flop (OSCG, instantiated by the top level)
 dac_sclk              125 MHz        ``fault_latched`` output, capture window, word counts
 shot_sclk, ifm_sclk,  as supplied    source side of the fault pulse crossings
 loop_clk, sram_clk
@@ -299,10 +300,19 @@ block RAM initialised and ecpmulti's 256 bytes of padding), and the updater
 refuses exactly the refused rows. Its ``--self-test`` plants five faults and
 requires each to be reported.
 
+``flow/flash/check_image.py`` also reads the boot address of every slot
+with ``ecpunpack`` and fails unless the update names the golden slot, the
+golden image names 0x800000 and the second copy names 0, as the table below
+gives them. ``flow/flash/test_check_image.py`` (in ``make
+control-flash-layout``) assembles an image from two empty-device
+bitstreams, which must pass, and two copies with slots swapped, which hold
+the same configurations under the wrong boot addresses and must fail.
+
 Note that the device's fallback itself is not simulated. The testbenches
 stop at the pins: they check what the updater writes, that the golden slot
-is never touched and that ``reconfig_n`` falls only after a passing verify,
-but no model loads a bitstream, checks its CRC or reads the jump page.
+is never touched and that ``reconfig_n`` falls only after a passing verify
+or at the boot time-out, but no model loads a bitstream, checks its CRC,
+reads the jump page or follows a boot address.
 
 The host writes a new image slice by slice: erase each 64 KB sector, fill the
 page buffer and program each page. Every command first reads RDSR until WIP
@@ -360,6 +370,78 @@ of the HADES Experiment at GSI" (section IV.B, configuration procedure).
 The bank 8 SPI pins must stay user I/O after configuration, which the top
 level's bitstream options set.
 
+Boot confirm and reconfiguration
+--------------------------------
+
+``boot_confirm`` keeps the confirm of release 2.2 (*Field stitching
+corrector specification*, section Boot confirm). Its sys_clk half decodes
+the register bus itself: a read strobe at 0x004 sets the VERSION flag, the
+updater's ``page_read`` pulse (a READ_PAGE that has ended) sets the flash
+flag, and a write strobe at 0x080 is checked against the key and both
+flags. A taken key sets a request level, which crosses into osc_clk. The
+osc_clk half holds a 37-bit count from configuration, the confirm and the
+time-out, and decides between the last two. The confirm and the time-out
+cross back into sys_clk, where the confirm gates ``CONTROL[0]`` in
+``control_registers`` and both are shown in ``boot_status``. None of these
+flip-flops has a reset. Each starts from its configuration value, which is
+how a confirm survives a sys_clk reset and the timer runs with no PLL.
+
+The timer's compare is registered one count ahead, so the time-out flop
+takes its enable from a flop and the counter's carry chain ends in its own
+register. The RECONFIGURE request of the updater, a sys_clk level held for
+2^17 cycles, crosses into osc_clk beside the confirm and meets the time-out
+in the osc_clk flop that drives ``reconfig_n`` through an inverter.
+
+``reconfig_n`` drives the board's reset supervisor, which reconfigures the
+device from the boot address of the running image. ``assemble.sh`` gives
+each slot the next one in the flash:
+
+=========================== ==================== ================================
+Running image               Loaded from          Next reconfiguration loads
+=========================== ==================== ================================
+update                      0x000000             golden image at 0x400000
+golden image                0x400000             second update copy at 0x800000
+second update copy          0x800000             update at 0x000000
+=========================== ==================== ================================
+
+After power-on the device always loads from 0x000000, and the jump page
+sends it to the golden slot only when that load fails. A time-out in the
+update therefore loads the golden image. A time-out in the second copy
+loads the update at 0x000000 first, which holds the same image, so an
+unreachable image written to both slots falls back to the golden image
+after two time-outs.
+
+Field update
+~~~~~~~~~~~~
+
+The host writes a new release in these steps. Both update slots take the
+bytes that ``make flash`` placed in them, because each slot's bytes carry
+its own boot address.
+
+1. Read VERSION. The running image is the golden one if it reads
+   0x00020001 (release 2.1).
+2. Erase and program the update slot (0x000000) and the second copy
+   (0x800000) as in section Flash updater, and VERIFY every page of both.
+3. Write ``FLASH_COMMAND = 0xB0070006`` (RECONFIGURE). From the golden image
+   this loads the second copy. From an update it loads the golden image
+   first, and the host then VERIFYs one page, which arms RECONFIGURE again,
+   and reconfigures once more.
+4. Once the board answers, read VERSION. It must name the new release.
+5. Read back one flash page (``FLASH_COMMAND = 4`` and FLASH_STATUS until
+   [4] done). The page at 0x000000 is a good choice, because it also shows
+   that the update slot holds the new image.
+6. Write ``BOOT_CONFIRM = 0xC0DE0000`` and read BOOT_CONFIRM until [0] is
+   set. From then on the new release takes job starts, and the start-up
+   sequence of the register map continues with the tables.
+
+If the new release cannot be reached, the host hears nothing after step 3
+until the time-out, and then finds the golden image: VERSION reads
+0x00020001, address 0x080 reads zero and ignores writes, and job starts
+are taken without a confirm. The host then reports the failed update and
+runs only jobs whose tables are in format 0. At the next power-on the
+device loads the failed update again from 0x000000 and falls back after
+one more time-out, until the host writes a working release.
+
 Capture and counters
 --------------------
 
@@ -413,6 +495,8 @@ ring_high_water_gray   in  18         any          from the manager, Gray-coded
 capture_*              out            sys_clk      register window 0x100-0x1FF to ``capture``
 capture_rdata          in  32         sys_clk      two cycles after ``capture_read``
 fault_event            out 24         sys_clk      one cycle per counted fault, to ``capture``
+boot_status            out 5          sys_clk      BOOT_CONFIRM bits [4:0], for the register
+                                                   read path
 ====================== === ========== ============ ==========================================
 
 ``capture``:
@@ -478,8 +562,21 @@ time-out, and three requests at the smallest gap.
 The top-level cases ``top_mdio``, ``top_flash_update`` and ``top_flash_reset``
 run the same paths from the pins of ``fsc_top`` (see the verification plan).
 
-``make control-mutants`` plants seven bugs and fails unless the testbenches
-catch each. The capture unit has no unit testbench. The top-level cases
+``tb_boot_confirm`` runs five ``boot_confirm`` units side by side with a
+time-out of 1,000 osc_clk cycles: one confirms after every refusal (a key
+before any read, before the flash READ, at another address and with a
+wrong key) and then keeps its confirm through a sys_clk reset and past
+twice the time-out; two stay silent, one of them with sys_clk stopped from
+the start, and must assert ``reconfig_n`` at exactly the 1,001st osc_clk
+edge and hold it; one sends a valid key after the time-out, which is
+refused; and one sees the updater's request before the time-out. In
+``tb_ethernet`` the host confirms over RGMII (a job start before it is
+ignored and a key before the flash READ is refused) before its job starts.
+
+``make control-mutants`` plants fourteen bugs and fails unless the
+testbenches catch each. Four of them are in the boot confirm: the flash READ
+dropped from the key's conditions, the timer's compare cut by its top bit,
+the ``reconfig_n`` flop moved to sys_clk, and the job-start gate removed. The capture unit has no unit testbench. The top-level cases
 ``top_capture_window``, ``top_capture_restart`` and ``top_capture_full``
 arm, fill and read back the window over RGMII and check it against the
 words handed to the DAC link.

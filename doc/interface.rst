@@ -305,9 +305,12 @@ any chip-select activity. A sys_clk reset raises ``flash_cs_n`` in the
 cycle it arrives. A page program cut off inside a byte is dropped by the
 flash, and one cut off between bytes writes the bytes sent so far, which
 still lie in the page the updater allowed. ``reconfig_n`` is driven low for 2^17 sys_clk
-cycles (1.05 ms) only by a RECONFIGURE command carrying the key 0xB007, and
+cycles (1.05 ms) by a RECONFIGURE command carrying the key 0xB007, and
 only when a VERIFY has passed since the last erase, program or sys_clk
-reset.
+reset. From release 2.2 on it is also driven low, and held, when the boot
+time-out expires before the host has confirmed the image (*Field stitching
+corrector specification*, section Boot confirm). The pin comes from an
+osc_clk flip-flop, so it does not glitch when the two requests meet.
 
 After any configuration, FAULT shows F_POWER_UP and ``TABLE_COUNT`` reads
 zero. VERSION names the release that runs, which is the golden image's after
@@ -513,6 +516,14 @@ occur and both are correct.
      - Refused, with FLASH_STATUS[1] set and ``reconfig_n`` high, unless a
        VERIFY has passed since the last erase, program or sys_clk reset.
      - *Control and capture units*, Flash updater
+   * - A job start before the boot confirm (release 2.2 on)
+     - Ignored, like one written while the beam request is in force.
+     - *Register map and packet format*, Outcome rules
+   * - A confirm key against the boot time-out
+     - Decided in osc_clk. A key taken in sys_clk within about 50 ns of the
+       time-out can lose, and BOOT_CONFIRM then reads [4] set with [0] and
+       [1] clear.
+     - *Field stitching corrector specification*, Boot confirm
    * - An MDIO_COMMAND write while a frame runs
      - Dropped whole. The frame in flight completes with its own fields.
      - *Register map and packet format*, Outcome rules

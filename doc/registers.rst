@@ -200,14 +200,27 @@ format. Before the first job the host therefore:
 
 1. reads ID and VERSION to learn which release runs, since a failed update
    boots the golden image,
-2. writes the tables in that release's format into bank 0 with TABLE_WRITE
+2. on release 2.2 and later, reads back one flash page (FLASH_ADDRESS, then
+   ``FLASH_COMMAND = 4`` and FLASH_STATUS until [4] done), writes
+   ``BOOT_CONFIRM = 0xC0DE0000`` and reads BOOT_CONFIRM until [0] is set,
+3. writes the tables in that release's format into bank 0 with TABLE_WRITE
    and reads them back (*Interface specification*, section Tables, says
    which format each release takes),
-3. writes PITCH, MARGIN, COLUMNS, TABLE_COUNT, DEFL_MIN and DEFL_MAX,
-4. writes ``CONTROL[0]`` (job start) and then ``CONTROL[1]`` (clear), and
+4. writes PITCH, MARGIN, COLUMNS, TABLE_COUNT, DEFL_MIN and DEFL_MAX,
+5. writes ``CONTROL[0]`` (job start) and then ``CONTROL[1]`` (clear), and
    repeats both until FAULT reads zero, because the links can raise faults
    while they come up,
-5. sets ``CONTROL[2]`` and starts sending shots.
+6. sets ``CONTROL[2]`` and starts sending shots.
+
+Step 2 must end within the boot time-out (10 to 13.5 minutes after
+configuration, *Field stitching corrector specification*, section Boot
+time-out), or the update gives way to the golden image. A confirm survives
+a sys_clk reset, so after a sys_clk reset alone step 2 finds
+BOOT_CONFIRM[0] already set, and a repeated key changes nothing.
+BOOT_CONFIRM reading [1] set with [0] clear means that a key was refused,
+and [2] and [3] show which read is missing. Release 2.1 reads 0x080 as zero
+and ignores the write, so a host that finds VERSION 0x00020001 skips the
+step.
 
 The host runs the sequence whenever FAULT shows F_POWER_UP, whether from a
 configuration it asked for or not, because a sys_clk reset alone also
@@ -219,7 +232,7 @@ regions. Release 1.1 was the golden image of the flash image up to release
 It lacks the reset of the DDR cells and their feeding registers that
 release 2.1 adds, and after a failed update it would fault on every
 trapezoid table, while release 2.1 runs the same tables as the update. A
-failed update therefore changes step 2 only when the update used a later
+failed update therefore changes step 3 only when the update used a later
 table format than format 0.
 
 Outcome rules
@@ -235,6 +248,9 @@ These are the cases where two requests meet on one register in one cycle.
   a clear will be accepted.
 * A write to ``COUNTER_CLEAR`` that meets an increment keeps the increment:
   the counter reads 1 afterwards, not 0.
+* A job start is ignored until BOOT_CONFIRM[0] is set. A key that meets
+  the boot time-out within about 50 ns can lose to it, and then
+  BOOT_CONFIRM reads [4] set with [0] and [1] clear.
 * A job start is refused while the beam enable request is in force (set
   and no fault latched), because emptying the loop then would drop pieces
   with the beam on. Clear ``CONTROL[2]`` first, or let a fault withdraw it.

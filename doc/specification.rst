@@ -1072,3 +1072,80 @@ subfield would otherwise be a range fault. The order of these steps is in
 of table format in *Interface specification*, section Tables. A table that
 the host has left in a later release's format is refused under the rule of
 section Reserved table bits, never exposed.
+
+Boot confirm
+~~~~~~~~~~~~
+
+The device falls back to the golden image only when the update fails to
+load. An update that loads with a good CRC but cannot be reached, because
+its RGMII timing fails on this board or its register decoder locks up,
+would stay loaded across every power cycle, and without cable access the
+board would be lost (review row V2). From release 2.2 on, the update
+therefore has to be confirmed by the host. Until it is, no job start is
+accepted, and if no confirm arrives in time the image requests a
+reconfiguration, whose boot address in the update names the golden slot.
+The golden image, release 2.1, has no confirm and never reconfigures by
+itself.
+
+The host confirms by writing 0xC0DE into ``BOOT_CONFIRM[31:16]`` (address
+0x080). The key is taken only when two things have happened since
+configuration: a register read of VERSION (a READ whose range covers
+0x004), and a flash READ_PAGE that has completed. Together they show that
+the host can read and write registers and that the flash path works, which
+is what a later update needs. The rules are these.
+
+* Any write to 0x080 that is not taken sets ``BOOT_CONFIRM[1]`` (a wrong
+  key, a missing read, or a time-out already seen in sys_clk). A taken key
+  clears it.
+* ``BOOT_CONFIRM[0]`` is set within about 50 ns of the key's write (one
+  sys_clk cycle to decode it, then three osc_clk and three sys_clk cycles),
+  and from then on ``CONTROL[0]`` starts jobs. Before that a job start is ignored, just as one written while the
+  beam request is in force.
+* Every bit of BOOT_CONFIRM is cleared only by configuration. Neither a
+  sys_clk reset, a loss of PLL lock nor ``board_reset_n`` clears the
+  confirm or restarts the timer. For three sys_clk cycles after a sys_clk
+  reset, bits [0] and [4] read zero.
+* The timer runs on osc_clk from configuration, so it expires even when
+  the PLL never locks. Once the image is confirmed it never asserts
+  ``reconfig_n``.
+* The confirm and the time-out are decided on osc_clk. A key that is taken
+  in sys_clk within about 50 ns of the time-out can lose to it. Then
+  ``BOOT_CONFIRM`` reads [0] and [1] clear and [4] set, and the image
+  reconfigures.
+
+The time-out asserts ``reconfig_n`` one osc_clk cycle after the timer's
+last count, and ``reconfig_n`` stays low until the device reconfigures. A
+RECONFIGURE command of the flash updater drives the same pin (2^17 sys_clk
+cycles, three osc_clk cycles after the command). Both requests meet in one
+osc_clk flip-flop, so the pin does not glitch when one ends as the other
+starts.
+
+Boot time-out
+~~~~~~~~~~~~~
+
+The board and its host are powered with the column cabinet, so the time-out
+must cover a host that boots from cold. We assume as a condition of the
+design that the host writes the confirm within 5 minutes of power-on. That
+covers its own start, its network, the VERSION read, one flash page read
+(about 80 µs) and the key. We double it, so the time-out must last at least
+10 minutes on the fastest oscillator. OSCG runs from 132 to 178 MHz over
+its assumed tolerance, and
+
+    BOOT_TIMEOUT_CYCLES = 600 s × 178 MHz = 106,800,000,000 osc_clk cycles,
+
+which a 37-bit counter holds.
+
+========= ============ ================
+OSCG      osc_clk      time-out
+========= ============ ================
+178 MHz   fastest      600 s (10.0 min)
+155 MHz   nominal      689 s (11.5 min)
+132 MHz   slowest      809 s (13.5 min)
+========= ============ ================
+
+The cost of the margin is the time an unreachable update holds the board.
+That is at most 13.5 minutes before the golden image loads. During that
+time the beam stays blanked, because F_POWER_UP can only be cleared after a
+job start. ``fsc_top`` takes the count as the parameter
+``BOOT_TIMEOUT_CYCLES``, which only simulation shortens (2^17 in the
+top-level testbench).

@@ -19,7 +19,11 @@ Top-level testbench
 1. The SRAM model is preloaded from ``tables.hex``, the shot sender from
    ``shots.hex`` and the interferometer sender from ``ifm.hex``.
 2. ``board_reset_n`` is released after 1 µs. The testbench waits for the
-   sys, loop and DAC domains to leave reset.
+   sys, loop and DAC domains to leave reset, reads ID, and confirms the
+   image as a host does: a VERSION read, a flash READ of the page at 0 and
+   the key in BOOT_CONFIRM (through ``rgmii_host`` in the network cases).
+   The build shortens the boot time-out to 2^17 osc_clk cycles (846 µs),
+   and the confirm ends by 192 µs in every CI case.
 3. The registers are set from the case (``PITCH``, ``MARGIN``, ``COLUMNS``,
    ``TABLE_COUNT``, ``DEFL_MIN``, ``DEFL_MAX``). The host recovery of the
    control page follows: job start, fault clear and a read of ``FAULT``,

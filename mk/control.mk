@@ -133,7 +133,11 @@ CONTROL_MUTANTS := \
   "udp_engine.sv|repeat_flag <= op_write && sequence_match;|repeat_flag <= sequence_match;|tb_ethernet" \
   "flash_updater.sv|phase == 2'd2 && bit_count == 3'd7;|phase == 2'd1 && bit_count == 3'd7;|tb_flash" \
   "flash_updater.sv|last_data_byte <= byte_index + 1'b1 == data_bytes;|last_data_byte <= byte_index == data_bytes;|tb_flash" \
-  "flash_updater.sv|sent_byte      <= next_byte;|sent_byte      <= buffer_word[7:0];|tb_flash"
+  "flash_updater.sv|sent_byte      <= next_byte;|sent_byte      <= buffer_word[7:0];|tb_flash" \
+  "boot_confirm.sv|key_match && version_seen && page_read_seen && !timed_out_sys;|key_match && version_seen && !timed_out_sys;|tb_boot_confirm" \
+  "boot_confirm.sv|at_last <= elapsed == NEXT_TO_LAST;|at_last <= elapsed[COUNT_W-2:0] == NEXT_TO_LAST[COUNT_W-2:0];|tb_boot_confirm" \
+  "boot_confirm.sv|always_ff @(posedge osc_clk) reconfig_hold|always_ff @(posedge sys_clk) reconfig_hold|tb_boot_confirm" \
+  "control_registers.sv|!beam_request && job_start_allowed;|!beam_request;|tb_ethernet"
 
 control-mutants:
 	@status=0; index=0; \

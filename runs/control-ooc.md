@@ -339,3 +339,43 @@ loss as a different placement of the same unit by the static placer, not as
 a slower path, but that is not shown. The out-of-context build cannot see
 the route across the die that the change shortens, and no full-size seed
 was run.
+
+## Boot confirm
+
+The boot confirm of release 2.2 adds ``boot_confirm`` to the unit: a
+37-bit osc_clk timer with its compare registered a count ahead, four
+synchronizers and a few sys_clk flags. ``make control-ooc`` on 257acb0 plus
+the testbench changes (the control RTL is that of dddd69f):
+
+```
+ok   control_seed1.log: osc_clk 276.3 MHz, target 206.7 MHz
+ok   control_seed1.log: sys_clk 174.7 MHz, target 166.7 MHz
+ok   control: committed seed 1 meets every target, 2 of 2 other seeds meet every target
+ok   capture: committed seed 1 meets every target, 2 of 2 other seeds meet every target
+```
+
+| Seed | sys_clk | osc_clk | rgmii_rxc | sram_clk |
+|---|---|---|---|---|
+| 1 | 174.7 | 276.3 | 209.9 | 238.8 |
+| 2 | 181.8 | 297.5 | 233.6 | 225.2 |
+| 3 | 175.4 | 267.9 | 211.1 | 244.9 |
+
+No worst path of any clock passes through the new module. The osc_clk limit
+of seed 1 is the watchdog's silence count. The sys_clk limit is the
+flash command register into the updater's state on seed 1 (5.73 ns, 4.42
+of it routing) and a block RAM output into its register on seeds 2 and 3
+(the transmit FIFO and the request RAM, 4.26 ns clock to output).
+
+Synthesized alone with the same script, the unit grows by 19 CCU2C (the
+timer) and 57 flip-flops, while LUT4 falls by 38, which we take as a
+different mapping of unchanged logic:
+
+| Control unit | LUT4 | CCU2C | Flip-flops |
+|---|---|---|---|
+| 8e06d0d, before | 3,872 | 389 | 3,475 |
+| dddd69f, boot confirm | 3,834 | 408 | 3,532 |
+
+Counting two LUTs per CCU2C, both come to 4,650, which is above the
+unit's estimate of 4,500 before this change as well. Hold and the routed
+crossing rows of the new synchronizers were not checked here. They need a
+full-size seed.
