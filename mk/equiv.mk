@@ -34,6 +34,8 @@ EQUIV_control_registers_MODELS :=
 EQUIV_control_registers_FILES := rtl/common/fsc_pkg.sv rtl/control/control_registers.sv
 # VERSION was raised for release 2.1 after the retiming
 EQUIV_control_registers_OLD_EDIT := rtl/control/control_registers.sv|s/\(VERSION_VALUE = 32.h0002_000\)0/\11/
+# The boot confirm's job-start gate came later and is held open here
+EQUIV_control_registers_TIES := job_start_allowed=1
 
 # The manager's segment-1 ready against the one before its own reset and job
 # start copies. Its on-chip FIFOs and banks are cut to 8 and 16 entries on

@@ -344,8 +344,7 @@ was run.
 
 The boot confirm of release 2.2 adds ``boot_confirm`` to the unit: a
 37-bit osc_clk timer with its compare registered a count ahead, four
-synchronizers and a few sys_clk flags. ``make control-ooc`` on 257acb0 plus
-the testbench changes (the control RTL is that of dddd69f):
+synchronizers and a few sys_clk flags. ``make control-ooc`` on dddd69f:
 
 ```
 ok   control_seed1.log: osc_clk 276.3 MHz, target 206.7 MHz
