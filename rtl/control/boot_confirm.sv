@@ -1,15 +1,12 @@
 // Boot confirm and the reconfiguration request
 //
-// An image that loads but cannot be reached must give way to the golden
-// image by itself. A timer on osc_clk runs from configuration, and unless the
-// host writes the confirm key first, the image requests a reconfiguration
-// when it expires and holds the request. The key is taken only once the host
-// has read VERSION and a flash page, which shows that reads, writes and the
-// flash path all work. Until then no job start is accepted.
-//
-// Every flop of the confirm and the timer has a configuration value and no
-// reset, so neither a sys_clk reset nor a dead PLL can clear the confirm,
-// restart the timer or stop it.
+// An update that loads but cannot be reached must give way to the golden
+// image by itself. A timer on osc_clk runs from configuration and, unless the
+// host has written the confirm key, requests a reconfiguration when it
+// expires and holds the request. The key is taken only after a VERSION read
+// and a completed flash READ, and no job start is accepted before it. The
+// confirm, the flags behind it and the timer have no reset, so neither a
+// sys_clk reset nor a dead PLL clears the confirm or stops the timer.
 /* verilator lint_off PROCASSINIT */
 module boot_confirm #(
   parameter longint TIMEOUT_CYCLES = 64'd106_800_000_000
