@@ -1099,12 +1099,12 @@ is what a later update needs. The rules are these.
   clears it.
 * ``BOOT_CONFIRM[0]`` is set within about 50 ns of the key's write (one
   sys_clk cycle to decode it, then three osc_clk and three sys_clk cycles),
-  and from then on ``CONTROL[0]`` starts jobs. Before that a job start is ignored, just as one written while the
-  beam request is in force.
-* Every bit of BOOT_CONFIRM is cleared only by configuration. Neither a
-  sys_clk reset, a loss of PLL lock nor ``board_reset_n`` clears the
-  confirm or restarts the timer. For three sys_clk cycles after a sys_clk
-  reset, bits [0] and [4] read zero.
+  and from then on ``CONTROL[0]`` starts jobs. Before that a job start is
+  ignored, just as one written while the beam request is in force.
+* Only configuration returns BOOT_CONFIRM to zero. A sys_clk reset, a
+  loss of PLL lock and ``board_reset_n`` leave the confirm and the timer
+  as they are. For three sys_clk cycles after a sys_clk reset, bits [0] and
+  [4] read zero.
 * The timer runs on osc_clk from configuration, so it expires even when
   the PLL never locks. Once the image is confirmed it never asserts
   ``reconfig_n``.
@@ -1113,8 +1113,9 @@ is what a later update needs. The rules are these.
   ``BOOT_CONFIRM`` reads [0] and [1] clear and [4] set, and the image
   reconfigures.
 
-The time-out asserts ``reconfig_n`` one osc_clk cycle after the timer's
-last count, and ``reconfig_n`` stays low until the device reconfigures. A
+Counting the first osc_clk edge after configuration as edge 1, the time-out
+drives ``reconfig_n`` low on edge ``BOOT_TIMEOUT_CYCLES + 1``, never
+earlier, and holds it low until the device reconfigures. A
 RECONFIGURE command of the flash updater drives the same pin (2^17 sys_clk
 cycles, three osc_clk cycles after the command). Both requests meet in one
 osc_clk flip-flop, so the pin does not glitch when one ends as the other
@@ -1129,11 +1130,8 @@ design that the host writes the confirm within 5 minutes of power-on. That
 covers its own start, its network, the VERSION read, one flash page read
 (about 80 µs) and the key. We double it, so the time-out must last at least
 10 minutes on the fastest oscillator. OSCG runs from 132 to 178 MHz over
-its assumed tolerance, and
-
-    BOOT_TIMEOUT_CYCLES = 600 s × 178 MHz = 106,800,000,000 osc_clk cycles,
-
-which a 37-bit counter holds.
+its assumed tolerance, so the count (``BOOT_TIMEOUT_CYCLES``) is 600 s ×
+178 MHz = 106,800,000,000 osc_clk cycles, which a 37-bit counter holds.
 
 ========= ============ ================
 OSCG      osc_clk      time-out
@@ -1146,6 +1144,5 @@ OSCG      osc_clk      time-out
 The cost of the margin is the time an unreachable update holds the board.
 That is at most 13.5 minutes before the golden image loads. During that
 time the beam stays blanked, because F_POWER_UP can only be cleared after a
-job start. ``fsc_top`` takes the count as the parameter
-``BOOT_TIMEOUT_CYCLES``, which only simulation shortens (2^17 in the
-top-level testbench).
+job start. ``fsc_top`` takes the count as a parameter, which only
+simulation shortens (2^17 in the top-level testbench).

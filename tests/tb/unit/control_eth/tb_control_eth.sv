@@ -75,7 +75,7 @@ module tb_control_eth;
     .capture_write, .capture_read, .capture_address, .capture_wdata, .capture_rdata(32'h0),
     .fault_event,
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .phy_reset_n,
-    .flash_cs_n, .flash_mosi, .flash_miso(1'b1), .reconfig_n
+    .boot_status(), .flash_cs_n, .flash_mosi, .flash_miso(1'b0), .reconfig_n
   );
 
   rgmii_host host (.*);
@@ -330,6 +330,22 @@ module tb_control_eth;
     register_access(number++, 8'h01, 2, 32'h000, data, 32'h0, result, "READ ID");
     check(result.size() == 2 && result[0] == 32'h4653_4301 && result[1] == 32'h0002_0001,
           "READ ID: values");
+
+    // Boot confirm
+    // The READ above covers VERSION. MISO is held low, so the flash reads as
+    // idle and its page as zeros.
+    data = '{32'h0, 32'h4};
+    register_access(number++, 8'h02, 2, 32'h040, data, 32'h0, result, "WRITE flash READ");
+    data.delete();
+    result = '{32'h1};
+    for (int poll = 0; poll < 100 && result.size() == 1 && result[0][0]; poll++) begin
+      sys_cycles(200);
+      register_access(number++, 8'h01, 1, 32'h048, data, 32'h0, result, "READ FLASH_STATUS");
+    end
+    data = '{32'hC0DE_0000};
+    register_access(number++, 8'h02, 1, 32'h080, data, 32'h0, result, "WRITE BOOT_CONFIRM");
+    sys_cycles(8);
+    check(dut.boot_status == 5'b01101, $sformatf("boot confirm: BOOT_CONFIRM bits %05b", dut.boot_status));
 
     // Reset values of the configuration registers
     register_access(number++, 8'h01, 6, 32'h018, data, 32'h0, result, "READ configuration");
