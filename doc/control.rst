@@ -382,9 +382,10 @@ flags. A taken key sets a request level, which crosses into osc_clk. The
 osc_clk half holds a 37-bit count from configuration, the confirm and the
 time-out, and decides between the last two. The confirm and the time-out
 cross back into sys_clk, where the confirm gates ``CONTROL[0]`` in
-``control_registers`` and both are shown in ``boot_status``. None of these
-flip-flops has a reset. Each starts from its configuration value, which is
-how a confirm survives a sys_clk reset and the timer runs with no PLL.
+``control_registers`` and both are shown in ``boot_status``. The two flags,
+the request, the count, the confirm and the time-out have no reset. Each
+starts from its configuration value, which is how a confirm survives a
+sys_clk reset and the timer runs with no PLL.
 
 The timer's compare is registered one count ahead, so the time-out flop
 takes its enable from a flop and the counter's carry chain ends in its own
@@ -435,7 +436,8 @@ its own boot address.
    sequence of the register map continues with the tables.
 
 If the new release cannot be reached, the host hears nothing after step 3
-until the time-out, and then finds the golden image: VERSION reads
+until the time-out (two of them when step 3 loaded the second copy), and
+then finds the golden image: VERSION reads
 0x00020001, address 0x080 reads zero and ignores writes, and job starts
 are taken without a confirm. The host then reports the failed update and
 runs only jobs whose tables are in format 0. At the next power-on the
