@@ -279,6 +279,19 @@ incomplete records, which must be refused. It also runs ``make flash`` in
 both modes on two bitstreams of an empty device and requires that a
 mismatch leaves no image.
 
+The flash recipe runs ``flow/flash/write_image.sh``: the record check,
+``assemble.sh`` and the image check. When the rebuilt golden bitstream and
+the checkout's own are byte for byte the same, as in a checkout of the
+golden design, the script passes ``--same`` to ``check_image.py``, which
+otherwise refuses an identical pair as a wrong file. A failing image check
+removes the image. ``golden-record-check-test`` runs the recipe on an
+identical pair packed from ``tests/cases/flash_standin.cfg``, which must
+pass, and on the same pair changed in one byte, which the record check
+must refuse. Two planted copies of the script show that the case depends on
+the comparison: one that never passes ``--same`` fails the identical pair,
+and one that always passes it fails the pair of two different bitstreams
+(``tests/planted/flash_same_never.plant`` and ``flash_same_always.plant``).
+
 The fallback to the golden image is the device's own. Lattice describes it
 in the technical note "LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual
 Boot and Multiple Boot Feature" (section Introduction): when the first

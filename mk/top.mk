@@ -161,17 +161,12 @@ $(GOLDEN_DIR)/fsc_top.bit: $(GOLDEN_DIR)/golden.key
 golden-image: $(GOLDEN_DIR)/fsc_top.bit
 	python3 flow/flash/golden_record.py check $(GOLDEN_RECORD) $<
 
-# A checkout whose design is the golden release's builds the golden
-# bitstream itself, already checked against the record, so both regions may
-# hold one image
+# The record check, the image and its check. golden-record-check-test runs
+# planted copies of the script through this recipe.
+FLASH_WRITE ?= flow/flash/write_image.sh
+
 flash: $(TOP_PNR_DIR)/fsc_top.bit $(GOLDEN_DIR)/fsc_top.bit
-	rm -f $(FLASH_IMAGE)
-	python3 flow/flash/golden_record.py check $(GOLDEN_RECORD) $(GOLDEN_DIR)/fsc_top.bit
-	flow/flash/assemble.sh $(GOLDEN_DIR)/fsc_top.bit $(TOP_PNR_DIR)/fsc_top.bit $(FLASH_IMAGE)
-	same=$$(cmp -s $(GOLDEN_DIR)/fsc_top.bit $(TOP_PNR_DIR)/fsc_top.bit && echo --same || true); \
-	  [ -z "$$same" ] || echo "flash: this checkout's bitstream is the golden bitstream"; \
-	  python3 flow/flash/check_image.py $(FLASH_IMAGE) \
-	  --golden $(GOLDEN_DIR)/fsc_top.bit --update $(TOP_PNR_DIR)/fsc_top.bit $$same
+	$(FLASH_WRITE) $(GOLDEN_RECORD) $(GOLDEN_DIR)/fsc_top.bit $(TOP_PNR_DIR)/fsc_top.bit $(FLASH_IMAGE)
 
 endif
 

@@ -87,8 +87,7 @@ expect("committed record", record("commit", ROOT / "flow" / "flash" / "golden.tx
 
 # make flash in both modes on real bitstreams of an empty device, with the
 # bitstream rules turned off (-o), so that nothing is placed or rebuilt
-config = work / "empty.config"
-config.write_text(".device LFE5U-85F\n")
+config = ROOT / "tests" / "cases" / "flash_standin.cfg"
 packed = {}
 for name, usercode in (("update", "1"), ("golden", "2")):
     packed[name] = work / f"{name}.bit"
@@ -97,17 +96,18 @@ for name, usercode in (("update", "1"), ("golden", "2")):
         sys.exit(f"FAIL ecppack cannot pack the {name} stand-in\n{text}")
 
 
-def make_flash(folder, golden_record, golden=None):
+def make_flash(folder, golden_record, golden=None, update=None, script=None):
     build = work / folder
     (build / "top" / "flash").mkdir(parents=True, exist_ok=True)
-    (build / "top" / "fsc_top.bit").write_bytes(packed["update"].read_bytes())
+    (build / "top" / "fsc_top.bit").write_bytes((update or packed["update"]).read_bytes())
     if golden:
         (build / "golden").mkdir(exist_ok=True)
         (build / "golden" / "fsc_top.bit").write_bytes(golden.read_bytes())
     image = build / "top" / "flash" / "flash_image.bin"
     image.write_bytes(b"stale")
+    settings = [f"FLASH_WRITE={script}"] if script else []
     outcome = run("make", "--no-print-directory", "flash", f"BUILD={build}", f"GOLDEN_RECORD={golden_record}",
-                  "-o", build / "top" / "fsc_top.bit", "-o", build / "golden" / "fsc_top.bit")
+                  *settings, "-o", build / "top" / "fsc_top.bit", "-o", build / "golden" / "fsc_top.bit")
     if not image.exists():
         return outcome[0] or 1, outcome[1] + "\n(no flash image)"
     if image.stat().st_size <= 0xFFFF00:
@@ -125,6 +125,45 @@ expect("make flash, golden rebuild differs", make_flash("differs", golden_good, 
        ["golden rebuild refused", "(no flash image)"])
 expect("make flash, record without a checksum", make_flash("no_checksum", no_checksum, packed["golden"]), False,
        ["names all five or none", "(no flash image)"])
+
+# A checkout of the golden design: its own bitstream is the rebuilt golden
+# one, byte for byte, and goes into both regions
+golden_same = work / "golden_same.txt"
+golden_same.write_text(with_field(base, "sha256", hashlib.sha256(packed["update"].read_bytes()).hexdigest()))
+expect("make flash, identical pair", make_flash("identical", golden_same, packed["update"]), True,
+       [f"matches the record of {COMMIT}", "this checkout's bitstream is the golden bitstream", "golden at 0x400000"])
+changed_pair = work / "changed_pair.bit"
+content = bytearray(packed["update"].read_bytes())
+content[len(content) // 2] ^= 0x01
+changed_pair.write_bytes(content)
+expect("make flash, identical pair one byte off the record",
+       make_flash("identical_changed", golden_same, changed_pair, changed_pair), False,
+       ["golden rebuild refused", "(no flash image)"])
+
+
+# Planted copies of the image script, beside links to the scripts it calls
+def planted_script(name):
+    folder = work / "planted" / name
+    folder.mkdir(parents=True, exist_ok=True)
+    for sibling in ("golden_record.py", "assemble.sh", "check_image.py"):
+        link = folder / sibling
+        if not link.exists():
+            link.symlink_to(ROOT / "flow" / "flash" / sibling)
+    script = folder / "write_image.sh"
+    code, text = run(sys.executable, ROOT / "tests" / "planted" / "substitute.py",
+                     ROOT / "tests" / "planted" / f"{name}.plant", script)
+    if code != 0:
+        sys.exit(f"FAIL the plant {name} cannot be placed\n{text}")
+    script.chmod(0o755)
+    return script
+
+
+expect("make flash, identical pair, planted flash_same_never",
+       make_flash("never", golden_same, packed["update"], script=planted_script("flash_same_never")), False,
+       ["the golden and update bitstreams are the same file content", "(no flash image)"])
+expect("make flash, golden rebuild matches, planted flash_same_always",
+       make_flash("always", golden_good, packed["golden"], script=planted_script("flash_same_always")), False,
+       ["--same given, but the golden and update bitstreams differ", "(no flash image)"])
 
 print(f"{len(failures)} of the golden record checks failed" if failures else "golden record checks: all as expected")
 sys.exit(1 if failures else 0)
