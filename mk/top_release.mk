@@ -82,14 +82,30 @@ $(TB_PRODUCTION_DIR)/tb_top: $(TB_PRODUCTION_VERILOG) $(TB_NETLIST_OWN_MODELS) $
 	  > $(TB_PRODUCTION_DIR)/build.log 2>&1 || { grep -E '%Error' $(TB_PRODUCTION_DIR)/build.log | head -30; exit 1; }
 	cp $(TB_PRODUCTION_DIR)/obj/tb_top $@
 
-# The last line is the summary for the run record
+# A second copy runs beside the clean one with bit 0 of word 5 inverted in
+# its expectation, as in tb-top-netlist, and must fail on that word alone.
+# The last two lines are the summary for the run record.
+TB_PRODUCTION_PLANTED_LOG := $(TB_PRODUCTION_DIR)/planted/$(basename $(notdir $(TB_NETLIST_CASE)))/sim.log
+
 tb-top-netlist-production: $(TB_PRODUCTION_DIR)/tb_top $(FSC_MODEL)
-	rm -rf $(TB_PRODUCTION_DIR)/cases
+	rm -rf $(TB_PRODUCTION_DIR)/cases $(TB_PRODUCTION_DIR)/planted
 	status=0; \
 	$(TB_TOP_RUN) --jobs 1 --time-limit $(TB_PRODUCTION_TIME_LIMIT) --out $(TB_PRODUCTION_DIR)/cases \
-	  --sim $(abspath $<) $(TB_NETLIST_CASE) > $(TB_PRODUCTION_DIR)/verdict.txt || status=1; \
+	  --sim $(abspath $<) $(TB_NETLIST_CASE) > $(TB_PRODUCTION_DIR)/verdict.txt & clean=$$!; \
+	$(TB_TOP_RUN) --jobs 1 --time-limit $(TB_PRODUCTION_TIME_LIMIT) --flip-expected 5:0 \
+	  --out $(TB_PRODUCTION_DIR)/planted --sim $(abspath $<) $(TB_NETLIST_CASE) \
+	  > $(TB_PRODUCTION_DIR)/planted_verdict.txt & planted=$$!; \
+	wait $$clean || status=1; \
 	cat $(TB_PRODUCTION_DIR)/verdict.txt; \
 	grep -q '^PASS ' $(TB_PRODUCTION_DIR)/verdict.txt || status=1; \
+	planted_status=0; wait $$planted || planted_status=$$?; \
+	cat $(TB_PRODUCTION_DIR)/planted_verdict.txt; \
+	errors=$$(grep -c ' ERROR ' $(TB_PRODUCTION_PLANTED_LOG) || true); \
+	planted_wall=$$(grep -E '^(PASS|FAIL) ' $(TB_PRODUCTION_DIR)/planted_verdict.txt | head -n 1 | awk '{print $$3}' || true); \
+	if [ $$planted_status -eq 0 ]; then planted_result="PASS, which it must not"; status=1; \
+	elif [ "$$errors" = 1 ] && grep -Eq ' ERROR word 5 is [0-9a-f]{16}, expected ' $(TB_PRODUCTION_PLANTED_LOG); then \
+	  planted_result="FAIL on word 5 alone, as it must"; \
+	else planted_result="FAIL with $${errors:-no} errors, not one on word 5"; status=1; fi; \
 	verdict=$$(grep -E '^(PASS|FAIL) ' $(TB_PRODUCTION_DIR)/verdict.txt | head -n 1 | awk '{print $$1 ", " $$3 " s of wall time"}' || true); \
 	simulated=$$(grep -Eo '[0-9.]+ us simulated' $(TB_PRODUCTION_LOG) | tail -n 1 || true); \
 	wall=$$(grep -E '^(PASS|FAIL) ' $(TB_PRODUCTION_DIR)/verdict.txt | head -n 1 | awk '{print $$3}' || true); \
@@ -99,6 +115,8 @@ tb-top-netlist-production: $(TB_PRODUCTION_DIR)/tb_top $(FSC_MODEL)
 	locked=$$(grep -Eo '^ *[0-9]+ shot link locked' $(TB_PRODUCTION_LOG) | awk '{printf "links locked by %.3f us", $$1 / 1e6}' || true); \
 	echo "tb-top-netlist-production: top_interior on $(TOP_NETLIST): $${verdict:-no verdict}," \
 	  "$${simulated:-no simulated time}, $${reset:-PHY reset not released}, $${locked:-links not locked}"; \
+	echo "tb-top-netlist-production: top_interior with bit 0 of expected word 5 inverted: $$planted_result," \
+	  "$${planted_wall:-no} s of wall time"; \
 	exit $$status
 
 FULL_TARGETS += tb-top-netlist-production
