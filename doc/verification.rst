@@ -1356,8 +1356,14 @@ changes the start-up only:
 Everything after the start-up is the smoke test's run: registers over
 RGMII, the job start and fault clear, the 18 records and the word-for-word
 compare of the 11 DAC words. A mismatch, the time-out and a crash all fail
-it, and ``run_cases.py`` stops a run after four hours of wall time. The
-target ends with one summary line for the run record, for example::
+it, and ``run_cases.py`` stops a run after four hours of wall time.
+
+A second copy of ``top_interior`` runs beside it on the same model, with
+bit 0 of expected word 5 inverted as in the smoke test. The target fails
+unless that copy fails with exactly one error, on word 5, so a production
+run that compares nothing cannot pass. The two runs take two cores for the
+whole run. The target ends with two summary lines for the run record, the
+clean run's and the planted copy's. The first looks like this::
 
     tb-top-netlist-production: top_interior on build/top/fsc_top.json: FAIL, 12.8 s of wall time,
     281.127 us simulated at 21.96 us per second, PHY reset released after 258 sys_clk cycles,
@@ -1393,8 +1399,16 @@ It belongs to ``make full`` and ``make release``, where it starts with the
 seeds, and is not in CI. The testbench-parameter netlist runs of
 ``tb-top-netlist`` are unchanged.
 
+The planted copy was added after that run and has not yet run on the
+production netlist. The recipe was run instead on the smoke test's model
+(the netlist with the testbench's parameters, copied into another
+``TB_PRODUCTION_DIR``): the clean run passed in 122.7 s and the copy failed
+on word 5 alone in 117.7 s, side by side. Its failure paths were run with
+stand-in simulators in place of the model, and one that always passes, one
+with two errors and one with no output each failed the target.
+
 Not checked by this run: any case other than ``top_interior``, unknown
-values, delays, and a fault planted in the netlist.
+values, delays, and a fault planted in the netlist itself.
 
 Line coverage
 ~~~~~~~~~~~~~
