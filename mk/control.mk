@@ -9,8 +9,8 @@ CONTROL_COMMON := rtl/common/fsc_pkg.sv rtl/control/control_pkg.sv \
 
 CONTROL_RTL := rtl/control/rgmii_rx.sv rtl/control/rgmii_tx.sv rtl/control/udp_engine.sv \
   rtl/control/fault_crossing.sv rtl/control/supervisor.sv rtl/control/watchdog.sv \
-  rtl/control/flash_updater.sv rtl/control/mdio_master.sv rtl/control/control_registers.sv \
-  rtl/control/control.sv
+  rtl/control/flash_updater.sv rtl/control/boot_confirm.sv rtl/control/mdio_master.sv \
+  rtl/control/control_registers.sv rtl/control/control.sv
 
 CAPTURE_RTL := rtl/capture/capture.sv
 
@@ -31,7 +31,7 @@ control-lint:
 	  $(CONTROL_COMMON) $(CAPTURE_RTL)
 
 # Testbenches
-CONTROL_TESTS := tb_supervisor tb_flash tb_mdio
+CONTROL_TESTS := tb_supervisor tb_flash tb_mdio tb_boot_confirm
 CONTROL_TB_MODELS := tests/control/flash_model.sv tests/tb/top/mdio_phy.sv
 
 $(CONTROL_BUILD)/sim/%.vvp: tests/control/%.sv $(CONTROL_TB_MODELS) $(CONTROL_COMMON) $(CONTROL_RTL) $(CAPTURE_RTL) $(CONTROL_PRIMITIVES)
@@ -112,10 +112,12 @@ control-flash-image:
 	flow/flash/assemble.sh $(GOLDEN_BIT) $(UPDATE_BIT) $(CONTROL_BUILD)/flash/flash_image.bin
 
 # Flash layout of the control page against the updater and the image scripts,
-# then the checker against planted faults
+# then the checker against planted faults, and the image check's boot
+# addresses on stand-in bitstreams
 control-flash-layout:
 	python3 flow/flash/check_layout.py
 	python3 flow/flash/check_layout.py --self-test
+	python3 flow/flash/test_check_image.py $(CONTROL_BUILD)/flash-check
 
 TEST_TARGETS += control-lint control-test control-flash-layout
 FULL_TARGETS += control-ooc
@@ -131,7 +133,11 @@ CONTROL_MUTANTS := \
   "udp_engine.sv|repeat_flag <= op_write && sequence_match;|repeat_flag <= sequence_match;|tb_ethernet" \
   "flash_updater.sv|phase == 2'd2 && bit_count == 3'd7;|phase == 2'd1 && bit_count == 3'd7;|tb_flash" \
   "flash_updater.sv|last_data_byte <= byte_index + 1'b1 == data_bytes;|last_data_byte <= byte_index == data_bytes;|tb_flash" \
-  "flash_updater.sv|sent_byte      <= next_byte;|sent_byte      <= buffer_word[7:0];|tb_flash"
+  "flash_updater.sv|sent_byte      <= next_byte;|sent_byte      <= buffer_word[7:0];|tb_flash" \
+  "boot_confirm.sv|key_match && version_seen && page_read_seen && !timed_out_sys;|key_match && version_seen && !timed_out_sys;|tb_boot_confirm" \
+  "boot_confirm.sv|at_last <= elapsed == NEXT_TO_LAST;|at_last <= elapsed[COUNT_W-2:0] == NEXT_TO_LAST[COUNT_W-2:0];|tb_boot_confirm" \
+  "boot_confirm.sv|always_ff @(posedge osc_clk) reconfig_hold|always_ff @(posedge sys_clk) reconfig_hold|tb_boot_confirm" \
+  "control_registers.sv|!beam_request && job_start_allowed;|!beam_request;|tb_ethernet"
 
 control-mutants:
 	@status=0; index=0; \
