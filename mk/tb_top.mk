@@ -31,6 +31,10 @@ TB_TOP_CASES := $(addprefix tests/cases/,top_interior.case top_edges.case top_st
 # PLL_LR losing lock with its outputs stopped, at each bit of a DAC beat
 TB_TOP_SERIALIZER_CASES := $(addprefix tests/cases/,top_u1_pll_drop_bit0.case top_u1_pll_drop_bit1.case \
   top_u1_pll_drop_bit2.case top_u1_pll_drop_bit3.case)
+# Boot confirm: a silent host, a confirming one, keys refused before each
+# condition, and a sys_clk reset after the confirm
+TB_TOP_BOOT_CASES := $(addprefix tests/cases/,top_boot_silent.case top_boot_confirm.case \
+  top_boot_key_before_version.case top_boot_key_before_read.case top_boot_sys_reset.case)
 # The ring limit cases need a build with the next-stripe ring cut to 16 pieces
 TB_TOP_RING_LIMIT := 16
 TB_TOP_RING_CASES := $(addprefix tests/cases/,top_r6_ring_limit.case top_r6_ring_over.case)
@@ -38,10 +42,11 @@ TB_TOP_FULL_CASES := $(sort $(wildcard tests/cases/top_full_*.case)) tests/cases
 TB_TOP_MODEL_CASE := tests/cases/top_models_dense.case
 
 .PHONY: tb-top tb-top-ring tb-top-models tb-top-full tb-top-x tb-top-coverage tb-top-coverage-check-test \
-  tb-top-netlist tb-top-x-check-test tb-top-serializer
+  tb-top-netlist tb-top-x-check-test tb-top-serializer tb-top-boot
 
-TEST_TARGETS += tb-top tb-top-ring tb-top-coverage-check-test tb-top-x tb-top-x-check-test tb-top-serializer
-TEST_ORDER += tb-top-serializer:tb-top
+TEST_TARGETS += tb-top tb-top-ring tb-top-coverage-check-test tb-top-x tb-top-x-check-test tb-top-serializer \
+  tb-top-boot
+TEST_ORDER += tb-top-serializer:tb-top tb-top-boot:tb-top
 FULL_TARGETS += tb-top-full tb-top-coverage tb-top-netlist
 
 # Models against the link units, before they meet the whole design
@@ -128,6 +133,12 @@ tb-top-serializer: $(FSC_MODEL)
 	status=0; $(MAKE) --no-print-directory $(TB_TOP_DIR)/sim/tb_top || status=1; \
 	$(TB_TOP_RUN) --out $(TB_TOP_DIR)/serializer --sim $(abspath $(TB_TOP_DIR)/sim/tb_top) $(TB_TOP_SERIALIZER_CASES) \
 	  || status=1; \
+	exit $$status
+
+# Uses the build of tb-top, with its boot time-out of BOOT_TIMEOUT_CYCLES
+tb-top-boot: $(FSC_MODEL)
+	status=0; $(MAKE) --no-print-directory $(TB_TOP_DIR)/sim/tb_top || status=1; \
+	$(TB_TOP_RUN) --out $(TB_TOP_DIR)/boot --sim $(abspath $(TB_TOP_DIR)/sim/tb_top) $(TB_TOP_BOOT_CASES) || status=1; \
 	exit $$status
 
 tb-top-ring: $(FSC_MODEL)

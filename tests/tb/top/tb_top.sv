@@ -303,6 +303,19 @@ module tb_top #(
 `endif
   realtime timeout = 3ms;
 
+  // Boot confirm cases (#tb boot MODE), with osc_clk edges counted from configuration
+  string   boot_mode = "";
+  longint  osc_edges = 0;
+  realtime osc_first_edge = 0;
+  realtime osc_last_edge = 0;
+  bit      reconfig_fell = 1'b0;
+  bit      reconfig_released = 1'b0;
+  longint  reconfig_fall_edge = 0;
+  realtime reconfig_fall_at = 0;
+  longint  boot_confirm_edge = 0;
+  longint  sys_reset_edge = 0;
+  int      loop_job_starts = 0;
+
 `ifdef TB_PRODUCTION
   // PHY reset of the production netlist
   // The RGMII receiver stays in reset for 2^21 sys_clk cycles (16.8 ms), so
@@ -723,6 +736,7 @@ module tb_top #(
         @(posedge `TB_SYS_CLK) `TB_FORCE(dut.sys_reset, 1'b1)
         repeat (cycles) @(posedge `TB_SYS_CLK);
         `TB_RELEASE(dut.sys_reset)
+        sys_reset_edge = osc_edges;
       end
       "rgmii": begin
         @(posedge rgmii_rxc) `TB_FORCE(`TB_CONTROL.rgmii_rx_reset, 1'b1)
@@ -815,6 +829,7 @@ module tb_top #(
     else if (verb == "capture_before" || verb == "capture_stride") capture_setting(text);
     else if (verb == "stage_motion") motion_setting(text);
     else if (verb == "close_reassign") reassign_wanted = word_int(text, 1);
+    else if (verb == "boot") boot_setting(text);
     else fail($sformatf("unknown directive: %s", text));
   endtask
 
@@ -2515,7 +2530,12 @@ module tb_top #(
     checks++;
     if (value != 32'h4653_4301) fail($sformatf("ID reads %h", value));
 
-    confirm_boot();
+    if (boot_mode == "silent") silent_host();
+    if (boot_mode == "key_before_version" || boot_mode == "key_before_read") boot_key_order();
+    else begin
+      confirm_boot();
+      boot_confirm_edge = osc_edges;
+    end
     configure();
     start_job();
 
@@ -2609,6 +2629,7 @@ module tb_top #(
     $display("tb_top %s: %0d records sent, %0d under hold, %0d hold edges, %0d SRAM reads, %0d writes, %0d link fragments",
              case_name, shot_sender.records_sent, shot_sender.records_in_hold, shot_sender.hold_edges,
              sram.reads, sram.writes, fragments);
+    if (boot_mode == "confirm") boot_watch();
     finish();
   end
 
@@ -2650,7 +2671,8 @@ module tb_top #(
   always @(negedge reconfig_n) if (board_reset_n) begin
     reconfigure_seen = 1'b1;
     checks++;
-    if (!reconfigure_allowed) fail("reconfig_n asserted without a good verify of the update");
+    if (!reconfigure_allowed && boot_mode != "silent")
+      fail($sformatf("reconfig_n asserted at osc_clk edge %0d without a good verify of the update", osc_edges));
   end
 
   task automatic check(input bit condition, input string message);
@@ -2920,5 +2942,156 @@ module tb_top #(
       control_pending--;
     end
   end
+
+
+  // Boot confirm and its time-out (#tb boot MODE)
+  // silent: the host configures, starts a job and asks for the beam, but
+  // never confirms. No job may run, and reconfig_n must fall with the
+  // osc_clk edge that ends the time-out or within BOOT_WINDOW edges after
+  // it, and stay low.
+  // confirm: the usual confirm, after which reconfig_n must stay high until
+  // BOOT_WATCH edges past the time-out, counted from configuration, from the
+  // confirm and from every sys_clk reset.
+  // key_before_version, key_before_read: a key written before each condition
+  // of the confirm, a wrong key and a key in the wrong half are refused, and
+  // a job start in between is not taken, before the host confirms and runs
+  // its job.
+  localparam logic [15:0] R_STATUS    = 16'h00C;
+  localparam logic [31:0] BOOT_KEY    = 32'hC0DE_0000;
+  localparam longint      BOOT_WINDOW = 3;
+  localparam longint      BOOT_WATCH  = 8192;
+
+`ifndef TB_NETLIST
+  always @(posedge dut.osc_clk) begin
+    if (osc_edges == 0) osc_first_edge = $realtime;
+    osc_last_edge = $realtime;
+    osc_edges++;
+  end
+
+  always @(posedge dut.loop_clk) if (dut.job_start_loop === 1'b1) loop_job_starts++;
+`endif
+
+  always @(negedge reconfig_n) if (!reconfig_fell) begin
+    reconfig_fell = 1'b1;
+    reconfig_fall_edge = osc_edges;
+    reconfig_fall_at = $realtime;
+  end
+
+  always @(posedge reconfig_n) if (reconfig_fell) reconfig_released = 1'b1;
+
+  task automatic boot_setting(input string text);
+    boot_mode = directive_word(text, 1);
+`ifdef TB_NETLIST
+    fail("the boot cases count osc_clk edges, which the netlist build does not keep");
+`endif
+    if (boot_mode != "silent" && boot_mode != "confirm" && boot_mode != "key_before_version"
+        && boot_mode != "key_before_read")
+      fail($sformatf("unknown boot mode: %s", text));
+  endtask
+
+  // BOOT_CONFIRM[4:0] as the host reads it, a microsecond after the last write
+  task automatic expect_boot(input logic [4:0] bits, input string when);
+    logic [31:0] value;
+    #(1us);
+    register_read(R_BOOT_CONFIRM, value);
+    check(value[4:0] === bits, $sformatf("%s: BOOT_CONFIRM reads %02h, expected %02h", when, value[4:0], bits));
+  endtask
+
+  // One job start and one fault clear, neither of which may be taken
+  task automatic unconfirmed_job_start(input string when);
+    logic [31:0] status, faults;
+    register_write(R_CONTROL, 32'h1);
+    #(1us);
+    register_read(R_STATUS, status);
+    register_write(R_CONTROL, 32'h2);
+    register_read(R_FAULT, faults);
+    check(!status[1], $sformatf("%s: STATUS reads %02h, a job start was taken before the confirm", when, status[5:0]));
+    check(status[0] && faults[F_POWER_UP],
+          $sformatf("%s: STATUS %02h and FAULT %07h, the fault clear was taken before the confirm", when, status[5:0],
+                    faults));
+    check(loop_job_starts == 0, $sformatf("%s: %0d job starts reached the loop", when, loop_job_starts));
+  endtask
+
+  task automatic silent_host();
+    realtime period, earliest, latest;
+    configure();
+    expect_boot(5'b00000, "silent host, before the time-out");
+    unconfirmed_job_start("silent host");
+    register_write(R_CONTROL, 32'h4);
+    shot_sender.sending = 1'b1;
+
+    wait (reconfig_fell || osc_edges > BOOT_TIMEOUT_CYCLES + BOOT_WINDOW);
+    period = (osc_last_edge - osc_first_edge) / real'(osc_edges - 1);
+    earliest = osc_first_edge + (BOOT_TIMEOUT_CYCLES - 1) * period;
+    latest = osc_first_edge + (BOOT_TIMEOUT_CYCLES + BOOT_WINDOW - 1) * period;
+    checks++;
+    if (!reconfig_fell)
+      fail($sformatf("reconfig_n not asserted by osc_clk edge %0d (%0.3f us), the time-out is %0d cycles of %0.1f ps",
+                     BOOT_TIMEOUT_CYCLES + BOOT_WINDOW, latest / 1us, BOOT_TIMEOUT_CYCLES, period));
+    else if (reconfig_fall_edge < BOOT_TIMEOUT_CYCLES || reconfig_fall_at < earliest)
+      fail($sformatf("reconfig_n asserted at osc_clk edge %0d (%0.3f us), before the time-out of %0d cycles (%0.3f us)",
+                     reconfig_fall_edge, reconfig_fall_at / 1us, BOOT_TIMEOUT_CYCLES, earliest / 1us));
+    else if (reconfig_fall_edge > BOOT_TIMEOUT_CYCLES + BOOT_WINDOW || reconfig_fall_at > latest)
+      fail($sformatf("reconfig_n asserted at osc_clk edge %0d (%0.3f us), after the window that ends at edge %0d (%0.3f us)",
+                     reconfig_fall_edge, reconfig_fall_at / 1us, BOOT_TIMEOUT_CYCLES + BOOT_WINDOW, latest / 1us));
+    else $display("%t reconfig_n asserted at osc_clk edge %0d, time-out %0d cycles of %0.1f ps", $realtime,
+                  reconfig_fall_edge, BOOT_TIMEOUT_CYCLES, period);
+
+    #(10us);
+    check(reconfig_n === 1'b0 && !reconfig_released, $sformatf("reconfig_n %b 10 us after the time-out, released %b",
+                                                                 reconfig_n, reconfig_released));
+    expect_boot(5'b10000, "silent host, after the time-out");
+    check(last_rise == 0, $sformatf("beam enable rose at %0.3f us with no job started", last_rise / 1us));
+    checks++;
+    for (int i = 0; i < dac_receiver.words.size(); i++)
+      if (is_job_word(dac_receiver.words[i])) begin
+        fail($sformatf("word %0d is %h, a job word with no job started", i, dac_receiver.words[i]));
+        break;
+      end
+    check(loop_job_starts == 0, $sformatf("%0d job starts reached the loop with no confirm", loop_job_starts));
+    finish();
+  endtask
+
+  // The key before each condition, a wrong key, the key in [15:0], then the key
+  task automatic boot_key_order();
+    logic [31:0] value, status;
+    if (boot_mode == "key_before_version") begin
+      flash_command(FLASH_READ_PAGE, 24'h0, status);
+      check(status[4] && !status[0], $sformatf("flash READ: FLASH_STATUS %02h", status[5:0]));
+      register_write(R_BOOT_CONFIRM, BOOT_KEY);
+      expect_boot(5'b01010, "key after a flash READ, before any VERSION read");
+      unconfirmed_job_start("after the key refused for VERSION");
+      register_read(R_VERSION, value);
+    end else begin
+      register_read(R_VERSION, value);
+      flash_command(FLASH_READ_ID, 24'h0, status);
+      check(status[4] && !status[0], $sformatf("READ_ID: FLASH_STATUS %02h", status[5:0]));
+      register_write(R_BOOT_CONFIRM, BOOT_KEY);
+      expect_boot(5'b00110, "key after VERSION and READ_ID, before any flash READ");
+      unconfirmed_job_start("after the key refused for the flash READ");
+      flash_command(FLASH_READ_PAGE, 24'h40_0000, status);
+      check(status[4] && !status[0], $sformatf("flash READ of the golden slot: FLASH_STATUS %02h", status[5:0]));
+    end
+    register_write(R_BOOT_CONFIRM, 32'hC0DF_0000);
+    expect_boot(5'b01110, "key C0DF");
+    register_write(R_BOOT_CONFIRM, 32'h0000_C0DE);
+    expect_boot(5'b01110, "key C0DE in [15:0]");
+    unconfirmed_job_start("after the wrong keys");
+    register_write(R_BOOT_CONFIRM, BOOT_KEY);
+    boot_confirm_edge = osc_edges;
+    expect_boot(5'b01101, "key after VERSION and a flash READ");
+  endtask
+
+  // Through the time-out and past it
+  task automatic boot_watch();
+    longint last_start;
+    last_start = boot_confirm_edge > sys_reset_edge ? boot_confirm_edge : sys_reset_edge;
+    $display("%t watching reconfig_n to osc_clk edge %0d", $realtime, last_start + BOOT_TIMEOUT_CYCLES + BOOT_WINDOW + BOOT_WATCH);
+    wait (osc_edges >= last_start + BOOT_TIMEOUT_CYCLES + BOOT_WINDOW + BOOT_WATCH);
+    check(!reconfig_fell, $sformatf("reconfig_n asserted at osc_clk edge %0d by a confirmed image", reconfig_fall_edge));
+    expect_boot(5'b01101, "confirmed, past the time-out");
+    $display("%t reconfig_n high through osc_clk edge %0d, confirm at edge %0d, last sys_clk reset at edge %0d",
+             $realtime, osc_edges, boot_confirm_edge, sys_reset_edge);
+  endtask
 
 endmodule
