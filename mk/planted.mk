@@ -118,3 +118,42 @@ endef
 $(eval $(call planted_control,engine_reset_stretch,receive byte offered to the engine in reset))
 $(eval $(call planted_control,reply_fill_ignored,reply byte pushed into a full FIFO))
 $(eval $(call planted_control,arp_byte_unloaded,sent from a stale register))
+
+# Hand-written plants of the boot confirm, all in one copy of the whole
+# design (BOOT_PLANT_DIR, built in mk/tb_top.mk). Each planted line tests for
+# its own +plant=NAME, so the copy runs as the design unless a run names one.
+# Each row's cases must fail on its plant with the message given, which comes
+# from a job start, a fault clear or the reconfig_n pin rather than from a
+# BOOT_CONFIRM read. The unit's own time-out assertion would stop a timer
+# plant first, so these runs raise Verilator's error limit and the
+# testbench's check must still report it.
+define boot_plant_target
+.PHONY: planted-$(1)
+planted-$(1):
+	$$(MAKE) --no-print-directory $$(BOOT_PLANT_DIR)/tb_top $$(FSC_MODEL)
+	rm -rf $$(BOOT_PLANT_DIR)/runs/$(1)
+	mkdir -p $$(BOOT_PLANT_DIR)/runs
+	if $$(TB_TOP_RUN) --out $$(BOOT_PLANT_DIR)/runs/$(1) --sim "$$(abspath $$(BOOT_PLANT_DIR)/tb_top) +plant=$(1) +verilator+error+limit+100" \
+	  $(addprefix tests/cases/,$(2)) > $$(BOOT_PLANT_DIR)/runs/$(1).txt 2>&1; then \
+	  cat $$(BOOT_PLANT_DIR)/runs/$(1).txt; echo "the boot cases pass with the plant $(1)"; exit 1; fi
+	cat $$(BOOT_PLANT_DIR)/runs/$(1).txt
+	status=0; for case in $(2); do \
+	  log=$$(BOOT_PLANT_DIR)/runs/$(1)/$$$${case%.case}/sim.log; \
+	  if grep -q "$(3)" $$$$log; then echo "$$$$case catches the plant $(1): $(3)"; \
+	  else echo "$$$$case does not fail with \"$(3)\" on the plant $(1)"; status=1; fi; \
+	done; exit $$$$status
+
+TEST_TARGETS += planted-$(1)
+endef
+
+$(eval $(call boot_plant_target,boot_gate_removed,top_boot_silent.case,silent host: .*before the confirm))
+$(eval $(call boot_plant_target,boot_timeout_early,top_boot_silent.case,before the time-out of))
+$(eval $(call boot_plant_target,boot_timeout_missed,top_boot_silent.case,reconfig_n not asserted by))
+$(eval $(call boot_plant_target,boot_version_skipped,top_boot_key_before_version.case,after the key refused for VERSION: .*before the confirm))
+$(eval $(call boot_plant_target,boot_read_skipped,top_boot_key_before_read.case,after the key refused for the flash READ: .*before the confirm))
+$(eval $(call boot_plant_target,boot_key_unchecked,top_boot_key_before_version.case top_boot_key_before_read.case,after the wrong keys: .*before the confirm))
+$(eval $(call boot_plant_target,boot_timer_reset,top_boot_sys_reset.case,reconfig_n asserted at osc_clk edge))
+
+# The copy is built once, by the first row
+TEST_ORDER += $(foreach plant,boot_timeout_early boot_timeout_missed boot_version_skipped boot_read_skipped \
+  boot_key_unchecked boot_timer_reset,planted-$(plant):planted-boot_gate_removed)

@@ -121,6 +121,31 @@ $(eval $(call tb_top_serializer_plant,serializer_rst_low,rtl/dac/dac_link_tx.sv)
 $(eval $(call tb_top_serializer_plant,serializer_feed_kept,rtl/dac/dac_link_gearbox.sv))
 $(eval $(call tb_top_serializer_plant,serializer_restart_hold_off,rtl/dac/dac_link_gearbox.sv))
 
+# The whole design with every plant of the boot confirm (planted-boot_* in
+# mk/planted.mk), one build for all of them. The plants are placed in the
+# order listed, because boot_timeout_missed rewrites the compare that
+# boot_timeout_early has already changed, and boot_timer_reset takes two.
+BOOT_PLANT_DIR := $(TB_TOP_DIR)/planted/boot
+BOOT_PLANT_FILES := rtl/control/boot_confirm.sv rtl/control/control_registers.sv
+BOOT_PLANTS := boot_timeout_early boot_timeout_missed boot_version_skipped boot_read_skipped boot_key_unchecked \
+  boot_timer_reset boot_timer_reset_request boot_gate_removed
+
+$(BOOT_PLANT_DIR)/tb_top: $(BOOT_PLANT_FILES) $(addprefix tests/planted/,$(addsuffix .plant,$(BOOT_PLANTS))) \
+  tests/planted/substitute.py $(TB_TOP_PRIMITIVES) $(TB_TOP_MODELS) tests/tb/top/tb_top.sv $(TB_TOP_RTL)
+	rm -rf $@ $(BOOT_PLANT_DIR)/src $(BOOT_PLANT_DIR)/obj
+	mkdir -p $(BOOT_PLANT_DIR)/src/rtl/control
+	cp $(BOOT_PLANT_FILES) $(BOOT_PLANT_DIR)/src/rtl/control/
+	for plant in $(BOOT_PLANTS); do \
+	  file=$$(sed -n 's/^file\t//p' tests/planted/$$plant.plant); \
+	  python3 tests/planted/substitute.py --root $(BOOT_PLANT_DIR)/src tests/planted/$$plant.plant \
+	    $(BOOT_PLANT_DIR)/src/$$file || exit 1; \
+	done
+	$(TB_TOP_VERILATOR) --Mdir $(BOOT_PLANT_DIR)/obj --top-module tb_top -o tb_top $(TB_TOP_PRIMITIVES) \
+	  $(filter-out $(BOOT_PLANT_FILES),$(TB_TOP_RTL)) $(addprefix $(BOOT_PLANT_DIR)/src/,$(BOOT_PLANT_FILES)) \
+	  $(TB_TOP_MODELS) tests/tb/top/tb_top.sv > $(BOOT_PLANT_DIR)/build.log 2>&1 \
+	  || { grep -E '%Error' $(BOOT_PLANT_DIR)/build.log | head -30; echo "the boot plant copy does not build"; exit 1; }
+	cp $(BOOT_PLANT_DIR)/obj/tb_top $@
+
 # The cases still run when the design does not build, so each one is listed as failing
 tb-top: $(FSC_MODEL)
 	status=0; $(MAKE) --no-print-directory tb-top-models || status=1; \

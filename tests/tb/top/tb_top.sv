@@ -2997,26 +2997,33 @@ module tb_top #(
     check(value[4:0] === bits, $sformatf("%s: BOOT_CONFIRM reads %02h, expected %02h", when, value[4:0], bits));
   endtask
 
-  // One job start and one fault clear, neither of which may be taken
-  task automatic unconfirmed_job_start(input string when);
+  // Job starts and fault clears as the host's start-up sends them, none of
+  // which may be taken
+  task automatic unconfirmed_job_start(input string when, input int attempts);
     logic [31:0] status, faults;
-    register_write(R_CONTROL, 32'h1);
-    #(1us);
-    register_read(R_STATUS, status);
-    register_write(R_CONTROL, 32'h2);
-    register_read(R_FAULT, faults);
-    check(!status[1], $sformatf("%s: STATUS reads %02h, a job start was taken before the confirm", when, status[5:0]));
-    check(status[0] && faults[F_POWER_UP],
-          $sformatf("%s: STATUS %02h and FAULT %07h, the fault clear was taken before the confirm", when, status[5:0],
-                    faults));
-    check(loop_job_starts == 0, $sformatf("%s: %0d job starts reached the loop", when, loop_job_starts));
+    bit started;
+    started = 1'b0;
+    faults = '1;
+    for (int attempt = 0; attempt < attempts && faults[F_POWER_UP]; attempt++) begin
+      if (attempt > 0) #(5us);
+      register_write(R_CONTROL, 32'h1);
+      #(1us);
+      register_read(R_STATUS, status);
+      if (status[1]) started = 1'b1;
+      register_write(R_CONTROL, 32'h2);
+      register_read(R_FAULT, faults);
+    end
+    check(!started, $sformatf("%s: STATUS showed a job start taken before the confirm", when));
+    check(faults[F_POWER_UP], $sformatf("%s: FAULT reads %07h, a fault clear taken before the confirm", when, faults));
+    check(loop_job_starts == 0, $sformatf("%s: %0d job starts reached the loop before the confirm", when,
+                                          loop_job_starts));
   endtask
 
   task automatic silent_host();
     realtime period, earliest, latest;
     configure();
     expect_boot(5'b00000, "silent host, before the time-out");
-    unconfirmed_job_start("silent host");
+    unconfirmed_job_start("silent host", 40);
     register_write(R_CONTROL, 32'h4);
     shot_sender.sending = 1'b1;
 
@@ -3060,7 +3067,7 @@ module tb_top #(
       check(status[4] && !status[0], $sformatf("flash READ: FLASH_STATUS %02h", status[5:0]));
       register_write(R_BOOT_CONFIRM, BOOT_KEY);
       expect_boot(5'b01010, "key after a flash READ, before any VERSION read");
-      unconfirmed_job_start("after the key refused for VERSION");
+      unconfirmed_job_start("after the key refused for VERSION", 1);
       register_read(R_VERSION, value);
     end else begin
       register_read(R_VERSION, value);
@@ -3068,7 +3075,7 @@ module tb_top #(
       check(status[4] && !status[0], $sformatf("READ_ID: FLASH_STATUS %02h", status[5:0]));
       register_write(R_BOOT_CONFIRM, BOOT_KEY);
       expect_boot(5'b00110, "key after VERSION and READ_ID, before any flash READ");
-      unconfirmed_job_start("after the key refused for the flash READ");
+      unconfirmed_job_start("after the key refused for the flash READ", 1);
       flash_command(FLASH_READ_PAGE, 24'h40_0000, status);
       check(status[4] && !status[0], $sformatf("flash READ of the golden slot: FLASH_STATUS %02h", status[5:0]));
     end
@@ -3076,7 +3083,7 @@ module tb_top #(
     expect_boot(5'b01110, "key C0DF");
     register_write(R_BOOT_CONFIRM, 32'h0000_C0DE);
     expect_boot(5'b01110, "key C0DE in [15:0]");
-    unconfirmed_job_start("after the wrong keys");
+    unconfirmed_job_start("after the wrong keys", 1);
     register_write(R_BOOT_CONFIRM, BOOT_KEY);
     boot_confirm_edge = osc_edges;
     expect_boot(5'b01101, "key after VERSION and a flash READ");
