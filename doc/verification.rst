@@ -630,6 +630,11 @@ top_u1_pll_drop_bit0 ... _bit3  U1, the PLL model's lock dropped with its output
                                 stretch (``make tb-top-serializer``, a listed miss)
 top_u2_shot_clock_stop          U2, the shot link's clock stopped for 5 µs inside packet
                                 5 while the interferometer runs
+top_boot_silent                 V2, a host that never confirms (``make tb-top-boot``)
+top_boot_confirm                V2, a confirming host watched past the time-out
+top_boot_key_before_version     V2, keys refused before VERSION, wrong and in [15:0]
+top_boot_key_before_read        V2, keys refused before a flash READ, wrong and in [15:0]
+top_boot_sys_reset              V2, a sys_clk reset at word 5 after the confirm
 top_full_mixed, top_full_dense  long generated cases for ``make tb-top-full``
 top_flash_update_pages          top_flash_update with four pages, for ``make tb-top-full``
 =============================== =========================================================
@@ -648,6 +653,7 @@ Target                          What it does
                                 build's ``STRIPE_LIMIT``
 ``tb-top-serializer``           the U1 cases with the PLL outputs stopped, on the build of ``tb-top``
                                 (see *Stopped clocks*)
+``tb-top-boot``                 the boot confirm cases on the build of ``tb-top`` (see *Boot confirm*)
 ``tb-top-models``               runs the board models against the link units alone (``tb_models``): the
                                 shot sender into ``shot_link_rx`` with drift, skew and a 20 µs reader
                                 stall, the interferometer sender into ``ifm_rx``, ``dac_link_tx`` into
@@ -665,6 +671,72 @@ Target                          What it does
 ``tb-top-netlist-production``   ``top_interior`` on the netlist that the release packs, with the
                                 production parameters (see *Production netlist run*)
 =============================== =========================================================================
+
+Boot confirm
+~~~~~~~~~~~~
+
+The five ``top_boot_*`` cases check the boot confirm of review row V2 at the
+pins and the registers, with the testbench's time-out T of 2^17 osc_clk
+cycles. The testbench counts osc_clk edges from configuration, measures
+their period (6,452 ps in the OSCG model) and notes every fall of
+``reconfig_n``. A case names its host with ``#tb boot MODE``.
+
+=============================== =========================================================================
+Mode                            Host and checks
+=============================== =========================================================================
+``silent``                      The host configures, sends job start and fault clear as its start-up
+                                does (40 times, 5 µs apart), asks for the beam and sends its shots, but
+                                never confirms. No job start may show in STATUS[1] or reach the loop,
+                                FAULT must keep F_POWER_UP, beam enable must never rise and no SHOT or
+                                SUBFIELD word may reach the pins. ``reconfig_n`` must fall at osc_clk
+                                edge T to T + 3, and in time between T - 1 and T + 2 measured periods
+                                after the first edge, and stay low. BOOT_CONFIRM reads 00 before and 10
+                                after.
+``confirm``                     The usual confirm and job. ``reconfig_n`` must stay high until 8,192
+                                edges past T + 3, counted from configuration, from the confirm and from
+                                the last sys_clk reset, and BOOT_CONFIRM reads 0D then.
+``key_before_version``          A flash READ, then the key (refused, 0A), a job start (not taken), a
+                                VERSION read, the key C0DF and the key in [15:0] (both refused, 0E), a
+                                job start (not taken), and the key (0D). The job then runs.
+``key_before_read``             The same with a VERSION read and a READ_ID first (refused, 06) and a
+                                READ of the golden slot's first page second.
+=============================== =========================================================================
+
+``top_boot_sys_reset`` is a confirming host with a sys_clk reset of 16
+cycles at word 5. The recovery pass starts its job without a new confirm,
+so a confirm lost to the reset stops it, and the watch runs from the reset.
+
+The plants of the boot confirm are placed in one copy of the whole design,
+and each planted line tests for its own ``+plant=NAME``, so one build serves
+all of them (``planted-boot_*`` in ``mk/planted.mk``). Each plant must fail
+its case with a message from a job start, a fault clear or the pin, so it
+does not rest on the BOOT_CONFIRM read. The runs raise Verilator's error
+limit, because ``boot_confirm``'s own time-out assertion stops the two timer
+plants first.
+
+======================== ============================================ ===================================================
+Plant                    Fault                                        Case and the message seen
+======================== ============================================ ===================================================
+boot_gate_removed        job start taken without the confirm          silent: STATUS showed a job start, FAULT cleared,
+                                                                      2 job starts in the loop, beam enable rose
+boot_timeout_early       time-out compare 8 cycles early              silent: fall at edge 131,065, before 131,072
+boot_timeout_missed      compare 8 past the last count of the 17-bit  silent: reconfig_n not asserted by edge 131,075
+                         counter, so no time-out
+boot_version_skipped     key taken without a VERSION read             key_before_version: job start in the loop
+boot_read_skipped        key taken without a flash READ               key_before_read: job start in the loop
+boot_key_unchecked       any key taken                                both key cases: job start after the wrong keys
+boot_timer_reset         a sys_clk reset clears the confirm and       sys_reset: recovery refused (FAULT 100000 after 40
+                         restarts the timer (two plants)              clears), fall at edge 172,194, 131,073 after the
+                                                                      reset
+======================== ============================================ ===================================================
+
+On this line the link-state read unit does not yet take ``boot_status``,
+so BOOT_CONFIRM reads zero, and every BOOT_CONFIRM check fails while every
+other check passes. ``tb-top-boot`` is therefore a listed miss. In a scratch
+merge with that unit, ``boot_status`` connected to it, all five cases passed
+(silent 22.7 s, confirm 25.3 s, key cases 7.6 s each, sys reset 29.4 s).
+The silent host's ``reconfig_n`` fell at edge 131,073, 845.68 µs after
+configuration.
 
 Results
 ~~~~~~~
