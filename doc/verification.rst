@@ -736,7 +736,10 @@ other check passes. ``tb-top-boot`` is therefore a listed miss. In a scratch
 merge with that unit, ``boot_status`` connected to it, all five cases passed
 (silent 22.7 s, confirm 25.3 s, key cases 7.6 s each, sys reset 29.4 s).
 The silent host's ``reconfig_n`` fell at edge 131,073, 845.68 µs after
-configuration.
+configuration. In the same merge every plant was caught with the message
+above, and the BOOT_CONFIRM reads failed as well on every plant but the
+gate and the early time-out (for example 09 in place of 0A for the key
+taken without a VERSION read).
 
 Results
 ~~~~~~~
