@@ -630,6 +630,11 @@ top_u1_pll_drop_bit0 ... _bit3  U1, the PLL model's lock dropped with its output
                                 stretch (``make tb-top-serializer``, a listed miss)
 top_u2_shot_clock_stop          U2, the shot link's clock stopped for 5 µs inside packet
                                 5 while the interferometer runs
+top_boot_silent                 V2, a host that never confirms (``make tb-top-boot``)
+top_boot_confirm                V2, a confirming host watched past the time-out
+top_boot_key_before_version     V2, keys refused before VERSION, wrong and in [15:0]
+top_boot_key_before_read        V2, keys refused before a flash READ, wrong and in [15:0]
+top_boot_sys_reset              V2, a sys_clk reset at word 5 after the confirm
 top_full_mixed, top_full_dense  long generated cases for ``make tb-top-full``
 top_flash_update_pages          top_flash_update with four pages, for ``make tb-top-full``
 =============================== =========================================================
@@ -648,6 +653,7 @@ Target                          What it does
                                 build's ``STRIPE_LIMIT``
 ``tb-top-serializer``           the U1 cases with the PLL outputs stopped, on the build of ``tb-top``
                                 (see *Stopped clocks*)
+``tb-top-boot``                 the boot confirm cases on the build of ``tb-top`` (see *Boot confirm*)
 ``tb-top-models``               runs the board models against the link units alone (``tb_models``): the
                                 shot sender into ``shot_link_rx`` with drift, skew and a 20 µs reader
                                 stall, the interferometer sender into ``ifm_rx``, ``dac_link_tx`` into
@@ -665,6 +671,75 @@ Target                          What it does
 ``tb-top-netlist-production``   ``top_interior`` on the netlist that the release packs, with the
                                 production parameters (see *Production netlist run*)
 =============================== =========================================================================
+
+Boot confirm
+~~~~~~~~~~~~
+
+The five ``top_boot_*`` cases check the boot confirm of review row V2 at the
+pins and the registers, with the testbench's time-out T of 2^17 osc_clk
+cycles. The testbench counts osc_clk edges from configuration, measures
+their period (6,452 ps in the OSCG model) and notes every fall of
+``reconfig_n``. A case names its host with ``#tb boot MODE``.
+
+=============================== =========================================================================
+Mode                            Host and checks
+=============================== =========================================================================
+``silent``                      The host configures, sends job start and fault clear as its start-up
+                                does (40 times, 5 µs apart), asks for the beam and sends its shots, but
+                                never confirms. No job start may show in STATUS[1] or reach the loop,
+                                FAULT must keep F_POWER_UP, beam enable must never rise and no SHOT or
+                                SUBFIELD word may reach the pins. ``reconfig_n`` must fall at osc_clk
+                                edge T to T + 3, and in time between T - 1 and T + 2 measured periods
+                                after the first edge, and stay low. BOOT_CONFIRM reads 00 before and 10
+                                after.
+``confirm``                     The usual confirm and job. ``reconfig_n`` must stay high until 8,192
+                                edges past T + 3, counted from configuration, from the confirm and from
+                                the last sys_clk reset, and BOOT_CONFIRM reads 0D then.
+``key_before_version``          A flash READ, then the key (refused, 0A), a job start (not taken), a
+                                VERSION read, the key C0DF and the key in [15:0] (both refused, 0E), a
+                                job start (not taken), and the key (0D). The job then runs.
+``key_before_read``             The same with a VERSION read and a READ_ID first (refused, 06) and a
+                                READ of the golden slot's first page second.
+=============================== =========================================================================
+
+``top_boot_sys_reset`` is a confirming host with a sys_clk reset of 16
+cycles at word 5. The recovery pass starts its job without a new confirm,
+so a confirm lost to the reset stops it, and the watch runs from the reset.
+
+The plants of the boot confirm are placed in one copy of the whole design,
+and each planted line tests for its own ``+plant=NAME``, so one build serves
+all of them (``planted-boot_*`` in ``mk/planted.mk``). Each plant must fail
+its case with a message from a job start, a fault clear or the pin, so it
+does not rest on the BOOT_CONFIRM read. The runs raise Verilator's error
+limit, because ``boot_confirm``'s own time-out assertion stops the two timer
+plants first.
+
+======================== ============================================ ===================================================
+Plant                    Fault                                        Case and the message seen
+======================== ============================================ ===================================================
+boot_gate_removed        job start taken without the confirm          silent: STATUS showed a job start, FAULT cleared,
+                                                                      2 job starts in the loop, beam enable rose
+boot_timeout_early       time-out compare 8 cycles early              silent: fall at edge 131,065, before 131,072
+boot_timeout_missed      compare 8 past the last count of the 17-bit  silent: reconfig_n not asserted by edge 131,075
+                         counter, so no time-out
+boot_version_skipped     key taken without a VERSION read             key_before_version: job start in the loop
+boot_read_skipped        key taken without a flash READ               key_before_read: job start in the loop
+boot_key_unchecked       any key taken                                both key cases: job start after the wrong keys
+boot_timer_reset         a sys_clk reset clears the confirm and       sys_reset: recovery refused (FAULT 100000 after 40
+                         restarts the timer (two plants)              clears), fall at edge 172,194, 131,073 after the
+                                                                      reset
+======================== ============================================ ===================================================
+
+On this line the link-state read unit does not yet take ``boot_status``,
+so BOOT_CONFIRM reads zero, and every BOOT_CONFIRM check fails while every
+other check passes. ``tb-top-boot`` is therefore a listed miss. In a scratch
+merge with that unit, ``boot_status`` connected to it, all five cases passed
+(silent 22.7 s, confirm 25.3 s, key cases 7.6 s each, sys reset 29.4 s).
+The silent host's ``reconfig_n`` fell at edge 131,073, 845.68 µs after
+configuration. In the same merge every plant was caught with the message
+above, and the BOOT_CONFIRM reads failed as well on every plant but the
+gate and the early time-out (for example 09 in place of 0A for the key
+taken without a VERSION read).
 
 Results
 ~~~~~~~
@@ -1360,8 +1435,14 @@ changes the start-up only:
 Everything after the start-up is the smoke test's run: registers over
 RGMII, the job start and fault clear, the 18 records and the word-for-word
 compare of the 11 DAC words. A mismatch, the time-out and a crash all fail
-it, and ``run_cases.py`` stops a run after four hours of wall time. The
-target ends with one summary line for the run record, for example::
+it, and ``run_cases.py`` stops a run after four hours of wall time.
+
+A second copy of ``top_interior`` runs beside it on the same model, with
+bit 0 of expected word 5 inverted as in the smoke test. The target fails
+unless that copy fails with exactly one error, on word 5, so a production
+run that compares nothing cannot pass. The two runs take two cores for the
+whole run. The target ends with two summary lines for the run record, the
+clean run's and the planted copy's. The first looks like this::
 
     tb-top-netlist-production: top_interior on build/top/fsc_top.json: FAIL, 12.8 s of wall time,
     281.127 us simulated at 21.96 us per second, PHY reset released after 258 sys_clk cycles,
@@ -1397,8 +1478,16 @@ It belongs to ``make full`` and ``make release``, where it starts with the
 seeds, and is not in CI. The testbench-parameter netlist runs of
 ``tb-top-netlist`` are unchanged.
 
+The planted copy was added after that run and has not yet run on the
+production netlist. The recipe was run instead on the smoke test's model
+(the netlist with the testbench's parameters, copied into another
+``TB_PRODUCTION_DIR``): the clean run passed in 122.7 s and the copy failed
+on word 5 alone in 117.7 s, side by side. Its failure paths were run with
+stand-in simulators in place of the model, and one that always passes, one
+with two errors and one with no output each failed the target.
+
 Not checked by this run: any case other than ``top_interior``, unknown
-values, delays, and a fault planted in the netlist.
+values, delays, and a fault planted in the netlist itself.
 
 Line coverage
 ~~~~~~~~~~~~~

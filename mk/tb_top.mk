@@ -31,6 +31,10 @@ TB_TOP_CASES := $(addprefix tests/cases/,top_interior.case top_edges.case top_st
 # PLL_LR losing lock with its outputs stopped, at each bit of a DAC beat
 TB_TOP_SERIALIZER_CASES := $(addprefix tests/cases/,top_u1_pll_drop_bit0.case top_u1_pll_drop_bit1.case \
   top_u1_pll_drop_bit2.case top_u1_pll_drop_bit3.case)
+# Boot confirm: a silent host, a confirming one, keys refused before each
+# condition, and a sys_clk reset after the confirm
+TB_TOP_BOOT_CASES := $(addprefix tests/cases/,top_boot_silent.case top_boot_confirm.case \
+  top_boot_key_before_version.case top_boot_key_before_read.case top_boot_sys_reset.case)
 # The ring limit cases need a build with the next-stripe ring cut to 16 pieces
 TB_TOP_RING_LIMIT := 16
 TB_TOP_RING_CASES := $(addprefix tests/cases/,top_r6_ring_limit.case top_r6_ring_over.case)
@@ -38,10 +42,11 @@ TB_TOP_FULL_CASES := $(sort $(wildcard tests/cases/top_full_*.case)) tests/cases
 TB_TOP_MODEL_CASE := tests/cases/top_models_dense.case
 
 .PHONY: tb-top tb-top-ring tb-top-models tb-top-full tb-top-x tb-top-coverage tb-top-coverage-check-test \
-  tb-top-netlist tb-top-x-check-test tb-top-serializer
+  tb-top-netlist tb-top-x-check-test tb-top-serializer tb-top-boot
 
-TEST_TARGETS += tb-top tb-top-ring tb-top-coverage-check-test tb-top-x tb-top-x-check-test tb-top-serializer
-TEST_ORDER += tb-top-serializer:tb-top
+TEST_TARGETS += tb-top tb-top-ring tb-top-coverage-check-test tb-top-x tb-top-x-check-test tb-top-serializer \
+  tb-top-boot
+TEST_ORDER += tb-top-serializer:tb-top tb-top-boot:tb-top
 FULL_TARGETS += tb-top-full tb-top-coverage tb-top-netlist
 
 # Models against the link units, before they meet the whole design
@@ -116,6 +121,31 @@ $(eval $(call tb_top_serializer_plant,serializer_rst_low,rtl/dac/dac_link_tx.sv)
 $(eval $(call tb_top_serializer_plant,serializer_feed_kept,rtl/dac/dac_link_gearbox.sv))
 $(eval $(call tb_top_serializer_plant,serializer_restart_hold_off,rtl/dac/dac_link_gearbox.sv))
 
+# The whole design with every plant of the boot confirm (planted-boot_* in
+# mk/planted.mk), one build for all of them. The plants are placed in the
+# order listed, because boot_timeout_missed rewrites the compare that
+# boot_timeout_early has already changed, and boot_timer_reset takes two.
+BOOT_PLANT_DIR := $(TB_TOP_DIR)/planted/boot
+BOOT_PLANT_FILES := rtl/control/boot_confirm.sv rtl/control/control_registers.sv
+BOOT_PLANTS := boot_timeout_early boot_timeout_missed boot_version_skipped boot_read_skipped boot_key_unchecked \
+  boot_timer_reset boot_timer_reset_request boot_gate_removed
+
+$(BOOT_PLANT_DIR)/tb_top: $(BOOT_PLANT_FILES) $(addprefix tests/planted/,$(addsuffix .plant,$(BOOT_PLANTS))) \
+  tests/planted/substitute.py $(TB_TOP_PRIMITIVES) $(TB_TOP_MODELS) tests/tb/top/tb_top.sv $(TB_TOP_RTL)
+	rm -rf $@ $(BOOT_PLANT_DIR)/src $(BOOT_PLANT_DIR)/obj
+	mkdir -p $(BOOT_PLANT_DIR)/src/rtl/control
+	cp $(BOOT_PLANT_FILES) $(BOOT_PLANT_DIR)/src/rtl/control/
+	for plant in $(BOOT_PLANTS); do \
+	  file=$$(sed -n 's/^file\t//p' tests/planted/$$plant.plant); \
+	  python3 tests/planted/substitute.py --root $(BOOT_PLANT_DIR)/src tests/planted/$$plant.plant \
+	    $(BOOT_PLANT_DIR)/src/$$file || exit 1; \
+	done
+	$(TB_TOP_VERILATOR) --Mdir $(BOOT_PLANT_DIR)/obj --top-module tb_top -o tb_top $(TB_TOP_PRIMITIVES) \
+	  $(filter-out $(BOOT_PLANT_FILES),$(TB_TOP_RTL)) $(addprefix $(BOOT_PLANT_DIR)/src/,$(BOOT_PLANT_FILES)) \
+	  $(TB_TOP_MODELS) tests/tb/top/tb_top.sv > $(BOOT_PLANT_DIR)/build.log 2>&1 \
+	  || { grep -E '%Error' $(BOOT_PLANT_DIR)/build.log | head -30; echo "the boot plant copy does not build"; exit 1; }
+	cp $(BOOT_PLANT_DIR)/obj/tb_top $@
+
 # The cases still run when the design does not build, so each one is listed as failing
 tb-top: $(FSC_MODEL)
 	status=0; $(MAKE) --no-print-directory tb-top-models || status=1; \
@@ -128,6 +158,12 @@ tb-top-serializer: $(FSC_MODEL)
 	status=0; $(MAKE) --no-print-directory $(TB_TOP_DIR)/sim/tb_top || status=1; \
 	$(TB_TOP_RUN) --out $(TB_TOP_DIR)/serializer --sim $(abspath $(TB_TOP_DIR)/sim/tb_top) $(TB_TOP_SERIALIZER_CASES) \
 	  || status=1; \
+	exit $$status
+
+# Uses the build of tb-top, with its boot time-out of BOOT_TIMEOUT_CYCLES
+tb-top-boot: $(FSC_MODEL)
+	status=0; $(MAKE) --no-print-directory $(TB_TOP_DIR)/sim/tb_top || status=1; \
+	$(TB_TOP_RUN) --out $(TB_TOP_DIR)/boot --sim $(abspath $(TB_TOP_DIR)/sim/tb_top) $(TB_TOP_BOOT_CASES) || status=1; \
 	exit $$status
 
 tb-top-ring: $(FSC_MODEL)
