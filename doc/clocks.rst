@@ -373,6 +373,19 @@ capture busy and done          dac_sclk             sys_clk              sync_bi
                                                                                                       ``capture_unit.sync_done.*``
 capture count read-back        dac_sclk             sys_clk              static after done            ``capture_unit.reg_rdata*``                            period
 output counters                dac_sclk             sys_clk              sync_bit per Gray bit        ``capture_unit.g_gray_sync*``                          skew
+link event counts              shot_sclk, ifm_sclk, sys_clk              sync_bit per Gray bit        ``link_state.g_count*``                                skew
+                               dac_sclk
+link states and domain resets  shot_sclk, ifm_sclk, sys_clk              sync_bit                     ``link_state.sync_*_down.*``                           period
+                               dac_sclk                                                               ``link_state.sync_shot_locked.*``
+                                                                                                      ``link_state.sync_ifm_aligned.*``
+                                                                                                      ``link_state.sync_ifm_flowing.*``
+                                                                                                      ``link_state.sync_dac_running.*``
+                                                                                                      ``link_state.sync_beam_*``
+                                                                                                      ``link_state.g_pattern_sync*``
+stage age toggle               dac_sclk             sys_clk              sync_bit                     ``link_state.sync_snapshot.*``                         period
+stage age acknowledge          sys_clk              dac_sclk             sync_bit                     ``link_state.sync_snapshot_taken.*``                   period
+stage age snapshot             dac_sclk             sys_clk              static while the toggle      ``link_state.age_taken*``                              period
+                                                                         crosses                      ``link_state.peak_taken*``
 SRAM requests and responses    loop_clk, sram_clk   sram_clk, loop_clk   async_fifo (four)            ``manager.request_fifo.*`` ``manager.response_fifo.*`` skew
                                                                                                       ``manager.table_request_fifo.*``
                                                                                                       ``manager.table_response_fifo.*``

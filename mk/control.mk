@@ -1,4 +1,4 @@
-# Control and capture units: lint, testbenches, out-of-context timing, flash image
+# Control, capture and link state units: lint, testbenches, out-of-context timing, flash image
 
 CONTROL_BUILD := $(BUILD)/control
 
@@ -14,6 +14,8 @@ CONTROL_RTL := rtl/control/rgmii_rx.sv rtl/control/rgmii_tx.sv rtl/control/udp_e
 
 CAPTURE_RTL := rtl/capture/capture.sv
 
+LINK_STATUS_RTL := rtl/control/link_status.sv
+
 CONTROL_PRIMITIVES := tests/control/io_cells.sv tests/control/primitives.sv
 
 VERILATOR_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
@@ -24,11 +26,14 @@ VERILATOR_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 control-lint:
 	$(VERILATOR_LINT) --top-module control $(CONTROL_COMMON) $(CONTROL_RTL) $(CONTROL_PRIMITIVES)
 	$(VERILATOR_LINT) --top-module capture $(CONTROL_COMMON) $(CAPTURE_RTL)
+	$(VERILATOR_LINT) --top-module link_status $(CONTROL_COMMON) $(LINK_STATUS_RTL)
 	mkdir -p $(CONTROL_BUILD)/iverilog
 	iverilog -g2012 -o $(CONTROL_BUILD)/iverilog/parse_control.vvp -s control \
 	  $(CONTROL_COMMON) $(CONTROL_RTL) $(CONTROL_PRIMITIVES)
 	iverilog -g2012 -o $(CONTROL_BUILD)/iverilog/parse_capture.vvp -s capture \
 	  $(CONTROL_COMMON) $(CAPTURE_RTL)
+	iverilog -g2012 -o $(CONTROL_BUILD)/iverilog/parse_link_status.vvp -s link_status \
+	  $(CONTROL_COMMON) $(LINK_STATUS_RTL)
 
 # Testbenches
 CONTROL_TESTS := tb_supervisor tb_flash tb_mdio
@@ -87,6 +92,12 @@ $(CONTROL_BUILD)/ooc/capture.json: $(CONTROL_COMMON) $(CAPTURE_RTL)
 	  $(CONTROL_COMMON) $(CAPTURE_RTL); \
 	  synth_ecp5 -top capture -json $@; tee -o $(CONTROL_BUILD)/ooc/capture_stat.txt stat"
 
+$(CONTROL_BUILD)/ooc/link_status.json: $(CONTROL_COMMON) $(LINK_STATUS_RTL)
+	mkdir -p $(dir $@)
+	yosys -q -l $(CONTROL_BUILD)/ooc/link_status_synth.log -p "read_slang --top link_status \
+	  $(CONTROL_COMMON) $(LINK_STATUS_RTL); \
+	  synth_ecp5 -top link_status -json $@; tee -o $(CONTROL_BUILD)/ooc/link_status_stat.txt stat"
+
 define control_ooc_seed
 $(CONTROL_BUILD)/ooc/$(1)_seed$(2).log: $(CONTROL_BUILD)/ooc/$(1).json tests/control/ooc_clocks.py
 	status=0; nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
@@ -96,9 +107,11 @@ $(CONTROL_BUILD)/ooc/$(1)_seed$(2).log: $(CONTROL_BUILD)/ooc/$(1).json tests/con
 	mv $$@.tmp $$@
 endef
 
-$(foreach unit,control capture,$(foreach seed,$(CONTROL_SEEDS),$(eval $(call control_ooc_seed,$(unit),$(seed)))))
+CONTROL_OOC_UNITS := control capture link_status
 
-CONTROL_OOC_LOGS := $(foreach unit,control capture,$(foreach seed,$(CONTROL_SEEDS),$(CONTROL_BUILD)/ooc/$(unit)_seed$(seed).log))
+$(foreach unit,$(CONTROL_OOC_UNITS),$(foreach seed,$(CONTROL_SEEDS),$(eval $(call control_ooc_seed,$(unit),$(seed)))))
+
+CONTROL_OOC_LOGS := $(foreach unit,$(CONTROL_OOC_UNITS),$(foreach seed,$(CONTROL_SEEDS),$(CONTROL_BUILD)/ooc/$(unit)_seed$(seed).log))
 
 control-ooc:
 	$(MAKE) -j3 $(CONTROL_OOC_LOGS)

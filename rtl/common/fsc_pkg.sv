@@ -159,6 +159,15 @@ package fsc_pkg;
   localparam int F_TABLE_RESERVED   = 24;  // nonzero reserved bit in a table entry
   localparam int F_BEAM_WITHDRAWN   = 25;  // job word sent with the beam request withdrawn
 
+  // Link events, one pulse each on a link's own clock, counted for the
+  // link state registers in the order of their addresses
+  localparam int LINK_EVENTS   = 5;
+  localparam int LINK_TRAINING = 0;  // training or alignment search started
+  localparam int LINK_CRC      = 1;  // CRC mismatch
+  localparam int LINK_FRAMING  = 2;  // framing, sequence or format error
+  localparam int LINK_ALIGN    = 3;  // lock or alignment lost by a trained link
+  localparam int LINK_DATA     = 4;  // PACKET record or delivered sample
+
   function automatic logic [3:0] byte_parity(input logic [31:0] data);
     for (int i = 0; i < 4; i++) byte_parity[i] = ^data[8*i +: 8];
   endfunction

@@ -69,6 +69,11 @@ module control
   input  logic [31:0]           capture_rdata,
   output logic [FAULT_BITS-1:0] fault_event,
 
+  // Link state unit
+  output logic                  link_read,
+  output logic [6:2]            link_address,
+  input  logic [31:0]           link_rdata,
+
   // RGMII and PHY pads
   input  logic                  rgmii_rxc,
   input  logic [3:0]            rgmii_rxd,
@@ -364,7 +369,8 @@ module control
     .flash_verify_error, .flash_timed_out, .flash_done, .flash_verified, .flash_jedec_id,
     .mdio_start, .mdio_write, .mdio_phy_address, .mdio_register_address, .mdio_write_data,
     .mdio_busy, .mdio_read_data, .mdio_no_response, .phy_interrupt(!phy_int_sync_n),
-    .capture_write, .capture_read, .capture_address, .capture_wdata, .capture_rdata
+    .capture_write, .capture_read, .capture_address, .capture_wdata, .capture_rdata,
+    .link_read, .link_address, .link_rdata
   );
 
   flash_updater updater (

@@ -68,7 +68,12 @@ module control_registers
   output logic                  capture_read,
   output logic [7:0]            capture_address,
   output logic [31:0]           capture_wdata,
-  input  logic [31:0]           capture_rdata
+  input  logic [31:0]           capture_rdata,
+
+  // Link state window
+  output logic                  link_read,
+  output logic [6:2]            link_address,
+  input  logic [31:0]           link_rdata
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h4653_4301;
@@ -100,9 +105,11 @@ module control_registers
 
   logic capture_range;
   logic buffer_range;
+  logic link_range;
 
   assign capture_range = (bus_address[15:8] == 8'h01);
   assign buffer_range  = (bus_address[15:8] == 8'h02);
+  assign link_range    = (bus_address[15:7] == 9'h001);
 
   // Writes
   logic        beam_enable;
@@ -221,17 +228,21 @@ module control_registers
   assign capture_read         = bus_read && capture_range;
   assign capture_address      = bus_address[7:0];
   assign capture_wdata        = bus_wdata;
+  assign link_read            = bus_read && link_range;
+  assign link_address         = bus_address[6:2];
 
   // Reads
   // Read data is ready three cycles after the strobe. The first cycle
   // registers the decoded address, the second the register mux and a copy
   // of the page buffer word, the third the choice of source. The page
   // buffer's block RAM output is never used in the cycle it leaves the RAM.
-  // The capture unit registers its own address and has its answer ready on
-  // the second cycle, so it is taken on the third like the others.
+  // The capture unit and the link state unit register their own address and
+  // have their answer ready on the second cycle, so it is taken on the third
+  // like the others.
   logic [3:0][31:0] read_value;
   logic [31:0] read_q;
   logic [1:0]  source_q;
+  logic        link_q;
   logic [31:0] buffer_q;
   logic [5:0]  status_q;
   logic [3:0][4:0] read_slot;
@@ -248,11 +259,13 @@ module control_registers
       read_pending <= 1'b0;
       read_mapped  <= 1'b0;
       source_q     <= '0;
+      link_q       <= 1'b0;
     end else begin
       read_pending <= bus_read;
       if (bus_read) begin
         read_mapped <= bus_address[15:7] == '0 && bus_address[1:0] == 2'b00;
         source_q    <= capture_range ? 2'd1 : buffer_range ? 2'd2 : 2'd0;
+        link_q      <= link_range;
       end
     end
   end
@@ -306,11 +319,14 @@ module control_registers
 
   always_ff @(posedge sys_clk) begin
     buffer_q <= flash_buffer_rdata;
-    case (source_q)
-      2'd1:    bus_rdata <= capture_rdata;
-      2'd2:    bus_rdata <= buffer_q;
-      default: bus_rdata <= read_q;
-    endcase
+    if (link_q) bus_rdata <= link_rdata;
+    else begin
+      case (source_q)
+        2'd1:    bus_rdata <= capture_rdata;
+        2'd2:    bus_rdata <= buffer_q;
+        default: bus_rdata <= read_q;
+      endcase
+    end
   end
 
 `ifndef SYNTHESIS

@@ -30,7 +30,13 @@ module dac_link_gearbox
 
   output logic [59:0] beat,
   output logic [3:0]  pattern,
-  output logic        fault_withdrawn
+  output logic        fault_withdrawn,
+
+  // Link state
+  output logic        link_running,
+  output logic        training_start,
+  output logic        request_seen,
+  output logic        kill_seen
 );
 
   localparam int          PAIRS     = 15;
@@ -75,6 +81,16 @@ module dac_link_gearbox
       ready_early <= (running || ((slot == 4'd15 || slot == 4'd14) && train_left == 1)) && slot != 4'd13;
     end
   end
+
+  // Training starts in the first cycle out of reset
+  logic reset_last;
+
+  always_ff @(posedge dac_sclk) begin
+    reset_last     <= dac_reset;
+    training_start <= reset_last && !dac_reset;
+  end
+
+  assign link_running = running;
 
   // Early ready
   // The apply stage registers its stage enable from this. A reset in this
@@ -173,6 +189,9 @@ module dac_link_gearbox
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) request_sync (
     .clk(dac_sclk), .reset(dac_reset), .d(beam_request), .q(request)
   );
+
+  assign request_seen = request;
+  assign kill_seen    = kill;
 
   // Cleared by the DDR reset like the beat, with the same reasoning
   always_ff @(posedge dac_sclk or posedge ddr_reset) begin

@@ -22,7 +22,14 @@ module dac_link_tx
   output logic        dac_clk_p,
   output logic        beam_enable_p,
 
-  output logic [FAULT_BITS-1:0] fault_pulse
+  output logic [FAULT_BITS-1:0] fault_pulse,
+
+  // Link state, dac_sclk
+  output logic        link_running,
+  output logic        training_start,
+  output logic [3:0]  beam_pattern,
+  output logic        beam_request_seen,
+  output logic        beam_kill_seen
 );
 
   logic [59:0] beat;
@@ -33,8 +40,11 @@ module dac_link_tx
     .dac_sclk, .domain_reset(dac_reset), .ddr_reset,
     .tx_valid, .tx_ready, .tx_ready_next, .tx_word,
     .fault_latched, .beam_kill, .beam_request,
-    .beat, .pattern, .fault_withdrawn
+    .beat, .pattern, .fault_withdrawn,
+    .link_running, .training_start, .request_seen(beam_request_seen), .kill_seen(beam_kill_seen)
   );
+
+  assign beam_pattern = pattern;
 
   always_comb begin
     fault_pulse                   = '0;

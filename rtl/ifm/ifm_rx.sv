@@ -11,6 +11,8 @@ module ifm_rx
   input  logic        ddr_reset,
   input  logic [3:0]  ifm_data_pad,
   output logic        ifm_aligned,
+  output logic        ifm_flowing,
+  output logic [LINK_EVENTS-1:0] link_events,
 
   input  logic        dac_sclk,
   input  logic        dac_reset,
@@ -46,7 +48,7 @@ module ifm_rx
     .LINK_TIMEOUT(LINK_TIMEOUT),
     .CLOCK_TIMEOUT(CLOCK_TIMEOUT)
   ) core (
-    .ifm_sclk, .ifm_reset, .rx_bits, .ifm_aligned,
+    .ifm_sclk, .ifm_reset, .rx_bits, .ifm_aligned, .ifm_flowing, .link_events,
     .dac_sclk, .dac_reset, .sample_valid, .sample_ex, .sample_ey, .sample_eyaw,
     .link_up, .frame_error, .fault_pulse
   );

@@ -9,6 +9,8 @@ module ifm_rx_core
   input  logic        ifm_reset,
   input  logic [15:0] rx_bits,
   output logic        ifm_aligned,
+  output logic        ifm_flowing,
+  output logic [LINK_EVENTS-1:0] link_events,
 
   input  logic        dac_sclk,
   input  logic        dac_reset,
@@ -30,8 +32,13 @@ module ifm_rx_core
   ifm_rx_frame framer (
     .ifm_sclk, .ifm_reset, .rx_bits,
     .frame_valid, .frame_ex, .frame_ey, .frame_eyaw,
-    .frame_error(frame_reject), .aligned(ifm_aligned)
+    .frame_error(frame_reject), .aligned(ifm_aligned),
+    .search_start(link_events[LINK_TRAINING]), .crc_event(link_events[LINK_CRC]),
+    .framing_event(link_events[LINK_FRAMING]), .alignment_lost(link_events[LINK_ALIGN]),
+    .flowing(ifm_flowing)
   );
+
+  assign link_events[LINK_DATA] = frame_valid;
 
   // Crossing into dac_sclk, always read at once
   logic        rd_valid;

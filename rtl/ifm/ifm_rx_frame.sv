@@ -17,7 +17,13 @@ module ifm_rx_frame
   output logic [31:0] frame_ey,
   output logic [23:0] frame_eyaw,
   output logic        frame_error,
-  output logic        aligned
+  output logic        aligned,
+
+  output logic        search_start,
+  output logic        crc_event,
+  output logic        framing_event,
+  output logic        alignment_lost,
+  output logic        flowing
 );
 
   localparam logic [15:0] CRC_POLY = 16'h1021;
@@ -78,11 +84,15 @@ module ifm_rx_frame
   logic [15:0]  aligned_beat;
   logic [1:0]   hunt_offset;
   logic         frame_end;
+  logic         sync_good;
+  logic         crc_good;
   logic         frame_good;
 
   assign aligned_beat = window[31 - 4 * offset -: 16];
   assign frame_end = (state != F_HUNT) && phase == 3'd7;
-  assign frame_good = frame[111:104] == IFM_SYNC && aligned_beat == crc;
+  assign sync_good = frame[111:104] == IFM_SYNC;
+  assign crc_good = aligned_beat == crc;
+  assign frame_good = sync_good && crc_good;
 
   always_comb begin
     hunt_offset = 2'd0;
@@ -182,6 +192,26 @@ module ifm_rx_frame
   end
 
   assign aligned = (state == F_ALIGNED);
+
+  // Link events
+  // Every entry into F_HUNT starts a search, the first cycle after a reset
+  // included. A rejected frame counts as a CRC error when only its CRC is
+  // wrong and as a framing error otherwise, so each reject counts once.
+  logic hunting;
+
+  always_ff @(posedge ifm_sclk) begin
+    if (ifm_reset) hunting <= 1'b0;
+    else           hunting <= state == F_HUNT;
+    search_start <= !ifm_reset && state == F_HUNT && !hunting;
+  end
+
+  always_ff @(posedge ifm_sclk) begin
+    crc_event      <= state == F_ALIGNED && frame_end && sync_good && !crc_good;
+    framing_event  <= reject && !(sync_good && !crc_good);
+    alignment_lost <= state == F_ALIGNED && frame_end && !frame_good && run == 2'd3;
+    if (state != F_ALIGNED) flowing <= 1'b0;
+    else if (deliver)       flowing <= 1'b1;
+  end
 
 `ifndef SYNTHESIS
   // Registered sync compares against the window, from the second cycle

@@ -25,7 +25,8 @@ module shot_link_align
   output logic        locked,
   output logic        rec_valid,
   output logic [79:0] rec,
-  output logic [3:0]  train_attempts
+  output logic        training_start,
+  output logic        lock_lost
 );
 
   localparam int TAPS = 128;
@@ -217,7 +218,6 @@ module shot_link_align
       move_pulse <= 1'b0;
       load_pulse <= 1'b1;
       align_rotation <= '0;
-      train_attempts <= '0;
       pair_delay <= '0;
       pair_rotation <= '0;
     end else begin
@@ -274,7 +274,6 @@ module shot_link_align
           tap <= '0;
           if (eye_length >= 9'(MIN_EYE_TAPS)) state <= S_RELOAD;
           else begin
-            if (train_attempts != '1) train_attempts <= train_attempts + 4'd1;
             state <= S_LOAD;
           end
         end
@@ -324,7 +323,6 @@ module shot_link_align
               for (int p = 0; p < 16; p++) pair_delay[p] <= mod5(5'd5 + 5'(target_rotation) - 5'(pair_rotation[p]));
               state <= S_CHECK;
             end else begin
-              if (train_attempts != '1) train_attempts <= train_attempts + 4'd1;
               state <= S_LOAD;
             end
           end
@@ -338,7 +336,6 @@ module shot_link_align
               if (check_count == 7'(CHECK_RECORDS - 1)) state <= S_LOCKED;
               check_count <= check_count + 7'd1;
             end else begin
-              if (train_attempts != '1) train_attempts <= train_attempts + 4'd1;
               state <= S_LOAD;
             end
           end
@@ -421,5 +418,17 @@ module shot_link_align
   end
 
   assign locked = (state == S_LOCKED);
+
+  // Link events
+  // Every entry into S_LOAD starts a training, the first cycle after a
+  // reset included, and a relock of a locked link is a loss of lock.
+  logic loading;
+
+  always_ff @(posedge shot_sclk) begin
+    if (shot_reset) loading <= 1'b0;
+    else            loading <= state == S_LOAD;
+    training_start <= !shot_reset && state == S_LOAD && !loading;
+    lock_lost      <= !shot_reset && state == S_LOCKED && relock;
+  end
 
 endmodule

@@ -23,8 +23,7 @@ module shot_link_core
   input  logic [1:0]  shot_take,
 
   output logic        link_locked,
-  output logic [3:0]  train_attempts,
-  output logic [15:0] packet_count,
+  output logic [LINK_EVENTS-1:0] link_events,
   output logic [FAULT_BITS-1:0] fault_pulse
 );
 
@@ -51,7 +50,8 @@ module shot_link_core
     .CHECK_RECORDS(CHECK_RECORDS)
   ) align (
     .shot_sclk, .shot_reset(align_reset), .rx_bits, .delay_loadn, .delay_move,
-    .relock, .locked(link_locked), .rec_valid, .rec, .train_attempts
+    .relock, .locked(link_locked), .rec_valid, .rec,
+    .training_start(link_events[LINK_TRAINING]), .lock_lost(link_events[LINK_ALIGN])
   );
 
   logic        fifo_valid;
@@ -65,7 +65,8 @@ module shot_link_core
   shot_link_parse parse (
     .shot_sclk, .shot_reset(parse_reset), .locked(link_locked), .rec_valid, .rec, .relock,
     .fifo_valid, .fifo_data, .fifo_commit, .fifo_abort, .fifo_ready, .fifo_flush,
-    .packet_count, .fault_pulse
+    .crc_event(link_events[LINK_CRC]), .framing_event(link_events[LINK_FRAMING]),
+    .packet_event(link_events[LINK_DATA]), .fault_pulse
   );
 
   shot_fifo #(.DEPTH_LOG2(FIFO_DEPTH_LOG2)) fifo (

@@ -26,7 +26,9 @@ module shot_link_parse
   input  logic        fifo_ready,
   input  logic        fifo_flush,
 
-  output logic [15:0] packet_count,
+  output logic        crc_event,
+  output logic        framing_event,
+  output logic        packet_event,
   output logic [FAULT_BITS-1:0] fault_pulse
 );
 
@@ -290,7 +292,6 @@ module shot_link_parse
       sequence_known <= 1'b0;
       bad_run <= '0;
       relock <= 1'b0;
-      packet_count <= '0;
     end else begin
       relock <= 1'b0;
 
@@ -317,8 +318,6 @@ module shot_link_parse
         else state <= P_DISCARD;
       end else if (is_other_1 && state != P_BETWEEN) state <= P_DISCARD;
 
-      if (fifo_commit) packet_count <= packet_count + 16'd1;
-
       if (!locked || record_good || fifo_commit) bad_run <= '0;
       else if (record_bad || crc_fail) begin
         if (bad_run == 3'(BAD_LIMIT - 1)) begin
@@ -326,6 +325,21 @@ module shot_link_parse
           bad_run <= '0;
         end else bad_run <= bad_run + 3'd1;
       end
+    end
+  end
+
+  // Link events
+  // A loss of lock under a packet is counted by the aligner, so it is no
+  // framing event here even though it raises F_SHOT_SEQUENCE.
+  always_ff @(posedge shot_sclk) begin
+    if (shot_reset) begin
+      crc_event     <= 1'b0;
+      framing_event <= 1'b0;
+      packet_event  <= 1'b0;
+    end else begin
+      crc_event     <= crc_fail;
+      framing_event <= framing_error || sequence_error || format_error;
+      packet_event  <= is_packet_1;
     end
   end
 

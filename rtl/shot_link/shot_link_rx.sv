@@ -20,8 +20,7 @@ module shot_link_rx
   input  logic [1:0]  shot_take,
 
   output logic        link_locked,
-  output logic [3:0]  train_attempts,
-  output logic [15:0] packet_count,
+  output logic [LINK_EVENTS-1:0] link_events,
   output logic [FAULT_BITS-1:0] fault_pulse
 );
 
@@ -55,7 +54,7 @@ module shot_link_rx
   ) core (
     .shot_sclk, .shot_reset, .rx_bits, .delay_loadn, .delay_move, .hold(hold_pad),
     .loop_clk, .loop_reset, .shot_avail, .shot_head, .shot_take,
-    .link_locked, .train_attempts, .packet_count, .fault_pulse
+    .link_locked, .link_events, .fault_pulse
   );
 
 endmodule

@@ -107,7 +107,7 @@ module fsc_top
   // Reset copies, one per unit
   logic [9:0] loop_reset_unit;
   logic [5:0] dac_reset_unit;
-  logic [3:0] sys_reset_unit;
+  logic [4:0] sys_reset_unit;
   logic [3:0] sram_reset_unit;
 
   reset_fanout #(.COPIES(10)) loop_reset_copies (
@@ -118,7 +118,7 @@ module fsc_top
     .clk(dac_sclk), .reset(dac_reset), .copies(dac_reset_unit)
   );
 
-  reset_fanout #(.COPIES(4)) sys_reset_copies (
+  reset_fanout #(.COPIES(5)) sys_reset_copies (
     .clk(sys_clk), .reset(sys_reset), .copies(sys_reset_unit)
   );
 
@@ -211,7 +211,8 @@ module fsc_top
   logic [1:0][79:0] shot_head;
   logic [1:0]       shot_take;
 
-  logic        shot_link_locked;
+  logic                   shot_link_locked;
+  logic [LINK_EVENTS-1:0] shot_link_events;
 
   shot_link_rx #(.OBSERVE_BEATS(SHOT_OBSERVE_BEATS)) shot_link (
     .shot_eclk(shot_eclk),
@@ -226,11 +227,7 @@ module fsc_top
     .shot_head(shot_head),
     .shot_take(shot_take),
     .link_locked(shot_link_locked),
-    // Link statistics that no register reads yet
-    /* verilator lint_off PINCONNECTEMPTY */
-    .train_attempts(),
-    .packet_count(),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .link_events(shot_link_events),
     .fault_pulse(shot_fault)
   );
 
@@ -243,6 +240,9 @@ module fsc_top
   logic signed [19:0] stage_sx, stage_sy;
   logic signed [31:0] stage_yaw;
   logic [15:0]        stage_age;
+  logic               ifm_aligned;
+  logic               ifm_flowing;
+  logic [LINK_EVENTS-1:0] ifm_link_events;
 
   ifm_rx ifm_receiver (
     .ifm_eclk(ifm_eclk),
@@ -250,9 +250,9 @@ module fsc_top
     .ifm_reset(ifm_reset),
     .ddr_reset(ifm_ddr_reset),
     .ifm_data_pad(ifm_data),
-    // Link diagnostics that no register reads yet
-    /* verilator lint_off PINCONNECTEMPTY */
-    .ifm_aligned(),
+    .ifm_aligned(ifm_aligned),
+    .ifm_flowing(ifm_flowing),
+    .link_events(ifm_link_events),
     .dac_sclk(dac_sclk),
     .dac_reset(dac_reset_unit[0]),
     .sample_valid(sample_valid),
@@ -260,6 +260,8 @@ module fsc_top
     .sample_ey(sample_ey),
     .sample_eyaw(sample_eyaw),
     .link_up(ifm_link_up),
+    // The framer's reject pulse that no register reads
+    /* verilator lint_off PINCONNECTEMPTY */
     .frame_error(),
     /* verilator lint_on PINCONNECTEMPTY */
     .fault_pulse(ifm_fault)
@@ -567,6 +569,11 @@ module fsc_top
   logic [63:0] tx_word;
   logic        beam_kill;
   logic        beam_request;
+  logic        dac_link_running;
+  logic        dac_training_start;
+  logic [3:0]  beam_pattern;
+  logic        beam_request_dac;
+  logic        beam_kill_dac;
 
   reorder_apply apply (
     .loop_clk(loop_clk),
@@ -611,7 +618,12 @@ module fsc_top
     .dac_data_p(dac_data),
     .dac_clk_p(dac_clk),
     .beam_enable_p(beam_enable),
-    .fault_pulse(link_fault)
+    .fault_pulse(link_fault),
+    .link_running(dac_link_running),
+    .training_start(dac_training_start),
+    .beam_pattern(beam_pattern),
+    .beam_request_seen(beam_request_dac),
+    .beam_kill_seen(beam_kill_dac)
   );
 
   assign dac_fault = apply_fault | link_fault;
@@ -663,6 +675,41 @@ module fsc_top
     .reg_rdata(capture_rdata)
   );
 
+  // Link state registers
+  // The boot confirm is not part of this image yet, so its status reads zero.
+  logic        link_read;
+  logic [6:2]  link_address;
+  logic [31:0] link_rdata;
+
+  link_status link_state (
+    .sys_clk(sys_clk),
+    .sys_reset(sys_reset_unit[4]),
+    .shot_sclk(shot_sclk),
+    .shot_reset(shot_reset),
+    .shot_locked(shot_link_locked),
+    .shot_events(shot_link_events),
+    .ifm_sclk(ifm_sclk),
+    .ifm_reset(ifm_reset),
+    .ifm_aligned(ifm_aligned),
+    .ifm_flowing(ifm_flowing),
+    .ifm_events(ifm_link_events),
+    .dac_sclk(dac_sclk),
+    .dac_reset(dac_reset),
+    .dac_running(dac_link_running),
+    .dac_training_start(dac_training_start),
+    .beam_pattern(beam_pattern),
+    .beam_request(beam_request_dac),
+    .beam_kill(beam_kill_dac),
+    .stage_age(stage_age),
+    .boot_status(5'b00000),
+    .clear_write(capture_write),
+    .clear_address(capture_address),
+    .clear_data(capture_wdata[0]),
+    .reg_read(link_read),
+    .reg_address(link_address),
+    .reg_rdata(link_rdata)
+  );
+
   // Control: Ethernet, register bus, PHY management, flash updater and supervisor
   logic mdio_out, mdio_oe, mdio_in;
 
@@ -712,6 +759,9 @@ module fsc_top
     .capture_wdata(capture_wdata),
     .capture_rdata(capture_rdata),
     .fault_event(fault_event),
+    .link_read(link_read),
+    .link_address(link_address),
+    .link_rdata(link_rdata),
     .rgmii_rxc(rgmii_rxc),
     .rgmii_rxd(rgmii_rxd),
     .rgmii_rx_ctl(rgmii_rx_ctl),

@@ -32,6 +32,8 @@ module ifm_rx_smoke;
 
   logic [3:0]  pad = '0;
   logic        ifm_aligned;
+  logic        ifm_flowing;
+  logic [LINK_EVENTS-1:0] link_events;
   logic        sample_valid;
   logic signed [31:0] sample_ex;
   logic signed [31:0] sample_ey;
@@ -41,7 +43,7 @@ module ifm_rx_smoke;
   logic [FAULT_BITS-1:0] fault_pulse;
 
   ifm_rx dut (
-    .ifm_eclk, .ifm_sclk, .ifm_reset, .ddr_reset(1'b0), .ifm_data_pad(pad), .ifm_aligned,
+    .ifm_eclk, .ifm_sclk, .ifm_reset, .ddr_reset(1'b0), .ifm_data_pad(pad), .ifm_aligned, .ifm_flowing, .link_events,
     .dac_sclk, .dac_reset, .sample_valid, .sample_ex, .sample_ey, .sample_eyaw,
     .link_up, .frame_error, .fault_pulse
   );
@@ -112,6 +114,12 @@ module ifm_rx_smoke;
   real latency_max = 0.0;
   bit  measure = 1'b0;
 
+  int event_count [LINK_EVENTS] = '{0, 0, 0, 0, 0};
+
+  always @(posedge ifm_sclk) begin
+    for (int k = 0; k < LINK_EVENTS; k++) if (link_events[k] === 1'b1) event_count[k]++;
+  end
+
   always @(posedge dac_sclk) begin
     if (frame_error) frame_errors++;
     if (fault_pulse[F_IFM_LINK]) link_faults++;
@@ -176,6 +184,10 @@ module ifm_rx_smoke;
     wait (!invalid_next);
     repeat (40) @(posedge ifm_sclk);
     expect_equal("frame errors", frame_errors, 3);
+    expect_equal("CRC error events", event_count[LINK_CRC], 1);
+    expect_equal("framing events (sequence gap, valid bit clear)", event_count[LINK_FRAMING], 2);
+    expect_equal("alignment losses while frames keep coming", event_count[LINK_ALIGN], 0);
+    expect_equal("data flowing while aligned", int'(ifm_aligned && ifm_flowing), 1);
     expect_equal("link faults while frames keep coming", link_faults, 0);
     measure = 1'b0;
 
@@ -185,10 +197,13 @@ module ifm_rx_smoke;
     expect_equal("link up after the clock stopped", int'(link_up), 0);
     expect_equal("F_IFM_LINK pulses", link_faults, 1);
     fwd_enable = 1'b1;
+    count_before = event_count[LINK_TRAINING];
     ifm_arst = 1'b1;
     #30000;
     ifm_arst = 1'b0;
     wait (link_up);
+    expect_equal("alignment searches after the reset, at least one",
+                 int'(event_count[LINK_TRAINING] > count_before), 1);
     $display("ok: link up again at %0t ps", $time);
 
     // Interferometer domain reset alone in mid-traffic

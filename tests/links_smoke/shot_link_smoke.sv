@@ -37,8 +37,7 @@ module shot_link_smoke;
   logic [1:0][79:0] shot_head;
   logic [1:0]  shot_take;
   logic        link_locked;
-  logic [3:0]  train_attempts;
-  logic [15:0] packet_count;
+  logic [LINK_EVENTS-1:0] link_events;
   logic [FAULT_BITS-1:0] fault_pulse;
 
   // Board skew per pair, one pair more than half a UI late
@@ -50,7 +49,7 @@ module shot_link_smoke;
   shot_link_rx #(.SETTLE_CYCLES(2), .OBSERVE_BEATS(5), .CHECK_RECORDS(16)) dut (
     .shot_eclk, .shot_sclk, .shot_reset, .ddr_reset(1'b0), .shot_data_pad(pad), .hold_pad,
     .loop_clk, .loop_reset, .shot_avail, .shot_head, .shot_take,
-    .link_locked, .train_attempts, .packet_count, .fault_pulse
+    .link_locked, .link_events, .fault_pulse
   );
 
   // Reference CRC, bit-serial
@@ -154,8 +153,11 @@ module shot_link_smoke;
   bit   first_cycle_check = 1'b0;
   int   fault_count [FAULT_BITS];
 
+  int   event_count [LINK_EVENTS];
+
   always @(posedge shot_sclk) begin
     for (int b = 0; b < FAULT_BITS; b++) if (fault_pulse[b]) fault_count[b]++;
+    for (int k = 0; k < LINK_EVENTS; k++) if (link_events[k] === 1'b1) event_count[k]++;
     if (fault_pulse != '0) $display("%0t: fault pulse %b", $time, fault_pulse);
   end
 
@@ -231,6 +233,7 @@ module shot_link_smoke;
   initial begin
     shot_take = '0;
     foreach (fault_count[b]) fault_count[b] = 0;
+    foreach (event_count[k]) event_count[k] = 0;
 
     // CRC-32 check value of "123456789"
     begin
@@ -245,14 +248,21 @@ module shot_link_smoke;
     loop_arst = 1'b0;
 
     wait (link_locked);
-    $display("ok: locked at %0t ps after %0d failed attempts", $time, train_attempts);
+    $display("ok: locked at %0t ps after %0d training starts", $time, event_count[LINK_TRAINING]);
     wait (!hold_pad);
 
     // Clean traffic
-    traffic(40);
-    wait_drained();
+    begin
+      int packets_before;
+      packets_before = event_count[LINK_DATA];
+      traffic(40);
+      wait_drained();
+      expect_equal("PACKET record events in clean traffic", event_count[LINK_DATA] - packets_before, 40);
+    end
     expected_received = next_id - 1;
     expect_equal("records after clean traffic", received, expected_received);
+    expect_equal("error events in clean traffic",
+                 event_count[LINK_CRC] + event_count[LINK_FRAMING] + event_count[LINK_ALIGN], 0);
 
     // CRC error in the first record, unknown type, sequence gap
     queue_packet(20, 1'b1, 1'b0);
@@ -265,6 +275,8 @@ module shot_link_smoke;
     expect_equal("F_SHOT_CRC pulses", fault_count[F_SHOT_CRC], 1);
     expect_equal("F_SHOT_FORMAT pulses", fault_count[F_SHOT_FORMAT], 1);
     expect_equal("F_SHOT_SEQUENCE pulses", fault_count[F_SHOT_SEQUENCE], 1);
+    expect_equal("CRC error events", event_count[LINK_CRC], 1);
+    expect_equal("framing events (format and sequence)", event_count[LINK_FRAMING], 2);
     expected_received = next_id - 1 - bad_records;
     expect_equal("records after error cases", received, expected_received);
 
@@ -295,7 +307,9 @@ module shot_link_smoke;
     // Shot domain reset alone in mid-traffic
     begin
       int reset_faults;
+      int trainings;
       reset_faults = fault_count[F_SHOT_RESET];
+      trainings = event_count[LINK_TRAINING];
       traffic(30);
       repeat (300) @(posedge loop_clk);
       shot_arst = 1'b1;
@@ -304,6 +318,7 @@ module shot_link_smoke;
       @(negedge shot_reset);
       repeat (4) @(posedge shot_sclk);
       expect_equal("F_SHOT_RESET pulses", fault_count[F_SHOT_RESET] - reset_faults, 1);
+      expect_equal("training start after the reset", event_count[LINK_TRAINING] - trainings, 1);
       wait (link_locked);
       wait_drained();
       traffic(10);
@@ -320,7 +335,9 @@ module shot_link_smoke;
     end
     expect_equal("records of the last packets are all there", last_id, next_id - 1);
 
-    $display("%0d records received, %0d packets committed, %0d errors", received, packet_count, errors);
+    $display("%0d records received, events %0d %0d %0d %0d %0d, %0d errors", received,
+             event_count[LINK_TRAINING], event_count[LINK_CRC], event_count[LINK_FRAMING],
+             event_count[LINK_ALIGN], event_count[LINK_DATA], errors);
     if (errors != 0) $fatal(1, "shot link smoke test failed");
     $display("PASS shot_link_smoke");
     $finish;

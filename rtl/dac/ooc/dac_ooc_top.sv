@@ -65,7 +65,11 @@ module dac_ooc_top
     .dac_sclk, .domain_reset(dac_reset), .ddr_reset,
     .tx_valid, .tx_ready, .tx_ready_next, .tx_word,
     .fault_latched, .beam_kill, .beam_request,
-    .beat, .pattern, .fault_withdrawn
+    .beat, .pattern, .fault_withdrawn,
+    // The link state unit is not part of this build
+    /* verilator lint_off PINCONNECTEMPTY */
+    .link_running(), .training_start(), .request_seen(), .kill_seen()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   always_comb begin

@@ -37,8 +37,8 @@ module tb_models;
   logic [1:0][79:0] shot_head;
   logic [1:0]  shot_take;
   logic        link_locked;
-  logic [3:0]  train_attempts;
-  logic [15:0] packet_count;
+  logic [LINK_EVENTS-1:0] shot_events;
+  int          training_starts = 0;
   logic [FAULT_BITS-1:0] shot_fault;
 
   shot_link_sender sender (.shot_clk, .shot_data, .shot_hold);
@@ -48,8 +48,10 @@ module tb_models;
   shot_link_rx #(.OBSERVE_BEATS(4)) shot_receiver (
     .shot_eclk(shot_clk), .shot_sclk, .shot_reset, .ddr_reset(shot_div_reset), .shot_data_pad(shot_data), .hold_pad(shot_hold),
     .loop_clk, .loop_reset, .shot_avail, .shot_head, .shot_take,
-    .link_locked, .train_attempts, .packet_count, .fault_pulse(shot_fault)
+    .link_locked, .link_events(shot_events), .fault_pulse(shot_fault)
   );
+
+  always @(posedge shot_sclk) if (shot_events[LINK_TRAINING] === 1'b1) training_starts++;
 
   // Expected data records: every SHOT and SUBFIELD record of a packet whose CRC checks
   logic [79:0] expected_records [$];
@@ -322,7 +324,7 @@ module tb_models;
     fork
       begin
         wait (link_locked);
-        $display("%t shot link locked after %0d failed trainings", $realtime, train_attempts);
+        $display("%t shot link locked after %0d training starts", $realtime, training_starts);
         sender.sending = 1'b1;
         // Hold the FIFO reader back once, so hold has to stop the sender
         #(2us) take_pause = 1'b1;
@@ -361,7 +363,7 @@ module tb_models;
     checks++;
     if (sender.records_in_hold > 300) fail($sformatf("sender sent %0d records under hold", sender.records_in_hold));
 
-    $display("tb_models: lock %b, %0d failed trainings", link_locked, train_attempts);
+    $display("tb_models: lock %b, %0d training starts", link_locked, training_starts);
     $display("tb_models: %0d shot records, %0d samples, %0d DAC words, %0d records under hold",
              records_seen, samples, dac_receiver.words.size(), sender.records_in_hold);
     if (errors == 0) begin

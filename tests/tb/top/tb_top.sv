@@ -2517,7 +2517,7 @@ module tb_top #(
 `ifdef TB_NETLIST
     $display("%t shot link locked", $realtime);
 `else
-    $display("%t shot link locked, %0d failed trainings", $realtime, dut.shot_link.train_attempts);
+    $display("%t shot link locked, %0d training starts", $realtime, dut.link_state.shot_count[LINK_TRAINING]);
 `endif
     if (capture_before_mode != "") capture_before_traffic();
     shot_sender.sending = 1'b1;
