@@ -36,12 +36,13 @@ control-lint:
 	  $(CONTROL_COMMON) $(LINK_STATUS_RTL)
 
 # Testbenches
-CONTROL_TESTS := tb_supervisor tb_flash tb_mdio
+CONTROL_TESTS := tb_supervisor tb_flash tb_mdio tb_link_status
 CONTROL_TB_MODELS := tests/control/flash_model.sv tests/tb/top/mdio_phy.sv
 
-$(CONTROL_BUILD)/sim/%.vvp: tests/control/%.sv $(CONTROL_TB_MODELS) $(CONTROL_COMMON) $(CONTROL_RTL) $(CAPTURE_RTL) $(CONTROL_PRIMITIVES)
+$(CONTROL_BUILD)/sim/%.vvp: tests/control/%.sv $(CONTROL_TB_MODELS) $(CONTROL_COMMON) $(CONTROL_RTL) $(CAPTURE_RTL) \
+  $(LINK_STATUS_RTL) $(CONTROL_PRIMITIVES)
 	mkdir -p $(dir $@)
-	iverilog -g2012 -o $@ -s $* $(CONTROL_COMMON) $(CONTROL_RTL) $(CAPTURE_RTL) \
+	iverilog -g2012 -o $@ -s $* $(CONTROL_COMMON) $(CONTROL_RTL) $(CAPTURE_RTL) $(LINK_STATUS_RTL) \
 	  $(CONTROL_PRIMITIVES) $(CONTROL_TB_MODELS) $<
 
 # The Ethernet testbench uses queues of frames, which Icarus does not
@@ -144,7 +145,10 @@ CONTROL_MUTANTS := \
   "udp_engine.sv|repeat_flag <= op_write && sequence_match;|repeat_flag <= sequence_match;|tb_ethernet" \
   "flash_updater.sv|phase == 2'd2 && bit_count == 3'd7;|phase == 2'd1 && bit_count == 3'd7;|tb_flash" \
   "flash_updater.sv|last_data_byte <= byte_index + 1'b1 == data_bytes;|last_data_byte <= byte_index == data_bytes;|tb_flash" \
-  "flash_updater.sv|sent_byte      <= next_byte;|sent_byte      <= buffer_word[7:0];|tb_flash"
+  "flash_updater.sv|sent_byte      <= next_byte;|sent_byte      <= buffer_word[7:0];|tb_flash" \
+  "link_status.sv|? 32'hFFFF_FFFF : difference;|? difference : difference;|tb_link_status" \
+  "link_status.sv|snapshot_peak   <= (age_in > age_peak) ? age_in : age_peak;|snapshot_peak   <= age_in;|tb_link_status" \
+  "link_status.sv|base           <= count_now;|base           <= '0;|tb_link_status"
 
 control-mutants:
 	@status=0; index=0; \
@@ -156,7 +160,7 @@ control-mutants:
 	  python3 -c 'import sys; p, a, b = sys.argv[1:]; s = open(p).read(); assert a in s, "mutation site missing"; open(p, "w").write(s.replace(a, b, 1))' \
 	    $$dir/$$file "$$original" "$$replacement" || { echo "mutant $$index: site missing"; status=1; continue; }; \
 	  sources="$(CONTROL_COMMON:rtl/control/control_pkg.sv=$$dir/control_pkg.sv) \
-	    $(patsubst rtl/control/%,$$dir/%,$(CONTROL_RTL)) $(CONTROL_PRIMITIVES)"; \
+	    $(patsubst rtl/control/%,$$dir/%,$(CONTROL_RTL) $(LINK_STATUS_RTL)) $(CONTROL_PRIMITIVES)"; \
 	  if [ $$bench = tb_ethernet ]; then \
 	    $(CONTROL_VERILATOR) --top-module $$bench -Mdir $$dir/obj $$sources tests/control/$$bench.sv \
 	      > $$dir/build.log 2>&1 || { echo "mutant $$index: does not build"; status=1; continue; }; \

@@ -74,24 +74,29 @@ module link_status
   localparam logic [1:0] TRAINING = 2'd1;
   localparam logic [1:0] TRAINED  = 2'd2;
 
-  // Prefix XOR of each bit up to the top of its byte
-  function automatic logic [31:0] byte_suffix(input logic [31:0] gray);
+  // Gray decode in three steps of at most four inputs per bit
+  // Each bit is first decoded within its nibble, then within its half word
+  // from the parities of the nibbles above it, then across the halves.
+  function automatic logic [31:0] decode_nibbles(input logic [31:0] gray);
     logic [31:0] value;
     for (int i = 0; i < 32; i++) begin
       value[i] = 1'b0;
-      for (int j = i; j < (i / 8 + 1) * 8; j++) value[i] ^= gray[j];
+      for (int j = i; j < (i / 4 + 1) * 4; j++) value[i] ^= gray[j];
     end
     return value;
   endfunction
 
-  // Adds the parity of every higher byte, which is the suffix at its bit 0
-  function automatic logic [31:0] join_bytes(input logic [31:0] suffix);
+  function automatic logic [31:0] decode_halves(input logic [31:0] nibbles);
     logic [31:0] value;
     for (int i = 0; i < 32; i++) begin
-      value[i] = suffix[i];
-      for (int b = i / 8 + 1; b < 4; b++) value[i] ^= suffix[8 * b];
+      value[i] = nibbles[i];
+      for (int n = i / 4 + 1; n < (i / 16 + 1) * 4; n++) value[i] ^= nibbles[4 * n];
     end
     return value;
+  endfunction
+
+  function automatic logic [31:0] decode_words(input logic [31:0] halves);
+    return {halves[31:16], halves[15:0] ^ {16{halves[16]}}};
   endfunction
 
   // Shot link counts, shot_sclk
@@ -189,11 +194,11 @@ module link_status
   end
 
   // Counts into sys_clk
-  // The decode is split at the byte boundaries over two registers. A base
-  // taken from the older sample keeps an event that meets the clear.
-  // Each count steps by a few at most per sys_clk cycle, so the difference
-  // has wrapped exactly when its top bit falls, and from then on it reads
-  // as 0xFFFFFFFF until the next clear.
+  // With more than four inputs per bit, synthesis shares the XOR of one bit
+  // with the next and builds a chain through the whole byte, so the decode
+  // takes three registers. Each count steps by a few at most per sys_clk
+  // cycle, so the difference has wrapped exactly when its top bit falls,
+  // and from then on it reads as 0xFFFFFFFF until the next clear.
   logic [COUNTS-1:0][31:0] gray_in;
   logic [31:0]             count_value [COUNTS];
 
@@ -201,9 +206,9 @@ module link_status
 
   for (genvar c = 0; c < COUNTS; c++) begin : g_count
     logic [31:0] gray_sync;
-    logic [31:0] suffix;
+    logic [31:0] nibbles;
+    logic [31:0] halves;
     logic [31:0] count_now;
-    logic [31:0] count_seen;
     logic [31:0] base;
     logic [31:0] difference;
     logic        difference_top;
@@ -217,22 +222,21 @@ module link_status
     end
 
     always_ff @(posedge sys_clk) begin
-      suffix     <= byte_suffix(gray_sync);
-      count_now  <= join_bytes(suffix);
-      count_seen <= count_now;
+      nibbles    <= decode_nibbles(gray_sync);
+      halves     <= decode_halves(nibbles);
+      count_now  <= decode_words(halves);
     end
 
-    assign wrapped = difference_top && !difference[31];
+    assign difference = count_now - base;
+    assign wrapped    = difference_top && !difference[31];
 
     always_ff @(posedge sys_clk) begin
       if (sys_reset || clear) begin
-        base           <= count_seen;
-        difference     <= '0;
+        base           <= count_now;
         difference_top <= 1'b0;
         saturated      <= 1'b0;
         count_value[c] <= '0;
       end else begin
-        difference     <= count_seen - base;
         difference_top <= difference[31];
         saturated      <= saturated || wrapped;
         count_value[c] <= (saturated || wrapped) ? 32'hFFFF_FFFF : difference;
@@ -343,6 +347,8 @@ module link_status
   // The snapshot is still when its toggle arrives, so it is taken as it is.
   logic        snapshot_seen;
   logic        snapshot_loaded;
+  logic        peak_compared;
+  logic        peak_larger;
   logic [15:0] age_taken;
   logic [15:0] peak_taken;
   logic [15:0] age_max;
@@ -360,18 +366,24 @@ module link_status
     end
   end
 
+  // The compare is registered. A clear between the compare and the update
+  // can only drop a peak from before the clear.
   always_ff @(posedge sys_clk) begin
-    if (sys_reset || clear)                           age_max <= '0;
-    else if (snapshot_loaded && peak_taken > age_max) age_max <= peak_taken;
+    peak_compared <= snapshot_loaded;
+    peak_larger   <= peak_taken > age_max;
+    if (sys_reset || clear)                 age_max <= '0;
+    else if (peak_compared && peak_larger)  age_max <= peak_taken;
   end
 
 `ifndef SYNTHESIS
   // The maximum only falls on a clear or reset
   logic [15:0] age_max_last;
+  logic        age_max_cleared;
 
   always @(posedge sys_clk) begin
-    age_max_last <= age_max;
-    if (!sys_reset && !clear && !$isunknown(age_max_last) && age_max < age_max_last)
+    age_max_last    <= age_max;
+    age_max_cleared <= sys_reset || clear;
+    if (!age_max_cleared && !$isunknown(age_max_last) && age_max < age_max_last)
       $error("STAGE_AGE_MAX fell from %0d to %0d without a clear", age_max_last, age_max);
   end
 `endif

@@ -196,8 +196,15 @@ module ifm_rx_frame
   // Link events
   // Every entry into F_HUNT starts a search, the first cycle after a reset
   // included. A rejected frame counts as a CRC error when only its CRC is
-  // wrong and as a framing error otherwise, so each reject counts once.
+  // wrong and as a framing error otherwise, so each reject counts once. The
+  // checks are registered first, because the CRC compare already runs from
+  // the input cells through the offset mux.
   logic hunting;
+  logic aligned_end;
+  logic last_chance;
+  logic sync_checked_good;
+  logic crc_checked_good;
+  logic rejected;
 
   always_ff @(posedge ifm_sclk) begin
     if (ifm_reset) hunting <= 1'b0;
@@ -206,11 +213,18 @@ module ifm_rx_frame
   end
 
   always_ff @(posedge ifm_sclk) begin
-    crc_event      <= state == F_ALIGNED && frame_end && sync_good && !crc_good;
-    framing_event  <= reject && !(sync_good && !crc_good);
-    alignment_lost <= state == F_ALIGNED && frame_end && !frame_good && run == 2'd3;
+    aligned_end       <= state == F_ALIGNED && frame_end;
+    last_chance       <= run == 2'd3;
+    sync_checked_good <= sync_good;
+    crc_checked_good  <= crc_good;
+    rejected          <= reject;
+
+    crc_event      <= aligned_end && sync_checked_good && !crc_checked_good;
+    framing_event  <= rejected && !(sync_checked_good && !crc_checked_good);
+    alignment_lost <= aligned_end && !(sync_checked_good && crc_checked_good) && last_chance;
+
     if (state != F_ALIGNED) flowing <= 1'b0;
-    else if (deliver)       flowing <= 1'b1;
+    else if (frame_valid)   flowing <= 1'b1;
   end
 
 `ifndef SYNTHESIS

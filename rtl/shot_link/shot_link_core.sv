@@ -54,6 +54,8 @@ module shot_link_core
     .training_start(link_events[LINK_TRAINING]), .lock_lost(link_events[LINK_ALIGN])
   );
 
+  logic        framing_event;
+  logic        format_event;
   logic        fifo_valid;
   logic [79:0] fifo_data;
   logic        fifo_commit;
@@ -65,9 +67,11 @@ module shot_link_core
   shot_link_parse parse (
     .shot_sclk, .shot_reset(parse_reset), .locked(link_locked), .rec_valid, .rec, .relock,
     .fifo_valid, .fifo_data, .fifo_commit, .fifo_abort, .fifo_ready, .fifo_flush,
-    .crc_event(link_events[LINK_CRC]), .framing_event(link_events[LINK_FRAMING]),
+    .crc_event(link_events[LINK_CRC]), .framing_event, .format_event,
     .packet_event(link_events[LINK_DATA]), .fault_pulse
   );
+
+  assign link_events[LINK_FRAMING] = framing_event || format_event;
 
   shot_fifo #(.DEPTH_LOG2(FIFO_DEPTH_LOG2)) fifo (
     .shot_sclk, .shot_reset,

@@ -28,6 +28,7 @@ module shot_link_parse
 
   output logic        crc_event,
   output logic        framing_event,
+  output logic        format_event,
   output logic        packet_event,
   output logic [FAULT_BITS-1:0] fault_pulse
 );
@@ -330,15 +331,19 @@ module shot_link_parse
 
   // Link events
   // A loss of lock under a packet is counted by the aligner, so it is no
-  // framing event here even though it raises F_SHOT_SEQUENCE.
+  // framing event here even though it raises F_SHOT_SEQUENCE. A format
+  // error never meets a framing error, because each comes from its own
+  // record class.
   always_ff @(posedge shot_sclk) begin
     if (shot_reset) begin
       crc_event     <= 1'b0;
       framing_event <= 1'b0;
+      format_event  <= 1'b0;
       packet_event  <= 1'b0;
     end else begin
       crc_event     <= crc_fail;
-      framing_event <= framing_error || sequence_error || format_error;
+      framing_event <= framing_error || sequence_error;
+      format_event  <= format_error;
       packet_event  <= is_packet_1;
     end
   end
