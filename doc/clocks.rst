@@ -234,7 +234,8 @@ gates that ready was placed beside the manager's reset register and its
 output crossed the die into the request logic (*Release run 5*). The
 control unit takes two sys_clk copies, one
 for the flash updater, which is placed beside the configuration pins at the
-bottom edge, and one for the rest of the unit at the top. Inside the unit
+bottom edge, and one for the rest of the unit at the top. The capture unit
+and the link state unit take one each. Inside the unit
 the UDP engine, which sits by the SRAM host port at the bottom, takes one
 more register of its copy (see the control page). With a single copy,
 seed 4 of full-size run 12 missed sys_clk by 0.73 ns on a path from the copy
@@ -414,6 +415,16 @@ into the I/O logic of its pin and names it after the pin (``dac_data[3]$tr_io$IO
 so the row also lists those names. Without them every seed of *Full-size run
 20* failed the crossing check on 148 such paths. The kill and request synchronizers of the
 gearbox match their own row first.
+
+The link state unit adds four rows. Its Gray counts come from three clocks,
+and each count is its own bus under the skew rule, so the bound is the
+shorter of the link's period and sys_clk's (8.00 ns for the shot link and
+the DAC link, against 12.50 ns of ifm_sclk). The link states, the domain
+resets and the stage-age toggle and acknowledge are single bits under the
+period rule. The stage-age snapshot is a word that stays still from the
+toggle that announces it until sys_clk has returned that toggle, and the
+sys_clk side loads it only after the toggle has passed two flops, so like
+the capture count read-back it only needs the period rule.
 
 Synthesis can name a synchronizer's last flop after the logic it drives,
 so a row can list a pattern outside the synchronizer. The last stage of

@@ -7,7 +7,9 @@ defence for the beam. It answers ARP and a small UDP register protocol
 host tables into the SRAM, latches every fault of the image, watches the
 clocks from the on-chip oscillator, reads and sets the Ethernet PHY over
 MDIO, and rewrites the update image in the configuration flash. The capture unit sits beside the DAC link and keeps a
-window of output words and the image's counters for the host to read.
+window of output words and the image's counters for the host to read. The
+link state unit counts the events of the three links and keeps their
+states and the stage age for the host.
 
 Clocks
 ------
@@ -20,9 +22,10 @@ sys_clk               125 MHz        protocol engine, registers, supervisor, tra
                                      MDIO master, flash updater, capture readout and
                                      counters
 osc_clk               about 155 MHz  watchdog (OSCG, instantiated by the top level)
-dac_sclk              125 MHz        ``fault_latched`` output, capture window, word counts
-shot_sclk, ifm_sclk,  as supplied    source side of the fault pulse crossings
-loop_clk, sram_clk
+dac_sclk              125 MHz        ``fault_latched`` output, capture window, word counts,
+                                     DAC link count and stage-age snapshot
+shot_sclk, ifm_sclk   as supplied    source side of the fault pulse crossings, link counts
+loop_clk, sram_clk    as supplied    source side of the fault pulse crossings
 ===================== ============== ===================================================
 
 Each domain's reset is synchronous and active high. The unit makes
@@ -387,6 +390,54 @@ mark can be one entry low. The output rate is the number of words accepted
 in each window of 125,000 sys_clk cycles (1 ms), so 108,900 means 108.9 M
 words per second.
 
+Link state
+----------
+
+The link state unit (``link_status``) answers the window 0x080 to 0x0FF. It
+takes the reads from ``control_registers``, which adds it as a fourth read
+source beside its own registers, the capture window and the page buffer,
+and it watches the capture window's writes for ``COUNTER_CLEAR``, which it
+decodes with the capture unit's timing so that both sets of counters clear
+in the same cycle. Like the capture unit it registers the read address,
+with one copy per byte of the multiplexer, and answers on the second cycle
+after the strobe.
+
+Each link gives one-cycle event pulses on its own clock (the receivers' and
+the DAC link's ports). The unit registers each pulse once more on the same
+clock, because the links sit at the left and right edges, and counts it in a
+32-bit counter. The counter and its Gray copy take no reset at all, so
+neither a link reset nor a sys_clk reset can move a count across the
+crossing. The Gray copy is a register of the count and changes by one bit
+per link clock at most, which a simulation assertion checks on every edge.
+
+On the sys_clk side every Gray bit has its own ``sync_bit``. The decode runs
+in three registers (within each nibble, within each half word, across the
+halves), each with at most four inputs per bit. With eight inputs per bit,
+synthesis shared each bit's XOR with the next and chained them seven LUTs
+deep. The register then reads the decoded count less a base, which
+``COUNTER_CLEAR`` and a sys_clk reset load from the decoded count. A count
+steps by a few at most per sys_clk cycle, so the difference has wrapped
+exactly when its top bit falls, and a sticky flag then holds the register
+at 0xFFFFFFFF until the next clear. For example, a host that reads
+SHOT_CRC_ERRORS as 3, writes ``COUNTER_CLEAR`` and reads again sees 0 unless
+a CRC error came in between, whether or not ``shot_clk`` runs.
+
+A link state combines the link's domain reset with its own state bits, each
+through a ``sync_bit``. The reset is what shows a stopped clock, because the
+link's own registers stop with it while its start-up asserts the domain
+reset without the clock. The four pattern bits of DAC_STATE change
+together, so they are taken only when two samples agree, as the ring
+high-water mark is.
+
+The stage age crosses as a snapshot. On dac_sclk the unit keeps the largest
+age since the last snapshot, and when sys_clk has returned the toggle of the
+last snapshot, it takes the current age and that largest age into the
+snapshot registers, restarts the largest age and toggles again. On sys_clk
+the toggle passes a ``sync_bit``, the still snapshot is loaded, the toggle
+goes back through another ``sync_bit``, and the largest snapshot peak since
+the last clear is kept as STAGE_AGE_MAX. None of the handshake registers
+takes a reset, so no reset of either side can leave it waiting.
+
 Ports toward other units
 ------------------------
 
@@ -413,6 +464,9 @@ ring_high_water_gray   in  18         any          from the manager, Gray-coded
 capture_*              out            sys_clk      register window 0x100-0x1FF to ``capture``
 capture_rdata          in  32         sys_clk      two cycles after ``capture_read``
 fault_event            out 24         sys_clk      one cycle per counted fault, to ``capture``
+link_read              out 1          sys_clk      a read of 0x080 to 0x0FF
+link_address           out 5          sys_clk      address bits [6:2]
+link_rdata             in  32         sys_clk      two cycles after ``link_read``
 ====================== === ========== ============ ==========================================
 
 ``capture``:
@@ -430,6 +484,32 @@ reg_address, reg_wdata
 reg_rdata              out 32           sys_clk      to ``capture_rdata``
 ====================== === ============ ============ ========================================
 
+``link_status``:
+
+====================== === ============ ============ ========================================
+Port                   Dir Width        Clock        Meaning
+====================== === ============ ============ ========================================
+shot_reset, ifm_reset, in  1 each       own domain   domain resets, for the down state
+dac_reset
+shot_locked            in  1            shot_sclk    ``link_locked`` of the receiver
+shot_events,           in  5 each       own domain   ``link_events`` of the receivers
+ifm_events
+ifm_aligned,           in  1 each       ifm_sclk     from the interferometer receiver
+ifm_flowing
+dac_running,           in  1 each       dac_sclk     from ``dac_link_tx``
+dac_training_start
+beam_pattern           in  4            dac_sclk     the pattern register, D0 in [3]
+beam_request,          in  1 each       dac_sclk     after the gearbox's synchronizers
+beam_kill
+stage_age              in  16           dac_sclk     from ``ifm_predict``, cycles, saturating
+boot_status            in  5            sys_clk      shown at 0x080, tied to zero as built
+clear_write,           in  1, 8, 1      sys_clk      ``capture_write``, ``capture_address``
+clear_address,                                       and ``capture_wdata[0]`` of ``control``
+clear_data
+reg_read, reg_address  in  1, 5         sys_clk      ``link_read`` and ``link_address``
+reg_rdata              out 32           sys_clk      to ``link_rdata``
+====================== === ============ ============ ========================================
+
 Out-of-context timing
 ---------------------
 
@@ -444,7 +524,7 @@ top level.
 Verification
 ------------
 
-``make control-test`` runs three Icarus testbenches and one Verilator testbench.
+``make control-test`` runs four Icarus testbenches and one Verilator testbench.
 ``tb_supervisor`` covers the latch from configuration, a clear refused before
 a job start, faults from every domain, merged bursts, write-one-to-clear, a
 fault in the very cycle of an accepted clear, a sys_clk reset, each of the
@@ -461,7 +541,17 @@ see the verification plan): reads of both identifier registers, the first
 one in the first cycle after reset with the flush clocks ahead of it, a
 write and its read-back, a read at an address with no PHY, and a reset in a
 low phase of MDC in the middle of a read followed at once by another read,
-with no cycle in which both ends drive MDIO.
+with no cycle in which both ends drive MDIO. ``tb_link_status`` drives
+``link_status`` with link clocks that drift against sys_clk and can be
+stopped: the three states of each link and a shot link that reads down with
+its clock stopped, every unmapped address of the window, random events on
+all eleven counts against the testbench's own count, a ``COUNTER_CLEAR``
+with the shot and interferometer clocks stopped, a packet count moved to 16
+below the wrap that reads 0xFFFFFFF0, then 0xFFFFFFFF, and still
+0xFFFFFFFF 40 events later, a one-cycle age spike held in STAGE_AGE_MAX
+until a clear, the snapshot period and lag, full-scale age, and a sys_clk
+reset. Control mutants 11 to 13 (no saturation, a snapshot without its
+peak, a base that ignores the count) each fail it.
 
 ``tb_ethernet`` drives the ``control`` unit at its RGMII pins, with the PHY
 clock running slightly slow against sys_clk, and decodes every reply at the

@@ -553,7 +553,17 @@ dac_data_p[15]      out pad              P side of the LVDS pairs
 dac_clk_p           out pad
 beam_enable_p       out pad
 fault_pulse[26]     out dac_sclk         F_BEAM_WITHDRAWN
+link_running        out dac_sclk         training has ended
+training_start      out dac_sclk         one cycle, the first after a reset of
+                                         the gearbox
+beam_pattern[3:0]   out dac_sclk         the pattern register, D0 in [3]
+beam_request_seen   out dac_sclk         the request after its synchronizer
+beam_kill_seen      out dac_sclk         the kill after its synchronizer
 =================== === ================ =======================================
+
+The last five ports feed only the link state registers (DAC_STATE and
+DAC_TRAININGS). ``beam_pattern`` is the register that the DAC cell reset
+clears, so it reads 0000 while dac_eclk is stopped.
 
 ``ifm_predict`` has the ports of *Units and internal interfaces*, section
 Interferometer receiver to predictor and section Predictor to apply.

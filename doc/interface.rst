@@ -340,8 +340,11 @@ Registers
 The register map, its fields and reset values are in *Register map and
 packet format*. This table adds what a tester needs beyond the map: when a
 write acts, what a read really shows as built, and where the value comes
-from. Addresses 0x058 to 0x0FF, and any address below 0x100 with bits
-[1:0] not zero, read as zero and ignore writes.
+from. Addresses 0x058 to 0x07F, the addresses from 0x084 to 0x0FC that the
+link state section of the map does not name, and any address below 0x100
+with bits [1:0] not zero, read as zero and ignore writes. Release 2.1
+reads zero at every address from 0x080 to 0x0FF (specification, section
+Link state).
 
 ===================== ========================================================================
 Register              Seen at the register
@@ -397,6 +400,20 @@ LANE_HIGH_WATER0 to 3 as built read 0, because no unit drives the lane levels ye
 FAULT_COUNT0 to 25    events per fault bit, 16 bits, saturating. A burst within four source
                       cycles counts once, and a level fault counts once per rise.
 FLASH_BUFFER          the page buffer. Writes are ignored while the updater is busy.
+BOOT_CONFIRM          as built reads 0, because the boot confirm is not in this image yet.
+                      Writes are ignored.
+SHOT_STATE,           the link's domain reset, synchronized into sys_clk, and the link's own
+IFM_STATE, DAC_STATE  state bits through two flops each. A stopped clock reads down once its
+                      start-up resets the domain (specification, section Link state).
+                      DAC_STATE[7:4] is taken only when two samples agree.
+link counts           counts less a base, a few cycles behind the link, saturating at
+(0x094 to 0x0A4,      0xFFFFFFFF. Neither a link reset nor a stopped link clock changes them.
+0x0B4 to 0x0C4,       ``COUNTER_CLEAR`` clears them one cycle after the write, like the
+0x0D4)                capture unit's counters.
+STAGE_AGE             the last snapshot of the predictor's age in ns, 4 to 9 dac_sclk cycles
+                      behind it
+STAGE_AGE_MAX         the largest snapshot peak since the last clear or sys_clk reset, cleared
+                      one cycle after the ``COUNTER_CLEAR`` write
 ===================== ========================================================================
 
 Where requests meet
@@ -503,6 +520,16 @@ occur and both are correct.
        the clear reads 1 afterwards, not 0. A lane high-water mark restarts
        from the current level.
      - *Register map and packet format*, Outcome rules
+   * - A ``COUNTER_CLEAR`` write racing with a link event
+     - Free. Each event is counted before the clear or after it, never both
+       and never neither, depending on whether its Gray code has reached the
+       decoded count when the clear acts. A link whose clock is stopped reads
+       zero after the clear.
+     - *Field stitching corrector specification*, Link state
+   * - A ``COUNTER_CLEAR`` write racing with a stage-age snapshot
+     - STAGE_AGE_MAX can hold an age from up to two snapshot periods before
+       the clear. Every age after the clear is taken.
+     - *Field stitching corrector specification*, Link state
    * - A capture arm while a window is running
      - The window restarts from word 0 with the new mode and length.
      - capture

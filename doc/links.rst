@@ -120,8 +120,10 @@ records end in every five beats.
 The link is locked when 64 records in a row after the gearbox are exactly the
 IDLE record. Training starts again from the beginning when a pair's eye is
 narrower than 8 taps, when the rotations leave no gap of two, or when a
-record of the check is not IDLE. Each retry increments ``train_attempts``
-(saturating at 15).
+record of the check is not IDLE. Every start of a pass, the first one after
+a reset and a relock included, gives a ``LINK_TRAINING`` event, and the
+link state unit counts them (*Register map and packet format*, section Link
+state and boot confirm).
 
 At the production settings a pass takes at most 16 × (128 × 74 + 3 × 127 +
 9) + 100 ≈ 158,000 shot_sclk cycles, or about 1.3 ms. The 9 includes one
@@ -315,11 +317,27 @@ shot_avail[1:0]     out loop    see the unit interfaces page
 shot_head[1:0]      out loop    2 × 80 bits, ``[0]`` first
 shot_take[1:0]      in  loop    01 pops one record, 11 pops two
 link_locked         out sclk    training finished and lock held
-train_attempts[3:0] out sclk    failed training passes, saturating
-packet_count[15:0]  out sclk    committed packets, wrapping
+link_events[4:0]    out sclk    one-cycle events, see below
 fault_pulse[23:0]   out sclk    bits ``F_SHOT_CRC``, ``F_SHOT_SEQUENCE``,
                                 ``F_SHOT_FORMAT``, ``F_SHOT_RESET``
 =================== === ======= ==========================================
+
+Each bit of ``link_events`` is a registered pulse that the link state unit
+counts, in the bit order of ``fsc_pkg``. The events are taken after the
+receiver's reset copies, so none is given while the receiver is in reset.
+
+============== ================================================================
+Bit            Pulse
+============== ================================================================
+LINK_TRAINING  the aligner enters its first training step (after a reset,
+               after a failed pass and on a relock)
+LINK_CRC       a packet's CRC record does not match (as ``F_SHOT_CRC``)
+LINK_FRAMING   a sequence gap, a framing error or an unknown record type, one
+               per bad record. A packet cut by a loss of lock is not counted
+               here, although it raises ``F_SHOT_SEQUENCE``
+LINK_ALIGN     a locked link asks for a relock after four bad records
+LINK_DATA      a PACKET record is taken while the link is locked
+============== ================================================================
 
 Parameters ``SETTLE_CYCLES`` (8), ``OBSERVE_BEATS`` (64) and
 ``CHECK_RECORDS`` (64) are only shortened in simulation.
@@ -359,8 +377,8 @@ frames in a row send it back to hunting.
 
 An aligned frame is delivered as a sample when its sync and CRC check, its
 sequence number is one more than that of the last frame with a good CRC, and
-its valid bit is set. Any other aligned frame is dropped and counted with a
-one-cycle ``frame_error`` pulse in dac_sclk, for the counters. A single bad
+its valid bit is set. Any other aligned frame is dropped and gives a
+one-cycle ``frame_error`` pulse in dac_sclk, which no register reads. A single bad
 CRC therefore drops two frames, the bad one and the next one for its
 sequence gap. Dropped frames do not latch a fault, because the predictor's
 age check already blanks the beam if samples stop.
@@ -404,6 +422,9 @@ ddr_reset           in          the interferometer start-up's cell reset,
                                 for the IDDRX2F cells only
 ifm_data_pad[3:0]   in          P sides of the data pairs (IO_TYPE=LVDS)
 ifm_aligned         out ifm     frame alignment held
+ifm_flowing         out ifm     a sample has been delivered since the
+                                alignment was found
+link_events[4:0]    out ifm     one-cycle events, see below
 dac_sclk            in          125 MHz
 dac_reset           in  dac     synchronous, active high
 sample_valid        out dac     one cycle per delivered frame
@@ -414,6 +435,24 @@ link_up             out dac     see above
 frame_error         out dac     one cycle per dropped aligned frame
 fault_pulse[23:0]   out dac     bits ``F_IFM_LINK``, ``F_IFM_RESET``
 =================== === ======= ==========================================
+
+The events of ``link_events`` come a cycle after the frame's checks have
+been registered, so the framer's compare from the input cells feeds no
+new logic. A dropped aligned frame counts exactly once, as a CRC error when
+its sync byte is good and only its CRC is wrong, and as a framing error
+otherwise.
+
+============== ================================================================
+Bit            Pulse
+============== ================================================================
+LINK_TRAINING  the framer enters hunting (after a reset, after a failed trial
+               frame and after a loss of alignment)
+LINK_CRC       an aligned frame with a good sync byte and a bad CRC
+LINK_FRAMING   any other dropped aligned frame: a bad sync byte, a sequence gap
+               or a clear valid bit
+LINK_ALIGN     an aligned framer goes back to hunting after four bad frames
+LINK_DATA      a frame is delivered into the crossing (``frame_valid``)
+============== ================================================================
 
 
 Simulation models

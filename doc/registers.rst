@@ -139,40 +139,49 @@ Link state and boot confirm
 ---------------------------
 
 Release 2.2 adds the registers below at 0x080 to 0x0E4, which release 2.1
-leaves unmapped. Every count is 32 bits wide, counts from the last
-``COUNTER_CLEAR`` or sys_clk reset and stops at 0xFFFFFFFF. A link state
-reads 0 (down) while the link's clock is stopped or its domain is in reset,
-1 (training) while the receiver searches for its alignment or the DAC link
-sends its training frames, and 2 (trained) once data flows.
+leaves unmapped. Every other register of this page is in release 2.1 as
+well. Every count is 32 bits wide, counts from the last ``COUNTER_CLEAR`` or
+sys_clk reset and stops at 0xFFFFFFFF. A link state reads 0 (down) while
+the link's clock is stopped or its domain is in reset, 1 (training) while
+the receiver searches for its alignment or the DAC link sends its training
+frames, and 2 (trained) once data flows.
 
-======= ================= ====== ====== ==========================================================
-Address Name              Access Reset  Meaning
-======= ================= ====== ====== ==========================================================
-0x080   BOOT_CONFIRM      W/R    0      write [31:16] = 0xC0DE confirms the running image, taken
-                                        only after a read of VERSION and a completed flash READ
-                                        since configuration. Reads [0] confirmed, [1] last key
-                                        write refused, [2] VERSION read seen, [3] flash READ
-                                        completed, [4] time-out reached and reconfiguration
-                                        requested
-0x090   SHOT_STATE        R      0      [1:0] shot link state
-0x094   SHOT_TRAININGS    R      0      training attempts started (each start and each relock)
-0x098   SHOT_CRC_ERRORS   R      0      packets whose CRC record did not match
-0x09C   SHOT_FRAME_ERRORS R      0      sequence gaps, bad framing and bad record formats
-0x0A0   SHOT_ALIGN_ERRORS R      0      losses of lock by a trained link
-0x0A4   SHOT_PACKETS      R      0      PACKET records received
-0x0B0   IFM_STATE         R      0      [1:0] interferometer link state, [4] word alignment found
-0x0B4   IFM_TRAININGS     R      0      alignment searches started
-0x0B8   IFM_CRC_ERRORS    R      0      frames with a CRC mismatch
-0x0BC   IFM_FRAME_ERRORS  R      0      frames without their sync byte or cut short
-0x0C0   IFM_ALIGN_ERRORS  R      0      losses of alignment by an aligned receiver
-0x0C4   IFM_SAMPLES       R      0      good samples passed to the predictor
-0x0D0   DAC_STATE         R      0      [1:0] DAC link state, [7:4] beam-enable pattern of the
-                                        last beat (D0 in [7]), [8] beam request, [9] beam kill
-0x0D4   DAC_TRAININGS     R      0      training sequences sent
-0x0E0   STAGE_AGE         R      --     age of the stage sample that the apply stage takes, ns
-                                        (the predictor's age on dac_sclk times 8 ns), saturating
-0x0E4   STAGE_AGE_MAX     R      0      largest STAGE_AGE since the last clear
-======= ================= ====== ====== ==========================================================
+======= ================= ====== ====== ===== ======================================================
+Address Name              Access Reset  First Meaning
+======= ================= ====== ====== ===== ======================================================
+0x080   BOOT_CONFIRM      W/R    0      2.2   write [31:16] = 0xC0DE confirms the running image,
+                                              taken only after a read of VERSION and a completed
+                                              flash READ since configuration. Reads [0] confirmed,
+                                              [1] last key write refused, [2] VERSION read seen,
+                                              [3] flash READ completed, [4] time-out reached and
+                                              reconfiguration requested
+0x090   SHOT_STATE        R      0      2.2   [1:0] shot link state
+0x094   SHOT_TRAININGS    R      0      2.2   training passes started (after a reset, after a
+                                              failed pass and on each relock)
+0x098   SHOT_CRC_ERRORS   R      0      2.2   packets whose CRC record did not match
+0x09C   SHOT_FRAME_ERRORS R      0      2.2   sequence gaps, bad framing and bad record formats,
+                                              one per bad record
+0x0A0   SHOT_ALIGN_ERRORS R      0      2.2   relocks of a locked link after four bad records (a
+                                              reset is not counted)
+0x0A4   SHOT_PACKETS      R      0      2.2   PACKET records taken by a locked link
+0x0B0   IFM_STATE         R      0      2.2   [1:0] interferometer link state, [4] word alignment
+                                              found
+0x0B4   IFM_TRAININGS     R      0      2.2   alignment searches started
+0x0B8   IFM_CRC_ERRORS    R      0      2.2   aligned frames with a good sync byte and a bad CRC
+0x0BC   IFM_FRAME_ERRORS  R      0      2.2   other dropped aligned frames (bad sync byte,
+                                              sequence gap or valid bit clear)
+0x0C0   IFM_ALIGN_ERRORS  R      0      2.2   losses of alignment by an aligned receiver
+0x0C4   IFM_SAMPLES       R      0      2.2   good samples passed to the predictor's crossing
+0x0D0   DAC_STATE         R      0      2.2   [1:0] DAC link state, [7:4] beam-enable pattern of
+                                              the last beat (D0 in [7]), [8] beam request, [9]
+                                              beam kill, both as synchronized into dac_sclk
+0x0D4   DAC_TRAININGS     R      0      2.2   training sequences sent
+0x0E0   STAGE_AGE         R      --     2.2   age of the stage sample that the apply stage takes,
+                                              ns (the predictor's age on dac_sclk times 8 ns),
+                                              saturating at 524,280 ns
+0x0E4   STAGE_AGE_MAX     R      0      2.2   largest STAGE_AGE since the last clear or sys_clk
+                                              reset
+======= ================= ====== ====== ===== ======================================================
 
 Link-side counts run free from configuration and cross into sys_clk as Gray
 codes. The sys_clk side keeps a base that ``COUNTER_CLEAR`` and a sys_clk
@@ -181,7 +190,9 @@ takes effect at once whatever the link clocks do. No link-side crossing
 register is reset with its link, so a link restart never clears or adds to a
 count. The age and its maximum come from the predictor on dac_sclk, which an
 interferometer reset does not touch, and after such a reset the age can only
-grow until the next good sample.
+grow until the next good sample. Release 2.1 reads zero at every address
+from 0x080 to 0x0FF and ignores writes there (*Field stitching corrector
+specification*, section Link state), so the host reads VERSION first.
 
 Until the image is confirmed, a job start (``CONTROL[0]``) is ignored. If no
 confirm arrives within the boot time-out on osc_clk, the image asserts

@@ -1034,6 +1034,132 @@ cleared and exposure resumed, so fragments of a scrapped mask never reach a
 new one. A fault that arrives in the same sys_clk cycle as the job start
 withdraws it.
 
+Link state
+----------
+
+The board has no cable access, so the registers at 0x080 to 0x0E4 are what
+field service sees of the three links (release 2.2). Their map is in
+*Register map and packet format*, section Link state and boot confirm, and
+the unit is described in *Control and capture units*, section Link state.
+
+Counts
+~~~~~~
+
+Each link counts its events on its own clock, in 32-bit counters that only
+configuration sets. No reset touches a counter or any other link-side
+register of a crossing (its event register, its Gray copy, the stage-age
+snapshot and its toggle), so a link restart never clears a count and never
+adds one. The counts cross into sys_clk as Gray codes. The sys_clk side
+keeps a base per count, which ``COUNTER_CLEAR`` and a sys_clk reset load,
+and each register reads the count less its base.
+
+The rules that a test can check are these:
+
+* A clear acts in one sys_clk cycle whatever the link clocks do. A read
+  whose strobe comes two or more sys_clk cycles after the strobe of the
+  ``COUNTER_CLEAR`` write shows only the events that reached the sys_clk
+  side after the clear, and zero with the link's clock stopped.
+* An event reaches its register within 3 link clock cycles and 8 sys_clk
+  cycles of its pulse (the event register, the counter and its Gray copy,
+  then a cycle of phase, two synchronizer flops and one more for a
+  metastable first flop, three decode registers and the value register).
+* Once the true count since the clear exceeds 0xFFFFFFFF, the register
+  reads 0xFFFFFFFF until the next clear or sys_clk reset. It never wraps to
+  a small value.
+* The count since configuration is never reset, so a register read after a
+  link reset shows the events before the reset as well.
+
+Which event each count takes is given with the receivers' ports
+(*Shot link and interferometer receivers*, the two Ports sections). A
+reset of a link is no alignment error, a dropped aligned interferometer
+frame counts once (as a CRC error when its sync byte is good, as a framing
+error otherwise), and a shot packet cut by a loss of lock counts as an
+alignment error only.
+
+States
+~~~~~~
+
+A link state reads 0 (down) while the link's domain is in reset, 1 while it
+trains and 2 once data flows. A stopped link clock freezes the link's own
+registers, so the state is taken from the domain reset synchronized into
+sys_clk, which the gearing start-up asserts without the clock. After the
+last edge of ``shot_clk`` or ``ifm_clk`` the state reads 0 within 0.55 us
+(the activity synchronizer and the start-up's watch, 68 cycles of the
+oscillator at its slowest, and three sys_clk cycles). The DAC link is down while dac_sclk is in reset, which a
+loss of PLL lock asserts. The interferometer reads 2 only when it is
+aligned and has delivered a sample since, and ``IFM_STATE[4]`` shows the
+alignment alone.
+
+Stage age
+~~~~~~~~~
+
+``STAGE_AGE`` is the predictor's ``stage_age``, the age of the older sample
+of the pair in use, which the apply stage checks against its limit (section
+Stage-error age). It is counted in dac_sclk cycles and read in ns (cycles
+times 8), saturating at 0xFFFF cycles, which reads as 524,280 ns. An
+interferometer reset does not touch the predictor, so after one the age
+only grows until a new pair is in use.
+
+The age crosses as a snapshot of the current age and of the largest age
+since the snapshot before, under a toggle and its acknowledge. The dac_sclk
+side takes every cycle's age into exactly one snapshot, so
+``STAGE_AGE_MAX``, the largest snapshot peak since the last clear or sys_clk
+reset, never misses a peak, even one of a single cycle. ``tb_link_status``
+measures the handshake: a snapshot every 5 dac_sclk cycles, and
+``STAGE_AGE`` 4 to 9 cycles behind the predictor's age. A late
+synchronizer on either side can add a cycle. The first snapshot after a
+clear also covers the cycles since the snapshot before, so the maximum can
+hold an age from up to two snapshot periods before the clear. It can read
+too old by that, never too young.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+================ ================================================================
+Domain           Effect on the link state registers
+================ ================================================================
+shot_sclk        SHOT_STATE reads 0 from three sys_clk cycles after the reset
+                 asserts until it ends, then 1 until the link locks.
+                 SHOT_TRAININGS grows by one when the reset ends, and by one
+                 more for every pass that fails. No other count changes,
+                 because the receiver is idle in reset and hold keeps the
+                 sender between packets.
+ifm_sclk         IFM_STATE reads 0 during the reset and [4] is clear.
+                 IFM_TRAININGS grows by one when the reset ends and by one for
+                 every trial frame that fails. IFM_SAMPLES stops until two good
+                 frames align the link. STAGE_AGE grows by 8 ns per cycle from
+                 the last sample and STAGE_AGE_MAX holds the largest value it
+                 reaches.
+dac_sclk         DAC_STATE reads 0 during the reset with [8] clear and [9] set
+                 (the reset values of the gearbox's synchronizers), 1 during
+                 the 1,024 training frames, then 2. DAC_TRAININGS grows by one
+                 when the reset ends. The predictor restarts at full age, so
+                 STAGE_AGE reads 524,280 ns until a new pair is in use and
+                 STAGE_AGE_MAX reads 524,280 ns until the next clear.
+loop_clk         no effect
+sram_clk         no effect
+sys_clk          Every count and STAGE_AGE_MAX read 0 after the reset, and the
+                 states read 0 until three cycles after it. Events during the
+                 reset go into the base, so they are not shown. The link-side
+                 counters and the snapshot handshake keep running.
+                 STAGE_AGE keeps its last snapshot.
+rgmii_rx_clk     no effect
+================ ================================================================
+
+Release 2.1 at these addresses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A failed update boots the golden image, release 2.1, which has none of these
+registers. Its answer was read from its RTL (commit f9b4e0f, and not
+simulated): the register file decodes a write only when address bits
+[15:7] are zero, its read multiplexer answers zero for every other address
+outside the capture window (0x100 to 0x1FF) and the page buffer (0x200 to
+0x2FF), and neither window covers 0x080 to 0x0FF. So every read of 0x080 to
+0x0FF returns zero with status OK, and every write there is answered with
+status OK and changes no register. Zero reads as a link that is down, with
+no events, so the host reads VERSION after every configuration and uses
+these registers only when it shows release 2.2 or later.
+
 Boot and update
 ---------------
 

@@ -23,6 +23,8 @@ Reorder and apply (reorder_apply)   rtl/dac                    loop_clk, dac_scl
 DAC link transmitter (dac_link_tx)  rtl/dac                    dac_sclk, dac_eclk
 Control (control)                   rtl/control                rgmii_rx_clk, sys_clk, osc_clk
 Capture and counters (capture)      rtl/capture                dac_sclk, sys_clk
+Link state (link_status)            rtl/control                shot_sclk, ifm_sclk, dac_sclk,
+                                                               sys_clk
 Top level (fsc_top)                 rtl/top                    all
 =================================== ========================== =================
 

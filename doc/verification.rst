@@ -1505,7 +1505,8 @@ resets
 lane                tests/lane_smoke                     ``lane-smoke``,
                                                          ``lane-smoke-trapezoid``
 dispatcher          tests/dispatch/tb_dispatcher.sv      ``dispatch-tb``
-control, capture    tests/control                        ``control-test``
+control, capture,   tests/control                        ``control-test``
+link state
 DAC link            rtl/dac/tb/dac_smoke_tb.sv           ``dac-smoke``
 reference model     model/fsc_model_test.cpp             ``refmodel-test``
 =================== ==================================== =================================

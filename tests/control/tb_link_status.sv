@@ -135,15 +135,38 @@ module tb_link_status;
     repeat (20) @(posedge sys_clk);
   endtask
 
-  // Stage age: a sawtooth of young ages with a spike when asked
+  // Stage age: a sawtooth of young ages with a spike when asked, or a ramp
   bit   spike = 0;
   int   sawtooth = 2;
   bit   age_running = 0;
+  bit   age_ramp = 0;
 
   always @(posedge dac_sclk) begin
     if (age_running) begin
       sawtooth = (sawtooth == 70) ? 2 : sawtooth + 1;
       stage_age <= spike ? 16'd1000 : 16'(sawtooth);
+    end else if (age_ramp) begin
+      stage_age <= stage_age + 1'b1;
+    end
+  end
+
+  // Snapshot period and lag, measured on the ramp
+  int  snapshots = 0;
+  int  lag_least = 1000;
+  int  lag_most = 0;
+  bit  toggle_last = 0;
+
+  always @(posedge dac_sclk) begin
+    toggle_last <= dut.snapshot_toggle;
+    if (age_ramp && toggle_last != dut.snapshot_toggle) snapshots++;
+  end
+
+  always @(posedge sys_clk) begin
+    if (age_ramp && stage_age > 16'd100) begin
+      int lag;
+      lag = int'(stage_age) - int'(dut.age_taken);
+      if (lag < lag_least) lag_least = lag;
+      if (lag > lag_most) lag_most = lag;
     end
   end
 
@@ -277,6 +300,17 @@ module tb_link_status;
     read_register(8'hE4, value);
     check(value == 560, $sformatf("STAGE_AGE_MAX %0d ns is the sawtooth's top", value));
     age_running = 0;
+
+    // Snapshot period and lag behind the predictor's age
+    stage_age <= '0;
+    age_ramp = 1;
+    repeat (2500) @(posedge dac_sclk);
+    age_ramp = 0;
+    $display("stage age: %0d snapshots in 2,500 dac_sclk cycles, lag %0d to %0d cycles",
+             snapshots, lag_least, lag_most);
+    check(snapshots >= 2500 / 6, "a snapshot every six dac_sclk cycles or sooner");
+    check(lag_least >= 2 && lag_most <= 10, "STAGE_AGE within 2 to 10 cycles of the predictor's age");
+
     stage_age <= 16'hFFFF;
     repeat (100) @(posedge sys_clk);
     read_register(8'hE0, value);
