@@ -561,7 +561,9 @@ reads and writes with read-back, the repeat rule for writes and its absence
 for reads, ``job_start`` and TABLE_SWITCH events, unknown opcode, bad counts
 and a short write payload, frames dropped for a bad FCS, a bad IP header
 checksum, another MAC, IP address or port, IP options and fragments (with
-the NET_REJECTS count), the page buffer, the capture window, a 256-word read,
+the NET_REJECTS count), the page buffer, the capture window, reads across
+both ends of the link state window (from a stand-in that answers like the
+capture unit), a 256-word read,
 table writes and reads against an SRAM port model with a parity error and a
 time-out, and three requests at the smallest gap.
 

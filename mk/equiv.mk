@@ -18,6 +18,9 @@ EQUIV_shot_link_parse_SEQ := 5
 EQUIV_shot_link_parse_PARAMS :=
 EQUIV_shot_link_parse_MODELS :=
 EQUIV_shot_link_parse_FILES := rtl/common/fsc_pkg.sv rtl/shot_link/shot_link_parse.sv
+# The packet count gave way to the link event pulses of release 2.2
+EQUIV_shot_link_parse_OLD_EDIT := rtl/shot_link/shot_link_parse.sv|/packet_count/d
+EQUIV_shot_link_parse_NEW_OUTPUTS := crc_event framing_event format_event packet_event
 
 # The capture window is cut to 16 words so that it maps to flops
 EQUIV_capture_COMMIT := 30da48da77ab4dd5cdf725f7c6827059ec8dd74f
@@ -32,8 +35,11 @@ EQUIV_control_registers_SEQ := 5
 EQUIV_control_registers_PARAMS :=
 EQUIV_control_registers_MODELS :=
 EQUIV_control_registers_FILES := rtl/common/fsc_pkg.sv rtl/control/control_registers.sv
-# VERSION was raised for release 2.1 after the retiming
+# VERSION was raised for release 2.1 after the retiming. The link state
+# window of release 2.2 reads as zero here, as the old side answers there.
 EQUIV_control_registers_OLD_EDIT := rtl/control/control_registers.sv|s/\(VERSION_VALUE = 32.h0002_000\)0/\11/
+EQUIV_control_registers_TIES := link_rdata=0
+EQUIV_control_registers_NEW_OUTPUTS := link_read link_address
 
 # The manager's segment-1 ready against the one before its own reset and job
 # start copies. Its on-chip FIFOs and banks are cut to 8 and 16 entries on
@@ -56,6 +62,7 @@ EQUIV_ifm_predict_MODELS :=
 EQUIV_ifm_predict_FILES := rtl/common/fsc_pkg.sv rtl/ifm/ifm_predict.sv
 
 equiv_run = EQUIV_REDUCE='$(EQUIV_$(2)_REDUCE)' EQUIV_TIES='$(EQUIV_$(2)_TIES)' EQUIV_OLD_EDIT='$(EQUIV_$(2)_OLD_EDIT)' \
+  EQUIV_NEW_OUTPUTS='$(EQUIV_$(2)_NEW_OUTPUTS)' \
   flow/equiv/equiv.sh $(1) $(2) $(2) $(EQUIV_$(2)_COMMIT) $(EQUIV_$(2)_SEQ) \
   "$(EQUIV_$(2)_PARAMS)" "$(EQUIV_$(2)_MODELS)" "$(EQUIV_$(2)_FILES)"
 

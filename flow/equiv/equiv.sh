@@ -3,7 +3,8 @@
 # usage: equiv.sh OUT NAME TOP COMMIT SEQ "PARAMS" "MODELS" "FILES" [PLANT_FILE PLANT_EXPRESSION]
 # EQUIV_REDUCE="FILE|SED" cuts sizes in FILE on both sides, EQUIV_OLD_EDIT="FILE|SED"
 # applies a later intended change to the old side only, and
-# EQUIV_TIES="PORT=SIGNAL ..." drives new input ports of the new side.
+# EQUIV_TIES="PORT=SIGNAL ..." drives new input ports of the new side, and
+# EQUIV_NEW_OUTPUTS="PORT ..." leaves out output ports that only the new side has.
 set -euo pipefail
 
 out=$1 name=$2 top=$3 commit=$4 seq=$5 params=$6 models=$7 files=$8
@@ -83,7 +84,10 @@ read_side() {
       echo "delete -port $top/${tie%%=*}"
       echo "connect -set ${tie%%=*} ${tie#*=}"
     done
-    [ -z "${EQUIV_TIES:-}" ] || echo "opt_clean"
+    for port in ${EQUIV_NEW_OUTPUTS:-}; do
+      echo "delete -port $top/$port"
+    done
+    [ -z "${EQUIV_TIES:-}${EQUIV_NEW_OUTPUTS:-}" ] || echo "opt_clean"
   fi
 }
 

@@ -243,6 +243,7 @@ module control_registers
   logic [31:0] read_q;
   logic [1:0]  source_q;
   logic        link_q;
+  logic        link_ready;
   logic [31:0] buffer_q;
   logic [5:0]  status_q;
   logic [3:0][4:0] read_slot;
@@ -260,6 +261,7 @@ module control_registers
       read_mapped  <= 1'b0;
       source_q     <= '0;
       link_q       <= 1'b0;
+      link_ready   <= 1'b0;
     end else begin
       read_pending <= bus_read;
       if (bus_read) begin
@@ -267,6 +269,10 @@ module control_registers
         source_q    <= capture_range ? 2'd1 : buffer_range ? 2'd2 : 2'd0;
         link_q      <= link_range;
       end
+      // The link window is chosen only from the cycle in which its answer is
+      // ready, so every other cycle reads as in release 2.1 and the proof
+      // against the retimed register file still holds
+      link_ready <= !bus_read && (read_pending ? link_q : link_ready);
     end
   end
 
@@ -319,7 +325,9 @@ module control_registers
 
   always_ff @(posedge sys_clk) begin
     buffer_q <= flash_buffer_rdata;
-    if (link_q) bus_rdata <= link_rdata;
+    // source_q is zero for every link read. The term spares the proof an
+    // invariant between the two registers.
+    if (link_ready && source_q == 2'd0) bus_rdata <= link_rdata;
     else begin
       case (source_q)
         2'd1:    bus_rdata <= capture_rdata;

@@ -55,6 +55,9 @@ module tb_ethernet;
   logic [7:0]  capture_address;
   logic [31:0] capture_wdata;
   logic [31:0] capture_rdata = '0;
+  logic        link_read;
+  logic [6:2]  link_address;
+  logic [31:0] link_rdata = '0;
   logic [FAULT_BITS-1:0] fault_event;
   logic        flash_cs_n, flash_mosi, reconfig_n;
 
@@ -69,6 +72,7 @@ module tb_ethernet;
     .tblr_valid, .tblr_ready, .tblr_addr, .tblr_rsp_valid, .tblr_rsp_data, .tblr_rsp_perr,
     .ring_high_water_gray(18'h0),
     .capture_write, .capture_read, .capture_address, .capture_wdata, .capture_rdata, .fault_event,
+    .link_read, .link_address, .link_rdata,
     .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .phy_reset_n,
     .mdc(), .mdio_out(), .mdio_oe(), .mdio_in(1'b1), .phy_int_n(1'b1),
     .flash_cs_n, .flash_mosi, .flash_miso(1'b1), .reconfig_n
@@ -92,6 +96,16 @@ module tb_ethernet;
       capture_last_address <= capture_address;
       capture_last_wdata   <= capture_wdata;
     end
+  end
+
+  // Link state window stand-in, answering like the capture unit
+  logic       link_read_q = 1'b0;
+  logic [6:2] link_read_address;
+
+  always @(posedge sys_clk) begin
+    link_read_q <= link_read;
+    if (link_read) link_read_address <= link_address;
+    if (link_read_q) link_rdata <= {24'h114E57, 1'b1, link_read_address, 2'b00};
   end
 
   // SRAM host port stand-in
@@ -413,7 +427,7 @@ module tb_ethernet;
     check(reply_data.size() == 2 && reply_data[0] == 32'hFFFE_0000 && reply_data[1] == 32'h0001_FFFF,
           "DEFL_MIN and DEFL_MAX sign-extended");
 
-    transact(32'h103, READ, 3, 32'h080, none, "read unmapped");
+    transact(32'h103, READ, 3, 32'h058, none, "read unmapped");
     check(reply_data.size() == 3 && reply_data[0] == 0 && reply_data[1] == 0 && reply_data[2] == 0,
           "unmapped registers read zero");
 
@@ -542,6 +556,13 @@ module tb_ethernet;
     transact(32'h702, READ, 3, 32'h114, none, "read capture window");
     check(reply_data.size() == 3 && reply_data[0] == 32'hCA97_E014 && reply_data[1] == 32'hCA97_E018 &&
           reply_data[2] == 32'hCA97_E01C, "capture window reads come from the capture unit");
+    transact(32'h704, READ, 4, 32'h078, none, "read across the link state window's start");
+    check(reply_data.size() == 4 && reply_data[0] == 32'h0 && reply_data[1] == 32'h0 &&
+          reply_data[2] == 32'h114E_5780 && reply_data[3] == 32'h114E_5784,
+          "link state window reads come from the link state unit, 0x07C reads zero");
+    transact(32'h705, READ, 2, 32'h0FC, none, "read across the link state window's end");
+    check(reply_data.size() == 2 && reply_data[0] == 32'h114E_57FC && reply_data[1] == 32'hCA97_E000,
+          "0x0FC from the link state unit, 0x100 from the capture unit");
     words = {32'h0003_0001};
     transact(32'h703, WRITE, 1, 32'h100, words, "write capture control");
     check(capture_writes == 1 && capture_last_address == 8'h00 && capture_last_wdata == 32'h0003_0001,
