@@ -339,3 +339,42 @@ loss as a different placement of the same unit by the static placer, not as
 a slower path, but that is not shown. The out-of-context build cannot see
 the route across the die that the change shortens, and no full-size seed
 was run.
+
+## Run 13: link state unit (release 2.2 line)
+
+`make control-ooc` now places a third unit, `link_status`, beside control and
+capture. The link state unit and the capture unit were placed on ec02946's
+parent f3f61ae, whose two units are the same as ec02946's. Control was
+placed again on ec02946, whose register file takes the fourth read source
+only in the cycle its answer is ready. Every clock of every unit met its
+target on every seed.
+
+| Unit | sys_clk, seeds 1 / 2 / 3 | other clocks, lowest of three seeds |
+|---|---|---|
+| control | 177.9 / 181.1 / 176.9 | rgmii_rxc 215.9, osc_clk 253.5, dac_sclk 229.5 |
+| capture | 184.0 / 179.1 / 172.6 | dac_sclk 231.4 |
+| link_status | 214.9 / 225.5 / 227.9 | dac_sclk 235.6, shot_sclk 350.4, ifm_sclk 350.9 |
+
+Control is within a few MHz of run 12 (181.5 / 179.8 / 179.4) with the
+fourth source in its read path. The link state unit's worst sys_clk path on
+seed 1 is its own read multiplexer, from a byte's copy of the slot register
+through three LUTs and a PFUMX:
+
+```
+Info:   clk-to-q  0.40  0.40 Source read_slot_TRELLIS_FF_Q_19.Q
+Info:    routing  1.23  1.62 Net read_slot[15] (66,45) -> (61,49)
+Info:    routing  1.10  3.84 Net read_value_PFUMX_Z_1_C0[2] (60,48) -> (66,48)
+```
+
+| Unit | LUT4 | CCU2C | Flip-flops |
+|---|---|---|---|
+| control, run 13 | 3,787 | 385 | 3,478 |
+| link_status, run 13 | 1,880 | 368 | 3,435 |
+
+Of the link state unit's flip-flops, 704 are the eleven link-side counters
+and their Gray copies, 704 the synchronizers and 1,056 the three decode
+registers. The 32-bit subtractions and the link-side increments are the 368
+CCU2C. The full-design netlist (synthesized by `make synth-check` on
+ec02946) has at most three LUT levels into any link state register that is
+fed from its own unit, and five or six into the read and clear strobes,
+which come from the engine's address like the capture unit's.
