@@ -374,7 +374,12 @@ Info:    routing  1.10  3.84 Net read_value_PFUMX_Z_1_C0[2] (60,48) -> (66,48)
 Of the link state unit's flip-flops, 704 are the eleven link-side counters
 and their Gray copies, 704 the synchronizers and 1,056 the three decode
 registers. The 32-bit subtractions and the link-side increments are the 368
-CCU2C. The full-design netlist (synthesized by `make synth-check` on
-ec02946) has at most three LUT levels into any link state register that is
-fed from its own unit, and five or six into the read and clear strobes,
-which come from the engine's address like the capture unit's.
+CCU2C. In the full-design netlist that `make synth-check` synthesized on
+ec02946, counted from flop to flop with a carry chain as one level, every
+link state register has at most three LUT levels in front of it, except the
+age compare (four, the 16-bit carry chain among them) and the clear and read
+strobes (four and five), which come from the engine's address as the capture
+unit's do. Synthesis still builds each decode step as a chain of up to three
+two-input XORs within a nibble, which costs no extra LUT and stays at three
+levels. Before the decode was split at the nibbles, the byte-wide decode ran
+seven LUTs deep (same counting, on 26593dd).
