@@ -234,7 +234,8 @@ gates that ready was placed beside the manager's reset register and its
 output crossed the die into the request logic (*Release run 5*). The
 control unit takes two sys_clk copies, one
 for the flash updater, which is placed beside the configuration pins at the
-bottom edge, and one for the rest of the unit at the top. Inside the unit
+bottom edge, and one for the rest of the unit at the top. The capture unit
+and the link state unit take one each. Inside the unit
 the UDP engine, which sits by the SRAM host port at the bottom, takes one
 more register of its copy (see the control page). With a single copy,
 seed 4 of full-size run 12 missed sys_clk by 0.73 ns on a path from the copy
@@ -377,6 +378,19 @@ capture busy and done          dac_sclk             sys_clk              sync_bi
                                                                                                       ``capture_unit.sync_done.*``
 capture count read-back        dac_sclk             sys_clk              static after done            ``capture_unit.reg_rdata*``                            period
 output counters                dac_sclk             sys_clk              sync_bit per Gray bit        ``capture_unit.g_gray_sync*``                          skew
+link event counts              shot_sclk, ifm_sclk, sys_clk              sync_bit per Gray bit        ``link_state.g_count*``                                skew
+                               dac_sclk
+link states and domain resets  shot_sclk, ifm_sclk, sys_clk              sync_bit                     ``link_state.sync_*_down.*``                           period
+                               dac_sclk                                                               ``link_state.sync_shot_locked.*``
+                                                                                                      ``link_state.sync_ifm_aligned.*``
+                                                                                                      ``link_state.sync_ifm_flowing.*``
+                                                                                                      ``link_state.sync_dac_running.*``
+                                                                                                      ``link_state.sync_beam_*``
+                                                                                                      ``link_state.g_pattern_sync*``
+stage age toggle               dac_sclk             sys_clk              sync_bit                     ``link_state.sync_snapshot.*``                         period
+stage age acknowledge          sys_clk              dac_sclk             sync_bit                     ``link_state.sync_snapshot_taken.*``                   period
+stage age snapshot             dac_sclk             sys_clk              static while the toggle      ``link_state.age_taken*``                              period
+                                                                         crosses                      ``link_state.peak_taken*``
 SRAM requests and responses    loop_clk, sram_clk   sram_clk, loop_clk   async_fifo (four)            ``manager.request_fifo.*`` ``manager.response_fifo.*`` skew
                                                                                                       ``manager.table_request_fifo.*``
                                                                                                       ``manager.table_response_fifo.*``
@@ -405,6 +419,16 @@ into the I/O logic of its pin and names it after the pin (``dac_data[3]$tr_io$IO
 so the row also lists those names. Without them every seed of *Full-size run
 20* failed the crossing check on 148 such paths. The kill and request synchronizers of the
 gearbox match their own row first.
+
+The link state unit adds four rows. Its Gray counts come from three clocks,
+and each count is its own bus under the skew rule, so the bound is the
+shorter of the link's period and sys_clk's (8.00 ns for the shot link and
+the DAC link, against 12.50 ns of ifm_sclk). The link states, the domain
+resets and the stage-age toggle and acknowledge are single bits under the
+period rule. The stage-age snapshot is a word that stays still from the
+toggle that announces it until sys_clk has returned that toggle, and the
+sys_clk side loads it only after the toggle has passed two flops, so like
+the capture count read-back it only needs the period rule.
 
 Synthesis can name a synchronizer's last flop after the logic it drives,
 so a row can list a pattern outside the synchronizer. The last stage of

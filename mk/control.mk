@@ -1,4 +1,4 @@
-# Control and capture units: lint, testbenches, out-of-context timing, flash image
+# Control, capture and link state units: lint, testbenches, out-of-context timing, flash image
 
 CONTROL_BUILD := $(BUILD)/control
 
@@ -14,6 +14,8 @@ CONTROL_RTL := rtl/control/rgmii_rx.sv rtl/control/rgmii_tx.sv rtl/control/udp_e
 
 CAPTURE_RTL := rtl/capture/capture.sv
 
+LINK_STATUS_RTL := rtl/control/link_status.sv
+
 CONTROL_PRIMITIVES := tests/control/io_cells.sv tests/control/primitives.sv
 
 VERILATOR_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
@@ -24,19 +26,23 @@ VERILATOR_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 control-lint:
 	$(VERILATOR_LINT) --top-module control $(CONTROL_COMMON) $(CONTROL_RTL) $(CONTROL_PRIMITIVES)
 	$(VERILATOR_LINT) --top-module capture $(CONTROL_COMMON) $(CAPTURE_RTL)
+	$(VERILATOR_LINT) --top-module link_status $(CONTROL_COMMON) $(LINK_STATUS_RTL)
 	mkdir -p $(CONTROL_BUILD)/iverilog
 	iverilog -g2012 -o $(CONTROL_BUILD)/iverilog/parse_control.vvp -s control \
 	  $(CONTROL_COMMON) $(CONTROL_RTL) $(CONTROL_PRIMITIVES)
 	iverilog -g2012 -o $(CONTROL_BUILD)/iverilog/parse_capture.vvp -s capture \
 	  $(CONTROL_COMMON) $(CAPTURE_RTL)
+	iverilog -g2012 -o $(CONTROL_BUILD)/iverilog/parse_link_status.vvp -s link_status \
+	  $(CONTROL_COMMON) $(LINK_STATUS_RTL)
 
 # Testbenches
-CONTROL_TESTS := tb_supervisor tb_flash tb_mdio tb_boot_confirm
+CONTROL_TESTS := tb_supervisor tb_flash tb_mdio tb_boot_confirm tb_link_status
 CONTROL_TB_MODELS := tests/control/flash_model.sv tests/tb/top/mdio_phy.sv
 
-$(CONTROL_BUILD)/sim/%.vvp: tests/control/%.sv $(CONTROL_TB_MODELS) $(CONTROL_COMMON) $(CONTROL_RTL) $(CAPTURE_RTL) $(CONTROL_PRIMITIVES)
+$(CONTROL_BUILD)/sim/%.vvp: tests/control/%.sv $(CONTROL_TB_MODELS) $(CONTROL_COMMON) $(CONTROL_RTL) $(CAPTURE_RTL) \
+  $(LINK_STATUS_RTL) $(CONTROL_PRIMITIVES)
 	mkdir -p $(dir $@)
-	iverilog -g2012 -o $@ -s $* $(CONTROL_COMMON) $(CONTROL_RTL) $(CAPTURE_RTL) \
+	iverilog -g2012 -o $@ -s $* $(CONTROL_COMMON) $(CONTROL_RTL) $(CAPTURE_RTL) $(LINK_STATUS_RTL) \
 	  $(CONTROL_PRIMITIVES) $(CONTROL_TB_MODELS) $<
 
 # The Ethernet testbench uses queues of frames, which Icarus does not
@@ -87,6 +93,12 @@ $(CONTROL_BUILD)/ooc/capture.json: $(CONTROL_COMMON) $(CAPTURE_RTL)
 	  $(CONTROL_COMMON) $(CAPTURE_RTL); \
 	  synth_ecp5 -top capture -json $@; tee -o $(CONTROL_BUILD)/ooc/capture_stat.txt stat"
 
+$(CONTROL_BUILD)/ooc/link_status.json: $(CONTROL_COMMON) $(LINK_STATUS_RTL)
+	mkdir -p $(dir $@)
+	yosys -q -l $(CONTROL_BUILD)/ooc/link_status_synth.log -p "read_slang --top link_status \
+	  $(CONTROL_COMMON) $(LINK_STATUS_RTL); \
+	  synth_ecp5 -top link_status -json $@; tee -o $(CONTROL_BUILD)/ooc/link_status_stat.txt stat"
+
 define control_ooc_seed
 $(CONTROL_BUILD)/ooc/$(1)_seed$(2).log: $(CONTROL_BUILD)/ooc/$(1).json tests/control/ooc_clocks.py
 	status=0; nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
@@ -96,9 +108,11 @@ $(CONTROL_BUILD)/ooc/$(1)_seed$(2).log: $(CONTROL_BUILD)/ooc/$(1).json tests/con
 	mv $$@.tmp $$@
 endef
 
-$(foreach unit,control capture,$(foreach seed,$(CONTROL_SEEDS),$(eval $(call control_ooc_seed,$(unit),$(seed)))))
+CONTROL_OOC_UNITS := control capture link_status
 
-CONTROL_OOC_LOGS := $(foreach unit,control capture,$(foreach seed,$(CONTROL_SEEDS),$(CONTROL_BUILD)/ooc/$(unit)_seed$(seed).log))
+$(foreach unit,$(CONTROL_OOC_UNITS),$(foreach seed,$(CONTROL_SEEDS),$(eval $(call control_ooc_seed,$(unit),$(seed)))))
+
+CONTROL_OOC_LOGS := $(foreach unit,$(CONTROL_OOC_UNITS),$(foreach seed,$(CONTROL_SEEDS),$(CONTROL_BUILD)/ooc/$(unit)_seed$(seed).log))
 
 control-ooc:
 	$(MAKE) -j3 $(CONTROL_OOC_LOGS)
@@ -137,7 +151,10 @@ CONTROL_MUTANTS := \
   "boot_confirm.sv|key_match && version_seen && page_read_seen && !timed_out_sys;|key_match && version_seen && !timed_out_sys;|tb_boot_confirm" \
   "boot_confirm.sv|at_last <= elapsed == NEXT_TO_LAST;|at_last <= elapsed[COUNT_W-2:0] == NEXT_TO_LAST[COUNT_W-2:0];|tb_boot_confirm" \
   "boot_confirm.sv|always_ff @(posedge osc_clk) reconfig_hold|always_ff @(posedge sys_clk) reconfig_hold|tb_boot_confirm" \
-  "control_registers.sv|!beam_request && job_start_allowed;|!beam_request;|tb_ethernet"
+  "control_registers.sv|!beam_request && job_start_allowed;|!beam_request;|tb_ethernet" \
+  "link_status.sv|? 32'hFFFF_FFFF : difference;|? difference : difference;|tb_link_status" \
+  "link_status.sv|snapshot_peak   <= (age_in > age_peak) ? age_in : age_peak;|snapshot_peak   <= age_in;|tb_link_status" \
+  "link_status.sv|base           <= count_now;|base           <= '0;|tb_link_status"
 
 control-mutants:
 	@status=0; index=0; \
@@ -149,7 +166,7 @@ control-mutants:
 	  python3 -c 'import sys; p, a, b = sys.argv[1:]; s = open(p).read(); assert a in s, "mutation site missing"; open(p, "w").write(s.replace(a, b, 1))' \
 	    $$dir/$$file "$$original" "$$replacement" || { echo "mutant $$index: site missing"; status=1; continue; }; \
 	  sources="$(CONTROL_COMMON:rtl/control/control_pkg.sv=$$dir/control_pkg.sv) \
-	    $(patsubst rtl/control/%,$$dir/%,$(CONTROL_RTL)) $(CONTROL_PRIMITIVES)"; \
+	    $(patsubst rtl/control/%,$$dir/%,$(CONTROL_RTL) $(LINK_STATUS_RTL)) $(CONTROL_PRIMITIVES)"; \
 	  if [ $$bench = tb_ethernet ]; then \
 	    $(CONTROL_VERILATOR) --top-module $$bench -Mdir $$dir/obj $$sources tests/control/$$bench.sv \
 	      > $$dir/build.log 2>&1 || { echo "mutant $$index: does not build"; status=1; continue; }; \

@@ -73,6 +73,11 @@ module control
   // BOOT_CONFIRM read bits, sys_clk
   output logic [4:0]            boot_status,
 
+  // Link state unit
+  output logic                  link_read,
+  output logic [6:2]            link_address,
+  input  logic [31:0]           link_rdata,
+
   // RGMII and PHY pads
   input  logic                  rgmii_rxc,
   input  logic [3:0]            rgmii_rxd,
@@ -372,7 +377,8 @@ module control
     .job_start_allowed(boot_confirmed),
     .mdio_start, .mdio_write, .mdio_phy_address, .mdio_register_address, .mdio_write_data,
     .mdio_busy, .mdio_read_data, .mdio_no_response, .phy_interrupt(!phy_int_sync_n),
-    .capture_write, .capture_read, .capture_address, .capture_wdata, .capture_rdata
+    .capture_write, .capture_read, .capture_address, .capture_wdata, .capture_rdata,
+    .link_read, .link_address, .link_rdata
   );
 
   flash_updater updater (
