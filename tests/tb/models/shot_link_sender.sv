@@ -29,8 +29,18 @@ module shot_link_sender #(
   int  records_in_hold  = 0;
   int  hold_edges       = 0;
   int  idle_records     = 0;
+  int  packet_records   = 0;
   bit  stream_done      = 1'b0;
   bit  in_packet        = 1'b0;
+
+  // Faults on request: a bad CRC record, a skipped sequence number, and one
+  // extra UI before the next record, which moves every later record boundary
+  bit  crc_fault_next    = 1'b0;
+  bit  sequence_gap_next = 1'b0;
+  bit  slip_next         = 1'b0;
+  int  crc_faults        = 0;
+  int  sequence_gaps     = 0;
+  int  slips             = 0;
 
   logic [79:0] stream [$];
   int          stream_index = 0;
@@ -82,6 +92,11 @@ module shot_link_sender #(
   function automatic logic [79:0] renumber(input logic [79:0] record);
     logic [15:0] sequence_old;
     sequence_old = record[75:60];
+    if (sequence_gap_next) begin
+      sequence_gap_next = 1'b0;
+      sequence_next = sequence_next + 16'd1;
+      sequence_gaps++;
+    end
     sequence_delta = sequence_old ^ sequence_next;
     record[75:60] = sequence_next;
     sequence_next = sequence_next + 16'd1;
@@ -156,22 +171,30 @@ module shot_link_sender #(
   int packet_length = 0;
 
   task automatic send_record(input logic [79:0] record);
-    for (int ui = 0; ui < 5; ui++) begin
-      real length;
-      // A stopped clock freezes clock and data between two UIs
-      if (!clock_running) begin
-        wait (clock_running);
-        ui_start = $realtime;
-      end
-      if (ui_start < 0.0) ui_start = $realtime;
-      length = ui_length(ui_start);
-      for (int p = 0; p < 16; p++) line_data[p] = line_bit(record, ui, p);
-      hold_history.push_back(shot_hold);
-      while (hold_history.size() > hold_latency_ui) hold_seen = hold_history.pop_front();
-      #((ui_start + clock_offset_ps - $realtime) * 1ps) shot_clk = ~shot_clk;
-      ui_start += length;
-      #((ui_start - $realtime) * 1ps);
+    if (slip_next) begin
+      slip_next = 1'b0;
+      slips++;
+      send_ui(-1, record);
     end
+    for (int ui = 0; ui < 5; ui++) send_ui(ui, record);
+  endtask
+
+  // UI -1 repeats the lines of the UI before
+  task automatic send_ui(input int ui, input logic [79:0] record);
+    real length;
+    // A stopped clock freezes clock and data between two UIs
+    if (!clock_running) begin
+      wait (clock_running);
+      ui_start = $realtime;
+    end
+    if (ui_start < 0.0) ui_start = $realtime;
+    length = ui_length(ui_start);
+    if (ui >= 0) for (int p = 0; p < 16; p++) line_data[p] = line_bit(record, ui, p);
+    hold_history.push_back(shot_hold);
+    while (hold_history.size() > hold_latency_ui) hold_seen = hold_history.pop_front();
+    #((ui_start + clock_offset_ps - $realtime) * 1ps) shot_clk = ~shot_clk;
+    ui_start += length;
+    #((ui_start - $realtime) * 1ps);
   endtask
 
   // A packet in flight is always finished; hold only keeps the next one back
@@ -185,6 +208,11 @@ module shot_link_sender #(
         packet_left--;
         if (record[79:76] == 4'h4) begin
           record = patch_crc(record, packet_length);
+          if (crc_fault_next) begin
+            crc_fault_next = 1'b0;
+            crc_faults++;
+            record[44] = !record[44];
+          end
           in_packet = 1'b0;
           packets_sent++;
         end
@@ -192,6 +220,7 @@ module shot_link_sender #(
       end else if (sending && !hold_seen && stream_index < stream.size()) begin
         record = renumber(stream[stream_index]);
         packet_length = int'(record[59:52]);
+        packet_records++;
         stream_index++;
         in_packet = 1'b1;
         records_sent++;

@@ -14,6 +14,7 @@
 `define TB_LATCHED   dut.fault_latched
 `define TB_LOCKED    dut.shot_link_locked
 `define TB_PLL_LOCK  dut.pll_lock
+`define TB_DAC_STARTUP_HOLD dut.clock_reset.dac_gearing.hold
 
 // Nets below the top level, which the netlist keeps only under their
 // flattened names
@@ -774,7 +775,8 @@ module tb_top #(
     verb = directive_word(text, 0);
     return verb == "reset" || verb == "stall" || verb == "ref_stop" || verb == "lock_drop"
            || verb == "ifm_stop_clock" || verb == "ifm_stop_frames" || verb == "sram_flip"
-           || verb == "beam_off" || verb == "capture_arm" || verb == "pll_drop" || verb == "shot_stop_clock";
+           || verb == "beam_off" || verb == "capture_arm" || verb == "pll_drop" || verb == "shot_stop_clock"
+           || verb == "link_sequence" || verb == "ifm_age_reset";
   endfunction
 
   // Control unit tests run beside the traffic, see the end of the file
@@ -810,6 +812,7 @@ module tb_top #(
     else if (verb == "capture_before" || verb == "capture_stride") capture_setting(text);
     else if (verb == "stage_motion") motion_setting(text);
     else if (verb == "close_reassign") reassign_wanted = word_int(text, 1);
+    else if (verb == "link_registers") link_check = 1'b1;
     else fail($sformatf("unknown directive: %s", text));
   endtask
 
@@ -821,7 +824,7 @@ module tb_top #(
     realtime stopped_at;
     verb = directive_word(text, 0);
     word = word_int(text, 1);
-    if (verb == "reset") word = word_int(text, 2);
+    if (verb == "reset" || verb == "link_sequence") word = word_int(text, 2);
     wait_words(word);
     case (verb)
       "reset": begin
@@ -876,6 +879,8 @@ module tb_top #(
                            directive_word(text, 5) == "running");
       "shot_stop_clock": shot_clock_stop(word_int(text, 2), word_int(text, 3) * 1us);
       "capture_arm": capture_arm(directive_word(text, 2), word_int(text, 3));
+      "link_sequence": link_sequence(text);
+      "ifm_age_reset": ifm_age_reset(word, word_int(text, 2) * 1us);
       default: fail($sformatf("unknown directive: %s", text));
     endcase
   endtask
@@ -2265,6 +2270,435 @@ module tb_top #(
     beam_events_running--;
   endtask
 
+  // Link state registers (#tb link_registers, #tb link_sequence, #tb ifm_age_reset)
+  // The host clears the counters once the links are up and reads 0x090 to
+  // 0x0E4 in one READ after every step and after the last pass. Each count
+  // must equal what the testbench caused since the clear: a training for
+  // every restart and every slip, and the errors it sent. Packets are the
+  // PACKET records that the sender sent, which it sends only while the link
+  // is locked. Samples are those handed to the predictor, counted at its
+  // input between the bus strobes of the clear and of the read, and may
+  // differ by one from the register, whose count runs in ifm_sclk.
+  localparam logic [15:0] R_LINK_FIRST = 16'h090;
+  localparam int          LINK_SPAN    = 22;
+  localparam int L_SHOT_STATE = 0, L_SHOT_TRAININGS = 1, L_SHOT_CRC = 2, L_SHOT_FRAME = 3, L_SHOT_ALIGN = 4,
+                 L_SHOT_PACKETS = 5, L_IFM_STATE = 8, L_IFM_TRAININGS = 9, L_IFM_CRC = 10, L_IFM_FRAME = 11,
+                 L_IFM_ALIGN = 12, L_IFM_SAMPLES = 13, L_DAC_STATE = 16, L_DAC_TRAININGS = 17, L_STAGE_AGE = 20,
+                 L_STAGE_AGE_MAX = 21;
+  localparam logic [1:0]  LINK_DOWN = 2'd0, LINK_TRAINING = 2'd1, LINK_TRAINED = 2'd2;
+  localparam realtime     LINK_TRAIN_LIMIT = 600us;
+  localparam realtime     LINK_POLL = 2us;
+  // Format errors that a one-UI slip of the shot link gives before the lock
+  // drops: the four bad records that drop it, and up to two behind them in
+  // the parser's pipeline
+  localparam int          SLIP_FORMAT_LOW = 4, SLIP_FORMAT_HIGH = 6;
+  // Frames that an interferometer slip makes bad before the hunt
+  localparam int          SLIP_BAD_FRAMES = 4;
+  // A normal stage term is about 550 ns old at the pins. The register may
+  // exceed the time since the newest sample reached the predictor by the
+  // frame and capture delays and one sample period.
+  localparam realtime     AGE_SLACK = 1us;
+
+  bit      link_check = 1'b0;
+  string   link_names [3] = '{"shot", "ifm", "dac"};
+
+  // Expected counts since the last clear, as low and high bounds
+  int      expect_low [LINK_SPAN];
+  int      expect_high [LINK_SPAN];
+  int      packets_at_clear = 0;
+  longint  samples_seen = 0;
+  longint  samples_at_clear = 0;
+  longint  samples_at_read = 0;
+  realtime last_sample_at = 0;
+  realtime longest_gap = 0;
+  realtime age_at_read = 0;
+  realtime age_read_at = 0;
+  int      link_steps = 0;
+
+`ifndef TB_NETLIST
+  always @(posedge dut.dac_sclk) if (dut.sample_valid === 1'b1) begin
+    samples_seen++;
+    if (last_sample_at > 0 && $realtime - last_sample_at > longest_gap) longest_gap = $realtime - last_sample_at;
+    last_sample_at = $realtime;
+  end
+
+  always @(posedge `TB_SYS_CLK) begin
+    if (`TB_BUS_WRITE === 1'b1 && `TB_BUS_ADDRESS === R_COUNTER_CLEAR && `TB_CONTROL.bus_wdata[0] === 1'b1) begin
+      samples_at_clear = samples_seen;
+      longest_gap = $realtime - last_sample_at;
+    end
+    if (`TB_CONTROL.bus_read === 1'b1 && `TB_BUS_ADDRESS === R_LINK_FIRST + 16'(4 * L_IFM_SAMPLES))
+      samples_at_read = samples_seen;
+    if (`TB_CONTROL.bus_read === 1'b1 && `TB_BUS_ADDRESS === R_LINK_FIRST + 16'(4 * L_STAGE_AGE)) begin
+      age_read_at = $realtime;
+      age_at_read = $realtime - last_sample_at;
+    end
+  end
+`endif
+
+  function automatic void expect_count(input int slot, input int low, input int high);
+    expect_low[slot] = low;
+    expect_high[slot] = high;
+  endfunction
+
+  function automatic void add_count(input int slot, input int low, input int high);
+    expect_low[slot] += low;
+    expect_high[slot] += high;
+  endfunction
+
+  function automatic void clear_counts();
+    for (int i = 0; i < LINK_SPAN; i++) expect_count(i, 0, 0);
+    packets_at_clear = shot_sender.packet_records;
+  endfunction
+
+  task automatic link_read_block();
+    if (!use_network) fail("the link state registers are read over RGMII and need #tb network");
+    register_read_block(R_LINK_FIRST, LINK_SPAN);
+  endtask
+
+  task automatic write_counter_clear();
+    register_write(R_COUNTER_CLEAR, 32'h1);
+    clear_counts();
+  endtask
+
+  function automatic string link_slot_name(input int slot);
+    case (slot)
+      L_SHOT_STATE: return "SHOT_STATE";
+      L_SHOT_TRAININGS: return "SHOT_TRAININGS";
+      L_SHOT_CRC: return "SHOT_CRC_ERRORS";
+      L_SHOT_FRAME: return "SHOT_FRAME_ERRORS";
+      L_SHOT_ALIGN: return "SHOT_ALIGN_ERRORS";
+      L_SHOT_PACKETS: return "SHOT_PACKETS";
+      L_IFM_STATE: return "IFM_STATE";
+      L_IFM_TRAININGS: return "IFM_TRAININGS";
+      L_IFM_CRC: return "IFM_CRC_ERRORS";
+      L_IFM_FRAME: return "IFM_FRAME_ERRORS";
+      L_IFM_ALIGN: return "IFM_ALIGN_ERRORS";
+      L_IFM_SAMPLES: return "IFM_SAMPLES";
+      L_DAC_STATE: return "DAC_STATE";
+      L_DAC_TRAININGS: return "DAC_TRAININGS";
+      L_STAGE_AGE: return "STAGE_AGE";
+      L_STAGE_AGE_MAX: return "STAGE_AGE_MAX";
+      default: return $sformatf("unmapped %03h", R_LINK_FIRST + 4 * slot);
+    endcase
+  endfunction
+
+  // The block against the testbench's counts, with every link trained
+  task automatic check_link_block(input string when);
+    logic [31:0] value;
+    int low, high;
+    link_read_block();
+    for (int slot = 0; slot < LINK_SPAN; slot++) begin
+      value = block_words[slot];
+      case (slot)
+        L_SHOT_STATE:
+          check(value === 32'(LINK_TRAINED), $sformatf("%s: SHOT_STATE reads %h, trained is 2", when, value));
+        L_IFM_STATE:
+          check(value === 32'h12, $sformatf("%s: IFM_STATE reads %h, trained and aligned is 12", when, value));
+        L_DAC_STATE: begin
+          check(value[1:0] === LINK_TRAINED && value[31:10] === '0,
+                $sformatf("%s: DAC_STATE reads %h, trained is 2 in [1:0]", when, value));
+          check(value[8] === `TB_CONTROL.beam_request && value[9] === 1'b0,
+                $sformatf("%s: DAC_STATE reads %h with the beam request %b and no beam kill", when, value,
+                          `TB_CONTROL.beam_request));
+          check((value[7:4] != 4'h0) === beam.toggling(),
+                $sformatf("%s: DAC_STATE pattern %b while beam enable %s", when, value[7:4],
+                          beam.toggling() ? "toggles" : "is still"));
+        end
+        L_SHOT_PACKETS: begin
+          low = shot_sender.packet_records - packets_at_clear;
+          check(value === 32'(low), $sformatf("%s: SHOT_PACKETS reads %0d, the sender sent %0d PACKET records", when,
+                                              value, low));
+        end
+        L_IFM_SAMPLES: begin
+          low = int'(samples_at_read - samples_at_clear);
+          check(int'(value) >= low - 1 && int'(value) <= low + 1,
+                $sformatf("%s: IFM_SAMPLES reads %0d, %0d samples reached the predictor", when, value, low));
+        end
+        L_STAGE_AGE:
+          check(value < 32'd2000 && real'(value) * 1ns >= age_at_read - 16ns && real'(value) * 1ns <= age_at_read + AGE_SLACK,
+                $sformatf("%s: STAGE_AGE reads %0d ns, %0.0f ns after the newest sample reached the predictor", when,
+                          value, age_at_read / 1ns));
+        L_STAGE_AGE_MAX:
+          check(value >= block_words[L_STAGE_AGE] && real'(value) * 1ns >= longest_gap - 16ns
+                && real'(value) * 1ns <= longest_gap + AGE_SLACK,
+                $sformatf("%s: STAGE_AGE_MAX reads %0d ns, STAGE_AGE %0d, longest gap between samples since the clear %0.0f ns",
+                          when, value, block_words[L_STAGE_AGE], longest_gap / 1ns));
+        default: begin
+          low = expect_low[slot];
+          high = expect_high[slot];
+          check(int'(value) >= low && int'(value) <= high,
+                low == high ? $sformatf("%s: %s reads %0d, the testbench counts %0d", when, link_slot_name(slot), value, low)
+                            : $sformatf("%s: %s reads %0d, the testbench counts %0d to %0d", when, link_slot_name(slot),
+                                        value, low, high));
+        end
+      endcase
+    end
+    $display("%t link registers %s: shot %0d %0d %0d %0d %0d %0d, ifm %h %0d %0d %0d %0d %0d, dac %h %0d, age %0d max %0d",
+             $realtime, when, block_words[0], block_words[1], block_words[2], block_words[3], block_words[4],
+             block_words[5], block_words[8], block_words[9], block_words[10], block_words[11], block_words[12],
+             block_words[13], block_words[16], block_words[17], block_words[20], block_words[21]);
+  endtask
+
+  function automatic int state_slot(input int link);
+    return link == 0 ? L_SHOT_STATE : link == 1 ? L_IFM_STATE : L_DAC_STATE;
+  endfunction
+
+  task automatic read_link_state(input int link, output logic [31:0] value);
+    register_read(R_LINK_FIRST + 16'(4 * state_slot(link)), value);
+  endtask
+
+  // Polled until trained, noting whether training was seen on the way
+  task automatic wait_link_trained(input int link, input string when);
+    logic [31:0] value;
+    realtime started;
+    bit training_seen;
+    started = $realtime;
+    training_seen = 1'b0;
+    read_link_state(link, value);
+    while (value[1:0] !== LINK_TRAINED && $realtime - started < LINK_TRAIN_LIMIT) begin
+      if (value[1:0] === LINK_TRAINING) training_seen = 1'b1;
+      #(LINK_POLL);
+      read_link_state(link, value);
+    end
+    check(value[1:0] === LINK_TRAINED, $sformatf("%s: %s state reads %h %0t later, not trained", when,
+                                                 link_names[link], value, LINK_TRAIN_LIMIT));
+    if (link == 1) check(value[4] === 1'b1, $sformatf("%s: IFM_STATE reads %h, trained without word alignment", when,
+                                                      value));
+    $display("%t %s link trained %0t after %s%s", $realtime, link_names[link], $realtime - started, when,
+             training_seen ? ", training seen on the way" : "");
+  endtask
+
+  // Every count of one link reads zero right after a clear
+  task automatic check_cleared(input int link, input string when);
+    int first, last;
+    link_read_block();
+    first = link == 0 ? L_SHOT_TRAININGS : link == 1 ? L_IFM_TRAININGS : L_DAC_TRAININGS;
+    last = link == 0 ? L_SHOT_PACKETS : link == 1 ? L_IFM_ALIGN : L_DAC_TRAININGS;
+    for (int slot = first; slot <= last; slot++)
+      check(block_words[slot] === 32'h0, $sformatf("%s: %s reads %0d right after COUNTER_CLEAR", when,
+                                                   link_slot_name(slot), block_words[slot]));
+    check(block_words[state_slot(link)][1:0] === LINK_DOWN,
+          $sformatf("%s: %s state reads %h with the link stopped", when, link_names[link], block_words[state_slot(link)]));
+  endtask
+
+  function automatic int link_index(input string name);
+    foreach (link_names[i]) if (link_names[i] == name) return i;
+    return -1;
+  endfunction
+
+  // Stop and restart of one link's clock, with a clear while it is stopped if asked
+  task automatic link_restart(input int link, input realtime hold, input bit clear);
+    logic [31:0] value;
+    bit was_sending;
+    string when;
+    when = $sformatf("%s restart %0d%s", link_names[link], link_steps, clear ? " with a clear" : "");
+    note_injection(link == 0 ? F_SHOT_RESET : link == 1 ? F_IFM_LINK : F_CLOCK);
+    was_sending = shot_sender.sending;
+    case (link)
+      0: begin
+        shot_sender.sending = 1'b0;
+        wait (!shot_sender.in_packet);
+        #(1us);
+        shot_sender.clock_running = 1'b0;
+      end
+      1: begin
+        interferometer.pause_next = 1'b1;
+        wait (!interferometer.clock_running);
+      end
+      default: `TB_FORCE(`TB_DAC_STARTUP_HOLD, 1'b1)
+    endcase
+    $display("%t %s: clock stopped at word %0d", $realtime, when, dac_receiver.words.size() - pass_start);
+    #(hold / 2);
+    read_link_state(link, value);
+    check(value[1:0] === LINK_DOWN && (link != 1 || value[4] === 1'b0),
+          $sformatf("%s: %s state reads %h with the clock stopped, down is 0", when, link_names[link], value));
+    if (clear) begin
+      write_counter_clear();
+      check_cleared(link, when);
+    end
+    #(hold / 2);
+    case (link)
+      0: shot_sender.clock_running = 1'b1;
+      1: interferometer.clock_running = 1'b1;
+      default: `TB_RELEASE(`TB_DAC_STARTUP_HOLD)
+    endcase
+    add_count(link == 0 ? L_SHOT_TRAININGS : link == 1 ? L_IFM_TRAININGS : L_DAC_TRAININGS, 1, 1);
+    wait_link_trained(link, when);
+    shot_sender.sending = was_sending;
+    #(5us);
+    check_link_block(when);
+  endtask
+
+  // One error sent on a link that is up
+  task automatic link_error(input int link, input string kind);
+    string when;
+    realtime started;
+    int sent_before;
+    bit was_sending;
+    when = $sformatf("%s %s error %0d", link_names[link], kind, link_steps);
+    started = $realtime;
+    was_sending = shot_sender.sending;
+    if (link == 0 && kind == "crc") begin
+      note_injection(F_SHOT_CRC);
+      sent_before = shot_sender.crc_faults;
+      shot_sender.crc_fault_next = 1'b1;
+      while (shot_sender.crc_faults == sent_before && $realtime - started < 200us) #(100ns);
+      check(shot_sender.crc_faults > sent_before, $sformatf("%s: no packet was sent within 200 us", when));
+      add_count(L_SHOT_CRC, 1, 1);
+    end else if (link == 0 && kind == "frame") begin
+      note_injection(F_SHOT_SEQUENCE);
+      sent_before = shot_sender.sequence_gaps;
+      shot_sender.sequence_gap_next = 1'b1;
+      while (shot_sender.sequence_gaps == sent_before && $realtime - started < 200us) #(100ns);
+      check(shot_sender.sequence_gaps > sent_before, $sformatf("%s: no packet was sent within 200 us", when));
+      add_count(L_SHOT_FRAME, 1, 1);
+    end else if (link == 0 && kind == "align") begin
+      note_injection(F_SHOT_FORMAT);
+      shot_sender.sending = 1'b0;
+      wait (!shot_sender.in_packet);
+      #(1us);
+      shot_sender.slip_next = 1'b1;
+      wait (shot_sender.slips > 0 && !shot_sender.slip_next);
+      add_count(L_SHOT_ALIGN, 1, 1);
+      add_count(L_SHOT_TRAININGS, 1, 1);
+      add_count(L_SHOT_FRAME, SLIP_FORMAT_LOW, SLIP_FORMAT_HIGH);
+      #(1us);
+      wait_link_trained(0, when);
+    end else if (link == 1 && kind == "crc") begin
+      interferometer.crc_fault_next = 1'b1;
+      wait (!interferometer.crc_fault_next);
+      add_count(L_IFM_CRC, 1, 1);
+    end else if (link == 1 && kind == "frame") begin
+      interferometer.sync_fault_next = 1'b1;
+      wait (!interferometer.sync_fault_next);
+      add_count(L_IFM_FRAME, 1, 1);
+    end else if (link == 1 && kind == "align") begin
+      note_injection(F_IFM_LINK);
+      interferometer.slip_next = 1'b1;
+      wait (!interferometer.slip_next);
+      add_count(L_IFM_ALIGN, 1, 1);
+      add_count(L_IFM_TRAININGS, 1, 1);
+      add_count(L_IFM_FRAME, SLIP_BAD_FRAMES, SLIP_BAD_FRAMES);
+      #(1us);
+      wait_link_trained(1, when);
+    end else begin
+      fail($sformatf("link_sequence: no %s error on the %s link", kind, link_names[link]));
+      return;
+    end
+    $display("%t %s sent at word %0d", $realtime, when, dac_receiver.words.size() - pass_start);
+
+    // The sender keeps the rest of its stream for the steps after this one
+    if (link == 0) begin
+      shot_sender.sending = 1'b0;
+      wait (!shot_sender.in_packet);
+    end
+    #(5us);
+    check_link_block(when);
+    shot_sender.sending = was_sending;
+  endtask
+
+  // #tb link_sequence LINK WORD HOLD_US STEP... with steps restart,
+  // restart_clear, crc, frame and align, run one after another
+  task automatic link_sequence(input string text);
+    int link;
+    realtime hold;
+    string step;
+    beam_events_running++;
+    link = link_index(directive_word(text, 1));
+    hold = word_int(text, 3) * 1us;
+    if (link < 0 || hold < 2us) fail($sformatf("link_sequence needs shot, ifm or dac and a hold of 2 us or more: %s", text));
+    else if (!link_check) fail("link_sequence needs #tb link_registers");
+    else for (int n = 4; directive_word(text, n) != ""; n++) begin
+      step = directive_word(text, n);
+      link_steps++;
+      if (step == "restart" || step == "restart_clear") link_restart(link, hold, step == "restart_clear");
+      else link_error(link, step);
+    end
+    recover_domain = {"the ", link_names[link], " link sequence"};
+    recover_after = 1'b1;
+    beam_events_running--;
+  endtask
+
+  // Counters cleared once the links are up, before any shot is sent
+  task automatic link_registers_at_start();
+    write_counter_clear();
+    #(2us);
+    check_link_block("after the first clear");
+  endtask
+
+  // Interferometer reset alone in mid-stripe (#tb ifm_age_reset WORD US)
+  // The ifm domain is held in reset for US. The host reads STAGE_AGE while
+  // it lasts: once the newest sample at the predictor is older than the
+  // limit, the age must read past 2,000 ns, and it never falls. Once samples
+  // flow again the age reads fresh and STAGE_AGE_MAX holds the largest age
+  // read. The first word at the DAC receiver after the limit must be BLANK.
+  realtime age_limit_at = 0;
+
+  task automatic ifm_age_reset(input int word, input realtime length);
+    logic [31:0] value, previous, largest;
+    realtime started, sample_before;
+    int reads;
+    beam_events_running++;
+    if (!use_network) fail("ifm_age_reset reads STAGE_AGE over RGMII and needs #tb network");
+    note_injection(F_IFM_RESET);
+    sample_before = last_sample_at;
+    age_limit_at = sample_before + AGE_LIMIT;
+    $display("%t interferometer reset alone for %0t at word %0d, newest sample %0.0f ns old", $realtime, length,
+             dac_receiver.words.size() - pass_start, ($realtime - sample_before) / 1ns);
+    @(posedge dut.ifm_sclk) `TB_FORCE(dut.ifm_reset, 1'b1)
+    started = $realtime;
+    previous = 0;
+    largest = 0;
+    reads = 0;
+    while ($realtime - started < length - 4us) begin
+      register_read(R_LINK_FIRST + 16'(4 * L_STAGE_AGE), value);
+      reads++;
+      check(value >= previous, $sformatf("STAGE_AGE reads %0d ns after %0d, it must not fall while the link is in reset",
+                                         value, previous));
+      if (age_read_at - sample_before > AGE_LIMIT + 200ns)
+        check(value > 32'd2000, $sformatf("STAGE_AGE reads %0d ns, %0.0f ns after the last sample before the reset",
+                                          value, (age_read_at - sample_before) / 1ns));
+      previous = value;
+      if (value > largest) largest = value;
+      #(1us);
+    end
+    check(largest > 32'd2000, $sformatf("STAGE_AGE read at most %0d ns in %0d reads during a reset of %0t", largest,
+                                        reads, length));
+    read_link_state(1, value);
+    check(value[1:0] === LINK_DOWN, $sformatf("IFM_STATE reads %h with the ifm domain in reset", value));
+    while ($realtime - started < length) #(8ns);
+    @(posedge dut.ifm_sclk) `TB_RELEASE(dut.ifm_reset)
+    #(1us);
+    wait_link_trained(1, "the interferometer reset");
+    #(5us);
+    register_read(R_LINK_FIRST + 16'(4 * L_STAGE_AGE), value);
+    check(value < 32'd2000, $sformatf("STAGE_AGE reads %0d ns after the link returned", value));
+    register_read(R_LINK_FIRST + 16'(4 * L_STAGE_AGE_MAX), value);
+    check(value >= largest && value >= 32'd2000,
+          $sformatf("STAGE_AGE_MAX reads %0d ns after the link returned, STAGE_AGE read up to %0d", value, largest));
+    $display("%t STAGE_AGE read up to %0d ns in %0d reads during the reset, STAGE_AGE_MAX %0d after it", $realtime,
+             largest, reads, value);
+    recover_domain = "the interferometer reset";
+    recover_after = 1'b1;
+    beam_events_running--;
+  endtask
+
+  // The first word that reaches the DAC receiver past the age limit
+  task automatic check_age_limit_word();
+    int first;
+    first = -1;
+    for (int i = 0; i < dac_receiver.word_times.size() && first < 0; i++)
+      if (dac_receiver.word_times[i] > age_limit_at) first = i;
+    check(first >= 0, "no word reached the DAC receiver after the age limit");
+    if (first >= 0) begin
+      check(is_blank(dac_receiver.words[first]), $sformatf("word %0d, the first past the age limit, is %h, not BLANK",
+                                                           first - pass_start, dac_receiver.words[first]));
+      $display("%t first word past the age limit: %h, %0.0f ns after it", $realtime, dac_receiver.words[first],
+               (dac_receiver.word_times[first] - age_limit_at) / 1ns);
+    end
+  endtask
+
   // Moving stage (#tb stage_motion X Y YAW)
   // The interferometer sends a stage error that moves along a fixed path, so
   // the term changes from word to word and the model's stationary words do
@@ -2520,6 +2954,7 @@ module tb_top #(
     $display("%t shot link locked, %0d failed trainings", $realtime, dut.shot_link.train_attempts);
 `endif
     if (capture_before_mode != "") capture_before_traffic();
+    if (link_check) link_registers_at_start();
     shot_sender.sending = 1'b1;
 
     events_armed = 1'b1;
@@ -2534,6 +2969,7 @@ module tb_top #(
     wait (beam_events_running == 0);
     if (motion_on) motion_check();
     compare_pass(0, expected.size(), first_marker < 0 && !injected);
+    if (age_limit_at > 0) check_age_limit_word();
 
     // Faults must be latched, and the beam must stop, after a marker or an injected fault
     if (first_marker >= 0 || injected) begin
@@ -2592,6 +3028,8 @@ module tb_top #(
       if (!beam.toggling()) fail("beam enable does not toggle after the recovery");
       if (restart.armed) check_serializer_restart();
     end
+
+    if (link_check) check_link_block("after the last pass");
 
     checks++;
     if (sram.contentions != 0 || sram.illegal_controls != 0 || sram.unknown_write_data != 0)
