@@ -2951,7 +2951,7 @@ module tb_top #(
 `ifdef TB_NETLIST
     $display("%t shot link locked", $realtime);
 `else
-    $display("%t shot link locked, %0d failed trainings", $realtime, dut.shot_link.train_attempts);
+    $display("%t shot link locked, %0d training starts", $realtime, dut.link_state.shot_count[LINK_TRAINING]);
 `endif
     if (capture_before_mode != "") capture_before_traffic();
     if (link_check) link_registers_at_start();
