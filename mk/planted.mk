@@ -118,3 +118,32 @@ endef
 $(eval $(call planted_control,engine_reset_stretch,receive byte offered to the engine in reset))
 $(eval $(call planted_control,reply_fill_ignored,reply byte pushed into a full FIFO))
 $(eval $(call planted_control,arp_byte_unloaded,sent from a stale register))
+
+# Hand-written plants of the link state registers, built in mk/tb_top.mk:
+# the shot link's CRC event kept from its count, COUNTER_CLEAR not loading
+# the base, the shot link's counts reset with the link, and the stage age
+# read as zero during an interferometer reset. Each case must fail with the
+# message given for its plant. Every COUNTER_CLEAR trips link_status's own
+# STAGE_AGE_MAX assertion on the current RTL, which compares the clear a
+# cycle late, so these runs raise Verilator's error limit and look for the
+# case's own check in the log. Each needs a build of the whole design, so
+# they run in the full set.
+define link_plant_target
+.PHONY: planted-$(1)
+FULL_TARGETS += planted-$(1)
+planted-$(1):
+	$$(MAKE) --no-print-directory $$(TB_TOP_DIR)/planted/$(1)/tb_top $$(FSC_MODEL)
+	if $$(TB_TOP_RUN) --out $$(TB_TOP_DIR)/planted/$(1)/cases \
+	  --sim "$$(abspath $$(TB_TOP_DIR)/planted/$(1)/tb_top) +verilator+error+limit+100000" \
+	  tests/cases/$(2).case > $$(TB_TOP_DIR)/planted/$(1)/verdicts.txt 2>&1; then \
+	  cat $$(TB_TOP_DIR)/planted/$(1)/verdicts.txt; echo "$(2) passes with the plant $(1)"; exit 1; fi
+	cat $$(TB_TOP_DIR)/planted/$(1)/verdicts.txt
+	if grep -Eq '$(3)' $$(TB_TOP_DIR)/planted/$(1)/cases/$(2)/sim.log; then \
+	  echo "$(2) catches the plant $(1): $$$$(grep -Em1 '$(3)' $$(TB_TOP_DIR)/planted/$(1)/cases/$(2)/sim.log)"; \
+	else echo "$(2) fails on the plant $(1), but not with '$(3)'"; exit 1; fi
+endef
+
+$(eval $(call link_plant_target,link_crc_dropped,top_link_shot,ERROR shot crc error [0-9]+: SHOT_CRC_ERRORS reads 0[^0-9]))
+$(eval $(call link_plant_target,link_base_unloaded,top_link_shot,ERROR after the first clear: SHOT_TRAININGS reads [1-9]))
+$(eval $(call link_plant_target,link_count_reset,top_link_shot,ERROR shot restart [0-9]+: SHOT_[A-Z_]+ reads 4294967295))
+$(eval $(call link_plant_target,link_age_reset,top_v3_ifm_age,ERROR STAGE_AGE (reads [0-9]+ ns, [0-9]+ ns after the last sample|read at most)))

@@ -28,6 +28,9 @@ TB_TOP_CASES := $(addprefix tests/cases/,top_interior.case top_edges.case top_st
   top_trap_margin_over_right.case top_trap_margin_over_top.case top_trap_t1_worst.case \
   top_u1_lock_drop_bit0.case top_u1_lock_drop_bit1.case top_u1_lock_drop_bit2.case top_u1_lock_drop_bit3.case \
   top_u2_shot_clock_stop.case)
+# Link state registers over RGMII, against the testbench's own counts
+TB_TOP_LINK_CASES := $(addprefix tests/cases/,top_link_shot.case top_link_ifm.case top_link_dac.case \
+  top_v3_ifm_age.case)
 # PLL_LR losing lock with its outputs stopped, at each bit of a DAC beat
 TB_TOP_SERIALIZER_CASES := $(addprefix tests/cases/,top_u1_pll_drop_bit0.case top_u1_pll_drop_bit1.case \
   top_u1_pll_drop_bit2.case top_u1_pll_drop_bit3.case)
@@ -37,11 +40,12 @@ TB_TOP_RING_CASES := $(addprefix tests/cases/,top_r6_ring_limit.case top_r6_ring
 TB_TOP_FULL_CASES := $(sort $(wildcard tests/cases/top_full_*.case)) tests/cases/top_flash_update_pages.case
 TB_TOP_MODEL_CASE := tests/cases/top_models_dense.case
 
-.PHONY: tb-top tb-top-ring tb-top-models tb-top-full tb-top-x tb-top-coverage tb-top-coverage-check-test \
+.PHONY: tb-top tb-top-link tb-top-ring tb-top-models tb-top-full tb-top-x tb-top-coverage tb-top-coverage-check-test \
   tb-top-netlist tb-top-x-check-test tb-top-serializer
 
-TEST_TARGETS += tb-top tb-top-ring tb-top-coverage-check-test tb-top-x tb-top-x-check-test tb-top-serializer
-TEST_ORDER += tb-top-serializer:tb-top
+TEST_TARGETS += tb-top tb-top-ring tb-top-coverage-check-test tb-top-x tb-top-x-check-test tb-top-serializer \
+  tb-top-link
+TEST_ORDER += tb-top-serializer:tb-top tb-top-link:tb-top
 FULL_TARGETS += tb-top-full tb-top-coverage tb-top-netlist
 
 # Models against the link units, before they meet the whole design
@@ -115,6 +119,8 @@ endef
 $(eval $(call tb_top_serializer_plant,serializer_rst_low,rtl/dac/dac_link_tx.sv))
 $(eval $(call tb_top_serializer_plant,serializer_feed_kept,rtl/dac/dac_link_gearbox.sv))
 $(eval $(call tb_top_serializer_plant,serializer_restart_hold_off,rtl/dac/dac_link_gearbox.sv))
+$(foreach plant,link_crc_dropped link_base_unloaded link_count_reset link_age_reset,\
+  $(eval $(call tb_top_serializer_plant,$(plant),rtl/control/link_status.sv)))
 
 # The cases still run when the design does not build, so each one is listed as failing
 tb-top: $(FSC_MODEL)
@@ -128,6 +134,11 @@ tb-top-serializer: $(FSC_MODEL)
 	status=0; $(MAKE) --no-print-directory $(TB_TOP_DIR)/sim/tb_top || status=1; \
 	$(TB_TOP_RUN) --out $(TB_TOP_DIR)/serializer --sim $(abspath $(TB_TOP_DIR)/sim/tb_top) $(TB_TOP_SERIALIZER_CASES) \
 	  || status=1; \
+	exit $$status
+
+tb-top-link: $(FSC_MODEL)
+	status=0; $(MAKE) --no-print-directory $(TB_TOP_DIR)/sim/tb_top || status=1; \
+	$(TB_TOP_RUN) --out $(TB_TOP_DIR)/link --sim $(abspath $(TB_TOP_DIR)/sim/tb_top) $(TB_TOP_LINK_CASES) || status=1; \
 	exit $$status
 
 tb-top-ring: $(FSC_MODEL)

@@ -2294,6 +2294,9 @@ module tb_top #(
   localparam int          SLIP_FORMAT_LOW = 4, SLIP_FORMAT_HIGH = 6;
   // Frames that an interferometer slip makes bad before the hunt
   localparam int          SLIP_BAD_FRAMES = 4;
+  // A DAC restart leaves the predictor without a sample, so its age reads
+  // full scale (65,535 dac_sclk cycles) until the first one arrives.
+  localparam int          AGE_FULL_SCALE = 65535 * 8;
   // A normal stage term is about 550 ns old at the pins. The register may
   // exceed the time since the newest sample reached the predictor by the
   // frame and capture delays and one sample period.
@@ -2314,6 +2317,7 @@ module tb_top #(
   realtime age_at_read = 0;
   realtime age_read_at = 0;
   int      link_steps = 0;
+  bit      dac_restarted = 1'b0;
 
 `ifndef TB_NETLIST
   always @(posedge dut.dac_sclk) if (dut.sample_valid === 1'b1) begin
@@ -2349,6 +2353,7 @@ module tb_top #(
   function automatic void clear_counts();
     for (int i = 0; i < LINK_SPAN; i++) expect_count(i, 0, 0);
     packets_at_clear = shot_sender.packet_records;
+    dac_restarted = 1'b0;
   endfunction
 
   task automatic link_read_block();
@@ -2420,10 +2425,15 @@ module tb_top #(
                 $sformatf("%s: STAGE_AGE reads %0d ns, %0.0f ns after the newest sample reached the predictor", when,
                           value, age_at_read / 1ns));
         L_STAGE_AGE_MAX:
-          check(value >= block_words[L_STAGE_AGE] && real'(value) * 1ns >= longest_gap - 16ns
-                && real'(value) * 1ns <= longest_gap + AGE_SLACK,
-                $sformatf("%s: STAGE_AGE_MAX reads %0d ns, STAGE_AGE %0d, longest gap between samples since the clear %0.0f ns",
-                          when, value, block_words[L_STAGE_AGE], longest_gap / 1ns));
+          if (dac_restarted)
+            check(value === 32'(AGE_FULL_SCALE),
+                  $sformatf("%s: STAGE_AGE_MAX reads %0d ns after a DAC restart, full scale is %0d", when, value,
+                            AGE_FULL_SCALE));
+          else
+            check(value >= block_words[L_STAGE_AGE] && real'(value) * 1ns >= longest_gap - 16ns
+                  && real'(value) * 1ns <= longest_gap + AGE_SLACK,
+                  $sformatf("%s: STAGE_AGE_MAX reads %0d ns, STAGE_AGE %0d, longest gap between samples since the clear %0.0f ns",
+                            when, value, block_words[L_STAGE_AGE], longest_gap / 1ns));
         default: begin
           low = expect_low[slot];
           high = expect_high[slot];
@@ -2492,7 +2502,8 @@ module tb_top #(
     logic [31:0] value;
     bit was_sending;
     string when;
-    when = $sformatf("%s restart %0d%s", link_names[link], link_steps, clear ? " with a clear" : "");
+    when = $sformatf("%s restart %0d", link_names[link], link_steps);
+    if (clear) when = {when, " with a clear"};
     note_injection(link == 0 ? F_SHOT_RESET : link == 1 ? F_IFM_LINK : F_CLOCK);
     was_sending = shot_sender.sending;
     case (link)
@@ -2521,7 +2532,10 @@ module tb_top #(
     case (link)
       0: shot_sender.clock_running = 1'b1;
       1: interferometer.clock_running = 1'b1;
-      default: `TB_RELEASE(`TB_DAC_STARTUP_HOLD)
+      default: begin
+        `TB_RELEASE(`TB_DAC_STARTUP_HOLD)
+        dac_restarted = 1'b1;
+      end
     endcase
     add_count(link == 0 ? L_SHOT_TRAININGS : link == 1 ? L_IFM_TRAININGS : L_DAC_TRAININGS, 1, 1);
     wait_link_trained(link, when);
@@ -2669,6 +2683,7 @@ module tb_top #(
     check(value[1:0] === LINK_DOWN, $sformatf("IFM_STATE reads %h with the ifm domain in reset", value));
     while ($realtime - started < length) #(8ns);
     @(posedge dut.ifm_sclk) `TB_RELEASE(dut.ifm_reset)
+    add_count(L_IFM_TRAININGS, 1, 1);
     #(1us);
     wait_link_trained(1, "the interferometer reset");
     #(5us);
