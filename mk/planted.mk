@@ -123,11 +123,10 @@ $(eval $(call planted_control,arp_byte_unloaded,sent from a stale register))
 # the shot link's CRC event kept from its count, COUNTER_CLEAR not loading
 # the base, the shot link's counts reset with the link, and the stage age
 # read as zero during an interferometer reset. Each case must fail with the
-# message given for its plant. Every COUNTER_CLEAR trips link_status's own
-# STAGE_AGE_MAX assertion on the current RTL, which compares the clear a
-# cycle late, so these runs raise Verilator's error limit and look for the
-# case's own check in the log. Each needs a build of the whole design, so
-# they run in the full set.
+# message given for its plant. The count reset also trips link_status's
+# own Gray step assertion, so the runs raise Verilator's error limit and
+# look for the case's own check in the log. Each needs a build of the whole
+# design, so they run in the full set.
 define link_plant_target
 .PHONY: planted-$(1)
 FULL_TARGETS += planted-$(1)

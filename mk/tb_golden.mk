@@ -1,9 +1,9 @@
 # The golden image's control unit, built from the release 2.1 commit
 # The control unit's sources are taken from that commit into the build
 # folder and driven over RGMII, so the bench shows what release 2.1 answers
-# at every address that release 2.2 adds. A clone without the commit (a
-# shallow one) fails the target, and CI does not fetch the history, so it
-# runs in the full set.
+# at 0x080 to 0x0FC, where release 2.2 adds its registers. A clone without
+# the commit (a shallow one) fails the target, and CI does not fetch the
+# history, so it runs in the full set.
 
 GOLDEN_REGISTERS_COMMIT := f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6
 GOLDEN_REGISTERS_DIR := $(BUILD)/tb_golden
@@ -65,6 +65,6 @@ $(GOLDEN_REGISTERS_PLANT_DIR)/Vtb_golden_registers: $(GOLDEN_REGISTERS_PLANT_DIR
 planted-golden_register_alias: $(GOLDEN_REGISTERS_PLANT_DIR)/Vtb_golden_registers
 	if $(call tb_unit_run,$<,,$(GOLDEN_REGISTERS_PLANT_DIR)/run.log,tb_golden_registers with the plant); then \
 	  echo "tb_golden_registers passes with the release 2.1 decode widened"; exit 1; fi
-	grep -Eq '^FAIL: (0[89a-e][0-9a-f] reads [0-9a-f]+|block READ: |register 0[0-7][0-9a-f] read )' \
+	grep -Eq '^FAIL: (0[89a-f][0-9a-f] reads [0-9a-f]+|block READ: |register 0[0-7][0-9a-f] read )' \
 	  $(GOLDEN_REGISTERS_PLANT_DIR)/run.log || { echo "tb_golden_registers failed, but not on a read of the new addresses"; exit 1; }
 	@echo "tb_golden_registers fails with the release 2.1 decode widened, as it must"

@@ -15,6 +15,7 @@
 `define TB_LOCKED    dut.shot_link_locked
 `define TB_PLL_LOCK  dut.pll_lock
 `define TB_DAC_STARTUP_HOLD dut.clock_reset.dac_gearing.hold
+`define TB_IFM_DELIVERED    dut.ifm_receiver.core.frame_valid
 
 // Nets below the top level, which the netlist keeps only under their
 // flattened names
@@ -2276,9 +2277,9 @@ module tb_top #(
   // must equal what the testbench caused since the clear: a training for
   // every restart and every slip, and the errors it sent. Packets are the
   // PACKET records that the sender sent, which it sends only while the link
-  // is locked. Samples are those handed to the predictor, counted at its
-  // input between the bus strobes of the clear and of the read, and may
-  // differ by one from the register, whose count runs in ifm_sclk.
+  // is locked. Samples are those written into the predictor's crossing,
+  // counted between the bus strobes of the clear and of the read, and may
+  // differ by one from the register because of the crossing's latency.
   localparam logic [15:0] R_LINK_FIRST = 16'h090;
   localparam int          LINK_SPAN    = 22;
   localparam int L_SHOT_STATE = 0, L_SHOT_TRAININGS = 1, L_SHOT_CRC = 2, L_SHOT_FRAME = 3, L_SHOT_ALIGN = 4,
@@ -2292,7 +2293,8 @@ module tb_top #(
   // drops: the four bad records that drop it, and up to two behind them in
   // the parser's pipeline
   localparam int          SLIP_FORMAT_LOW = 4, SLIP_FORMAT_HIGH = 6;
-  // Frames that an interferometer slip makes bad before the hunt
+  // Frames that an interferometer slip makes bad before the hunt, none with
+  // its sync byte
   localparam int          SLIP_BAD_FRAMES = 4;
   // A DAC restart leaves the predictor without a sample, so its age reads
   // full scale (65,535 dac_sclk cycles) until the first one arrives.
@@ -2310,6 +2312,7 @@ module tb_top #(
   int      expect_high [LINK_SPAN];
   int      packets_at_clear = 0;
   longint  samples_seen = 0;
+  longint  samples_delivered = 0;
   longint  samples_at_clear = 0;
   longint  samples_at_read = 0;
   realtime last_sample_at = 0;
@@ -2320,6 +2323,8 @@ module tb_top #(
   bit      dac_restarted = 1'b0;
 
 `ifndef TB_NETLIST
+  always @(posedge dut.ifm_sclk) if (`TB_IFM_DELIVERED === 1'b1) samples_delivered++;
+
   always @(posedge dut.dac_sclk) if (dut.sample_valid === 1'b1) begin
     samples_seen++;
     if (last_sample_at > 0 && $realtime - last_sample_at > longest_gap) longest_gap = $realtime - last_sample_at;
@@ -2328,11 +2333,11 @@ module tb_top #(
 
   always @(posedge `TB_SYS_CLK) begin
     if (`TB_BUS_WRITE === 1'b1 && `TB_BUS_ADDRESS === R_COUNTER_CLEAR && `TB_CONTROL.bus_wdata[0] === 1'b1) begin
-      samples_at_clear = samples_seen;
+      samples_at_clear = samples_delivered;
       longest_gap = $realtime - last_sample_at;
     end
     if (`TB_CONTROL.bus_read === 1'b1 && `TB_BUS_ADDRESS === R_LINK_FIRST + 16'(4 * L_IFM_SAMPLES))
-      samples_at_read = samples_seen;
+      samples_at_read = samples_delivered;
     if (`TB_CONTROL.bus_read === 1'b1 && `TB_BUS_ADDRESS === R_LINK_FIRST + 16'(4 * L_STAGE_AGE)) begin
       age_read_at = $realtime;
       age_at_read = $realtime - last_sample_at;
@@ -2418,7 +2423,8 @@ module tb_top #(
         L_IFM_SAMPLES: begin
           low = int'(samples_at_read - samples_at_clear);
           check(int'(value) >= low - 1 && int'(value) <= low + 1,
-                $sformatf("%s: IFM_SAMPLES reads %0d, %0d samples reached the predictor", when, value, low));
+                $sformatf("%s: IFM_SAMPLES reads %0d, %0d samples entered the predictor's crossing", when, value,
+                          low));
         end
         L_STAGE_AGE:
           check(value < 32'd2000 && real'(value) * 1ns >= age_at_read - 16ns && real'(value) * 1ns <= age_at_read + AGE_SLACK,
@@ -2580,13 +2586,15 @@ module tb_top #(
       #(1us);
       wait_link_trained(0, when);
     end else if (link == 1 && kind == "crc") begin
+      // The frame after a bad one is dropped for its sequence gap
       interferometer.crc_fault_next = 1'b1;
       wait (!interferometer.crc_fault_next);
       add_count(L_IFM_CRC, 1, 1);
+      add_count(L_IFM_FRAME, 1, 1);
     end else if (link == 1 && kind == "frame") begin
       interferometer.sync_fault_next = 1'b1;
       wait (!interferometer.sync_fault_next);
-      add_count(L_IFM_FRAME, 1, 1);
+      add_count(L_IFM_FRAME, 2, 2);
     end else if (link == 1 && kind == "align") begin
       note_injection(F_IFM_LINK);
       interferometer.slip_next = 1'b1;
@@ -2612,8 +2620,32 @@ module tb_top #(
     shot_sender.sending = was_sending;
   endtask
 
+  // The DAC domain held in reset with dac_sclk running. Only a loss of PLL
+  // lock stops dac_sclk in the design, and it resets sys_clk as well, so a
+  // DAC restart above forces the start-up's hold to keep sys_clk alive.
+  task automatic dac_domain_reset(input realtime hold);
+    logic [31:0] value;
+    string when;
+    when = $sformatf("dac reset %0d", link_steps);
+    note_injection(F_DAC_RESET);
+    @(posedge dut.dac_sclk) `TB_FORCE(dut.dac_reset, 1'b1)
+    $display("%t %s: domain reset at word %0d", $realtime, when, dac_receiver.words.size() - pass_start);
+    #(hold / 2);
+    read_link_state(2, value);
+    check(value[1:0] === LINK_DOWN && value[9:8] === 2'b10,
+          $sformatf("%s: DAC_STATE reads %h in the reset, down with beam kill set and no request is 200", when, value));
+    #(hold / 2);
+    @(posedge dut.dac_sclk) `TB_RELEASE(dut.dac_reset)
+    dac_restarted = 1'b1;
+    add_count(L_DAC_TRAININGS, 1, 1);
+    wait_link_trained(2, when);
+    #(5us);
+    check_link_block(when);
+  endtask
+
   // #tb link_sequence LINK WORD HOLD_US STEP... with steps restart,
-  // restart_clear, crc, frame and align, run one after another
+  // restart_clear, reset (DAC only), crc, frame and align, run one after
+  // another
   task automatic link_sequence(input string text);
     int link;
     realtime hold;
@@ -2627,6 +2659,7 @@ module tb_top #(
       step = directive_word(text, n);
       link_steps++;
       if (step == "restart" || step == "restart_clear") link_restart(link, hold, step == "restart_clear");
+      else if (step == "reset" && link == 2) dac_domain_reset(hold);
       else link_error(link, step);
     end
     recover_domain = {"the ", link_names[link], " link sequence"};

@@ -1,4 +1,4 @@
-// The release 2.1 control unit answering every address that release 2.2 adds, over RGMII
+// The release 2.1 control unit answering at 0x080 to 0x0FC, where release 2.2 adds its registers, over RGMII
 `timescale 1ns / 1ps
 
 module tb_golden_registers;
@@ -88,7 +88,7 @@ module tb_golden_registers;
   localparam logic [15:0] R_VERSION      = 16'h004;
   localparam logic [15:0] R_NET_REQUESTS = 16'h038;
   localparam logic [15:0] NEW_FIRST      = 16'h080;
-  localparam logic [15:0] NEW_LAST       = 16'h0E4;
+  localparam logic [15:0] NEW_LAST       = 16'h0FC;
   localparam int          NEW_COUNT      = (NEW_LAST - NEW_FIRST) / 4 + 1;
   localparam logic [15:0] BUFFER         = 16'h200;
 
@@ -162,7 +162,7 @@ module tb_golden_registers;
     strobes_before = '{capture_writes, capture_reads, job_starts, switches, table_accesses, flash_selects,
                        mdc_edges, reconfigure_requests};
 
-    // Every address that release 2.2 adds, one at a time and as one block
+    // Every address from 0x080 to 0x0FC, one at a time and as one block
     for (logic [15:0] address = NEW_FIRST; address <= NEW_LAST; address += 4) begin
       read(address, value);
       check(value === 32'h0, $sformatf("%03h reads %h before any write, not zero", address, value));
