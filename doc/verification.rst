@@ -644,6 +644,8 @@ Target                          What it does
                                 build's ``STRIPE_LIMIT``
 ``tb-top-serializer``           the U1 cases with the PLL outputs stopped, on the build of ``tb-top``
                                 (see *Stopped clocks*)
+``tb-top-link``                 the link state cases on the build of ``tb-top`` (see *Link state
+                                registers*)
 ``tb-top-models``               runs the board models against the link units alone (``tb_models``): the
                                 shot sender into ``shot_link_rx`` with drift, skew and a 20 µs reader
                                 stall, the interferometer sender into ``ifm_rx``, ``dac_link_tx`` into
@@ -1094,6 +1096,110 @@ Recovery without configuration   after a sys_clk reset the second pass ran on re
 RGMII receive nibbles on the     no request answered, ``top_network`` killed at 900 s
 wrong clock edges
 ================================ ============================================================
+
+Link state registers
+~~~~~~~~~~~~~~~~~~~~
+
+``make tb-top-link`` runs four cases on the build of ``tb-top``. The host
+writes ``COUNTER_CLEAR`` once the links are up and reads 0x090 to 0x0E4 in
+one READ over RGMII after the clear, after every step of the case and after
+the host's second pass. Each count is compared with the testbench's own
+count since the clear: a training for every restart, domain reset and slip
+that it causes, and every error that the senders send on request. The
+senders can send a CRC record that does not match, skip a sequence number,
+send an interferometer frame with a wrong sync byte under a matching CRC,
+and insert one extra UI, which moves every later record or frame boundary.
+Packets are the PACKET records that the shot sender sent, which it sends
+only while hold is low. Samples are the frames written into the predictor's
+crossing, counted between the bus strobes of the clear and of the read, and
+may differ by one from the register. ``STAGE_AGE`` must lie between the time
+since the newest sample reached the predictor and 1 µs more, and
+``STAGE_AGE_MAX`` between the longest gap between samples since the clear
+and 1 µs more, or at full scale after a DAC restart. A state is read while
+its link is stopped (0) and polled after it returns until it reads 2, for
+600 µs at most.
+
+=================================== ============================================================
+Directive                           Effect
+=================================== ============================================================
+``link_registers``                  the clear and the block reads above, with ``network``
+``link_sequence`` LINK WORD HOLD    steps on one link (shot, ifm or dac), one after another:
+STEP...                             ``restart`` stops the link clock for HOLD µs at a packet
+                                    or frame boundary (dac_sclk by the DAC start-up's hold),
+                                    ``restart_clear`` also writes the clear while it is
+                                    stopped and reads that link's counts as zero at once,
+                                    ``reset`` holds the DAC domain in reset with its clock
+                                    running, ``crc``, ``frame`` and ``align`` send an error;
+                                    then a host recovery and the case again
+``ifm_age_reset`` WORD US           the ifm domain alone in reset for US µs, with the reads
+                                    of ``STAGE_AGE`` described below
+=================================== ============================================================
+
+=================== ===========================================================================
+Case                Steps
+=================== ===========================================================================
+top_link_shot       shot link: CRC error, sequence gap, restart, restart with a clear, slip
+top_link_ifm        interferometer: CRC error, wrong sync byte, restart, restart with a clear,
+                    slip
+top_link_dac        DAC link: domain reset, restart of dac_sclk with a clear
+top_v3_ifm_age      review row V3: a 12 µs interferometer reset in mid-stripe
+=================== ===========================================================================
+
+In ``top_v3_ifm_age`` the host reads ``STAGE_AGE`` once a microsecond
+during the reset. Each read must not be lower than the one before, and each
+read taken more than 2.2 µs after the last sample must be above 2,000 ns.
+Once the link is trained again ``STAGE_AGE`` must be below 2,000 ns and
+``STAGE_AGE_MAX`` at least the largest value read. The first word at the DAC
+receiver after the last sample plus 2 µs must be BLANK. The reset also
+latches ``F_IFM_RESET``, which blanks earlier, so the case cannot tell the
+age check from the fault latch.
+
+A slip of the shot link gives bad records of an unknown type until the
+lock drops. Four drop it, and the parser can take two more from its
+pipeline, so the case allows 4 to 6 frame errors per slip (6 in every run so
+far). An interferometer slip gives four frames without their sync byte.
+
+Only a loss of PLL lock stops dac_sclk in the design, and it resets sys_clk
+as well. The DAC restart forces the start-up's hold instead, to put a
+clear into a stopped dac_sclk with the register bus running.
+
+The release 2.1 control unit is checked by ``make tb-golden-registers``. It
+takes the control unit's sources from the release 2.1 commit (f9b4e0f) into
+the build folder and drives it over RGMII with the host model. The bench
+writes every writable release 2.1 register but ``CONTROL`` and
+``FLASH_COMMAND``, whose writes start events, and the page buffer, reads
+them all, then reads, writes (all ones, and 0xC0DE in the upper half) and reads
+again every address from 0x080 to 0x0FC, singly and as one block. Every read
+there must return zero with status OK, every write must be answered with
+status OK, and afterwards every release 2.1 register and buffer word must
+read as before, ``NET_REQUESTS`` must have grown by the number of requests,
+and no capture, job start, table switch, SRAM, flash, MDIO or
+reconfiguration strobe may have left the unit. The target fails when the
+commit is not in the clone and runs in the full set, because CI does not
+fetch the history.
+
+Every check was seen to fail once on a plant. The link plants are copies of
+``link_status.sv`` built into the whole design and run in the full set
+(``planted-link_*``). Their runs raise Verilator's error limit, because the
+count reset also trips the Gray step assertion of ``link_status``.
+
+=============================== =============================================== =============================================
+Plant                           Bad input                                       Result
+=============================== =============================================== =============================================
+``link_crc_dropped``            the shot link's CRC event kept from its count   top_link_shot: SHOT_CRC_ERRORS reads 0, the
+                                                                                testbench counts 1
+``link_base_unloaded``          ``COUNTER_CLEAR`` does not load the base        top_link_shot: after the first clear
+                                                                                SHOT_TRAININGS reads 2, the testbench counts 0
+``link_count_reset``            the shot link's counts reset with the link      top_link_shot: after the first restart
+                                (review row V4)                                 SHOT_TRAININGS reads 4294967295, the
+                                                                                testbench counts 1
+``link_age_reset``              the age taken as zero while the ifm domain is   top_v3_ifm_age: STAGE_AGE reads 0 ns, 4160 ns
+                                in reset (review row V3)                        after the last sample before the reset
+``golden_register_alias``       the release 2.1 decode widened to 0x0FC         tb_golden_registers: 080 reads 46534301 (ID),
+                                                                                084 reads 00020001 (VERSION), and the write
+                                                                                of all ones to 088 reaches CONTROL and resets
+                                                                                the PHY
+=============================== =============================================== =============================================
 
 Long runs
 ~~~~~~~~~

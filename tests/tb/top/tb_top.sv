@@ -461,6 +461,7 @@ module tb_top #(
   realtime withdrawn_at = 0;
 
   // Case settings
+  bit link_check = 1'b0;
   int pitch = 1024, margin = 16, columns = 4, table_count = 4096;
   int defl_min = -131072, defl_max = 131071;
   int ring_limit = 250000;
@@ -813,7 +814,12 @@ module tb_top #(
     else if (verb == "capture_before" || verb == "capture_stride") capture_setting(text);
     else if (verb == "stage_motion") motion_setting(text);
     else if (verb == "close_reassign") reassign_wanted = word_int(text, 1);
-    else if (verb == "link_registers") link_check = 1'b1;
+    else if (verb == "link_registers") begin
+`ifdef TB_NETLIST
+      fail("link_registers counts at nets that the netlist build does not keep");
+`endif
+      link_check = 1'b1;
+    end
     else fail($sformatf("unknown directive: %s", text));
   endtask
 
@@ -2304,7 +2310,6 @@ module tb_top #(
   // frame and capture delays and one sample period.
   localparam realtime     AGE_SLACK = 1us;
 
-  bit      link_check = 1'b0;
   string   link_names [3] = '{"shot", "ifm", "dac"};
 
   // Expected counts since the last clear, as low and high bounds
@@ -2408,9 +2413,11 @@ module tb_top #(
         L_DAC_STATE: begin
           check(value[1:0] === LINK_TRAINED && value[31:10] === '0,
                 $sformatf("%s: DAC_STATE reads %h, trained is 2 in [1:0]", when, value));
+`ifndef TB_NETLIST
           check(value[8] === `TB_CONTROL.beam_request && value[9] === 1'b0,
                 $sformatf("%s: DAC_STATE reads %h with the beam request %b and no beam kill", when, value,
                           `TB_CONTROL.beam_request));
+`endif
           check((value[7:4] != 4'h0) === beam.toggling(),
                 $sformatf("%s: DAC_STATE pattern %b while beam enable %s", when, value[7:4],
                           beam.toggling() ? "toggles" : "is still"));
@@ -2488,14 +2495,16 @@ module tb_top #(
   // Every count of one link reads zero right after a clear
   task automatic check_cleared(input int link, input string when);
     int first, last;
+    logic [31:0] state;
     link_read_block();
     first = link == 0 ? L_SHOT_TRAININGS : link == 1 ? L_IFM_TRAININGS : L_DAC_TRAININGS;
     last = link == 0 ? L_SHOT_PACKETS : link == 1 ? L_IFM_ALIGN : L_DAC_TRAININGS;
     for (int slot = first; slot <= last; slot++)
       check(block_words[slot] === 32'h0, $sformatf("%s: %s reads %0d right after COUNTER_CLEAR", when,
                                                    link_slot_name(slot), block_words[slot]));
-    check(block_words[state_slot(link)][1:0] === LINK_DOWN,
-          $sformatf("%s: %s state reads %h with the link stopped", when, link_names[link], block_words[state_slot(link)]));
+    state = block_words[state_slot(link)];
+    check(state[1:0] === LINK_DOWN, $sformatf("%s: %s state reads %h with the link stopped", when, link_names[link],
+                                              state));
   endtask
 
   function automatic int link_index(input string name);
