@@ -231,6 +231,17 @@ A parity error hides any check mismatch or reserved bit of the same entry,
 so only F_TABLE_PARITY is pulsed for it. An entry with both a wrong index or
 bank and a reserved bit pulses F_TABLE_CHECK and F_TABLE_RESERVED together.
 
+The poison of a bad entry is decided on the last beat (or in the second hit
+cycle for a switch against a hit) and goes into a register of its own,
+``poison_set_q``. That register sets the context register's poison bit a
+cycle later, and ``ctx`` ORs it in for that one cycle, so the lanes see the
+same context in every cycle as before. The context register sits by the
+lanes, and on seed 2 of *Release run 8* the poison decision, which waits on
+the table response and the switch, drove the poison bit's set input across
+the die (loop_clk 91.47 MHz). No job is accepted in the cycle of the
+register, because ``ctx_valid`` rises with it, and a simulation check in
+``dispatch_fetch`` stops the run if one is.
+
 Invalidation
 ------------
 

@@ -2081,22 +2081,24 @@ Each proof was seen to fail on a fault planted in a copy of the new source.
 with unproven pairs, or for a unit side by side with a failed assertion.
 ``make equiv-retimed`` runs it after the proofs.
 
-================= =============================================== ======================
-Unit              Planted fault                                   Result
-================= =============================================== ======================
-apply             early flags from ``AGE_LIMIT - 4``              2 unproven (``soon_6``,
-                                                                  ``soon_7``)
-shot_link_parse   END records left out of the data class          4 unproven
-capture           lane range one word short                       12 unproven
-                                                                  (``reg_rdata``)
-control_registers byte 2's slot copy never loaded                 8 unproven (``read_q``)
-pending           segment-1 ready without its job start copy      1 unproven
-                                                                  (``req1_ready``)
-dispatch_tracker  a slot that closes in the feeder load cycle     assertion fails at
-                  kept as a feeder                                step 4
-dispatch_fetch    tag RAM address loaded during a pending sweep   assertion fails at
-                                                                  step 3
-================= =============================================== ======================
+====================== =============================================== ======================
+Unit                   Planted fault                                   Result
+====================== =============================================== ======================
+apply                  early flags from ``AGE_LIMIT - 4``              2 unproven (``soon_6``,
+                                                                       ``soon_7``)
+shot_link_parse        END records left out of the data class          4 unproven
+capture                lane range one word short                       12 unproven
+                                                                       (``reg_rdata``)
+control_registers      byte 2's slot copy never loaded                 8 unproven (``read_q``)
+pending                segment-1 ready without its job start copy      1 unproven
+                                                                       (``req1_ready``)
+dispatch_tracker       a slot that closes in the feeder load cycle     assertion fails at
+                       kept as a feeder                                step 4
+dispatch_fetch         tag RAM address loaded during a pending sweep   assertion fails at
+                                                                       step 3
+dispatch_fetch_poison  context poison without the cycle of its set     assertion fails at
+                       register                                        step 5
+====================== =============================================== ======================
 
 Side by side
 ~~~~~~~~~~~~
@@ -2111,16 +2113,19 @@ SymbiYosys proves the assertion with ``abc pdr`` from the state in which
 every flip-flop of both is zero. The harness also states what the rest of
 the design guarantees, and each such assumption is listed here.
 
-================ ========================== ========================================== ===============
-Unit             Commit before the change   Change                                     Time
-================ ========================== ========================================== ===============
-dispatch_tracker 741bc8f                    feeder position compares registered in the 16 to 21 s
-                                            setup cycle, ``feeder_q`` and
-                                            ``setup_wait_q`` loaded a cycle later
-dispatch_fetch   741bc8f                    tag RAM in distributed RAM, its read       126 s
-                                            address loaded in every idle cycle
-                                            without a pending sweep
-================ ========================== ========================================== ===============
+====================== ========================== ========================================== ===============
+Unit                   Commit before the change   Change                                     Time
+====================== ========================== ========================================== ===============
+dispatch_tracker       741bc8f                    feeder position compares registered in the 16 to 21 s
+                                                  setup cycle, ``feeder_q`` and
+                                                  ``setup_wait_q`` loaded a cycle later
+dispatch_fetch         741bc8f                    tag RAM in distributed RAM, its read       126 s
+                                                  address loaded in every idle cycle
+                                                  without a pending sweep
+dispatch_fetch_poison  8e06d0d                    context poison set from a register of its  138 s
+                                                  own a cycle later, ORed into ``ctx`` in
+                                                  that cycle
+====================== ========================== ========================================== ===============
 
 The tracker's harness (``dispatch_tracker_pair.sv``) drives ``alloc_valid``
 and ``setup_valid`` from one input, and ``alloc_lane`` and ``setup_lane``
@@ -2135,7 +2140,8 @@ new one. Under it, the outputs (``seg1_req_*``, ``seg3_req_*``,
 ``slot_open`` and ``closed_ack_ready``) are equal in every cycle for every
 input sequence, from the first cycle on.
 
-The fetch harness (``dispatch_fetch_pair.sv``) has no assumption. It sets
+The fetch harness (``dispatch_fetch_pair.sv``) has no assumption, and both
+fetch pairs use it. It sets
 ``SET_W`` to 2 on both sides, so the cache has four sets and its two arrays
 map to flops, and every output, the context and the table requests
 included, is proven equal in every cycle. The tag RAM address now differs

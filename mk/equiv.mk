@@ -2,7 +2,7 @@
 
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_UNITS := apply shot_link_parse capture control_registers pending ifm_predict
-EQUIV_PAIR_UNITS := dispatch_tracker dispatch_fetch
+EQUIV_PAIR_UNITS := dispatch_tracker dispatch_fetch dispatch_fetch_poison
 EQUIV_PLANTS := tests/cases/equiv_plants.txt
 
 # Per unit: commit before the retiming, induction depth, parameter overrides,
@@ -72,7 +72,14 @@ EQUIV_dispatch_fetch_FILE := rtl/dispatch/dispatch_fetch.sv
 EQUIV_dispatch_fetch_HARNESS := flow/equiv/dispatch_fetch_pair.sv
 EQUIV_dispatch_fetch_FILES := rtl/common/fsc_pkg.sv
 
-pair_run = flow/equiv/pair.sh $(1) $(2) $(EQUIV_$(2)_COMMIT) $(EQUIV_$(2)_FILE) $(2) \
+# The fetch's poison set from a register of its own, in the same harness
+EQUIV_dispatch_fetch_poison_COMMIT := 8e06d0d977bb21b0736876431ca44b51ac45a3f9
+EQUIV_dispatch_fetch_poison_MODULE := dispatch_fetch
+EQUIV_dispatch_fetch_poison_FILE := rtl/dispatch/dispatch_fetch.sv
+EQUIV_dispatch_fetch_poison_HARNESS := flow/equiv/dispatch_fetch_pair.sv
+EQUIV_dispatch_fetch_poison_FILES := rtl/common/fsc_pkg.sv
+
+pair_run = flow/equiv/pair.sh $(1) $(2) $(EQUIV_$(2)_COMMIT) $(EQUIV_$(2)_FILE) $(or $(EQUIV_$(2)_MODULE),$(2)) \
   $(EQUIV_$(2)_HARNESS) "$(EQUIV_$(2)_FILES)"
 
 .PHONY: equiv-retimed equiv-retimed-check-test

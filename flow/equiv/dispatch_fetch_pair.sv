@@ -1,4 +1,4 @@
-// Dispatcher fetch before and after the tag RAM address moved off the job accept, on the same inputs
+// Dispatcher fetch of an earlier commit and of this one, on the same inputs
 module dispatch_fetch_pair
   import fsc_pkg::*;
 (

@@ -76,6 +76,9 @@ module dispatch_fetch
   logic [1:0]       sweep_banks_q;
   logic [SET_W-1:0] tag_raddr_q;
 
+  logic poison_set;
+  logic poison_set_q;
+
   // Cache arrays
   // The tag RAM is kept in distributed RAM. In a block RAM synthesis folds
   // tag_raddr_q into the read port, so the job accept and the table switch
@@ -194,10 +197,20 @@ module dispatch_fetch
       tag_we_q <= 1'b0;
   end
 
+  // Poison of the finished context
+  // The set term goes through a register of its own and reaches head_q a
+  // cycle later, while ctx ORs the register in. head_q sits by the lanes,
+  // and the term, which waits on the table response and the switch, drove
+  // the poison flop's LSR across the die.
+  assign poison_set = (state_q == HIT1 && conflict)
+                      || (rsp_end && (parity_bad || check_bad || reserved_bad || conflict));
+
   always_ff @(posedge loop_clk) begin
     parity_fault   <= 1'b0;
     check_fault    <= 1'b0;
     reserved_fault <= 1'b0;
+
+    poison_set_q <= poison_set;
 
     if (state_q != IDLE && switch_valid && switch_bank == bank_q)
       conflict_q <= 1'b1;
@@ -255,10 +268,8 @@ module dispatch_fetch
           word_q[k + 6] <= ram_rdata[24*k +: 24];
         end
         if (state_q == HIT1) begin
-          if (conflict) begin
-            head_q.poison <= 1'b1;
-            check_fault   <= 1'b1;
-          end
+          if (conflict)
+            check_fault <= 1'b1;
           ctx_valid_q <= 1'b1;
           state_q     <= IDLE;
         end else begin
@@ -290,8 +301,6 @@ module dispatch_fetch
             parity_fault   <= parity_bad;
             check_fault    <= !parity_bad && (check_bad || conflict);
             reserved_fault <= !parity_bad && reserved_bad;
-            if (parity_bad || check_bad || reserved_bad || conflict)
-              head_q.poison <= 1'b1;
             ctx_valid_q <= 1'b1;
             state_q     <= IDLE;
           end
@@ -300,6 +309,12 @@ module dispatch_fetch
       default:
         state_q <= IDLE;
     endcase
+
+    // Poison set from its register
+    // It comes after the accept so that the register alone drives the
+    // flop's LSR. The two never meet, because ctx_valid_q rises with it.
+    if (poison_set_q)
+      head_q.poison <= 1'b1;
 
     // A new switch restarts the sweep from set 0, because the sets already
     // passed were cleared for the earlier bank only
@@ -322,6 +337,10 @@ module dispatch_fetch
   always_ff @(posedge loop_clk)
     if (!loop_reset && state_q == LOOKUP && tag_raddr_q !== set)
       $error("tag RAM read at set %0d in the lookup of set %0d", tag_raddr_q, set);
+
+  always_ff @(posedge loop_clk)
+    if (poison_set_q && job_valid && job_ready)
+      $error("job accepted in the cycle of a poison set");
 `endif
 
   assign tbl_req_valid = state_q == REQUEST;
@@ -333,6 +352,7 @@ module dispatch_fetch
   assign ctx_lane  = lane_q;
   always_comb begin
     ctx            = head_q;
+    ctx.poison     = head_q.poison || poison_set_q;
     ctx.coef.gxx   = word_q[0];
     ctx.coef.gxy   = word_q[1];
     ctx.coef.gyx   = word_q[2];
