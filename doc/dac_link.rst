@@ -104,6 +104,16 @@ word or with its end marker, and any lane word of kind IDLE, raises
 F_REORDER. An IDLE-kind word is passed on as a BLANK word, because an IDLE
 pattern inside the data would break the receiver's word alignment.
 
+The reorder unit's fault register is placed with the reorder buffers, across
+the die from the apply stage. It therefore feeds two registers of its own in
+``reorder_apply``, one for the apply stage's hold and one for the F_REORDER
+pulse, so the pulse and the hold move together and leave the unit two cycles
+after the bad word is taken. The bad word is then still in the reorder
+unit's output buffer, and it needs at least six more cycles to reach stage
+7, where the hold blanks it. Seed 3 of *Full-size run 23* missed dac_sclk at
+116.13 MHz on the direct route from the fault register into the blanking
+of stage 7.
+
 Stage terms
 -----------
 

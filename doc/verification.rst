@@ -1555,7 +1555,7 @@ the unit's own hold and not from ``fault_latched``. The order check at the
 apply stage's input skips the bad turn's own words and resumes with the next
 turn. After each case a job start and 40 subfields must come out exact and
 in order again, and F_REORDER anywhere else in an ordered stream is an error.
-The three cases gave one pulse each, 9 to 10 cycles after the phase offered
+The three cases gave one pulse each, 10 to 11 cycles after the phase offered
 its first word.
 
 The documents leave these points open, and the phase does not check them:

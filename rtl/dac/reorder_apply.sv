@@ -54,6 +54,19 @@ module reorder_apply
     .fault_reorder
   );
 
+  // Reorder fault, registered once more
+  // fault_reorder is placed with the reorder unit, across the die from the
+  // apply stage whose hold it sets, so the hold takes a copy of its own a
+  // cycle later. The pulse moves with it, which keeps every word from the
+  // pulse on blanked. The bad word is still in the reorder unit's output
+  // buffer at the first pulse and needs six more cycles to reach stage 7.
+  logic hold_request;
+  logic fault_reorder_pulse;
+
+  // Kept apart, or synthesis merges the two
+  (* keep *) always_ff @(posedge dac_sclk) hold_request <= fault_reorder;
+  (* keep *) always_ff @(posedge dac_sclk) fault_reorder_pulse <= fault_reorder;
+
   logic fault_range;
   logic fault_poison;
   logic fault_stale;
@@ -61,7 +74,7 @@ module reorder_apply
   apply #(.AGE_LIMIT(AGE_LIMIT)) apply (
     .dac_sclk, .dac_reset,
     .defl_min(cfg.defl_min), .defl_max(cfg.defl_max),
-    .fault_latched, .hold_request(fault_reorder),
+    .fault_latched, .hold_request,
     .in_valid(apply_valid), .in_ready(apply_ready),
     .in_word(apply_word), .in_poison(apply_poison),
     .stage_valid, .stage_sx, .stage_sy, .stage_yaw, .stage_age,
@@ -83,7 +96,7 @@ module reorder_apply
     fault_pulse[F_STALE]     = fault_stale;
     fault_pulse[F_RANGE]     = fault_range;
     fault_pulse[F_POISON]    = fault_poison;
-    fault_pulse[F_REORDER]   = fault_reorder;
+    fault_pulse[F_REORDER]   = fault_reorder_pulse;
     fault_pulse[F_DAC_RESET] = fault_reset;
   end
 
