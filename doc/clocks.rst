@@ -117,6 +117,19 @@ ifm_gearing    ifm_eclk       4 IDDRX2F, ifm_divider                           i
                                                                                board_hold
 ============== ============== ================================================ ==================
 
+Each start-up takes ``osc_reset`` through a register copy of its own. The
+copies are kept in synthesis, which would otherwise merge the three into
+one. On seed 2 of *Release run 8* the merged copy was placed with the two
+link start-ups at the left edge, and the DAC start-up's sequence ran from
+it across the die (osc_clk 152.65 MHz). The DAC start-up also synchronizes
+the PLL_LR lock alone, where it used to take ``pll_hold``. The LUT of
+``pll_hold`` drives the reset synchronizers of the PLL domains as well, and
+the packer puts the first synchronizer flop into that LUT's slice, on the
+far side of the die from the start-up. The board hold still reaches the
+start-up through ``osc_reset``, which sets its synchronizer from the second
+oscillator cycle on, so its hold is the same in every cycle. A simulation
+check in ``fsc_clocking`` compares it with a synchronizer of ``pll_hold``.
+
 The beam-enable cell in bank 2 has no divider of its own. It runs on
 dac_eclk and dac_sclk like the DAC pairs, so it takes the DAC start-up's
 reset. A stop of one link never touches the other link's cells or divider,

@@ -52,6 +52,7 @@ top-reset-sim:
 	@mkdir -p $(TOP_DIR)
 	iverilog -g2012 -o $(TOP_DIR)/clock_reset_tb.vvp $(TOP_RESET_SIM)
 	vvp -n $(TOP_DIR)/clock_reset_tb.vvp | tee $(TOP_DIR)/clock_reset_tb.log
+	@if grep '^ERROR' $(TOP_DIR)/clock_reset_tb.log; then exit 1; fi
 	@if vvp -n $(TOP_DIR)/clock_reset_tb.vvp +stuck_reset > $(TOP_DIR)/clock_reset_stuck.log 2>&1; then \
 	  echo "FAIL the check passed with the board held in reset"; exit 1; \
 	else echo "top-reset-sim: the stuck-reset run fails as it must"; fi

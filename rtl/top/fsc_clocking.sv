@@ -68,10 +68,10 @@ module fsc_clocking (
   );
 
   // Resets
-  // The hold levels feed reset synchronizers and the gearing sequencer's
-  // own two-flop synchronizer.
+  // The board hold feeds reset synchronizers and the link start-ups' own
+  // two-flop synchronizers.
   /* verilator lint_off SYNCASYNCNET */
-  logic board_hold, pll_hold;
+  logic board_hold;
   /* verilator lint_on SYNCASYNCNET */
 
   fsc_resets resets (
@@ -89,7 +89,6 @@ module fsc_clocking (
     .ifm_ready(ifm_ready),
     .osc_reset(osc_reset),
     .board_hold(board_hold),
-    .pll_hold(pll_hold),
     .loop_reset(loop_reset),
     .sram_reset(sram_reset),
     .dac_reset(dac_reset),
@@ -114,8 +113,13 @@ module fsc_clocking (
   );
 
   // Gearing start-up
+  // The DAC start-up synchronizes the lock alone. The LUT of pll_hold also
+  // drives the PLL domains' reset synchronizers and took the first
+  // synchronizer flop into its slice on the far side of the die. The board
+  // hold still reaches the start-up through osc_reset, which sets hold_sync
+  // from the second oscillator cycle on, so hold_sync is unchanged.
   gddr_sync dac_gearing (
-    .clk(osc_clk), .reset(osc_reset), .hold(pll_hold), .clock_seen(1'b0),
+    .clk(osc_clk), .reset(osc_reset), .hold(!pll_lock), .clock_seen(1'b0),
     .stop(dac_stop), .div_reset(dac_div_reset), .ddr_reset(dac_ddr_reset), .ready(dac_ready)
   );
 
@@ -128,5 +132,20 @@ module fsc_clocking (
     .clk(osc_clk), .reset(osc_reset), .hold(board_hold), .clock_seen(ifm_clock_seen),
     .stop(ifm_stop), .div_reset(ifm_div_reset), .ddr_reset(ifm_ddr_reset), .ready(ifm_ready)
   );
+
+`ifndef SYNTHESIS
+  // DAC start-up hold against a synchronizer of pll_hold
+  logic [1:0] hold_reference;
+
+  always_ff @(posedge osc_clk)
+    if (osc_reset) hold_reference <= 2'b11;
+    else           hold_reference <= {hold_reference[0], resets.pll_hold};
+
+  always @(posedge osc_clk)
+    if (!$isunknown({hold_reference[1], dac_gearing.hold_sync})
+        && hold_reference[1] != dac_gearing.hold_sync)
+      $error("DAC start-up hold is %b, a synchronizer of pll_hold gives %b",
+             dac_gearing.hold_sync, hold_reference[1]);
+`endif
 
 endmodule

@@ -26,7 +26,6 @@ module fsc_resets (
 
   output logic osc_reset,
   output logic board_hold,
-  output logic pll_hold,
   output logic loop_reset,
   output logic sram_reset,
   output logic dac_reset,
@@ -52,6 +51,11 @@ module fsc_resets (
       power_done  <= &power_count;
     end
   end
+
+  // Also flopped by a simulation check of the DAC start-up
+  /* verilator lint_off SYNCASYNCNET */
+  logic pll_hold;
+  /* verilator lint_on SYNCASYNCNET */
 
   assign board_hold = power_started && (!board_reset_n || !power_done);
   assign pll_hold   = power_started && (board_hold || !pll_lock);

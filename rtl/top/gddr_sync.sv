@@ -59,9 +59,11 @@ module gddr_sync #(
   // the cells it resets. The copy enters the sequence a cycle late, which
   // changes nothing, because hold_sync is set by the same reset from the
   // next cycle on and holds the sequence two cycles beyond its release.
+  // It is kept, or synthesis merges the copies of all three start-ups into
+  // one, which the placer puts by the two link start-ups.
   logic reset_q;
 
-  always_ff @(posedge clk) reset_q <= reset;
+  (* keep *) always_ff @(posedge clk) reset_q <= reset;
 
   assign stopped = state == STOP_CLOCK || state == HOLD_DIVIDER || state == RELEASE_DIVIDER;
 
