@@ -35,9 +35,9 @@ EQUIV_control_registers_SEQ := 5
 EQUIV_control_registers_PARAMS :=
 EQUIV_control_registers_MODELS :=
 EQUIV_control_registers_FILES := rtl/common/fsc_pkg.sv rtl/control/control_registers.sv
-# VERSION was raised for release 2.1 after the retiming. The link state
-# window of release 2.2 reads as zero here, as the old side answers there.
-EQUIV_control_registers_OLD_EDIT := rtl/control/control_registers.sv|s/\(VERSION_VALUE = 32.h0002_000\)0/\11/
+# VERSION was raised for releases 2.1 and 2.2 after the retiming. The link
+# state window of release 2.2 reads as zero here, as the old side answers there.
+EQUIV_control_registers_OLD_EDIT := rtl/control/control_registers.sv|s/\(VERSION_VALUE = 32.h0002_000\)0/\12/
 # The boot confirm's job-start gate came later and is held open here
 EQUIV_control_registers_TIES := job_start_allowed=1 link_rdata=0
 EQUIV_control_registers_NEW_OUTPUTS := link_read link_address
