@@ -135,11 +135,15 @@ module fsc_clocking (
 
 `ifndef SYNTHESIS
   // DAC start-up hold against a synchronizer of pll_hold
+  // The start-up's own hold stands in for the lock in the reference, because
+  // it equals !pll_lock in the design and the testbench forces it to restart
+  // the DAC link alone.
   logic [1:0] hold_reference;
 
   always_ff @(posedge osc_clk)
     if (osc_reset) hold_reference <= 2'b11;
-    else           hold_reference <= {hold_reference[0], resets.pll_hold};
+    else           hold_reference <= {hold_reference[0],
+                                      resets.power_started && (resets.board_hold || dac_gearing.hold)};
 
   always @(posedge osc_clk)
     if (!$isunknown({hold_reference[1], dac_gearing.hold_sync})
