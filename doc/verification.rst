@@ -655,9 +655,9 @@ Target                          What it does
 ``tb-top-x``                    Icarus four-state run of ``top_interior``: for 20 µs after the sys and
                                 DAC domains leave reset, ``beam_enable``, ``shot_hold``, every SRAM
                                 control pin, ``sram_clk`` and ``dac_clk`` must never be X or Z
-``tb-top-coverage``             the CI set with ``--coverage-line``; the lines of ``rtl/`` must reach
-                                90%, and the least covered files, the figure per unit and every
-                                uncovered region are listed (see *Line coverage*)
+``tb-top-coverage``             the CI set and the link cases with ``--coverage-line``; the lines of
+                                ``rtl/`` must reach 90%, and the least covered files, the figure per unit
+                                and every uncovered region are listed (see *Line coverage*)
 ``tb-top-netlist``              ``top_interior`` and ``top_trap_corner`` on the synthesized netlist (see
                                 *Netlist smoke test*)
 ``tb-top-netlist-production``   ``top_interior`` on the netlist that the release packs, with the

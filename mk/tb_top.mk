@@ -192,7 +192,7 @@ tb-top-coverage-check-test:
 
 # Every case must leave its counts, or the figure would leave that case out.
 # TB_TOP_COVERAGE_CASES=... measures another set (the long cases, say).
-TB_TOP_COVERAGE_CASES ?= $(TB_TOP_CASES)
+TB_TOP_COVERAGE_CASES ?= $(TB_TOP_CASES) $(TB_TOP_LINK_CASES)
 
 tb-top-coverage: $(TB_TOP_DIR)/coverage/tb_top $(FSC_MODEL)
 	rm -rf $(TB_TOP_DIR)/coverage/cases $(TB_TOP_DIR)/coverage/rtl.info
