@@ -362,6 +362,7 @@ DDR cell resets                osc_clk              dac_sclk, dac_eclk,  none (c
                                                                                                       ``dac_data*$tr_io$IOL`` ``dac_clk$tr_io$IOL``
                                                                                                       ``beam_enable$tr_io$IOL`` ``shot_data*$tr_io$IOL``
                                                                                                       ``ifm_data*$tr_io$IOL``
+                                                                                                      ``link_state.g_pattern_sync*sync_pattern.d_TRELLIS*``
 fault latched                  sys_clk              dac_sclk             sync_bit                     ``control_unit.fault_to_dac.*``                        period
 watchdog beats                 sys_clk, dac_sclk    osc_clk              sync_bit                     ``control_unit.clock_watchdog.sync_sys_beat.*``        period
                                                                                                       ``control_unit.clock_watchdog.sync_dac_beat.*``
@@ -413,7 +414,10 @@ Synthesis names the window flops after the gearbox's rotation logic, so the
 row names the whole gearbox. In the routed design nextpnr packs each DDR cell
 into the I/O logic of its pin and names it after the pin (``dac_data[3]$tr_io$IOL``),
 so the row also lists those names. Without them every seed of *Full-size run
-20* failed the crossing check on 148 such paths. The kill and request synchronizers of the
+20* failed the crossing check on 148 such paths. Synthesis can also name the gearbox's
+pattern register after the net it drives, the input of a link state
+synchronizer (``link_state.g_pattern_sync[2].sync_pattern.d`` on seed 1 of
+*Full-size run 24*), so the row lists that name as well. The kill and request synchronizers of the
 gearbox match their own row first.
 
 The link state unit adds four rows. Its Gray counts come from three clocks,

@@ -20,7 +20,7 @@ UNITS = [
     ("manager and SRAM", ("manager", "sram_controller"), "rtl/pending/", (220, 200, 40)),
     ("reorder, apply, DAC", ("apply", "dac_link"), "rtl/dac/", (220, 50, 50)),
     ("control", ("control_unit",), "rtl/control/", (140, 90, 200)),
-    ("capture", ("capture_unit",), "rtl/capture/", (90, 90, 90)),
+    ("capture and link state", ("capture_unit", "link_state"), "rtl/capture/", (90, 90, 90)),
     ("clocks and resets", ("clock_reset", "clocks", "resets"), "rtl/top/", (0, 0, 0)),
 ]
 OTHER = (185, 185, 185)

@@ -38,7 +38,7 @@ UNIT_TABLE = [
     ("Manager and SRAM controller", ("manager.", "sram_controller."), 4500, 14, 0),
     ("Reorder, apply, DAC link", ("apply.", "dac_link."), 4500, 32, 6),
     ("Control", ("control_unit.",), 4500, 8, 0),
-    ("Capture and counters", ("capture_unit.",), 2000, 16, 0),
+    ("Capture and counters", ("capture_unit.", "link_state."), 2000, 16, 0),
 ]
 
 DEVICE = {"TRELLIS_COMB": 83640, "TRELLIS_FF": 83640, "DP16KD": 208, "MULT18X18D": 156, "TRELLIS_IO": 365}
