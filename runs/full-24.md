@@ -13,9 +13,13 @@ control registers.
 |---|---|---|---|---|---|---|---|---|---|
 | target | 93.75 | 150 | 125 | 125 | 125 | 80 | 125 | 155 | |
 | 1 (committed) | 96.30 | 170.30 | 143.10 | 150.92 | 122.38 | 92.60 | 164.58 | 172.50 | dac_sclk missed |
+| 2 | 99.29 | 169.61 | 150.90 | 156.30 | 133.80 | 88.74 | 154.58 | 189.36 | met |
 
 Seed 1 of *Full-size run 23* (b7590d4, the same tree without this change)
-met every clock with dac_sclk at 142.78 MHz. Hold has no violation on seed 1.
+met every clock with dac_sclk at 142.78 MHz, and its seed 2 met every clock
+with sys_clk at 144.03 MHz. Hold has no violation on either seed, and
+`flow/ddr_resets.py --routed` finds all 37 DDR cells on their own start-ups
+on both. Seed 2 took 4,498 s to route.
 
 The dac_sclk miss is the path that seed 3 of *Full-size run 23* missed at
 116.13 MHz, the reorder unit's fault register into the apply stage, now
@@ -42,8 +46,8 @@ The routed crossing check first failed on one unlisted path: synthesis had
 named the gearbox's beam pattern register after the net it drives, the input
 of a link state synchronizer (`link_state.g_pattern_sync[2].sync_pattern.d`),
 so its asynchronous clear from the DAC start-up (2.12 ns) matched no row.
-The DDR cell reset row now names it, and the check passes on seed 1. The new
-rows:
+The DDR cell reset row now names it, and the check passes on both seeds
+with every row found. The new rows on seed 1:
 
 | Signal | From | To | Paths | Worst ns | Skew ns | Bound ns |
 |---|---|---|---|---|---|---|
@@ -72,8 +76,11 @@ The synthesis figures of both trees come from a scratch synthesis of each
 together take 4,266 LUT sites against the 2,000 of the unit table's capture
 and counters row.
 
+On seed 2 the worst of these rows is 2.59 ns (DAC link state into
+sys_clk), and the largest Gray skew 0.59 ns (shot link counts).
+
 ## Not checked
 
-Seed 2 had not finished routing when this record was written. Seeds 3 and 4
-were not run, so the release rule (the committed seed and one other) is not
-shown for this commit, and the committed seed misses dac_sclk.
+Seeds 3 and 4 were not run. The release rule needs the committed seed, and
+seed 1 misses dac_sclk, so this commit does not meet it. The fix belongs to
+the reorder fault path, which this change does not touch.
