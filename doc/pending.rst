@@ -644,6 +644,10 @@ The bank write address fails only on a column written in two consecutive
 cycles, which the run ``row_refill`` makes, and the response FIFO's flag
 only at full, which the manager never reaches and ``tb-common`` does
 (*Verification plan*, section Assertions reached by directed runs).
+The third-word flag, the write places, the one-hot lanes and the split run
+table are also proven against the values they copy, on the reduced manager
+and together with the equivalence of the release 2.1 manager and release
+1.0's (*Verification plan*, section Equivalence of retimed units).
 
 The loop-level testbench (``tests/tb/loop``) runs the manager with the
 dispatcher, the lanes and the reorder unit, and compares every word with the

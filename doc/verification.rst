@@ -2020,26 +2020,37 @@ release``.
 
 For each unit the target takes the old source and every package it reads
 from that commit with ``git show`` into ``build/equiv``, so a changed
-package is compared at its own commit. Yosys reads both sides with
-``read_slang``, flattens them and maps memories to flops. ``equiv_make``
-pairs the ports and every internal signal of the same name, and
-``equiv_simple``, ``equiv_induct`` (both at ``-seq 5``, or ``-seq 1`` for
-the manager) and ``equiv_status -assert`` must prove every pair. An unproven pair, a crash, a missing file
-or a commit that the clone does not hold fails the target (a shallow clone
-must fetch the history first).
+package is compared at its own commit. The new side is the checkout, or a
+commit of its own where the proof is of a past change or of the release 2.1
+manager. Yosys reads both sides with ``read_slang``, flattens them and maps
+memories to flops. ``equiv_make`` pairs the ports and every internal signal
+of the same name, and ``equiv_simple``, ``equiv_induct`` (both at the
+``-seq`` of the table) and ``equiv_status -assert`` must prove every pair.
+An unproven pair, a crash, a missing file or a commit that the clone does
+not hold fails the target (a shallow clone must fetch the history first).
 
 ================= ========================== ======================================== =====================
 Unit              Commit before the change   Change                                   Parameters
 ================= ========================== ======================================== =====================
-apply             2cadf74                    soon flags loaded from early flags       as built
-shot_link_parse   d4b44d7                    record class decoded in stage 1          as built
-capture           30da48d                    one read address copy per answer byte    DEPTH_LOG2=4
-control_registers 7320619                    one read slot copy per answer byte       as built
+apply             2cadf74                    soon flags loaded from early flags       as built, ``-seq 5``
+shot_link_parse   d4b44d7                    record class decoded in stage 1          as built, ``-seq 5``
+capture           30da48d                    one read address copy per answer byte    DEPTH_LOG2=4,
+                                                                                      ``-seq 5``
+control_registers 7320619                    one read slot copy per answer byte       as built, ``-seq 5``
 pending           35e0102                    segment-1 request ready from its own     CHIP_LOG2=3,
                                              loop reset and job start copies          BANK_LOG2=4,
                                                                                       AHEAD_LOG2=3, copies
                                                                                       tied, ``-seq 1``
+ifm_predict       8af5a83                    take-over registered from phase, accept  as built, ``-seq 1``
+                                             and sample_valid of the cycle before
+                                             (5cfa235)
+zbt_ctrl          15c1afd                    I/O-cell registers on a reset copy of    copy tied, ``-seq 1``,
+                                             their own (1ab4252), new side f9b4e0f    new side f9b4e0f
 ================= ========================== ======================================== =====================
+
+The manager's rework of release 1.1 and the whole line from release 1.0 to
+the release 2.1 manager are further units of the same target, described in
+*The manager's release line* below.
 
 The capture window is cut to 16 words so that it maps to flops, and the
 counters keep their full width. The apply stage's multipliers are read as
@@ -2062,7 +2073,13 @@ simulation check in ``pending.sv`` compares them in every run. With it, all
 27,653 pairs are proven, among them ``req1_ready`` and every port of the
 manager (``seg1_req_ready``, ``seg3_req_ready``, ``closed_ack_valid``,
 ``fwd_ready`` and the segment outputs). The change is combinational, so
-``-seq 1`` is enough, and the run took 346 s on a loaded machine.
+``-seq 1`` is enough. The run took 346 s on a loaded machine when it was
+added, and 114 s in *Equivalence run 1*.
+
+The SRAM controller's I/O-cell registers take ``pad_reset``, a copy of
+``sram_reset`` from the same ``reset_fanout`` in ``fsc_top``. The proof
+ties the copy to ``sram_reset`` in the same way, and reads the two I/O-cell
+primitives as their simulation models.
 
 The proof is the usual one of these commands. Once the two units have agreed
 on every paired signal for five cycles (one for the manager), they never
@@ -2078,7 +2095,8 @@ unpaired and are proven only through what they drive.
 Each proof was seen to fail on a fault planted in a copy of the new source.
 ``make equiv-retimed-check-test`` plants the faults of
 ``tests/cases/equiv_plants.txt`` and passes only if every proof then fails
-with unproven pairs, or for a unit side by side with a failed assertion.
+with unproven pairs, or for a unit side by side or a property with a failed
+assertion.
 ``make equiv-retimed`` runs it after the proofs.
 
 ================= =============================================== ======================
@@ -2092,6 +2110,8 @@ capture           lane range one word short                       12 unproven
 control_registers byte 2's slot copy never loaded                 8 unproven (``read_q``)
 pending           segment-1 ready without its job start copy      1 unproven
                                                                   (``req1_ready``)
+zbt_ctrl          tristate flops without their reset copy         36 unproven
+                                                                  (``float_flop.Q``)
 dispatch_tracker  a slot that closes in the feeder load cycle     assertion fails at
                   kept as a feeder                                step 4
 dispatch_fetch    tag RAM address loaded during a pending sweep   assertion fails at
@@ -2142,36 +2162,184 @@ included, is proven equal in every cycle. The tag RAM address now differs
 from the old one in idle cycles, when the RAM is not read, so the pair is
 put side by side rather than paired by name.
 
+The manager's release line
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between releases 1.0 and 1.1 the manager was reworked for timing in four
+commits after 9e9a6b3 (a9453a6, 4751b9a, b59b6f1 and 085f649). Several of
+their new registers are copies of a value that the older manager works out
+in the same cycle, such as the third-word flag (``word_index == 2``) or a
+column's write place in its bank. Paired by name, such a copy has no
+partner, and where it holds its value from one cycle to the next the
+induction cannot tell that it still agrees with what it copies. For that
+reason a9453a6, 4751b9a and 085f649 left 17, 239 and 46 pairs unproven in
+the first scratch comparison.
+
+We state each copy's relation to the value it copies as a wire of the new
+side and pair the copy with that wire. The wires come from small relation
+modules in ``flow/equiv/relation_*.sv``, which the target binds into the new
+manager only (``EQUIV_<unit>_RELATIONS``), and ``equiv_add`` adds each pair
+(``EQUIV_<unit>_PAIRS``). A relation pair is a proof obligation like every
+other pair, so the relation is proven together with the equivalence, and
+wherever the new manager reads the copy the proof reads the relation
+instead. A wrong relation leaves its own pair unproven, as the planted
+faults below show, so it cannot make a proof pass.
+
+========================= ============================================ ========= ===========================
+Copy (new side)           Relation                                     From      Stated in
+========================= ============================================ ========= ===========================
+``word_third``            ``word_index == 2``                          a9453a6   ``relation_word_third``
+``write_place[c]``        ``bank_address(column_class, c / 4,          a9453a6   ``relation_write_place``
+                          buffer_write[c])``
+``top_column_hot[l]``     ``1 << top_column[l]``                       older     ``relation_top_column``
+one-hot lane of both      ``1 << dest_lane`` of the same entry         4751b9a   ``relation_segment3_lane``
+entries of
+``seg3_req_buffer``
+``run_first[c]``,         ``run_table[2c]`` and ``run_table[2c+1]``    085f649   pairs with the old side
+``run_second[c]``         of the old side
+========================= ============================================ ========= ===========================
+
+``top_column_hot`` is older than the rework, but from a9453a6 on a bank's
+write address is gathered with it, so its relation to ``top_column`` is
+needed. The relation modules take arrays element by element, because a
+reference to a whole array stops synthesis from keeping it as a memory,
+whose words are what the proof pairs with the old side. The lane entries
+of ``seg3_req_buffer`` grew from 4 to 8 bits, so their old 4 bits are paired
+with the low half explicitly as well.
+
+Three more differences are handled by the target:
+
+* From a9453a6 on, a bank's write address is zero while the bank is not
+  written, where the old manager presents the address of the direct path.
+  The old address is read only by the bank's write port under its write
+  enable, so the target gives the old side the same zero in that case
+  (``EQUIV_ADDRESS_EDIT``, an edit of the old side only). The address is
+  then paired and proven like any other signal.
+* From 4751b9a on, ``slot_tag_equal`` compares the kept slot rather than
+  the slot's next value. The old and new registers share a name but not a
+  meaning, so they are left unpaired (``EQUIV_COMPARE_NAMES``), and the
+  signals that read them (``slot_bad``, the row tag fault and the segment-1
+  poison) are paired and proven.
+* From 4751b9a on, the response FIFO's full flag sees the read pointer a
+  cycle later, so near full it differs from the old compare. The manager
+  does not look at the flag, and the FIFO drops an answer written while it
+  is full. The target makes ``response_fifo.wr_ready`` an input of both
+  sides (``EQUIV_ANSWER_CUT``), so a proof that carries the cut holds for
+  any value of the flag. That no answer is ever written while either flag
+  reads full is the separate proof ``pending_answer_room`` below.
+
+Release 1.0 has two fault bits fewer (``FAULT_BITS`` 24). The release proof
+sets it to 26 on the old side. The manager clears ``fault_pulse`` in every
+cycle and sets four of its bits, so only the width of the port differs.
+
+Every proof below uses the manager's reduction (``CHIP_LOG2=3``,
+``BANK_LOG2=4``, ``AHEAD_LOG2=3``) on both sides and ``-seq 2``, and its
+new side is taken from the named commit. The times are those of
+*Equivalence run 1*.
+
+=============== ======= ======= ================================================ ====== ======
+Unit            Old     New     Relations and edits                              Pairs  Time
+=============== ======= ======= ================================================ ====== ======
+pending_places  7c74f7c a9453a6 third word, write places, top column, address    26,805 134 s
+                                edit
+pending_lanes   a9453a6 4751b9a segment-3 lane, compares unpaired, answer cut    27,370 145 s
+pending_counts  4751b9a b59b6f1 none                                             27,653 129 s
+pending_runs    b59b6f1 085f649 run tables                                       27,653 141 s
+pending_release 9e9a6b3 f9b4e0f all of the above, ``FAULT_BITS`` edit, segment-1 26,807 245 s
+                                copies tied
+=============== ======= ======= ================================================ ====== ======
+
+``pending_release`` is the proof of the golden manager. It compares the
+release 2.1 manager (f9b4e0f) with release 1.0's manager before the rework
+(9e9a6b3) in one step, and every pair is proven, so the relations above
+hold together in one manager and none of the intermediate commits is
+needed for it. The chain of single commits shows where each relation comes
+in. Each commit that touched ``rtl/pending`` or ``fsc_pkg.sv`` between
+9e9a6b3 and f9b4e0f is covered as follows:
+
+======== ================================================== =================================
+Commit   Change                                             Proven by
+======== ================================================== =================================
+40d85f7  fault bits 24 and 25, ``FAULT_BITS`` 26            pending_release (width edit)
+e8bf764  ``coef_t`` trapezoid widths, not read by the       pending_release
+         manager
+a9453a6  compares, head tags, write places, third-word flag pending_places, pending_release
+1ab4252  SRAM controller I/O cells on their own reset copy  zbt_ctrl
+4751b9a  bank output compares, one-hot lane, late full flag pending_lanes with
+                                                            pending_answer_room,
+                                                            pending_release
+b59b6f1  counts through one adder                           pending_counts, pending_release
+085f649  run table split by FIFO place                      pending_runs, pending_release
+108897d, merges; manager files as in 085f649, package as    pending_release
+6c233e0  in e8bf764
+461ac6d  segment-1 copies of loop reset and job start       pending, pending_release
+0e092e1  simulation check moved                             pending, pending_release
+======== ================================================== =================================
+
+The answer room
+^^^^^^^^^^^^^^^
+
+``pending_answer_room`` (``make equiv-property-pending_answer_room``,
+``flow/equiv/property.sh``) proves with SymbiYosys and ``abc pdr`` that the
+release 2.1 manager never writes an answer into its response FIFO while the
+FIFO's flag reads full, and never while the compare of releases 1.0 and
+a9453a6 (with the read pointer of the synchronizer's second stage) would
+read full. Together with the cut above this makes ``pending_lanes`` and
+``pending_release`` hold for the managers as built. The harness
+(``flow/equiv/pending_answer_room.sv``) runs the reduced manager on one
+clock and gives it the answer timing of ``zbt_ctrl``: a piece word may be
+granted in any cycle outside ``sram_reset``, a read is answered seven
+cycles after its grant, and ``sram_reset`` drops the answers in flight.
+Every other input is free, and so are the manager's choice inputs (the
+wants of each queue and the ring, spill, stripe and top ring full flags,
+as cut points), which only adds behaviour and leaves the request, tag,
+credit and answer paths to the proof. Every flip-flop starts at zero.
+
+In *Equivalence run 1* this proof was not decided. ``abc pdr`` on the
+reduced manager, whose assertion cone holds 190 flip-flops once the choice
+inputs are cut, was still open after 25 minutes, and a bounded check of the
+same harness (``smtbmc`` with yices) found no failing trace in the first 84
+cycles from the all-zero state, which is not a proof. The target therefore
+fails on it (``property.sh`` allows it an hour), and ``pending_lanes`` and
+``pending_release`` hold only for a response FIFO that never drops an
+answer. The reasons it should hold are those of *The response FIFO's full
+flag* above, and they are checked in simulation only.
+
+Planted faults of these proofs, each run once by ``make
+equiv-planted-UNIT`` in *Equivalence run 1*. A planted fault of the answer
+room is looked for with a bounded check (``smtbmc`` with yices, 80 cycles),
+because ``pdr`` finds a deep failing trace much later.
+
+=================== ================================================ ===================================
+Unit                Planted fault                                    Result
+=================== ================================================ ===================================
+pending_places      third-word flag set one word early               1 unproven (the ``word_third``
+                                                                     relation)
+pending_lanes       segment-3 lane shifted by one                    8 unproven (the lane relations)
+pending_counts      a count step of two taken as one                 192 unproven (``buffer_has_room``
+                                                                     and others)
+pending_runs        first and second run table swapped               46 unproven (``seg1_run``)
+pending_release     write places from the column count of this       32 unproven (the write place
+                    cycle instead of the next                        relations)
+pending_answer_room the response FIFO's full flag cleared by its     failed assertion at step 21 of a
+                    reset instead of set                             bounded check (``wr_ready``)
+=================== ================================================ ===================================
+
 Not proven, and left out of the target:
 
-- The interferometer predictor (2fa7815, before it 92daa56). Its accept,
-  phase and age registers now change one cycle later than the old ones, so
-  pairing them by name fails, and without them the saturating ages are not
-  tied together and the induction cannot close. A miter of the two
-  predictors from a reset of three cycles, given to ``abc pdr`` in SymbiYosys,
-  was still open after 15 minutes.
+- The interferometer predictor's registered input (2fa7815, before it
+  92daa56). Its accept, phase and age registers now change one cycle later
+  than the old ones, so pairing them by name fails, and without them the
+  saturating ages are not tied together and the induction cannot close. A
+  miter of the two predictors from a reset of three cycles, given to
+  ``abc pdr`` in SymbiYosys, was still open after 15 minutes. The later
+  change of the predictor, its registered take-over (5cfa235), is proven
+  against 8af5a83 (``ifm_predict`` above).
 - The interferometer framer (2fa7815). Its strobes and data registers lost
   their reset on purpose, so it differs from the old framer while
   ``ifm_reset`` is asserted, and the yosys proof fails on 137 pairs. An
   equality that holds only outside reset needs a miter with that
   assumption, which was not written.
-- The pending-fragment manager's rework between releases 1.0 and 1.1
-  (a9453a6, 4751b9a, b59b6f1 and 085f649, before them 9e9a6b3). Each
-  commit was compared with its parent in a scratch script with the target's
-  reduction, ``-seq 2`` and the newer commit's package on both sides. Only b59b6f1, the counts stepping through
-  one adder, is proven (27,653 pairs). a9453a6 leaves 17 pairs unproven, the
-  write address of each bank, which no longer follows the column while the
-  bank is not written, and ``word_done``, which now reads the registered
-  ``word_third``. 4751b9a leaves 239, from the one-hot lane of the segment-3
-  requests (``has_req3``, ``req3_ready``, ``request_open``, ``source``),
-  the bank compares in their own registers (``slot_tag_equal``) and the
-  response FIFO's registered full flag. 085f649 leaves the 46 bits of
-  ``seg1_run``, because the run table split in two has no storage of the
-  old name. Each needs the relation between the new register and the value
-  it copies as an invariant. Wires that state it were added to the copies
-  for ``word_third`` and the bank write places, and to both sides for the
-  run table, but the runs still left pairs unproven (5,441 and the same 46),
-  and the attempt was stopped. The manager of this line
-  against 9e9a6b3 at ``-seq 5``, copies tied, left 110 of 25,201 pairs
-  unproven after 13 minutes and 10 GB. What holds for these signals is still the simulation
-  assertions listed with the manager's testbench.
+- The managers at full size. Every manager proof is of the reduced manager
+  (on-chip FIFOs of 8 entries, banks of 16), and the changes touch none of
+  these sizes.

@@ -178,7 +178,7 @@ EQUIV_pending_answer_room_HARNESS := flow/equiv/pending_answer_room.sv
 EQUIV_pending_answer_room_FILES := $(EQUIV_MANAGER_FILES)
 EQUIV_pending_answer_room_REDUCE := $(EQUIV_pending_REDUCE)
 EQUIV_pending_answer_room_CUTS := $(addprefix manager.,write_want refill_want row_want stripe_want \
-  right_stripe spill_full stripe_full ring_full)
+  right_stripe spill_full stripe_full ring_full top_ring_full)
 
 property_run = EQUIV_REDUCE='$(EQUIV_$(2)_REDUCE)' EQUIV_CUTS='$(EQUIV_$(2)_CUTS)' \
   flow/equiv/property.sh $(1) $(2) $(EQUIV_$(2)_COMMIT) $(EQUIV_$(2)_HARNESS) "$(EQUIV_$(2)_FILES)"

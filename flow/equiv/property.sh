@@ -53,13 +53,25 @@ top=$(basename "$harness" .sv)
 
 # Every flip-flop starts at zero, as the device's do after configuration.
 # Out-of-range array reads are mapped first, so that the undefined values
-# they give become free inputs rather than constants.
+# they give become free inputs rather than constants. Logic outside the
+# input cone of the assertions is deleted at gate level, because abc keeps
+# flip-flops that only feed themselves.
+# A planted fault is looked for with a bounded check, which finds a deep
+# failing trace sooner than pdr does
+mode="mode prove"
+engine="abc pdr"
+if [ -n "$plant_file" ]; then
+  mode="mode bmc
+depth ${EQUIV_PLANT_DEPTH:-80}"
+  engine="smtbmc yices"
+fi
+
 cat > "$dir/property.sby" <<SBY
 [options]
-mode prove
+$mode
 
 [engines]
-abc pdr
+$engine
 
 [script]
 read_slang --top $top $sources $(basename "$harness")
@@ -73,6 +85,11 @@ opt -fast
 zinit -all
 setundef -anyseq
 setundef -zero -init
+techmap
+opt -fast
+select -set cone t:\$check %ci*
+delete @cone %n
+opt_clean
 
 [files]
 $(for file in $sources $(basename "$harness"); do echo "$file"; done)
@@ -84,7 +101,7 @@ status=0
 seconds=$(( $(date +%s) - start ))
 
 if [ "$status" -eq 0 ] && grep -q 'DONE (PASS, rc=0)' "$dir/sby.log"; then
-  echo "property $name: proven on $commit in $seconds s (abc pdr, every assertion of $top)"
+  echo "property $name: proven on $commit in $seconds s ($engine, every assertion of $top)"
   exit 0
 fi
 echo "property $name: NOT proven on $commit in $seconds s ($dir/sby.log)"
