@@ -2302,8 +2302,9 @@ same harness (``smtbmc`` with yices) found no failing trace in the first 84
 cycles from the all-zero state, which is not a proof. The target therefore
 fails on it (``property.sh`` allows it an hour), and ``pending_lanes`` and
 ``pending_release`` hold only for a response FIFO that never drops an
-answer. The reasons it should hold are those of *The response FIFO's full
-flag* above, and they are checked in simulation only.
+answer. The reasons it should hold are those given for the response
+FIFO's full flag in *Assertions reached by directed runs*, and they are
+checked in simulation only.
 
 Planted faults of these proofs, each run once by ``make
 equiv-planted-UNIT`` in *Equivalence run 1*. A planted fault of the answer
