@@ -84,3 +84,5 @@ sys_clk), and the largest Gray skew 0.59 ns (shot link counts).
 Seeds 3 and 4 were not run. The release rule needs the committed seed, and
 seed 1 misses dac_sclk, so this commit does not meet it. The fix belongs to
 the reorder fault path, which this change does not touch.
+
+![Placement of seed 1](full-24.png)
