@@ -1845,6 +1845,12 @@ tb_pending          ``tb-pending-bypass``          the same build: random jobs i
                                                    piece must take the direct path even when
                                                    another column's top piece arrives in the
                                                    same cycle
+tb_pending          ``tb-pending-stale``           the same build: a loop reset alone placed
+                                                   0 to 16 cycles after a piece read or a table
+                                                   fetch is accepted, then a job start and a new
+                                                   job checked piece by piece, and every answer
+                                                   that crosses after the reset counted against
+                                                   the reads made since
 tb_loop             ``tb-loop``                    dispatcher, four lanes, manager, SRAM
                                                    controller and reorder and apply at their clocks
                                                    from the model's record stream, word for word
@@ -1857,8 +1863,9 @@ SRAM controller and manager testbenches
 
 Both testbenches run once per line of a run list in ``tests/cases``:
 ``unit_tb_pending_zbt.txt`` for ``tb-zbt``, ``unit_tb_pending_manager.txt``
-for ``tb-pending``, ``unit_tb_pending_ring.txt`` for ``tb-pending-ring`` and
-``unit_tb_pending_bypass.txt`` for ``tb-pending-bypass``.
+for ``tb-pending``, ``unit_tb_pending_ring.txt`` for ``tb-pending-ring``,
+``unit_tb_pending_bypass.txt`` for ``tb-pending-bypass`` and
+``unit_tb_pending_stale.txt`` for ``tb-pending-stale``.
 A line gives the run's name, the outcome it must have and its plusargs. A run
 that must pass has to end with a tally and no failure. A planted run sets
 ``+inject``, which changes one value in the testbench's view of the design or

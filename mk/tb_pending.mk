@@ -13,7 +13,7 @@ TB_ZBT_SOURCES := rtl/common/fsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync
   rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/common/head_buffer.sv rtl/pending/zbt_ctrl.sv \
   tests/sim_models/OFS1P3IX.v tests/sim_models/OFS1P3JX.v tests/tb/models/zbt_sram.sv tests/tb/unit/zbt/sram_board.sv tests/tb/unit/zbt/tb_zbt.sv
 
-.PHONY: tb-zbt tb-pending tb-pending-ring tb-pending-bypass
+.PHONY: tb-zbt tb-pending tb-pending-ring tb-pending-bypass tb-pending-stale
 
 $(TB_PENDING_DIR)/zbt/Vtb_zbt: $(TB_ZBT_SOURCES)
 	mkdir -p $(TB_PENDING_DIR)/zbt
@@ -45,7 +45,11 @@ tb-pending-ring: $(TB_PENDING_DIR)/manager/Vtb_pending
 tb-pending-bypass: $(TB_PENDING_DIR)/manager/Vtb_pending
 	python3 tests/tb/unit/zbt/run_bench.py $< tests/cases/unit_tb_pending_bypass.txt --out $(TB_PENDING_DIR)/manager/bypass_runs --jobs 2
 
-TEST_TARGETS += tb-zbt tb-pending tb-pending-ring tb-pending-bypass
+# A loop reset alone swept across the window of a read in flight
+tb-pending-stale: $(TB_PENDING_DIR)/manager/Vtb_pending
+	python3 tests/tb/unit/zbt/run_bench.py $< tests/cases/unit_tb_pending_stale.txt --out $(TB_PENDING_DIR)/manager/stale_runs --jobs 2
+
+TEST_TARGETS += tb-zbt tb-pending tb-pending-ring tb-pending-bypass tb-pending-stale
 
 # The manager with the hand-written plant of tests/planted/bank_write_place.plant,
 # checked by planted-bank_write_place (mk/planted.mk)

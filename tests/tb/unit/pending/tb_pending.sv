@@ -1552,6 +1552,145 @@ module tb_pending
     expect_faults(0, 0, 0, 0, how);
   endtask
 
+  // Answers that cross after a loop reset
+  // Each count starts once its FIFO's side reset, or the loop reset, has been
+  // seen, so an answer that crossed just before the reset is not counted. Every
+  // answer that crosses after it must belong to a read or fetch made since.
+  bit stale_watch = 1'b0;
+  bit stale_trace = 1'b0;
+  initial stale_trace = $test$plusargs("stale_trace");
+  bit stale_piece_armed = 1'b0;
+  bit stale_table_armed = 1'b0;
+  bit stale_loop_armed = 1'b0;
+  int stale_piece_writes = 0;
+  int stale_piece_reads = 0;
+  int stale_table_writes = 0;
+  int stale_table_fetches = 0;
+
+  always @(posedge sram_clk) begin
+    if (stale_piece_armed && harness.manager.response_fifo.write) stale_piece_writes++;
+    if (stale_table_armed && harness.manager.table_response_fifo.write) stale_table_writes++;
+    if (stale_trace && stale_piece_armed && harness.manager.response_fifo.write)
+      $display("%0t piece answer #%0d written into the response FIFO", $realtime,
+               int'(harness.manager.sram_response[27:0]));
+    if (stale_trace && stale_table_armed && harness.manager.table_response_fifo.write)
+      $display("%0t table word %h written into the table response FIFO", $realtime, harness.fetch_rsp_data);
+    stale_piece_armed <= stale_watch && (stale_piece_armed || harness.manager.response_fifo.wr_side_reset);
+    stale_table_armed <= stale_watch && (stale_table_armed || harness.manager.table_response_fifo.wr_side_reset);
+  end
+
+  always @(posedge loop_clk) begin
+    if (stale_loop_armed && harness.manager.tag_wr_valid) stale_piece_reads++;
+    if (stale_loop_armed && tbl_req_valid && tbl_req_ready) stale_table_fetches++;
+    if (stale_trace && stale_loop_armed && harness.manager.tag_wr_valid)
+      $display("%0t read tagged %h", $realtime, harness.manager.request_tag);
+    if (stale_trace && stale_loop_armed && harness.manager.response_take)
+      $display("%0t answer #%0d taken with tag %h", $realtime, int'(harness.manager.response_data[27:0]),
+               harness.manager.tag_rd_data);
+    if (stale_trace && stale_watch && (loop_reset != loop_reset_before || job_start))
+      $display("%0t loop_reset %b, job_start %b, table words due %0d, reads out %0d", $realtime, loop_reset,
+               job_start, harness.manager.table_due, harness.manager.reads_out);
+    stale_loop_armed <= stale_watch && (stale_loop_armed || loop_reset);
+  end
+
+  int reads_seen = 0;
+  int fetches_seen = 0;
+  always @(posedge loop_clk) begin
+    if (harness.manager.tag_wr_valid) reads_seen++;
+    if (tbl_req_valid && tbl_req_ready) fetches_seen++;
+  end
+
+  // Loop reset alone, placed a given number of cycles after a piece read or a
+  // table fetch is accepted, then the host's job start and a new job. The
+  // delay sweeps the read from the manager's request register to its answer
+  // being taken.
+  task automatic scenario_stale_window();
+    string trigger;
+    int    delay;
+    int    length;
+    int    wanted;
+    int    waited;
+    int    reads_out;
+    int    table_due;
+    trigger = "piece";
+    delay = 0;
+    length = 3;
+    void'($value$plusargs("trigger=%s", trigger));
+    void'($value$plusargs("reset_delay=%d", delay));
+    void'($value$plusargs("reset_cycles=%d", length));
+
+    // Next-stripe read-ahead and table fetches
+    start_job();
+    columns = 2;
+    stripes = 2;
+    rows_of[0] = 3;
+    rows_of[1] = 3;
+    right_max = 40;
+    fwd_gap = 0;
+    ready_rate = 60;
+    poison_rate = 0;
+    table_traffic = 1'b1;
+    table_rate = 40;
+    table_ready_rate = 100;
+    fork
+      run_job(LANES);
+    join_none
+
+    wanted = trigger == "table" ? fetches_seen + 3 : reads_seen + 6;
+    waited = 0;
+    while ((trigger == "table" ? fetches_seen : reads_seen) < wanted && waited < 40000) begin
+      @(posedge loop_clk);
+      waited++;
+    end
+    check(waited < 40000, "setup", $sformatf("no %s read to place the reset after", trigger));
+    repeat (delay) @(posedge loop_clk);
+
+    // Loop reset alone, the bench's lanes emptied once it is high
+    @(negedge loop_clk);
+    loop_reset_request = 1'b1;
+    stale_watch = 1'b1;
+    reads_out = harness.manager.reads_out;
+    table_due = harness.manager.table_due;
+    check(trigger == "table" ? table_due != 0 : reads_out != 0, "setup",
+          $sformatf("nothing of the %s trigger in flight %0d cycles after it", trigger, delay));
+    @(negedge loop_clk);
+    disable fork;
+    empty_lanes();
+    clear_job_model();
+    fresh_from = piece_number;
+    table_traffic = 1'b0;
+    repeat (length - 1) @(negedge loop_clk);
+    loop_reset_request = 1'b0;
+
+    // The host's job start, well after the reset
+    repeat (60) @(negedge loop_clk);
+    start_job();
+    random_geometry();
+    right_max = 4;
+    fwd_gap = 30;
+    ready_rate = 80;
+    table_traffic = 1'b1;
+    table_rate = 5;
+    table_ready_rate = 70;
+    $display("stale window: reset of %0d cycles placed %0d cycles after a %s read, %0d reads out and %0d table words due",
+             length, delay, trigger, reads_out, table_due);
+    run_job(LANES);
+    table_drain("stale window");
+    repeat (40) @(posedge loop_clk);
+    stale_watch = 1'b0;
+
+    if (inject == "stale_answer" && fire("stale_answer")) stale_piece_writes++;
+    $display("stale window: %0d piece answers crossed for %0d reads since the reset, %0d table words for %0d fetches",
+             stale_piece_writes, stale_piece_reads, stale_table_writes, stale_table_fetches);
+    check(stale_piece_writes == stale_piece_reads, "stale answer",
+          $sformatf("%0d piece answers crossed after the loop reset for %0d reads made since", stale_piece_writes,
+                    stale_piece_reads));
+    check(stale_table_writes == 16 * stale_table_fetches, "stale answer",
+          $sformatf("%0d table words crossed after the loop reset for %0d fetches made since", stale_table_writes,
+                    stale_table_fetches));
+    expect_faults(0, 0, 0, 0, "stale window");
+  endtask
+
   // Next-stripe ring filled to the limit and past it while its reader waits
   task automatic scenario_ring_limit();
     int counts [3];
@@ -1643,6 +1782,7 @@ module tb_pending
       "loop_reset": scenario_interrupt("loop_reset");
       "sram_reset": scenario_interrupt("sram_reset");
       "ring_limit": scenario_ring_limit();
+      "stale_window": scenario_stale_window();
       "close_together": scenario_close_together();
       default: check(1'b0, "scenario", {"unknown scenario ", scenario});
     endcase
