@@ -780,8 +780,14 @@ loop_clk         Empties the dispatcher (bank back to 0, pending switch dropped,
                  fault). F_LOOP_RESET is latched while the reset lasts. A job
                  start or table switch written during the reset is lost, and
                  the last switch is delivered again only after an odd number of
-                 switches, so the host must write ``TABLE_SWITCH`` again. What
-                 the manager loses is not documented yet.
+                 switches, so the host must write ``TABLE_SWITCH`` again. The
+                 manager's SRAM side keeps running, and an answer still in
+                 flight there enters the response FIFOs after their write
+                 sides leave reset. The next job then takes an answer from
+                 before the reset, or stops fetching tables (``tb-pending-stale``
+                 fails). In this design the loop reset never comes without
+                 the sram_clk reset, which empties that side, so the fault
+                 is found only by a testbench that resets loop_clk alone.
 sram_clk         Latches F_SRAM_RESET while the reset lasts. A host table access
                  waiting for the controller ends with status 4 after 65,536
                  sys_clk cycles. What the controller and the manager lose is
