@@ -55,7 +55,8 @@ with its reason.
 | `make full-top` | bitstream of the committed seed once it meets every clock |
 | `make flash` | the field flash image, each slot compared with its source. While flow/flash/golden.txt names no golden commit, both regions hold this checkout's bitstream. Once it names one, the golden bitstream is rebuilt from that commit with its committed seed, and no image is written unless its SHA-256 matches the record |
 | `make pins-same` | the pin plan and every pin line of the constraints against release 1.1 (needs the full history) |
-| `make equiv-retimed` | yosys sequential equivalence of six retimed units against their predecessors, and the dispatch tracker and fetch side by side with their predecessors under SymbiYosys (needs the full history) |
+| `make equiv-retimed` | yosys sequential equivalence of the retimed units against their predecessors (the manager's release line commit by commit and the release 2.1 manager against release 1.0's), the dispatch tracker and fetch side by side with their predecessors, and the manager's answer room property under SymbiYosys (needs the full history) |
+| `make tb-golden-registers` | the release 2.1 control unit from f9b4e0f over RGMII at every address that release 2.2 adds (needs the full history) |
 
 The full-size targets draw placement pictures with Pillow (`python3 -m pip
 install pillow`), and a missing Pillow fails them.
@@ -201,10 +202,10 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Release rule | Met by release 2.1 (*Release run 8*, f9b4e0f: committed seed 1 and seeds 3 and 4). The aim of every clock on all four seeds is not reached: seed 2 misses loop_clk at 91.47 MHz on the dispatcher fetch's table-switch logic into the clear of its head register (8.81 ns of routing across the die) and osc_clk at 152.65 MHz on the DAC start-up's hold synchronizer, placed 65 columns from the start-up it feeds. Attempts at all four seeds, each from the reports of the run before: the framer and manager changes (*Full-size run 19*, four of four), the dispatcher cuts and serializer reset (*Full-size run 20*, two of four), the predictor's take-over and the dispatcher's hand-off register (*Full-size run 21* and *Release run 8*, three of four each), and the UDP engine and flash updater cuts (*Full-size run 23*, three of four, seed 3 missing dac_sclk at 116.13 MHz on the reorder unit's fault register into the apply stage). The misses move between the dispatcher fetch, the apply stage's fault inputs and the start-ups from seed to seed, and the committed seed stays unchanged. |
 | Interferometer framer | ifm_sclk is met on every seed of *Release run 5* (83.42 to 95.63 MHz), but seed 2 of *Full-size run 16* (de0935c) missed it at 73.67 MHz on the framer's path from the input cells through the sync compare into the frame register's synchronous reset, which synthesis had shared with the strobes placed beside the crossing at the far side of the die (11.89 ns of routing). A framer that registers the sync compares with the beat and shifts in the first beat without a zero fill reaches 172.71, 163.16 and 173.07 MHz out of context on seeds 1 to 3 (against 161.68, 155.01 and 154.37); it is not in release 2.0 and is in release 2.1. With it the full design meets ifm_sclk at 94.22 to 104.13 MHz on all four seeds of *Full-size run 17*. |
 | Manager size | Manager and SRAM controller: about 16,900 LUT sites and 49 EBRs against the 4,500 and 14 of the unit table (*Full-size run 16*), because of the on-chip next-row buffers and read-ahead. The estimates are not targets. In the placement the manager spreads over half the die. |
-| Unit OOC seeds | ``make links-ooc``, ``make lane-ooc``, ``make dispatch-ooc``, ``make control-ooc`` and ``make pending-ooc`` place on seeds 1 to 3, and ``make dac-ooc`` on seeds 1 to 4, and every unit meets its targets on every seed in *Release run 8*. The manager's loop_clk has the least to spare, 125.13 to 125.23 MHz against 125. Seed 3 of the control unit missed sram_clk at 193.8 MHz out of context on 585fbf9 (runs/control-ooc.md) and reaches 256.1 in *Release run 8*, from a different placement of the same SRAM fault crossing. The control unit was not rerun out of context on b7590d4. |
+| Unit OOC seeds | ``make links-ooc``, ``make lane-ooc``, ``make dispatch-ooc``, ``make control-ooc`` and ``make pending-ooc`` place on seeds 1 to 3, and ``make dac-ooc`` on seeds 1 to 4, and every unit meets its targets on every seed in *Release run 8*. The manager's loop_clk has the least to spare, 125.13 to 125.23 MHz against 125. Seed 3 of the control unit missed sram_clk at 193.8 MHz out of context on 585fbf9 (runs/control-ooc.md) and reaches 256.1 in *Release run 8*, from a different placement of the same SRAM fault crossing. The control unit, rerun on the sources of b7590d4, reaches sys_clk 176.9, 180.3 and 181.3 MHz on seeds 1 to 3 (*Control and capture out of context, run 2*). |
 | New assertions | All four are reached and each fails on a plant. ``tb-control-eth`` (PHY reset of 16 cycles) offers a request's first byte to the engine 30 cycles after a sys_clk reset, and an engine reset stretched to 64 cycles fails it (``planted-engine_reset_stretch``). With the production PHY reset the condition cannot occur. The same bench fills the reply FIFO to 2,029 of 2,048 bytes behind a transmitter stopped by force. ``tx_open`` alone holds the engine short of full, so the full-FIFO assertion fires only with both flags held high (``planted-reply_fill_ignored``). ``tx_room``'s age is still not proven; two simulation checks (fill count against the FIFO's level, room for the largest reply at each reply's first byte) check its effect. |
 | Reorder fault | ``make dac-smoke`` drives three bad turns (a SHOT opening, an end-marker opening, an IDLE-kind word in a turn), each of which raises F_REORDER and blanks the bad word and every later one, and checks the apply stage's input: no IDLE-kind word, and one BLANK word for the IDLE bad turn. A reorder unit that passes the IDLE word on unchanged fails it (DAC mutant row ``idle_passed``, in ``make full``). |
-| Retimed logic | ``make equiv-retimed`` proves six units equal by name pairing to what they replaced, from five cycles of agreement on (one for the manager and the predictor's take-over), so the cycles right after configuration are outside the proof, and the apply stage's multipliers enter as behavioural models. The manager is proven with its on-chip queues cut to 8 and 16 entries and its segment-1 copies tied to the signals they copy. The dispatch tracker and fetch are proven side by side from the all-zero state, the tracker under one assumption on its inputs. The predictor's take-over (5cfa235) proves against 8af5a83. Not proven are the predictor's change of 2fa7815 against 92daa56, whose accept and phase load a cycle later (a miter under ``abc pdr`` was still open after 15 minutes), the framer of 2fa7815, which differs in reset by design, and the manager's rework of release 1.1. Of that rework only b59b6f1 proved in a scratch run, while a9453a6, 4751b9a and 085f649 leave 17, 239 and 46 pairs unproven, because each keeps a register copy whose relation to the value it copies the induction cannot find (doc/verification.rst, section Equivalence of retimed units). These three were compared in scratch simulations only, with 0 differences over 2 M and 1.5 M cycles for the predictor and framer (runs/links-ooc.md) and in 110 runs with resets and job flushes for the manager (runs/pending-ooc.md). The bank write-address assertion is reached by the tb-pending run ``row_refill`` and fails there with ``planted-bank_write_place``. The response FIFO's full-flag assertion cannot fire in the manager (at most 16 reads out, at most 3 entries seen, doc/verification.rst), and ``tb-common`` reaches it. The close-and-reassign case never shows a lane given the next row's subfield in the cycle after it closes, because the dispatcher frees a lane only after the manager's closed acknowledge (8 loop_clk cycles at the least in ten generated cases), so it runs the nearest sequence the design allows. |
+| Retimed logic | ``make equiv-retimed`` proves six units equal by name pairing to what they replaced, from five cycles of agreement on (one for the manager and the predictor's take-over), so the cycles right after configuration are outside the proof, and the apply stage's multipliers enter as behavioural models. The manager is proven with its on-chip queues cut to 8 and 16 entries and its segment-1 copies tied to the signals they copy. The dispatch tracker and fetch are proven side by side from the all-zero state, the tracker under one assumption on its inputs. The predictor's take-over (5cfa235) proves against 8af5a83. Not proven are the predictor's change of 2fa7815 against 92daa56, whose accept and phase load a cycle later (a miter under ``abc pdr`` was still open after 15 minutes), the framer of 2fa7815, which differs in reset by design, and, without condition, the manager's rework of release 1.1. *Equivalence run 1* proves each commit of that rework (a9453a6, 4751b9a, b59b6f1, 085f649) and the release 2.1 manager against release 1.0's (9e9a6b3, 26,807 pairs) on the reduced manager, with each register copy paired with a wire that states what it copies. Two of these proofs, the release 2.1 manager's among them, rest on the property that no SRAM answer meets the response FIFO's late full flag (``pending_answer_room``). ``abc pdr`` left it open after 25 minutes and a bounded check is clean for 84 cycles, so ``make equiv-retimed`` fails until it is decided. No proof found a fault in the release 2.1 manager. The fetch's poison register (``dispatch_fetch_poison``) is proven side by side with 8e06d0d. The predictor's 2fa7815 change and the framer were compared in scratch simulations only, with 0 differences over 2 M and 1.5 M cycles for the predictor and framer (runs/links-ooc.md) and in 110 runs with resets and job flushes for the manager (runs/pending-ooc.md). The bank write-address assertion is reached by the tb-pending run ``row_refill`` and fails there with ``planted-bank_write_place``. The response FIFO's full-flag assertion cannot fire in the manager (at most 16 reads out, at most 3 entries seen, doc/verification.rst), and ``tb-common`` reaches it. The close-and-reassign case never shows a lane given the next row's subfield in the cycle after it closes, because the dispatcher frees a lane only after the manager's closed acknowledge (8 loop_clk cycles at the least in ten generated cases), so it runs the nearest sequence the design allows. |
 | Drift in release 1.1's CI | The board models of release 1.1 rounded every clock period to a whole picosecond, so the offsets that its CI cases set never reached the pins, and the delay-line model passed bits late once a tap exceeded the bit period. Both were fixed for release 2.0 (*Top-level long runs, run 4*), where every release 1.1 case passes with its clocks measured at the set offsets; the release 1.1 commit itself was not run with the fixed models. |
 | Routing time | A seed takes 32 to 107 minutes to route with router1 on this machine (2,419 to 6,406 s in *Release run 2*); router2 did not converge on this design (*Full-size run 6*). |
 | Largest size | ``rate_full_dense_4col_15000`` and its trapezoid variant expect 90 M at 15,000 shots, above the specification's largest size with the manager (11,010 at four columns), and reach 86.6 M. Listed as ``rate-runs`` in tests/known_misses.tsv. |
@@ -212,9 +213,13 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Read-to-write overlap | The SRAM's and our drivers can overlap by up to 0.27 ns when a write directly follows a read (tCHZ assumed); no data is lost. |
 | Assumed I/O figures | The budgets use assumed part, board and tap figures, marked in doc/io_budgets.rst; nextpnr gives 0 ps for clock trees and pad delays and has no arc from pad to input register. |
 | Floorplan | nextpnr never moves a placed cluster, and on the ECP5 every LUT with its flip-flops and every carry chain is a cluster, so a confined lane can find its window already filled by other logic and the placers search without end (*Floorplan run 2*, from the nextpnr source and a small case, which places once every block has a disjoint region). Binding the lanes' hard blocks to sites works but costs 16 MHz of loop_clk (*Floorplan run 1*), and binding the manager's RAMs costs 2 (*Floorplan run 3*), so the released flow places without a floorplan; doc/floorplan.rst shows the placement as routed. The handshakes between the loop units are now registered, which was the condition for trying the floorplan again, and it has not been tried since. |
-| Netlist smoke test | ``make tb-top-netlist`` runs ``top_interior`` and ``top_trap_corner`` on a netlist synthesized with the testbench's link training and PHY reset settings. ``make tb-top-netlist-production`` runs ``top_interior`` on the netlist the release packs, with the production settings, waits out the 2^21-cycle PHY reset and checks its length (*Release run 8*: pass, 16.8 ms simulated in 2,822 s). Only that case runs on the production netlist, a changed expected word has not been tried on it, and its build compiles at -O1 to keep it under an hour. Both runs are two-state and without delays. |
+| Netlist smoke test | ``make tb-top-netlist`` runs ``top_interior`` and ``top_trap_corner`` on a netlist synthesized with the testbench's link training and PHY reset settings. ``make tb-top-netlist-production`` runs ``top_interior`` on the netlist the release packs, with the production settings, waits out the 2^21-cycle PHY reset and checks its length (*Release run 8*: pass, 16.8 ms simulated in 2,822 s). Only that case runs on the production netlist, beside a planted copy with one expected word changed that must fail on that word alone, and its build compiles at -O1 to keep it under an hour. Both runs are two-state and without delays. |
 | Long runs | The nominal mix leaves the SRAM almost idle with this manager, so only the ring cases load it. |
 | Reference drift | The PLL model follows the reference with a 16-period frequency window and its own phase term (about 1 MHz). These are the project's choice, not PLL_LR's loop figures, and no jitter beyond picosecond rounding is modelled. Every case checks each PLL output against ref_clk per 4.096 µs window (1 ppm) and against ``ref_ppm`` over the run (*Top-level long runs, run 5*). The PLL outputs now hold a fixed phase to one another, so crossings between them no longer slip, and only the link clocks drift against them. The netlist runs have not been made with this check. |
+| Boot confirm | The boot time-out (106.8e9 osc_clk cycles, 10.0 to 13.5 minutes over the oscillator's assumed range) rests on a host budget of 5 minutes from power-on to the confirm, which is an assumption of this design, not a customer figure. A field update reaches a new release through the golden image and the second copy, so it takes two reconfigurations, and an unreachable release loaded from the copy falls back only after two time-outs. The device following a boot address is not simulated. A key written after the time-out is not tested, and the late edge of the time-out is shown only against a counter that never expires. |
+| Link state registers | The cases assume that every training pass succeeds, bound a shot slip's frame errors to 4 to 6 and STAGE_AGE to 1 µs of slack, count IFM_SAMPLES at the receiver's crossing input, and stop the DAC clock by forcing the start-up's hold. The first BLANK word after an interferometer reset is blanked by F_IFM_RESET as well, so the case cannot tell the age check from it, and the age saturating after a long stop is not simulated. A count event that meets a clear lands on one side of it, not in a fixed cycle. The link plants and the release 2.1 register bench need a whole-design build or the history and run in the full set only. |
+| Loop reset alone | A reset of loop_clk alone lets answers of SRAM reads still in flight enter the manager's response FIFOs after they leave reset, so the next job takes an answer from before the reset or stops fetching tables (``tb-pending-stale``, a listed known miss). The release 2.1 manager has the same behaviour. On the board the loop reset never comes without the sram_clk reset, which empties the SRAM side, so only a testbench reaches it. Not fixed in this line. |
+| Unit sizes | With the link state unit, capture and link state take 4,266 LUT sites against the 2,000 of the unit table, and the control unit 4,650 against 4,500 (*Full-size run 24*, *Control and capture out of context, run 2*). The estimates are not targets. |
 | Protocol model size | The queue model runs at two forwarded pieces per job, and the pipeline model's host-write variant at two ring pieces, to stay under five minutes (doc/protocol.rst). |
 | MDIO reset | A reset during the high phase of MDC cuts that pulse below 160 ns; documented, not tested. |
 | Flash fallback | The device's own fallback to the golden image is cited from the Lattice dual-boot technical note, not from the sysCONFIG guide's section, and is not simulated. The installed ecpmulti needs an image after the golden one, so the update image is stored twice. Release 2.1 is the golden image, and a new board carries it in both regions. A later ``make flash`` refuses a golden rebuild whose SHA-256 differs from flow/flash/golden.txt, which a tool upgrade can cause, and no bitstream is committed, so the recorded yosys, nextpnr-ecp5 and ecppack must stay installable. The first rebuild of the golden bitstream from f9b4e0f (*Golden rebuild 1*) gave the recorded SHA-256 with the same tools. |
