@@ -462,8 +462,9 @@ current line.
        start against the closed acknowledge below. The dispatcher frees a
        lane only after that acknowledge, so the one-cycle form of the case
        never occurs (8 cycles at the least). The manager rework of release
-       1.1 is not proven. Its proof on the release 2.1 manager is planned
-       under row V1.
+       1.1 is proven commit by commit and as a whole on the release 2.1
+       manager (row V1), on condition of the answer room property, which
+       is still undecided.
      - partly covered
    * - U4
      - At a later release the golden region is rebuilt from the release
@@ -539,12 +540,19 @@ every row is open, and its covered-by column names the planned test or run.
        so if the proof fails, the corrected release becomes the golden
        image and the golden record moves, with the reason given in the
        specification and the README.
-     - Planned: ``make equiv-retimed`` on the release 2.1 manager with the
-       rework of release 1.1 (a9453a6, 4751b9a and 085f649), each register
-       copy's relation stated as an assertion and proven with the
-       equivalence, or the pipeline model rerun with those stages. Each
-       proof must fail on its fault in ``tests/cases/equiv_plants.txt``.
-     - open
+     - ``make equiv-retimed`` (*Equivalence run 1*): each commit of the
+       rework (a9453a6, 4751b9a, b59b6f1, 085f649) and the release 2.1
+       manager against release 1.0's (9e9a6b3) are proven on the reduced
+       manager, each register copy paired with a wire that states what it
+       copies, and each proof fails on its planted fault. The release 2.1
+       proof and the one of 4751b9a rest on ``pending_answer_room`` (no
+       SRAM answer meets the response FIFO's late full flag), which
+       ``abc pdr`` has not decided, so the target fails until it is. No
+       proof found a fault, so the golden record stays. A loop reset alone
+       was found by reasoning to hand the next job a stale SRAM answer
+       (``tb-pending-stale``), which the board cannot apply, since its loop
+       and SRAM resets come together.
+     - partly covered
    * - V2
      - Release 2.2 loads with a good CRC, but its register bus does not
        answer on the board, because of RGMII timing in the new placement
