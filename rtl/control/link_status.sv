@@ -411,10 +411,11 @@ module link_status
     end
   end
 
+  // The slot copies load in every cycle and only the answer register waits
+  // for the strobe. With the strobe as their enable, the engine's window
+  // decode ran across the die into 20 enables and missed sys_clk.
   for (genvar part = 0; part < 4; part++) begin : g_read
-    (* keep *) always_ff @(posedge sys_clk) begin
-      if (reg_read) read_slot[part] <= reg_address;
-    end
+    (* keep *) always_ff @(posedge sys_clk) read_slot[part] <= reg_address;
 
     assign read_value[part] = register_value[read_slot[part]];
   end
