@@ -30,19 +30,27 @@ module watchdog #(
   always_ff @(posedge sys_clk)  sys_beat <= sys_beat + 1'b1;
   always_ff @(posedge dac_sclk) dac_beat <= dac_beat + 1'b1;
 
+  // Local reset copy
+  // osc_reset comes from the start-ups at the far edge of the die, and its
+  // route into the silence counters' clears missed osc_clk on two seeds of
+  // Release run 9, so the watchdog takes it one cycle later from a copy.
+  (* keep *) logic reset_local = 1'b1;
+
+  always_ff @(posedge osc_clk) reset_local <= osc_reset;
+
   // Sampling in osc_clk
   logic sys_beat_sync;
   logic dac_beat_sync;
   logic locked_sync;
 
   sync_bit #(.STAGES(2)) sync_sys_beat (
-    .clk(osc_clk), .reset(osc_reset), .d(sys_beat[1]), .q(sys_beat_sync)
+    .clk(osc_clk), .reset(reset_local), .d(sys_beat[1]), .q(sys_beat_sync)
   );
   sync_bit #(.STAGES(2)) sync_dac_beat (
-    .clk(osc_clk), .reset(osc_reset), .d(dac_beat[1]), .q(dac_beat_sync)
+    .clk(osc_clk), .reset(reset_local), .d(dac_beat[1]), .q(dac_beat_sync)
   );
   sync_bit #(.STAGES(2)) sync_locked (
-    .clk(osc_clk), .reset(osc_reset), .d(pll_locked), .q(locked_sync)
+    .clk(osc_clk), .reset(reset_local), .d(pll_locked), .q(locked_sync)
   );
 
   localparam int SILENT_W = $clog2(SILENT_LIMIT + 1);
@@ -64,7 +72,7 @@ module watchdog #(
   assign bad         = sys_stopped || dac_stopped || lock_lost;
 
   always_ff @(posedge osc_clk) begin
-    if (osc_reset) begin
+    if (reset_local) begin
       sys_beat_seen <= 1'b0;
       dac_beat_seen <= 1'b0;
       sys_silent    <= '0;
