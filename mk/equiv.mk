@@ -187,15 +187,18 @@ EQUIV_dispatch_fetch_poison_FILES := rtl/common/fsc_pkg.sv
 
 # Assertions proven on one unit in a harness. The manager's answer room is
 # proven with the answer timing of zbt_ctrl and with its choice of operation
-# left free, which keeps the proof to the request and answer paths.
+# left free, which keeps the proof to the request and answer paths. Its
+# lemma groups are proven one per run by k-induction (group:depth), each
+# with the groups below it assumed.
 EQUIV_pending_answer_room_COMMIT := f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6
 EQUIV_pending_answer_room_HARNESS := flow/equiv/pending_answer_room.sv
 EQUIV_pending_answer_room_FILES := $(EQUIV_MANAGER_FILES)
 EQUIV_pending_answer_room_REDUCE := $(EQUIV_pending_REDUCE)
 EQUIV_pending_answer_room_CUTS := $(addprefix manager.,write_want refill_want row_want stripe_want \
   right_stripe spill_full stripe_full ring_full top_ring_full)
+EQUIV_pending_answer_room_STEPS := 1:1 2:1 3:1 4:4
 
-property_run = EQUIV_REDUCE='$(EQUIV_$(2)_REDUCE)' EQUIV_CUTS='$(EQUIV_$(2)_CUTS)' \
+property_run = EQUIV_REDUCE='$(EQUIV_$(2)_REDUCE)' EQUIV_CUTS='$(EQUIV_$(2)_CUTS)' EQUIV_STEPS='$(EQUIV_$(2)_STEPS)' \
   flow/equiv/property.sh $(1) $(2) $(EQUIV_$(2)_COMMIT) $(EQUIV_$(2)_HARNESS) "$(EQUIV_$(2)_FILES)"
 
 pair_run = flow/equiv/pair.sh $(1) $(2) $(EQUIV_$(2)_COMMIT) $(EQUIV_$(2)_FILE) $(or $(EQUIV_$(2)_MODULE),$(2)) \

@@ -56,25 +56,16 @@ top=$(basename "$harness" .sv)
 # they give become free inputs rather than constants. Logic outside the
 # input cone of the assertions is deleted at gate level, because abc keeps
 # flip-flops that only feed themselves.
-# A planted fault is looked for with a bounded check, which finds a deep
-# failing trace sooner than pdr does
-mode="mode prove"
-engine="abc pdr"
-if [ -n "$plant_file" ]; then
-  mode="mode bmc
-depth ${EQUIV_PLANT_DEPTH:-80}"
-  engine="smtbmc yices"
-fi
-
-cat > "$dir/property.sby" <<SBY
+write_sby() {
+  cat > "$dir/$1.sby" <<SBY
 [options]
-$mode
+$2
 
 [engines]
-$engine
+$3
 
 [script]
-read_slang --top $top $sources $(basename "$harness")
+read_slang $4 --top $top $sources $(basename "$harness")
 prep -flatten -top $top
 memory_map
 opt_clean
@@ -94,16 +85,49 @@ opt_clean
 [files]
 $(for file in $sources $(basename "$harness"); do echo "$file"; done)
 SBY
+}
+
+# A planted fault is looked for with a bounded check, which finds a deep
+# failing trace sooner than a proof does. A harness with lemma groups
+# (EQUIV_STEPS="GROUP:DEPTH ...") is proven one group per run by k-induction,
+# the runs side by side; otherwise its assertions go to abc pdr together.
+if [ -n "$plant_file" ]; then
+  runs="property"
+  write_sby property "mode bmc
+depth ${EQUIV_PLANT_DEPTH:-80}" "smtbmc yices" "-D PROPERTY_BOUNDED"
+elif [ -n "${EQUIV_STEPS:-}" ]; then
+  runs=""
+  for step in $EQUIV_STEPS; do
+    runs="$runs step${step%%:*}"
+    write_sby "step${step%%:*}" "mode prove
+depth ${step#*:}" "smtbmc yices" "-D PROPERTY_STEP=${step%%:*}"
+  done
+else
+  runs="property"
+  write_sby property "mode prove" "abc pdr" ""
+fi
 
 start=$(date +%s)
-status=0
-(cd "$dir" && timeout "${EQUIV_TIMEOUT:-3600}" sby -f property.sby > sby.log 2>&1) || status=$?
+for run in $runs; do
+  (cd "$dir" && timeout "${EQUIV_TIMEOUT:-3600}" sby -f "$run.sby" > "$run.log" 2>&1) &
+done
+wait || true
 seconds=$(( $(date +%s) - start ))
 
-if [ "$status" -eq 0 ] && grep -q 'DONE (PASS, rc=0)' "$dir/sby.log"; then
-  echo "property $name: proven on $commit in $seconds s ($engine, every assertion of $top)"
+status=0
+for run in $runs; do
+  if grep -q 'DONE (PASS, rc=0)' "$dir/$run.log"; then
+    echo "property $name: $run proven on $commit ($(grep -o 'Elapsed clock time.*' "$dir/$run.log" | tail -n 1))"
+  else
+    echo "property $name: $run NOT proven on $commit ($dir/$run.log)"
+    grep -E 'failed assertion|DONE|ERROR' "$dir/$run.log" | head -n 4 || echo "no verdict line"
+    status=1
+  fi
+done
+
+if [ "$status" -eq 0 ]; then
+  echo "property $name: proven on $commit in $seconds s (every assertion of $top)"
   exit 0
 fi
-echo "property $name: NOT proven on $commit in $seconds s ($dir/sby.log)"
-grep -E 'failed assertion|DONE|ERROR' "$dir/sby.log" | head -n 4 || echo "no verdict line"
+echo "property $name: NOT proven on $commit in $seconds s"
 exit 1
