@@ -2195,7 +2195,8 @@ that:
   write side would then see 15 entries.
 
 So the flag never falls in the manager, and a fault in it would stay hidden
-there. ``tb-common`` fills a FIFO with the same depth, ``READY_STAGE`` and
+there. For the reduced manager on one clock this is proven in *The answer
+room* below. ``tb-common`` fills a FIFO with the same depth, ``READY_STAGE`` and
 the testbench's SRAM and loop clock periods to full, which reaches the
 assertion.
 
@@ -2486,36 +2487,99 @@ The answer room
 ^^^^^^^^^^^^^^^
 
 ``pending_answer_room`` (``make equiv-property-pending_answer_room``,
-``flow/equiv/property.sh``) proves with SymbiYosys and ``abc pdr`` that the
-release 2.1 manager never writes an answer into its response FIFO while the
-FIFO's flag reads full, and never while the compare of releases 1.0 and
-a9453a6 (with the read pointer of the synchronizer's second stage) would
-read full. Together with the cut above this makes ``pending_lanes`` and
-``pending_release`` hold for the managers as built. The harness
-(``flow/equiv/pending_answer_room.sv``) runs the reduced manager on one
-clock and gives it the answer timing of ``zbt_ctrl``: a piece word may be
-granted in any cycle outside ``sram_reset``, a read is answered seven
-cycles after its grant, and ``sram_reset`` drops the answers in flight.
-Every other input is free, and so are the manager's choice inputs (the
-wants of each queue and the ring, spill, stripe and top ring full flags,
-as cut points), which only adds behaviour and leaves the request, tag,
-credit and answer paths to the proof. Every flip-flop starts at zero.
+``flow/equiv/property.sh``) proves that the release 2.1 manager never writes
+an answer into its response FIFO while the FIFO's flag reads full, and
+never while the compare of releases 1.0 and a9453a6 (with the read pointer
+of the synchronizer's second stage) would read full. Together with the cut
+above this makes ``pending_lanes`` and ``pending_release`` hold for the
+managers as built. The harness (``flow/equiv/pending_answer_room.sv``) runs
+the reduced manager on one clock and gives it the answer timing of
+``zbt_ctrl``: a piece word may be granted in any cycle outside
+``sram_reset``, a read is answered seven cycles after its grant, and
+``sram_reset`` drops the answers in flight. Every other input is free, and
+so are the manager's choice inputs (the wants of each queue and the ring,
+spill, stripe and top ring full flags, as cut points), which only adds
+behaviour and leaves the request, tag, credit and answer paths to the
+proof. The two resets are free of each other as well, although ``fsc_top``
+asserts them together from the PLL hold. Every flip-flop starts at zero.
 
-In *Equivalence run 1* this proof was not decided. ``abc pdr`` on the
-reduced manager, whose assertion cone holds 190 flip-flops once the choice
-inputs are cut, was still open after 25 minutes, and a bounded check of the
-same harness (``smtbmc`` with yices) found no failing trace in the first 84
-cycles from the all-zero state, which is not a proof. The target therefore
-fails on it (``property.sh`` allows it an hour), and ``pending_lanes`` and
-``pending_release`` hold only for a response FIFO that never drops an
-answer. The reasons it should hold are those given for the response
-FIFO's full flag in *Assertions reached by directed runs*, and they are
-checked in simulation only.
+The property is not inductive on its own. A state with a nearly full FIFO
+and no reads counted can only be ruled out by counting along the whole read
+path, which ``abc pdr`` did not find in 25 minutes. We state that count as
+lemmas in the harness, in three groups, and the answer room is group 4. The
+target proves each group in a run of its own by k-induction (SymbiYosys,
+``smtbmc`` with yices), with the groups below it assumed and the groups
+above it left out (``PROPERTY_STEP``). No group is assumed in the run that
+proves it, so the four runs together prove every lemma and the answer room
+for every input sequence from the all-zero state. The four runs go side by
+side (``EQUIV_pending_answer_room_STEPS`` gives each group its depth), and
+every one must end in a pass.
+
+===== ========================================================== ===== ======
+Group Lemmas                                                     Depth Time
+===== ========================================================== ===== ======
+1     The reset synchronizers of both crossing FIFOs agree, and  1     20 s
+      the SRAM reset's synchronizer and ``lost`` come only with
+      a crossing reset, which leaves every pointer at zero. Each
+      copy of a crossing FIFO's pointer lags it by at most a
+      step per stage and never passes it. A request FIFO entry
+      holds a request exactly when it lies between the
+      pointers. ``word_third`` and ``assembly_index`` stay in
+      step, a stage or request register holds a read exactly
+      when it carries a tag, and the registered full flag
+      agrees with the pointers from the second cycle on.
+2     ``reads_out`` equals the tags waiting plus ``drop_count``, 1     20 s
+      and the tag FIFO never overflows. The reads counted and
+      those in the selection, stage and request registers are
+      at most 16, and at most 15 while ``read_credit`` is set.
+3     The answers owed, in SRAM words, are at most three words   1     90 s
+      per read counted plus 20.
+4     At most two answers held in the response FIFO have a tag   4     21 s
+      or a drop waiting for them, and the answer room itself.
+===== ========================================================== ===== ======
+
+The times are those of *Equivalence run 2*, and the whole target took 91 s
+there with the four runs side by side. The answers owed in group 3 are
+three words for each read in the request FIFO and the next-request
+register, the words still to come from the word registers, head buffer and
+SRAM, the words in the assembly, and three for the answer register and for
+each entry of the response FIFO. With group 4 at depth 2 the induction
+fails, and a bound of one held answer is not inductive at depth 4.
+
+The lemmas say why the FIFO keeps its room. Group 2 is the credit argument
+of *Assertions reached by directed runs*: a choice reaches ``reads_out``
+four cycles later, so at most five reads are missing from the count that a
+credit is taken from, and at most 11 + 5 = 16 reads are out. That is the tag
+FIFO's depth, so no tag is lost and every answer taken is matched with a
+tag or a drop. Group 3 bounds the answers that no read counts. In normal
+operation there are none, but a loop reset alone clears ``reads_out`` and
+both crossing FIFOs while the SRAM side goes on, and the words that it
+still holds (at most 3 in the next-request register, 3 in the word
+registers, 2 in the head buffer, 7 in the SRAM, 2 in the assembly and 3 in
+the answer register) come back as up to six answers without a tag. An
+answer that has a tag or a drop waiting is taken a few cycles after it is
+written, and answers are written at most once every three cycles, which
+group 4 states as at most two such answers held. The FIFO therefore holds
+at most 6 + 2 = 8 answers, and since the write side's copy of the read
+pointer lags by at most three steps (group 1), its flag sees at most 11 of
+the 16 entries. This figure follows from the lemmas and was not proven on
+its own.
+
+An answer left by a loop reset alone is not dropped by the next job start,
+because ``drop_count`` is loaded from ``reads_out``, and it is taken
+against the tag of a later read. A cover run of the harness, outside the target,
+reached such an answer at the head of the FIFO with no read counted in 25
+cycles from the all-zero state.
+``fsc_top`` never resets the loop domain without the SRAM domain, since
+both resets come from the PLL hold, so this does not happen in the design.
 
 Planted faults of these proofs, each run once by ``make
 equiv-planted-UNIT`` in *Equivalence run 1*. A planted fault of the answer
-room is looked for with a bounded check (``smtbmc`` with yices, 80 cycles),
-because ``pdr`` finds a deep failing trace much later.
+room is looked for with a bounded check of group 4 alone (``smtbmc`` with
+yices, 80 cycles, ``PROPERTY_BOUNDED``), which finds a deep failing trace
+sooner than a proof does. In *Equivalence run 2* it failed at the same step
+in 23 s, and the group 1 run of the proof fails on it too, because the flag
+lemma is no longer inductive.
 
 =================== ================================================ ===================================
 Unit                Planted fault                                    Result

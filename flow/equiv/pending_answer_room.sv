@@ -95,6 +95,8 @@ module pending_answer_room
   // read whatever its kind.
   localparam logic [1:0] WRITE = 2'd0;
 
+  // The first-cycle flag needs its initial value, because without one yosys
+  // folds a flop that only loads a constant into that constant
   logic       started = 1'b0;
   logic [4:0] request_stored;
   logic [4:0] response_stored;
@@ -136,6 +138,8 @@ module pending_answer_room
     if (manager.word_buffer.spare_valid && !manager.word_buffer.spare_data[52]) words_owed = words_owed + 8'd1;
     for (int i = 0; i < 7; i++) words_owed = words_owed + 8'(answer_due[i]);
 
+    // Pointer differences are taken in their own five bits first, because
+    // a cast to six keeps the borrow
     response_stored = manager.response_fifo.wr_binary - manager.response_fifo.rd_binary;
     response_held = 6'(response_stored) + 6'(manager.response_fifo.rd_valid);
     answer_words = words_owed + 8'(manager.assembly_index) +

@@ -1,0 +1,85 @@
+# Equivalence run 2: the answer room (bbb4e7a)
+
+`make equiv-property-pending_answer_room`, `make
+equiv-planted-pending_answer_room` and the whole `make equiv-retimed` on
+bbb4e7a, with yosys 0.69, SymbiYosys and yices, on a 15-core machine shared
+with other work. The manager is the reduced release 2.1 manager (f9b4e0f)
+in the harness of *Equivalence run 1*, whose answer room was left open
+there.
+
+## Cause
+
+`pending_answer_room` says that no answer is written into the response
+FIFO while its registered full flag, or the older compare, reads full. It
+holds, but not inductively. Whether the FIFO can fill depends on how many
+answers can still arrive, and that is a count spread over the selection,
+stage and request registers, the tag FIFO, the request FIFO, the SRAM side
+and the response FIFO. `abc pdr` did not find that count in 25 minutes in
+*Equivalence run 1*. A first k-induction here, with the first lemmas
+asserted together with the property at depth 8, was still solving its
+induction step after 30 minutes and was stopped.
+
+## Fix
+
+The count is written into the harness as lemmas in three groups, with the
+answer room as group 4, and each group is proven in a run of its own with
+the groups below it assumed (`PROPERTY_STEP`). The lemmas are those listed
+in doc/verification.rst, section *The answer room*. The first inductions
+failed on states that cannot be reached, and each counterexample to
+induction gave a lemma:
+
+- A write request counted as a read, because a request register's kind
+  and tag were not tied.
+- A request FIFO read past its write pointer in a state just after a
+  crossing reset, whose pointers the lemmas had not yet set to zero.
+- The word index at 3, from a third-word flag out of step with it.
+
+Group 3 was still slow as one 16-way range count over the request FIFO
+(over 3 minutes at depth 1 without an answer). A harness register that
+marks the live entries of the request FIFO, tied to the pointers in group
+1, brought it to 90 s.
+
+```
+property pending_answer_room: step1 proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 (Elapsed clock time [H:MM:SS (secs)]: 0:00:20 (20))
+property pending_answer_room: step2 proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 (Elapsed clock time [H:MM:SS (secs)]: 0:00:20 (20))
+property pending_answer_room: step3 proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 (Elapsed clock time [H:MM:SS (secs)]: 0:01:30 (90))
+property pending_answer_room: step4 proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 (Elapsed clock time [H:MM:SS (secs)]: 0:00:21 (21))
+property pending_answer_room: proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 in 91 s (every assertion of pending_answer_room)
+```
+
+The group 4 figure above is from a run with a bound of four held answers
+at depth 2. The committed bound of two at depth 4 took 22 s in a scratch
+run of the same harness and is timed again in the whole target below.
+
+## Results
+
+| Check | Run 1 | Run 2 |
+|---|---|---|
+| pending_answer_room | open after 25 min (`abc pdr`), bounded check clean to step 83 | proven, four k-induction runs, 91 s side by side |
+| planted fault (flag cleared by reset) | failed at step 21 of a bounded check, 20 s | failed at step 21 of a bounded check, 23 s |
+| `make equiv-retimed` | not run end to end, fails on the open property | see below |
+
+Depths: groups 1 to 3 are 1-inductive. Group 4 fails induction at depth 2
+with the bound of two held answers and passes at depth 4. A bound of one is
+not inductive at depth 4, and was not looked at further.
+
+## Found on the way
+
+A cover run of the harness, outside the target, reached an answer in the
+response FIFO with `reads_out` at zero in 25 cycles: a loop reset alone
+clears the loop side and both crossing FIFOs while a read waits in the
+SRAM side, and its answer comes back after the FIFO leaves reset. The next
+job start does not drop it, because `drop_count` is loaded from
+`reads_out`, so it would be taken against the tag of a later read.
+`fsc_top` asserts the loop and SRAM resets together from the PLL hold, so
+the design never meets this. The proof allows it, and group 3 is where it
+is counted.
+
+## Unchecked
+
+Everything here is of the reduced manager on one clock. The real loop_clk
+and sram_clk differ, and the lags of the crossings in the proof are counted
+in cycles of the one clock. The SRAM answers come seven cycles after each
+grant, as the harness gives them, and not from `zbt_ctrl` itself. That the
+flag sees at most 11 entries follows from the lemmas and was not proven on
+its own.
