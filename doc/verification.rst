@@ -2503,9 +2503,9 @@ behaviour and leaves the request, tag, credit and answer paths to the
 proof. The two resets are free of each other as well, although ``fsc_top``
 asserts them together from the PLL hold. Every flip-flop starts at zero.
 
-The property is not inductive on its own. A state with a nearly full FIFO
-and no reads counted can only be ruled out by counting along the whole read
-path, which ``abc pdr`` did not find in 25 minutes. We state that count as
+The property is not inductive on its own. A full FIFO can only be ruled
+out by counting along the whole read path, which ``abc pdr`` did not find
+in 25 minutes in *Equivalence run 1*. We state that count as
 lemmas in the harness, in three groups, and the answer room is group 4. The
 target proves each group in a run of its own by k-induction (SymbiYosys,
 ``smtbmc`` with yices), with the groups below it assumed and the groups
@@ -2518,7 +2518,7 @@ every one must end in a pass.
 ===== ========================================================== ===== ======
 Group Lemmas                                                     Depth Time
 ===== ========================================================== ===== ======
-1     The reset synchronizers of both crossing FIFOs agree, and  1     20 s
+1     The reset synchronizers of both crossing FIFOs agree, and  1     26 s
       the SRAM reset's synchronizer and ``lost`` come only with
       a crossing reset, which leaves every pointer at zero. Each
       copy of a crossing FIFO's pointer lags it by at most a
@@ -2528,23 +2528,23 @@ Group Lemmas                                                     Depth Time
       step, a stage or request register holds a read exactly
       when it carries a tag, and the registered full flag
       agrees with the pointers from the second cycle on.
-2     ``reads_out`` equals the tags waiting plus ``drop_count``, 1     20 s
+2     ``reads_out`` equals the tags waiting plus ``drop_count``, 1     25 s
       and the tag FIFO never overflows. The reads counted and
       those in the selection, stage and request registers are
       at most 16, and at most 15 while ``read_credit`` is set.
-3     The answers owed, in SRAM words, are at most three words   1     90 s
+3     The answers owed, in SRAM words, are at most three words   1     108 s
       per read counted plus 20.
-4     At most two answers held in the response FIFO have a tag   4     21 s
+4     At most two answers held in the response FIFO have a tag   4     29 s
       or a drop waiting for them, and the answer room itself.
 ===== ========================================================== ===== ======
 
-The times are those of *Equivalence run 2*, and the whole target took 91 s
-there with the four runs side by side. The answers owed in group 3 are
+The times are those of ``make equiv-retimed`` in *Equivalence run 2*, where
+the whole target took 109 s with the four runs side by side. The answers owed in group 3 are
 three words for each read in the request FIFO and the next-request
 register, the words still to come from the word registers, head buffer and
 SRAM, the words in the assembly, and three for the answer register and for
-each entry of the response FIFO. With group 4 at depth 2 the induction
-fails, and a bound of one held answer is not inductive at depth 4.
+each entry of the response FIFO. In scratch runs group 4 failed induction
+at depth 2, and a bound of one held answer was not inductive at depth 4.
 
 The lemmas say why the FIFO keeps its room. Group 2 is the credit argument
 of *Assertions reached by directed runs*: a choice reaches ``reads_out``
@@ -2567,19 +2567,19 @@ its own.
 
 An answer left by a loop reset alone is not dropped by the next job start,
 because ``drop_count`` is loaded from ``reads_out``, and it is taken
-against the tag of a later read. A cover run of the harness, outside the target,
-reached such an answer at the head of the FIFO with no read counted in 25
-cycles from the all-zero state.
-``fsc_top`` never resets the loop domain without the SRAM domain, since
-both resets come from the PLL hold, so this does not happen in the design.
+against the tag of a later read. A cover run of the harness, outside the
+target, reached such an answer at the head of the FIFO with no read counted
+in 25 cycles from the all-zero state. ``fsc_top`` never resets the loop
+domain without the SRAM domain, since both resets come from the PLL hold,
+so this does not happen in the design.
 
 Planted faults of these proofs, each run once by ``make
 equiv-planted-UNIT`` in *Equivalence run 1*. A planted fault of the answer
 room is looked for with a bounded check of group 4 alone (``smtbmc`` with
 yices, 80 cycles, ``PROPERTY_BOUNDED``), which finds a deep failing trace
 sooner than a proof does. In *Equivalence run 2* it failed at the same step
-in 23 s, and the group 1 run of the proof fails on it too, because the flag
-lemma is no longer inductive.
+in 23 s. In a scratch run the group 1 run of the proof failed on it too,
+because the flag lemma is no longer inductive.
 
 =================== ================================================ ===================================
 Unit                Planted fault                                    Result

@@ -1,11 +1,12 @@
-# Equivalence run 2: the answer room (bbb4e7a)
+# Equivalence run 2: the answer room (8d50948)
 
-`make equiv-property-pending_answer_room`, `make
-equiv-planted-pending_answer_room` and the whole `make equiv-retimed` on
-bbb4e7a, with yosys 0.69, SymbiYosys and yices, on a 15-core machine shared
-with other work. The manager is the reduced release 2.1 manager (f9b4e0f)
-in the harness of *Equivalence run 1*, whose answer room was left open
-there.
+The whole `make equiv-retimed` on 8d50948, whose harness differs from
+bbb4e7a in comments only, and before it scratch runs of the harness and
+`make equiv-property-pending_answer_room` on its first form (a bound of
+four held answers, group 4 at depth 2). Yosys 0.69, SymbiYosys and yices
+ran on a 15-core machine shared with other work. The manager is the
+reduced release 2.1 manager (f9b4e0f) in the harness of *Equivalence run
+1*, whose answer room was left open there.
 
 ## Cause
 
@@ -37,31 +38,30 @@ induction gave a lemma:
 Group 3 was still slow as one 16-way range count over the request FIFO
 (over 3 minutes at depth 1 without an answer). A harness register that
 marks the live entries of the request FIFO, tied to the pointers in group
-1, brought it to 90 s.
+1, brought it to 90 s in its first run.
+
+From the whole `make equiv-retimed` below:
 
 ```
-property pending_answer_room: step1 proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 (Elapsed clock time [H:MM:SS (secs)]: 0:00:20 (20))
-property pending_answer_room: step2 proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 (Elapsed clock time [H:MM:SS (secs)]: 0:00:20 (20))
-property pending_answer_room: step3 proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 (Elapsed clock time [H:MM:SS (secs)]: 0:01:30 (90))
-property pending_answer_room: step4 proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 (Elapsed clock time [H:MM:SS (secs)]: 0:00:21 (21))
-property pending_answer_room: proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 in 91 s (every assertion of pending_answer_room)
+property pending_answer_room: step1 proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 (Elapsed clock time [H:MM:SS (secs)]: 0:00:26 (26))
+property pending_answer_room: step2 proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 (Elapsed clock time [H:MM:SS (secs)]: 0:00:25 (25))
+property pending_answer_room: step3 proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 (Elapsed clock time [H:MM:SS (secs)]: 0:01:48 (108))
+property pending_answer_room: step4 proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 (Elapsed clock time [H:MM:SS (secs)]: 0:00:29 (29))
+property pending_answer_room: proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 in 109 s (every assertion of pending_answer_room)
 ```
-
-The group 4 figure above is from a run with a bound of four held answers
-at depth 2. The committed bound of two at depth 4 took 22 s in a scratch
-run of the same harness and is timed again in the whole target below.
 
 ## Results
 
 | Check | Run 1 | Run 2 |
 |---|---|---|
-| pending_answer_room | open after 25 min (`abc pdr`), bounded check clean to step 83 | proven, four k-induction runs, 91 s side by side |
+| pending_answer_room | open after 25 min (`abc pdr`), bounded check clean to step 83 | proven, four k-induction runs, 109 s side by side |
 | planted fault (flag cleared by reset) | failed at step 21 of a bounded check, 20 s | failed at step 21 of a bounded check, 23 s |
 | `make equiv-retimed` | not run end to end, fails on the open property | see below |
 
-Depths: groups 1 to 3 are 1-inductive. Group 4 fails induction at depth 2
-with the bound of two held answers and passes at depth 4. A bound of one is
-not inductive at depth 4, and was not looked at further.
+Depths: groups 1 to 3 are 1-inductive. In scratch runs group 4 failed
+induction at depth 2 with the bound of two held answers and passed at
+depth 4, and a bound of one was not inductive at depth 4 and was not looked
+at further.
 
 ## Found on the way
 
