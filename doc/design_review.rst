@@ -463,9 +463,8 @@ current line.
        lane only after that acknowledge, so the one-cycle form of the case
        never occurs (8 cycles at the least). The manager rework of release
        1.1 is proven commit by commit and as a whole on the release 2.1
-       manager (row V1), on condition of the answer room property, which
-       is still undecided.
-     - partly covered
+       manager (row V1), on the reduced manager.
+     - covered
    * - U4
      - At a later release the golden region is rebuilt from the release
        2.1 commit. Another tool version, or another netlist order, places
@@ -546,13 +545,13 @@ every row is open, and its covered-by column names the planned test or run.
        manager, each register copy paired with a wire that states what it
        copies, and each proof fails on its planted fault. The release 2.1
        proof and the one of 4751b9a rest on ``pending_answer_room`` (no
-       SRAM answer meets the response FIFO's late full flag), which
-       ``abc pdr`` has not decided, so the target fails until it is. No
-       proof found a fault, so the golden record stays. A loop reset alone
+       SRAM answer meets the response FIFO's late full flag), proven by
+       k-induction with its lemmas in *Equivalence run 2*. No proof found
+       a fault, so the golden record stays. A loop reset alone
        was found by reasoning to hand the next job a stale SRAM answer
        (``tb-pending-stale``), which the board cannot apply, since its loop
        and SRAM resets come together.
-     - partly covered
+     - covered
    * - V2
      - Release 2.2 loads with a good CRC, but its register bus does not
        answer on the board, because of RGMII timing in the new placement

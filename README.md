@@ -205,7 +205,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Unit OOC seeds | ``make links-ooc``, ``make lane-ooc``, ``make dispatch-ooc``, ``make control-ooc`` and ``make pending-ooc`` place on seeds 1 to 3, and ``make dac-ooc`` on seeds 1 to 4, and every unit meets its targets on every seed in *Release run 8*. The manager's loop_clk has the least to spare, 125.13 to 125.23 MHz against 125. Seed 3 of the control unit missed sram_clk at 193.8 MHz out of context on 585fbf9 (runs/control-ooc.md) and reaches 256.1 in *Release run 8*, from a different placement of the same SRAM fault crossing. The control unit, rerun on the sources of b7590d4, reaches sys_clk 176.9, 180.3 and 181.3 MHz on seeds 1 to 3 (*Control and capture out of context, run 2*). |
 | New assertions | All four are reached and each fails on a plant. ``tb-control-eth`` (PHY reset of 16 cycles) offers a request's first byte to the engine 30 cycles after a sys_clk reset, and an engine reset stretched to 64 cycles fails it (``planted-engine_reset_stretch``). With the production PHY reset the condition cannot occur. The same bench fills the reply FIFO to 2,029 of 2,048 bytes behind a transmitter stopped by force. ``tx_open`` alone holds the engine short of full, so the full-FIFO assertion fires only with both flags held high (``planted-reply_fill_ignored``). ``tx_room``'s age is still not proven; two simulation checks (fill count against the FIFO's level, room for the largest reply at each reply's first byte) check its effect. |
 | Reorder fault | ``make dac-smoke`` drives three bad turns (a SHOT opening, an end-marker opening, an IDLE-kind word in a turn), each of which raises F_REORDER and blanks the bad word and every later one, and checks the apply stage's input: no IDLE-kind word, and one BLANK word for the IDLE bad turn. A reorder unit that passes the IDLE word on unchanged fails it (DAC mutant row ``idle_passed``, in ``make full``). |
-| Retimed logic | ``make equiv-retimed`` proves six units equal by name pairing to what they replaced, from five cycles of agreement on (one for the manager and the predictor's take-over), so the cycles right after configuration are outside the proof, and the apply stage's multipliers enter as behavioural models. The manager is proven with its on-chip queues cut to 8 and 16 entries and its segment-1 copies tied to the signals they copy. The dispatch tracker and fetch are proven side by side from the all-zero state, the tracker under one assumption on its inputs. The predictor's take-over (5cfa235) proves against 8af5a83. Not proven are the predictor's change of 2fa7815 against 92daa56, whose accept and phase load a cycle later (a miter under ``abc pdr`` was still open after 15 minutes), the framer of 2fa7815, which differs in reset by design, and, without condition, the manager's rework of release 1.1. *Equivalence run 1* proves each commit of that rework (a9453a6, 4751b9a, b59b6f1, 085f649) and the release 2.1 manager against release 1.0's (9e9a6b3, 26,807 pairs) on the reduced manager, with each register copy paired with a wire that states what it copies. Two of these proofs, the release 2.1 manager's among them, rest on the property that no SRAM answer meets the response FIFO's late full flag (``pending_answer_room``). ``abc pdr`` left it open after 25 minutes and a bounded check is clean for 84 cycles, so ``make equiv-retimed`` fails until it is decided. No proof found a fault in the release 2.1 manager. The fetch's poison register (``dispatch_fetch_poison``) is proven side by side with 8e06d0d. The predictor's 2fa7815 change and the framer were compared in scratch simulations only, with 0 differences over 2 M and 1.5 M cycles for the predictor and framer (runs/links-ooc.md) and in 110 runs with resets and job flushes for the manager (runs/pending-ooc.md). The bank write-address assertion is reached by the tb-pending run ``row_refill`` and fails there with ``planted-bank_write_place``. The response FIFO's full-flag assertion cannot fire in the manager (at most 16 reads out, at most 3 entries seen, doc/verification.rst), and ``tb-common`` reaches it. The close-and-reassign case never shows a lane given the next row's subfield in the cycle after it closes, because the dispatcher frees a lane only after the manager's closed acknowledge (8 loop_clk cycles at the least in ten generated cases), so it runs the nearest sequence the design allows. |
+| Retimed logic | ``make equiv-retimed`` proves six units equal by name pairing to what they replaced, from five cycles of agreement on (one for the manager and the predictor's take-over), so the cycles right after configuration are outside the proof, and the apply stage's multipliers enter as behavioural models. The manager is proven with its on-chip queues cut to 8 and 16 entries and its segment-1 copies tied to the signals they copy. The dispatch tracker and fetch are proven side by side from the all-zero state, the tracker under one assumption on its inputs. The predictor's take-over (5cfa235) proves against 8af5a83. Not proven are the predictor's change of 2fa7815 against 92daa56, whose accept and phase load a cycle later (a miter under ``abc pdr`` was still open after 15 minutes), the framer of 2fa7815, which differs in reset by design, and, without condition, the manager's rework of release 1.1. *Equivalence run 1* proves each commit of that rework (a9453a6, 4751b9a, b59b6f1, 085f649) and the release 2.1 manager against release 1.0's (9e9a6b3, 26,807 pairs) on the reduced manager, with each register copy paired with a wire that states what it copies. Two of these proofs, the release 2.1 manager's among them, rest on the property that no SRAM answer meets the response FIFO's late full flag (``pending_answer_room``), which *Equivalence run 2* proves by k-induction with a count of the answers owed written as lemmas, on the reduced manager with both clocks stepping together and the SRAM answering seven cycles after each grant. No proof found a fault in the release 2.1 manager, so the golden record stays. The fetch's poison register (``dispatch_fetch_poison``) is proven side by side with 8e06d0d. The predictor's 2fa7815 change and the framer were compared in scratch simulations only, with 0 differences over 2 M and 1.5 M cycles for the predictor and framer (runs/links-ooc.md) and in 110 runs with resets and job flushes for the manager (runs/pending-ooc.md). The bank write-address assertion is reached by the tb-pending run ``row_refill`` and fails there with ``planted-bank_write_place``. The response FIFO's full-flag assertion cannot fire in the manager (at most 16 reads out, at most 3 entries seen, doc/verification.rst), and ``tb-common`` reaches it. The close-and-reassign case never shows a lane given the next row's subfield in the cycle after it closes, because the dispatcher frees a lane only after the manager's closed acknowledge (8 loop_clk cycles at the least in ten generated cases), so it runs the nearest sequence the design allows. |
 | Drift in release 1.1's CI | The board models of release 1.1 rounded every clock period to a whole picosecond, so the offsets that its CI cases set never reached the pins, and the delay-line model passed bits late once a tap exceeded the bit period. Both were fixed for release 2.0 (*Top-level long runs, run 4*), where every release 1.1 case passes with its clocks measured at the set offsets; the release 1.1 commit itself was not run with the fixed models. |
 | Routing time | A seed takes 32 to 107 minutes to route with router1 on this machine (2,419 to 6,406 s in *Release run 2*); router2 did not converge on this design (*Full-size run 6*). |
 | Largest size | ``rate_full_dense_4col_15000`` and its trapezoid variant expect 90 M at 15,000 shots, above the specification's largest size with the manager (11,010 at four columns), and reach 86.6 M. Listed as ``rate-runs`` in tests/known_misses.tsv. |
