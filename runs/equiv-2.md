@@ -56,12 +56,46 @@ property pending_answer_room: proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6
 |---|---|---|
 | pending_answer_room | open after 25 min (`abc pdr`), bounded check clean to step 83 | proven, four k-induction runs, 109 s side by side |
 | planted fault (flag cleared by reset) | failed at step 21 of a bounded check, 20 s | failed at step 21 of a bounded check, 23 s |
-| `make equiv-retimed` | not run end to end, fails on the open property | see below |
+| `make equiv-retimed` | not run end to end, fails on the open property | see the table below |
 
 Depths: groups 1 to 3 are 1-inductive. In scratch runs group 4 failed
 induction at depth 2 with the bound of two held answers and passed at
 depth 4, and a bound of one was not inductive at depth 4 and was not looked
 at further.
+
+The whole `make equiv-retimed` on a machine that other builds shared:
+
+| Proof | Result | Time |
+|---|---|---|
+| apply, shot_link_parse, capture, control_registers | 1,218, 320, 2,699 and 485 pairs proven | 1 to 3 s each |
+| pending (segment-1 copies) | 27,653 proven | 155 s |
+| ifm_predict, zbt_ctrl | 1,239 and 2,207 proven | 0 and 2 s |
+| pending_places, pending_lanes | 26,805 and 27,370 proven | 193 and 197 s |
+| pending_counts, pending_runs | 27,653 proven each | 174 and 159 s |
+| pending_release (9e9a6b3 to f9b4e0f) | 26,807 proven | 206 s |
+| dispatch_tracker, dispatch_fetch, dispatch_fetch_poison | every output equal | 8, 159 and 157 s |
+| pending_answer_room | every lemma and the answer room proven | 109 s |
+
+Every planted fault of `tests/cases/equiv_plants.txt` failed its proof as
+it must: 2, 4, 12, 8, 1, 1, 36, 1, 8, 192 and 46 unproven pairs for apply,
+shot_link_parse, capture, control_registers, pending, ifm_predict,
+zbt_ctrl, pending_places, pending_lanes, pending_counts and pending_runs,
+and a failed assertion at step 21 of the bounded check for
+pending_answer_room. The plants of pending_release (32 unproven) and of the
+three pairs (failed assertions at steps 4, 4 and 5) are from side runs of
+`make equiv-planted-UNIT` into a separate build folder, started to finish
+before the end of the whole run. The first side run of pending_runs was
+stopped by the kernel for lack of memory (about 6 GB per manager proof
+beside other builds) and passed when rerun, and the side run of
+pending_counts was stopped to make room and left to the whole run.
+
+```
+equiv pending_release: proven against 9e9a6b3a5e1bd80457b5b09e41220b3d4e1201d5 in 206 s, Of those cells 26807 are proven and 0 are unproven.
+property pending_answer_room: proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 in 109 s (every assertion of pending_answer_room)
+equiv-planted-pending_answer_room: fails on s/not_full     <= 1'b1;/not_full     <= 1'b0;/, as it must
+```
+
+The whole run was still on the pending_release plant when this record was written, so its exit status is not given here.
 
 ## Found on the way
 
