@@ -77,25 +77,26 @@ The whole `make equiv-retimed` on a machine that other builds shared:
 | pending_answer_room | every lemma and the answer room proven | 109 s |
 
 Every planted fault of `tests/cases/equiv_plants.txt` failed its proof as
-it must: 2, 4, 12, 8, 1, 1, 36, 1, 8, 192 and 46 unproven pairs for apply,
-shot_link_parse, capture, control_registers, pending, ifm_predict,
-zbt_ctrl, pending_places, pending_lanes, pending_counts and pending_runs,
+it must: 2, 4, 12, 8, 1, 1, 36, 1, 8, 192, 46 and 32 unproven pairs for
+apply, shot_link_parse, capture, control_registers, pending, ifm_predict,
+zbt_ctrl, pending_places, pending_lanes, pending_counts, pending_runs and
+pending_release, failed assertions at steps 5, 4 and 5 for the three pairs,
 and a failed assertion at step 21 of the bounded check for
-pending_answer_room. The plants of pending_release (32 unproven) and of the
-three pairs (failed assertions at steps 4, 4 and 5) are from side runs of
-`make equiv-planted-UNIT` into a separate build folder, started to finish
-before the end of the whole run. The first side run of pending_runs was
-stopped by the kernel for lack of memory (about 6 GB per manager proof
-beside other builds) and passed when rerun, and the side run of
-pending_counts was stopped to make room and left to the whole run.
+pending_answer_room. The whole target exited 0 after 67 minutes:
 
 ```
 equiv pending_release: proven against 9e9a6b3a5e1bd80457b5b09e41220b3d4e1201d5 in 206 s, Of those cells 26807 are proven and 0 are unproven.
 property pending_answer_room: proven on f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6 in 109 s (every assertion of pending_answer_room)
 equiv-planted-pending_answer_room: fails on s/not_full     <= 1'b1;/not_full     <= 1'b0;/, as it must
+	Elapsed (wall clock) time (h:mm:ss or m:ss): 1:07:00
+	Exit status: 0
 ```
 
-The whole run was still on the pending_release plant when this record was written, so its exit status is not given here.
+Beside the whole run, side runs of the later plants (`make
+equiv-planted-UNIT` into a separate build folder) gave the same results,
+except that the tracker's plant failed at step 4 there. One of them was
+stopped by the kernel for lack of memory (about 6 GB per manager proof
+beside other builds) and passed when rerun.
 
 ## Found on the way
 
