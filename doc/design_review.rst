@@ -512,8 +512,7 @@ Release 2.2 review
 Release 2.2 was reviewed in the same way: the link state readable over the
 register bus, the boot confirm of the first image that goes only into the
 update region, and the proof of the manager's release 1.1 retiming on the
-golden image. The RTL, proofs and tests of these rows are being written, so
-every row is open, and its covered-by column names the planned test or run.
+golden image.
 
 .. list-table::
    :header-rows: 1
@@ -566,12 +565,14 @@ every row is open, and its covered-by column names the planned test or run.
        a time on osc_clk that the specification derives, the image asserts
        the reconfiguration request, and the boot address in the update
        image names the golden slot. The golden image has no confirm.
-     - Planned top-level cases top_v2_silent_host (``reconfig_n`` asserted
-       at the time-out and not before, and no job start taken) and
-       top_v2_confirmed_host (``reconfig_n`` not asserted through and past
-       the time-out, and the job runs), each seen to fail on a planted
-       fault.
-     - open
+     - ``tb-top-boot`` in ``make test``: top_boot_silent (``reconfig_n``
+       falls at osc_clk edge T to T+3 of a time-out shortened to 2^17
+       cycles and stays low, no job start or clear taken), top_boot_confirm
+       (``reconfig_n`` high past the time-out, the job runs),
+       top_boot_key_before_version, top_boot_key_before_read and
+       top_boot_sys_reset. Seven plants (``planted-boot_*``, also in
+       ``make test``) each make one of them fail. They pass in ``make test`` on 3e9467a.
+     - covered
    * - V3
      - The interferometer clock stops while the sample in use is 550 ns
        old, and the start-up resets the link 100 ns later. An age kept as
@@ -584,11 +585,14 @@ every row is open, and its covered-by column names the planned test or run.
        dac_sclk, the value that blanks stale terms. An interferometer reset
        does not clear them, the age saturates at full scale, and the
        maximum is cleared only as a counter is.
-     - Planned top-level case top_v3_ifm_reset_age: an interferometer reset
-       alone in mid-stripe, after which the host reads a STAGE_AGE above
-       2,000 ns and a STAGE_AGE_MAX that holds it, and the first word past
-       the limit is blank.
-     - open
+     - top_v3_ifm_age (``tb-top-link`` in ``make test``): an
+       interferometer reset alone in mid-stripe, after which the host reads
+       a STAGE_AGE above 2,000 ns and a STAGE_AGE_MAX that holds it, and
+       the first word past the limit is blank. ``planted-link_age_reset``
+       (age read as zero in the reset) fails it in *Release run 9*. The blank word is
+       also blanked by F_IFM_RESET, so the case cannot tell the age check
+       from the fault on that word.
+     - covered
    * - V4
      - A CRC error count crosses by toggle. After an odd count the source
        toggle is 1. The shot clock stops, the link reset clears the toggle,
@@ -603,12 +607,15 @@ every row is open, and its covered-by column names the planned test or run.
        side keeps a base, loaded by COUNTER_CLEAR and by a sys_clk reset,
        and reads the count less the base, saturating. Counts that can burst
        cross as Gray codes.
-     - Planned top-level cases top_v4_shot_retrain, top_v4_ifm_retrain and
-       top_v4_dac_retrain (the counts after two restarts of each link equal
-       the testbench's own) and top_v4_clear_stopped_clock (a clear with a
-       link clock stopped reads zero at once), seen to fail on a plant that
-       resets a link-side crossing register with its link.
-     - open
+     - top_link_shot, top_link_ifm and top_link_dac (``tb-top-link`` in
+       ``make test``): each link stopped and retrained twice in mid-job,
+       with CRC, framing and alignment errors injected, and every register
+       read over RGMII against the testbench's own counts. A clear written
+       while the link clock is stopped reads zero at once. The plants
+       ``planted-link_count_reset`` (counts reset with the link),
+       ``planted-link_base_unloaded`` and ``planted-link_crc_dropped`` each
+       fail ``top_link_shot`` in *Release run 9*.
+     - covered
    * - V5
      - An update fails and release 2.1 boots. A host written for release
        2.2 polls the new age and error registers. What release 2.1 answers
@@ -622,8 +629,11 @@ every row is open, and its covered-by column names the planned test or run.
        from the release 2.1 RTL, what the golden image answers to a read or
        write at every address that release 2.2 adds, and the register table
        gives each register's first release.
-     - Planned testbench tb_control_v21 on the release 2.1 control unit,
-       built from f9b4e0f: a read and a write of every address from 0x080 to 0x0E4, with the
-       answer that the specification states and no release 2.1 register
-       changed.
-     - open
+     - ``make tb-golden-registers``: the release 2.1 control unit taken
+       from f9b4e0f and driven over RGMII reads zero at every address from
+       0x080 to 0x0FC and ignores writes there, singly and as one block, and
+       no release 2.1 register, page buffer word or outgoing strobe moves.
+       ``planted-golden_register_alias`` (the decode widened to 0x0FC)
+       fails it. Both ran in *Release run 9*. The bench needs the repository's
+       history, so it is not in ``make test``.
+     - covered

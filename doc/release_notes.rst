@@ -297,7 +297,29 @@ rerun on the change, and no release carries it yet. ``make test`` passed
 59 of 59 on 19f4de6, the merge of that change (8 min 45 s beside the golden
 rebuild).
 
+Release 2.2 line
+----------------
+
 The register map of release 2.2 (link state, counts, stage age and the boot
 confirm at 0x080 to 0x0E4) was fixed in *Register map and packet format*
-before its RTL, and the release 2.2 review rows V1 to V5 are open (*Design
-review*).
+before its RTL. The line then added these, each with its own run:
+
+- The link state unit (``link_status``). Every link counts its events on
+  its own clock in counters that only configuration sets, the counts cross
+  as Gray codes, and the sys_clk side reads them less a base. The stage
+  age crosses as a snapshot with the largest age since the one before.
+  *Full-size run 24* placed it alone: seed 2 met every clock, and the
+  committed seed missed dac_sclk at 122.38 MHz on the reorder fault path.
+- The boot confirm (``boot_confirm``), with a time-out of 106.8e9 osc_clk
+  cycles derived in the specification, and VERSION 0x00020002.
+- The closure cuts of the dispatcher fetch's poison register, the reorder
+  fault into the apply stage and the start-ups' reset copies. *Full-size
+  run 25* placed them alone, and all four seeds met every clock.
+- The manager proofs. *Equivalence run 1* proves the rework of release 1.1
+  commit by commit and the release 2.1 manager against release 1.0's, and
+  *Equivalence run 2* proves the answer room they rest on.
+
+*Release run 9* on 080d514, the first combined commit, passed every
+full-size target except the seeds. The committed seed missed sys_clk on
+the link state read strobe, so 080d514 is not a release, and the cuts that
+followed are listed in the README.
