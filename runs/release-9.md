@@ -12,17 +12,25 @@ release rule is not met and 080d514 is not release 2.2.
 |---|---|---|---|---|---|---|---|---|---|
 | target | 93.75 | 150 | 125 | 125 | 125 | 80 | 125 | 155 | |
 | 1 (committed) | 99.17 | 177.02 | 115.70 | 150.83 | 127.06 | 100.66 | 163.32 | 170.07 | sys_clk missed |
-| 2 | | | | | | | | | still routing when this record was written |
+| 2 | 99.92 | 185.74 | 117.07 | 138.52 | 144.03 | 91.09 | 176.68 | 168.35 | sys_clk missed |
 | 3 | 96.42 | 181.75 | 112.50 | 153.16 | 127.53 | 91.25 | 160.36 | 148.24 | sys_clk and osc_clk missed |
 | 4 | 101.61 | 172.68 | 113.17 | 167.67 | 124.10 | 91.89 | 164.26 | 153.28 | sys_clk, dac_sclk and osc_clk missed |
 
-Synthesis gives 32,101 LUT4 and 6,494 CCU2C (44,689 counting two LUTs per
-CCU2C), 44,546 flip-flops, 144 DP16KD and 80 MULT18X18D. Seed 1 packs
-46,967 LUT4 sites (56%).
+```
+committed seed 1: FAIL; another seed passing: no
+```
+
+Hold is met on every seed (0 violations), and `flow/ddr_resets.py
+--routed` finds all 37 DDR cells on their own start-ups on every seed. The
+crossing check passes every row on seeds 2 to 4 (74 rows with the link
+state and boot confirm rows). The synthesis report gives 45,089 LUT4
+counting two per CCU2C, 44,546 flip-flops, 144 DP16KD and 80 MULT18X18D,
+and capture with link state takes 4,247 LUT sites against the 2,000 of the
+unit table.
 
 ## Causes
 
-sys_clk misses on every finished seed on the same path, the new link
+sys_clk misses on every seed (112.50 to 117.07 MHz) on the same path, the new link
 state read strobe. The engine's bus address runs through the window decode
 (six LUTs) into `link_read`, which was the enable of the link state unit's
 20 read slot flops at the top of the die:
@@ -94,8 +102,7 @@ routing  4.87  5.26 Net apply.apply.soon_7 (56,20) -> (87,90)
 
 full-top, flash and release-record wait for the committed seed to meet
 every clock, so no release 2.2 bitstream or flash image was made, and no
-CI time was taken, since there is no release commit. Seed 2 and the
-routed crossing and hold checks of the seeds had not finished when this
-record was written.
+CI time was taken, since there is no release commit. The routed
+crossing check of seed 1 was still running when this record was written.
 
 ![Placement of seed 1](release-9.png)
