@@ -172,9 +172,9 @@ Fault supervisor
 
 Every unit reports faults as one-cycle pulses on ``fault_pulse`` in its own
 domain. The control unit takes one vector per domain. Each bit crosses as a
-toggle that may change at most once every four source cycles, and pulses in
-between are merged into one further toggle, so a burst is counted once but a
-fault is never lost. The toggle flops have no reset, so a reset of either
+toggle that may change at most once every four source cycles. A pulse
+counts at once, and the pulses of the same bit in the next four source
+cycles count once more together, so a fault is never lost. The toggle flops have no reset, so a reset of either
 side neither fakes nor hides an edge.
 
 Each fault crossing ends in a register, so a pulse reaches the latch one

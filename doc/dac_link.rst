@@ -248,36 +248,11 @@ unit reports its latched F_POWER_UP or F_DAC_RESET.
 Stale limit
 ~~~~~~~~~~~
 
-The requirement is that sample n-1 is less than 2 us old at the moment the
-word's first bit reaches the DAC pins, counted from the end of the sample's
-frame at the interferometer pins. The age has three parts.
-
-================================================ ===============
-Part                                             Bound
-================================================ ===============
-frame end at the pins to the stamp cycle         72 ns
-stamp cycle to the handshake cycle               8 ns per cycle
-handshake cycle to the first bit at the pins     40 ns
-================================================ ===============
-
-The receiver part is the 8.7 dac_sclk cycles (70 ns) of *Shot link and
-interferometer receivers*, section Interferometer receiver operation,
-Latency, plus 2 ns for the input buffer and the board. Whether that
-figure's edge opens or closes the stamp cycle, it bounds the time up to the
-start of the stamp cycle.
-
-The link part is 32 ns in the ODDRX2F model (three edges to the serializer,
-then one sclk period, see Latency below), with 8 ns allowed for the output
-buffer. A word is safe when ``72 + 8 a + 40 < 2000`` ns for its age ``a``
-at the handshake, that is ``a <= 235``. The apply stage blanks the word when
-``a >= 236`` (parameter ``AGE_LIMIT``). Without stalls the handshake is 7
+The apply stage blanks a word when the age ``a`` of sample n-1 at the
+handshake is 236 or more (parameter ``AGE_LIMIT``), the limit derived in the
+specification, section Stage-error age. Without stalls the handshake is 7
 cycles after the apply cycle, so a word is blanked when ``stage_age`` is 229
 or more in its apply cycle.
-
-In normal running the older sample is 12.5 to 25 cycles old when the newer
-one arrives, so ``a`` is about 20 to 40 and the limit is far away. When the
-interferometer link stops, words start to blank about 223 cycles (1.8 us)
-after the last sample was stamped.
 
 DAC link
 --------

@@ -73,8 +73,8 @@ SUBFIELD record:
 Bits       Field        Meaning
 ========== ============ =====================================================
 [79:76]    type         0x2
-[75:64]    table_index  table entry, 0 to 4095; beyond ``TABLE_COUNT`` is a
-                        format fault
+[75:64]    table_index  table entry, 0 to 4095; at or beyond ``TABLE_COUNT``
+                        is a format fault
 [63:60]    column       0 to ``columns - 1``
 [59:44]    row          row within the stripe, from 0
 [43:28]    stripe       stripe number, from 0 after each job start
@@ -94,9 +94,9 @@ zero. CRC record: ``[79:76] = 0x4``, ``[75:44]`` CRC-32 (IEEE 802.3
 polynomial, initial value all ones, final inversion, no bit reflection) over
 the PACKET record and the N data records, each fed most significant bit first,
 ``[43:0]`` zero. A packet carries only SHOT, SUBFIELD and END records. IDLE
-records may only appear between packets. The sequence number of the first
-packet after a job start is 0. A packet dropped for a bad CRC still uses up
-its sequence number.
+records may only appear between packets. The sequence number runs on across
+job starts. Only the first packet after a shot domain reset sets it. A packet
+dropped for a bad CRC still uses up its sequence number.
 
 END record: ``[79:76] = 0x5``, ``[75:0]`` zero. A subfield is closed by the
 next SUBFIELD record, so the job's last subfield needs a record of its own

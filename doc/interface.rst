@@ -266,9 +266,10 @@ packet format*.
 Ethernet and register protocol
 ------------------------------
 
-The PHY must come up strapped for 1000BASE-T and RGMII with its receive
-clock delay on and its transmit delay off, because the corrector places the
-TXC edge with its own delay line and samples RXC-centred data. ``phy_reset_n``
+The PHY must come up strapped for 1000BASE-T and RGMII with both its receive
+and transmit clock delays off. Receive data then changes with RXC at the
+pins, and the corrector delays its own sampling and places the TXC edge with
+its own delay lines (*I/O timing budgets*, section RGMII receive). ``phy_reset_n``
 is low for 2^21 sys_clk cycles (16.8 ms) after every sys_clk reset and while
 ``CONTROL[3]`` is set.
 
@@ -303,10 +304,15 @@ The flash pins stay idle (``flash_cs_n`` high) except while the updater runs
 a command of *Control and capture units*, section Flash updater. The flash
 uses SPI mode 0. Its clock has no user pin: the updater drives the
 configuration clock pin through USRMCLK at 31.25 MHz (16 ns high, 16 ns
-low), and ``flash_mosi`` changes 8 ns before each rising edge. An erase or
+low) within a byte, and ``flash_mosi`` changes 8 ns before each rising edge.
+Between bytes the clock stays low for longer, by about 16 ns after an
+opcode or address byte, 48 ns before the first data byte and 40 ns between
+data bytes (seen at ``flash_mosi``). An erase or
 program that touches the golden slot or the top quarter is refused without
 any chip-select activity. A sys_clk reset raises ``flash_cs_n`` in the
-cycle it arrives. A page program cut off inside a byte is dropped by the
+cycle it arrives. A loss of PLL lock stops sys_clk, so ``flash_cs_n`` and
+``mdc`` hold their level until the clock returns, and the reset acts in its
+first cycle. A page program cut off inside a byte is dropped by the
 flash, and one cut off between bytes writes the bytes sent so far, which
 still lie in the page the updater allowed. ``reconfig_n`` is driven low for 2^17 sys_clk
 cycles (1.05 ms) by a RECONFIGURE command carrying the key 0xB007, and
@@ -369,7 +375,8 @@ FAULT                 the latch itself. A write of ones clears those bits under 
 FAULT_FIRST           follows the latch one cycle later, one-hot: the lowest bit of the faults that set
                       FAULT from zero, and zero once FAULT is zero
 PITCH to DEFL_MAX     hold the written low bits (12, 8, 5, 13, 18 and 18) with no range check.
-                      Values outside the map's ranges are not supported.
+                      Values outside the map's ranges are not supported. DEFL_MIN and
+                      DEFL_MAX read sign-extended from bit 17 (DEFL_MIN resets to 0xFFFE0000).
 TABLE_SWITCH          a write sends one switch event into loop_clk. A read returns the last
                       write. Two writes must be at least one ``cfg_sync`` handshake apart.
 RING_HIGH_WATER       the most live next-stripe pieces since the last job start, loop or
@@ -404,11 +411,15 @@ WORDS_OUT, BLANKS     words accepted by the link, and the BLANK words among them
                       in dac_sclk and synchronized into sys_clk, a few sys_clk cycles late
 OUTPUT_RATE           words accepted in the last complete window of 125,000 sys_clk cycles
 LANE_HIGH_WATER0 to 3 as built read 0, because no unit drives the lane levels yet
-FAULT_COUNT0 to 25    events per fault bit, 16 bits, saturating. A burst within four source
-                      cycles counts once, and a level fault counts once per rise.
+FAULT_COUNT0 to 25    events per fault bit, 16 bits, saturating. A pulse counts at once, and
+                      the pulses of the same bit in the next four source cycles count once
+                      more together. A level fault counts once per rise.
 FLASH_BUFFER          the page buffer. Writes are ignored while the updater is busy.
-BOOT_CONFIRM          as built reads 0, because the boot confirm is not in this image yet.
-                      Writes are ignored.
+BOOT_CONFIRM          a write of 0xC0DE in [31:16] after a VERSION read and a completed flash
+                      READ since configuration sets [0] within about 50 ns. A write that is
+                      not taken sets [1]. Reads give [0] confirmed, [1] key refused, [2] VERSION
+                      read seen, [3] flash READ completed, [4] time-out reached (specification,
+                      section Boot confirm).
 SHOT_STATE,           the link's domain reset, synchronized into sys_clk, and the link's own
 IFM_STATE, DAC_STATE  state bits through two flops each. A stopped clock reads down once its
                       start-up resets the domain (specification, section Link state).

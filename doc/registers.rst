@@ -12,11 +12,11 @@ Network
 The board answers ARP requests for its IPv4 address and accepts IPv4 UDP
 datagrams to its port. The address, MAC address and port are parameters of
 the ``control`` unit (defaults 192.168.1.50, 02:46:53:43:00:01 and 7301).
-Fragmented datagrams, IP options, frames addressed to another MAC address and
-frames with a bad FCS or IP header checksum are dropped without a reply and
-counted in ``NET_REJECTS``. The UDP checksum is not checked (the Ethernet FCS
-covers the frame) and replies carry a zero UDP checksum. The link runs at
-1000 Mb/s only.
+Fragmented datagrams, IP options, datagrams to another UDP port, frames
+addressed to another MAC address and frames with a bad FCS or IP header
+checksum are dropped without a reply and counted in ``NET_REJECTS``. The UDP
+checksum is not checked (the Ethernet FCS covers the frame) and replies carry
+a zero UDP checksum. The link runs at 1000 Mb/s only.
 
 Request and reply
 -----------------
@@ -105,7 +105,9 @@ Address Name             Access Reset        Meaning
 0x038   NET_REQUESTS     R      0            requests answered
 0x03C   NET_REJECTS      R      0            frames dropped (FCS, address, format, no room)
 0x040   FLASH_ADDRESS    RW     0            flash byte address, [23:0]
-0x044   FLASH_COMMAND    E      0            [3:0] command, [31:16] key for RECONFIGURE
+0x044   FLASH_COMMAND    E      0            [3:0] command, [31:16] key for RECONFIGURE; a
+                                             write starts the command, a read returns the last
+                                             write
 0x048   FLASH_STATUS     R      0            [0] busy, [1] refused, [2] verify error,
                                              [3] poll time-out, [4] done, [5] verified (a
                                              VERIFY has passed since the last erase, program
@@ -266,7 +268,8 @@ These are the cases where two requests meet on one register in one cycle.
   BOOT_CONFIRM reads [4] set with [0] and [1] clear.
 * A job start is refused while the beam enable request is in force (set
   and no fault latched), because emptying the loop then would drop pieces
-  with the beam on. Clear ``CONTROL[2]`` first, or let a fault withdraw it.
+  with the beam on. A CONTROL write with [0] set while the beam request is
+  in force withdraws the request and is not taken as a job start.
 * A fault withdraws the beam enable request, and so does a job start. A beam
   enable request written while a fault is latched is dropped.
 * FAULT_FIRST is updated one sys_clk cycle after FAULT, so a read in that

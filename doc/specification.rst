@@ -717,11 +717,13 @@ at the DAC pins. The age has three parts.
 =========================================== ============== ======================
 Part                                        Bound          Source
 =========================================== ============== ======================
-frame end at the pins to the stamp cycle    54 to 70 ns    interferometer smoke
+frame end at the pins to the stamp cycle    54 to 72 ns    interferometer smoke
                                                            test, 6.71 to 7.71
                                                            cycles measured plus
                                                            one for a late
-                                                           synchronizer
+                                                           synchronizer, and
+                                                           2 ns for the input
+                                                           buffer and board
 stamp cycle to the link handshake           8 ns x ``a``   ``a`` = ``stage_age``
                                                            at the handshake
 handshake to the first bit at the DAC pins  40 ns          32 ns in the ODDRX2F
@@ -729,23 +731,21 @@ handshake to the first bit at the DAC pins  40 ns          32 ns in the ODDRX2F
                                                            for the buffer
 =========================================== ============== ======================
 
-The rule is ``70 + 8 a + 40 < 2,000`` ns, that is ``a <= 236``. The apply
-stage blanks every SHOT or SUBFIELD word with ``a >= 227`` (F_STALE), a limit
-set from the architecture's assumed 150 ns for capture and crossing. With
-the measured 70 ns the oldest word that can leave is
-70 + 8 x 226 + 40 = 1,918 ns old, 82 ns inside the limit, so the built
-limit errs toward blanking and is kept.
+The rule is ``72 + 8 a + 40 < 2,000`` ns, that is ``a <= 235``. The apply
+stage therefore blanks every SHOT or SUBFIELD word whose ``a`` at the
+handshake is 236 or more (F_STALE, parameter ``AGE_LIMIT``). The oldest word
+that can leave is 72 + 8 x 235 + 40 = 1,992 ns old.
 
 In normal running the two samples in use are 12.5 cycles apart (one every
 100 ns), a pair comes into use 8 cycles after its newer stamp, and a word
 reaches the handshake 6 cycles after its apply cycle, plus one for the link's
 empty slot. So ``a`` runs from about 25 to 40, and a term is 54 + 200 + 32 =
-286 ns to 70 + 320 + 40 = 430 ns old at the pins.
+286 ns to 72 + 320 + 40 = 432 ns old at the pins.
 
 If the interferometer clock or frames stop, ``link_up`` falls 128 ns (no
 clock) or 512 ns (no sample) after the last sample, F_IFM_LINK latches and
 every word is blanked within about 0.65 us. The age check alone would blank
-from 227 - 12.5 = 214.5 cycles (1.72 us) after the last stamp, so no stale
+from 236 - 12.5 = 223.5 cycles (1.79 us) after the last stamp, so no stale
 word can leave either way.
 
 Resets
@@ -1091,10 +1091,12 @@ registers, so the state is taken from the domain reset synchronized into
 sys_clk, which the gearing start-up asserts without the clock. After the
 last edge of ``shot_clk`` or ``ifm_clk`` the state reads 0 within 0.55 us
 (the activity synchronizer and the start-up's watch, 68 cycles of the
-oscillator at its slowest, and three sys_clk cycles). The DAC link is down while dac_sclk is in reset, which a
-loss of PLL lock asserts. The interferometer reads 2 only when it is
-aligned and has delivered a sample since, and ``IFM_STATE[4]`` shows the
-alignment alone.
+oscillator at its slowest, and three sys_clk cycles). The DAC link is down
+while dac_sclk is in reset, which a loss of PLL lock asserts. The
+interferometer reads 2 only when it is aligned and has delivered a sample
+since, and ``IFM_STATE[4]`` shows the alignment alone. Once at 2 it stays
+there while its frames stay aligned with their valid bit clear, even though
+``link_up`` falls and F_IFM_LINK latches.
 
 Stage age
 ~~~~~~~~~
