@@ -239,9 +239,12 @@ of the domain reset, which the placer puts beside the unit. A copy follows
 the domain reset one cycle later in both directions, which no unit can tell
 from a longer reset. The glue logic in ``fsc_top`` uses the domain reset
 directly. The ``job_start`` pulse out of its handshake into loop_clk gets the
-same treatment, one copy each for the dispatcher, the four lanes, the manager
-and the reorder unit, because every one of them gates its ready outputs with
-it in the cycle of the pulse. The manager takes a second copy of both, used
+same treatment, one copy each for the dispatcher, the four lanes, the manager,
+the reorder unit and the read side of the shot FIFO, because every one of them
+gates its ready outputs with it in the cycle of the pulse. The dispatcher's
+copy and the shot FIFO's come from the same edge, so the dispatcher refuses
+records in the cycle in which the FIFO empties its output buffer and finds it
+empty afterwards. The manager takes a second copy of both, used
 only in its segment-1 request ready, because with one copy the LUT that
 gates that ready was placed beside the manager's reset register and its
 output crossed the die into the request logic (*Release run 5*). The
@@ -275,8 +278,8 @@ port takes nothing while the controller is in reset and the buffer is
 emptied together with the FIFO.
 
 In both units no reset reaches a wide enable through a long net. In the shot
-FIFO the flush request is a register of the domain reset and of the loop
-reset seen in shot_sclk, and the grant's address and data registers in the
+FIFO the flush request is a register of the domain reset, of the loop
+reset seen in shot_sclk and of the job start's flush request, and the grant's address and data registers in the
 SRAM controller are loaded without the reset term, since ``grant_valid`` is
 cleared by it. The manager's words reach the controller through a head
 buffer, so ``piece_req_ready``, which carries the controller's reset, ends
@@ -342,6 +345,8 @@ shot FIFO read pointer         loop_clk             shot_sclk            sync_bi
 shot FIFO flush and reset      shot_sclk, loop_clk  loop_clk, shot_sclk  sync_bit                     ``shot_link.core.fifo.wr_flush_sync*``                 period
                                                                                                       ``shot_link.core.fifo.rd_flush_sync*``
                                                                                                       ``shot_link.core.fifo.loop_reset_sync*``
+shot FIFO job flush            loop_clk, shot_sclk  shot_sclk, loop_clk  sync_bit                     ``shot_link.core.fifo.job_flush_sync*``                period
+                                                                                                      ``shot_link.core.fifo.job_flush_ack_sync*``
 interferometer samples         ifm_sclk, dac_sclk   dac_sclk, ifm_sclk   async_fifo                   ``ifm_receiver.core.crossing.*``                       skew
 frame error                    ifm_sclk             dac_sclk             pulse_sync                   ``ifm_receiver.core.error_sync.*``                     unused
 link toggle and reset          ifm_sclk             dac_sclk             sync_bit                     ``ifm_receiver.core.toggle_sync.*``                    period

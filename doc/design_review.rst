@@ -248,7 +248,9 @@ Second review
        blanked, and is required after a fault before exposure resumes.
      - tb_supervisor (clear refused before a job start), tb_ethernet (job
        start refused while the beam request is in force), tb_lane, dac-
-       smoke and the dispatcher testbench (job start in mid-traffic) pass.
+       smoke, the dispatcher testbench (job start in mid-traffic) and
+       dispatch-fifo (job start with committed records and a packet half
+       written in the shot FIFO) pass.
        The top-level case top_s5_fault_new_mask passes: a CRC fault in
        stripe 1 with 4 pieces in the next-stripe ring and 2 in the
        next-row rings, then job start, fault clear and a new mask, whose

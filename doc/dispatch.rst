@@ -371,6 +371,10 @@ returns the bank to 0 and drops a pending switch. While ``loop_reset`` is
 asserted ``shot_take``, ``closed_ack_ready`` and ``tbl_rsp_ready`` are low.
 A table fetch in flight at ``job_start`` is abandoned, so the manager must
 drop any response beat of a request accepted before ``job_start``.
+``shot_take`` is low in the cycle of ``job_start`` as well. The shot FIFO
+takes its own copy of the pulse from the same edge and empties its output
+buffer with it, so the first record offered after a job start is one that
+the shot link received after the FIFO's flush.
 
 Ports
 -----
@@ -494,7 +498,11 @@ The testbench's shot FIFO is a model that offers new records at once. The
 real FIFO's head registers are checked by ``make dispatch-fifo``
 (``tests/dispatch/tb_shot_fifo.sv``), which commits a backlog of 1,000 records
 and requires them to leave in order at two per cycle, then sends packets of
-random length against random takes. ``make links-smoke`` checks the same head
+random length against random takes. It then gives a job start with 300
+committed records waiting and a packet half written, and requires that none
+of them is offered afterwards, that the write side flushes, that the read
+side is ready again within 400 ns of the loop-side pulse (181 ns as built)
+and that the next packet is read from its first record. ``make links-smoke`` checks the same head
 registers behind the real link, with resets of either side.
 
 Not covered here are the interaction with the real lane and manager RTL, a

@@ -494,15 +494,23 @@ occur and both are correct.
      - Pending-fragment manager (not documented)
    * - A job start while pieces are in flight
      - A job start is accepted only while the beam is blanked. In the loop
-       cycle in which it arrives, the dispatcher, every lane and the reorder
-       buffers are emptied and refuse transfers. The reorder unit's loop side
+       cycle in which it arrives, the dispatcher, every lane, the reorder
+       buffers and the shot FIFO's output buffer are emptied and refuse
+       transfers. The shot FIFO then flushes both its sides, and every record
+       of the cut job is lost without a fault: packets already committed, a
+       packet still being received, one whose CRC record checks during the
+       flush and any record that arrives while it lasts. Hold is asserted
+       during the flush, the packet sequence number runs on, and the sender
+       must send the next job no earlier than 1 µs after the job start
+       write (specification, section Job start). The reorder unit's loop side
        stays in reset for 8 loop_clk cycles and its read side until three
        dac_sclk edges later, so words already in the apply pipeline still
        leave, blanked. A table fetch in flight is abandoned and the manager
        must drop its late beats. The architecture requires the manager's
        queues to be emptied too, which is not yet documented. As built the
        register file sends the job start whether or not a fault is latched.
-     - *Reorder, stage-error apply and DAC link*, Resets and job start
+     - *Reorder, stage-error apply and DAC link*, Resets and job start;
+       *Shot link and interferometer receivers*, Resets
    * - Hold asserted while a packet is in flight
      - The sender finishes its packet and then sends IDLE records. The
        packet is accepted whole, because the FIFO has room for 114 more

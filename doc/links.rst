@@ -87,8 +87,8 @@ reset, and the others one cycle later. The sender must obey these rules:
 2. It sends a packet as the PACKET record, then the N data records (SHOT or
    SUBFIELD, N from 1 to 64), then the CRC record, back to back with no IDLE
    inside.
-3. The packet sequence number goes up by one per packet, across hold and
-   training. The sender has no replay, so a packet dropped by the receiver is
+3. The packet sequence number goes up by one per packet, across hold,
+   training and job starts. The sender has no replay, so a packet dropped by the receiver is
    lost and reported as a fault.
 4. Hold is not defined before the device is configured, so the board biases
    the hold pair to the asserted state.
@@ -254,8 +254,8 @@ dispatcher stall before the sender is throttled.
 Resets
 ~~~~~~
 
-A reset of either side of the FIFO flushes both sides with a handshake. The
-write side holds its published pointer until it sees that the read side is
+A reset of either side of the FIFO, or a job start, flushes both sides with
+a handshake. The write side holds its published pointer until it sees that the read side is
 flushing, then clears it, and leaves its flush only after the read pointer
 it sees has also gone to zero. The read side leaves its flush after it has
 seen the write side flush and finish, and after the published pointer reads
@@ -277,7 +277,23 @@ loop domain   the FIFO is flushed, the packet none from this unit
 alone         in progress is dropped, hold is
               asserted while the write side
               flushes
+job start     as a loop reset, with the       none
+              output buffer emptied in the
+              cycle in which the dispatcher
+              takes the job start
 ============= =============================== ================================
+
+A job start reaches the read side on a ``job_start`` copy of its own, which
+the top level registers in the same cycle as the dispatcher's. The read side
+empties its output buffer, starts its flush and holds a request level
+(``job_flush``) until the write side returns it. The write side takes the
+request like a loop reset and returns it only once it is flushing, and it
+leaves its flush no earlier than eight shot_sclk cycles after the request
+has fallen. An older flush that is still ending when the job start arrives
+cannot end the new one early, because the read side counts the write side's
+flush as seen only after the returned request has fallen again. The parser
+treats the flush as it treats any other, as the specification's Job start
+section describes.
 
 The receiver takes the domain reset on its ``shot_reset`` port and gives
 each block its own register of it, so no reset net spans the unit. The
@@ -313,6 +329,7 @@ shot_data_pad[15:0] in          P sides of the data pairs (IO_TYPE=LVDS)
 hold_pad            out sclk    hold, an LVDS output on an A/B pair
 loop_clk            in          93.75 MHz
 loop_reset          in  loop    synchronous, active high
+job_start           in  loop    one-cycle pulse, flushes the FIFO
 shot_avail[1:0]     out loop    see the unit interfaces page
 shot_head[1:0]      out loop    2 × 80 bits, ``[0]`` first
 shot_take[1:0]      in  loop    01 pops one record, 11 pops two

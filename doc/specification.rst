@@ -1040,6 +1040,31 @@ cleared and exposure resumed, so fragments of a scrapped mask never reach a
 new one. A fault that arrives in the same sys_clk cycle as the job start
 withdraws it.
 
+The shot FIFO is emptied as well. The job start reaches the FIFO's read side
+in the same loop_clk cycle as the dispatcher, so no record that the FIFO
+holds at that moment is taken afterwards, and the write side then flushes by
+the handshake of a loop reset. What is on the link at that moment is lost without a fault:
+
+* every packet committed before the flush, read or not,
+* a packet still being received, whose CRC record has not yet checked, and
+  the rest of it, which the parser discards up to the next PACKET or IDLE
+  record,
+* a packet whose CRC record checks during the flush, and every record that
+  arrives while the write side flushes.
+
+Hold is asserted while the write side flushes. No shot fault is raised by
+the flush, so a clear written after the job start is accepted (STATUS[1])
+unless another fault arrives. The packet sequence number is not reset by a
+job start. A dropped packet still counts, and the sender goes on numbering
+across the job start. Only the first packet after a shot domain reset sets
+the expected number.
+
+The flush ends at most 0.5 µs after the job start write has reached the
+register file. The sender must therefore be idle when the job start is
+written, and must send the first packet of the next job no earlier than
+1 µs after the write. A packet sent earlier can be dropped whole, and the
+next job then faults on its first header.
+
 Link state
 ----------
 

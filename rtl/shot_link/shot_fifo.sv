@@ -3,11 +3,11 @@
 // Records are written at a private pointer, and only a commit moves them
 // into view. The pointer sent to loop_clk follows the commit one step per
 // cycle and the read pointer is sent back in pairs, so neither Gray code ever
-// changes in more than one bit at a time. A reset of either side is a flush
-// handshake in which the write side clears its published pointer only while
-// the read side is flushing, so no pointer jump is ever seen. The two oldest
-// records are offered from a four-slot buffer that a small prefetch queue
-// refills.
+// changes in more than one bit at a time. A reset of either side, or a job
+// start, is a flush handshake in which the write side clears its published
+// pointer only while the read side is flushing, so no pointer jump is ever
+// seen. The two oldest records are offered from a four-slot buffer that a
+// small prefetch queue refills.
 module shot_fifo
   import fsc_pkg::*;
 #(
@@ -25,6 +25,7 @@ module shot_fifo
 
   input  logic        loop_clk,
   input  logic        loop_reset,
+  input  logic        job_start,
   output logic [1:0]  shot_avail,
   output logic [1:0][79:0] shot_head,
   input  logic [1:0]  shot_take
@@ -65,6 +66,10 @@ module shot_fifo
   logic rd_flush;
   logic rd_flush_in_shot;
   logic wr_flush_in_loop;
+  logic job_flush;
+  logic job_flush_in_shot;
+  logic job_flush_ack;
+  logic job_flush_ack_in_loop;
   logic [PTR_W-1:0] published_gray;
   logic [PTR_W-1:0] published_gray_in_loop;
   logic [PAIR_W-1:0] read_pair_gray;
@@ -84,6 +89,12 @@ module shot_fifo
 
   sync_bit #(.STAGES(2), .RESET_VALUE(0)) wr_flush_sync (
     .clk(loop_clk), .reset(loop_reset), .d(wr_flush), .q(wr_flush_in_loop));
+
+  sync_bit #(.STAGES(2), .RESET_VALUE(0)) job_flush_sync (
+    .clk(shot_sclk), .reset(write_reset), .d(job_flush), .q(job_flush_in_shot));
+
+  sync_bit #(.STAGES(2), .RESET_VALUE(0)) job_flush_ack_sync (
+    .clk(loop_clk), .reset(loop_reset), .d(job_flush_ack), .q(job_flush_ack_in_loop));
 
   for (genvar i = 0; i < PTR_W; i++) begin : g_published_sync
     sync_bit #(.STAGES(2), .RESET_VALUE(0)) bit_sync (
@@ -106,7 +117,14 @@ module shot_fifo
   // The flush request is a register of its own, so neither reset reaches the
   // pointer enables through a long net. It rises in the same cycle as the
   // write-side reset copy.
-  always_ff @(posedge shot_sclk) flush_request <= shot_reset || loop_reset_in_shot;
+  always_ff @(posedge shot_sclk) flush_request <= shot_reset || loop_reset_in_shot || job_flush_in_shot;
+
+  // A job start is acknowledged only once the write side is flushing. It
+  // then stays flushing until at least eight cycles after the request falls.
+  always_ff @(posedge shot_sclk) begin
+    if (write_reset) job_flush_ack <= 1'b0;
+    else             job_flush_ack <= job_flush_in_shot && wr_flush;
+  end
 
   assign wr_level = wr_ptr - read_ptr_in_shot;
 
@@ -293,7 +311,7 @@ module shot_fifo
       queue_count[b] <= queue_count[b] - 2'(queue_pop[b]) + 2'(stage_move[b]);
 
     // Cleared in the same edge that starts a flush, so nothing is offered while it lasts
-    if (rd_flush || loop_reset || wr_flush_in_loop) begin
+    if (rd_flush || loop_reset || job_start || wr_flush_in_loop) begin
       fill        <= '0;
       head_valid  <= '0;
       write_slot  <= '0;
@@ -303,12 +321,23 @@ module shot_fifo
     end
   end
 
+  // A job start holds its request until the write side acknowledges it.
+  // wr_flush_in_loop can still show an older flush until then, so it counts
+  // as seen only after the request is down and its acknowledge has fallen,
+  // which is at least eight shot_sclk cycles before the write side may leave.
   always_ff @(posedge loop_clk) begin
     if (loop_reset) begin
       rd_flush <= 1'b1;
       flush_seen <= 1'b0;
+      job_flush <= 1'b0;
+    end else if (job_start) begin
+      rd_flush <= 1'b1;
+      flush_seen <= 1'b0;
+      job_flush <= 1'b1;
+    end else if (job_flush) begin
+      if (job_flush_ack_in_loop) job_flush <= 1'b0;
     end else if (rd_flush) begin
-      if (wr_flush_in_loop) flush_seen <= 1'b1;
+      if (wr_flush_in_loop && !job_flush_ack_in_loop) flush_seen <= 1'b1;
       if (flush_seen && !wr_flush_in_loop && committed == '0) rd_flush <= 1'b0;
     end else if (wr_flush_in_loop) begin
       rd_flush <= 1'b1;

@@ -18,6 +18,7 @@ module shot_link_core
 
   input  logic        loop_clk,
   input  logic        loop_reset,
+  input  logic        job_start,
   output logic [1:0]  shot_avail,
   output logic [1:0][79:0] shot_head,
   input  logic [1:0]  shot_take,
@@ -77,7 +78,7 @@ module shot_link_core
     .shot_sclk, .shot_reset,
     .wr_valid(fifo_valid), .wr_data(fifo_data), .wr_commit(fifo_commit), .wr_abort(fifo_abort),
     .wr_ready(fifo_ready), .wr_flush(fifo_flush), .wr_level(fifo_level),
-    .loop_clk, .loop_reset, .shot_avail, .shot_head, .shot_take
+    .loop_clk, .loop_reset, .job_start, .shot_avail, .shot_head, .shot_take
   );
 
   // Hold, with hysteresis on the FIFO level

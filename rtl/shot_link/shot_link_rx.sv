@@ -15,6 +15,7 @@ module shot_link_rx
 
   input  logic        loop_clk,
   input  logic        loop_reset,
+  input  logic        job_start,
   output logic [1:0]  shot_avail,
   output logic [1:0][79:0] shot_head,
   input  logic [1:0]  shot_take,
@@ -53,7 +54,7 @@ module shot_link_rx
     .CHECK_RECORDS(CHECK_RECORDS)
   ) core (
     .shot_sclk, .shot_reset, .rx_bits, .delay_loadn, .delay_move, .hold(hold_pad),
-    .loop_clk, .loop_reset, .shot_avail, .shot_head, .shot_take,
+    .loop_clk, .loop_reset, .job_start, .shot_avail, .shot_head, .shot_take,
     .link_locked, .link_events, .fault_pulse
   );
 

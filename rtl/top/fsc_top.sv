@@ -149,18 +149,20 @@ module fsc_top
   );
 
   // Job start into the loop domain
-  // Registered copies go beside the dispatcher, the lanes, the manager and the
-  // reorder unit, because the pulse gates every unit's ready outputs, and
-  // the loop reset that gates the pulse stays out of their flush paths.
+  // Registered copies go beside the dispatcher, the lanes, the manager, the
+  // reorder unit and the shot FIFO's read side, because the pulse gates every
+  // unit's ready outputs, and the loop reset that gates the pulse stays out
+  // of their flush paths. The dispatcher and the shot FIFO must take their
+  // copies in the same cycle, so no record is taken after the job start.
   logic       job_start_loop;
-  logic [7:0] job_start_unit;
+  logic [8:0] job_start_unit;
 
   pulse_sync job_start_to_loop (
     .src_clk(sys_clk), .src_reset(sys_reset), .src_pulse(job_start),
     .dst_clk(loop_clk), .dst_reset(loop_reset), .dst_pulse(job_start_loop)
   );
 
-  reset_fanout #(.COPIES(8)) job_start_copies (
+  reset_fanout #(.COPIES(9)) job_start_copies (
     .clk(loop_clk), .reset(job_start_loop), .copies(job_start_unit)
   );
 
@@ -225,6 +227,7 @@ module fsc_top
     .hold_pad(shot_hold),
     .loop_clk(loop_clk),
     .loop_reset(loop_reset_unit[0]),
+    .job_start(job_start_unit[8]),
     .shot_avail(shot_avail),
     .shot_head(shot_head),
     .shot_take(shot_take),
@@ -232,6 +235,16 @@ module fsc_top
     .link_events(shot_link_events),
     .fault_pulse(shot_fault)
   );
+
+`ifndef SYNTHESIS
+  // The shot FIFO is empty from the edge that resets the dispatcher
+  logic dispatch_job_start_q;
+
+  always_ff @(posedge loop_clk) dispatch_job_start_q <= job_start_unit[0];
+
+  always @(posedge loop_clk)
+    if (dispatch_job_start_q && shot_avail != 2'b00) $error("shot FIFO offers a record after a job start");
+`endif
 
   // Interferometer receiver and predictor
   logic               sample_valid;

@@ -48,7 +48,7 @@ module shot_link_smoke;
 
   shot_link_rx #(.SETTLE_CYCLES(2), .OBSERVE_BEATS(5), .CHECK_RECORDS(16)) dut (
     .shot_eclk, .shot_sclk, .shot_reset, .ddr_reset(1'b0), .shot_data_pad(pad), .hold_pad,
-    .loop_clk, .loop_reset, .shot_avail, .shot_head, .shot_take,
+    .loop_clk, .loop_reset, .job_start(1'b0), .shot_avail, .shot_head, .shot_take,
     .link_locked, .link_events, .fault_pulse
   );
 

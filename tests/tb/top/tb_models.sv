@@ -47,7 +47,7 @@ module tb_models;
 
   shot_link_rx #(.OBSERVE_BEATS(4)) shot_receiver (
     .shot_eclk(shot_clk), .shot_sclk, .shot_reset, .ddr_reset(shot_div_reset), .shot_data_pad(shot_data), .hold_pad(shot_hold),
-    .loop_clk, .loop_reset, .shot_avail, .shot_head, .shot_take,
+    .loop_clk, .loop_reset, .job_start(1'b0), .shot_avail, .shot_head, .shot_take,
     .link_locked, .link_events(shot_events), .fault_pulse(shot_fault)
   );
 
