@@ -188,7 +188,15 @@ reset or a short loss of PLL lock until the host clears the fault. The
 loop_clk, sram_clk and dac_sclk resets are sampled as levels (each lasts at
 least three of its own edges) and latch F_LOOP_RESET, F_SRAM_RESET and
 F_DAC_RESET for as long as they last. The watchdog's ``beam_kill`` latches
-F_CLOCK the same way.
+F_CLOCK the same way. These four synchronizers take no sys_clk reset. A loss
+of PLL lock or a board reset resets sys_clk together with the other domains,
+and the sys_clk reset can end after the SRAM reset (always) or the loop reset
+(at some phases). The latch keeps sampling through the sys_clk reset, so the
+domain reset latches whichever reset ends first. The synchronizers start from
+their configuration values and are masked for their first three cycles,
+which lie inside the power-up reset. A level that rises during a sys_clk
+reset is counted when that reset ends, together with F_POWER_UP, because the
+counters are cleared by the same reset.
 
 A clear is accepted only when a job start has been written after the latest
 fault. ``job_start`` empties every FIFO, lane and queue with the beam blanked,
@@ -626,8 +634,10 @@ Verification
 ``tb_supervisor`` covers the latch from configuration, a clear refused before
 a job start, faults from every domain, merged bursts, write-one-to-clear, a
 fault in the very cycle of an accepted clear, a sys_clk reset, each of the
-loop, SRAM and DAC resets alone with a fault in the first cycle after it, and
-the watchdog bound for a stopped sys_clk, a stopped dac_sclk and lost lock.
+loop, SRAM and DAC resets alone with a fault in the first cycle after it, the
+three together ending inside a longer sys_clk reset (latched, and counted
+once after it), and the watchdog bound for a stopped sys_clk, a stopped
+dac_sclk and lost lock.
 ``tb_flash`` runs the updater against a flash model: refusals at both edges of
 the golden slot and in the top quarter with no chip select, erase and program
 with read-back in both update slots, a corrupted byte caught by the read-back,

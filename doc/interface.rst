@@ -413,7 +413,8 @@ OUTPUT_RATE           words accepted in the last complete window of 125,000 sys_
 LANE_HIGH_WATER0 to 3 as built read 0, because no unit drives the lane levels yet
 FAULT_COUNT0 to 25    events per fault bit, 16 bits, saturating. A pulse counts at once, and
                       the pulses of the same bit in the next four source cycles count once
-                      more together. A level fault counts once per rise.
+                      more together. A level fault counts once per rise, and a rise during a
+                      sys_clk reset counts when the reset ends.
 FLASH_BUFFER          the page buffer. Writes are ignored while the updater is busy.
 BOOT_CONFIRM          a write of 0xC0DE in [31:16] after a VERSION read and a completed flash
                       READ since configuration sets [0] within about 50 ns. A write that is

@@ -412,7 +412,11 @@ when any of these occur:
 
 Each fall of ``link_up`` pulses ``F_IFM_LINK``. An interferometer domain
 reset alone flushes the crossing (both sides of ``async_fifo`` reset
-together) and pulses ``F_IFM_RESET`` in dac_sclk once per reset.
+together) and pulses ``F_IFM_RESET`` in dac_sclk once per reset. The reset
+reaches dac_sclk through two flops that no reset clears, because a board
+reset resets both domains and the interferometer can leave its reset first.
+A rise seen while the DAC domain is in reset is remembered and pulses
+``F_IFM_RESET`` in the first cycle after that reset.
 
 Latency
 ~~~~~~~
@@ -506,8 +510,9 @@ the first record of a packet (none of its records may come out), an unknown
 record type, a sequence gap, a dispatcher stall that fills the FIFO until
 hold throttles the sender, and a reset of each domain alone in mid-traffic
 with an access in the first cycle after it. The interferometer test checks
-alignment, the drop rules, clock loss, a reset of each domain and the
-latency above. The three tests take about three minutes, almost all of it in
+alignment, the drop rules, clock loss, a reset of each domain, an
+interferometer reset that ends inside a DAC reset (one F_IFM_RESET, after the
+DAC reset) and the latency above. The three tests take about three minutes, almost all of it in
 the two trainings of the shot link.
 
 ``make links-ooc`` places and routes the logic behind the I/O cells out of

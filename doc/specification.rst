@@ -758,7 +758,10 @@ left reset. No port accepts a transfer while the logic behind it is in reset.
 On the board the domains do not reset alone. ``board_reset_n`` resets every
 domain, and a loss of PLL_LR lock resets the loop, SRAM, DAC and sys domains
 together, with the fault latch in the faulted state when the sys domain
-leaves reset. A reset of one domain alone is what the testbench applies, and
+leaves reset. The supervisor samples the loop, SRAM and DAC domain resets
+while sys_clk is in reset too, so both events latch F_LOOP_RESET,
+F_SRAM_RESET and F_DAC_RESET besides F_POWER_UP, whichever domain leaves
+reset first. A reset of one domain alone is what the testbench applies, and
 its effect as built is this.
 
 ================ ================================================================
@@ -771,7 +774,9 @@ shot_sclk        Flushes both sides of the shot FIFO by handshake, so the packet
                  after the domain reset, wherever the reset lands. The dispatcher keeps its open subfield, and the
                  first packet after training sets the expected sequence number.
 ifm_sclk         Flushes both sides of the sample crossing and pulses
-                 F_IFM_RESET and F_IFM_LINK. The receiver hunts again and
+                 F_IFM_RESET and F_IFM_LINK. A rise of the reset seen while
+                 the DAC domain is in reset pulses F_IFM_RESET when that
+                 reset ends. The receiver hunts again and
                  delivers samples after two good frames. The predictor keeps
                  its last pair, so the age check blanks if the latch has not.
 loop_clk         Empties the dispatcher (bank back to 0, pending switch dropped,

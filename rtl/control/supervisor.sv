@@ -77,34 +77,41 @@ module supervisor
 
   // Level faults
   // The domain resets come from reset_sync blocks, which hold them for at
-  // least three of their own edges, so two flops here always see them.
+  // least three of their own edges, so two flops here always see them. The
+  // synchronizers take no sys_clk reset, because a loss of lock or a board
+  // reset resets sys_clk together with these domains and can outlast them.
+  // They are masked for their first cycles after configuration instead,
+  // which fall inside the power-up reset.
   logic loop_reset_sync;
   logic sram_reset_sync;
   logic dac_reset_sync;
   logic clock_fault_sync;
+  logic [1:0] level_settle = '0;
 
   sync_bit #(.STAGES(2)) sync_loop_reset (
-    .clk(sys_clk), .reset(sys_reset), .d(loop_reset), .q(loop_reset_sync)
+    .clk(sys_clk), .reset(1'b0), .d(loop_reset), .q(loop_reset_sync)
   );
   sync_bit #(.STAGES(2)) sync_sram_reset (
-    .clk(sys_clk), .reset(sys_reset), .d(sram_reset), .q(sram_reset_sync)
+    .clk(sys_clk), .reset(1'b0), .d(sram_reset), .q(sram_reset_sync)
   );
   sync_bit #(.STAGES(2)) sync_dac_reset (
-    .clk(sys_clk), .reset(sys_reset), .d(dac_reset), .q(dac_reset_sync)
+    .clk(sys_clk), .reset(1'b0), .d(dac_reset), .q(dac_reset_sync)
   );
   sync_bit #(.STAGES(2)) sync_clock_fault (
-    .clk(sys_clk), .reset(sys_reset), .d(clock_fault), .q(clock_fault_sync)
+    .clk(sys_clk), .reset(1'b0), .d(clock_fault), .q(clock_fault_sync)
   );
+
+  always_ff @(posedge sys_clk) if (level_settle != 2'd3) level_settle <= level_settle + 1'b1;
 
   logic [FAULT_BITS-1:0] level;
   logic [FAULT_BITS-1:0] level_seen = '0;
 
   always_comb begin
     level               = '0;
-    level[F_LOOP_RESET] = loop_reset_sync;
-    level[F_SRAM_RESET] = sram_reset_sync;
-    level[F_DAC_RESET]  = dac_reset_sync;
-    level[F_CLOCK]      = clock_fault_sync;
+    level[F_LOOP_RESET] = loop_reset_sync && level_settle == 2'd3;
+    level[F_SRAM_RESET] = sram_reset_sync && level_settle == 2'd3;
+    level[F_DAC_RESET]  = dac_reset_sync && level_settle == 2'd3;
+    level[F_CLOCK]      = clock_fault_sync && level_settle == 2'd3;
     level[F_POWER_UP]   = sys_reset;
   end
 
@@ -161,16 +168,22 @@ module supervisor
   assign flushed     = emptied;
 
   // Counter events
-  // Level faults count once when they rise, except F_POWER_UP, which counts
-  // when sys_reset falls so that the freshly reset counters keep it. The
-  // events are registered, without reset, because the counters sit in
-  // another unit.
+  // Level faults count once when they rise. F_POWER_UP counts when sys_reset
+  // falls, and so does a level that rose during the sys_clk reset, so that
+  // the freshly reset counters keep them. The events are registered, without
+  // reset, because the counters sit in another unit.
+  logic [FAULT_BITS-1:0] level_rise;
+  logic [FAULT_BITS-1:0] level_owed = '0;
   logic [FAULT_BITS-1:0] event_next;
   logic [FAULT_BITS-1:0] event_q = '0;
 
+  assign level_rise = level & ~level_seen;
+
+  always_ff @(posedge sys_clk) level_owed <= sys_reset ? (level_owed | level_rise) : '0;
+
   always_comb begin
     event_next = shot_event | ifm_event | loop_event | sram_event | dac_event |
-                 (level & ~level_seen);
+                 (sys_reset ? '0 : (level_rise | level_owed));
     event_next[F_POWER_UP] = level_seen[F_POWER_UP] & ~sys_reset;
   end
 

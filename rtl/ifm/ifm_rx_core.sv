@@ -69,15 +69,36 @@ module ifm_rx_core
   logic toggle_in_dac;
   logic toggle_last;
   logic ifm_reset_in_dac;
-  logic reset_last;
 
   always_ff @(posedge ifm_sclk) ifm_toggle <= ifm_reset ? 1'b0 : !ifm_toggle;
 
   sync_bit #(.STAGES(2), .RESET_VALUE(0)) toggle_sync (
     .clk(dac_sclk), .reset(dac_reset), .d(ifm_toggle), .q(toggle_in_dac));
 
+  // The interferometer reset is sampled through dac_sclk resets too, because
+  // a board reset resets both domains and the interferometer can leave its
+  // reset first. A rise seen during a DAC reset is reported when it ends.
+  // The flops start from their configuration values, and the edge register
+  // waits until the synchronizer has filled, so the power-up reset is seen
+  // as a rise too.
   sync_bit #(.STAGES(2), .RESET_VALUE(0)) reset_sync_in_dac (
-    .clk(dac_sclk), .reset(dac_reset), .d(ifm_reset), .q(ifm_reset_in_dac));
+    .clk(dac_sclk), .reset(1'b0), .d(ifm_reset), .q(ifm_reset_in_dac));
+
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_settle = '0;
+  logic       reset_last = 1'b0;
+  logic       reset_owed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic       reset_rise;
+
+  assign reset_rise = reset_settle == 2'd3 && ifm_reset_in_dac && !reset_last;
+
+  always_ff @(posedge dac_sclk) begin
+    if (reset_settle != 2'd3) reset_settle <= reset_settle + 1'b1;
+    else                      reset_last <= ifm_reset_in_dac;
+    if (dac_reset) reset_owed <= reset_owed || reset_rise;
+    else           reset_owed <= 1'b0;
+  end
 
   localparam int CLOCK_W = $clog2(CLOCK_TIMEOUT + 1);
   localparam int LINK_W = $clog2(LINK_TIMEOUT + 1);
@@ -93,14 +114,12 @@ module ifm_rx_core
   always_ff @(posedge dac_sclk) begin
     if (dac_reset) begin
       toggle_last <= 1'b0;
-      reset_last <= 1'b0;
       clock_quiet <= '0;
       sample_quiet <= LINK_W'(LINK_TIMEOUT);
       link_up <= 1'b0;
       fault_pulse <= '0;
     end else begin
       toggle_last <= toggle_in_dac;
-      reset_last <= ifm_reset_in_dac;
 
       if (toggle_in_dac != toggle_last) clock_quiet <= '0;
       else if (!clock_lost) clock_quiet <= clock_quiet + CLOCK_W'(1);
@@ -113,7 +132,7 @@ module ifm_rx_core
 
       fault_pulse <= '0;
       fault_pulse[F_IFM_LINK] <= link_up && (clock_lost || sample_lost || ifm_reset_in_dac);
-      fault_pulse[F_IFM_RESET] <= ifm_reset_in_dac && !reset_last;
+      fault_pulse[F_IFM_RESET] <= reset_rise || reset_owed;
     end
   end
 

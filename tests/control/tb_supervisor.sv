@@ -232,6 +232,31 @@ module tb_supervisor;
     recover();
     check(fault == '0, "cleared after the DAC reset");
 
+    // Loop, SRAM and DAC resets that end inside a longer sys_clk reset, as
+    // after a loss of lock or a board reset, latch and count once
+    for (int i = 0; i < FAULT_BITS; i++) events[i] = 0;
+    @(posedge sys_clk) begin
+      sys_reset <= 1;
+      loop_reset <= 1;
+      sram_reset <= 1;
+      dac_reset <= 1;
+    end
+    repeat (4) @(posedge sram_clk);
+    sram_reset <= 0;
+    repeat (4) @(posedge loop_clk);
+    loop_reset <= 0;
+    repeat (4) @(posedge dac_sclk);
+    dac_reset <= 0;
+    sys_cycles(6);
+    @(posedge sys_clk) sys_reset <= 0;
+    sys_cycles(4);
+    check(fault[F_LOOP_RESET] && fault[F_SRAM_RESET] && fault[F_DAC_RESET] && fault[F_POWER_UP],
+          "domain resets ending inside a sys_clk reset latch");
+    check(events[F_LOOP_RESET] == 1 && events[F_SRAM_RESET] == 1 && events[F_DAC_RESET] == 1
+          && events[F_POWER_UP] == 1, "domain resets inside a sys_clk reset count once, after it");
+    recover();
+    check(fault == '0, "cleared after the long sys_clk reset");
+
     // Watchdog: sys_clk stops
     sys_cycles(4);
     @(posedge sys_clk);

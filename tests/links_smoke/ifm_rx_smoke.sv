@@ -241,6 +241,25 @@ module ifm_rx_smoke;
     wait (link_up);
     repeat (100) @(posedge ifm_sclk);
 
+    // Both domains reset, the interferometer leaving first, as after a
+    // board reset: F_IFM_RESET still pulses once, after the DAC reset
+    begin
+      int resets_before;
+      resets_before = reset_faults;
+      dac_arst = 1'b1;
+      ifm_arst = 1'b1;
+      repeat (10) @(posedge dac_sclk);
+      ifm_arst = 1'b0;
+      @(negedge ifm_reset);
+      repeat (20) @(posedge dac_sclk);
+      expect_equal("F_IFM_RESET during the DAC reset", reset_faults - resets_before, 0);
+      dac_arst = 1'b0;
+      repeat (20) @(posedge dac_sclk);
+      expect_equal("F_IFM_RESET after the DAC reset", reset_faults - resets_before, 1);
+      wait (link_up);
+      repeat (100) @(posedge ifm_sclk);
+    end
+
     $display("latency from the last bit at the pins to sample_valid: %0.2f to %0.2f dac_sclk cycles",
              latency_min, latency_max);
     $display("%0d samples, %0d frame errors, %0d errors", samples, frame_errors, errors);
