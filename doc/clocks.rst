@@ -363,6 +363,7 @@ configuration to the DAC side  sys_clk, dac_sclk    dac_sclk, sys_clk    cfg_syn
 job start                      sys_clk              loop_clk             pulse_sync                   ``job_start_to_loop.*``                                period
 table switch                   sys_clk, loop_clk    loop_clk, sys_clk    cfg_sync                     ``switch_to_loop.*``                                   period
 board status                   shot_sclk, dac_sclk  sys_clk              sync_bit                     ``status_shot.*`` ``status_ifm.*`` ``status_fault.*``  period
+                                                                                                      ``status_shot_down.*`` ``status_dac_down.*``
 RGMII frames                   rgmii_rx_clk,        sys_clk,             async_fifo                   ``control_unit.rx_fifo.*``                             skew
                                sys_clk              rgmii_rx_clk
 dropped frame                  rgmii_rx_clk         sys_clk              pulse_sync                   ``control_unit.drop_sync.*``                           period

@@ -339,13 +339,22 @@ every domain in reset, and its release is followed by F_POWER_UP latched.
 ``status_led``   High while
 ================ ======================================================
 [0]              PLL_LR is locked
-[1]              the shot link is trained and locked
-[2]              the interferometer ``link_up`` is high
+[1]              the shot link is trained and locked, and the shot
+                 domain is out of reset
+[2]              the interferometer ``link_up`` is high, and the DAC
+                 domain is out of reset
 [3]              a fault is latched
 ================ ======================================================
 
 Each bit passes through a two-flop synchronizer into sys_clk and a register,
-and during a sys_clk reset the pins show 1000.
+and during a sys_clk reset the pins show 1000. The lock of the shot link is
+a shot_sclk register and ``link_up`` a dac_sclk register, and both keep
+their last value while their clock is stopped. Bits [1] and [2] are
+therefore also gated by the shot and DAC domain resets, each through a
+two-flop synchronizer of its own. A stopped ``shot_clk`` takes bit [1] low
+within four sys_clk cycles of the shot domain reset that its start-up
+asserts, which is also what SHOT_STATE shows, and bit [2] is low from the
+DAC domain reset of a loss of lock until ``link_up`` is high again.
 
 Registers
 ---------

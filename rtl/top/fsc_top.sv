@@ -803,16 +803,24 @@ module fsc_top
   assign mdio_in = mdio;
 
   // Board status
+  // The shot link's lock and the interferometer's link_up are registers of
+  // clocks that can stop, which freezes them, so each is gated with its
+  // domain reset, whose assertion does not wait for the clock.
   logic [3:0] status_sync;
+  logic       shot_down_sync;
+  logic       dac_down_sync;
 
   sync_bit status_pll (.clk(sys_clk), .reset(sys_reset), .d(pll_lock), .q(status_sync[0]));
   sync_bit status_shot (.clk(sys_clk), .reset(sys_reset), .d(shot_link_locked), .q(status_sync[1]));
   sync_bit status_ifm (.clk(sys_clk), .reset(sys_reset), .d(ifm_link_up), .q(status_sync[2]));
   sync_bit status_fault (.clk(sys_clk), .reset(sys_reset), .d(fault_latched), .q(status_sync[3]));
+  sync_bit #(.RESET_VALUE(1'b1)) status_shot_down (.clk(sys_clk), .reset(sys_reset), .d(shot_reset), .q(shot_down_sync));
+  sync_bit #(.RESET_VALUE(1'b1)) status_dac_down (.clk(sys_clk), .reset(sys_reset), .d(dac_reset), .q(dac_down_sync));
 
   always_ff @(posedge sys_clk) begin
     if (sys_reset) status_led <= 4'b1000;
-    else           status_led <= status_sync;
+    else           status_led <= {status_sync[3], status_sync[2] && !dac_down_sync,
+                                  status_sync[1] && !shot_down_sync, status_sync[0]};
   end
 
 endmodule
