@@ -110,7 +110,10 @@ stops the run if a byte leaves that register before it has caught up, and
 ``planted-arp_byte_unloaded`` shows it firing.
 
 ``phy_reset_n`` is held low for 2^21 sys_clk cycles (16.8 ms) after every
-sys_clk reset and while ``CONTROL[3]`` is set. The PHY must come up in its
+sys_clk reset and after every write of CONTROL with [3] set. The write
+only loads the counter that a sys_clk reset loads, so the PHY reset always
+ends by itself. A level held by a register bit could only be cleared
+through the PHY that it keeps in reset. The PHY must come up in its
 strapped mode (1000BASE-T, RGMII, RX delay off, TX delay off), because the
 link has to work before the host can reach MDIO. The host can then read
 and change the PHY's registers as below.

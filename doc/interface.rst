@@ -270,8 +270,17 @@ The PHY must come up strapped for 1000BASE-T and RGMII with both its receive
 and transmit clock delays off. Receive data then changes with RXC at the
 pins, and the corrector delays its own sampling and places the TXC edge with
 its own delay lines (*I/O timing budgets*, section RGMII receive). ``phy_reset_n``
-is low for 2^21 sys_clk cycles (16.8 ms) after every sys_clk reset and while
-``CONTROL[3]`` is set.
+is low for 2^21 sys_clk cycles (16.8 ms) after every sys_clk reset. A write
+of CONTROL with [3] set pulls it low for the same 2^21 cycles, two sys_clk
+cycles after the one in which ``CONTROL[0]`` would pulse, and it then rises
+by itself. A second such write while the PHY reset runs starts the count
+again.
+
+The reply to that write is lost with the PHY's link, and so are the replies
+to requests still waiting in the receive FIFO, which are executed. The host
+waits out the 16.8 ms and the PHY's own start-up and then sends the request
+again with the same sequence number, which is answered with the repeat flag
+and not executed, so the PHY is reset once.
 
 ``mdc`` is low except while a Clause 22 frame runs, and then toggles at
 sys_clk / 52 (416 ns). ``mdio`` is driven by the corrector only during its
@@ -366,9 +375,12 @@ ID, VERSION           constants of the image that runs
 CONTROL               [0] and [1] pulse one sys_clk cycle after the write and read as 0. [2]
                       reads back the request, cleared by any latched fault and by a job start,
                       and set to 0 when written together with [0]. It gates ``beam_enable``
-                      (DAC link and beam enable above). [3] holds the PHY in reset.
+                      (DAC link and beam enable above). A write with [3] starts a PHY reset
+                      of 2^21 sys_clk cycles (Ethernet and register protocol above), and
+                      [3] reads as 0.
 STATUS                sampled one cycle before the read. [1] shows whether a clear would be
-                      accepted.
+                      accepted. [4] is 1 while ``phy_reset_n`` is low, so a read that
+                      reaches the host after a PHY reset always shows 0.
 FAULT                 the latch itself. A write of ones clears those bits under the rule of
                       the meetings below. The latch has no reset. Bits 24 (F_TABLE_RESERVED)
                       and 25 (F_BEAM_WITHDRAWN) are set by release 1.1 and later only.

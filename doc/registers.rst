@@ -84,11 +84,13 @@ Address Name             Access Reset        Meaning
                                              0x00020001 (2.1)
 0x008   CONTROL          E/RW   0            [0] job_start (E), [1] fault clear (E, clears every
                                              FAULT bit), [2] beam enable request (RW),
-                                             [3] PHY reset (RW)
+                                             [3] PHY reset (E): starts a PHY reset of 2^21
+                                             sys_clk cycles that ends by itself
 0x00C   STATUS           R      --           [0] a fault is latched, [1] a job start has emptied
                                              the loop since the last fault, [2] beam request
-                                             sent, [3] PLL locked, [4] PHY in reset, [5] flash
-                                             updater busy
+                                             sent, [3] PLL locked, [4] PHY in reset
+                                             (``phy_reset_n`` low after a sys_clk reset or a
+                                             write of CONTROL[3]), [5] flash updater busy
 0x010   FAULT            W1C    F_POWER_UP   latched fault bits 0 to 25, positions as in
                                              ``fsc_pkg`` and the specification's fault table
 0x014   FAULT_FIRST      R      F_POWER_UP   one-hot, in FAULT's bit positions: the fault that

@@ -169,6 +169,7 @@ module control_registers
       tbl_switch_valid    <= 1'b0;
       flash_command_write <= 1'b0;
       mdio_start          <= 1'b0;
+      phy_reset_request   <= 1'b0;
 
       // A new fault withdraws the beam request, and so does a job start
       if (fault != '0 || job_start) beam_enable <= 1'b0;
@@ -181,6 +182,8 @@ module control_registers
             job_start         <= write_data[0] && !beam_request && job_start_allowed;
             clear_all         <= write_data[1];
             beam_enable       <= write_data[2] && !write_data[0];
+            // The PHY reset is a single start, never a level, because the
+            // host's only way to end a level would run through the PHY it holds
             phy_reset_request <= write_data[3];
           end
           A_FAULT[6:2]: begin
@@ -293,7 +296,7 @@ module control_registers
       case (read_slot[part])
         A_ID[6:2]:              read_value[part] = ID_VALUE;
         A_VERSION[6:2]:         read_value[part] = VERSION_VALUE;
-        A_CONTROL[6:2]:         read_value[part] = {28'h0, phy_reset_request, beam_enable, 2'b00};
+        A_CONTROL[6:2]:         read_value[part] = {29'h0, beam_enable, 2'b00};
         A_STATUS[6:2]:          read_value[part] = {26'h0, status_q};
         A_FAULT[6:2]:           read_value[part] = {{(32-FAULT_BITS){1'b0}}, fault};
         A_FAULT_FIRST[6:2]:     read_value[part] = {{(32-FAULT_BITS){1'b0}}, fault_first};
