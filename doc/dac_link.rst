@@ -311,11 +311,13 @@ the first cycle of frame 1,024, counted from 0 at the first cycle after the
 reset.
 
 During training, pair q carries nibble ``(q - k) mod 16`` of the IDLE word in
-cycle k, so each pair repeats a 64-bit sequence once per frame. For pair 0
-the sequence, first bit first, is ``0x20FF_01E6_95A3_CC5B``, and pair q
-sends the same sequence started q nibbles later. No rotation of the sequence
-by 1 to 63 bits equals it, so one frame on one pair fixes the bit, nibble and
-frame phase of that pair. The receiver should:
+cycle k, so each pair repeats a 64-bit sequence once per frame. The zeros of
+the reset are followed by cycle 0 of frame 0, sent once, and then by cycles 1
+to 15, so frame 0 is 16 cycles long at the pins like every other. For pair 0
+the sequence, first bit first, is ``0x20FF_01E6_95A3_CC5B``, and pair q sends
+the same sequence started q nibbles later. No rotation of the sequence by 1 to
+63 bits equals it, so one frame on one pair fixes the bit, nibble and frame
+phase of that pair. The receiver should:
 
 1. deskew each pair against the forwarded clock and find its bit phase and
    frame cycle from the training sequence,

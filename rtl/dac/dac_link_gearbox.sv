@@ -125,8 +125,11 @@ module dac_link_gearbox
   logic [63:0] turned_last;
   logic [63:0] turned_previous;
 
+  // current holds the word taken in the slot that window names. In reset no
+  // slot runs, so it holds zeros, not an IDLE word. The first beat after the
+  // reset is then zeros, and training cycle 0 follows once.
   always_ff @(posedge dac_sclk) begin
-    if (dac_reset) current <= IDLE_WORD;
+    if (dac_reset) current <= '0;
     else           current <= (tx_valid && tx_ready) ? tx_word : IDLE_WORD;
   end
 
