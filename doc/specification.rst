@@ -842,6 +842,11 @@ The rules are these:
   its 4 IDDRX2F, though both links sit in bank 7.
 * The cell reset is asserted only while the edge clock is stopped and
   released at least one step (16 oscillator cycles) before it starts.
+* ``STOP``, the divider and cell resets and the ready that releases the
+  domain reset are each a flip-flop of the start-up, never a decode of its
+  state, because all of them act asynchronously. A glitch would restart the
+  divider at another edge clock phase against its cells or drop edge clock
+  pulses.
 * The dac_sclk registers that feed D0 to D3 (the beat, its window and the
   beam-enable pattern) take the DAC cell reset as an asynchronous clear.
   Because that reset changes only while dac_eclk and dac_sclk are stopped,

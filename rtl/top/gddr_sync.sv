@@ -42,6 +42,9 @@ module gddr_sync #(
   state_t             state      = STOP_CLOCK;
   logic [COUNT_W-1:0] count      = '0;
   logic               clock_back = 1'b0;
+  logic               stop_q     = 1'b1;
+  logic               divider_q  = 1'b0;
+  logic               ready_q    = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   state_t             state_next;
@@ -49,6 +52,7 @@ module gddr_sync #(
   logic               clock_back_next;
   logic               hold_sync;
   logic               stopped;
+  logic               stopped_next;
 
   sync_bit #(.RESET_VALUE(1'b1)) sync_hold (
     .clk(clk), .reset(reset), .d(hold), .q(hold_sync)
@@ -65,7 +69,9 @@ module gddr_sync #(
 
   (* keep *) always_ff @(posedge clk) reset_q <= reset;
 
-  assign stopped = state == STOP_CLOCK || state == HOLD_DIVIDER || state == RELEASE_DIVIDER;
+  assign stopped      = state == STOP_CLOCK || state == HOLD_DIVIDER || state == RELEASE_DIVIDER;
+  assign stopped_next = state_next == STOP_CLOCK || state_next == HOLD_DIVIDER
+                        || state_next == RELEASE_DIVIDER;
 
   // Sequence
   // clock_back records that the clock was seen after a sequence that may
@@ -130,15 +136,23 @@ module gddr_sync #(
     clock_back <= clock_back_next;
   end
 
-  // DDR cell reset
-  // A register of its own, because it resets the I/O cells and the
-  // registers that feed them asynchronously, and a state decode could
-  // glitch. It is high exactly in HOLD_DIVIDER, a step after the clock has
-  // stopped and a step before it starts again.
-  always_ff @(posedge clk) ddr_reset <= state_next == HOLD_DIVIDER;
+  // Clock, divider and cell controls
+  // Registered from state_next, so each follows the state in the same cycle
+  // and never glitches. A decode of the binary state can pass through a
+  // stopped code or HOLD_DIVIDER when two bits change at once (START_CLOCK to
+  // CHECK_CLOCK or RUNNING), and every one of these acts asynchronously,
+  // ready through the domain's reset synchronizer. Both resets are high
+  // exactly in HOLD_DIVIDER, a step after the clock has stopped and a step
+  // before it starts again.
+  always_ff @(posedge clk) begin
+    stop_q    <= stopped_next;
+    divider_q <= state_next == HOLD_DIVIDER;
+    ddr_reset <= state_next == HOLD_DIVIDER;
+    ready_q   <= state_next == RUNNING;
+  end
 
-  assign stop      = stopped;
-  assign div_reset = state == HOLD_DIVIDER;
-  assign ready     = state == RUNNING;
+  assign stop      = stop_q;
+  assign div_reset = divider_q;
+  assign ready     = ready_q;
 
 endmodule
