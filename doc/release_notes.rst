@@ -323,3 +323,13 @@ before its RTL. The line then added these, each with its own run:
 full-size target except the seeds. The committed seed missed sys_clk on
 the link state read strobe, so 080d514 is not a release, and the cuts that
 followed are listed in the README.
+
+Three mends followed, none of them placed yet:
+
+- ``CONTROL[3]`` starts a PHY reset of 2^21 sys_clk cycles that ends by
+  itself and reads as 0, so the host always reaches the board again.
+- The DAC gearbox's word register resets to zeros, so training cycle 0
+  leaves once after a DAC reset and frame 0 is 16 cycles long at the pins.
+- Each gearing start-up drives ``STOP``, the divider reset and ready from
+  flops of their own, as it did the cell reset, so no decode of its binary
+  state reaches an asynchronous control.
