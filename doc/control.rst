@@ -505,9 +505,14 @@ takes the reads from ``control_registers``, which adds it as a fourth read
 source beside its own registers, the capture window and the page buffer,
 and it watches the capture window's writes for ``COUNTER_CLEAR``, which it
 decodes with the capture unit's timing so that both sets of counters clear
-in the same cycle. Like the capture unit it registers the read address,
-with one copy per byte of the multiplexer, and answers on the second cycle
-after the strobe.
+in the same cycle. Like the capture unit it registers the read address.
+Each link's counts and state are placed beside that link, so its read
+multiplexer is split into four registered groups (boot confirm, shot link,
+interferometer, DAC link with the stage age), each with its own copy of the
+address and reading zero outside its own addresses. The answer register
+ORs the groups on the third cycle after the strobe, and
+``control_registers`` passes it to the engine without a register of its
+own, so a link read still returns in the engine's three-cycle wait.
 
 Each link gives one-cycle event pulses on its own clock (the receivers' and
 the DAC link's ports). The unit registers each pulse once more on the same
@@ -575,7 +580,7 @@ boot_status            out 5          sys_clk      BOOT_CONFIRM bits [4:0], for 
                                                    read path
 link_read              out 1          sys_clk      a read of 0x080 to 0x0FF
 link_address           out 5          sys_clk      address bits [6:2]
-link_rdata             in  32         sys_clk      two cycles after ``link_read``
+link_rdata             in  32         sys_clk      three cycles after ``link_read``
 ====================== === ========== ============ ==========================================
 
 ``capture``:
@@ -673,8 +678,8 @@ for reads, ``job_start`` and TABLE_SWITCH events, unknown opcode, bad counts
 and a short write payload, frames dropped for a bad FCS, a bad IP header
 checksum, another MAC, IP address or port, IP options and fragments (with
 the NET_REJECTS count), the page buffer, the capture window, reads across
-both ends of the link state window (from a stand-in that answers like the
-capture unit), a 256-word read,
+both ends of the link state window (from a stand-in that answers on the
+third cycle, as the link state unit does), a 256-word read,
 table writes and reads against an SRAM port model with a parity error and a
 time-out, and three requests at the smallest gap.
 

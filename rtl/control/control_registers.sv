@@ -243,14 +243,17 @@ module control_registers
   // registers the decoded address, the second the register mux and a copy
   // of the page buffer word, the third the choice of source. The page
   // buffer's block RAM output is never used in the cycle it leaves the RAM.
-  // The capture unit and the link state unit register their own address and
-  // have their answer ready on the second cycle, so it is taken on the third
-  // like the others.
+  // The capture unit registers its own address and has its answer ready on
+  // the second cycle, so it is taken on the third like the others. The link
+  // state unit answers from a register of its own on the third cycle, so
+  // bus_rdata passes it on without a register.
   logic [3:0][31:0] read_value;
   logic [31:0] read_q;
   logic [1:0]  source_q;
   logic        link_q;
+  logic        link_pending;
   logic        link_ready;
+  logic [31:0] read_answer;
   logic [31:0] buffer_q;
   logic [5:0]  status_q;
   logic [3:0][4:0] read_slot;
@@ -268,7 +271,7 @@ module control_registers
       read_mapped  <= 1'b0;
       source_q     <= '0;
       link_q       <= 1'b0;
-      link_ready   <= 1'b0;
+      link_pending <= 1'b0;
     end else begin
       read_pending <= bus_read;
       if (bus_read) begin
@@ -279,7 +282,7 @@ module control_registers
       // The link window is chosen only from the cycle in which its answer is
       // ready, so every other cycle reads as in release 2.1 and the proof
       // against the retimed register file still holds
-      link_ready <= !bus_read && (read_pending ? link_q : link_ready);
+      link_pending <= !bus_read && (read_pending ? link_q : link_pending);
     end
   end
 
@@ -334,15 +337,15 @@ module control_registers
     buffer_q <= flash_buffer_rdata;
     // source_q is zero for every link read. The term spares the proof an
     // invariant between the two registers.
-    if (link_ready && source_q == 2'd0) bus_rdata <= link_rdata;
-    else begin
-      case (source_q)
-        2'd1:    bus_rdata <= capture_rdata;
-        2'd2:    bus_rdata <= buffer_q;
-        default: bus_rdata <= read_q;
-      endcase
-    end
+    link_ready <= link_pending && source_q == 2'd0;
+    case (source_q)
+      2'd1:    read_answer <= capture_rdata;
+      2'd2:    read_answer <= buffer_q;
+      default: read_answer <= read_q;
+    endcase
   end
+
+  assign bus_rdata = link_ready ? link_rdata : read_answer;
 
 `ifndef SYNTHESIS
   // Capture answer in time

@@ -389,43 +389,73 @@ module link_status
 `endif
 
   // Reads
-  // The answer is in reg_rdata on the second cycle after the strobe, like
-  // the capture unit's. Each byte of the mux has its own copy of the slot.
-  logic [31:0]      register_value [32];
-  logic [3:0][4:0]  read_slot;
-  logic [3:0][31:0] read_value;
-  logic             read_strobe;
+  // The answer is in reg_rdata on the third cycle after the strobe. The
+  // registers of each link are placed beside that link, so the multiplexer
+  // is cut into a registered group per link, which reads zero for an address
+  // outside it, and the answer register ORs the groups. Each group has its
+  // own copy of the slot, loaded in every cycle, and only the answer register
+  // waits for the strobe. With the strobe as their enable, the engine's
+  // window decode ran across the die into the slot enables and missed
+  // sys_clk.
+  localparam int GROUPS = 4;
+
+  localparam logic [4:0] SHOT_FIRST = A_SHOT_TRAININGS[6:2];
+  localparam logic [4:0] IFM_FIRST  = A_IFM_TRAININGS[6:2];
+
+  logic [GROUPS-1:0][4:0]  read_slot;
+  logic [GROUPS-1:0][31:0] group_value;
+  logic [31:0]             group_any;
+  logic                    read_strobe;
+  logic                    answer_strobe;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_slot
+    (* keep *) always_ff @(posedge sys_clk) read_slot[group] <= reg_address;
+  end
+
+  // Boot confirm
+  always_ff @(posedge sys_clk)
+    group_value[0] <= (read_slot[0] == A_BOOT_CONFIRM[6:2]) ? {27'h0, boot_status} : '0;
+
+  // Shot link
+  always_ff @(posedge sys_clk) begin
+    group_value[1] <= '0;
+    if (read_slot[1] == A_SHOT_STATE[6:2]) group_value[1] <= shot_state;
+    for (int k = 0; k < LINK_EVENTS; k++)
+      if (read_slot[1] == SHOT_FIRST + 5'(k)) group_value[1] <= count_value[k];
+  end
+
+  // Interferometer
+  always_ff @(posedge sys_clk) begin
+    group_value[2] <= '0;
+    if (read_slot[2] == A_IFM_STATE[6:2]) group_value[2] <= ifm_state;
+    for (int k = 0; k < LINK_EVENTS; k++)
+      if (read_slot[2] == IFM_FIRST + 5'(k)) group_value[2] <= count_value[LINK_EVENTS + k];
+  end
+
+  // DAC link and stage age
+  always_ff @(posedge sys_clk) begin
+    case (read_slot[3])
+      A_DAC_STATE[6:2]:     group_value[3] <= dac_state;
+      A_DAC_TRAININGS[6:2]: group_value[3] <= count_value[DAC_COUNT];
+      A_STAGE_AGE[6:2]:     group_value[3] <= {13'h0, age_taken, 3'b000};
+      A_STAGE_AGE_MAX[6:2]: group_value[3] <= {13'h0, age_max, 3'b000};
+      default:              group_value[3] <= '0;
+    endcase
+  end
 
   always_comb begin
-    for (int s = 0; s < 32; s++) register_value[s] = '0;
-    register_value[A_BOOT_CONFIRM[6:2]]  = {27'h0, boot_status};
-    register_value[A_SHOT_STATE[6:2]]    = shot_state;
-    register_value[A_IFM_STATE[6:2]]     = ifm_state;
-    register_value[A_DAC_STATE[6:2]]     = dac_state;
-    register_value[A_DAC_TRAININGS[6:2]] = count_value[DAC_COUNT];
-    register_value[A_STAGE_AGE[6:2]]     = {13'h0, age_taken, 3'b000};
-    register_value[A_STAGE_AGE_MAX[6:2]] = {13'h0, age_max, 3'b000};
-    for (int k = 0; k < LINK_EVENTS; k++) begin
-      register_value[A_SHOT_TRAININGS[6:2] + 5'(k)] = count_value[k];
-      register_value[A_IFM_TRAININGS[6:2] + 5'(k)]  = count_value[LINK_EVENTS + k];
-    end
+    group_any = '0;
+    for (int group = 0; group < GROUPS; group++) group_any |= group_value[group];
   end
-
-  // The slot copies load in every cycle and only the answer register waits
-  // for the strobe. With the strobe as their enable, the engine's window
-  // decode ran across the die into 20 enables and missed sys_clk.
-  for (genvar part = 0; part < 4; part++) begin : g_read
-    (* keep *) always_ff @(posedge sys_clk) read_slot[part] <= reg_address;
-
-    assign read_value[part] = register_value[read_slot[part]];
-  end
-
-  always_ff @(posedge sys_clk) read_strobe <= reg_read && !sys_reset;
 
   always_ff @(posedge sys_clk) begin
-    if (sys_reset) reg_rdata <= '0;
-    else if (read_strobe)
-      reg_rdata <= {read_value[3][31:24], read_value[2][23:16], read_value[1][15:8], read_value[0][7:0]};
+    read_strobe   <= reg_read && !sys_reset;
+    answer_strobe <= read_strobe && !sys_reset;
+  end
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_reset)          reg_rdata <= '0;
+    else if (answer_strobe) reg_rdata <= group_any;
   end
 
 endmodule

@@ -99,14 +99,15 @@ module tb_ethernet;
     end
   end
 
-  // Link state window stand-in, answering like the capture unit
-  logic       link_read_q = 1'b0;
+  // Link state window stand-in, answering on the third cycle after the
+  // strobe as the link state unit does
+  logic [1:0] link_read_q = '0;
   logic [6:2] link_read_address;
 
   always @(posedge sys_clk) begin
-    link_read_q <= link_read;
+    link_read_q <= {link_read_q[0], link_read};
     if (link_read) link_read_address <= link_address;
-    if (link_read_q) link_rdata <= {24'h114E57, 1'b1, link_read_address, 2'b00};
+    if (link_read_q[1]) link_rdata <= {24'h114E57, 1'b1, link_read_address, 2'b00};
   end
 
   // SRAM host port stand-in

@@ -72,6 +72,7 @@ module tb_link_status;
     @(posedge sys_clk) reg_read <= 0;
     @(posedge sys_clk);
     @(posedge sys_clk);
+    @(posedge sys_clk);
     value = reg_rdata;
   endtask
 
