@@ -218,6 +218,16 @@ design (*Release run 2*, seed 4). A simulation assertion in ``apply``
 compares ``advance`` with ``!tx_valid || tx_ready`` in every cycle after the
 first reset.
 
+The range and stale flags of stages 6 and 7 are placed with the range
+compares and the age chain, and the wire from there through the blanking
+gates into ``tx_word`` missed dac_sclk (*Release run 9*, seed 4, 70 rows
+from ``soon_7`` to the output word). The blanking and the hold therefore
+read kept copies of these flags, loaded exactly as the flags themselves,
+which the placer puts beside the output register, and the fault pulses read
+the flags. Every word is blanked in the same cycle as with the flags, which
+the sequential equivalence proof shows and a simulation assertion checks in
+every run.
+
 Blanking
 ~~~~~~~~
 

@@ -2240,7 +2240,9 @@ not hold fails the target (a shallow clone must fetch the history first).
 ================= ========================== ======================================== =====================
 Unit              Commit before the change   Change                                   Parameters
 ================= ========================== ======================================== =====================
-apply             2cadf74                    soon flags loaded from early flags       as built, ``-seq 5``
+apply             2cadf74                    soon flags loaded from early flags,      as built, ``-seq 5``,
+                                             blanking copies of the range and stale   copies paired
+                                             flags
 shot_link_parse   d4b44d7                    record class decoded in stage 1          as built, ``-seq 5``
 capture           30da48d                    one read address copy per answer byte    DEPTH_LOG2=4,
                                                                                       ``-seq 5``
@@ -2288,6 +2290,15 @@ The SRAM controller's I/O-cell registers take ``pad_reset``, a copy of
 ``sram_reset`` from the same ``reset_fanout`` in ``fsc_top``. The proof
 ties the copy to ``sram_reset`` in the same way, and reads the two I/O-cell
 primitives as their simulation models.
+
+The apply stage's blanking copies (``soon_6_blank``, ``soon_7_blank``,
+``stale_7_blank``, ``range_bad_6_blank`` and ``range_bad_7_blank``) have no
+namesake on the old side. Each is paired with the old side's flag that it
+copies (``EQUIV_apply_PAIRS``), so the proof shows that every copy equals
+its flag in every cycle and that every word is blanked as before. Without
+the pairs the copies are free in the induction and the blanking terms that
+they feed stay unproven. A copy loaded one cycle off (``soon_7_blank`` from
+``early_7`` on a move) leaves its pair unproven.
 
 The proof is the usual one of these commands. Once the two units have agreed
 on every paired signal for five cycles (one for the manager), they never

@@ -14,6 +14,9 @@ EQUIV_apply_SEQ := 5
 EQUIV_apply_PARAMS :=
 EQUIV_apply_MODELS := rtl/dac/dac_mult.sv
 EQUIV_apply_FILES := rtl/common/fsc_pkg.sv rtl/dac/apply.sv
+# The blanking copies of the range and age flags, each paired with the flag
+# it copies on the old side
+EQUIV_apply_PAIRS := $(foreach flag,soon_6 soon_7 stale_7 range_bad_6 range_bad_7,$(flag)_gold=$(flag)_blank_gate)
 
 EQUIV_shot_link_parse_COMMIT := d4b44d75a12f00450c1ea1069c7c5627ba64d243
 EQUIV_shot_link_parse_SEQ := 5

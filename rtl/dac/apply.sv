@@ -315,11 +315,9 @@ module apply
       outside_6  <= outside_5;
       age_6      <= older(age_5);
       early_6    <= age_5 >= EARLY_FROM;
-      soon_6     <= early_5;
     end else begin
       age_6      <= older(age_6);
       early_6    <= age_6 >= EARLY_FROM;
-      soon_6     <= early_6;
     end
   end
 
@@ -332,8 +330,7 @@ module apply
   // in stage 7 is leaving in this cycle, so its fault sets the hold.
   // soon_k says that the word of stage k is stale one cycle later, and
   // early_k that soon_k will be set one cycle later. The soon flags are
-  // loaded from the early flags with no compare in front, so the placer
-  // can pull them away from the age chain and toward the output register.
+  // loaded from the early flags with no compare in front.
   logic [63:0] word_7;
   logic [63:0] out_word_7;
   logic        data_7;
@@ -356,9 +353,49 @@ module apply
   // Kept apart, see below
   (* keep *) logic other_moving;
   (* keep *) logic other_staying;
+  logic        range_bad_6_blank;
+  logic        range_bad_7_blank;
+  logic        soon_6_blank;
+  logic        soon_7_blank;
+  logic        stale_7_blank;
+
+  // Stale flags of stages 6 and 7
+  // Kept, so that synthesis does not merge them with their blanking copies
+  (* keep *) always_ff @(posedge dac_sclk) begin
+    if (advance) begin
+      soon_6  <= early_5;
+      soon_7  <= early_6;
+      stale_7 <= soon_6;
+    end else begin
+      soon_6  <= early_6;
+      soon_7  <= early_7;
+      stale_7 <= soon_7;
+    end
+  end
+
+  // Blanking copies
+  // The range and age flags are placed with the range compares and the age
+  // chain beside the predictor, about 70 rows from the output register, and
+  // the wire from there through the blanking gates missed dac_sclk. These
+  // kept copies load exactly as the flags they copy and feed only the
+  // blanking and the hold, so they are placed beside the output register and
+  // the long wire ends in a flop. Every word is blanked in the same cycle.
+  (* keep *) always_ff @(posedge dac_sclk) begin
+    if (advance) begin
+      range_bad_6_blank <= |outside_5;
+      range_bad_7_blank <= range_bad_6_blank;
+      soon_6_blank      <= early_5;
+      soon_7_blank      <= early_6;
+      stale_7_blank     <= soon_6_blank;
+    end else begin
+      soon_6_blank      <= early_6;
+      soon_7_blank      <= early_7;
+      stale_7_blank     <= soon_7_blank;
+    end
+  end
 
   assign handshake   = valid_7 && tx_ready;
-  assign word_fault  = (data_7 && (range_bad_7 || stale_7 || !stage_ok_7)) || poison_7;
+  assign word_fault  = (data_7 && (range_bad_7_blank || stale_7_blank || !stage_ok_7)) || poison_7;
   assign range_bad_6 = |outside_6;
 
   always_comb begin
@@ -370,16 +407,13 @@ module apply
     else if (fault_seen) hold_moving = 1'b0;
     else                 hold_moving = hold || hold_request || (valid_7 && word_fault);
 
-    // The age flags enter one gate before the output multiplexers. Their
-    // registers sit with the age chain, which the placer puts beside the
-    // predictor at the far side of the die, and with every other term
-    // folded in first the long wire from there is followed by two LUTs.
-    other_moving  = (data_6 && (range_bad_6 || !stage_ok_6)) || poison_6 ||
+    // The age flags enter one gate before the output multiplexers
+    other_moving  = (data_6 && (range_bad_6_blank || !stage_ok_6)) || poison_6 ||
                     !data_6 || fault_latched || hold_moving;
-    other_staying = (data_7 && (range_bad_7 || !stage_ok_7)) || poison_7 ||
+    other_staying = (data_7 && (range_bad_7_blank || !stage_ok_7)) || poison_7 ||
                     !data_7 || fault_latched || hold_staying;
-    blank_moving  = other_moving || (data_6 && soon_6);
-    blank_staying = other_staying || (data_7 && soon_7);
+    blank_moving  = other_moving || (data_6 && soon_6_blank);
+    blank_staying = other_staying || (data_7 && soon_7_blank);
   end
 
   always_ff @(posedge dac_sclk) begin
@@ -392,17 +426,13 @@ module apply
       poison_7    <= poison_6;
       stage_ok_7  <= stage_ok_6;
       range_bad_7 <= range_bad_6;
-      stale_7     <= soon_6;
       age_7       <= older(age_6);
       early_7     <= age_6 >= EARLY_FROM;
-      soon_7      <= early_6;
       hold        <= hold_moving;
       out_word_7  <= blank_moving ? BLANK_WORD : word_6;
     end else begin
-      stale_7     <= soon_7;
       age_7       <= older(age_7);
       early_7     <= age_7 >= EARLY_FROM;
-      soon_7      <= early_7;
       hold        <= hold_staying;
       out_word_7  <= blank_staying ? BLANK_WORD : word_7;
     end
@@ -414,7 +444,8 @@ module apply
   assign tx_word  = out_word_7;
 
 `ifndef SYNTHESIS
-  // Soon flags against the ages they stand for, from the second cycle
+  // Soon flags against the ages they stand for, and the blanking copies
+  // against the flags, from the second cycle
   /* verilator lint_off PROCASSINIT */
   logic soon_checked = 1'b0;
   /* verilator lint_on PROCASSINIT */
@@ -426,6 +457,12 @@ module apply
          early_6 !== (age_6 >= SOON_FROM) || early_7 !== (age_7 >= SOON_FROM)))
       $error("soon flags disagree with the ages: age_6 %0d soon_6 %b early_6 %b, age_7 %0d soon_7 %b early_7 %b",
              age_6, soon_6, early_6, age_7, soon_7, early_7);
+    if (soon_checked && !$isunknown({soon_6, soon_7, stale_7, range_bad_6, range_bad_7}) &&
+        {soon_6_blank, soon_7_blank, stale_7_blank, range_bad_6_blank, range_bad_7_blank} !==
+        {soon_6, soon_7, stale_7, range_bad_6, range_bad_7})
+      $error("blanking copies %b differ from the flags %b",
+             {soon_6_blank, soon_7_blank, stale_7_blank, range_bad_6_blank, range_bad_7_blank},
+             {soon_6, soon_7, stale_7, range_bad_6, range_bad_7});
   end
 `endif
 
