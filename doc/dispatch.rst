@@ -73,11 +73,17 @@ to it), the job register in front of the fetch engine is empty, and the order
 register is empty. The lowest free lane is taken. In that cycle the lane
 number is loaded for the reorder unit (``order_valid`` rises in the next
 cycle) and the header is copied into the job register and a header register.
-Nothing else is decided from the header in the dispatch cycle. In the next
-cycle the header checks, the bank and the edge flags are worked out from these
-registers (see *Header checks*), and the tracker slot is opened and set up, so
-neither the checks nor the age matrix wait for the shot FIFO's head or the
-lane choice. The next header can be dispatched two cycles later at the
+In the next cycle the header checks, the bank and the edge flags are worked
+out from these registers (see *Header checks*), and the tracker slot is
+opened and set up, so neither the checks nor the age matrix wait for the
+shot FIFO's head or the lane choice. The one exception is ``last_column``,
+which is compared in the dispatch cycle from the incoming header into a
+register of its own. Compared from the header register, it ran across the
+die to the tracker and the fetch and limited loop_clk (*Full-size run 26*,
+8.09 ns of routing). The local copy of ``columns - 1`` passes two registers,
+and the early compare takes the first, so it sees the value that the checks
+see a cycle later. A simulation assertion compares the flag with the
+header register in every check cycle. The next header can be dispatched two cycles later at the
 earliest, because the job and order registers are full in between, and by
 then the slot is open and the checks are done. Entries of a subfield can
 reach the lane before its context does, which is fine because the lane reads

@@ -265,19 +265,31 @@ module dispatcher
   logic            header_bad;
   logic            range_bad;
   logic            hard_right;
+  logic [COL_W:0]  last_col_early;
   logic [COL_W:0]  last_col_q;
   logic [12:0]     table_count_q;
+  logic            last_column_q;
 
   // Local copy of the quasi-static configuration, because the loop's shared
-  // copy is placed too far away for the header checks below
+  // copy is placed too far away for the header checks below. The last column
+  // passes a second register, so that last_col_early holds in the dispatch
+  // cycle the value that last_col_q has in the check cycle.
   always_ff @(posedge loop_clk) begin
-    last_col_q    <= cfg.columns - 5'd1;
-    table_count_q <= cfg.table_count;
+    last_col_early <= cfg.columns - 5'd1;
+    last_col_q     <= last_col_early;
+    table_count_q  <= cfg.table_count;
   end
+
+  // Last-column compare, made in the dispatch cycle from the incoming
+  // header. Made from header_q in the check cycle, it ran from the header
+  // register across the die to the tracker and the fetch and missed
+  // loop_clk.
+  always_ff @(posedge loop_clk)
+    if (dispatch) last_column_q <= {1'b0, header.column} == last_col_early;
 
   always_comb begin
     last_col_index = last_col_q;
-    last_column    = {1'b0, header_q.column} == last_col_index;
+    last_column    = last_column_q;
     column_bad     = {1'b0, header_q.column} > last_col_index;
     order_bad      = header_q.stripe != exp_stripe_q || header_q.row != exp_row_q
                      || header_q.column != exp_column_q;
@@ -467,6 +479,11 @@ module dispatcher
   always @(posedge loop_clk)
     if (handoff_busy_q != (job_valid_q || order_valid_q))
       $error("handoff_busy_q differs from job_valid_q || order_valid_q");
+
+  // Early last-column compare against the header it stands for
+  always @(posedge loop_clk)
+    if (setup_q && last_column_q !== ({1'b0, header_q.column} == last_col_q))
+      $error("last_column_q is %b for column %0d of %0d", last_column_q, header_q.column, last_col_q + 1);
 `endif
 
   dispatch_fetch fetch (
