@@ -90,9 +90,12 @@ full-size target but the seeds: the committed seed 1 missed sys_clk at
 115.70 MHz on the new link state read strobe, and seeds 3 and 4 also missed
 osc_clk on the watchdog's oscillator reset. Both paths are cut on this line
 (97b47bf, 3e9467a). *Full-size run 26* placed the first cut (seed 3 only):
-sys_clk rose to 123.21 MHz and now misses on the link state unit's read
-multiplexer, whose inputs spread over the die, so release 2.2 needs a
-register stage there before its release run. In the
+sys_clk rose to 123.21 MHz and missed on the link state unit's read
+multiplexer, whose inputs spread over the die, and loop_clk and dac_sclk
+missed on the dispatcher's last-column compare and the apply stage's
+flags. All three are cut on this line (50611f1, 3001d4e, 051b312), each
+unit passes out of context (*Out-of-context runs of the Full-size run 26
+cuts*), and none is placed in a full-size run yet. In the
 same run the golden bitstream was rebuilt from f9b4e0f and matched its
 record, and the production netlist passed with its planted copy failing on
 the changed word alone. All figures below are release 2.1's.
@@ -212,7 +215,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Release rule | Met by release 2.1 (*Release run 8*, f9b4e0f: committed seed 1 and seeds 3 and 4). The aim of every clock on all four seeds is not reached: seed 2 misses loop_clk at 91.47 MHz on the dispatcher fetch's table-switch logic into the clear of its head register (8.81 ns of routing across the die) and osc_clk at 152.65 MHz on the DAC start-up's hold synchronizer, placed 65 columns from the start-up it feeds. Attempts at all four seeds, each from the reports of the run before: the framer and manager changes (*Full-size run 19*, four of four), the dispatcher cuts and serializer reset (*Full-size run 20*, two of four), the predictor's take-over and the dispatcher's hand-off register (*Full-size run 21* and *Release run 8*, three of four each), and the UDP engine and flash updater cuts (*Full-size run 23*, three of four, seed 3 missing dac_sclk at 116.13 MHz on the reorder unit's fault register into the apply stage). The cuts of those three paths (*Full-size run 25*, 4b59c68) meet every clock on all four seeds. With the link state unit and the boot confirm added, *Release run 9* (080d514) misses sys_clk on every finished seed (112.50 to 115.70 MHz) on the link state read strobe, osc_clk on seeds 3 and 4 (148.24 and 153.28) on the watchdog's oscillator reset, and dac_sclk on seed 4 (124.10) on the apply stage's stale flags placed beside the predictor. Both are cut on this line. *Full-size run 26* (97b47bf, seed 3 only) moved sys_clk to 123.21 MHz, now limited by the link state unit's read multiplexer spread over the die, which is not cut yet, and the apply stage's flags are not cut either. The misses move between the dispatcher fetch, the apply stage's fault inputs and the start-ups from seed to seed, and the committed seed stays unchanged. |
+| Release rule | Met by release 2.1 (*Release run 8*, f9b4e0f: committed seed 1 and seeds 3 and 4). The aim of every clock on all four seeds is not reached: seed 2 misses loop_clk at 91.47 MHz on the dispatcher fetch's table-switch logic into the clear of its head register (8.81 ns of routing across the die) and osc_clk at 152.65 MHz on the DAC start-up's hold synchronizer, placed 65 columns from the start-up it feeds. Attempts at all four seeds, each from the reports of the run before: the framer and manager changes (*Full-size run 19*, four of four), the dispatcher cuts and serializer reset (*Full-size run 20*, two of four), the predictor's take-over and the dispatcher's hand-off register (*Full-size run 21* and *Release run 8*, three of four each), and the UDP engine and flash updater cuts (*Full-size run 23*, three of four, seed 3 missing dac_sclk at 116.13 MHz on the reorder unit's fault register into the apply stage). The cuts of those three paths (*Full-size run 25*, 4b59c68) meet every clock on all four seeds. With the link state unit and the boot confirm added, *Release run 9* (080d514) misses sys_clk on every finished seed (112.50 to 115.70 MHz) on the link state read strobe, osc_clk on seeds 3 and 4 (148.24 and 153.28) on the watchdog's oscillator reset, and dac_sclk on seed 4 (124.10) on the apply stage's stale flags placed beside the predictor. Both are cut on this line. *Full-size run 26* (97b47bf, seed 3 only) moved sys_clk to 123.21 MHz, then limited by the link state unit's read multiplexer spread over the die, with loop_clk (93.08) on the dispatcher's last-column compare and dac_sclk (123.64) on the apply stage's range flag. The multiplexer is split into registered groups per link, the apply stage's blanking reads kept copies of its range and stale flags, and the dispatcher compares the last column in the dispatch cycle (50611f1, 3001d4e, 051b312), none of them placed yet. The misses move between the dispatcher fetch, the apply stage's fault inputs and the start-ups from seed to seed, and the committed seed stays unchanged. |
 | Interferometer framer | ifm_sclk is met on every seed of *Release run 5* (83.42 to 95.63 MHz), but seed 2 of *Full-size run 16* (de0935c) missed it at 73.67 MHz on the framer's path from the input cells through the sync compare into the frame register's synchronous reset, which synthesis had shared with the strobes placed beside the crossing at the far side of the die (11.89 ns of routing). A framer that registers the sync compares with the beat and shifts in the first beat without a zero fill reaches 172.71, 163.16 and 173.07 MHz out of context on seeds 1 to 3 (against 161.68, 155.01 and 154.37); it is not in release 2.0 and is in release 2.1. With it the full design meets ifm_sclk at 94.22 to 104.13 MHz on all four seeds of *Full-size run 17*. |
 | Manager size | Manager and SRAM controller: about 16,900 LUT sites and 49 EBRs against the 4,500 and 14 of the unit table (*Full-size run 16*), because of the on-chip next-row buffers and read-ahead. The estimates are not targets. In the placement the manager spreads over half the die. |
 | Unit OOC seeds | ``make links-ooc``, ``make lane-ooc``, ``make dispatch-ooc``, ``make control-ooc`` and ``make pending-ooc`` place on seeds 1 to 3, and ``make dac-ooc`` on seeds 1 to 4, and every unit meets its targets on every seed in *Release run 8*. The manager's loop_clk has the least to spare, 125.13 to 125.23 MHz against 125. Seed 3 of the control unit missed sram_clk at 193.8 MHz out of context on 585fbf9 (runs/control-ooc.md) and reaches 256.1 in *Release run 8*, from a different placement of the same SRAM fault crossing. The control unit, rerun on the sources of b7590d4, reaches sys_clk 176.9, 180.3 and 181.3 MHz on seeds 1 to 3 (*Control and capture out of context, run 2*). |
