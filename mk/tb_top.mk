@@ -38,6 +38,12 @@ TB_TOP_SERIALIZER_CASES := $(addprefix tests/cases/,top_u1_pll_drop_bit0.case to
 # condition, and a sys_clk reset after the confirm
 TB_TOP_BOOT_CASES := $(addprefix tests/cases/,top_boot_silent.case top_boot_confirm.case \
   top_boot_key_before_version.case top_boot_key_before_read.case top_boot_sys_reset.case)
+# Job start after a cut job and after a header fault: the first clear is
+# taken, nothing of the scrapped job leaves, and the next job runs clean
+TB_TOP_JOB_START_CASES := $(addprefix tests/cases/,top_job_start_cut.case top_job_start_header_column.case \
+  top_job_start_header_order.case top_job_start_header_row.case)
+# Loss of PLL lock and board reset with FAULT cleared: every domain reset latches its fault
+TB_TOP_RESET_FAULT_CASES := $(addprefix tests/cases/,top_reset_faults_lock.case top_reset_faults_board.case)
 # The ring limit cases need a build with the next-stripe ring cut to 16 pieces
 TB_TOP_RING_LIMIT := 16
 TB_TOP_RING_CASES := $(addprefix tests/cases/,top_r6_ring_limit.case top_r6_ring_over.case)
@@ -45,11 +51,12 @@ TB_TOP_FULL_CASES := $(sort $(wildcard tests/cases/top_full_*.case)) tests/cases
 TB_TOP_MODEL_CASE := tests/cases/top_models_dense.case
 
 .PHONY: tb-top tb-top-link tb-top-ring tb-top-models tb-top-full tb-top-x tb-top-coverage tb-top-coverage-check-test \
-  tb-top-netlist tb-top-x-check-test tb-top-serializer tb-top-boot
+  tb-top-netlist tb-top-x-check-test tb-top-serializer tb-top-boot tb-top-job-start tb-top-reset-faults
 
 TEST_TARGETS += tb-top tb-top-ring tb-top-coverage-check-test tb-top-x tb-top-x-check-test tb-top-serializer \
-  tb-top-boot tb-top-link
-TEST_ORDER += tb-top-serializer:tb-top tb-top-boot:tb-top tb-top-link:tb-top
+  tb-top-boot tb-top-link tb-top-job-start tb-top-reset-faults
+TEST_ORDER += tb-top-serializer:tb-top tb-top-boot:tb-top tb-top-link:tb-top tb-top-job-start:tb-top \
+  tb-top-reset-faults:tb-top
 FULL_TARGETS += tb-top-full tb-top-coverage tb-top-netlist
 
 # Models against the link units, before they meet the whole design
@@ -174,6 +181,18 @@ tb-top-boot: $(FSC_MODEL)
 tb-top-link: $(FSC_MODEL)
 	status=0; $(MAKE) --no-print-directory $(TB_TOP_DIR)/sim/tb_top || status=1; \
 	$(TB_TOP_RUN) --out $(TB_TOP_DIR)/link --sim $(abspath $(TB_TOP_DIR)/sim/tb_top) $(TB_TOP_LINK_CASES) || status=1; \
+	exit $$status
+
+tb-top-job-start: $(FSC_MODEL)
+	status=0; $(MAKE) --no-print-directory $(TB_TOP_DIR)/sim/tb_top || status=1; \
+	$(TB_TOP_RUN) --out $(TB_TOP_DIR)/job_start --sim $(abspath $(TB_TOP_DIR)/sim/tb_top) $(TB_TOP_JOB_START_CASES) \
+	  || status=1; \
+	exit $$status
+
+tb-top-reset-faults: $(FSC_MODEL)
+	status=0; $(MAKE) --no-print-directory $(TB_TOP_DIR)/sim/tb_top || status=1; \
+	$(TB_TOP_RUN) --out $(TB_TOP_DIR)/reset_faults --sim $(abspath $(TB_TOP_DIR)/sim/tb_top) \
+	  $(TB_TOP_RESET_FAULT_CASES) || status=1; \
 	exit $$status
 
 tb-top-ring: $(FSC_MODEL)

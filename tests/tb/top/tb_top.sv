@@ -480,6 +480,7 @@ module tb_top #(
 
   // Case settings
   bit link_check = 1'b0;
+  string restart_kind = "";
   int pitch = 1024, margin = 16, columns = 4, table_count = 4096;
   int defl_min = -131072, defl_max = 131071;
   int ring_limit = 250000;
@@ -834,6 +835,7 @@ module tb_top #(
     else if (verb == "stage_motion") motion_setting(text);
     else if (verb == "close_reassign") reassign_wanted = word_int(text, 1);
     else if (verb == "boot") boot_setting(text);
+    else if (verb == "cut_job" || verb == "scrap_quiet" || verb == "reset_faults") restart_setting(text);
     else if (verb == "link_registers") begin
 `ifdef TB_NETLIST
       fail("link_registers counts at nets that the netlist build does not keep");
@@ -3038,6 +3040,10 @@ module tb_top #(
 `endif
     if (capture_before_mode != "") capture_before_traffic();
     if (link_check) link_registers_at_start();
+    if (restart_kind != "") begin
+      run_restart_case();
+      finish();
+    end
     shot_sender.sending = 1'b1;
 
     events_armed = 1'b1;
@@ -3594,6 +3600,348 @@ module tb_top #(
     expect_boot(5'b01101, "confirmed, past the time-out");
     $display("%t reconfig_n high through osc_clk edge %0d, confirm at edge %0d, last sys_clk reset at edge %0d",
              $realtime, osc_edges, boot_confirm_edge, sys_reset_edge);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Job start and reset fault cases (#tb cut_job, #tb scrap_quiet, #tb reset_faults)
+  // ---------------------------------------------------------------------------
+  // Words already in the apply pipeline may still leave, blanked, after a job
+  // start. They are out well within JOB_START_DRAIN, so any later word but
+  // IDLE belongs to the scrapped job. JOB_START_QUIET is longer than the loop
+  // needs to work through a whole cut job.
+  localparam realtime JOB_START_DRAIN = 1us;
+  localparam realtime JOB_START_QUIET = 20us;
+
+  real     cut_times [$];
+  realtime scrap_quiet = 0;
+  int      reset_repeats = 0;
+
+  task automatic restart_setting(input string text);
+    string verb;
+    verb = directive_word(text, 0);
+    restart_kind = verb;
+    if (verb == "cut_job") begin
+      for (int n = 1; directive_word(text, n) != ""; n++) cut_times.push_back(word_real(text, n));
+      if (cut_times.size() == 0) fail("cut_job needs one or more cut times in us");
+    end else if (verb == "scrap_quiet") begin
+      scrap_quiet = word_int(text, 1) * 1us;
+      if (next_mask == "") fail("scrap_quiet needs #tb next_mask, written before it, for the new job");
+    end else begin
+      restart_kind = {verb, " ", directive_word(text, 1)};
+      reset_repeats = word_int(text, 2);
+      if (directive_word(text, 1) != "ref_stop" && directive_word(text, 1) != "board_reset" || reset_repeats < 1)
+        fail($sformatf("reset_faults takes ref_stop or board_reset and a repeat count: %s", text));
+    end
+  endtask
+
+  function automatic string fault_names(input logic [31:0] faults);
+    string names [26] = '{"SHOT_CRC", "SHOT_SEQUENCE", "SHOT_FORMAT", "SHOT_RESET", "IFM_LINK", "IFM_RESET",
+                          "HEADER", "TABLE_RANGE", "TABLE_PARITY", "TABLE_CHECK", "TILE", "PIECE_PARITY",
+                          "RING_OVERFLOW", "ROW_TAG", "QUEUE_OVERFLOW", "STALE", "RANGE", "LOOP_RESET",
+                          "SRAM_RESET", "DAC_RESET", "POWER_UP", "CLOCK", "POISON", "REORDER",
+                          "TABLE_RESERVED", "BEAM_WITHDRAWN"};
+    string text;
+    text = "";
+    for (int i = 0; i < 26; i++)
+      if (faults[i]) begin
+        if (text != "") text = {text, "|"};
+        text = {text, names[i]};
+      end
+    if (text == "") text = "none";
+    return text;
+  endfunction
+
+  // Job start, one clear and the reads that must show it taken. The clear
+  // follows 1 us later, as in start_job, because words that the job start
+  // pushes out of the apply pipeline are blanked only by the latched fault.
+  task automatic job_start_and_clear(input string when, output realtime started_at);
+    logic [31:0] status, faults;
+    register_write(R_CONTROL, 32'h1);
+    started_at = control_write_at;
+    #(1us);
+    register_write(R_CONTROL, 32'h2);
+    register_read(R_STATUS, status);
+    register_read(R_FAULT, faults);
+    $display("%t %s: STATUS %02h, FAULT %07h (%s) after the job start and one clear", $realtime, when,
+             status[5:0], faults, fault_names(faults));
+    check(status[1] === 1'b1, $sformatf("%s: STATUS reads %02h after the job start and clear, [1] clear, so the clear was refused",
+                                        when, status[5:0]));
+    check(faults == 0, $sformatf("%s: FAULT reads %07h (%s) after the first clear following the job start",
+                                 when, faults, fault_names(faults)));
+  endtask
+
+  // Nothing of the scrapped job may reach the link, and no fault may latch,
+  // while the loop stays idle after the job start
+  task automatic check_after_job_start(input string when, input realtime started_at);
+    logic [31:0] faults;
+    int later;
+    #(JOB_START_QUIET);
+    later = 0;
+    for (int k = 0; k < sent_words.size(); k++) begin
+      logic [63:0] word;
+      word = sent_words[k];
+      if (sent_times[k] > started_at + JOB_START_DRAIN && word[63:62] != DAC_IDLE) begin
+        if (later == 0)
+          fail($sformatf("%s: word %h of the scrapped job handed to the link %0t after the job start",
+                         when, word, sent_times[k] - started_at));
+        later++;
+      end
+    end
+    if (later > 0) $display("%t %s: %0d words handed to the link after the job start", $realtime, when, later);
+    register_read(R_FAULT, faults);
+    check(faults == 0, $sformatf("%s: FAULT reads %07h (%s) %0t after the job start and clear",
+                                 when, faults, fault_names(faults), JOB_START_QUIET));
+  endtask
+
+  // Recover as the host must when the clear was refused, so a later step
+  // still starts from a clean latch
+  task automatic recover_if_faulted();
+    logic [31:0] faults;
+    register_read(R_FAULT, faults);
+    if (faults != 0) begin
+      $display("%t FAULT %07h, clearing until it reads zero before the next job", $realtime, faults);
+      start_job();
+      register_write(R_CONTROL, 32'h0);
+    end
+  endtask
+
+  // One job from its first record, compared word for word with the model
+  task automatic run_whole_job(input string when);
+    logic [31:0] faults;
+    register_write(R_CONTROL, 32'h4);
+    note_beam_request();
+    #(2us);
+    check(beam.toggling(), $sformatf("%s: beam enable does not toggle after the beam request", when));
+    pass_start = dac_receiver.words.size();
+    pass_started_at = $realtime;
+    injected = 1'b0;
+    injected_bound = LATCH_BOUND;
+    withdrawn = 1'b0;
+    first_marker = -1;
+    latch_seen = 1'b0;
+    shot_sender.restart();
+    shot_sender.sending = 1'b1;
+    wait (dac_receiver.words.size() >= pass_start + expected.size());
+    wait (shot_sender.stream_done);
+    wait_quiet(10us);
+    compare_pass(pass_start, expected.size(), 1'b1);
+    register_read(R_FAULT, faults);
+    check(faults == 0, $sformatf("%s: FAULT reads %07h (%s) after the new job", when, faults, fault_names(faults)));
+    check(beam.toggling(), $sformatf("%s: beam enable does not toggle at the end of the new job", when));
+    $display("%t %s: new job of %0d words exposed as the model", $realtime, when, expected.size());
+  endtask
+
+  // The job is cut CUT us after its first packet has been sent: the host
+  // withdraws the beam request, the sender finishes its packet and then
+  // idles. With the sender idle the host starts a job and clears once. The
+  // same job is then sent again and must come out whole.
+  task automatic cut_job_pass(input real cut_us);
+    string when;
+    realtime written, started_at;
+    logic [31:0] faults;
+    int packets, handed;
+    when = $sformatf("cut at %0.1f us", cut_us);
+
+    // Every job begins with a job start, which the beam request would refuse
+    register_write(R_CONTROL, 32'h0);
+    start_job();
+    #(2us);
+
+    pass_start = dac_receiver.words.size();
+    pass_started_at = $realtime;
+    injected = 1'b0;
+    injected_bound = LATCH_BOUND;
+    withdrawn = 1'b0;
+    first_marker = -1;
+    latch_seen = 1'b0;
+    packets = shot_sender.packets_sent;
+    shot_sender.restart();
+    shot_sender.sending = 1'b1;
+    wait (shot_sender.packets_sent > packets);
+    #(cut_us * 1us);
+    withdraw_request(written);
+    withdrawn = 1'b1;
+    withdrawn_at = written;
+    note_injection(F_BEAM_WITHDRAWN);
+    shot_sender.sending = 1'b0;
+    wait (!shot_sender.in_packet);
+    #(2us);
+    check_pattern_stop(written);
+    register_read(R_FAULT, faults);
+    check(faults[F_BEAM_WITHDRAWN] === 1'b1, $sformatf("%s: F_BEAM_WITHDRAWN not latched before the job start (FAULT %07h)",
+                                                       when, faults));
+
+    // The loop must still hold work of the job when it is scrapped
+    handed = 0;
+    for (int k = 0; k < sent_words.size(); k++) if (sent_times[k] >= pass_started_at && is_job_word(sent_words[k])) handed++;
+    $display("%t %s: %0d packets sent, %0d of %0d job words handed to the link, FAULT %07h (%s)", $realtime,
+             when, shot_sender.packets_sent - packets, handed, expected.size(), faults, fault_names(faults));
+    check(handed < expected.size(), $sformatf("%s: the whole job had left before the job start", when));
+
+    job_start_and_clear(when, started_at);
+    check_after_job_start(when, started_at);
+    compare_pass(pass_start, expected.size(), 1'b0);
+    recover_if_faulted();
+    run_whole_job(when);
+  endtask
+
+  // A job with a header out of order stalls the loop. After SCRAP_QUIET of
+  // quiet the host starts a job and clears once, and the next mask must come
+  // out whole.
+  task automatic scrap_quiet_pass();
+    string when;
+    realtime started_at;
+    logic [31:0] faults;
+    bit ok;
+    when = "header fault";
+    pass_start = dac_receiver.words.size();
+    pass_started_at = $realtime;
+    shot_sender.sending = 1'b1;
+    wait (shot_sender.stream_done);
+    #(scrap_quiet);
+    register_read(R_FAULT, faults);
+    $display("%t %s: FAULT %07h (%s), %0d words, %0t after the last packet", $realtime, when, faults,
+             fault_names(faults), dac_receiver.words.size() - pass_start, scrap_quiet);
+    check(faults[F_HEADER] === 1'b1, $sformatf("%s: F_HEADER not latched (FAULT %07h)", when, faults));
+    compare_pass(pass_start, expected.size(), 1'b0);
+    shot_sender.sending = 1'b0;
+
+    job_start_and_clear(when, started_at);
+    check_after_job_start(when, started_at);
+    recover_if_faulted();
+
+    // The next mask, as run_next_mask loads it
+    expected.delete();
+    marker_bits.delete();
+    marker_words.delete();
+    first_marker = -1;
+    read_expected({case_dir, "/next/expected.hex"}, ok);
+    if (first_marker >= 0) fail("the new mask must not hold faults");
+`ifndef TB_FOUR_STATE
+    shot_sender.stream.delete();
+`endif
+    if (ok) shot_sender.load({case_dir, "/next/shots.hex"}, ok);
+    if (ok) sram.load({case_dir, "/next/tables.hex"}, ok);
+    if (!ok) fail("files of the new mask missing or empty");
+    else run_whole_job({when, ", new mask"});
+  endtask
+
+  // FAULT cleared, then a loss of PLL lock or a board reset. Once every
+  // domain is out of reset, FAULT must hold each fault that the event latches.
+  // ref_clk stops for 2 to 20 us. board_reset_n is low for 1 us, and from
+  // one repeat to the next its edges move by RESET_PHASE_STEP against a
+  // loop_clk edge that meets a sys_clk edge, so that the repeats cover the
+  // 32 ns in which the two clocks line up again.
+  localparam int RESET_PHASE_STEP_PS = 4000;
+
+  realtime sys_edge_at = 0;
+
+  always @(posedge `TB_SYS_CLK) sys_edge_at = $realtime;
+
+  // The loop_clk edge of the three in 32 ns that lies closest after a sys_clk edge
+  task automatic wait_aligned_edge();
+    realtime lag [3];
+    int best;
+    for (int i = 0; i < 3; i++) begin
+      @(posedge dut.loop_clk);
+      #(1ps);
+      lag[i] = $realtime - 1ps - sys_edge_at;
+    end
+    best = 0;
+    for (int i = 1; i < 3; i++) if (lag[i] < lag[best]) best = i;
+    repeat (best + 1) @(posedge dut.loop_clk);
+  endtask
+
+  task automatic reset_fault_pass(input string kind, input int repeat_index);
+    string when;
+    logic [31:0] faults, required;
+    realtime hold, phase, released;
+    required = '0;
+    required[F_LOOP_RESET] = 1'b1;
+    required[F_SRAM_RESET] = 1'b1;
+    required[F_DAC_RESET] = 1'b1;
+    required[F_POWER_UP] = 1'b1;
+    register_read(R_FAULT, faults);
+    check(faults == 0, $sformatf("FAULT reads %07h before the %s", faults, kind));
+    check(beam.toggling(), $sformatf("beam enable not toggling before the %s", kind));
+
+    wait_aligned_edge();
+    phase = ((repeat_index * RESET_PHASE_STEP_PS) % 32000) * 1ps;
+    #(phase);
+    if (kind == "ref_stop") begin
+      // A loss of lock trips the watchdog
+      required[F_CLOCK] = 1'b1;
+      hold = reset_repeats > 1 ? 2us + repeat_index * 18us / (reset_repeats - 1) : 2us;
+      when = $sformatf("ref_clk stop %0d of %0d, %0.1f us", repeat_index + 1, reset_repeats, hold / 1us);
+      reference.running = 1'b0;
+      #(hold);
+      reference.running = 1'b1;
+    end else begin
+      // A board reset resets the link domains as well
+      required[F_SHOT_RESET] = 1'b1;
+      required[F_IFM_RESET] = 1'b1;
+      when = $sformatf("board reset %0d of %0d, %0.1f ns after an aligned loop_clk edge", repeat_index + 1,
+                       reset_repeats, phase / 1ns);
+      board_reset_n = 1'b0;
+      #(1us);
+      board_reset_n = 1'b1;
+    end
+
+    // Every domain out of reset
+    released = $realtime;
+    wait (`TB_PLL_LOCK === 1'b1);
+    wait (dut.sys_reset === 1'b0 && dut.loop_reset === 1'b0 && dut.sram_reset === 1'b0 && dut.dac_reset === 1'b0
+          && dut.shot_reset === 1'b0 && dut.ifm_reset === 1'b0);
+    $display("%t %s: every domain out of reset %0t after the event", $realtime, when, $realtime - released);
+    #(2us);
+    register_read(R_FAULT, faults);
+    $display("%t %s: FAULT %07h (%s)", $realtime, when, faults, fault_names(faults));
+    check((faults & required) == required,
+          $sformatf("%s: FAULT reads %07h (%s), missing %s", when, faults, fault_names(faults),
+                    fault_names(required & ~faults)));
+
+    // Recovery as after any reset, with the beam back on once the DAC link has trained
+    configure();
+    clear_until_zero(when);
+    register_write(R_CONTROL, 32'h4);
+    released = $realtime;
+    for (int step = 0; step < 1000 && !beam.toggling(); step++) #(100ns);
+    check(beam.toggling(), $sformatf("%s: beam enable does not toggle 100 us after the beam request", when));
+    $display("%t %s: beam enable toggles %0t after the request", $realtime, when, $realtime - released);
+  endtask
+
+  // Job start and clear until FAULT reads zero, as start_job does, with the
+  // time it took
+  task automatic clear_until_zero(input string when);
+    logic [31:0] faults;
+    realtime started;
+    int attempt;
+    started = $realtime;
+    faults = '1;
+    for (attempt = 0; attempt < 100 && faults != 0; attempt++) begin
+      if (attempt > 0) #(2us);
+      register_write(R_CONTROL, 32'h1);
+      register_write(R_CONTROL, 32'h2);
+      register_read(R_FAULT, faults);
+      if (faults != 0 && attempt % 10 == 0) $display("%t %s: FAULT %07h (%s) at clear %0d", $realtime, when, faults,
+                                                     fault_names(faults), attempt + 1);
+    end
+    check(faults == 0, $sformatf("%s: FAULT reads %07h after %0d clears", when, faults, attempt));
+    $display("%t %s: FAULT zero after %0d clears, %0t", $realtime, when, attempt, $realtime - started);
+  endtask
+
+  task automatic run_restart_case();
+    if (restart_kind == "cut_job") foreach (cut_times[i]) cut_job_pass(cut_times[i]);
+    else if (restart_kind == "scrap_quiet") scrap_quiet_pass();
+    else begin
+      for (int k = 0; k < reset_repeats; k++) reset_fault_pass(directive_word(restart_kind, 1), k);
+      wait (`TB_LOCKED === 1'b1);
+      run_whole_job("after the resets");
+    end
+    checks++;
+    if (sram.contentions != 0 || sram.illegal_controls != 0 || sram.unknown_write_data != 0)
+      fail($sformatf("SRAM bus: %0d contentions, %0d illegal controls, %0d unknown write words",
+                     sram.contentions, sram.illegal_controls, sram.unknown_write_data));
   endtask
 
 endmodule
