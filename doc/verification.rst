@@ -395,6 +395,16 @@ Directive                                      Effect
                                                (``seg1_take``) must also come after the
                                                closed_ack of the subfield below it
                                                (Verilator build only)
+``cut_job`` T ...                              for each time T (µs), cut the job T after its
+                                               first packet and recover with one clear, then
+                                               send the job again (see *Job start and reset
+                                               faults* below)
+``scrap_quiet`` T                              send the whole case, whose header fault stalls
+                                               the loop, wait T µs, recover with one clear
+                                               and send the ``next_mask`` case
+``reset_faults`` KIND N                        N losses of PLL lock (KIND ``ref_stop``) or
+                                               board resets (``board_reset``) with FAULT
+                                               cleared, then the case once
 ============================================== ==============================================
 
 The clock models keep the exact time of every edge as a real number and
@@ -635,6 +645,17 @@ top_boot_confirm                V2, a confirming host watched past the time-out
 top_boot_key_before_version     V2, keys refused before VERSION, wrong and in [15:0]
 top_boot_key_before_read        V2, keys refused before a flash READ, wrong and in [15:0]
 top_boot_sys_reset              V2, a sys_clk reset at word 5 after the confirm
+top_job_start_cut               a job of 48 subfields of 0 to 12 shots at 8 columns cut
+                                0.4, 0.8, 2.0, 4.1 and 6.0 µs after its first packet,
+                                each followed by a job start, one clear and the job
+                                again (``make tb-top-job-start``)
+top_job_start_header_column,    a header fault in stripe 0 (column 3 at 3 columns, a
+top_job_start_header_order,     column out of order, a skipped row), 30 µs of quiet, a
+top_job_start_header_row        job start, one clear and top_job_start_next_mask
+top_reset_faults_lock           ref_clk stopped six times for 2 to 20 µs with FAULT
+                                cleared (``make tb-top-reset-faults``)
+top_reset_faults_board          ``board_reset_n`` low for 1 µs eight times, 4 ns apart
+                                in phase, with FAULT cleared
 top_full_mixed, top_full_dense  long generated cases for ``make tb-top-full``
 top_flash_update_pages          top_flash_update with four pages, for ``make tb-top-full``
 =============================== =========================================================
@@ -656,6 +677,9 @@ Target                          What it does
 ``tb-top-boot``                 the boot confirm cases on the build of ``tb-top`` (see *Boot confirm*)
 ``tb-top-link``                 the link state cases on the build of ``tb-top`` (see *Link state
                                 registers*)
+``tb-top-job-start``            the job start cases on the build of ``tb-top`` (see *Job start and
+                                reset faults*)
+``tb-top-reset-faults``         the loss-of-lock and board reset cases on the build of ``tb-top``
 ``tb-top-models``               runs the board models against the link units alone (``tb_models``): the
                                 shot sender into ``shot_link_rx`` with drift, skew and a 20 µs reader
                                 stall, the interferometer sender into ``ifm_rx``, ``dac_link_tx`` into
@@ -864,6 +888,68 @@ commits and the release 2.0 fetch merged, ``make tb-top`` on c858bf2 passed
 all 41 cases and the model check in 1 min 50 s with the testbench built. The
 trapezoid cases took 5.5 to 6.3 s each, and the over cases read
 FAULT_COUNT10 1 with FAULT_FIRST 10.
+
+Job start and reset faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases follow the host's recovery of the fault supervisor: job start,
+one clear, FAULT read, beam request. They register over the backdoor, the
+header cases over RGMII, and the clear always comes at least 1 µs after the
+job start, as in the host setup.
+
+``cut_job`` withdraws the beam request T after the sender has finished the
+job's first packet, lets the sender finish the packet in flight and then
+idle, and waits 2 µs. F_BEAM_WITHDRAWN must be latched and fewer job words
+than the model's must have reached the link, so the loop still holds work.
+``scrap_quiet`` waits for the header fault instead, which must have latched
+F_HEADER. Then the host starts a job and clears once:
+
+* STATUS[1] must read 1 and FAULT 0 right after the clear.
+* For the next 20 µs, with the sender idle, no word but IDLE may be handed
+  to the DAC link later than 1 µs after the sys_clk edge that took the job
+  start. The interface page lets words already in the apply pipeline leave
+  blanked after a job start, and these leave within about 100 ns.
+* FAULT must still read 0 at the end of those 20 µs.
+* The words of the cut pass are compared as in a withdrawal during a job.
+* With the beam requested, the job (``cut_job``) or the next mask
+  (``scrap_quiet``) must come out exactly as the model's, with FAULT 0 and
+  beam enable toggling at the end.
+
+When the clear is refused, the host clears until FAULT reads zero before
+the next job, so every cut time is judged on its own.
+
+``reset_faults`` reads FAULT 2 µs after every domain has left reset, once
+per event. A loss of lock (ref_clk stopped for 2 to 20 µs, evenly spread)
+must latch F_LOOP_RESET, F_SRAM_RESET, F_DAC_RESET, F_POWER_UP and F_CLOCK.
+A board reset (1 µs) must latch F_LOOP_RESET, F_SRAM_RESET, F_DAC_RESET,
+F_POWER_UP, F_SHOT_RESET and F_IFM_RESET. Each board reset starts at a
+loop_clk edge that meets a sys_clk edge, delayed by 4 ns more than the one
+before, so eight of them cover the 32 ns after which the two clocks line up
+again. After each event the host clears until FAULT reads zero and asks for
+the beam, and after the last one the case runs once and must match the model.
+
+On this design both targets fail and are listed misses:
+
+=============================== ==============================================================
+Case                            First failing check
+=============================== ==============================================================
+top_job_start_cut               cut at 0.4 µs: STATUS reads 09 after the job start and clear,
+                                [1] clear, so the clear was refused. Every cut time fails
+                                alike, with FAULT reading HEADER and BEAM_WITHDRAWN after the
+                                clear, 1 to 8 words of the scrapped job handed to the link
+                                from 3.5 µs after the job start (the first one BLANK), and
+                                HEADER, POISON and BEAM_WITHDRAWN 20 µs later
+top_job_start_header_column,    the same STATUS 09, FAULT HEADER and POISON (with TILE or
+top_job_start_header_order,     ROW_TAG) after the clear, and 4 words of the scrapped job
+top_job_start_header_row        from 3.5 µs after the job start, the first one BLANK
+top_reset_faults_lock           F_SRAM_RESET missing after all six stops (FAULT reads LOOP,
+                                DAC, POWER_UP and CLOCK)
+top_reset_faults_board          F_SRAM_RESET missing after all eight board resets, and
+                                F_LOOP_RESET as well after one of them (12 ns)
+=============================== ==============================================================
+
+Each target takes about 35 s with its three cases at a time, which is the
+longest case (top_job_start_cut, 600 µs simulated).
 
 Stopped clocks
 ~~~~~~~~~~~~~~
