@@ -928,28 +928,9 @@ before, so eight of them cover the 32 ns after which the two clocks line up
 again. After each event the host clears until FAULT reads zero and asks for
 the beam, and after the last one the case runs once and must match the model.
 
-On this design both targets fail and are listed misses:
-
-=============================== ==============================================================
-Case                            First failing check
-=============================== ==============================================================
-top_job_start_cut               cut at 0.4 µs: STATUS reads 09 after the job start and clear,
-                                [1] clear, so the clear was refused. Every cut time fails
-                                alike, with FAULT reading HEADER and BEAM_WITHDRAWN after the
-                                clear, 1 to 8 words of the scrapped job handed to the link
-                                from 3.5 µs after the job start (the first one BLANK), and
-                                HEADER, POISON and BEAM_WITHDRAWN 20 µs later
-top_job_start_header_column,    the same STATUS 09, FAULT HEADER and POISON (with TILE or
-top_job_start_header_order,     ROW_TAG) after the clear, and 4 words of the scrapped job
-top_job_start_header_row        from 3.5 µs after the job start, the first one BLANK
-top_reset_faults_lock           F_SRAM_RESET missing after all six stops (FAULT reads LOOP,
-                                DAC, POWER_UP and CLOCK)
-top_reset_faults_board          F_SRAM_RESET missing after all eight board resets, and
-                                F_LOOP_RESET as well after one of them (12 ns)
-=============================== ==============================================================
-
-Each target takes about 35 s with its three cases at a time, which is the
-longest case (top_job_start_cut, 600 µs simulated).
+Both targets pass on 6622b89 and took 46 s together, one after the other
+with three cases at a time on the build of ``tb-top``. The longest cases are
+top_job_start_cut (22 s) and top_reset_faults_board (18 s).
 
 Stopped clocks
 ~~~~~~~~~~~~~~

@@ -240,8 +240,6 @@ Every missed target, failing test and unbuilt part, with its reason.
 | MDIO reset | A reset during the high phase of MDC cuts that pulse below 160 ns; documented, not tested. |
 | Flash fallback | The device's own fallback to the golden image is cited from the Lattice dual-boot technical note, not from the sysCONFIG guide's section, and is not simulated. The installed ecpmulti needs an image after the golden one, so the update image is stored twice. Release 2.1 is the golden image, and a new board carries it in both regions. A later ``make flash`` refuses a golden rebuild whose SHA-256 differs from flow/flash/golden.txt, which a tool upgrade can cause, and no bitstream is committed, so the recorded yosys, nextpnr-ecp5 and ecppack must stay installable. The first rebuild of the golden bitstream from f9b4e0f (*Golden rebuild 1*) gave the recorded SHA-256 with the same tools. |
 | I/O bit order | The IDDRX2F and ODDRX2F bit order is taken from the project's models and partly sourced; the first board must confirm it. |
-| Job start and the shot FIFO | A job start empties the dispatcher, lanes, manager and reorder unit but not the shot FIFO. Records of a job cut by a withdrawn beam request, or left behind a header fault, are read after the job start, so F_HEADER latches again, the first clear is refused and a few words of the scrapped job leave after the job start. ``make tb-top-job-start`` fails on every case (doc/verification.rst, *Job start and reset faults*), a listed known miss. |
-| Reset faults | The loop, SRAM and DAC domain resets reach the fault latch through synchronizers that the sys_clk reset holds, and the sys reset outlasts them. After a loss of PLL lock or a board reset FAULT lacks F_SRAM_RESET, and after a board reset at some phases F_LOOP_RESET too. ``make tb-top-reset-faults`` fails on both cases, a listed known miss. |
 | Header fault pulse | A loop reset in the cycle after a bad header suppresses its F_HEADER pulse; the loop reset latches a fault of its own, so the beam still blanks. |
 | async_fifo read data | The read register reloads whenever it is free, so it holds stale or unwritten data while ``rd_valid`` is low; every user reads it only when valid. |
 | Cut word on a lock loss | A loss of PLL lock can cut the word in the serializers, which the specification allows and the receiver rules drop (doc/dac_link.rst, section Cut words). The tail of the cut word no longer leaves after the restart, because the DDR cell reset and the cleared beat register start the pairs with zeros. With the PLL outputs frozen, the pins hold their last level for up to 19 oscillator cycles (144 ns) before the cell reset drives them low. |
