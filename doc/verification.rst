@@ -928,9 +928,9 @@ before, so eight of them cover the 32 ns after which the two clocks line up
 again. After each event the host clears until FAULT reads zero and asks for
 the beam, and after the last one the case runs once and must match the model.
 
-Both targets pass on 6622b89 and took 46 s together, one after the other
+Both targets pass on d5a5dce and took 43 s together, one after the other
 with three cases at a time on the build of ``tb-top``. The longest cases are
-top_job_start_cut (22 s) and top_reset_faults_board (18 s).
+top_job_start_cut (17 s) and top_reset_faults_board (19 s).
 
 Stopped clocks
 ~~~~~~~~~~~~~~
