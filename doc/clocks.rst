@@ -26,11 +26,16 @@ shot_sclk      125       CLKDIVF of shot_eclk                shot link receiver
 ifm_eclk       160       ifm_clk (PCLKT7_0), ECLKSYNCB       interferometer IDDRX2F
 ifm_sclk       80        CLKDIVF of ifm_eclk                 interferometer receiver
 rgmii_rx_clk   125       rgmii_rxc (PCLKT0_0)                MAC receive
-osc_clk        155       OSCG, DIV 2 (nominal)               watchdog, power-up hold, gearing start
+osc_clk        178       OSCG, DIV 2 (155 nominal)           watchdog, power-up hold, gearing start
 ============== ========= =================================== ========================================
 
 Inside ``fsc_top`` the 150 MHz core clock is the net ``sram_core_clk``,
 because the port ``sram_clk`` is the clock pin of the SRAM itself.
+
+OSCG runs from 132 to 178 MHz over its assumed tolerance (155 MHz nominal).
+Its logic must work at the fastest of these, so the table gives osc_clk at
+178 MHz, and that figure is both its timing constraint and the period
+(5.62 ns) that bounds every crossing into it.
 
 PLL_LR
 ------
@@ -169,18 +174,16 @@ receiver then trains as after any reset. The DAC start-up does not watch
 its clock, because PLL lock already covers it.
 
 Timing constraints
-------------------Timing constraints
 ------------------
 
 nextpnr 0.11 takes the four board clocks from ``FREQUENCY PORT`` lines of the
 LPF (``ref_clk``, ``shot_clk``, ``ifm_clk``, ``rgmii_rxc``) and ``osc_clk``
 from a ``FREQUENCY NET`` line, because OSCG carries no frequency that nextpnr
-reads. The oscillator is constrained at its nominal 155 MHz. Its logic is a
-few counters and synchronizers, and the run records show its Fmax well above
-that, which covers the oscillator's own spread. Every PLL output, edge clock
-and divided clock is then derived by nextpnr from the primitive parameters,
-which its log states as "Derived frequency constraint" for each net. No
-Python constraint script is needed.
+reads. The oscillator is constrained at 178 MHz, the top of its range, and
+``flow/report.py`` judges it against the same figure. Every PLL output, edge
+clock and divided clock is then derived by nextpnr from the primitive
+parameters, which its log states as "Derived frequency constraint" for each
+net. No Python constraint script is needed.
 nextpnr's ``set_false_path`` has no effect, and it reports paths between
 clocks without constraining them. Its report keeps only the worst path of
 each clock pair, and for many pairs that path is a reset assertion, so
@@ -320,6 +323,21 @@ the start-up holds, and that every pair and the beam-enable pin send only
 zeros for the first 40 ns after the clock restarts. It also stops a link's
 forwarded clock and checks that the IDDRX2F word is clear while the cell
 reset is high and that the start-up is ready again once the clock is back.
+
+Oscillator logic out of context
+-------------------------------
+
+``make osc-ooc`` synthesizes every unit on osc_clk together (the reset
+block, the activity detectors, the three start-ups, the watchdog and the
+boot confirm, wired as in ``fsc_clocking`` and the control unit by
+``rtl/top/ooc/osc_ooc_top.sv``) and places and routes it on seeds 1 to 3
+with osc_clk at 237.3 MHz, a third above 178 MHz. An out-of-context run has
+no pads, so its pre-pack script (``flow/ooc/osc_ooc.py``) confines the
+flip-flops of the link start-ups to a window beside the left ECLKSYNCB and
+CLKDIVF sites (X0/Y46), those of the DAC start-up beside the right ones
+(X126/Y46), and the watchdog's to the right edge where the full design
+places it. Paths between the edges are then as long as at full size. The
+check passes when seed 1 and at least one other seed meet every clock.
 
 Clock crossings
 ---------------

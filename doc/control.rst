@@ -21,7 +21,7 @@ rgmii_rx_clk          125 MHz        RGMII capture, framing, FCS check (``rgmii_
 sys_clk               125 MHz        protocol engine, registers, supervisor, transmit,
                                      MDIO master, flash updater, capture readout and
                                      counters
-osc_clk               about 155 MHz  watchdog, boot confirm timer and the ``reconfig_n``
+osc_clk               132 to 178 MHz watchdog, boot confirm timer and the ``reconfig_n``
                                      flop (OSCG, instantiated by the top level)
 dac_sclk              125 MHz        ``fault_latched`` output, capture window, word counts
 shot_sclk, ifm_sclk,  as supplied    source side of the fault pulse crossings
@@ -612,10 +612,10 @@ Out-of-context timing
 ---------------------
 
 ``make control-ooc`` synthesizes each unit alone and places and routes it
-on seeds 1, 2 and 3, three at a time, with every clock a third above
-nominal (166.7 MHz for sys_clk, rgmii_rxc and dac_sclk, 206.7 MHz for
-osc_clk). The check passes when seed 1 and at least one other seed meet
-every clock. The DDR cells are fabric models in this build and the TXC and
+on seeds 1, 2 and 3, three at a time, with every clock a third above its
+target (166.7 MHz for sys_clk, rgmii_rxc and dac_sclk, and 237.3 MHz for
+osc_clk, whose target is the fastest oscillator's 178 MHz). The check
+passes when seed 1 and at least one other seed meet every clock. The DDR cells are fabric models in this build and the TXC and
 receive delays are left out, so the RGMII pad timing is only checked at the
 top level.
 

@@ -201,7 +201,7 @@ ifm_sclk      80         107.12       82.58
 dac_sclk      125        159.03       151.26
 sys_clk       125        134.08       132.01
 rgmii_rxc     125        160.26       163.56
-osc_clk       155        213.22       227.01
+osc_clk       178        213.22       227.01
 ============= ========== ============ ==========
 
 The paths that limit these clocks run between units. The worst loop_clk

@@ -11,12 +11,15 @@ Each section names its run records, and every figure comes from the run
 named beside it. The figures of release 2.1 are in the README.
 
 Clock figures are the maximum frequencies that nextpnr reports, in MHz,
-against these targets:
+against these targets. Releases 1.0 to 2.1 were judged with osc_clk at its
+nominal 155 MHz. It is now timed at the fastest oscillator, 178 MHz, and by
+that figure release 2.1 misses osc_clk on its committed seed (174.55 MHz in
+*Release run 8*).
 
 ========= ============= ======= ========= ======== ======== ========= =======
 loop_clk  sram_core_clk sys_clk shot_sclk dac_sclk ifm_sclk rgmii_rxc osc_clk
 ========= ============= ======= ========= ======== ======== ========= =======
-93.75     150           125     125       125      80       125       155
+93.75     150           125     125       125      80       125       178
 ========= ============= ======= ========= ======== ======== ========= =======
 
 Release 1.0

@@ -16,7 +16,7 @@ LOGIC_CLOCKS = {
     "shot_sclk": 125.0,
     "ifm_sclk": 80.0,
     "rgmii_rxc": 125.0,
-    "osc_clk": 155.0,
+    "osc_clk": 178.0,
 }
 
 # Edge clocks reach only the I/O gearing, so nextpnr lists them only as constraints

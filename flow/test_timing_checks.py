@@ -133,6 +133,18 @@ with tempfile.TemporaryDirectory() as folder:
     expect("report, a read-capture clock left in", report_run(read_pll, routed),
            False, ["FAIL unplanned clock sram_rd_clk in the report"])
 
+    # osc_clk against the fastest oscillator, not its nominal 155 MHz
+    slow_osc = copy.deepcopy(report)
+    slow_osc["fmax"]["$glbnet$osc_clk"]["achieved"] = 170.0
+    expect("report, osc_clk between nominal and fastest", report_run(slow_osc, routed),
+           False, ["FAIL clock osc_clk reaches 170.00 MHz, target 178.0"])
+    nominal_osc = copy.deepcopy(report)
+    nominal_osc["fmax"]["$glbnet$osc_clk"]["constraint"] = 155.0
+    expect("report, osc_clk constrained at nominal", report_run(nominal_osc, routed),
+           False, ["FAIL clock osc_clk constrained to 155.0 MHz, target 178.0"])
+    expect("report, osc_clk met", report_run(report, routed), None, [],
+           ["FAIL clock osc_clk"])
+
     (folder / "routed.json").write_text(json.dumps(routed))
     page = folder / "budget.rst"
     page.write_text("\n".join(line for line in (ROOT / "doc/io_budgets.rst").read_text().splitlines()
@@ -142,6 +154,17 @@ with tempfile.TemporaryDirectory() as folder:
            False, ["has no row for SRAM data output hold, tDOH"])
     expect("read capture, routed case on its own",
            run("sram_capture.py", "--routed", folder / "routed.json"), True, ["sram-capture: PASS"])
+
+# Crossings into osc_clk are bounded by the fastest oscillator's period
+sys.path.insert(0, str(ROOT / "flow"))
+from crossings import read_plan  # noqa: E402
+
+osc_period = read_plan(ROOT / "doc/clocks.rst")[0].get("osc_clk")
+if osc_period is None or f"{osc_period:.2f}" != "5.62":
+    failures.append("clock plan osc_clk period")
+    print(f"FAIL clock plan: osc_clk period {osc_period}, expected 5.62 ns (178 MHz)")
+else:
+    print("ok   clock plan: crossings into osc_clk bounded by 5.62 ns")
 
 # The RTL against a clock plan that lists almost nothing
 expect("crossing list, plan without the design's rows",

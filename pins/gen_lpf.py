@@ -15,7 +15,7 @@ PIN_CLOCKS = [
 
 # Clocks that nextpnr does not derive from a primitive
 NET_CLOCKS = [
-    ("osc_clk", 155.0, "OSCG at 310 MHz / 2, nominal"),
+    ("osc_clk", 178.0, "OSCG, fastest of 132 to 178 MHz (155 nominal)"),
 ]
 
 INTERFACE_ORDER = [

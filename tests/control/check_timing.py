@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check nextpnr out-of-context reports against the clock targets a third above nominal."""
+"""Check nextpnr out-of-context reports against the clock targets, a third above each."""
 import argparse
 import collections
 import json
@@ -8,7 +8,7 @@ import re
 import sys
 
 TARGETS = {
-    "sys_clk": 125.0, "rgmii_rxc": 125.0, "dac_sclk": 125.0, "osc_clk": 155.0,
+    "sys_clk": 125.0, "rgmii_rxc": 125.0, "dac_sclk": 125.0, "osc_clk": 178.0,
     "shot_sclk": 125.0, "ifm_sclk": 80.0, "loop_clk": 93.75, "sram_clk": 150.0,
 }
 MARGIN = 4.0 / 3.0

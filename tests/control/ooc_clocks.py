@@ -1,9 +1,9 @@
-# Out-of-context clock targets for the control and capture units, a third above nominal
+# Out-of-context clock targets for the control and capture units, timed a third above
 targets = {
     "sys_clk": 125.0,
     "rgmii_rxc": 125.0,
     "dac_sclk": 125.0,
-    "osc_clk": 155.0,
+    "osc_clk": 178.0,
     "shot_sclk": 125.0,
     "ifm_sclk": 80.0,
     "loop_clk": 93.75,
