@@ -122,18 +122,25 @@ ifm_gearing    ifm_eclk       4 IDDRX2F, ifm_divider                           i
                                                                                board_hold
 ============== ============== ================================================ ==================
 
-Each start-up takes ``osc_reset`` through a register copy of its own. The
-copies are kept in synthesis, which would otherwise merge the three into
-one. On seed 2 of *Release run 8* the merged copy was placed with the two
-link start-ups at the left edge, and the DAC start-up's sequence ran from
-it across the die (osc_clk 152.65 MHz). The DAC start-up also synchronizes
-the PLL_LR lock alone, where it used to take ``pll_hold``. The LUT of
-``pll_hold`` drives the reset synchronizers of the PLL domains as well, and
-the packer puts the first synchronizer flop into that LUT's slice, on the
-far side of the die from the start-up. The board hold still reaches the
-start-up through ``osc_reset``, which sets its synchronizer from the second
-oscillator cycle on, so its hold is the same in every cycle. A simulation
-check in ``fsc_clocking`` compares it with a synchronizer of ``pll_hold``.
+The start-ups sit beside their clock cells at opposite edges of the die,
+126 columns apart. A single flop-to-flop hop across the die took 6.75 ns on
+seed 3 of *Release run 9* (5.22 ns of it routing), more than the fastest
+oscillator's period of 5.62 ns, so no osc_clk path may run between the
+groups of oscillator logic. Each
+start-up, and the control unit's watchdog, has a power-up hold
+(``osc_hold``) and oscillator reset synchronizer of its own, which the
+board reset reaches from its pin (section Resets). Inside the start-up the
+reset also passes a register copy of its own, so the sequence takes it one
+cycle late.
+
+The DAC start-up synchronizes the PLL_LR lock alone, where it used to take
+``pll_hold``. The LUT of ``pll_hold`` drives the reset synchronizers of the
+PLL domains as well, and the packer puts the first synchronizer flop into
+that LUT's slice, on the far side of the die from the start-up. The board
+hold still reaches the start-up through its oscillator reset, which sets
+its synchronizer from the second oscillator cycle on, so its hold is the
+same in every cycle. A simulation check in ``fsc_clocking`` compares it
+with a synchronizer of ``pll_hold``.
 
 The beam-enable cell in bank 2 has no divider of its own. It runs on
 dac_eclk and dac_sclk like the DAC pairs, so it takes the DAC start-up's
@@ -212,7 +219,8 @@ shot_reset       shot_sclk       board_hold, or shot gearing not started
                                  (shot_clk quiet or restarting)
 ifm_reset        ifm_sclk        board_hold, or interferometer gearing not
                                  started (ifm_clk quiet or restarting)
-osc_reset        osc_clk         board_hold
+osc_reset and    osc_clk         board_hold (each group's own copy)
+its copies
 rgmii_rx_reset   rgmii_rx_clk    sys_reset or PHY reset (inside the control
                                  unit)
 dac_ddr_reset    none            DAC gearing in step 2 (asynchronous)
@@ -228,6 +236,17 @@ their edge clock is stopped, so they belong to no clock domain.
 PLL lock therefore resets the loop, SRAM, DAC and sys domains together, as
 the specification requires, and the fault latch comes out of that reset in
 the faulted state.
+
+The osc_clk logic has five copies of the power-up counter and its hold: one
+for the domain resets in ``fsc_resets``, one for each start-up and one for
+the watchdog (``osc_reset``). Each copy feeds its own ``reset_sync``, and
+the copies are kept in synthesis, which would otherwise merge them into
+one. They count the same oscillator cycles from configuration, so their
+holds agree in every cycle, which a simulation check in ``fsc_clocking``
+compares. The board reset pin reaches every copy directly. It is
+asynchronous, so the copies' synchronizers can leave reset one oscillator
+cycle apart after a board reset, which none of the groups can tell from a
+longer reset because no signal passes between them in osc_clk.
 
 The hold rises one oscillator cycle after configuration rather than being
 high from the start. Every reset synchronizer then sees a rising edge on its
@@ -524,7 +543,8 @@ Input                        To             Synchronizers
 ============================ ============== ========================================================================================
 PLL_LR lock                  sys_clk,       ``status_pll`` ``sync_pll_locked`` ``sync_locked``
                              osc_clk
-PLL lock, gearing ready      each domain    ``osc_sync`` ``loop_sync`` ``sram_sync`` ``dac_sync`` ``sys_sync`` ``shot_sync`` ``ifm_sync`` (``fsc_resets``)
+PLL lock, gearing ready      each domain    ``loop_sync`` ``sram_sync`` ``dac_sync`` ``sys_sync`` ``shot_sync`` ``ifm_sync`` (``fsc_resets``)
+board reset, power-up hold   osc_clk        ``dac_osc_sync`` ``shot_osc_sync`` ``ifm_osc_sync`` ``control_osc_sync`` (``fsc_clocking``)
 gearing hold                 osc_clk        ``sync_hold`` (``gddr_sync``)
 PHY interrupt pin            sys_clk        ``sync_phy_int`` (``control``)
 MDIO read data pin           sys_clk        ``sync_mdio`` (``mdio_master``)

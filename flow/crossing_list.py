@@ -21,6 +21,10 @@ def rtl_instances(root):
         relative = path.relative_to(root).as_posix()
         if relative.startswith(INSIDE_PRIMITIVES):
             continue
+
+        # Testbenches and out-of-context wrappers kept beside a unit are not part of the design
+        if {"tb", "ooc"} & set(path.relative_to(root).parts[2:-1]):
+            continue
         lines = path.read_text().splitlines()
         for number, line in enumerate(lines):
             match = re.match(rf"\s*({'|'.join(PRIMITIVES)})\b\s*(#\s*\(.*?\))?\s*(\w+)\s*\(", line)

@@ -1,7 +1,7 @@
 # Units on osc_clk out of context: resets, activity detectors, gearing start-ups, watchdog and boot confirm
 
 OSC_BUILD := $(BUILD)/osc
-OSC_RTL := rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/top/fsc_resets.sv \
+OSC_RTL := rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/top/osc_hold.sv rtl/top/fsc_resets.sv \
   rtl/top/clock_activity.sv rtl/top/gddr_sync.sv rtl/control/watchdog.sv rtl/control/boot_confirm.sv \
   rtl/top/ooc/osc_ooc_top.sv
 

@@ -44,7 +44,8 @@ top-lint:
 # Four-state run of the clock and reset block on the primitive models. The
 # second run keeps the board in reset and must fail.
 TOP_RESET_SIM := tests/top/clock_reset_tb.sv rtl/top/fsc_clocking.sv rtl/top/fsc_clocks.sv \
-  rtl/top/fsc_resets.sv rtl/top/gddr_sync.sv rtl/top/clock_activity.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
+  rtl/top/fsc_resets.sv rtl/top/osc_hold.sv rtl/top/gddr_sync.sv rtl/top/clock_activity.sv rtl/common/reset_sync.sv \
+  rtl/common/sync_bit.sv \
   tests/sim_models/EHXPLLL.v tests/sim_models/OSCG.v tests/sim_models/ECLKSYNCB.v \
   tests/sim_models/CLKDIVF.v
 

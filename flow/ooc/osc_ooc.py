@@ -24,9 +24,9 @@ for name, mhz in targets.items():
 # synthesis names a flop after the net it drives, which can be a port of
 # another block. The logic between them is placed freely.
 WINDOWS = [
-    ("left", ("shot_", "ifm_"), ("gddr_sync.sv", "clock_activity.sv", "sync_bit.sv", "osc_hold.sv"), 1, 40, 6, 53),
-    ("right", ("dac_",), ("gddr_sync.sv", "osc_hold.sv", "sync_bit.sv"), 120, 40, 125, 53),
-    ("watchdog", ("clock_watchdog.",), ("watchdog.sv", "sync_bit.sv", "osc_hold.sv"), 112, 30, 125, 42),
+    ("left", ("shot_", "ifm_"), ("gddr_sync.sv", "clock_activity.sv", "sync_bit.sv"), 1, 40, 6, 53),
+    ("right", ("dac_",), ("gddr_sync.sv", "sync_bit.sv"), 120, 40, 125, 53),
+    ("watchdog", ("clock_watchdog.",), ("watchdog.sv", "sync_bit.sv"), 112, 30, 125, 42),
 ]
 
 chosen = {window: [] for window, *_ in WINDOWS}

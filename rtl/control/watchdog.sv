@@ -31,9 +31,9 @@ module watchdog #(
   always_ff @(posedge dac_sclk) dac_beat <= dac_beat + 1'b1;
 
   // Local reset copy
-  // osc_reset comes from the start-ups at the far edge of the die, and its
-  // route into the silence counters' clears missed osc_clk on two seeds of
-  // Release run 9, so the watchdog takes it one cycle later from a copy.
+  // Kept, so the clears of the silence counters and the hold stay on a net
+  // inside the watchdog wherever the reset synchronizer is placed. The
+  // watchdog takes osc_reset one cycle later.
   (* keep *) logic reset_local = 1'b1;
 
   always_ff @(posedge osc_clk) reset_local <= osc_reset;

@@ -67,13 +67,7 @@ module fsc_clocking (
     .pll_lock(pll_lock)
   );
 
-  // Resets
-  // The board hold feeds reset synchronizers and the link start-ups' own
-  // two-flop synchronizers.
-  /* verilator lint_off SYNCASYNCNET */
-  logic board_hold;
-  /* verilator lint_on SYNCASYNCNET */
-
+  // Domain resets
   fsc_resets resets (
     .osc_clk(osc_clk),
     .board_reset_n(board_reset_n),
@@ -87,8 +81,6 @@ module fsc_clocking (
     .dac_ready(dac_ready),
     .shot_ready(shot_ready),
     .ifm_ready(ifm_ready),
-    .osc_reset(osc_reset),
-    .board_hold(board_hold),
     .loop_reset(loop_reset),
     .sram_reset(sram_reset),
     .dac_reset(dac_reset),
@@ -96,6 +88,33 @@ module fsc_clocking (
     .shot_reset(shot_reset),
     .ifm_reset(ifm_reset)
   );
+
+  // Oscillator resets
+  // The start-ups sit beside their clock cells at opposite edges of the die,
+  // and an osc_clk path across it takes longer than the fastest
+  // oscillator's period. Each start-up and the control unit's watchdog
+  // therefore have a power-up hold and reset synchronizer of their own, and
+  // no osc_clk path runs between them. The board reset reaches each hold
+  // from its pin.
+  /* verilator lint_off SYNCASYNCNET */
+  logic dac_board_hold, shot_board_hold, ifm_board_hold, control_board_hold;
+  /* verilator lint_on SYNCASYNCNET */
+  logic dac_osc_reset, shot_osc_reset, ifm_osc_reset;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  osc_hold dac_power (.osc_clk, .board_reset_n, .started(), .board_hold(dac_board_hold));
+  osc_hold shot_power (.osc_clk, .board_reset_n, .started(), .board_hold(shot_board_hold));
+  osc_hold ifm_power (.osc_clk, .board_reset_n, .started(), .board_hold(ifm_board_hold));
+  osc_hold control_power (.osc_clk, .board_reset_n, .started(), .board_hold(control_board_hold));
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  reset_sync dac_osc_sync (.clk(osc_clk), .arst(dac_board_hold), .reset(dac_osc_reset));
+
+  reset_sync shot_osc_sync (.clk(osc_clk), .arst(shot_board_hold), .reset(shot_osc_reset));
+
+  reset_sync ifm_osc_sync (.clk(osc_clk), .arst(ifm_board_hold), .reset(ifm_osc_reset));
+
+  reset_sync control_osc_sync (.clk(osc_clk), .arst(control_board_hold), .reset(osc_reset));
 
   // Link clock activity
   // The link start-ups watch their own divided clocks, since the forwarded
@@ -105,31 +124,31 @@ module fsc_clocking (
   logic shot_clock_seen, ifm_clock_seen;
 
   clock_activity shot_activity (
-    .sclk(shot_sclk), .osc_clk(osc_clk), .osc_reset(osc_reset), .seen(shot_clock_seen)
+    .sclk(shot_sclk), .osc_clk(osc_clk), .osc_reset(shot_osc_reset), .seen(shot_clock_seen)
   );
 
   clock_activity ifm_activity (
-    .sclk(ifm_sclk), .osc_clk(osc_clk), .osc_reset(osc_reset), .seen(ifm_clock_seen)
+    .sclk(ifm_sclk), .osc_clk(osc_clk), .osc_reset(ifm_osc_reset), .seen(ifm_clock_seen)
   );
 
   // Gearing start-up
   // The DAC start-up synchronizes the lock alone. The LUT of pll_hold also
   // drives the PLL domains' reset synchronizers and took the first
   // synchronizer flop into its slice on the far side of the die. The board
-  // hold still reaches the start-up through osc_reset, which sets hold_sync
-  // from the second oscillator cycle on, so hold_sync is unchanged.
+  // hold still reaches the start-up through its oscillator reset, which sets
+  // hold_sync from the second oscillator cycle on, so hold_sync is unchanged.
   gddr_sync dac_gearing (
-    .clk(osc_clk), .reset(osc_reset), .hold(!pll_lock), .clock_seen(1'b0),
+    .clk(osc_clk), .reset(dac_osc_reset), .hold(!pll_lock), .clock_seen(1'b0),
     .stop(dac_stop), .div_reset(dac_div_reset), .ddr_reset(dac_ddr_reset), .ready(dac_ready)
   );
 
   gddr_sync #(.WATCH_CYCLES(LINK_WATCH_CYCLES)) shot_gearing (
-    .clk(osc_clk), .reset(osc_reset), .hold(board_hold), .clock_seen(shot_clock_seen),
+    .clk(osc_clk), .reset(shot_osc_reset), .hold(shot_board_hold), .clock_seen(shot_clock_seen),
     .stop(shot_stop), .div_reset(shot_div_reset), .ddr_reset(shot_ddr_reset), .ready(shot_ready)
   );
 
   gddr_sync #(.WATCH_CYCLES(LINK_WATCH_CYCLES)) ifm_gearing (
-    .clk(osc_clk), .reset(osc_reset), .hold(board_hold), .clock_seen(ifm_clock_seen),
+    .clk(osc_clk), .reset(ifm_osc_reset), .hold(ifm_board_hold), .clock_seen(ifm_clock_seen),
     .stop(ifm_stop), .div_reset(ifm_div_reset), .ddr_reset(ifm_ddr_reset), .ready(ifm_ready)
   );
 
@@ -141,7 +160,7 @@ module fsc_clocking (
   logic [1:0] hold_reference;
 
   always_ff @(posedge osc_clk)
-    if (osc_reset) hold_reference <= 2'b11;
+    if (dac_osc_reset) hold_reference <= 2'b11;
     else           hold_reference <= {hold_reference[0],
                                       resets.power_started && (resets.board_hold || dac_gearing.hold)};
 
@@ -150,6 +169,12 @@ module fsc_clocking (
         && hold_reference[1] != dac_gearing.hold_sync)
       $error("DAC start-up hold is %b, a synchronizer of pll_hold gives %b",
              dac_gearing.hold_sync, hold_reference[1]);
+
+  // Every group's hold against the domain resets' own
+  always @(posedge osc_clk)
+    if ({dac_board_hold, shot_board_hold, ifm_board_hold, control_board_hold} != {4{resets.board_hold}})
+      $error("oscillator holds %b differ from the domain resets' hold %b",
+             {dac_board_hold, shot_board_hold, ifm_board_hold, control_board_hold}, resets.board_hold);
 `endif
 
 endmodule

@@ -6,7 +6,8 @@
 // third edge of its own clock. A loss of PLL lock resets every domain that
 // runs from the PLL, and a geared domain stays in reset until its clock
 // start-up sequence is done. The RGMII receive domain is reset inside the
-// control unit, together with the PHY.
+// control unit, together with the PHY. The osc_clk logic takes its resets
+// from holds of its own (osc_hold), not from this block.
 module fsc_resets (
   input  logic osc_clk,
   input  logic board_reset_n,
@@ -24,8 +25,6 @@ module fsc_resets (
   input  logic shot_ready,
   input  logic ifm_ready,
 
-  output logic osc_reset,
-  output logic board_hold,
   output logic loop_reset,
   output logic sram_reset,
   output logic dac_reset,
@@ -35,32 +34,17 @@ module fsc_resets (
 );
 
   // Power-up hold
-  // Configuration loads these initial values. The hold rises one oscillator
-  // cycle after configuration, so every reset synchronizer sees a real
-  // edge on its asynchronous input even while its own clock is stopped.
-  /* verilator lint_off PROCASSINIT */
-  logic       power_started = 1'b0;
-  logic [5:0] power_count   = '0;
-  logic       power_done    = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  logic power_started;
+  logic board_hold;
 
-  always_ff @(posedge osc_clk) begin
-    power_started <= 1'b1;
-    if (power_started && !power_done) begin
-      power_count <= power_count + 1'b1;
-      power_done  <= &power_count;
-    end
-  end
+  osc_hold power (.osc_clk, .board_reset_n, .started(power_started), .board_hold);
 
   // Also flopped by a simulation check of the DAC start-up
   /* verilator lint_off SYNCASYNCNET */
   logic pll_hold;
   /* verilator lint_on SYNCASYNCNET */
 
-  assign board_hold = power_started && (!board_reset_n || !power_done);
-  assign pll_hold   = power_started && (board_hold || !pll_lock);
-
-  reset_sync osc_sync (.clk(osc_clk), .arst(board_hold), .reset(osc_reset));
+  assign pll_hold = power_started && (board_hold || !pll_lock);
 
   // PLL domains
   reset_sync loop_sync (.clk(loop_clk), .arst(pll_hold), .reset(loop_reset));
