@@ -42,9 +42,12 @@ module gddr_sync #(
   state_t             state      = STOP_CLOCK;
   logic [COUNT_W-1:0] count      = '0;
   logic               clock_back = 1'b0;
+  logic               at_last    = LAST == 0;
+  logic               at_quiet   = QUIET == 0;
   /* verilator lint_on PROCASSINIT */
 
   state_t             state_next;
+  logic               count_clear;
   logic [COUNT_W-1:0] count_next;
   logic               clock_back_next;
   logic               hold_sync;
@@ -72,23 +75,23 @@ module gddr_sync #(
   // have run without it, so the next sequence is the one that counts.
   always_comb begin
     state_next      = state;
-    count_next      = count + 1'b1;
+    count_clear     = 1'b0;
     clock_back_next = clock_back;
 
     if (reset_q || hold_sync) begin
       clock_back_next = 1'b0;
       if (!stopped) begin
         state_next = STOP_CLOCK;
-        count_next = '0;
-      end else if (state != STOP_CLOCK || count == LAST) begin
+        count_clear = 1'b1;
+      end else if (state != STOP_CLOCK || at_last) begin
         state_next = HOLD_DIVIDER;
-        count_next = '0;
+        count_clear = 1'b1;
       end
     end else begin
       case (state)
         STOP_CLOCK, HOLD_DIVIDER, RELEASE_DIVIDER, START_CLOCK: begin
-          if (count == LAST) begin
-            count_next = '0;
+          if (at_last) begin
+            count_clear = 1'b1;
             case (state)
               STOP_CLOCK:      state_next = HOLD_DIVIDER;
               HOLD_DIVIDER:    state_next = RELEASE_DIVIDER;
@@ -100,12 +103,12 @@ module gddr_sync #(
 
         CHECK_CLOCK: begin
           if (clock_seen) begin
-            count_next      = '0;
+            count_clear     = 1'b1;
             clock_back_next = 1'b1;
             if (clock_back) state_next = RUNNING;
             else            state_next = STOP_CLOCK;
-          end else if (count == QUIET) begin
-            count_next      = '0;
+          end else if (at_quiet) begin
+            count_clear     = 1'b1;
             clock_back_next = 1'b0;
             state_next      = STOP_CLOCK;
           end
@@ -113,9 +116,9 @@ module gddr_sync #(
 
         default: begin
           if (!WATCH || clock_seen) begin
-            count_next = '0;
-          end else if (count == QUIET) begin
-            count_next      = '0;
+            count_clear = 1'b1;
+          end else if (at_quiet) begin
+            count_clear     = 1'b1;
             clock_back_next = 1'b0;
             state_next      = STOP_CLOCK;
           end
@@ -124,11 +127,26 @@ module gddr_sync #(
     end
   end
 
+  assign count_next = count_clear ? '0 : count + 1'b1;
+
+  // Step ends
+  // The compares are registered from the count they follow, so the
+  // sequence reads two flops instead of two 7-bit compares. count_next is
+  // either zero or count + 1, so each flag equals its compare in every
+  // cycle, which the simulation check below tests.
   always_ff @(posedge clk) begin
     state      <= state_next;
     count      <= count_next;
     clock_back <= clock_back_next;
+    at_last    <= count_clear ? LAST == 0 : count == LAST - 1'b1;
+    at_quiet   <= count_clear ? QUIET == 0 : count == QUIET - 1'b1;
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (at_last != (count == LAST) || at_quiet != (count == QUIET))
+      $error("gddr_sync step flags %b %b at count %0d", at_last, at_quiet, count);
+`endif
 
   // DDR cell reset
   // A register of its own, because it resets the I/O cells and the
