@@ -332,6 +332,14 @@ kept the cell reset high into step 4 (50 failures) and on a scratch
 ``fsc_clocking`` that gave the interferometer start-up the shot link's
 activity (3 failures).
 
+Two simulation checks in the RTL run wherever the start-ups are simulated.
+``fsc_clocking`` compares every copy of the power-up hold with the domain
+resets' one in every cycle. ``gddr_sync`` reads the ends of its steps from
+two registered flags (``at_last`` and ``at_quiet``) instead of comparing
+its count in the sequence, and checks in every cycle that each flag equals
+its compare. That check was seen to fail (at count 14) with the ``at_last``
+term off by one.
+
 ``make links-smoke`` runs ``gearing_smoke``, which puts the DAC start-up,
 ``dac_link_tx`` and the cell models together, and stops the DAC clock at each
 of the four bit positions of a beat, once with the PLL output frozen (a

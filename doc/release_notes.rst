@@ -321,6 +321,12 @@ before its RTL. The line then added these, each with its own run:
 - The manager proofs. *Equivalence run 1* proves the rework of release 1.1
   commit by commit and the release 2.1 manager against release 1.0's, and
   *Equivalence run 2* proves the answer room they rest on.
+- osc_clk timed at 178 MHz, the fastest oscillator, with crossings into it
+  bounded by 5.62 ns. Each start-up and the watchdog have their own power-up
+  hold and oscillator reset, and the start-ups read registered step-end
+  flags. ``make osc-ooc`` meets 237.3 MHz on all three seeds
+  (*Oscillator logic out of context, run 1*), and no full-size run has
+  placed the change yet.
 
 *Release run 9* on 080d514, the first combined commit, passed every
 full-size target except the seeds. The committed seed missed sys_clk on

@@ -95,7 +95,17 @@ multiplexer, whose inputs spread over the die, so release 2.2 needs a
 register stage there before its release run. In the
 same run the golden bitstream was rebuilt from f9b4e0f and matched its
 record, and the production netlist passed with its planted copy failing on
-the changed word alone. All figures below are release 2.1's.
+the changed word alone.
+
+osc_clk is now constrained, reported and bounded at 178 MHz, the fastest
+oscillator, where every release so far was judged at the nominal 155 MHz
+(952afcf). On this line each start-up and the watchdog have their own
+power-up hold and oscillator reset (303e3e7), and the start-ups read
+registered step-end flags (f158b6c). ``make osc-ooc`` times all osc_clk
+logic at 237.3 MHz with the start-ups held at their die edges, and reaches
+265.25, 268.24 and 260.62 MHz on seeds 1 to 3, against 206.44 to 211.91
+before (*Oscillator logic out of context, run 1*). No full-size run has
+placed these changes yet. All figures below are release 2.1's.
 
 ## Release 2.1
 
@@ -116,7 +126,10 @@ section is from *Release run 8* on f9b4e0f unless it names another run.
   with the MDIO master and flash updater, and the capture unit. The release
   synthesizes to 42,331 LUT4 counting two per CCU2C, 40,876 flip-flops, 144
   of 208 EBRs and 80 of 156 multipliers, with one PLL and 128 I/O.
-- Seeds 1 (committed), 3 and 4 meet every clock, hold too:
+- Seeds 1 (committed), 3 and 4 meet every clock, hold too, against the
+  targets of the release, which had osc_clk at 155 MHz. Against 178 MHz,
+  the fastest oscillator, only seed 3 meets osc_clk, so the golden image
+  does not meet it on its committed seed (174.55 MHz):
 
   | Seed | loop_clk | sram_core_clk | sys_clk | shot_sclk | dac_sclk | ifm_sclk | rgmii_rxc | osc_clk |
   |---|---|---|---|---|---|---|---|---|
@@ -212,7 +225,8 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Release rule | Met by release 2.1 (*Release run 8*, f9b4e0f: committed seed 1 and seeds 3 and 4). The aim of every clock on all four seeds is not reached: seed 2 misses loop_clk at 91.47 MHz on the dispatcher fetch's table-switch logic into the clear of its head register (8.81 ns of routing across the die) and osc_clk at 152.65 MHz on the DAC start-up's hold synchronizer, placed 65 columns from the start-up it feeds. Attempts at all four seeds, each from the reports of the run before: the framer and manager changes (*Full-size run 19*, four of four), the dispatcher cuts and serializer reset (*Full-size run 20*, two of four), the predictor's take-over and the dispatcher's hand-off register (*Full-size run 21* and *Release run 8*, three of four each), and the UDP engine and flash updater cuts (*Full-size run 23*, three of four, seed 3 missing dac_sclk at 116.13 MHz on the reorder unit's fault register into the apply stage). The cuts of those three paths (*Full-size run 25*, 4b59c68) meet every clock on all four seeds. With the link state unit and the boot confirm added, *Release run 9* (080d514) misses sys_clk on every finished seed (112.50 to 115.70 MHz) on the link state read strobe, osc_clk on seeds 3 and 4 (148.24 and 153.28) on the watchdog's oscillator reset, and dac_sclk on seed 4 (124.10) on the apply stage's stale flags placed beside the predictor. Both are cut on this line. *Full-size run 26* (97b47bf, seed 3 only) moved sys_clk to 123.21 MHz, now limited by the link state unit's read multiplexer spread over the die, which is not cut yet, and the apply stage's flags are not cut either. The misses move between the dispatcher fetch, the apply stage's fault inputs and the start-ups from seed to seed, and the committed seed stays unchanged. |
+| Release rule | Met by release 2.1 (*Release run 8*, f9b4e0f: committed seed 1 and seeds 3 and 4) against its targets, which had osc_clk at 155 MHz. The aim of every clock on all four seeds is not reached: seed 2 misses loop_clk at 91.47 MHz on the dispatcher fetch's table-switch logic into the clear of its head register (8.81 ns of routing across the die) and osc_clk at 152.65 MHz on the DAC start-up's hold synchronizer, placed 65 columns from the start-up it feeds. Attempts at all four seeds, each from the reports of the run before: the framer and manager changes (*Full-size run 19*, four of four), the dispatcher cuts and serializer reset (*Full-size run 20*, two of four), the predictor's take-over and the dispatcher's hand-off register (*Full-size run 21* and *Release run 8*, three of four each), and the UDP engine and flash updater cuts (*Full-size run 23*, three of four, seed 3 missing dac_sclk at 116.13 MHz on the reorder unit's fault register into the apply stage). The cuts of those three paths (*Full-size run 25*, 4b59c68) meet every clock on all four seeds. With the link state unit and the boot confirm added, *Release run 9* (080d514) misses sys_clk on every finished seed (112.50 to 115.70 MHz) on the link state read strobe, osc_clk on seeds 3 and 4 (148.24 and 153.28) on the watchdog's oscillator reset, and dac_sclk on seed 4 (124.10) on the apply stage's stale flags placed beside the predictor. Both are cut on this line. *Full-size run 26* (97b47bf, seed 3 only) moved sys_clk to 123.21 MHz, now limited by the link state unit's read multiplexer spread over the die, which is not cut yet, and the apply stage's flags are not cut either. The misses move between the dispatcher fetch, the apply stage's fault inputs and the start-ups from seed to seed, and the committed seed stays unchanged. |
+| osc_clk at 178 MHz | OSCG runs from 132 to 178 MHz, and osc_clk is timed at 178 MHz since 952afcf. The golden image, release 2.1 (f9b4e0f), does not meet it on its committed seed: *Release run 8* gives 174.55 MHz on seed 1, 152.65 and 172.98 on seeds 2 and 4, and only seed 3 meets it (178.35). Its record stays, because the golden checksum fixes that bitstream. *Release run 9* reached 148.24 to 170.07 MHz on the release 2.2 line. The cuts of 303e3e7 and f158b6c meet 237.3 MHz out of context on all three seeds (*Oscillator logic out of context, run 1*) and have not been placed at full size. |
 | Interferometer framer | ifm_sclk is met on every seed of *Release run 5* (83.42 to 95.63 MHz), but seed 2 of *Full-size run 16* (de0935c) missed it at 73.67 MHz on the framer's path from the input cells through the sync compare into the frame register's synchronous reset, which synthesis had shared with the strobes placed beside the crossing at the far side of the die (11.89 ns of routing). A framer that registers the sync compares with the beat and shifts in the first beat without a zero fill reaches 172.71, 163.16 and 173.07 MHz out of context on seeds 1 to 3 (against 161.68, 155.01 and 154.37); it is not in release 2.0 and is in release 2.1. With it the full design meets ifm_sclk at 94.22 to 104.13 MHz on all four seeds of *Full-size run 17*. |
 | Manager size | Manager and SRAM controller: about 16,900 LUT sites and 49 EBRs against the 4,500 and 14 of the unit table (*Full-size run 16*), because of the on-chip next-row buffers and read-ahead. The estimates are not targets. In the placement the manager spreads over half the die. |
 | Unit OOC seeds | ``make links-ooc``, ``make lane-ooc``, ``make dispatch-ooc``, ``make control-ooc`` and ``make pending-ooc`` place on seeds 1 to 3, and ``make dac-ooc`` on seeds 1 to 4, and every unit meets its targets on every seed in *Release run 8*. The manager's loop_clk has the least to spare, 125.13 to 125.23 MHz against 125. Seed 3 of the control unit missed sram_clk at 193.8 MHz out of context on 585fbf9 (runs/control-ooc.md) and reaches 256.1 in *Release run 8*, from a different placement of the same SRAM fault crossing. The control unit, rerun on the sources of b7590d4, reaches sys_clk 176.9, 180.3 and 181.3 MHz on seeds 1 to 3 (*Control and capture out of context, run 2*). |
