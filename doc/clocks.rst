@@ -26,11 +26,16 @@ shot_sclk      125       CLKDIVF of shot_eclk                shot link receiver
 ifm_eclk       160       ifm_clk (PCLKT7_0), ECLKSYNCB       interferometer IDDRX2F
 ifm_sclk       80        CLKDIVF of ifm_eclk                 interferometer receiver
 rgmii_rx_clk   125       rgmii_rxc (PCLKT0_0)                MAC receive
-osc_clk        155       OSCG, DIV 2 (nominal)               watchdog, power-up hold, gearing start
+osc_clk        178       OSCG, DIV 2 (155 nominal)           watchdog, power-up hold, gearing start
 ============== ========= =================================== ========================================
 
 Inside ``fsc_top`` the 150 MHz core clock is the net ``sram_core_clk``,
 because the port ``sram_clk`` is the clock pin of the SRAM itself.
+
+OSCG runs from 132 to 178 MHz over its assumed tolerance (155 MHz nominal).
+Its logic must work at the fastest of these, so the table gives osc_clk at
+178 MHz, and that figure is both its timing constraint and the period
+(5.62 ns) that bounds every crossing into it.
 
 PLL_LR
 ------
@@ -123,18 +128,25 @@ ifm_gearing    ifm_eclk       4 IDDRX2F, ifm_divider                           i
                                                                                board_hold
 ============== ============== ================================================ ==================
 
-Each start-up takes ``osc_reset`` through a register copy of its own. The
-copies are kept in synthesis, which would otherwise merge the three into
-one. On seed 2 of *Release run 8* the merged copy was placed with the two
-link start-ups at the left edge, and the DAC start-up's sequence ran from
-it across the die (osc_clk 152.65 MHz). The DAC start-up also synchronizes
-the PLL_LR lock alone, where it used to take ``pll_hold``. The LUT of
-``pll_hold`` drives the reset synchronizers of the PLL domains as well, and
-the packer puts the first synchronizer flop into that LUT's slice, on the
-far side of the die from the start-up. The board hold still reaches the
-start-up through ``osc_reset``, which sets its synchronizer from the second
-oscillator cycle on, so its hold is the same in every cycle. A simulation
-check in ``fsc_clocking`` compares it with a synchronizer of ``pll_hold``.
+The start-ups sit beside their clock cells at opposite edges of the die,
+126 columns apart. A single flop-to-flop hop across the die took 6.75 ns on
+seed 3 of *Release run 9* (5.22 ns of it routing), more than the fastest
+oscillator's period of 5.62 ns, so no osc_clk path may run between the
+groups of oscillator logic. Each
+start-up, and the control unit's watchdog, has a power-up hold
+(``osc_hold``) and oscillator reset synchronizer of its own, which the
+board reset reaches from its pin (section Resets). Inside the start-up the
+reset also passes a register copy of its own, so the sequence takes it one
+cycle late.
+
+The DAC start-up synchronizes the PLL_LR lock alone, where it used to take
+``pll_hold``. The LUT of ``pll_hold`` drives the reset synchronizers of the
+PLL domains as well, and the packer puts the first synchronizer flop into
+that LUT's slice, on the far side of the die from the start-up. The board
+hold still reaches the start-up through its oscillator reset, which sets
+its synchronizer from the second oscillator cycle on, so its hold is the
+same in every cycle. A simulation check in ``fsc_clocking`` compares it
+with a synchronizer of ``pll_hold``.
 
 The beam-enable cell in bank 2 has no divider of its own. It runs on
 dac_eclk and dac_sclk like the DAC pairs, so it takes the DAC start-up's
@@ -175,18 +187,16 @@ receiver then trains as after any reset. The DAC start-up does not watch
 its clock, because PLL lock already covers it.
 
 Timing constraints
-------------------Timing constraints
 ------------------
 
 nextpnr 0.11 takes the four board clocks from ``FREQUENCY PORT`` lines of the
 LPF (``ref_clk``, ``shot_clk``, ``ifm_clk``, ``rgmii_rxc``) and ``osc_clk``
 from a ``FREQUENCY NET`` line, because OSCG carries no frequency that nextpnr
-reads. The oscillator is constrained at its nominal 155 MHz. Its logic is a
-few counters and synchronizers, and the run records show its Fmax well above
-that, which covers the oscillator's own spread. Every PLL output, edge clock
-and divided clock is then derived by nextpnr from the primitive parameters,
-which its log states as "Derived frequency constraint" for each net. No
-Python constraint script is needed.
+reads. The oscillator is constrained at 178 MHz, the top of its range, and
+``flow/report.py`` judges it against the same figure. Every PLL output, edge
+clock and divided clock is then derived by nextpnr from the primitive
+parameters, which its log states as "Derived frequency constraint" for each
+net. No Python constraint script is needed.
 nextpnr's ``set_false_path`` has no effect, and it reports paths between
 clocks without constraining them. Its report keeps only the worst path of
 each clock pair, and for many pairs that path is a reset assertion, so
@@ -215,7 +225,8 @@ shot_reset       shot_sclk       board_hold, or shot gearing not started
                                  (shot_clk quiet or restarting)
 ifm_reset        ifm_sclk        board_hold, or interferometer gearing not
                                  started (ifm_clk quiet or restarting)
-osc_reset        osc_clk         board_hold
+osc_reset and    osc_clk         board_hold (each group's own copy)
+its copies
 rgmii_rx_reset   rgmii_rx_clk    sys_reset or PHY reset (inside the control
                                  unit)
 dac_ddr_reset    none            DAC gearing in step 2 (asynchronous)
@@ -231,6 +242,17 @@ their edge clock is stopped, so they belong to no clock domain.
 PLL lock therefore resets the loop, SRAM, DAC and sys domains together, as
 the specification requires, and the fault latch comes out of that reset in
 the faulted state.
+
+The osc_clk logic has five copies of the power-up counter and its hold: one
+for the domain resets in ``fsc_resets``, one for each start-up and one for
+the watchdog (``osc_reset``). Each copy feeds its own ``reset_sync``, and
+the copies are kept in synthesis, which would otherwise merge them into
+one. They count the same oscillator cycles from configuration, so their
+holds agree in every cycle, which a simulation check in ``fsc_clocking``
+compares. The board reset pin reaches every copy directly. It is
+asynchronous, so the copies' synchronizers can leave reset one oscillator
+cycle apart after a board reset, which none of the groups can tell from a
+longer reset because no signal passes between them in osc_clk.
 
 The hold rises one oscillator cycle after configuration rather than being
 high from the start. Every reset synchronizer then sees a rising edge on its
@@ -319,6 +341,14 @@ kept the cell reset high into step 4 (50 failures) and on a scratch
 ``fsc_clocking`` that gave the interferometer start-up the shot link's
 activity (3 failures).
 
+Two simulation checks in the RTL run wherever the start-ups are simulated.
+``fsc_clocking`` compares every copy of the power-up hold with the domain
+resets' one in every cycle. ``gddr_sync`` reads the ends of its steps from
+two registered flags (``at_last`` and ``at_quiet``) instead of comparing
+its count in the sequence, and checks in every cycle that each flag equals
+its compare. That check was seen to fail (at count 14) with the ``at_last``
+term off by one.
+
 ``make links-smoke`` runs ``gearing_smoke``, which puts the DAC start-up,
 ``dac_link_tx`` and the cell models together, and stops the DAC clock at each
 of the four bit positions of a beat, once with the PLL output frozen (a
@@ -329,6 +359,21 @@ the start-up holds, and that every pair and the beam-enable pin send only
 zeros for the first 40 ns after the clock restarts. It also stops a link's
 forwarded clock and checks that the IDDRX2F word is clear while the cell
 reset is high and that the start-up is ready again once the clock is back.
+
+Oscillator logic out of context
+-------------------------------
+
+``make osc-ooc`` synthesizes every unit on osc_clk together (the reset
+block, the activity detectors, the three start-ups, the watchdog and the
+boot confirm, wired as in ``fsc_clocking`` and the control unit by
+``rtl/top/ooc/osc_ooc_top.sv``) and places and routes it on seeds 1 to 3
+with osc_clk at 237.3 MHz, a third above 178 MHz. An out-of-context run has
+no pads, so its pre-pack script (``flow/ooc/osc_ooc.py``) confines the
+flip-flops of the link start-ups to a window beside the left ECLKSYNCB and
+CLKDIVF sites (X0/Y46), those of the DAC start-up beside the right ones
+(X126/Y46), and the watchdog's to the right edge where the full design
+places it. Paths between the edges are then as long as at full size. The
+check passes when seed 1 and at least one other seed meet every clock.
 
 Clock crossings
 ---------------
@@ -518,7 +563,8 @@ Input                        To             Synchronizers
 ============================ ============== ========================================================================================
 PLL_LR lock                  sys_clk,       ``status_pll`` ``sync_pll_locked`` ``sync_locked``
                              osc_clk
-PLL lock, gearing ready      each domain    ``osc_sync`` ``loop_sync`` ``sram_sync`` ``dac_sync`` ``sys_sync`` ``shot_sync`` ``ifm_sync`` (``fsc_resets``)
+PLL lock, gearing ready      each domain    ``loop_sync`` ``sram_sync`` ``dac_sync`` ``sys_sync`` ``shot_sync`` ``ifm_sync`` (``fsc_resets``)
+board reset, power-up hold   osc_clk        ``dac_osc_sync`` ``shot_osc_sync`` ``ifm_osc_sync`` ``control_osc_sync`` (``fsc_clocking``)
 gearing hold                 osc_clk        ``sync_hold`` (``gddr_sync``)
 PHY interrupt pin            sys_clk        ``sync_phy_int`` (``control``)
 MDIO read data pin           sys_clk        ``sync_mdio`` (``mdio_master``)

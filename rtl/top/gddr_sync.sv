@@ -45,9 +45,12 @@ module gddr_sync #(
   logic               stop_q     = 1'b1;
   logic               divider_q  = 1'b0;
   logic               ready_q    = 1'b0;
+  logic               at_last    = LAST == 0;
+  logic               at_quiet   = QUIET == 0;
   /* verilator lint_on PROCASSINIT */
 
   state_t             state_next;
+  logic               count_clear;
   logic [COUNT_W-1:0] count_next;
   logic               clock_back_next;
   logic               hold_sync;
@@ -59,12 +62,10 @@ module gddr_sync #(
   );
 
   // Local copy of the oscillator reset
-  // osc_reset comes from the far side of the die, and the sequencer sits by
-  // the cells it resets. The copy enters the sequence a cycle late, which
-  // changes nothing, because hold_sync is set by the same reset from the
-  // next cycle on and holds the sequence two cycles beyond its release.
-  // It is kept, or synthesis merges the copies of all three start-ups into
-  // one, which the placer puts by the two link start-ups.
+  // The copy enters the sequence a cycle late, which changes nothing,
+  // because hold_sync is set by the same reset from the next cycle on and
+  // holds the sequence two cycles beyond its release. It is kept, or
+  // synthesis merges the copies of the three start-ups into one.
   logic reset_q;
 
   (* keep *) always_ff @(posedge clk) reset_q <= reset;
@@ -78,23 +79,23 @@ module gddr_sync #(
   // have run without it, so the next sequence is the one that counts.
   always_comb begin
     state_next      = state;
-    count_next      = count + 1'b1;
+    count_clear     = 1'b0;
     clock_back_next = clock_back;
 
     if (reset_q || hold_sync) begin
       clock_back_next = 1'b0;
       if (!stopped) begin
         state_next = STOP_CLOCK;
-        count_next = '0;
-      end else if (state != STOP_CLOCK || count == LAST) begin
+        count_clear = 1'b1;
+      end else if (state != STOP_CLOCK || at_last) begin
         state_next = HOLD_DIVIDER;
-        count_next = '0;
+        count_clear = 1'b1;
       end
     end else begin
       case (state)
         STOP_CLOCK, HOLD_DIVIDER, RELEASE_DIVIDER, START_CLOCK: begin
-          if (count == LAST) begin
-            count_next = '0;
+          if (at_last) begin
+            count_clear = 1'b1;
             case (state)
               STOP_CLOCK:      state_next = HOLD_DIVIDER;
               HOLD_DIVIDER:    state_next = RELEASE_DIVIDER;
@@ -106,12 +107,12 @@ module gddr_sync #(
 
         CHECK_CLOCK: begin
           if (clock_seen) begin
-            count_next      = '0;
+            count_clear     = 1'b1;
             clock_back_next = 1'b1;
             if (clock_back) state_next = RUNNING;
             else            state_next = STOP_CLOCK;
-          end else if (count == QUIET) begin
-            count_next      = '0;
+          end else if (at_quiet) begin
+            count_clear     = 1'b1;
             clock_back_next = 1'b0;
             state_next      = STOP_CLOCK;
           end
@@ -119,9 +120,9 @@ module gddr_sync #(
 
         default: begin
           if (!WATCH || clock_seen) begin
-            count_next = '0;
-          end else if (count == QUIET) begin
-            count_next      = '0;
+            count_clear = 1'b1;
+          end else if (at_quiet) begin
+            count_clear     = 1'b1;
             clock_back_next = 1'b0;
             state_next      = STOP_CLOCK;
           end
@@ -130,11 +131,26 @@ module gddr_sync #(
     end
   end
 
+  assign count_next = count_clear ? '0 : count + 1'b1;
+
+  // Step ends
+  // The compares are registered from the count they follow, so the
+  // sequence reads two flops instead of two 7-bit compares. count_next is
+  // either zero or count + 1, so each flag equals its compare in every
+  // cycle, which the simulation check below tests.
   always_ff @(posedge clk) begin
     state      <= state_next;
     count      <= count_next;
     clock_back <= clock_back_next;
+    at_last    <= count_clear ? LAST == 0 : count == LAST - 1'b1;
+    at_quiet   <= count_clear ? QUIET == 0 : count == QUIET - 1'b1;
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (at_last != (count == LAST) || at_quiet != (count == QUIET))
+      $error("gddr_sync step flags %b %b at count %0d", at_last, at_quiet, count);
+`endif
 
   // Clock, divider and cell controls
   // Registered from state_next, so each follows the state in the same cycle
