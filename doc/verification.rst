@@ -1726,7 +1726,19 @@ the interferometer's reset, an interferometer cell on its domain reset, the
 reset from a LUT, a cell on an unknown edge clock, a missing cell and the
 full design's counts). On the netlist of the commit before this change,
 whose serializers had ``RST`` tied low and whose link gearboxes took the
-domain resets, it reports all 37 cells. The testbenches below were written from the documents
+domain resets, it reports all 37 cells. ``synth-check`` also runs ``flow/clock_controls.py``,
+which fails unless every ECLKSYNCB ``STOP`` and every CLKDIVF ``RST`` is
+driven by the ``Q`` of a TRELLIS_FF through wires and plain buffers alone
+(three of each). It also fails when it finds none of these cells, a driver
+of a type it does not know, or a netlist it cannot read, and the full-size
+report runs it on the routed design. ``clock-controls-check-test`` runs it
+on the small cases ``tests/cases/clock_controls_*``: the passing case (one
+``STOP`` through a buffer) and its routed form must pass, and a ``STOP``
+decoded by a LUT4, a netlist without the cells, a cut-off file, a flip-flop
+of unknown type and the routed case with TRELLIS_COMB drivers must each
+fail with their own message. On the netlist of 11e04b4 it finds all six
+pins driven by LUT4 decodes of the start-ups' state, and on that of 6622b89
+all six driven by the start-ups' own flip-flops. The testbenches below were written from the documents
 alone by an engineer who did not write the RTL under test.
 
 Bad turns in the DAC smoke test

@@ -16,11 +16,11 @@ TOP_PNR_DIR ?= $(TOP_DIR)
 TOP_PRIMITIVES := /usr/local/share/yosys/ecp5/cells_bb.v
 
 .PHONY: pins-check top-lint top-reset-sim synth-check full-top seeds golden-image flash pins-same \
-  golden-record-check-test FORCE
+  golden-record-check-test clock-controls-check-test FORCE
 FORCE:
 .PRECIOUS: $(TOP_PNR_DIR)/seed-%/pnr.key
 
-TEST_TARGETS += pins-check top-lint top-reset-sim synth-check golden-record-check-test
+TEST_TARGETS += pins-check top-lint top-reset-sim synth-check golden-record-check-test clock-controls-check-test
 FULL_TARGETS += full-top
 
 # Pin plan against the package database, the LPF against the plan, and the
@@ -66,12 +66,50 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.key
 	  yosys -q -l $(TOP_DIR)/synth.log -c flow/synth.tcl
 	mv $@.tmp $@
 
-# Every DDR cell's RST must come from the start-up of its own edge clock
+# Every DDR cell's RST must come from the start-up of its own edge clock,
+# and every ECLKSYNCB.STOP and CLKDIVF.RST straight from a flip-flop. The
+# packing runs whatever the netlist checks find.
 synth-check: $(TOP_NETLIST)
-	python3 flow/ddr_resets.py --netlist $(TOP_NETLIST)
-	$(TOP_NEXTPNR) --json $(TOP_NETLIST) --lpf $(TOP_LPF) --pack-only --log $(TOP_DIR)/pack.log > /dev/null
-	@if grep -E '^ERROR' $(TOP_DIR)/pack.log; then exit 1; fi
-	@grep -E 'TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO:' $(TOP_DIR)/pack.log
+	status=0; \
+	python3 flow/ddr_resets.py --netlist $(TOP_NETLIST) || status=1; \
+	python3 flow/clock_controls.py --netlist $(TOP_NETLIST) || status=1; \
+	$(TOP_NEXTPNR) --json $(TOP_NETLIST) --lpf $(TOP_LPF) --pack-only --log $(TOP_DIR)/pack.log > /dev/null || status=1; \
+	if grep -E '^ERROR' $(TOP_DIR)/pack.log; then status=1; fi; \
+	grep -E 'TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO:' $(TOP_DIR)/pack.log || status=1; \
+	exit $$status
+
+# The clock control check on small netlists: it must pass a good one and
+# fail a LUT-driven STOP, one without the cells, a cut-off file and a STOP
+# from a cell type it does not know, each with its own message
+CLOCK_CONTROLS := python3 flow/clock_controls.py --counts ECLKSYNCB=1,CLKDIVF=1
+CLOCK_CONTROLS_DIR := $(BUILD)/clock-controls-check
+
+clock-controls-check-test:
+	@mkdir -p $(CLOCK_CONTROLS_DIR)
+	$(CLOCK_CONTROLS) --netlist tests/cases/clock_controls_pass.json | grep -q 'PASS$$'
+	$(CLOCK_CONTROLS) --routed --netlist tests/cases/clock_controls_routed.json | grep -q 'PASS$$'
+	head -c 600 tests/cases/clock_controls_pass.json > $(CLOCK_CONTROLS_DIR)/cut.json
+	sed 's/"TRELLIS_FF"/"OFS1P3DX"/' tests/cases/clock_controls_pass.json > $(CLOCK_CONTROLS_DIR)/unknown.json
+	sed 's/"TRELLIS_FF"/"TRELLIS_COMB"/' tests/cases/clock_controls_routed.json > $(CLOCK_CONTROLS_DIR)/routed_comb.json
+	status=0; \
+	bad() { \
+	  if $(CLOCK_CONTROLS) "$$@" > $(CLOCK_CONTROLS_DIR)/out.txt 2>&1; then \
+	    echo "clock_controls.py passed $${@: -1}"; status=1; \
+	  elif ! grep -qF "$$message" $(CLOCK_CONTROLS_DIR)/out.txt; then \
+	    echo "clock_controls.py failed $${@: -1} without \"$$message\""; cat $(CLOCK_CONTROLS_DIR)/out.txt; status=1; \
+	  else echo "clock_controls.py fails $${@: -1} as it should"; fi; \
+	}; \
+	message="STOP (clock_reset.shot_gearing.stop) is driven by clock_reset.shot_gearing.stop_LUT4_Z (LUT4)"; \
+	bad --netlist tests/cases/clock_controls_lut_stop.json; \
+	message="FAIL no ECLKSYNCB or CLKDIVF in"; \
+	bad --netlist tests/cases/clock_controls_no_cells.json; \
+	message="FAIL cannot read module fsc_top"; \
+	bad --netlist $(CLOCK_CONTROLS_DIR)/cut.json; \
+	message="of unknown type OFS1P3DX"; \
+	bad --netlist $(CLOCK_CONTROLS_DIR)/unknown.json; \
+	message="(TRELLIS_COMB), logic, not a flip-flop"; \
+	bad --routed --netlist $(CLOCK_CONTROLS_DIR)/routed_comb.json; \
+	exit $$status
 
 # Place and route of one seed, keyed on the netlist, the LPF and the options.
 # A run that misses timing still ends here with its report and netlist, and
@@ -101,6 +139,8 @@ TOP_REPORT = (status=0; \
   python3 flow/crossings.py --sdf $(1)/routed.sdf --routed $(1)/routed.json --out $(1)/crossings.md || status=1; \
   python3 flow/ddr_resets.py --routed --netlist $(1)/routed.json > $(1)/ddr_resets.txt || status=1; \
   cat $(1)/ddr_resets.txt; \
+  python3 flow/clock_controls.py --routed --netlist $(1)/routed.json > $(1)/clock_controls.txt 2>&1 || status=1; \
+  cat $(1)/clock_controls.txt; \
   exit $$status)
 
 $(TOP_PNR_DIR)/fsc_top.bit: $(TOP_PNR_DIR)/seed-$(TOP_SEED)/pnr.done
