@@ -656,6 +656,10 @@ Target                          What it does
 ``tb-top-boot``                 the boot confirm cases on the build of ``tb-top`` (see *Boot confirm*)
 ``tb-top-link``                 the link state cases on the build of ``tb-top`` (see *Link state
                                 registers*)
+``tb-top-status``               the status LED case on the build of ``tb-top`` (see *Restarts at the
+                                pins*)
+``tb-top-phy-reset``            the PHY reset case on the build of ``tb-top``
+``tb-top-dac-training``         the DAC training cases on the build of ``tb-top``
 ``tb-top-models``               runs the board models against the link units alone (``tb_models``): the
                                 shot sender into ``shot_link_rx`` with drift, skew and a 20 µs reader
                                 stall, the interferometer sender into ``ifm_rx``, ``dac_link_tx`` into
@@ -1279,6 +1283,84 @@ Plant                           Bad input                                       
                                                                                 of all ones to 088 reaches CONTROL and resets
                                                                                 the PHY
 =============================== =============================================== =============================================
+
+Restarts at the pins
+~~~~~~~~~~~~~~~~~~~~
+
+Three targets run on the build of ``tb-top``: ``tb-top-status``,
+``tb-top-phy-reset`` and ``tb-top-dac-training``. The first two do their
+steps once both links are trained and before the sender starts, then
+recover as the host does (job start, fault clear until ``FAULT`` reads
+zero, beam request), and the job must then come out exactly.
+
+=================================== ============================================================
+Directive                           Effect
+=================================== ============================================================
+``status_clock_stop``               ``status_led`` must read 0111. shot_clk stops for 5 µs,
+                                    after which ``SHOT_STATE`` must read 0 and
+                                    ``status_led[1]`` low, ``[0]`` high, and ``[3]`` high if
+                                    ``FAULT`` is not zero. Once the link is locked again
+                                    ``[1]`` must be high. ifm_clk then stops at a frame
+                                    boundary with the same checks on ``IFM_STATE`` and
+                                    ``status_led[2]``, and after the recovery
+                                    ``status_led`` must read 0111
+``phy_reset_request`` N             with ``network``, N times: the host sends WRITE
+                                    ``CONTROL`` = 0x8 once, without a retry, and then
+                                    ``CONTROL`` = 0x0, which reaches the pins only if
+                                    ``phy_reset_n`` is high again, because a PHY in reset
+                                    passes no frame. ``phy_reset_n`` must fall within 20 µs,
+                                    stay low for ``PHY_RESET_CYCLES`` of the build (256) to
+                                    twice that many sys_clk cycles, and the host must then
+                                    read ID and VERSION and write ``CONTROL`` = 0x0. A reset
+                                    still running after 200 µs ends the run
+``dac_training`` N                  after every release of ``dac_reset`` the pins are sampled
+                                    1 ns after each ``dac_clk`` edge. The first UI with any
+                                    pair high must come within 64 cycles and starts cycle 0
+                                    (pair 1 sends IDLE nibble 1, 0xB, whose first bit is 1).
+                                    From there 32 beats of 4 UIs must carry, on pair q in
+                                    cycle k, nibble (q - k) mod 16 of the IDLE word, nibble 0
+                                    being bits 63:60 and the first UI the top bit. The case
+                                    must release ``dac_reset`` N times, power-up included
+``board_reset`` WORD US             ``board_reset_n`` low for US µs, then a host recovery and
+                                    the case again
+=================================== ============================================================
+
+The DAC training is checked only with the shortened training of the build
+(64 frames). The first two frames do not depend on the training length,
+and the production length of 1,024 frames is not run at the top level.
+
+================================ ======================= ===============================================
+Case                             Target                  Steps
+================================ ======================= ===============================================
+top_status_clock_stop            ``tb-top-status``       ``status_clock_stop``
+top_phy_reset_request            ``tb-top-phy-reset``    two PHY resets from the host
+top_dac_training_lock_drop       ``tb-top-dac-training`` power-up, then PLL lock forced low at word 4
+top_dac_training_board_reset     ``tb-top-dac-training`` power-up, then ``board_reset_n`` low for 1 µs
+                                                         at word 4
+================================ ======================= ===============================================
+
+The design at 11e04b4 fails all four, each on the property it checks, and
+passes every other check of these cases. The runs took 11 to 34 s each with
+the testbench built.
+
+================================ ==============================================================
+Case                             Result on 11e04b4
+================================ ==============================================================
+top_status_clock_stop            5 µs after shot_clk stopped, ``SHOT_STATE`` reads 0 and
+                                 ``status_led`` reads 0111. ``status_led[2]`` falls with
+                                 ifm_clk stopped and returns, as specified
+top_phy_reset_request            after the first WRITE ``CONTROL`` = 0x8, ``phy_reset_n`` is
+                                 still low 200 µs later (24,999 sys_clk cycles against 256),
+                                 and a read of VERSION gets no reply
+top_dac_training_lock_drop       after power-up and after the loss of lock, the cycles at the
+                                 pins run 0 0 1 2 ... 15 0, so frame 0 is 17 cycles long
+top_dac_training_board_reset     the same after power-up and after the ``board_reset_n`` pulse
+================================ ==============================================================
+
+On 6622b89, which carries the changes to the status LEDs, ``CONTROL[3]``
+and the DAC gearbox, the four cases pass. Both PHY resets last 256 sys_clk
+cycles and the host is answered after each, and frames 0 and 1 come out as
+specified after every DAC reset, the first cycle 19 UI after the release.
 
 Long runs
 ~~~~~~~~~

@@ -41,15 +41,22 @@ TB_TOP_BOOT_CASES := $(addprefix tests/cases/,top_boot_silent.case top_boot_conf
 # The ring limit cases need a build with the next-stripe ring cut to 16 pieces
 TB_TOP_RING_LIMIT := 16
 TB_TOP_RING_CASES := $(addprefix tests/cases/,top_r6_ring_limit.case top_r6_ring_over.case)
+# Restarts at the pins: status_led across link clock stops, a PHY reset
+# from the host, and the first DAC training frames after a DAC reset
+TB_TOP_STATUS_CASES := tests/cases/top_status_clock_stop.case
+TB_TOP_PHY_CASES := tests/cases/top_phy_reset_request.case
+TB_TOP_TRAINING_CASES := $(addprefix tests/cases/,top_dac_training_lock_drop.case top_dac_training_board_reset.case)
 TB_TOP_FULL_CASES := $(sort $(wildcard tests/cases/top_full_*.case)) tests/cases/top_flash_update_pages.case
 TB_TOP_MODEL_CASE := tests/cases/top_models_dense.case
 
 .PHONY: tb-top tb-top-link tb-top-ring tb-top-models tb-top-full tb-top-x tb-top-coverage tb-top-coverage-check-test \
-  tb-top-netlist tb-top-x-check-test tb-top-serializer tb-top-boot
+  tb-top-netlist tb-top-x-check-test tb-top-serializer tb-top-boot tb-top-status tb-top-phy-reset tb-top-dac-training
 
 TEST_TARGETS += tb-top tb-top-ring tb-top-coverage-check-test tb-top-x tb-top-x-check-test tb-top-serializer \
   tb-top-boot tb-top-link
 TEST_ORDER += tb-top-serializer:tb-top tb-top-boot:tb-top tb-top-link:tb-top
+TEST_TARGETS += tb-top-status tb-top-phy-reset tb-top-dac-training
+TEST_ORDER += tb-top-status:tb-top tb-top-phy-reset:tb-top tb-top-dac-training:tb-top
 FULL_TARGETS += tb-top-full tb-top-coverage tb-top-netlist
 
 # Models against the link units, before they meet the whole design
@@ -174,6 +181,23 @@ tb-top-boot: $(FSC_MODEL)
 tb-top-link: $(FSC_MODEL)
 	status=0; $(MAKE) --no-print-directory $(TB_TOP_DIR)/sim/tb_top || status=1; \
 	$(TB_TOP_RUN) --out $(TB_TOP_DIR)/link --sim $(abspath $(TB_TOP_DIR)/sim/tb_top) $(TB_TOP_LINK_CASES) || status=1; \
+	exit $$status
+
+# Uses the build of tb-top, one target for each group of restart cases
+tb-top-status: $(FSC_MODEL)
+	status=0; $(MAKE) --no-print-directory $(TB_TOP_DIR)/sim/tb_top || status=1; \
+	$(TB_TOP_RUN) --out $(TB_TOP_DIR)/status --sim $(abspath $(TB_TOP_DIR)/sim/tb_top) $(TB_TOP_STATUS_CASES) || status=1; \
+	exit $$status
+
+tb-top-phy-reset: $(FSC_MODEL)
+	status=0; $(MAKE) --no-print-directory $(TB_TOP_DIR)/sim/tb_top || status=1; \
+	$(TB_TOP_RUN) --out $(TB_TOP_DIR)/phy_reset --sim $(abspath $(TB_TOP_DIR)/sim/tb_top) $(TB_TOP_PHY_CASES) || status=1; \
+	exit $$status
+
+tb-top-dac-training: $(FSC_MODEL)
+	status=0; $(MAKE) --no-print-directory $(TB_TOP_DIR)/sim/tb_top || status=1; \
+	$(TB_TOP_RUN) --out $(TB_TOP_DIR)/dac_training --sim $(abspath $(TB_TOP_DIR)/sim/tb_top) $(TB_TOP_TRAINING_CASES) \
+	  || status=1; \
 	exit $$status
 
 tb-top-ring: $(FSC_MODEL)

@@ -797,7 +797,7 @@ module tb_top #(
     return verb == "reset" || verb == "stall" || verb == "ref_stop" || verb == "lock_drop"
            || verb == "ifm_stop_clock" || verb == "ifm_stop_frames" || verb == "sram_flip"
            || verb == "beam_off" || verb == "capture_arm" || verb == "pll_drop" || verb == "shot_stop_clock"
-           || verb == "link_sequence" || verb == "ifm_age_reset";
+           || verb == "link_sequence" || verb == "ifm_age_reset" || verb == "board_reset";
   endfunction
 
   // Control unit tests run beside the traffic, see the end of the file
@@ -834,6 +834,7 @@ module tb_top #(
     else if (verb == "stage_motion") motion_setting(text);
     else if (verb == "close_reassign") reassign_wanted = word_int(text, 1);
     else if (verb == "boot") boot_setting(text);
+    else if (verb == "status_clock_stop" || verb == "phy_reset_request" || verb == "dac_training") restart_setting(text);
     else if (verb == "link_registers") begin
 `ifdef TB_NETLIST
       fail("link_registers counts at nets that the netlist build does not keep");
@@ -908,6 +909,7 @@ module tb_top #(
       "capture_arm": capture_arm(directive_word(text, 2), word_int(text, 3));
       "link_sequence": link_sequence(text);
       "ifm_age_reset": ifm_age_reset(word, word_int(text, 2) * 1us);
+      "board_reset": board_reset_pulse(word_int(text, 2) * 1us);
       default: fail($sformatf("unknown directive: %s", text));
     endcase
   endtask
@@ -1398,6 +1400,7 @@ module tb_top #(
   endtask
 
   task automatic finish();
+    check_dac_training_count();
     check_clock_offsets();
     check_device_clocks();
     if (rates_on) write_rates();
@@ -3038,6 +3041,7 @@ module tb_top #(
 `endif
     if (capture_before_mode != "") capture_before_traffic();
     if (link_check) link_registers_at_start();
+    restart_checks_before_traffic();
     shot_sender.sending = 1'b1;
 
     events_armed = 1'b1;
@@ -3594,6 +3598,299 @@ module tb_top #(
     expect_boot(5'b01101, "confirmed, past the time-out");
     $display("%t reconfig_n high through osc_clk edge %0d, confirm at edge %0d, last sys_clk reset at edge %0d",
              $realtime, osc_edges, boot_confirm_edge, sys_reset_edge);
+  endtask
+
+  // ==========================================================================
+  // Restarts seen at the pins: status_led across clock stops, a PHY reset
+  // from CONTROL[3], and the first DAC training frames after a DAC reset
+  // (#tb status_clock_stop, #tb phy_reset_request N, #tb dac_training N,
+  // #tb board_reset WORD US)
+  // ==========================================================================
+
+  bit status_stop_check = 1'b0;
+  int phy_requests = 0;
+  int dac_training_wanted = 0;
+
+  task automatic restart_setting(input string text);
+    string verb;
+    verb = directive_word(text, 0);
+    if (verb == "status_clock_stop") status_stop_check = 1'b1;
+    else if (verb == "phy_reset_request") phy_requests = word_int(text, 1);
+    else dac_training_wanted = word_int(text, 1);
+  endtask
+
+  // Checks before the sender starts, each leaving the job started again
+  task automatic restart_checks_before_traffic();
+    if (status_stop_check) status_clock_stop();
+    if (phy_requests > 0) phy_reset_requests();
+  endtask
+
+  // status_led across a stop of each link clock
+  // The shot clock stops with the shot link trained. After STATUS_WAIT the
+  // shot domain is in reset, SHOT_STATE reads down and status_led[1] must be
+  // low, while [0] stays high and [3] shows any latched fault. The same is
+  // done for the interferometer clock and status_led[2]. Both bits must come
+  // back once their link has trained again.
+  localparam realtime STATUS_WAIT = 5us;
+  localparam realtime STATUS_RELOCK_LIMIT = 500us;
+
+  task automatic status_expect(input int led, input bit level, input string when);
+    logic [31:0] faults;
+    register_read(R_FAULT, faults);
+    #(100ns);
+    check(status_led[led] === level, $sformatf("%s: status_led reads %b, bit %0d must be %0d", when, status_led, led, level));
+    check(status_led[0] === 1'b1, $sformatf("%s: status_led reads %b with PLL_LR locked", when, status_led));
+    if (faults != 0)
+      check(status_led[3] === 1'b1, $sformatf("%s: status_led reads %b with FAULT %07h latched", when, status_led, faults));
+  endtask
+
+  int status_shot_drops = 0;
+
+  always @(negedge `TB_LOCKED) status_shot_drops++;
+
+  task automatic status_clock_stop();
+    logic [31:0] value;
+    realtime restarted;
+    int drops;
+`ifdef TB_NETLIST
+    fail("status_clock_stop watches nets that the netlist build does not keep");
+`else
+    wait (`TB_LOCKED === 1'b1 && dut.ifm_link_up === 1'b1);
+    #(1us);
+    check(status_led === 4'b0111, $sformatf("status_led reads %b with both links trained and no fault, not 0111", status_led));
+
+    // Shot link
+    drops = status_shot_drops;
+    shot_sender.clock_running = 1'b0;
+    $display("%t status: shot_clk stopped, status_led %b", $realtime, status_led);
+    #(STATUS_WAIT);
+    read_link_state(0, value);
+    check(value[1:0] === LINK_DOWN, $sformatf("SHOT_STATE reads %h %0.1f us after shot_clk stopped, not down", value,
+                                              STATUS_WAIT / 1us));
+    status_expect(1, 1'b0, $sformatf("%0.1f us after shot_clk stopped (SHOT_STATE %h)", STATUS_WAIT / 1us, value));
+    shot_sender.clock_running = 1'b1;
+    restarted = $realtime;
+    while ((status_shot_drops == drops || `TB_LOCKED !== 1'b1) && $realtime - restarted < STATUS_RELOCK_LIMIT) #(1us);
+    #(1us);
+    check(status_shot_drops > drops && `TB_LOCKED === 1'b1,
+          $sformatf("shot link not trained again %0.1f us after shot_clk ran again", STATUS_RELOCK_LIMIT / 1us));
+    status_expect(1, 1'b1, "shot link trained again");
+
+    // Interferometer
+    interferometer.pause_next = 1'b1;
+    wait (!interferometer.clock_running);
+    $display("%t status: ifm_clk stopped, status_led %b", $realtime, status_led);
+    #(STATUS_WAIT);
+    read_link_state(1, value);
+    check(value[1:0] === LINK_DOWN, $sformatf("IFM_STATE reads %h %0.1f us after ifm_clk stopped, not down", value,
+                                              STATUS_WAIT / 1us));
+    status_expect(2, 1'b0, $sformatf("%0.1f us after ifm_clk stopped (IFM_STATE %h)", STATUS_WAIT / 1us, value));
+    interferometer.clock_running = 1'b1;
+    restarted = $realtime;
+    while (dut.ifm_link_up !== 1'b1 && $realtime - restarted < STATUS_RELOCK_LIMIT) #(1us);
+    #(1us);
+    check(dut.ifm_link_up === 1'b1, $sformatf("interferometer link not up %0.1f us after ifm_clk ran again",
+                                              STATUS_RELOCK_LIMIT / 1us));
+    status_expect(2, 1'b1, "interferometer link up again");
+
+    // The faults of both stops cleared, and the job started again
+    start_job();
+    #(1us);
+    check(status_led === 4'b0111, $sformatf("status_led reads %b after the faults were cleared, not 0111", status_led));
+    $display("%t status: both clock stops done, status_led %b", $realtime, status_led);
+`endif
+  endtask
+
+  // PHY reset from the host (#tb phy_reset_request N, over the network)
+  // The host writes CONTROL = 0x8 once, without a retry, and then CONTROL =
+  // 0x0. A PHY in reset passes no frame, so the second write reaches the
+  // pins only if phy_reset_n is high by then. phy_reset_n must fall, stay
+  // low for at least the PHY reset length of the build and rise again
+  // within twice that length, and the host must then read ID and VERSION
+  // and write CONTROL. This is done N times, and the job is started again.
+  longint phy_request_cycles = 0;
+
+`ifndef TB_NETLIST
+`ifndef TB_PRODUCTION
+  initial phy_request_cycles = dut.PHY_RESET_CYCLES;
+`endif
+`endif
+  localparam realtime PHY_FALL_LIMIT = 20us;
+  localparam realtime PHY_WAIT_LIMIT = 200us;
+
+  longint phy_low_cycles = 0;
+
+  always @(posedge `TB_SYS_CLK) if (dut.sys_reset === 1'b0 && phy_reset_n === 1'b0) phy_low_cycles++;
+
+  // One WRITE request on the pins, without waiting for its reply
+  task automatic phy_send_write(input logic [15:0] address, input logic [31:0] data);
+`ifndef TB_FOUR_STATE
+    logic [31:0] payload [$];
+    host.sequence_number++;
+    payload.push_back(host.sequence_number);
+    payload.push_back({8'h02, 8'h00, 16'd1});
+    payload.push_back({16'h0, address});
+    payload.push_back(data);
+    host.send_request(payload);
+`endif
+  endtask
+
+  task automatic phy_reset_requests();
+`ifndef TB_FOUR_STATE
+    logic [31:0] value;
+    bit ok;
+    realtime sent;
+    if (!use_network || phy_request_cycles == 0) begin
+      fail("phy_reset_request needs #tb network and the RTL build");
+      return;
+    end
+    for (int request = 1; request <= phy_requests; request++) begin
+      phy_send_write(R_CONTROL, 32'h8);
+      sent = $realtime;
+      wait (phy_reset_n === 1'b0 || $realtime - sent > PHY_FALL_LIMIT);
+      check(phy_reset_n === 1'b0, $sformatf("request %0d: phy_reset_n still high %0.1f us after WRITE CONTROL = 0x8",
+                                            request, PHY_FALL_LIMIT / 1us));
+      phy_low_cycles = 0;
+      if (phy_reset_n === 1'b1) phy_send_write(R_CONTROL, 32'h0);
+      else $display("%t phy reset request %0d: phy_reset_n low, the PHY drops WRITE CONTROL = 0x0", $realtime, request);
+      sent = $realtime;
+      while (phy_reset_n !== 1'b1 && $realtime - sent < PHY_WAIT_LIMIT) #(100ns);
+      if (phy_reset_n !== 1'b1) begin
+        fail($sformatf("request %0d: phy_reset_n still low %0.1f us after WRITE CONTROL = 0x8 (%0d sys_clk cycles, the reset of the build is %0d), the PHY reset does not end",
+                       request, PHY_WAIT_LIMIT / 1us, phy_low_cycles, phy_request_cycles));
+        host.read_register(R_VERSION, value, ok);
+        check(ok, $sformatf("request %0d: no reply to a read of VERSION with phy_reset_n low", request));
+        finish();
+      end
+      $display("%t phy reset request %0d: phy_reset_n low for %0d sys_clk cycles", $realtime, request, phy_low_cycles);
+      check(phy_low_cycles >= phy_request_cycles && phy_low_cycles <= 2 * phy_request_cycles,
+            $sformatf("request %0d: phy_reset_n low for %0d sys_clk cycles, not %0d to %0d", request, phy_low_cycles,
+                      phy_request_cycles, 2 * phy_request_cycles));
+
+      // The board answers again
+      #(1us);
+      host.read_register(R_ID, value, ok);
+      check(ok && value == 32'h4653_4301, $sformatf("request %0d: read of ID after the PHY reset gave %s %h", request,
+                                                   ok ? "" : "no reply,", value));
+      host.read_register(R_VERSION, value, ok);
+      check(ok, $sformatf("request %0d: no reply to a read of VERSION after the PHY reset", request));
+      host.write_register(R_CONTROL, 32'h0, ok);
+      check(ok, $sformatf("request %0d: no reply to WRITE CONTROL = 0x0 after the PHY reset", request));
+      check(phy_reset_n === 1'b1, $sformatf("request %0d: phy_reset_n low again after WRITE CONTROL = 0x0", request));
+      $display("%t phy reset request %0d: ID and VERSION read, CONTROL written, VERSION %h", $realtime, request, value);
+    end
+    start_job();
+`endif
+  endtask
+
+  // First DAC training frames at the pins after every DAC reset
+  // (#tb dac_training N, with N DAC resets in the case, power-up included)
+  // From the release of dac_reset, the pairs must be low until the first
+  // training cycle. The first UI with any pair high starts cycle 0 (pair 1
+  // sends IDLE nibble 1, 0xB, whose first bit is 1), and from there each
+  // beat of 4 UIs is compared for two frames: pair q carries nibble
+  // (q - k) mod 16 of the IDLE word in cycle k, nibble 0 being bits 63:60.
+  localparam logic [63:0] TRAIN_IDLE = {2'd0, DAC_IDLE_PATTERN};
+  localparam int TRAIN_START_LIMIT = 64;
+  localparam int TRAIN_CYCLES = 32;
+
+  int dac_trainings_checked = 0;
+
+  function automatic logic [3:0] train_nibble(input int pair, input int cycle);
+    int n;
+    n = ((pair - cycle) % 16 + 16) % 16;
+    return TRAIN_IDLE[63 - 4 * n -: 4];
+  endfunction
+
+  // Training cycle whose pattern a beat carries, or -1
+  // Pair q's beat is beat[4q+3:4q], first UI on top
+  function automatic int train_cycle_of(input logic [59:0] beat);
+    for (int k = 0; k < 16; k++) begin
+      bit same;
+      same = 1'b1;
+      for (int q = 0; q < 15; q++) if (beat[4 * q +: 4] !== train_nibble(q, k)) same = 1'b0;
+      if (same) return k;
+    end
+    return -1;
+  endfunction
+
+  // UIs since the release, kept outside the task because a queue local to
+  // an automatic task crashes Icarus
+  logic [14:0] train_ui [$];
+
+  task automatic check_dac_training();
+    logic [59:0] beat;
+    logic [14:0] sample;
+    realtime     released;
+    int          start, first_bad, seen;
+    string       cycles;
+    released = $realtime;
+    start = -1;
+    train_ui.delete();
+    while (start < 0 && train_ui.size() < 4 * TRAIN_START_LIMIT) begin
+      @(dac_clk);
+      #(1ns);
+      if (dut.dac_reset !== 1'b0) return;
+      train_ui.push_back(dac_data);
+      if (dac_data !== 15'h0) start = train_ui.size() - 1;
+    end
+    dac_trainings_checked++;
+    checks++;
+    if (start < 0) begin
+      fail($sformatf("DAC training after the reset released at %0.3f us: no pair left zero within %0d cycles",
+                     released / 1us, TRAIN_START_LIMIT));
+      return;
+    end
+    checks++;
+    if ($isunknown(train_ui[start])) fail($sformatf("DAC pairs unknown after the reset released at %0.3f us", released / 1us));
+    while (train_ui.size() < start + 4 * TRAIN_CYCLES) begin
+      @(dac_clk);
+      #(1ns);
+      if (dut.dac_reset !== 1'b0) break;
+      train_ui.push_back(dac_data);
+    end
+
+    // Cycle by cycle against the training pattern
+    first_bad = -1;
+    cycles = "";
+    for (int c = 0; c < TRAIN_CYCLES; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        sample = 'x;
+        if (start + 4 * c + b < train_ui.size()) sample = train_ui[start + 4 * c + b];
+        for (int q = 0; q < 15; q++) beat[4 * q + 3 - b] = sample[q];
+      end
+      seen = train_cycle_of(beat);
+      if (c < 18 && seen < 0) cycles = {cycles, " ?"};
+      else if (c < 18) cycles = {cycles, $sformatf(" %0d", seen)};
+      checks++;
+      if (seen != c % 16 && first_bad < 0) first_bad = c;
+    end
+    if (first_bad >= 0)
+      fail($sformatf("DAC training after the reset released at %0.3f us: cycle %0d of frame %0d is not training cycle %0d, the cycles at the pins from the first are%s",
+                     released / 1us, first_bad % 16, first_bad / 16, first_bad % 16, cycles));
+    else $display("%t DAC training after the reset released at %0.3f us: frames 0 and 1 as specified, first cycle %0d UI after the release",
+                  $realtime, released / 1us, start);
+  endtask
+
+  always @(negedge dut.dac_reset) if (dac_training_wanted > 0) check_dac_training();
+
+  task automatic check_dac_training_count();
+    if (dac_training_wanted > 0) begin
+      checks++;
+      if (dac_trainings_checked != dac_training_wanted)
+        fail($sformatf("%0d DAC resets checked, the case has %0d", dac_trainings_checked, dac_training_wanted));
+    end
+  endtask
+
+  // board_reset_n low for US once WORD words are out
+  task automatic board_reset_pulse(input realtime length);
+    note_injection(F_POWER_UP);
+    $display("%t board_reset_n low for %0.1f us at word %0d", $realtime, length / 1us, dac_receiver.words.size() - pass_start);
+    board_reset_n = 1'b0;
+    #(length);
+    board_reset_n = 1'b1;
+    recover_domain = "the board reset";
+    recover_after = 1'b1;
   endtask
 
 endmodule
