@@ -242,7 +242,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Smallest sizes | The manager holds 90 M from 66 and 30 shots at two and three columns where the ideal one holds 64 and 29, because a segment's first piece comes three cycles after its request; the request buffer added for loop_clk costs up to 1.1 M shots per second at the smallest sizes (*Loop-level rate runs, run 12*), and the derivation's coupling term was measured before it (doc/specification.rst). |
 | Read-to-write overlap | The SRAM's and our drivers can overlap by up to 0.27 ns when a write directly follows a read (tCHZ assumed); no data is lost. |
 | Assumed I/O figures | The budgets use assumed part, board and tap figures, marked in doc/io_budgets.rst; nextpnr gives 0 ps for clock trees and pad delays and has no arc from pad to input register. |
-| Floorplan | nextpnr never moves a placed cluster, and on the ECP5 every LUT with its flip-flops and every carry chain is a cluster, so a confined lane can find its window already filled by other logic and the placers search without end (*Floorplan run 2*, from the nextpnr source and a small case, which places once every block has a disjoint region). Binding the lanes' hard blocks to sites works but costs 16 MHz of loop_clk (*Floorplan run 1*), and binding the manager's RAMs costs 2 (*Floorplan run 3*), so the released flow places without a floorplan; doc/floorplan.rst shows the placement as routed. The handshakes between the loop units are now registered, which was the condition for trying the floorplan again, and it has not been tried since. |
+| Floorplan | nextpnr never moves a placed cluster, and on the ECP5 every LUT with its flip-flops and every carry chain is a cluster, so a confined lane can find its window already filled by other logic and the placers search without end (*Floorplan run 2*, from the nextpnr source and a small case, which places once every block has a disjoint region). Binding the lanes' hard blocks to sites works but costs 16 MHz of loop_clk (*Floorplan run 1*), and binding the manager's RAMs costs 2 (*Floorplan run 3*), so the released flow places without a floorplan; doc/floorplan.rst shows the placement as routed. The handshakes between the loop units are now registered, which was the condition for trying the floorplan again, and it has not been tried since. flow/floorplan.py and flow/region_check.py stay in the tree outside the build and CI; they run at c9657f8 (*Floorplan run 3*) and were not run on later netlists, whose cell names may differ. |
 | Netlist smoke test | ``make tb-top-netlist`` runs ``top_interior`` and ``top_trap_corner`` on a netlist synthesized with the testbench's link training and PHY reset settings. ``make tb-top-netlist-production`` runs ``top_interior`` on the netlist the release packs, with the production settings, waits out the 2^21-cycle PHY reset and checks its length (*Release run 8*: pass, 16.8 ms simulated in 2,822 s). Only that case runs on the production netlist, beside a planted copy with one expected word changed that must fail on that word alone (it did in *Release run 9*), and its build compiles at -O1 to keep it under an hour. Both runs are two-state and without delays. |
 | Long runs | The nominal mix leaves the SRAM almost idle with this manager, so only the ring cases load it. |
 | Reference drift | The PLL model follows the reference with a 16-period frequency window and its own phase term (about 1 MHz). These are the project's choice, not PLL_LR's loop figures, and no jitter beyond picosecond rounding is modelled. Every case checks each PLL output against ref_clk per 4.096 µs window (1 ppm) and against ``ref_ppm`` over the run (*Top-level long runs, run 5*). The PLL outputs now hold a fixed phase to one another, so crossings between them no longer slip, and only the link clocks drift against them. The netlist runs have not been made with this check. |
@@ -251,6 +251,10 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Loop reset alone | A reset of loop_clk alone lets answers of SRAM reads still in flight enter the manager's response FIFOs after they leave reset, so the next job takes an answer from before the reset or stops fetching tables (``tb-pending-stale``, a listed known miss). The release 2.1 manager has the same behaviour. On the board the loop reset never comes without the sram_clk reset, which empties the SRAM side, so only a testbench reaches it. Not fixed in this line. |
 | Unit sizes | With the link state unit, capture and link state take 4,266 LUT sites against the 2,000 of the unit table, and the control unit 4,650 against 4,500 (*Full-size run 24*, *Control and capture out of context, run 2*). The estimates are not targets. |
 | Protocol model size | The queue model runs at two forwarded pieces per job, and the pipeline model's host-write variant at two ring pieces, to stay under five minutes (doc/protocol.rst). |
+| MDIO writes | The host can cut itself off through MDIO, for example by setting the PHY's power-down, isolate or loopback bit. CONTROL[3] cannot undo it, because its write must come through the PHY, and only ``board_reset_n`` or a loss of lock (each followed by the 2^21-cycle PHY reset) brings the board back. The MDIO master does not guard those bits. Found by reading the design, not tested. |
+| Sender after a job start | The shot FIFO's job start flush ends within 0.5 µs of the CONTROL write (181 ns measured in ``dispatch-fifo`` without metastability, plus a margin worked out by hand). The specification therefore requires the sender to be idle at the job start and to send the next job's first packet no earlier than 1 µs after the write. That rule is this design's own, and no case sends a packet inside that 1 µs. |
+| Clear right after a job start | When the host clears FAULT within about 40 ns of the job start, words that the job start pushes out of the apply pipeline can leave unblanked while the beam request is withdrawn, and F_BEAM_WITHDRAWN latches again. The beam-enable pattern is off then, so nothing is exposed. The job start cases clear 1 µs after the job start, and this sequence has no case. Seen on 11e04b4 while the job start cases were written, not mended. |
+| Interferometer reset on a board reset | The interferometer's domain reset is sampled on dac_sclk. The DAC start-up stops dac_sclk within about one oscillator cycle of the board hold, so if the interferometer reset both starts and ends while dac_sclk is stopped, F_IFM_RESET is not raised. Whether the two start-ups can ever order themselves that way has not been simulated. F_POWER_UP and the DAC reset fault latch in any case, so the beam stays blanked. |
 | MDIO reset | A reset during the high phase of MDC cuts that pulse below 160 ns; documented, not tested. |
 | Flash fallback | The device's own fallback to the golden image is cited from the Lattice dual-boot technical note, not from the sysCONFIG guide's section, and is not simulated. The installed ecpmulti needs an image after the golden one, so the update image is stored twice. Release 2.1 is the golden image, and a new board carries it in both regions. A later ``make flash`` refuses a golden rebuild whose SHA-256 differs from flow/flash/golden.txt, which a tool upgrade can cause, and no bitstream is committed, so the recorded yosys, nextpnr-ecp5 and ecppack must stay installable. The first rebuild of the golden bitstream from f9b4e0f (*Golden rebuild 1*) gave the recorded SHA-256 with the same tools. |
 | I/O bit order | The IDDRX2F and ODDRX2F bit order is taken from the project's models and partly sourced; the first board must confirm it. |
