@@ -333,12 +333,25 @@ full-size target except the seeds. The committed seed missed sys_clk on
 the link state read strobe, so 080d514 is not a release, and the cuts that
 followed are listed in the README.
 
-Three mends followed, none of them placed yet:
+After it came three closure cuts (the link state read multiplexer in
+registered groups per link, kept copies of the apply stage's range and stale
+flags beside its output word, the dispatcher's last-column compare a cycle
+earlier) and these mends, each with a case that fails before it:
 
+- A job start empties the shot FIFO as well, so nothing of a cut job reaches
+  the loop after it and the first clear is taken.
+- The supervisor samples the loop, SRAM and DAC domain resets through
+  synchronizers that the sys_clk reset does not clear, so a loss of lock or
+  a board reset latches F_LOOP_RESET and F_SRAM_RESET whatever the order in
+  which the resets end. The interferometer reset is sampled on dac_sclk the
+  same way.
+- ``status_led[1]`` and ``[2]`` are low while the shot or DAC domain is in
+  reset.
 - ``CONTROL[3]`` starts a PHY reset of 2^21 sys_clk cycles that ends by
   itself and reads as 0, so the host always reaches the board again.
 - The DAC gearbox's word register resets to zeros, so training cycle 0
   leaves once after a DAC reset and frame 0 is 16 cycles long at the pins.
 - Each gearing start-up drives ``STOP``, the divider reset and ready from
   flops of their own, as it did the cell reset, so no decode of its binary
-  state reaches an asynchronous control.
+  state reaches an asynchronous control (``flow/clock_controls.py`` checks
+  the netlist).
