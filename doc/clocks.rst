@@ -108,13 +108,14 @@ the cell reset and ready are each a register of their own in ``gddr_sync``,
 because every one of them acts asynchronously (ready through the domain's
 reset synchronizer). The state is binary coded, and a decode of it could
 pass through a stopped code or step 2 when two state bits change at once, as
-from step 4 to the clock check or to ready. The registers are loaded from
-the state and follow it one oscillator cycle late, all four together, so
-``STOP`` is high for steps 1 to 3, and the divider and cell resets for step
-2, a whole step after the clock has stopped and a whole step before it
-starts. Loading them from the next state instead put their decode behind
-the whole sequence logic, which missed osc_clk at 178 MHz (*Release run
-10*).
+from step 4 to the clock check or to ready. ``STOP`` and the two resets are
+loaded from the state and follow it one oscillator cycle late, so ``STOP``
+is high for steps 1 to 3, and the divider and cell resets for step 2, a
+whole step after the clock has stopped and a whole step before it starts.
+Loading them from the next state put their decode behind the whole sequence
+logic, which missed osc_clk at 178 MHz (*Release run 10*). Ready is loaded
+from the next state and changes with the state, so the domain reset is
+asserted a cycle before ``STOP`` rises.
 
 Each start-up owns one edge clock, and the rule is per edge clock, not per
 bank:

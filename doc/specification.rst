@@ -1126,8 +1126,8 @@ trains and 2 once data flows. A stopped link clock freezes the link's own
 registers, so the state is taken from the domain reset synchronized into
 sys_clk, which the gearing start-up asserts without the clock. After the
 last edge of ``shot_clk`` or ``ifm_clk`` the state reads 0 within 0.55 us
-(the activity synchronizer, the start-up's watch and its ready register,
-69 cycles of the oscillator at its slowest, and three sys_clk cycles). The DAC link is down
+(the activity synchronizer and the start-up's watch, 68 cycles of the
+oscillator at its slowest, and three sys_clk cycles). The DAC link is down
 while dac_sclk is in reset, which a loss of PLL lock asserts. The
 interferometer reads 2 only when it is aligned and has delivered a sample
 since, and ``IFM_STATE[4]`` shows the alignment alone. Once at 2 it stays

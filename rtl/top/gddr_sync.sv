@@ -153,17 +153,19 @@ module gddr_sync #(
   // Each is a register, because each acts asynchronously (ready through the
   // domain's reset synchronizer) and a decode of the binary state can pass
   // through a stopped code or HOLD_DIVIDER when two bits change at once
-  // (START_CLOCK to CHECK_CLOCK or RUNNING). They are loaded from the state,
-  // not from state_next, which would put the decode behind the whole
-  // sequence logic in one osc_clk cycle. All four follow the state one
-  // cycle late together, so the resets are high for as long as
-  // HOLD_DIVIDER lasts, a step after the clock has stopped and a step before
-  // it starts again.
+  // (START_CLOCK to CHECK_CLOCK or RUNNING). STOP and both resets are loaded
+  // from the state, not from state_next, which would put their decode behind
+  // the whole sequence logic in one osc_clk cycle. They follow the state one
+  // cycle late together, so the resets are high for as long as HOLD_DIVIDER
+  // lasts, a step after the clock has stopped and a step before it starts
+  // again. Ready stays in step with the state. With ready a cycle late as
+  // well, the DAC link did not come back after a PLL drop in bit 3 of a
+  // beat (top_u1_pll_drop_bit3), for a reason not traced yet.
   always_ff @(posedge clk) begin
     stop_q    <= stopped;
     divider_q <= state == HOLD_DIVIDER;
     ddr_reset <= state == HOLD_DIVIDER;
-    ready_q   <= state == RUNNING;
+    ready_q   <= state_next == RUNNING;
   end
 
   assign stop      = stop_q;
