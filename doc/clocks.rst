@@ -105,17 +105,14 @@ gearing start-up) on ``osc_clk`` for each interface, 16 oscillator cycles
 The sequence stays in step 2 while its hold is asserted, so the cells are
 held in reset for as long as the clock is away. ``STOP``, the divider reset,
 the cell reset and ready are each a register of their own in ``gddr_sync``,
-because every one of them acts asynchronously (ready through the domain's
-reset synchronizer). The state is binary coded, and a decode of it could
-pass through a stopped code or step 2 when two state bits change at once, as
-from step 4 to the clock check or to ready. ``STOP`` and the two resets are
-loaded from the state and follow it one oscillator cycle late, so ``STOP``
-is high for steps 1 to 3, and the divider and cell resets for step 2, a
-whole step after the clock has stopped and a whole step before it starts.
-Loading them from the next state put their decode behind the whole sequence
-logic, which missed osc_clk at 178 MHz (*Release run 10*). Ready is loaded
-from the next state and changes with the state, so the domain reset is
-asserted a cycle before ``STOP`` rises.
+loaded from the sequence's next state, because every one of them acts
+asynchronously (ready through the domain's reset synchronizer). The state is
+binary coded, and a decode of it could pass through a stopped code or step 2
+when two state bits change at once, as from step 4 to the clock check or to
+ready. The registers change in the same oscillator cycle as the state, so
+``STOP`` is high in steps 1 to 3, and the divider and cell resets are high
+exactly in step 2, a whole step after the clock has stopped and a whole step
+before it starts.
 
 Each start-up owns one edge clock, and the rule is per edge clock, not per
 bank:

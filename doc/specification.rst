@@ -866,10 +866,9 @@ The rules are these:
   divider or domain.
 
 After a stop of dac_eclk the pins freeze. The cell reset then drives every
-DAC pair, ``dac_clk`` and the beam-enable pair low within 20 oscillator
+DAC pair, ``dac_clk`` and the beam-enable pair low within 19 oscillator
 cycles of the loss of PLL lock or of the board's reset (the hold
-synchronizer, one step and the control register, at most 152 ns at the
-slowest oscillator). Nothing that the
+synchronizer and one step, at most 144 ns at the slowest oscillator). Nothing that the
 serializers or their feeding registers held at the stop leaves after the
 restart. The pairs send zeros until the training words begin, and
 ``beam_enable`` stays low from the stop until training has ended and the

@@ -55,6 +55,7 @@ module gddr_sync #(
   logic               clock_back_next;
   logic               hold_sync;
   logic               stopped;
+  logic               stopped_next;
 
   sync_bit #(.RESET_VALUE(1'b1)) sync_hold (
     .clk(clk), .reset(reset), .d(hold), .q(hold_sync)
@@ -69,7 +70,9 @@ module gddr_sync #(
 
   (* keep *) always_ff @(posedge clk) reset_q <= reset;
 
-  assign stopped = state == STOP_CLOCK || state == HOLD_DIVIDER || state == RELEASE_DIVIDER;
+  assign stopped      = state == STOP_CLOCK || state == HOLD_DIVIDER || state == RELEASE_DIVIDER;
+  assign stopped_next = state_next == STOP_CLOCK || state_next == HOLD_DIVIDER
+                        || state_next == RELEASE_DIVIDER;
 
   // Sequence
   // clock_back records that the clock was seen after a sequence that may
@@ -150,21 +153,17 @@ module gddr_sync #(
 `endif
 
   // Clock, divider and cell controls
-  // Each is a register, because each acts asynchronously (ready through the
-  // domain's reset synchronizer) and a decode of the binary state can pass
-  // through a stopped code or HOLD_DIVIDER when two bits change at once
-  // (START_CLOCK to CHECK_CLOCK or RUNNING). STOP and both resets are loaded
-  // from the state, not from state_next, which would put their decode behind
-  // the whole sequence logic in one osc_clk cycle. They follow the state one
-  // cycle late together, so the resets are high for as long as HOLD_DIVIDER
-  // lasts, a step after the clock has stopped and a step before it starts
-  // again. Ready stays in step with the state. With ready a cycle late as
-  // well, the DAC link did not come back after a PLL drop in bit 3 of a
-  // beat (top_u1_pll_drop_bit3), for a reason not traced yet.
+  // Registered from state_next, so each follows the state in the same cycle
+  // and never glitches. A decode of the binary state can pass through a
+  // stopped code or HOLD_DIVIDER when two bits change at once (START_CLOCK to
+  // CHECK_CLOCK or RUNNING), and every one of these acts asynchronously,
+  // ready through the domain's reset synchronizer. Both resets are high
+  // exactly in HOLD_DIVIDER, a step after the clock has stopped and a step
+  // before it starts again.
   always_ff @(posedge clk) begin
-    stop_q    <= stopped;
-    divider_q <= state == HOLD_DIVIDER;
-    ddr_reset <= state == HOLD_DIVIDER;
+    stop_q    <= stopped_next;
+    divider_q <= state_next == HOLD_DIVIDER;
+    ddr_reset <= state_next == HOLD_DIVIDER;
     ready_q   <= state_next == RUNNING;
   end
 

@@ -260,7 +260,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | I/O bit order | The IDDRX2F and ODDRX2F bit order is taken from the project's models and partly sourced; the first board must confirm it. |
 | Header fault pulse | A loop reset in the cycle after a bad header suppresses its F_HEADER pulse; the loop reset latches a fault of its own, so the beam still blanks. |
 | async_fifo read data | The read register reloads whenever it is free, so it holds stale or unwritten data while ``rd_valid`` is low; every user reads it only when valid. |
-| Cut word on a lock loss | A loss of PLL lock can cut the word in the serializers, which the specification allows and the receiver rules drop (doc/dac_link.rst, section Cut words). The tail of the cut word no longer leaves after the restart, because the DDR cell reset and the cleared beat register start the pairs with zeros. With the PLL outputs frozen, the pins hold their last level for up to 20 oscillator cycles (152 ns) before the cell reset drives them low. |
+| Cut word on a lock loss | A loss of PLL lock can cut the word in the serializers, which the specification allows and the receiver rules drop (doc/dac_link.rst, section Cut words). The tail of the cut word no longer leaves after the restart, because the DDR cell reset and the cleared beat register start the pairs with zeros. With the PLL outputs frozen, the pins hold their last level for up to 19 oscillator cycles (144 ns) before the cell reset drives them low. |
 | Serializer model replay | The ODDRX2F and IDDRX2F models clear on RST, and every stop of an edge clock resets its DDR cells and the DAC's feeding registers before the clock restarts, so no replay reaches the pins in simulation (``gearing_smoke``, the top_u1 cases). The silicon's behaviour after a stop is not known, and the design no longer depends on it; the first board must confirm the reset behaviour. The specification cites the GDDR synchronization sequence of the ECP5 high-speed I/O technical note by its title and a description of the section, because the section heading could not be looked up here. |
 | DAC receiver check | The top-level testbench clears a lost alignment after 16 IDLE words at the receiver's alignment, not 16 in a row; it can fail a good run but not pass a bad one. |
 | Segment-3 reader state | The manager's per-lane request mask is built from ``queue_busy`` a cycle old, which matches the original formula only because no two open subfields share a left-neighbour tag; this is argued in the RTL and checked by a simulation assertion in every run, not proven. Its ring-offset flag is computed with the column count at each step, so a change of ``cfg.columns`` within a job would step differently; a job start clears the tables. |
