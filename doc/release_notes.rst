@@ -355,3 +355,11 @@ earlier) and these mends, each with a case that fails before it:
   flops of their own, as it did the cell reset, so no decode of its binary
   state reaches an asynchronous control (``flow/clock_controls.py`` checks
   the netlist).
+
+*Release run 10* on 970ed68 placed all of them, with osc_clk at 178 MHz.
+Every clock but osc_clk is met on the finished seeds, and osc_clk misses
+in the gearing start-ups (154.01 MHz on the committed seed), so 970ed68 is
+not a release either. Two ways of loading the start-up controls from the
+state a cycle late were tried after it and taken back unplaced, because
+they changed the lock-drop behaviour that the serializer cases and plants
+check.
