@@ -325,8 +325,8 @@ before its RTL. The line then added these, each with its own run:
   bounded by 5.62 ns. Each start-up and the watchdog have their own power-up
   hold and oscillator reset, and the start-ups read registered step-end
   flags. ``make osc-ooc`` meets 237.3 MHz on all three seeds
-  (*Oscillator logic out of context, run 1*), and no full-size run has
-  placed the change yet.
+  (*Oscillator logic out of context, run 1*). *Release run 10* placed it
+  and still missed 178 MHz (below).
 
 *Release run 9* on 080d514, the first combined commit, passed every
 full-size target except the seeds. The committed seed missed sys_clk on
