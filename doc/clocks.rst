@@ -105,14 +105,17 @@ gearing start-up) on ``osc_clk`` for each interface, 16 oscillator cycles
 The sequence stays in step 2 while its hold is asserted, so the cells are
 held in reset for as long as the clock is away. ``STOP``, the divider reset,
 the cell reset and ready are each a register of their own in ``gddr_sync``,
-loaded from the sequence's next state, because every one of them acts
-asynchronously (ready through the domain's reset synchronizer). The state is
-binary coded, and a decode of it could pass through a stopped code or step 2
-when two state bits change at once, as from step 4 to the clock check or to
-ready. The registers change in the same oscillator cycle as the state, so
-``STOP`` is high in steps 1 to 3, and the divider and cell resets are high
-exactly in step 2, a whole step after the clock has stopped and a whole step
-before it starts.
+because every one of them acts asynchronously (ready through the domain's
+reset synchronizer), and a decode of a state could glitch. The state is
+one-hot, one flip-flop per step, and each control register is loaded with
+the same next value as the state flops it follows. So the controls change in
+the same oscillator cycle as the state, ``STOP`` is high in steps 1 to 3,
+and the divider and cell resets are high exactly in step 2, a whole step
+after the clock has stopped and a whole step before it starts. Each next
+value is a function of a few flops, two or three LUTs deep, which leaves the
+control registers room to sit near their cells at 178 MHz. The step-2 and
+ready flops of the state and the control registers loaded with them are
+kept apart in synthesis for that reason.
 
 Each start-up owns one edge clock, and the rule is per edge clock, not per
 bank:
@@ -347,7 +350,16 @@ resets' one in every cycle. ``gddr_sync`` reads the ends of its steps from
 two registered flags (``at_last`` and ``at_quiet``) instead of comparing
 its count in the sequence, and checks in every cycle that each flag equals
 its compare. That check was seen to fail (at count 14) with the ``at_last``
-term off by one.
+term off by one. It also checks in every cycle that exactly one state flop is
+set, which was seen to fail in ``gearing_smoke`` on a scratch ``gddr_sync``
+that kept step 1 set after it ended.
+
+``make equiv-retimed`` proves the one-hot ``gddr_sync`` equal at all four
+outputs, in every cycle from configuration on, to the binary-coded one of
+970ed68 that *Release run 10* placed, in the unwatched form of the DAC link
+and the watched form of the input links (``flow/equiv/gddr_sync_pair.sv``,
+abc pdr). Its planted fault, ``STOP`` dropped for the last cycle of step 3,
+fails the proof.
 
 ``make links-smoke`` runs ``gearing_smoke``, which puts the DAC start-up,
 ``dac_link_tx`` and the cell models together, and stops the DAC clock at each

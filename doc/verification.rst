@@ -2498,6 +2498,8 @@ dispatch_fetch         tag RAM address loaded during a pending sweep   assertion
                                                                        step 3
 dispatch_fetch_poison  context poison without the cycle of its set     assertion fails at
                        register                                        step 5
+gddr_sync              ``STOP`` dropped in the last cycle of step 3    assertion fails at
+                                                                       step 33
 ====================== =============================================== ======================
 
 Side by side
@@ -2525,6 +2527,9 @@ dispatch_fetch         741bc8f                    tag RAM in distributed RAM, it
 dispatch_fetch_poison  8e06d0d                    context poison set from a register of its  138 s
                                                   own a cycle later, ORed into ``ctx`` in
                                                   that cycle
+gddr_sync              970ed68                    one-hot state, control registers loaded    4 to 5 s
+                                                  with the state flops' next values, in the
+                                                  unwatched and the watched form
 ====================== ========================== ========================================== ===============
 
 The tracker's harness (``dispatch_tracker_pair.sv``) drives ``alloc_valid``
@@ -2547,6 +2552,14 @@ map to flops, and every output, the context and the table requests
 included, is proven equal in every cycle. The tag RAM address now differs
 from the old one in idle cycles, when the RAM is not read, so the pair is
 put side by side rather than paired by name.
+
+The gearing start-up's harness (``gddr_sync_pair.sv``) runs the DAC link's
+unwatched form and the input links' watched form (64 cycles) with the
+production step of 16 cycles, each pair from its own free reset, hold and
+clock-seen inputs, and assumes nothing. Flip-flops with a configuration
+value start from it on both sides (``zinit`` keeps it), the rest at zero.
+The binary state's decode is gone on the new side, so only the outputs can
+be compared.
 
 The manager's release line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

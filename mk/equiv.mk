@@ -3,7 +3,7 @@
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_UNITS := apply shot_link_parse capture control_registers pending ifm_predict \
   zbt_ctrl pending_places pending_lanes pending_counts pending_runs pending_release
-EQUIV_PAIR_UNITS := dispatch_tracker dispatch_fetch dispatch_fetch_poison
+EQUIV_PAIR_UNITS := dispatch_tracker dispatch_fetch dispatch_fetch_poison gddr_sync
 EQUIV_PROPERTY_UNITS := pending_answer_room
 EQUIV_PLANTS := tests/cases/equiv_plants.txt
 
@@ -189,6 +189,13 @@ EQUIV_dispatch_fetch_poison_MODULE := dispatch_fetch
 EQUIV_dispatch_fetch_poison_FILE := rtl/dispatch/dispatch_fetch.sv
 EQUIV_dispatch_fetch_poison_HARNESS := flow/equiv/dispatch_fetch_pair.sv
 EQUIV_dispatch_fetch_poison_FILES := rtl/common/fsc_pkg.sv
+
+# The gearing start-up's one-hot state against the binary state with
+# registered controls that Release run 10 placed, in both of its forms
+EQUIV_gddr_sync_COMMIT := 970ed6831415909ffd2ea58bd3982d6328c4aa12
+EQUIV_gddr_sync_FILE := rtl/top/gddr_sync.sv
+EQUIV_gddr_sync_HARNESS := flow/equiv/gddr_sync_pair.sv
+EQUIV_gddr_sync_FILES := rtl/common/sync_bit.sv
 
 # Assertions proven on one unit in a harness. The manager's answer room is
 # proven with the answer timing of zbt_ctrl and with its choice of operation

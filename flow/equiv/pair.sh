@@ -17,8 +17,8 @@ rm -rf "$dir"
 mkdir -p "$dir"
 
 # The old module is renamed so that both can be read together
-git show "$commit:$unit_file" | sed -e "s/^module $module\$/module ${module}_gold/" > "$dir/old.sv"
-if ! grep -q "^module ${module}_gold\$" "$dir/old.sv"; then
+git show "$commit:$unit_file" | sed -e "s/^module $module\( #(\)\?\$/module ${module}_gold\1/" > "$dir/old.sv"
+if ! grep -q "^module ${module}_gold\( #(\)\?\$" "$dir/old.sv"; then
   echo "pair $name: module $module not found in $commit:$unit_file" >&2
   exit 1
 fi

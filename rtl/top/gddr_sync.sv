@@ -22,40 +22,43 @@ module gddr_sync #(
   output logic ready
 );
 
-  typedef enum logic [2:0] {
-    STOP_CLOCK,
-    HOLD_DIVIDER,
-    RELEASE_DIVIDER,
-    START_CLOCK,
-    CHECK_CLOCK,
-    RUNNING
-  } state_t;
-
   localparam bit WATCH = WATCH_CYCLES > 0;
   localparam int COUNT_W = $clog2((WATCH && WATCH_CYCLES > STEP_CYCLES ? WATCH_CYCLES : STEP_CYCLES) + 1);
   localparam logic [COUNT_W-1:0] LAST = COUNT_W'(STEP_CYCLES - 1);
   localparam logic [COUNT_W-1:0] QUIET = COUNT_W'(WATCH ? WATCH_CYCLES - 1 : 0);
 
+  // One-hot state
+  // Each step has a flip-flop of its own, and the clock, divider and cell
+  // controls are loaded with them, so every control is a flop that changes
+  // with the state and no decode of the state lies in front of a control.
+  // The next value of each flop is a function of a few flops, which keeps
+  // the sequence to two or three LUTs in an oscillator cycle.
   // Configuration loads these initial values, so the clock is stopped and
   // the cells are out of reset until the first step has passed.
   /* verilator lint_off PROCASSINIT */
-  state_t             state      = STOP_CLOCK;
-  logic [COUNT_W-1:0] count      = '0;
-  logic               clock_back = 1'b0;
+  logic               stopping   = 1'b1;
+  logic               holding    = 1'b0;
+  logic               releasing  = 1'b0;
+  logic               starting   = 1'b0;
+  logic               checking   = 1'b0;
+  logic               running    = 1'b0;
   logic               stop_q     = 1'b1;
   logic               divider_q  = 1'b0;
+  logic               ddr_reset_q = 1'b0;
   logic               ready_q    = 1'b0;
+  logic [COUNT_W-1:0] count      = '0;
+  logic               clock_back = 1'b0;
   logic               at_last    = LAST == 0;
   logic               at_quiet   = QUIET == 0;
   /* verilator lint_on PROCASSINIT */
 
-  state_t             state_next;
+  logic               restart;
+  logic               quiet_stop;
+  logic               check_stop;
+  logic               hold_next;
+  logic               run_next;
   logic               count_clear;
-  logic [COUNT_W-1:0] count_next;
-  logic               clock_back_next;
   logic               hold_sync;
-  logic               stopped;
-  logic               stopped_next;
 
   sync_bit #(.RESET_VALUE(1'b1)) sync_hold (
     .clk(clk), .reset(reset), .d(hold), .q(hold_sync)
@@ -70,105 +73,88 @@ module gddr_sync #(
 
   (* keep *) always_ff @(posedge clk) reset_q <= reset;
 
-  assign stopped      = state == STOP_CLOCK || state == HOLD_DIVIDER || state == RELEASE_DIVIDER;
-  assign stopped_next = state_next == STOP_CLOCK || state_next == HOLD_DIVIDER
-                        || state_next == RELEASE_DIVIDER;
+  assign restart = reset_q || hold_sync;
+
+  // Ways back to STOP_CLOCK
+  // A probe that sees the clock for the first time runs the sequence once
+  // more, and a quiet clock in CHECK_CLOCK or RUNNING restarts it.
+  assign check_stop = checking && (clock_seen ? !clock_back : at_quiet);
+  assign quiet_stop = WATCH && running && !clock_seen && at_quiet;
 
   // Sequence
-  // clock_back records that the clock was seen after a sequence that may
-  // have run without it, so the next sequence is the one that counts.
-  always_comb begin
-    state_next      = state;
-    count_clear     = 1'b0;
-    clock_back_next = clock_back;
+  // A restart in a clocked step goes to STOP_CLOCK, and in a stopped step to
+  // HOLD_DIVIDER once STOP_CLOCK has lasted its step.
+  assign hold_next = restart ? holding || releasing || (stopping && at_last)
+                   : (stopping && at_last) || (holding && !at_last);
+  assign run_next  = !restart && ((!WATCH && starting && at_last) || (checking && clock_seen && clock_back)
+                                  || (running && !quiet_stop));
 
-    if (reset_q || hold_sync) begin
-      clock_back_next = 1'b0;
-      if (!stopped) begin
-        state_next = STOP_CLOCK;
-        count_clear = 1'b1;
-      end else if (state != STOP_CLOCK || at_last) begin
-        state_next = HOLD_DIVIDER;
-        count_clear = 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      stopping   <= !(stopping || holding || releasing) || (stopping && !at_last);
+      releasing  <= 1'b0;
+      starting   <= 1'b0;
+      checking   <= 1'b0;
+      clock_back <= 1'b0;
     end else begin
-      case (state)
-        STOP_CLOCK, HOLD_DIVIDER, RELEASE_DIVIDER, START_CLOCK: begin
-          if (at_last) begin
-            count_clear = 1'b1;
-            case (state)
-              STOP_CLOCK:      state_next = HOLD_DIVIDER;
-              HOLD_DIVIDER:    state_next = RELEASE_DIVIDER;
-              RELEASE_DIVIDER: state_next = START_CLOCK;
-              default:         state_next = WATCH ? CHECK_CLOCK : RUNNING;
-            endcase
-          end
-        end
-
-        CHECK_CLOCK: begin
-          if (clock_seen) begin
-            count_clear     = 1'b1;
-            clock_back_next = 1'b1;
-            if (clock_back) state_next = RUNNING;
-            else            state_next = STOP_CLOCK;
-          end else if (at_quiet) begin
-            count_clear     = 1'b1;
-            clock_back_next = 1'b0;
-            state_next      = STOP_CLOCK;
-          end
-        end
-
-        default: begin
-          if (!WATCH || clock_seen) begin
-            count_clear = 1'b1;
-          end else if (at_quiet) begin
-            count_clear     = 1'b1;
-            clock_back_next = 1'b0;
-            state_next      = STOP_CLOCK;
-          end
-        end
-      endcase
+      stopping   <= (stopping && !at_last) || check_stop || quiet_stop;
+      releasing  <= (holding && at_last) || (releasing && !at_last);
+      starting   <= (releasing && at_last) || (starting && !at_last);
+      checking   <= WATCH && ((starting && at_last) || (checking && !clock_seen && !at_quiet));
+      if (checking && (clock_seen || at_quiet)) clock_back <= clock_seen;
+      else if (quiet_stop)                      clock_back <= 1'b0;
     end
   end
 
-  assign count_next = count_clear ? '0 : count + 1'b1;
+  // Clock, divider and cell controls
+  // Each is loaded with the state, so it changes with it. The clock is
+  // stopped from STOP_CLOCK to RELEASE_DIVIDER, and the divider and cells
+  // are reset exactly in HOLD_DIVIDER, a step after the clock has stopped
+  // and a step before it starts again. The HOLD_DIVIDER and RUNNING flops
+  // and the controls loaded with them are kept apart, so that the state
+  // stays with the sequence while each control goes toward its cells.
+  (* keep *) always_ff @(posedge clk) begin
+    holding <= hold_next;
+    running <= run_next;
+  end
 
-  // Step ends
-  // The compares are registered from the count they follow, so the
-  // sequence reads two flops instead of two 7-bit compares. count_next is
-  // either zero or count + 1, so each flag equals its compare in every
-  // cycle, which the simulation check below tests.
+  (* keep *) always_ff @(posedge clk) begin
+    stop_q      <= restart || stopping || holding || (releasing && !at_last) || check_stop || quiet_stop;
+    divider_q   <= hold_next;
+    ddr_reset_q <= hold_next;
+    ready_q     <= run_next;
+  end
+
+  // Step count
+  // A step ends, or a watched state starts its count again, on the same
+  // terms as the sequence above. The compares are registered from the count
+  // they follow, so the sequence reads two flops instead of two compares.
+  // count_next is either zero or count + 1, so each flag equals its compare
+  // in every cycle, which the simulation check below tests.
+  assign count_clear = restart ? !stopping || at_last
+                     : (!(checking || running) && at_last) || (checking && (clock_seen || at_quiet))
+                       || (running && (!WATCH || clock_seen || at_quiet));
+
   always_ff @(posedge clk) begin
-    state      <= state_next;
-    count      <= count_next;
-    clock_back <= clock_back_next;
-    at_last    <= count_clear ? LAST == 0 : count == LAST - 1'b1;
-    at_quiet   <= count_clear ? QUIET == 0 : count == QUIET - 1'b1;
+    count    <= count_clear ? '0 : count + 1'b1;
+    at_last  <= count_clear ? LAST == 0 : count == LAST - 1'b1;
+    at_quiet <= count_clear ? QUIET == 0 : count == QUIET - 1'b1;
   end
 
 `ifndef SYNTHESIS
   always @(posedge clk)
     if (at_last != (count == LAST) || at_quiet != (count == QUIET))
       $error("gddr_sync step flags %b %b at count %0d", at_last, at_quiet, count);
-`endif
 
-  // Clock, divider and cell controls
-  // Registered from state_next, so each follows the state in the same cycle
-  // and never glitches. A decode of the binary state can pass through a
-  // stopped code or HOLD_DIVIDER when two bits change at once (START_CLOCK to
-  // CHECK_CLOCK or RUNNING), and every one of these acts asynchronously,
-  // ready through the domain's reset synchronizer. Both resets are high
-  // exactly in HOLD_DIVIDER, a step after the clock has stopped and a step
-  // before it starts again.
-  always_ff @(posedge clk) begin
-    stop_q    <= stopped_next;
-    divider_q <= state_next == HOLD_DIVIDER;
-    ddr_reset <= state_next == HOLD_DIVIDER;
-    ready_q   <= state_next == RUNNING;
-  end
+  always @(posedge clk)
+    if (3'(stopping) + 3'(holding) + 3'(releasing) + 3'(starting) + 3'(checking) + 3'(running) != 3'd1)
+      $error("gddr_sync state %b is not one-hot",
+             {stopping, holding, releasing, starting, checking, running});
+`endif
 
   assign stop      = stop_q;
   assign div_reset = divider_q;
+  assign ddr_reset = ddr_reset_q;
   assign ready     = ready_q;
 
 endmodule
