@@ -113,9 +113,13 @@ the same oscillator cycle as the state, ``STOP`` is high in steps 1 to 3,
 and the divider and cell resets are high exactly in step 2, a whole step
 after the clock has stopped and a whole step before it starts. Each next
 value is a function of a few flops, two or three LUTs deep, which leaves the
-control registers room to sit near their cells at 178 MHz. The step-2 and
-ready flops of the state and the control registers loaded with them are
-kept apart in synthesis for that reason.
+control registers room to sit near their cells at 178 MHz. The step-2 flop
+and the resets loaded with it are kept apart in synthesis for that reason.
+Ready is the step-5 flop itself. It feeds the far reset synchronizer of its
+domain, and *Release run 11* showed that a separate ready register, loaded
+like the others, is placed anywhere on the way there, with up to 3.5 ns of
+routing on its load path (osc_clk 172.41 and 173.31 MHz on seeds 4 and 2).
+As a state flop it has its loads in the sequence and stays with them.
 
 Each start-up owns one edge clock, and the rule is per edge clock, not per
 bank:

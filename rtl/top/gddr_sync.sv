@@ -45,7 +45,6 @@ module gddr_sync #(
   logic               stop_q     = 1'b1;
   logic               divider_q  = 1'b0;
   logic               ddr_reset_q = 1'b0;
-  logic               ready_q    = 1'b0;
   logic [COUNT_W-1:0] count      = '0;
   logic               clock_back = 1'b0;
   logic               at_last    = LAST == 0;
@@ -110,19 +109,19 @@ module gddr_sync #(
   // Each is loaded with the state, so it changes with it. The clock is
   // stopped from STOP_CLOCK to RELEASE_DIVIDER, and the divider and cells
   // are reset exactly in HOLD_DIVIDER, a step after the clock has stopped
-  // and a step before it starts again. The HOLD_DIVIDER and RUNNING flops
-  // and the controls loaded with them are kept apart, so that the state
-  // stays with the sequence while each control goes toward its cells.
-  (* keep *) always_ff @(posedge clk) begin
-    holding <= hold_next;
-    running <= run_next;
-  end
+  // and a step before it starts again. The HOLD_DIVIDER flop is kept apart
+  // from the resets loaded with it, so that it stays with the sequence while
+  // they go toward their cells. ready is the RUNNING flop itself: a copy
+  // that drove only the far reset synchronizer would be placed anywhere on
+  // the way there, and its load path from the sequence would cross the die.
+  (* keep *) always_ff @(posedge clk) holding <= hold_next;
+
+  always_ff @(posedge clk) running <= run_next;
 
   (* keep *) always_ff @(posedge clk) begin
     stop_q      <= restart || stopping || holding || (releasing && !at_last) || check_stop || quiet_stop;
     divider_q   <= hold_next;
     ddr_reset_q <= hold_next;
-    ready_q     <= run_next;
   end
 
   // Step count
@@ -155,6 +154,6 @@ module gddr_sync #(
   assign stop      = stop_q;
   assign div_reset = divider_q;
   assign ddr_reset = ddr_reset_q;
-  assign ready     = ready_q;
+  assign ready     = running;
 
 endmodule
