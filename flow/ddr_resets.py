@@ -11,6 +11,10 @@ EDGE_CLOCKS = {
     "shot_eclk": ("IDDRX2F", 16, "clock_reset.shot_gearing.ddr_reset"),
     "ifm_eclk": ("IDDRX2F", 4, "clock_reset.ifm_gearing.ddr_reset"),
 }
+# The routed design keeps one name per net, and the start-up's reset output is
+# then known by the flip-flop that drives it (ddr_reset_q since the one-hot
+# start-up, ddr_reset before it)
+FLOP_SUFFIXES = ("", "_q")
 DDR_TYPES = {"ODDRX2F", "IDDRX2F"}
 FLOP_TYPES = {"TRELLIS_FF"}
 
@@ -102,7 +106,7 @@ for name, cell in sorted(cells.items()):
     if not isinstance(rst, int):
         problems.append(f"{name} on {clock} has RST tied to {rst!r}, not {reset_net}")
         continue
-    if reset_net not in names.get(rst, ()):
+    if not any(reset_net + suffix in names.get(rst, ()) for suffix in FLOP_SUFFIXES):
         shown = sorted(n for n in names.get(rst, ()) if not n.startswith("$")) or sorted(names.get(rst, []))
         problems.append(f"{name} on {clock} takes RST from {', '.join(shown[:4]) or 'an unnamed net'}, "
                         f"not {reset_net}")

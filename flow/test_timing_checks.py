@@ -221,6 +221,26 @@ with tempfile.TemporaryDirectory() as folder:
     routed_run("interferometer gearbox on its domain reset",
                lambda c: c["ifm_data[0]$tr_io$IOL"]["connections"].update(LSR=[8]),
                "takes RST from clock_reset.resets.ifm_reset, ifm_reset, not clock_reset.ifm_gearing.ddr_reset")
+
+    # The one-hot start-up's flops are named ddr_reset_q
+    def rename_flops(cells, old="ddr_reset_TRELLIS_FF_Q", new="ddr_reset_q_TRELLIS_FF_Q"):
+        for name in [n for n in cells if n.endswith(old)]:
+            cells[name.removesuffix(old) + new] = cells.pop(name)
+
+    def rename_and_swap(cells):
+        rename_flops(cells)
+        shot = cells["clock_reset.shot_gearing.ddr_reset_q_TRELLIS_FF_Q"]
+        ifm = cells["clock_reset.ifm_gearing.ddr_reset_q_TRELLIS_FF_Q"]
+        shot["connections"]["Q"], ifm["connections"]["Q"] = ifm["connections"]["Q"], shot["connections"]["Q"]
+
+    design = copy.deepcopy(routed)
+    rename_flops(design["modules"]["top"]["cells"])
+    path = Path(folder) / "renamed.json"
+    path.write_text(json.dumps(design))
+    expect("DDR resets, routed, start-up flops named ddr_reset_q",
+           run("ddr_resets.py", "--routed", "--netlist", path, *small), True, ["PASS"])
+    routed_run("ddr_reset_q flops of the shot link and interferometer start-ups swapped", rename_and_swap,
+               "not clock_reset.shot_gearing.ddr_reset")
 expect("DDR resets, no netlist", run("ddr_resets.py", "--netlist", CASES / "no_such.json"), False,
        ["FAIL cannot read"])
 
