@@ -1875,7 +1875,12 @@ the interferometer's reset, an interferometer cell on its domain reset, the
 reset from a LUT, a cell on an unknown edge clock, a missing cell and the
 full design's counts). On the netlist of the commit before this change,
 whose serializers had ``RST`` tied low and whose link gearboxes took the
-domain resets, it reports all 37 cells. ``synth-check`` also runs ``flow/clock_controls.py``,
+domain resets, it reports all 37 cells. In the routed design each net keeps
+one name, and the start-up's reset is known by the flip-flop that drives it,
+``ddr_reset_q`` since the one-hot start-up. The routed check takes that name
+too, and ``timing-selftest`` passes the routed case with its flops renamed
+so and fails it with the shot link's and interferometer's flops swapped.
+``synth-check`` also runs ``flow/clock_controls.py``,
 which fails unless every ECLKSYNCB ``STOP`` and every CLKDIVF ``RST`` is
 driven by the ``Q`` of a TRELLIS_FF through wires and plain buffers alone
 (three of each). It also fails when it finds none of these cells, a driver
