@@ -265,6 +265,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | Boot confirm | The boot time-out (106.8e9 osc_clk cycles, 10.0 to 13.5 minutes over the oscillator's assumed range) rests on a host budget of 5 minutes from power-on to the confirm, which is an assumption of this design, not a customer figure. A field update reaches a new release through the golden image and the second copy, so it takes two reconfigurations, and an unreachable release loaded from the copy falls back only after two time-outs. The device following a boot address is not simulated. A key written after the time-out is not tested, and the late edge of the time-out is shown only against a counter that never expires. |
 | Link state registers | The cases assume that every training pass succeeds, bound a shot slip's frame errors to 4 to 6 and STAGE_AGE to 1 µs of slack, count IFM_SAMPLES at the receiver's crossing input, and stop the DAC clock by forcing the start-up's hold. The first BLANK word after an interferometer reset is blanked by F_IFM_RESET as well, so the case cannot tell the age check from it, and the age saturating after a long stop is not simulated. A count event that meets a clear lands on one side of it, not in a fixed cycle. The link plants and the release 2.1 register bench need a whole-design build or the history and run in the full set only. |
 | Loop reset alone | A reset of loop_clk alone lets answers of SRAM reads still in flight enter the manager's response FIFOs after they leave reset, so the next job takes an answer from before the reset or stops fetching tables (``tb-pending-stale``, a listed known miss). The release 2.1 manager has the same behaviour. On the board the loop reset never comes without the sram_clk reset, which empties the SRAM side, so only a testbench reaches it. Not fixed in this line. |
+| PLL drop phase | A probe that loaded the gearing start-ups' ready a cycle late (not kept) moved every later event of ``top_u1_pll_drop_bit3`` by one sys_clk cycle, and the case then stalled after its recovery with 89 of 194 words: the manager's table request FIFO came out of the loss of lock with its write side out of reset while its read side still held the read pointer of before the drop (4), so the write side counted 29 entries in a 16-entry FIFO, the first table fetch of the new job never reached the SRAM and no word left. The shipped start-up passes the case, also with the lock released 0 to 15 ns later in steps of 1 ns (a scratch testbench change, which moves the relock over two or three ref_clk edges only). The manager's crossing FIFOs take registered copies of the loop and SRAM domain resets (``reset_fanout``), which cannot follow a domain reset while the PLL outputs are stopped, and that is the likely cause; it was not worked out which relock phases reach it on a board, and nothing was mended. A job start and clear do not recover from it, and the beam stays off. Found in this line's simulations, with the ``Loop reset alone`` row above as its nearest relative. |
 | Unit sizes | With the link state unit, capture and link state take 4,266 LUT sites against the 2,000 of the unit table, and the control unit 4,650 against 4,500 (*Full-size run 24*, *Control and capture out of context, run 2*). The estimates are not targets. |
 | Protocol model size | The queue model runs at two forwarded pieces per job, and the pipeline model's host-write variant at two ring pieces, to stay under five minutes (doc/protocol.rst). |
 | MDIO writes | The host can cut itself off through MDIO, for example by setting the PHY's power-down, isolate or loopback bit. CONTROL[3] cannot undo it, because its write must come through the PHY, and only ``board_reset_n`` or a loss of lock (each followed by the 2^21-cycle PHY reset) brings the board back. The MDIO master does not guard those bits. Found by reading the design, not tested. |
