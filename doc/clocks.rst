@@ -119,7 +119,8 @@ Ready is the step-5 flop itself. It feeds the far reset synchronizer of its
 domain, and *Release run 11* showed that a separate ready register, loaded
 like the others, is placed anywhere on the way there, with up to 3.5 ns of
 routing on its load path (osc_clk 172.41 and 173.31 MHz on seeds 4 and 2).
-As a state flop it has its loads in the sequence and stays with them.
+As a state flop it has its loads in the sequence and stays with them. In
+*Release run 12* no start-up limits osc_clk on any of the four seeds.
 
 Each start-up owns one edge clock, and the rule is per edge clock, not per
 bank:
@@ -390,6 +391,11 @@ CLKDIVF sites (X0/Y46), those of the DAC start-up beside the right ones
 (X126/Y46), and the watchdog's to the right edge where the full design
 places it. Paths between the edges are then as long as at full size. The
 check passes when seed 1 and at least one other seed meet every clock.
+The boot confirm is not confined. At full size its timer enable is one LUT
+placed with the 37-bit timer, up to 29 columns from the two flags whose
+enables it also drives, and that limits osc_clk on seeds 1 and 2 of
+*Release run 12* (183.76 and 168.61 MHz), a path the out-of-context run
+does not show.
 
 Clock crossings
 ---------------

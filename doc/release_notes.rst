@@ -8,13 +8,14 @@ region of the flash is written once, when a board is made, so only a
 release that refuses tables it cannot run may go there. Release 1.1 was the
 first such image, and release 2.1 took its place before any board was made.
 Each section names its run records, and every figure comes from the run
-named beside it. The figures of release 2.1 are in the README.
+named beside it. The figures of release 2.2, the latest, and of release 2.1,
+the golden image, are in the README.
 
 Clock figures are the maximum frequencies that nextpnr reports, in MHz,
 against these targets. Releases 1.0 to 2.1 were judged with osc_clk at its
 nominal 155 MHz. It is now timed at the fastest oscillator, 178 MHz, and by
 that figure release 2.1 misses osc_clk on its committed seed (174.55 MHz in
-*Release run 8*).
+*Release run 8*). Release 2.2 is the first release judged at 178 MHz.
 
 ========= ============= ======= ========= ======== ======== ========= =======
 loop_clk  sram_core_clk sys_clk shot_sclk dac_sclk ifm_sclk rgmii_rxc osc_clk
@@ -300,8 +301,8 @@ rerun on the change, and no release carries it yet. ``make test`` passed
 59 of 59 on 19f4de6, the merge of that change (8 min 45 s beside the golden
 rebuild).
 
-Release 2.2 line
-----------------
+Release 2.2
+-----------
 
 The register map of release 2.2 (link state, counts, stage age and the boot
 confirm at 0x080 to 0x0E4) was fixed in *Register map and packet format*
@@ -363,3 +364,20 @@ not a release either. Two ways of loading the start-up controls from the
 state a cycle late were tried after it and taken back unplaced, because
 they changed the lock-drop behaviour that the serializer cases and plants
 check.
+
+*Release run 11* on 0272964 coded the start-up state one-hot, each control
+register loaded with the same next value as the state flop it follows. The
+committed seed met every clock (osc_clk 188.32 MHz), and seeds 2 and 4
+missed osc_clk (173.31, 172.41) on a separate ready register that the placer
+put 70 columns from the sequence. 73b52cc makes ready the RUNNING state flop
+itself, and d9df89f lets the routed DDR reset check take the flop name
+``ddr_reset_q``.
+
+Release 2.2 is 29d526d (*Release run 12*, 3 h 22 min), whose RTL,
+constraints and flow are those of 73b52cc and d9df89f. The committed seed 1
+and seed 3 meet every clock, hold too, osc_clk at 178 MHz included (183.76
+and 213.95 MHz). Seed 2 misses dac_sclk (117.37) on the predictor's accept
+and osc_clk (168.61) on the boot confirm's timer enable, and seed 4 misses
+ifm_sclk (78.67) on the framer's CRC compare from the input cells; the
+README lists all three. No gearing start-up limits osc_clk on any seed.
+Release 2.1 stays the golden image.

@@ -41,8 +41,8 @@ Sink   clock_reset.shot_gearing.ready_q_TRELLIS_FF_Q.M
 A flop between one driver and one far load costs the same wire anywhere on
 the line between them, so nothing held it near the sequence. Seed 1 has the
 same register 46 columns out (5.31 ns, still met). 73b52cc makes ready the
-RUNNING flop itself, whose other loads are in the sequence (*Full-size run
-27*).
+RUNNING flop itself, whose other loads are in the sequence (placed in *Release run
+12*).
 
 Seed 2 also misses sys_clk on the MDIO master's frame register enable,
 spread over the die (2.80 and 2.75 ns hops), and loop_clk by 0.7% on the
