@@ -135,8 +135,10 @@ the pinout. Release 2.1 stays the golden image.
   against 237.3.
 - ``make test`` on 29d526d in an empty build folder with an empty HOME
   passes 74 targets plus the listed ``tb-pending-stale`` in 1,739 s, beside
-  the seeds of *Release run 12*. It was not run through `.ci/run` from a
-  clean clone for this release.
+  the seeds of *Release run 12*. `.ci/run` from a clean clone of aa5ffbd,
+  which is 29d526d with its documents brought to *Release run 12*, with an
+  empty HOME passes the same 74 plus the listed miss in 13 min 31 s on this
+  machine, 15 processors, nothing else running.
 
 The mends of this line each have a case that fails on the design before
 them (doc/verification.rst): a job start empties the shot FIFO, the

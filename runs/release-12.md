@@ -94,6 +94,9 @@ flags into the order head's spare register.
 30 of 31 targets passed, and the one failure is `rate-runs`, a listed known
 miss. `make test` on 29d526d in an empty build folder with an empty HOME
 passed 74 targets plus the listed `tb-pending-stale` in 1,739 s beside the
-seeds.
+seeds. After the run, `.ci/run` from a clean clone of aa5ffbd (29d526d with
+this record and the documents that cite it) with an empty HOME passed the
+same 74 plus the listed miss, 810 s for the targets and 13 min 31 s in all,
+with nothing else running.
 
 ![Placement of seed 1](release-12.png)
