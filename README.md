@@ -268,7 +268,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 |---|---|
 | Release rule | Met by release 2.2 (*Release run 12*, 29d526d: committed seed 1 and seed 3), with osc_clk at 178 MHz, and by release 2.1 (*Release run 8*, f9b4e0f: seeds 1, 3 and 4) against its targets, which had osc_clk at 155 MHz. The aim of every clock on all four seeds is not reached. In *Release run 12* seed 2 misses dac_sclk at 117.37 MHz on the predictor's accept flop into the synchronous reset of its phase register (7.66 ns of routing across the die) and osc_clk at 168.61 MHz on the boot confirm (next row), and seed 4 misses ifm_sclk at 78.67 MHz on the framer (Interferometer framer row). None of these three paths is cut. Earlier attempts at all four seeds, each from the reports of the run before: the framer and manager changes (*Full-size run 19*, four of four), the dispatcher cuts and serializer reset (*Full-size run 20*, two of four), the predictor's take-over and the dispatcher's hand-off register (*Full-size run 21* and *Release run 8*, three of four each), the UDP engine and flash updater cuts (*Full-size run 23*, three of four), and the cuts of the dispatcher fetch's poison register, the reorder fault and the start-ups' reset copies (*Full-size run 25*, 4b59c68, four of four, before the link state unit and the boot confirm). On the release 2.2 line *Release run 9* (080d514) missed sys_clk on the link state read strobe, and after the read multiplexer was split per link, the apply stage's blanking took kept flag copies and the dispatcher's last-column compare moved a cycle earlier (50611f1, 3001d4e, 051b312), *Release run 10* (970ed68) met every clock but osc_clk on its finished seeds. |
 | osc_clk at 178 MHz | OSCG runs from 132 to 178 MHz, and osc_clk is timed at 178 MHz since 952afcf, with every crossing into it bounded by 5.62 ns. Release 2.2 meets it under the release rule: *Release run 12* (29d526d) gives 183.76 MHz on the committed seed 1, 213.95 and 208.99 on seeds 3 and 4, and 168.61 on seed 2. The golden image, release 2.1 (f9b4e0f), does not meet it on its committed seed: *Release run 8* gives 174.55 MHz on seed 1, 152.65 and 172.98 on seeds 2 and 4, and only seed 3 meets it (178.35); its record stays, because the golden checksum fixes that bitstream. The attempts, each placed: a power-up hold and reset synchronizer per oscillator group and registered step-end flags (303e3e7, f158b6c; *Release run 10*, 154.01 to 174.06 MHz, limited in the gearing start-ups, whose control registers were loaded from a binary next state and its decode in one cycle); a one-hot start-up state with each control register loaded like the state flop it follows (0272964; *Release run 11*, 188.32 on seed 1, 173.31 and 172.41 on seeds 2 and 4 on a separate ready register placed 70 columns from the sequence); ready as the RUNNING state flop itself (73b52cc; *Release run 12*, above). Loading the controls from the state a cycle late (cdaa5b2, ccaa79f) changed the lock-drop behaviour in ``make test`` and was taken back unplaced (4ee0e73). In *Release run 12* no gearing start-up limits osc_clk; seeds 1 and 2 are limited by the boot confirm's timer enable (``!confirmed_osc && !timed_out`` in rtl/control/boot_confirm.sv), one LUT that drives the 37-bit timer and both flags' enables, placed with the timer 29 columns from the flags, so each flag's enable goes there and back (5.93 ns, 5.18 of them routing, on seed 2). Giving the flags an enable of their own beside them is the cut that suggests itself; it was not made or placed. |
-| Interferometer framer | ifm_sclk is met on every seed of *Release run 5* (83.42 to 95.63 MHz), but seed 2 of *Full-size run 16* (de0935c) missed it at 73.67 MHz on the framer's path from the input cells through the sync compare into the frame register's synchronous reset, which synthesis had shared with the strobes placed beside the crossing at the far side of the die (11.89 ns of routing). A framer that registers the sync compares with the beat and shifts in the first beat without a zero fill reaches 172.71, 163.16 and 173.07 MHz out of context on seeds 1 to 3 (against 161.68, 155.01 and 154.37); it is not in release 2.0 and is in release 2.1. With it the full design meets ifm_sclk at 94.22 to 104.13 MHz on all four seeds of *Full-size run 17*. *Release run 12* (29d526d) misses ifm_sclk on seed 4 at 78.67 MHz, and seed 1 reaches 83.97, on the CRC compare, which runs from the input cells through the offset multiplexer and the compare into the enable of ``sequence_known`` and ``expected_sequence``: the framer is placed beside the predictor, 68 to 92 columns from the interferometer's pins in column 0, and the first hop from the input cell takes 2.97 to 4.77 ns (10.15 to 10.95 ns of routing in all). Registering the beat out of the input cells before the compare would shorten it; it was not made. |
+| Interferometer framer | ifm_sclk is met on every seed of *Release run 5* (83.42 to 95.63 MHz), but seed 2 of *Full-size run 16* (de0935c) missed it at 73.67 MHz on the framer's path from the input cells through the sync compare into the frame register's synchronous reset, which synthesis had shared with the strobes placed beside the crossing at the far side of the die (11.89 ns of routing). A framer that registers the sync compares with the beat and shifts in the first beat without a zero fill reaches 172.71, 163.16 and 173.07 MHz out of context on seeds 1 to 3 (against 161.68, 155.01 and 154.37); it is not in release 2.0 and is in release 2.1. With it the full design meets ifm_sclk at 94.22 to 104.13 MHz on all four seeds of *Full-size run 17*. *Release run 12* (29d526d) misses ifm_sclk on seed 4 at 78.67 MHz, and seed 1 reaches 83.97, on the CRC compare, which runs from the input cells through the offset multiplexer and the compare into the enable of ``sequence_known`` and ``expected_sequence``: the framer is placed toward the predictor, 39 to 92 columns from the interferometer's pins in column 0, and the first hop from the input cell takes 2.97 to 4.77 ns (10.15 to 10.95 ns of routing in all). Registering the beat out of the input cells before the compare would shorten it; it was not made. |
 | Manager size | Manager and SRAM controller: about 16,900 LUT sites and 49 EBRs against the 4,500 and 14 of the unit table (*Full-size run 16*), because of the on-chip next-row buffers and read-ahead. The estimates are not targets. In the placement the manager spreads over half the die. |
 | Unit OOC seeds | ``make links-ooc``, ``make lane-ooc``, ``make dispatch-ooc``, ``make control-ooc`` and ``make pending-ooc`` place on seeds 1 to 3, and ``make dac-ooc`` on seeds 1 to 4, and every unit meets its targets on every seed in *Release run 8*. The manager's loop_clk has the least to spare, 125.13 to 125.23 MHz against 125. Seed 3 of the control unit missed sram_clk at 193.8 MHz out of context on 585fbf9 (runs/control-ooc.md) and reaches 256.1 in *Release run 8*, from a different placement of the same SRAM fault crossing. The control unit, rerun on the sources of b7590d4, reaches sys_clk 176.9, 180.3 and 181.3 MHz on seeds 1 to 3 (*Control and capture out of context, run 2*).  ``make osc-ooc`` places all osc_clk logic together on seeds 1 to 3 against 237.3 MHz and reaches 285.8, 293.1 and 291.5 MHz in *Release run 12*. Its windows keep each unit's registers together, while in the full design the boot confirm's timer enable is placed 29 columns from its flags, so it does not predict the full-size osc_clk figure. |
 | New assertions | All four are reached and each fails on a plant. ``tb-control-eth`` (PHY reset of 16 cycles) offers a request's first byte to the engine 30 cycles after a sys_clk reset, and an engine reset stretched to 64 cycles fails it (``planted-engine_reset_stretch``). With the production PHY reset the condition cannot occur. The same bench fills the reply FIFO to 2,029 of 2,048 bytes behind a transmitter stopped by force. ``tx_open`` alone holds the engine short of full, so the full-FIFO assertion fires only with both flags held high (``planted-reply_fill_ignored``). ``tx_room``'s age is still not proven; two simulation checks (fill count against the FIFO's level, room for the largest reply at each reply's first byte) check its effect. |
