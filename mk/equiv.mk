@@ -40,11 +40,11 @@ EQUIV_control_registers_SEQ := 5
 EQUIV_control_registers_PARAMS :=
 EQUIV_control_registers_MODELS :=
 EQUIV_control_registers_FILES := rtl/common/fsc_pkg.sv rtl/control/control_registers.sv
-# VERSION was raised for releases 2.1 and 2.2 after the retiming. The link
+# VERSION was raised for releases 2.1 to 2.3 after the retiming. The link
 # state window of release 2.2 reads as zero here, as the old side answers there.
 # CONTROL[3] became a one-cycle PHY reset start that reads as zero, and the old
 # side is given the same.
-EQUIV_control_registers_OLD_EDIT := rtl/control/control_registers.sv|s/\(VERSION_VALUE = 32.h0002_000\)0/\12/@@rtl/control/control_registers.sv|s/      if (write_pending) begin/      phy_reset_request <= 1\x27b0;\n&/@@rtl/control/control_registers.sv|s/{28.h0, phy_reset_request, beam_enable, 2.b00}/{29\x27h0, beam_enable, 2\x27b00}/
+EQUIV_control_registers_OLD_EDIT := rtl/control/control_registers.sv|s/\(VERSION_VALUE = 32.h0002_000\)0/\13/@@rtl/control/control_registers.sv|s/      if (write_pending) begin/      phy_reset_request <= 1\x27b0;\n&/@@rtl/control/control_registers.sv|s/{28.h0, phy_reset_request, beam_enable, 2.b00}/{29\x27h0, beam_enable, 2\x27b00}/
 # The boot confirm's job-start gate came later and is held open here
 EQUIV_control_registers_TIES := job_start_allowed=1 link_rdata=0
 EQUIV_control_registers_NEW_OUTPUTS := link_read link_address

@@ -80,7 +80,7 @@ module control_registers
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h4653_4301;
-  localparam logic [31:0] VERSION_VALUE = 32'h0002_0002;
+  localparam logic [31:0] VERSION_VALUE = 32'h0002_0003;
 
   // Addresses
   localparam logic [15:0] A_ID              = 16'h000;

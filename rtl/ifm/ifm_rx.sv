@@ -7,7 +7,10 @@ module ifm_rx
 ) (
   input  logic        ifm_eclk,
   input  logic        ifm_sclk,
+  // Also the asynchronous set of the reset catch on dac_sclk
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        ifm_reset,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        ddr_reset,
   input  logic [3:0]  ifm_data_pad,
   output logic        ifm_aligned,

@@ -75,14 +75,22 @@ module ifm_rx_core
   sync_bit #(.STAGES(2), .RESET_VALUE(0)) toggle_sync (
     .clk(dac_sclk), .reset(dac_reset), .d(ifm_toggle), .q(toggle_in_dac));
 
-  // The interferometer reset is sampled through dac_sclk resets too, because
-  // a board reset resets both domains and the interferometer can leave its
+  // The interferometer reset sets a catch register asynchronously, which is
+  // released on the third dac_sclk edge after the reset ends, and the catch
+  // is then synchronized as usual. A loss of lock or the DAC start-up can
+  // stop dac_sclk for the whole of an interferometer reset, and a plain
+  // synchronizer would never see it. Neither takes the DAC reset, because a
+  // board reset resets both domains and the interferometer can leave its
   // reset first. A rise seen during a DAC reset is reported when it ends.
   // The flops start from their configuration values, and the edge register
   // waits until the synchronizer has filled, so the power-up reset is seen
   // as a rise too.
+  logic ifm_reset_caught;
+
+  reset_sync reset_catch (.clk(dac_sclk), .arst(ifm_reset), .reset(ifm_reset_caught));
+
   sync_bit #(.STAGES(2), .RESET_VALUE(0)) reset_sync_in_dac (
-    .clk(dac_sclk), .reset(1'b0), .d(ifm_reset), .q(ifm_reset_in_dac));
+    .clk(dac_sclk), .reset(1'b0), .d(ifm_reset_caught), .q(ifm_reset_in_dac));
 
   /* verilator lint_off PROCASSINIT */
   logic [1:0] reset_settle = '0;

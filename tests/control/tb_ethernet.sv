@@ -417,7 +417,7 @@ module tb_ethernet;
 
     // Reads of fixed registers
     transact(32'h100, READ, 2, 32'h000, none, "read ID and VERSION");
-    check(reply_data.size() == 2 && reply_data[0] == 32'h4653_4301 && reply_data[1] == 32'h0002_0002,
+    check(reply_data.size() == 2 && reply_data[0] == 32'h4653_4301 && reply_data[1] == 32'h0002_0003,
           "ID and VERSION values");
     check(reply_status == 32'h0, "read status OK");
 

@@ -328,7 +328,7 @@ module tb_control_eth;
     // Identification
     data.delete();
     register_access(number++, 8'h01, 2, 32'h000, data, 32'h0, result, "READ ID");
-    check(result.size() == 2 && result[0] == 32'h4653_4301 && result[1] == 32'h0002_0002,
+    check(result.size() == 2 && result[0] == 32'h4653_4301 && result[1] == 32'h0002_0003,
           "READ ID: values");
 
     // Boot confirm
