@@ -42,8 +42,10 @@ TB_TOP_BOOT_CASES := $(addprefix tests/cases/,top_boot_silent.case top_boot_conf
 # taken, nothing of the scrapped job leaves, and the next job runs clean
 TB_TOP_JOB_START_CASES := $(addprefix tests/cases/,top_job_start_cut.case top_job_start_header_column.case \
   top_job_start_header_order.case top_job_start_header_row.case)
-# Loss of PLL lock and board reset with FAULT cleared: every domain reset latches its fault
-TB_TOP_RESET_FAULT_CASES := $(addprefix tests/cases/,top_reset_faults_lock.case top_reset_faults_board.case)
+# Loss of PLL lock, alone and with an ifm_clk stop inside it, and board reset
+# with FAULT cleared: every domain reset latches its fault
+TB_TOP_RESET_FAULT_CASES := $(addprefix tests/cases/,top_reset_faults_lock.case top_reset_faults_board.case \
+  top_reset_faults_ifm_lock.case)
 # The ring limit cases need a build with the next-stripe ring cut to 16 pieces
 TB_TOP_RING_LIMIT := 16
 TB_TOP_RING_CASES := $(addprefix tests/cases/,top_r6_ring_limit.case top_r6_ring_over.case)

@@ -3644,8 +3644,9 @@ module tb_top #(
     end else begin
       restart_kind = {verb, " ", directive_word(text, 1)};
       reset_repeats = word_int(text, 2);
-      if (directive_word(text, 1) != "ref_stop" && directive_word(text, 1) != "board_reset" || reset_repeats < 1)
-        fail($sformatf("reset_faults takes ref_stop or board_reset and a repeat count: %s", text));
+      if (directive_word(text, 1) != "ref_stop" && directive_word(text, 1) != "board_reset"
+          && directive_word(text, 1) != "ref_ifm_stop" || reset_repeats < 1)
+        fail($sformatf("reset_faults takes ref_stop, ref_ifm_stop or board_reset and a repeat count: %s", text));
     end
   endtask
 
@@ -3849,9 +3850,39 @@ module tb_top #(
   // 32 ns in which the two clocks line up again.
   localparam int RESET_PHASE_STEP_PS = 4000;
 
+  // In ref_ifm_stop, ifm_clk stops 1 us into the loss of lock and runs again
+  // 3 us later, so the interferometer domain is reset and released while
+  // dac_sclk is stopped. ref_clk returns 3 to 8 us after ifm_clk.
+  localparam realtime IFM_STOP_AFTER = 1us;
+  localparam realtime IFM_STOP_LENGTH = 3us;
+  localparam realtime PIN_WAIT_LIMIT = 500us;
+
   realtime sys_edge_at = 0;
+  longint  dac_sclk_edges = 0;
 
   always @(posedge `TB_SYS_CLK) sys_edge_at = $realtime;
+  always @(posedge dut.dac_sclk) dac_sclk_edges++;
+
+  // Pins that the host watches across a loss of lock
+  int pin_falls [3] = '{0, 0, 0};
+
+  always @(negedge status_led[0]) pin_falls[0]++;
+  always @(negedge phy_reset_n) pin_falls[1]++;
+  always @(negedge status_led[2]) pin_falls[2]++;
+
+  function automatic logic pin_level(input int pin);
+    return pin == 0 ? status_led[0] : pin == 1 ? phy_reset_n : status_led[2];
+  endfunction
+
+  // The pins are sys_clk registers and keep their last level while ref_clk is
+  // stopped, so a pin counts as back only once it has fallen and risen again.
+  task automatic wait_pin_restart(input int pin, input int falls_before, input string when, input realtime since);
+    string names [3] = '{"status_led[0]", "phy_reset_n", "status_led[2]"};
+    while (!(pin_falls[pin] > falls_before && pin_level(pin) === 1'b1) && $realtime - since < PIN_WAIT_LIMIT) #(100ns);
+    check(pin_falls[pin] > falls_before && pin_level(pin) === 1'b1,
+          $sformatf("%s: %s %s %0t after ref_clk ran again", when, names[pin],
+                    pin_falls[pin] > falls_before ? "not high again" : "never fell", PIN_WAIT_LIMIT));
+  endtask
 
   // The loop_clk edge of the three in 32 ns that lies closest after a sys_clk edge
   task automatic wait_aligned_edge();
@@ -3869,8 +3900,10 @@ module tb_top #(
 
   task automatic reset_fault_pass(input string kind, input int repeat_index);
     string when;
-    logic [31:0] faults, required;
-    realtime hold, phase, released;
+    logic [31:0] faults, required, count_before, count_after;
+    realtime hold, phase, released, ifm_back;
+    longint edges_at_stop;
+    int falls_before [3];
     required = '0;
     required[F_LOOP_RESET] = 1'b1;
     required[F_SRAM_RESET] = 1'b1;
@@ -3879,6 +3912,17 @@ module tb_top #(
     register_read(R_FAULT, faults);
     check(faults == 0, $sformatf("FAULT reads %07h before the %s", faults, kind));
     check(beam.toggling(), $sformatf("beam enable not toggling before the %s", kind));
+
+    // All three links up, and the F_IFM_RESET count from zero
+    // The loss of lock resets sys_clk, which zeroes every fault count, so the
+    // count is cleared here as well to make the two reads comparable.
+    if (kind == "ref_ifm_stop") begin
+      released = $realtime;
+      while (status_led[2:0] !== 3'b111 && $realtime - released < PIN_WAIT_LIMIT) #(100ns);
+      check(status_led[2:0] === 3'b111, $sformatf("status_led reads %b before the %s, links not all up", status_led, kind));
+      register_write(R_COUNTER_CLEAR, 32'h1);
+      register_read(R_FAULT_COUNT0 + 16'(4 * F_IFM_RESET), count_before);
+    end
 
     wait_aligned_edge();
     phase = ((repeat_index * RESET_PHASE_STEP_PS) % 32000) * 1ps;
@@ -3890,6 +3934,29 @@ module tb_top #(
       when = $sformatf("ref_clk stop %0d of %0d, %0.1f us", repeat_index + 1, reset_repeats, hold / 1us);
       reference.running = 1'b0;
       #(hold);
+      reference.running = 1'b1;
+    end else if (kind == "ref_ifm_stop") begin
+      required[F_CLOCK] = 1'b1;
+      required[F_IFM_RESET] = 1'b1;
+      hold = reset_repeats > 1 ? 3us + repeat_index * 5us / (reset_repeats - 1) : 3us;
+      when = $sformatf("ifm_clk stop inside ref_clk stop %0d of %0d, ref_clk back %0.2f us after ifm_clk", repeat_index + 1,
+                       reset_repeats, hold / 1us);
+      falls_before = pin_falls;
+      reference.running = 1'b0;
+      #(IFM_STOP_AFTER);
+      edges_at_stop = dac_sclk_edges;
+      interferometer.clock_running = 1'b0;
+      #(IFM_STOP_LENGTH);
+      check(dut.ifm_reset === 1'b1, $sformatf("%s: interferometer domain not in reset %0.1f us after ifm_clk stopped", when,
+                                              IFM_STOP_LENGTH / 1us));
+      interferometer.clock_running = 1'b1;
+      ifm_back = $realtime;
+      #(hold);
+      check(dut.ifm_reset === 1'b0, $sformatf("%s: interferometer domain still in reset %0.2f us after ifm_clk ran again",
+                                              when, hold / 1us));
+      check(dac_sclk_edges == edges_at_stop,
+            $sformatf("%s: %0d dac_sclk edges while ref_clk was stopped, so the domain reset was not inside the loss of lock",
+                      when, dac_sclk_edges - edges_at_stop));
       reference.running = 1'b1;
     end else begin
       // A board reset resets the link domains as well
@@ -3904,16 +3971,29 @@ module tb_top #(
 
     // Every domain out of reset
     released = $realtime;
-    wait (`TB_PLL_LOCK === 1'b1);
-    wait (dut.sys_reset === 1'b0 && dut.loop_reset === 1'b0 && dut.sram_reset === 1'b0 && dut.dac_reset === 1'b0
-          && dut.shot_reset === 1'b0 && dut.ifm_reset === 1'b0);
-    $display("%t %s: every domain out of reset %0t after the event", $realtime, when, $realtime - released);
+    if (kind == "ref_ifm_stop") begin
+      // As the host sees it: lock, the PHY reset, then the interferometer link
+      for (int pin = 0; pin < 3; pin++) wait_pin_restart(pin, falls_before[pin], when, released);
+      $display("%t %s: locked, PHY out of reset and interferometer link up %0t after ref_clk ran again (%0t after ifm_clk)",
+               $realtime, when, $realtime - released, $realtime - ifm_back);
+    end else begin
+      wait (`TB_PLL_LOCK === 1'b1);
+      wait (dut.sys_reset === 1'b0 && dut.loop_reset === 1'b0 && dut.sram_reset === 1'b0 && dut.dac_reset === 1'b0
+            && dut.shot_reset === 1'b0 && dut.ifm_reset === 1'b0);
+      $display("%t %s: every domain out of reset %0t after the event", $realtime, when, $realtime - released);
+    end
     #(2us);
     register_read(R_FAULT, faults);
     $display("%t %s: FAULT %07h (%s)", $realtime, when, faults, fault_names(faults));
     check((faults & required) == required,
           $sformatf("%s: FAULT reads %07h (%s), missing %s", when, faults, fault_names(faults),
                     fault_names(required & ~faults)));
+    if (kind == "ref_ifm_stop") begin
+      register_read(R_FAULT_COUNT0 + 16'(4 * F_IFM_RESET), count_after);
+      $display("%t %s: FAULT_COUNT%0d reads %0d, %0d before", $realtime, when, F_IFM_RESET, count_after, count_before);
+      check(count_after > count_before, $sformatf("%s: FAULT_COUNT%0d reads %0d, %0d before, F_IFM_RESET not counted",
+                                                  when, F_IFM_RESET, count_after, count_before));
+    end
 
     // Recovery as after any reset, with the beam back on once the DAC link has trained
     configure();
