@@ -244,12 +244,15 @@ reads zero, so the host always reloads them. It first reads VERSION:
 =============== ===============================================================
 VERSION         Host action
 =============== ===============================================================
-0x00020002      Release 2.2, the update. Load the tables of format 0 with
+0x00020003      Release 2.3, the update. Load the tables of format 0 with
                 their trapezoid terms, and confirm the image (BOOT_CONFIRM)
                 before the first job start.
+0x00020002      Release 2.2, as release 2.3. Its FAULT can miss F_IFM_RESET
+                after a stop of ``ifm_clk`` inside a loss of PLL_LR lock.
 0x00020001      Release 2.1, the golden image. Load the tables of format 0
                 with their trapezoid terms. It has no boot confirm and no
-                register at 0x080 to 0x0FF.
+                register at 0x080 to 0x0FF, and its FAULT can miss
+                F_IFM_RESET as that of release 2.2 can.
 0x00020000      Release 2.0. Load the tables of format 0 with their trapezoid
                 terms.
 0x00010001      Release 1.1, which is never in the golden region. Load tables

@@ -413,10 +413,14 @@ when any of these occur:
 Each fall of ``link_up`` pulses ``F_IFM_LINK``. An interferometer domain
 reset alone flushes the crossing (both sides of ``async_fifo`` reset
 together) and pulses ``F_IFM_RESET`` in dac_sclk once per reset. The reset
-reaches dac_sclk through two flops that no reset clears, because a board
-reset resets both domains and the interferometer can leave its reset first.
-A rise seen while the DAC domain is in reset is remembered and pulses
-``F_IFM_RESET`` in the first cycle after that reset.
+sets a reset synchronizer on dac_sclk (``reset_catch``) asynchronously, which
+is released on the third dac_sclk edge after the reset ends, and two more
+flops take its output into the edge detect. A loss of lock or the DAC
+start-up can stop dac_sclk for the whole of an interferometer reset, and the
+catch holds the reset until dac_sclk runs again. No DAC reset clears these
+flops, because a board reset resets both domains and the interferometer can
+leave its reset first. A rise seen while the DAC domain is in reset is
+remembered and pulses ``F_IFM_RESET`` in the first cycle after that reset.
 
 Latency
 ~~~~~~~
@@ -438,7 +442,8 @@ Port                Dir Clock   Meaning
 =================== === ======= ==========================================
 ifm_eclk            in          160 MHz edge clock from the forwarded clock
 ifm_sclk            in          80 MHz, ifm_eclk divided by 2
-ifm_reset           in  ifm     synchronous, active high
+ifm_reset           in  ifm     synchronous, active high, and the
+                                asynchronous set of ``reset_catch``
 ddr_reset           in          the interferometer start-up's cell reset,
                                 for the IDDRX2F cells only
 ifm_data_pad[3:0]   in          P sides of the data pairs (IO_TYPE=LVDS)

@@ -78,10 +78,10 @@ bits read as zero) or W1C (write one to clear).
 Address Name             Access Reset        Meaning
 ======= ================ ====== ============ ===================================================
 0x000   ID               R      0x46534301   "FSC" and register interface version 1
-0x004   VERSION          R      0x00020002   image version, major in [31:16], minor in [15:0]
-                                             (release 2.2). Earlier releases read 0x00010000
-                                             (1.0), 0x00010001 (1.1), 0x00020000 (2.0) and
-                                             0x00020001 (2.1)
+0x004   VERSION          R      0x00020003   image version, major in [31:16], minor in [15:0]
+                                             (release 2.3). Earlier releases read 0x00010000
+                                             (1.0), 0x00010001 (1.1), 0x00020000 (2.0),
+                                             0x00020001 (2.1) and 0x00020002 (2.2)
 0x008   CONTROL          E/RW   0            [0] job_start (E), [1] fault clear (E, clears every
                                              FAULT bit), [2] beam enable request (RW),
                                              [3] PHY reset (E): starts a PHY reset of 2^21

@@ -761,8 +761,25 @@ together, with the fault latch in the faulted state when the sys domain
 leaves reset. The supervisor samples the loop, SRAM and DAC domain resets
 while sys_clk is in reset too, so both events latch F_LOOP_RESET,
 F_SRAM_RESET and F_DAC_RESET besides F_POWER_UP, whichever domain leaves
-reset first. A reset of one domain alone is what the testbench applies, and
-its effect as built is this.
+reset first.
+
+A reset that starts and ends while the clock sampling it is stopped must
+still be seen. The interferometer reset is the one case where that can
+happen, because a loss of lock or the DAC start-up can stop dac_sclk for the
+whole of it (a stop of ``ifm_clk`` inside a loss of lock, for example). It
+therefore sets a reset synchronizer on dac_sclk asynchronously, which holds
+it until dac_sclk has run three edges, and F_IFM_RESET is latched beside the
+faults of the lock loss. The other levels cannot be missed that way. The
+loop and SRAM resets are released by clocks of the same PLL as sys_clk, and
+each lasts at least two of its own cycles once the PLL runs again. The DAC
+reset lasts until the DAC start-up has run after the relock, and the clock
+fault for 1,023 oscillator cycles after the clocks return. A shot start-up
+that stops shot_sclk holds the shot domain in reset, which flushes the write
+side of the shot FIFO whether or not the loop reset was seen there. Fault
+pulses cross into sys_clk as toggles, whose level waits out any stop.
+
+A reset of one domain alone is what the testbench applies, and its effect as
+built is this.
 
 ================ ================================================================
 Domain           A reset of this domain alone
@@ -775,10 +792,11 @@ shot_sclk        Flushes both sides of the shot FIFO by handshake, so the packet
                  first packet after training sets the expected sequence number.
 ifm_sclk         Flushes both sides of the sample crossing and pulses
                  F_IFM_RESET and F_IFM_LINK. A rise of the reset seen while
-                 the DAC domain is in reset pulses F_IFM_RESET when that
-                 reset ends. The receiver hunts again and
-                 delivers samples after two good frames. The predictor keeps
-                 its last pair, so the age check blanks if the latch has not.
+                 the DAC domain is in reset, or while dac_sclk is stopped,
+                 pulses F_IFM_RESET when the DAC reset ends. The receiver
+                 hunts again and delivers samples after two good frames. The
+                 predictor keeps its last pair, so the age check blanks if
+                 the latch has not.
 loop_clk         Empties the dispatcher (bank back to 0, pending switch dropped,
                  cache swept), every lane, both sides of every reorder buffer
                  and of the shot FIFO (hold asserted during the flush, no shot

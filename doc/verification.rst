@@ -402,9 +402,11 @@ Directive                                      Effect
 ``scrap_quiet`` T                              send the whole case, whose header fault stalls
                                                the loop, wait T µs, recover with one clear
                                                and send the ``next_mask`` case
-``reset_faults`` KIND N                        N losses of PLL lock (KIND ``ref_stop``) or
-                                               board resets (``board_reset``) with FAULT
-                                               cleared, then the case once
+``reset_faults`` KIND N                        N losses of PLL lock (KIND ``ref_stop``),
+                                               losses of lock with an ``ifm_clk`` stop inside
+                                               (``ref_ifm_stop``) or board resets
+                                               (``board_reset``) with FAULT cleared, then
+                                               the case once
 ============================================== ==============================================
 
 The clock models keep the exact time of every edge as a real number and
@@ -656,6 +658,8 @@ top_reset_faults_lock           ref_clk stopped six times for 2 to 20 µs with F
                                 cleared (``make tb-top-reset-faults``)
 top_reset_faults_board          ``board_reset_n`` low for 1 µs eight times, 4 ns apart
                                 in phase, with FAULT cleared
+top_reset_faults_ifm_lock       ref_clk stopped four times, with ``ifm_clk`` stopped
+                                for 3 µs inside each stop, with FAULT cleared
 top_full_mixed, top_full_dense  long generated cases for ``make tb-top-full``
 top_flash_update_pages          top_flash_update with four pages, for ``make tb-top-full``
 =============================== =========================================================
@@ -931,6 +935,22 @@ loop_clk edge that meets a sys_clk edge, delayed by 4 ns more than the one
 before, so eight of them cover the 32 ns after which the two clocks line up
 again. After each event the host clears until FAULT reads zero and asks for
 the beam, and after the last one the case runs once and must match the model.
+
+In ``ref_ifm_stop`` the interferometer domain is reset and released while
+dac_sclk is stopped. With all three links up and FAULT_COUNT5 cleared,
+ref_clk stops, ``ifm_clk`` stops 1 µs later and runs again 3 µs after that,
+and ref_clk returns 3, 4.67, 6.33 and 8 µs after ``ifm_clk`` in the four
+passes. The case checks that the interferometer domain is in reset at the
+end of the ``ifm_clk`` stop and out of it before ref_clk returns, with no
+dac_sclk edge in between. It then waits as the host would, until
+``status_led[0]``, ``phy_reset_n`` and ``status_led[2]`` have each fallen
+and risen again (they are sys_clk registers and hold their level while
+ref_clk is stopped), and 2 µs later FAULT must hold F_IFM_RESET beside
+F_LOOP_RESET, F_SRAM_RESET, F_DAC_RESET, F_POWER_UP and F_CLOCK, and
+FAULT_COUNT5 must have counted it. On 3d7272f's parent, where the
+interferometer reset reached dac_sclk through a plain synchronizer, every
+pass fails with FAULT 03e0000 and FAULT_COUNT5 0. With the catch of
+3d7272f every pass reads FAULT 03e0020 and FAULT_COUNT5 1.
 
 Both targets pass on d5a5dce and took 43 s together, one after the other
 with three cases at a time on the build of ``tb-top``. The longest cases are
