@@ -423,7 +423,8 @@ shot FIFO job flush            loop_clk, shot_sclk  shot_sclk, loop_clk  sync_bi
 interferometer samples         ifm_sclk, dac_sclk   dac_sclk, ifm_sclk   async_fifo                   ``ifm_receiver.core.crossing.*``                       skew
 frame error                    ifm_sclk             dac_sclk             pulse_sync                   ``ifm_receiver.core.error_sync.*``                     unused
 link toggle                    ifm_sclk             dac_sclk             sync_bit                     ``ifm_receiver.core.toggle_sync.*``                    period
-interferometer reset           ifm_sclk             dac_sclk             reset_sync                   ``ifm_receiver.core.reset_catch.*``                    period
+interferometer reset           ifm_sclk             dac_sclk             reset_sync then sync_bit     ``ifm_receiver.core.reset_catch.*``                    period
+                                                                                                      ``ifm_receiver.core.reset_sync_in_dac.*``
 lane words                     loop_clk, dac_sclk   dac_sclk, loop_clk   async_fifo per lane          ``apply.reorder.g_lane*.crossing.*``                   skew
 dispatch order                 loop_clk, dac_sclk   dac_sclk, loop_clk   async_fifo                   ``apply.reorder.order_queue.*``                        skew
 reorder resets                 loop_clk, dac_sclk   dac_sclk, loop_clk   reset_sync                   ``apply.reorder.loop_reset_to_dac.*``                  period

@@ -366,7 +366,11 @@ therefore also gated by the shot and DAC domain resets, each through a
 two-flop synchronizer of its own. A stopped ``shot_clk`` takes bit [1] low
 within four sys_clk cycles of the shot domain reset that its start-up
 asserts, which is also what SHOT_STATE shows, and bit [2] is low from the
-DAC domain reset of a loss of lock until ``link_up`` is high again.
+DAC domain reset of a loss of lock until ``link_up`` is high again. The
+pins come from sys_clk registers, so while sys_clk is stopped (as when
+``ref_clk`` stops and the PLL outputs stop with it) all four keep the level
+they had before the stop, bit [0] included, and they change only once
+sys_clk runs again.
 
 Registers
 ---------

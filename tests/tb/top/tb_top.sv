@@ -3941,7 +3941,7 @@ module tb_top #(
       hold = reset_repeats > 1 ? 3us + repeat_index * 5us / (reset_repeats - 1) : 3us;
       when = $sformatf("ifm_clk stop inside ref_clk stop %0d of %0d, ref_clk back %0.2f us after ifm_clk", repeat_index + 1,
                        reset_repeats, hold / 1us);
-      falls_before = pin_falls;
+      foreach (pin_falls[pin]) falls_before[pin] = pin_falls[pin];
       reference.running = 1'b0;
       #(IFM_STOP_AFTER);
       edges_at_stop = dac_sclk_edges;

@@ -293,7 +293,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | MDIO writes | The host can cut itself off through MDIO, for example by setting the PHY's power-down, isolate or loopback bit. CONTROL[3] cannot undo it, because its write must come through the PHY, and only ``board_reset_n`` or a loss of lock (each followed by the 2^21-cycle PHY reset) brings the board back. The MDIO master does not guard those bits. Found by reading the design, not tested. |
 | Sender after a job start | The shot FIFO's job start flush ends within 0.5 µs of the CONTROL write (181 ns measured in ``dispatch-fifo`` without metastability, plus a margin worked out by hand). The specification therefore requires the sender to be idle at the job start and to send the next job's first packet no earlier than 1 µs after the write. That rule is this design's own, and no case sends a packet inside that 1 µs. |
 | Clear right after a job start | When the host clears FAULT within about 40 ns of the job start, words that the job start pushes out of the apply pipeline can leave unblanked while the beam request is withdrawn, and F_BEAM_WITHDRAWN latches again. The beam-enable pattern is off then, so nothing is exposed. The job start cases clear 1 µs after the job start, and this sequence has no case. Seen on 11e04b4 while the job start cases were written, not mended. |
-| Interferometer reset on a board reset | The interferometer's domain reset is sampled on dac_sclk. The DAC start-up stops dac_sclk within about one oscillator cycle of the board hold, so if the interferometer reset both starts and ends while dac_sclk is stopped, F_IFM_RESET is not raised. Whether the two start-ups can ever order themselves that way has not been simulated. F_POWER_UP and the DAC reset fault latch in any case, so the beam stays blanked. |
+| Status LEDs while sys_clk is stopped | ``status_led`` comes from sys_clk registers, so while sys_clk is stopped, as when ``ref_clk`` stops and the PLL outputs stop with it in the PLL model, all four pins keep their levels from before the stop, bit [0] (PLL_LR locked) included, and change only once sys_clk runs again. The beam-enable pattern is stopped by the watchdog on osc_clk, so nothing is exposed, but a board LED can show lock during a loss of lock. Seen while ``top_reset_faults_ifm_lock`` was written, whose host waits for each pin to fall and rise again; not mended. |
 | MDIO reset | A reset during the high phase of MDC cuts that pulse below 160 ns; documented, not tested. |
 | Flash fallback | The device's own fallback to the golden image is cited from the Lattice dual-boot technical note, not from the sysCONFIG guide's section, and is not simulated. The installed ecpmulti needs an image after the golden one, so the update image is stored twice. Release 2.1 is the golden image, and a new board carries it in both regions. A later ``make flash`` refuses a golden rebuild whose SHA-256 differs from flow/flash/golden.txt, which a tool upgrade can cause, and no bitstream is committed, so the recorded yosys, nextpnr-ecp5 and ecppack must stay installable. The first rebuild of the golden bitstream from f9b4e0f (*Golden rebuild 1*) gave the recorded SHA-256 with the same tools. |
 | I/O bit order | The IDDRX2F and ODDRX2F bit order is taken from the project's models and partly sourced; the first board must confirm it. |
