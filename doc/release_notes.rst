@@ -8,7 +8,7 @@ region of the flash is written once, when a board is made, so only a
 release that refuses tables it cannot run may go there. Release 1.1 was the
 first such image, and release 2.1 took its place before any board was made.
 Each section names its run records, and every figure comes from the run
-named beside it. The figures of release 2.2, the latest, and of release 2.1,
+named beside it. The figures of release 2.3, the latest, and of release 2.1,
 the golden image, are in the README.
 
 Clock figures are the maximum frequencies that nextpnr reports, in MHz,
@@ -378,6 +378,42 @@ constraints and flow are those of 73b52cc and d9df89f. The committed seed 1
 and seed 3 meet every clock, hold too, osc_clk at 178 MHz included (183.76
 and 213.95 MHz). Seed 2 misses dac_sclk (117.37) on the predictor's accept
 and osc_clk (168.61) on the boot confirm's timer enable, and seed 4 misses
-ifm_sclk (78.67) on the framer's CRC compare from the input cells; the
-README lists all three. No gearing start-up limits osc_clk on any seed.
-Release 2.1 stays the golden image.
+ifm_sclk (78.67) on the framer's CRC compare from the input cells. No
+gearing start-up limits osc_clk on any seed. Release 2.1 stays the golden
+image.
+
+==== ======== ============= ======= ========= ======== ======== ========= =======
+Seed loop_clk sram_core_clk sys_clk shot_sclk dac_sclk ifm_sclk rgmii_rxc osc_clk
+==== ======== ============= ======= ========= ======== ======== ========= =======
+1    100.11   175.56        135.03  137.84    148.57   83.97    172.21    183.76
+2    105.83   165.10        136.37  146.61    117.37   92.10    164.99    168.61
+3    104.12   194.82        147.47  147.06    139.57   94.43    153.89    213.95
+4    102.60   169.64        125.79  145.24    152.77   78.67    186.39    208.99
+==== ======== ============= ======= ========= ======== ======== ========= =======
+
+Hold had no violation and all 76 crossing rows were within their bounds on
+every seed. The golden rebuild matched its record, the production netlist
+run passed top_interior (2,967.5 s), the CI cases covered 95.4% of the
+RTL's lines, and the long runs held 95.73 M shots per second. 204 of 208
+rate runs passed, the four misses being the listed 15,000-shot cases. The
+committed seed's bitstream has the SHA-256 cfbfd833...55e35120.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with one mend and VERSION 0x00020003. The
+interferometer domain reset reached dac_sclk through a plain two-flop
+synchronizer, and a loss of PLL_LR lock or the DAC start-up stops
+dac_sclk, so an interferometer reset that started and ended inside such a
+stop (an ``ifm_clk`` stop inside a loss of lock) was never seen, and
+F_IFM_RESET was neither latched nor counted. The reset now sets a reset
+synchronizer on dac_sclk asynchronously, whose output the old synchronizer
+samples. ``top_reset_faults_ifm_lock`` failed in all four of its passes
+before the mend and passes in all four with it. The specification's
+section Resets states why no other reset or fault level can be lost that
+way. Releases 2.1 and 2.2 keep the plain synchronizer.
+
+Release 2.3 is 3d7272f (*Release run 13*). The committed seed 1 and seed
+3 meet every clock, hold too, seed 4 misses osc_clk (166.94 MHz) on the
+boot confirm's timer enable, and seed 2 had not finished routing when the
+release was recorded. The README has its figures.

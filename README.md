@@ -74,6 +74,7 @@ changes.
 | 2.0 | 1e1ba43 | *Release run 5* | `git tag release-2.0 1e1ba43` |
 | 2.1 | f9b4e0f | *Release run 8* | `git tag release-2.1 f9b4e0f` |
 | 2.2 | 29d526d | *Release run 12* | `git tag release-2.2 29d526d` |
+| 2.3 | 3d7272f | *Release run 13* | `git tag release-2.3 3d7272f` |
 
 Each commit is the one that its run record names, and each run was `make
 release` from a clean clone of that commit. The tags are not part of the
@@ -82,49 +83,66 @@ these commands, run in the clone. `git rev-parse release-2.1` then gives
 f9b4e0f3f209eaf40607a27f3c7b67dcb37c5ed6, the commit that
 flow/flash/golden.txt records. Release 1.0 missed loop_clk on every seed
 and is never put in a golden region. How each release was reached, and the
-work after release 2.2, are in doc/release_notes.rst.
+work after release 2.3, are in doc/release_notes.rst.
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 is 29d526d (VERSION 0x00020002), the latest release.
-*Release run 12* ran `make release` from a clean clone into an empty build
+Release 2.3 is 3d7272f (VERSION 0x00020003), the latest release.
+*Release run 13* ran `make release` from a clean clone into an empty build
 folder with an empty HOME. The committed seed 1 and seed 3 meet every
-clock, hold too, which is the release rule, and seeds 2 and 4 miss one or
-two clocks each (known issues). Every figure in this section is from
-*Release run 12* on 29d526d unless it names another run. Release 2.2 adds
-to release 2.1 the link state registers, the boot confirm, the closure
-cuts of its line and the mends listed in doc/release_notes.rst, and keeps
-the pinout. Release 2.1 stays the golden image.
+clock, hold too, which is the release rule, and seed 4 misses osc_clk.
+Seed 2 was still routing when these figures were taken (17,492 arcs left
+after 16,245 s), so `make release` had not reached its bitstream, flash
+and record targets, and those were run by hand with its commands
+(runs/release-13.md). Every figure in this section is from
+*Release run 13* on 3d7272f unless it names another run.
+
+Release 2.3 is release 2.2 with one mend. The interferometer domain reset
+now sets a reset synchronizer on dac_sclk asynchronously (``reset_catch``
+in rtl/ifm/ifm_rx_core.sv), which holds it until dac_sclk has run three
+edges, so a reset that starts and ends while dac_sclk is stopped, as when
+``ifm_clk`` stops inside a loss of PLL_LR lock, latches and counts
+F_IFM_RESET beside the faults of the lock loss. Before, FAULT showed only
+those faults. ``top_reset_faults_ifm_lock`` (``make tb-top-reset-faults``)
+fails on the design before the mend and passes with it (doc/verification.rst).
+The specification's section Resets gives the reasons why no other reset or
+fault level can be lost while the clock that samples it is stopped. The
+pinout is unchanged. Release 2.1 stays the golden image, and it and
+release 2.2 keep the plain synchronizer, so after a fallback such a reset
+shows only the faults of the lock loss.
 
 | Seed | loop_clk | sram_core_clk | sys_clk | shot_sclk | dac_sclk | ifm_sclk | rgmii_rxc | osc_clk |
 |---|---|---|---|---|---|---|---|---|
 | target | 93.75 | 150 | 125 | 125 | 125 | 80 | 125 | 178 |
-| 1 (committed) | 100.11 | 175.56 | 135.03 | 137.84 | 148.57 | 83.97 | 172.21 | 183.76 |
-| 2 | 105.83 | 165.10 | 136.37 | 146.61 | 117.37 | 92.10 | 164.99 | 168.61 |
-| 3 | 104.12 | 194.82 | 147.47 | 147.06 | 139.57 | 94.43 | 153.89 | 213.95 |
-| 4 | 102.60 | 169.64 | 125.79 | 145.24 | 152.77 | 78.67 | 186.39 | 208.99 |
+| 1 (committed) | 96.05 | 162.76 | 134.61 | 141.88 | 148.81 | 94.74 | 166.44 | 207.81 |
+| 2 | still routing | | | | | | | |
+| 3 | 103.51 | 164.31 | 126.17 | 139.72 | 142.43 | 92.24 | 154.46 | 240.85 |
+| 4 | 105.86 | 175.22 | 135.87 | 152.25 | 133.05 | 82.21 | 157.48 | 166.94 |
 
-- osc_clk is constrained, reported and timed at 178 MHz, the fastest
-  oscillator, and every crossing into it is bounded by 5.62 ns. It is met
-  on seeds 1, 3 and 4. No gearing start-up limits it on any seed; seeds 1
-  and 2 are limited by the boot confirm's timer enable, and seed 2 misses
-  at 168.61 MHz there (known issues, osc_clk at 178 MHz).
-- Seed 2 misses dac_sclk on the predictor's accept into its phase register
-  reset (7.66 ns of routing), and seed 4 misses ifm_sclk by 1.7% on the
-  framer's CRC compare from the input cells (known issues). loop_clk has 7
-  to 13% to spare, sys_clk 0.6 to 18%.
-- Hold has no violation on any seed. All 76 listed crossing rows are within
-  their bounds, every ODDRX2F and IDDRX2F takes RST from its own start-up
+- osc_clk is met on seeds 1 and 3 (207.81 and 240.85 MHz), and seed 4
+  misses it at 166.94 MHz on the boot confirm's timer enable (known issues,
+  osc_clk at 178 MHz). sys_clk has 0.9% to spare on seed 3, on the link
+  state read slot.
+- loop_clk has 2.4% to spare on the committed seed, on the dispatcher's
+  header compare into the fetch's head register, and ifm_sclk is limited by
+  the framer's compares from the input cells on every finished seed (known
+  issues).
+- Hold has no violation on any finished seed. Every line of the routed
+  crossing check passes (78 source and destination pairs of the 44 listed
+  crossings), the new interferometer reset row included (4.00 to 5.07 ns
+  against 8 ns), every ODDRX2F and IDDRX2F takes RST from its own start-up
   (37 cells), and every ECLKSYNCB.STOP and CLKDIVF.RST comes from a
-  flip-flop (``flow/clock_controls.py --routed``), on all four seeds.
-- The design synthesizes to 45,045 LUT4 counting two per CCU2C, 44,607
+  flip-flop (``flow/clock_controls.py --routed``), on the three finished seeds.
+- The design synthesizes to 45,053 LUT4 counting two per CCU2C, 44,610
   flip-flops, 144 of 208 EBRs and 80 of 156 multipliers, with 128 I/O.
-- The committed seed's bitstream packs (SHA-256 cfbfd833...55e35120, in
-  build/release/release_record.txt with the tool versions), and ``make
-  flash`` puts it in the update region beside the golden bitstream rebuilt
-  from f9b4e0f, which matches its record.
+- The committed seed's bitstream packs (SHA-256 2a2527c6...38409940, with
+  the tool versions in the release record), and
+  ``flow/flash/write_image.sh`` puts it in the update region beside the
+  golden bitstream rebuilt from f9b4e0f, which matches its record
+  (``golden-image``). These three steps were run by hand with the commands
+  of ``make release``, because the make target waits for seed 2.
 - The netlist that the release packs passes top_interior through the PHY
-  reset of 2^21 sys_clk cycles (16,909.8 µs simulated in 2,967.5 s), and
+  reset of 2^21 sys_clk cycles (16,909.8 µs simulated in 3,954.6 s), and
   its planted copy fails on the changed word alone. The CI cases cover
   95.4% of the RTL's lines (4,121 of 4,319). The long runs hold 95.73 M
   shots per second over two nominal stripes and fill and drain the
@@ -133,20 +151,13 @@ the pinout. Release 2.1 stays the golden image.
   mutant and plant of the full set is caught. Every unit meets its
   out-of-context targets; the osc_clk logic reaches 285.8 to 293.1 MHz
   against 237.3.
-- ``make test`` on 29d526d in an empty build folder with an empty HOME
-  passes 74 targets plus the listed ``tb-pending-stale`` in 1,739 s, beside
-  the seeds of *Release run 12*. `.ci/run` from a clean clone of aa5ffbd,
-  which is 29d526d with its documents brought to *Release run 12*, with an
-  empty HOME passes the same 74 plus the listed miss in 13 min 31 s on this
-  machine, 15 processors, nothing else running.
-
-The mends of this line each have a case that fails on the design before
-them (doc/verification.rst): a job start empties the shot FIFO, the
-supervisor latches the loop, SRAM and DAC reset faults whatever order the
-resets end in, ``status_led[1]`` and ``[2]`` fall while their domain is in
-reset, ``CONTROL[3]`` starts a PHY reset that ends by itself, training
-cycle 0 leaves once after a DAC reset, and every ECLKSYNCB.STOP and
-CLKDIVF.RST comes from a flip-flop (``flow/clock_controls.py``).
+- ``make test`` on 8e1a255, which is 3d7272f with the new case and its
+  test fixes, in an empty build folder with an empty HOME passes 74
+  targets plus the listed ``tb-pending-stale`` in 20 min 21 s, beside the
+  seeds of *Release run 13*. `.ci/run`
+  from a clean clone of 8e1a255 with an empty HOME passes the same 74 plus
+  the listed miss in 14 min 20 s on this machine, 15 processors, beside
+  two seeds of *Release run 13* still routing.
 
 ## Release 2.1
 
@@ -266,16 +277,16 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | Item | State and reason |
 |---|---|
-| Release rule | Met by release 2.2 (*Release run 12*, 29d526d: committed seed 1 and seed 3), with osc_clk at 178 MHz, and by release 2.1 (*Release run 8*, f9b4e0f: seeds 1, 3 and 4) against its targets, which had osc_clk at 155 MHz. The aim of every clock on all four seeds is not reached. In *Release run 12* seed 2 misses dac_sclk at 117.37 MHz on the predictor's accept flop into the synchronous reset of its phase register (7.66 ns of routing across the die) and osc_clk at 168.61 MHz on the boot confirm (next row), and seed 4 misses ifm_sclk at 78.67 MHz on the framer (Interferometer framer row). None of these three paths is cut. Earlier attempts at all four seeds, each from the reports of the run before: the framer and manager changes (*Full-size run 19*, four of four), the dispatcher cuts and serializer reset (*Full-size run 20*, two of four), the predictor's take-over and the dispatcher's hand-off register (*Full-size run 21* and *Release run 8*, three of four each), the UDP engine and flash updater cuts (*Full-size run 23*, three of four), and the cuts of the dispatcher fetch's poison register, the reorder fault and the start-ups' reset copies (*Full-size run 25*, 4b59c68, four of four, before the link state unit and the boot confirm). On the release 2.2 line *Release run 9* (080d514) missed sys_clk on the link state read strobe, and after the read multiplexer was split per link, the apply stage's blanking took kept flag copies and the dispatcher's last-column compare moved a cycle earlier (50611f1, 3001d4e, 051b312), *Release run 10* (970ed68) met every clock but osc_clk on its finished seeds. |
-| osc_clk at 178 MHz | OSCG runs from 132 to 178 MHz, and osc_clk is timed at 178 MHz since 952afcf, with every crossing into it bounded by 5.62 ns. Release 2.2 meets it under the release rule: *Release run 12* (29d526d) gives 183.76 MHz on the committed seed 1, 213.95 and 208.99 on seeds 3 and 4, and 168.61 on seed 2. The golden image, release 2.1 (f9b4e0f), does not meet it on its committed seed: *Release run 8* gives 174.55 MHz on seed 1, 152.65 and 172.98 on seeds 2 and 4, and only seed 3 meets it (178.35); its record stays, because the golden checksum fixes that bitstream. The attempts, each placed: a power-up hold and reset synchronizer per oscillator group and registered step-end flags (303e3e7, f158b6c; *Release run 10*, 154.01 to 174.06 MHz, limited in the gearing start-ups, whose control registers were loaded from a binary next state and its decode in one cycle); a one-hot start-up state with each control register loaded like the state flop it follows (0272964; *Release run 11*, 188.32 on seed 1, 173.31 and 172.41 on seeds 2 and 4 on a separate ready register placed 70 columns from the sequence); ready as the RUNNING state flop itself (73b52cc; *Release run 12*, above). Loading the controls from the state a cycle late (cdaa5b2, ccaa79f) changed the lock-drop behaviour in ``make test`` and was taken back unplaced (4ee0e73). In *Release run 12* no gearing start-up limits osc_clk; seeds 1 and 2 are limited by the boot confirm's timer enable (``!confirmed_osc && !timed_out`` in rtl/control/boot_confirm.sv), one LUT that drives the 37-bit timer and both flags' enables, placed with the timer 29 columns from the flags, so each flag's enable goes there and back (5.93 ns, 5.18 of them routing, on seed 2). Giving the flags an enable of their own beside them is the cut that suggests itself; it was not made or placed. |
-| Interferometer framer | ifm_sclk is met on every seed of *Release run 5* (83.42 to 95.63 MHz), but seed 2 of *Full-size run 16* (de0935c) missed it at 73.67 MHz on the framer's path from the input cells through the sync compare into the frame register's synchronous reset, which synthesis had shared with the strobes placed beside the crossing at the far side of the die (11.89 ns of routing). A framer that registers the sync compares with the beat and shifts in the first beat without a zero fill reaches 172.71, 163.16 and 173.07 MHz out of context on seeds 1 to 3 (against 161.68, 155.01 and 154.37); it is not in release 2.0 and is in release 2.1. With it the full design meets ifm_sclk at 94.22 to 104.13 MHz on all four seeds of *Full-size run 17*. *Release run 12* (29d526d) misses ifm_sclk on seed 4 at 78.67 MHz, and seed 1 reaches 83.97, on the CRC compare, which runs from the input cells through the offset multiplexer and the compare into the enable of ``sequence_known`` and ``expected_sequence``: the framer is placed toward the predictor, 39 to 92 columns from the interferometer's pins in column 0, and the first hop from the input cell takes 2.97 to 4.77 ns (10.15 to 10.95 ns of routing in all). Registering the beat out of the input cells before the compare would shorten it; it was not made. |
+| Release rule | Met by release 2.3 (*Release run 13*, 3d7272f: committed seed 1 and seed 3; seed 4 misses osc_clk, and seed 2 had not finished routing). Met by release 2.2 (*Release run 12*, 29d526d: committed seed 1 and seed 3), with osc_clk at 178 MHz, and by release 2.1 (*Release run 8*, f9b4e0f: seeds 1, 3 and 4) against its targets, which had osc_clk at 155 MHz. The aim of every clock on all four seeds is not reached. In *Release run 12* seed 2 misses dac_sclk at 117.37 MHz on the predictor's accept flop into the synchronous reset of its phase register (7.66 ns of routing across the die) and osc_clk at 168.61 MHz on the boot confirm (next row), and seed 4 misses ifm_sclk at 78.67 MHz on the framer (Interferometer framer row). None of these three paths is cut. Earlier attempts at all four seeds, each from the reports of the run before: the framer and manager changes (*Full-size run 19*, four of four), the dispatcher cuts and serializer reset (*Full-size run 20*, two of four), the predictor's take-over and the dispatcher's hand-off register (*Full-size run 21* and *Release run 8*, three of four each), the UDP engine and flash updater cuts (*Full-size run 23*, three of four), and the cuts of the dispatcher fetch's poison register, the reorder fault and the start-ups' reset copies (*Full-size run 25*, 4b59c68, four of four, before the link state unit and the boot confirm). On the release 2.2 line *Release run 9* (080d514) missed sys_clk on the link state read strobe, and after the read multiplexer was split per link, the apply stage's blanking took kept flag copies and the dispatcher's last-column compare moved a cycle earlier (50611f1, 3001d4e, 051b312), *Release run 10* (970ed68) met every clock but osc_clk on its finished seeds. |
+| osc_clk at 178 MHz | OSCG runs from 132 to 178 MHz, and osc_clk is timed at 178 MHz since 952afcf, with every crossing into it bounded by 5.62 ns. Release 2.3 meets it under the release rule: *Release run 13* (3d7272f) gives 207.81 MHz on the committed seed 1, 240.85 on seed 3 and 166.94 on seed 4. Release 2.2 meets it under the release rule: *Release run 12* (29d526d) gives 183.76 MHz on the committed seed 1, 213.95 and 208.99 on seeds 3 and 4, and 168.61 on seed 2. The golden image, release 2.1 (f9b4e0f), does not meet it on its committed seed: *Release run 8* gives 174.55 MHz on seed 1, 152.65 and 172.98 on seeds 2 and 4, and only seed 3 meets it (178.35); its record stays, because the golden checksum fixes that bitstream. The attempts, each placed: a power-up hold and reset synchronizer per oscillator group and registered step-end flags (303e3e7, f158b6c; *Release run 10*, 154.01 to 174.06 MHz, limited in the gearing start-ups, whose control registers were loaded from a binary next state and its decode in one cycle); a one-hot start-up state with each control register loaded like the state flop it follows (0272964; *Release run 11*, 188.32 on seed 1, 173.31 and 172.41 on seeds 2 and 4 on a separate ready register placed 70 columns from the sequence); ready as the RUNNING state flop itself (73b52cc; *Release run 12*, above). Loading the controls from the state a cycle late (cdaa5b2, ccaa79f) changed the lock-drop behaviour in ``make test`` and was taken back unplaced (4ee0e73). In *Release run 12* no gearing start-up limits osc_clk; seeds 1 and 2 are limited by the boot confirm's timer enable (``!confirmed_osc && !timed_out`` in rtl/control/boot_confirm.sv), one LUT that drives the 37-bit timer and both flags' enables, placed with the timer 29 columns from the flags, so each flag's enable goes there and back (5.93 ns, 5.18 of them routing, on seed 2). The same path misses on seed 4 of *Release run 13* (166.94 MHz, 5.99 ns, 5.24 of them routing). Giving the flags an enable of their own beside them is the cut that suggests itself; it was not made or placed. |
+| Interferometer framer | ifm_sclk is met on every seed of *Release run 5* (83.42 to 95.63 MHz), but seed 2 of *Full-size run 16* (de0935c) missed it at 73.67 MHz on the framer's path from the input cells through the sync compare into the frame register's synchronous reset, which synthesis had shared with the strobes placed beside the crossing at the far side of the die (11.89 ns of routing). A framer that registers the sync compares with the beat and shifts in the first beat without a zero fill reaches 172.71, 163.16 and 173.07 MHz out of context on seeds 1 to 3 (against 161.68, 155.01 and 154.37); it is not in release 2.0 and is in release 2.1. With it the full design meets ifm_sclk at 94.22 to 104.13 MHz on all four seeds of *Full-size run 17*. *Release run 12* (29d526d) misses ifm_sclk on seed 4 at 78.67 MHz, and seed 1 reaches 83.97, on the CRC compare, which runs from the input cells through the offset multiplexer and the compare into the enable of ``sequence_known`` and ``expected_sequence``: the framer is placed toward the predictor, 39 to 92 columns from the interferometer's pins in column 0, and the first hop from the input cell takes 2.97 to 4.77 ns (10.15 to 10.95 ns of routing in all). In *Release run 13* (3d7272f) ifm_sclk is met on the three finished seeds, at 94.74 MHz on seed 1, limited by the CRC compare (8.80 ns of routing), and 82.21 on seed 4, where the sync compare from an input cell into the frame register's enable takes 10.94 ns of routing. Seed 3 reaches 92.24. Registering the beat out of the input cells before the compare would shorten it; it was not made. |
 | Manager size | Manager and SRAM controller: about 16,900 LUT sites and 49 EBRs against the 4,500 and 14 of the unit table (*Full-size run 16*), because of the on-chip next-row buffers and read-ahead. The estimates are not targets. In the placement the manager spreads over half the die. |
 | Unit OOC seeds | ``make links-ooc``, ``make lane-ooc``, ``make dispatch-ooc``, ``make control-ooc`` and ``make pending-ooc`` place on seeds 1 to 3, and ``make dac-ooc`` on seeds 1 to 4, and every unit meets its targets on every seed in *Release run 8*. The manager's loop_clk has the least to spare, 125.13 to 125.23 MHz against 125. Seed 3 of the control unit missed sram_clk at 193.8 MHz out of context on 585fbf9 (runs/control-ooc.md) and reaches 256.1 in *Release run 8*, from a different placement of the same SRAM fault crossing. The control unit, rerun on the sources of b7590d4, reaches sys_clk 176.9, 180.3 and 181.3 MHz on seeds 1 to 3 (*Control and capture out of context, run 2*).  ``make osc-ooc`` places all osc_clk logic together on seeds 1 to 3 against 237.3 MHz and reaches 285.8, 293.1 and 291.5 MHz in *Release run 12*. Its windows keep each unit's registers together, while in the full design the boot confirm's timer enable is placed 29 columns from its flags, so it does not predict the full-size osc_clk figure. |
 | New assertions | All four are reached and each fails on a plant. ``tb-control-eth`` (PHY reset of 16 cycles) offers a request's first byte to the engine 30 cycles after a sys_clk reset, and an engine reset stretched to 64 cycles fails it (``planted-engine_reset_stretch``). With the production PHY reset the condition cannot occur. The same bench fills the reply FIFO to 2,029 of 2,048 bytes behind a transmitter stopped by force. ``tx_open`` alone holds the engine short of full, so the full-FIFO assertion fires only with both flags held high (``planted-reply_fill_ignored``). ``tx_room``'s age is still not proven; two simulation checks (fill count against the FIFO's level, room for the largest reply at each reply's first byte) check its effect. |
 | Reorder fault | ``make dac-smoke`` drives three bad turns (a SHOT opening, an end-marker opening, an IDLE-kind word in a turn), each of which raises F_REORDER and blanks the bad word and every later one, and checks the apply stage's input: no IDLE-kind word, and one BLANK word for the IDLE bad turn. A reorder unit that passes the IDLE word on unchanged fails it (DAC mutant row ``idle_passed``, in ``make full``). |
 | Retimed logic | ``make equiv-retimed`` proves six units equal by name pairing to what they replaced, from five cycles of agreement on (one for the manager and the predictor's take-over), so the cycles right after configuration are outside the proof, and the apply stage's multipliers enter as behavioural models. The manager is proven with its on-chip queues cut to 8 and 16 entries and its segment-1 copies tied to the signals they copy. The dispatch tracker and fetch are proven side by side from the all-zero state, the tracker under one assumption on its inputs. The predictor's take-over (5cfa235) proves against 8af5a83. Not proven are the predictor's change of 2fa7815 against 92daa56, whose accept and phase load a cycle later (a miter under ``abc pdr`` was still open after 15 minutes), the framer of 2fa7815, which differs in reset by design, and, without condition, the manager's rework of release 1.1. *Equivalence run 1* proves each commit of that rework (a9453a6, 4751b9a, b59b6f1, 085f649) and the release 2.1 manager against release 1.0's (9e9a6b3, 26,807 pairs) on the reduced manager, with each register copy paired with a wire that states what it copies. Two of these proofs, the release 2.1 manager's among them, rest on the property that no SRAM answer meets the response FIFO's late full flag (``pending_answer_room``), which *Equivalence run 2* proves by k-induction with a count of the answers owed written as lemmas, on the reduced manager with both clocks stepping together and the SRAM answering seven cycles after each grant. No proof found a fault in the release 2.1 manager, so the golden record stays. The fetch's poison register (``dispatch_fetch_poison``) is proven side by side with 8e06d0d. The predictor's 2fa7815 change and the framer were compared in scratch simulations only, with 0 differences over 2 M and 1.5 M cycles for the predictor and framer (runs/links-ooc.md) and in 110 runs with resets and job flushes for the manager (runs/pending-ooc.md). The bank write-address assertion is reached by the tb-pending run ``row_refill`` and fails there with ``planted-bank_write_place``. The response FIFO's full-flag assertion cannot fire in the manager (at most 16 reads out, at most 3 entries seen, doc/verification.rst), and ``tb-common`` reaches it. The close-and-reassign case never shows a lane given the next row's subfield in the cycle after it closes, because the dispatcher frees a lane only after the manager's closed acknowledge (8 loop_clk cycles at the least in ten generated cases), so it runs the nearest sequence the design allows. |
 | Drift in release 1.1's CI | The board models of release 1.1 rounded every clock period to a whole picosecond, so the offsets that its CI cases set never reached the pins, and the delay-line model passed bits late once a tap exceeded the bit period. Both were fixed for release 2.0 (*Top-level long runs, run 4*), where every release 1.1 case passes with its clocks measured at the set offsets; the release 1.1 commit itself was not run with the fixed models. |
-| Routing time | A seed takes 32 to 162 minutes to route with router1 on this machine (2,419 to 6,406 s in *Release run 2*, 3,342 to 9,704 s in *Release run 12*); router2 did not converge on this design (*Full-size run 6*). |
+| Routing time | A seed takes 32 to 273 minutes to route with router1 on this machine (2,419 to 6,406 s in *Release run 2*, 3,342 to 9,704 s in *Release run 12*, and 9,133 to 16,390 s on the three finished seeds of *Release run 13*, whose seed 2 was unfinished after 16,245 s, with `make test` and `.ci/run` beside it); router2 did not converge on this design (*Full-size run 6*). |
 | Largest size | ``rate_full_dense_4col_15000`` and its trapezoid variant expect 90 M at 15,000 shots, above the specification's largest size with the manager (11,010 at four columns), and reach 86.6 M. Listed as ``rate-runs`` in tests/known_misses.tsv. |
 | Smallest sizes | The manager holds 90 M from 66 and 30 shots at two and three columns where the ideal one holds 64 and 29, because a segment's first piece comes three cycles after its request; the request buffer added for loop_clk costs up to 1.1 M shots per second at the smallest sizes (*Loop-level rate runs, run 12*), and the derivation's coupling term was measured before it (doc/specification.rst). |
 | Read-to-write overlap | The SRAM's and our drivers can overlap by up to 0.27 ns when a write directly follows a read (tCHZ assumed); no data is lost. |
