@@ -2,7 +2,7 @@
 
 `make release RELEASE_JOBS=8` from a fresh clone of 3d7272f into an empty
 build folder with an empty HOME, started at 11:49. When this record was
-written at 16:45, seed 2 was still routing (17,492 arcs left after 16,245 s
+written at 16:41, seed 2 was still routing (17,492 arcs left after 16,245 s
 of routing) and every other target but the five that wait for the seeds had
 ended. `flow/seeds.py`, the seed reports, the bitstream, the flash image and
 the release record were therefore run by hand on the three finished seeds,
